@@ -48,7 +48,9 @@ its own domain by the level that uses it, and the synchronized reset reaches
 the registers through two further register stages, so that both assertion
 and release land on a clock edge. All other flip-flops have synchronous
 resets. A port never accepts a transfer while the logic behind it is in
-reset.
+reset. After power-up, every reset must be asserted at least once, and a
+lane's rst_sc_n and rst_core_n must be low together at least once, because
+only that clears the handshake state of its crossings.
 
 The effect of each reset alone is given in this table.
 
@@ -190,8 +192,9 @@ of section 7. Its reset value in the lane is the registers' reset value.
 3.4 Cull counters
 -----------------
 
-Each lane counts on clk_sc in six 32-bit counters that wrap. Each assembled
-triangle counts in triangles_in and in exactly one of the next four.
+Each lane counts on clk_sc in six 32-bit counters that wrap. A triangle counts
+in triangles_in and in exactly one of the next four when the cull decides
+it, so a triangle that a reset flushes from the pipeline counts nowhere.
 
 =========  ===================  ==========================================================
 cnt_sel    Counter              Counts
@@ -227,9 +230,10 @@ a triangle, in link order, and tracks whether a batch is open.
   incomplete triangle, counts one link error and starts a new triangle.
 * A beat with first = 0 when no triangle is started, or any beat while no
   batch is open, is dropped and counted as one link error.
-* A beat with first = 0 and last = 1 that is not the third vertex drops the
-  incomplete triangle, counts one link error and closes the batch with a
-  batch end (kind 2).
+* A beat with first = 0 and last = 1 that is the second vertex of a triangle
+  drops the incomplete triangle, counts one link error and closes the batch
+  with a batch end (kind 2). With no triangle started, such a beat falls
+  under the rule before and the batch stays open.
 * After rst_sc_n, or while the lane waits for its crossings to leave reset,
   beats are dropped without being counted until a batch-start beat arrives.
 
@@ -288,7 +292,12 @@ A new configuration is taken by the input side at the first batch-start beat
 after it has arrived. A batch that starts after cfg_ready has risen again
 uses the new configuration, and a batch that started before cfg_load uses
 the old one. After any reset of its crossings the lane sends its held
-configuration across again.
+configuration across again, and vtx_ready stays low until it has arrived.
+
+Around a reset of its crossings the output side behaves as follows. Records
+already queued can still leave for a few clk_core cycles after rst_sc_n falls,
+until tri_reset rises. In the cycle in which tri_reset rises, tri_valid falls
+even if tri_ready was low, and the records still queued are lost.
 
 5 Top ports
 ===========
@@ -429,9 +438,10 @@ latency).
 
 Within a window, beat b of index d is beat g = d * B + b of the window's
 vertex data, and lands in slot g mod 64 of the window's vertex block
-floor(g / 64). The top holds attr_ready low while the slot that the offered
-beat addresses still holds a beat of an earlier block that has not been
-written out. A vertex block is written out when all 64 of its slots have
+floor(g / 64). A beat whose slot still holds a beat of an earlier block that
+has not been written out is taken into a holding register, and attr_ready
+stays low from the next cycle until that slot has drained and the beat has
+landed. attr_ready is driven from a register. A vertex block is written out when all 64 of its slots have
 landed, or, at the window's close, when every beat of the window has landed
 (a partial block of n beats writes beats 0 to n - 1). A vertex block that no
 index reaches is not written. Vertex blocks carry a 16-bit running number
@@ -446,7 +456,9 @@ moves on, modulo RING_SIZE. A block may start only when
 ``(RING_HEAD + 1) mod RING_SIZE`` differs from the master's copy of
 RING_TAIL, so the ring holds RING_SIZE - 1 blocks. The copy follows RING_TAIL
 within 8 clk_core cycles while CONTROL.ENABLE is set and is frozen otherwise.
-With RING_SIZE below 2 no block starts.
+With RING_SIZE below 2 no block starts. The base and size taken at a window's
+opening apply to every block that starts after it. A primitive block starts
+only after the vertex block that it needs has taken its slot.
 
 Slot s begins at ``{RING_BASE_HI, RING_BASE_LO} + 2048 * s``. Beat j of a
 primitive block is written at offset 32 * j in a burst of one beat
@@ -508,7 +520,9 @@ unrelated list         3                                1 / 3 (one write per rem
 ===========
 
 The registers are on AXI4-Lite at clk_cfg. Byte strobes are honoured. An
-access to an address not listed returns SLVERR, reads 0 and writes nothing.
+access to an address not listed returns SLVERR, reads 0 and writes nothing. A
+write to a read-only register returns OKAY and changes nothing. The slave
+takes at most one write in two clk_cfg cycles.
 When a read and a write are taken in the same clk_cfg cycle, the read returns
 the old value.
 
@@ -555,8 +569,8 @@ table entry                            before it (section 6.3)
 the same ID twice in a triangle        the second takes the first's index, unless its ID[31:16]
                                        differs from the window's, when each takes a new index
 allocations in one 64-bit table word   merged into one write; indices as section 6.3 states
-a returned beat for a slot that has    attr_ready stays low until the old beat has been written
-not been written out                   out
+a returned beat for a slot that has    the beat is held and attr_ready stays low until the old
+not been written out                   beat has been written out
 a primitive block's write response     its descriptor waits for the vertex block that it needs
 before its vertex blocks' responses
 a register read and a counter update   the read returns the copy current when it is taken

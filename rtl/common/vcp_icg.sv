@@ -1,0 +1,19 @@
+// ============================================================================
+// vcp_icg.sv  Integrated clock gate
+// ============================================================================
+
+module vcp_icg (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_gate (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
