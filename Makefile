@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile  Cheaha-VCP build from RTL to placed levels
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+BUILD_DIR    ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.PHONY: all synth-lane place-lane report-lane abstract-lane early-lane equiv-lane check-lane \
+        check-lane-refuses versions FORCE
+all: place-lane
+
+versions:
+	@$(tool_versions)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a step
+# that depends on it runs again only for a change of content.
+# $(call stamp,STAMP,INPUTS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Lane: synthesis
+# ----------------------------------------------------------------------------
+LANE     := $(BUILD_DIR)/vcp_lane
+LANE_SDC := constraints/vcp_lane.sdc constraints/vcp_lane_base.sdc
+
+# LANE_RTL may name the sources in place of designs/vcp_lane.json.
+LANE_RTL ?=
+LANE_RTL_FILES := $(or $(LANE_RTL),$(shell python3 scripts/design_files.py vcp_lane))
+LANE_RTL_INC   := $(if $(LANE_RTL),,$(shell python3 scripts/design_files.py --inc vcp_lane))
+LANE_RTL_ALL   := $(or $(LANE_RTL),$(shell python3 scripts/design_files.py --all vcp_lane))
+
+$(LANE)/synth.stamp: FORCE
+	$(call stamp,$@,tools/synth.tcl $(LANE_SDC) $(wildcard designs/vcp_lane.json) $(LANE_RTL_ALL))
+
+$(LANE)/synth/netlist.v: $(LANE)/synth.stamp
+	$(call synth_run,vcp_lane,$(LANE)/synth,constraints/vcp_lane.sdc,$(LANE_RTL))
+	@cat $(LANE)/synth/cell_counts.txt
+
+synth-lane: $(LANE)/synth/netlist.v
+
+# ----------------------------------------------------------------------------
+# Lane: layout stages
+# ----------------------------------------------------------------------------
+LANE_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_repair 8_detail_place
+LANE_FLOW   := flow/common/setup.tcl flow/common/scan.tcl flow/vcp_lane/settings.tcl $(LANE_SDC)
+LANE_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(LANE) FLOW_SDC=constraints/vcp_lane.sdc \
+               NETLIST=$(LANE)/synth/netlist.v
+
+# $(call lane_stage,STAGE,INPUT): the stage's checkpoint from the one before.
+define lane_stage
+$(LANE)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$$@,$(2) flow/vcp_lane/$(1).tcl $(LANE_FLOW))
+
+$(LANE)/$(1).odb: $(LANE)/$(1).stamp
+	$$(call pnr_run,flow/vcp_lane/$(1).tcl,$(LANE)/logs/$(1).log,$$(LANE_ENV))
+endef
+
+$(eval $(call lane_stage,1_floorplan,$(LANE)/synth/netlist.v))
+$(foreach index,2 3 4 5 6 7 8,$(eval $(call lane_stage,$(word $(index),$(LANE_STAGES)),$(LANE)/$(word $(shell expr $(index) - 1),$(LANE_STAGES)).odb)))
+
+$(LANE)/8_detail_place.def $(LANE)/8_detail_place.v: $(LANE)/8_detail_place.odb ;
+
+# Timing at SS under the functional mode, area and cell counts.
+$(LANE)/reports.stamp: $(LANE)/8_detail_place.odb FORCE
+	$(call stamp,$@,$< flow/vcp_lane/9_reports.tcl flow/common/reports.tcl flow/common/setup.tcl \
+	    constraints/vcp_lane_func.sdc constraints/vcp_lane_base.sdc)
+
+$(LANE)/reports/summary.txt: $(LANE)/reports.stamp
+	$(call pnr_run,flow/vcp_lane/9_reports.tcl,$(LANE)/logs/9_reports.log,$(LANE_ENV))
+	@cat $@
+
+place-lane: $(LANE)/reports/summary.txt
+report-lane: $(LANE)/reports/summary.txt
+
+# Abstract and SS timing view for the top, from the placed lane.
+$(LANE)/abstract.stamp: $(LANE)/8_detail_place.odb FORCE
+	$(call stamp,$@,$< flow/vcp_lane/10_abstract.tcl flow/common/setup.tcl \
+	    constraints/vcp_lane_views.sdc constraints/vcp_lane_base.sdc)
+
+$(LANE)/vcp_lane.lef $(LANE)/vcp_lane_ss.lib &: $(LANE)/abstract.stamp
+	$(call pnr_run,flow/vcp_lane/10_abstract.tcl,$(LANE)/logs/10_abstract.log,$(LANE_ENV))
+
+abstract-lane: $(LANE)/vcp_lane.lef $(LANE)/vcp_lane_ss.lib
+
+# ----------------------------------------------------------------------------
+# Lane: checks
+# ----------------------------------------------------------------------------
+early-lane: $(LANE)/8_detail_place.def
+	signoff run signoff/vcp_lane.toml --early $<
+
+equiv-lane: $(LANE)/8_detail_place.v
+	$(call equiv_run,vcp_lane,$<,$(LANE)/synth/stages,$(LANE)/equiv,$(LANE_RTL_FILES),clk_sc clk_core scan_clk,$(LANE_RTL_INC),$(LANE)/synth.stamp)
+
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+check-lane: $(LANE)/8_detail_place.odb
+	$(call pnr_run,scripts/check_floorplan.tcl,$(LANE)/logs/check_floorplan.log,\
+	    CHECK_LAYOUT=$< CHECK_SETTINGS=flow/vcp_lane/settings.tcl $(CHECK_ENV))
+	@grep -E '^(MISS|floorplan check|utilization|pins|scan chain)' $(LANE)/logs/check_floorplan.log
+
+# The check must refuse a lane with wrong sides, layers, outline and chain.
+check-lane-refuses:
+	@mkdir -p $(LANE)/logs
+	@if CHECK_LAYOUT=tests/cases/lane_floorplan_bad/lane.def \
+	    CHECK_SETTINGS=tests/cases/lane_floorplan_bad/settings.tcl $(CHECK_ENV) \
+	    $(PNR) -no_init -exit scripts/check_floorplan.tcl > $(LANE)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check-lane-refuses: the floorplan check passed a bad lane"; exit 1; fi
+	@grep -q '^floorplan check: FAIL' $(LANE)/logs/check_floorplan_bad.log \
+	    || { echo "check-lane-refuses: the check ended without a verdict"; tail -5 $(LANE)/logs/check_floorplan_bad.log; exit 1; }
+	@grep -c '^MISS' $(LANE)/logs/check_floorplan_bad.log | sed 's/^/check-lane-refuses: bad lane refused with /; s/$$/ misses/'
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+-include flow/vcp_top/top.mk
