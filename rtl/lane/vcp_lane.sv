@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vcp_lane #(
-    parameter int OUT_QUEUE_DEPTH = 8
+    parameter int OUT_QUEUE_DEPTH = 16
 ) (
     input  logic         clk_sc,
     input  logic         clk_core,
