@@ -1,0 +1,278 @@
+// ============================================================================
+// vcp_fetch.sv  Varying fetch requests in allocation order
+// ============================================================================
+
+module vcp_fetch (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic [1:0]   bank_open,
+    input  logic [1:0]   bank_closed,
+    input  logic [7:0]   bank_window,
+    input  logic [3:0]   bank_beats_m1,
+    input  logic [19:0]  bank_count,
+    input  logic [1:0]   bank_write,
+    input  logic [31:0]  pair_id,
+    output logic         read_valid,
+    output logic         read_bank,
+    output logic [7:0]   read_address,
+    input  logic [63:0]  read_data,
+    output logic         window_done,
+    output logic         done_bank,
+
+    input  logic [15:0]  land_pointer,
+    output logic         table_write,
+    output logic         table_window,
+    output logic         table_base_parity,
+    output logic [1:0]   table_beats_m1,
+    output logic         info_valid,
+    output logic         info_number,
+    output logic [6:0]   info_target,
+    output logic         info_last,
+    output logic [3:0]   info_window,
+
+    output logic         vfetch_valid,
+    input  logic         vfetch_ready,
+    output logic [31:0]  vfetch_id,
+    output logic [12:0]  vfetch_tag,
+
+    output logic         fetch_idle
+);
+
+    // ------------------------------------------------------------------------
+    // Window state
+    // ------------------------------------------------------------------------
+    logic        fetch_bank;
+    logic        window_active;
+    logic [9:0]  fetch_index;
+    logic [10:0] end_beat;
+    logic [5:0]  last_beat;
+    logic [4:0]  info_block;
+    logic        base_parity;
+    logic [15:0] block_number;
+
+    logic [3:0]  window;
+    logic [1:0]  beats_m1;
+    logic [9:0]  count;
+    logic        closed;
+    logic [2:0]  beats;
+
+    assign window = bank_window[4 * fetch_bank +: 4];
+    assign beats_m1 = bank_beats_m1[2 * fetch_bank +: 2];
+    assign count = bank_count[10 * fetch_bank +: 10];
+    assign closed = bank_closed[fetch_bank];
+    assign beats = {1'b0, beats_m1} + 3'd1;
+
+    // ------------------------------------------------------------------------
+    // Issue decision
+    // ------------------------------------------------------------------------
+    logic [9:0]  available;
+    logic [10:0] next_end_beat;
+    logic [10:0] third_end_beat;
+    logic [10:0] fourth_end_beat;
+    logic [15:0] land_distance;
+    logic        block_ok;
+    logic        next_block_ok;
+    logic        first_ok;
+    logic        second_ok;
+    logic        from_pair;
+    logic        take_two;
+    logic        queue_room;
+    logic        issue;
+    logic [10:0] issue_end_beat;
+    logic        crosses_block;
+    logic        finish;
+
+    logic        stage_valid;
+    logic        stage_two;
+    logic        stage_pair;
+    logic        stage_upper;
+    logic [8:0]  stage_index;
+    logic [3:0]  stage_window;
+    logic [2:0]  queue_count;
+
+    assign available = count - fetch_index;
+    // Last beats of the next indices, kept one step ahead of the decision
+    assign third_end_beat = next_end_beat + {8'd0, beats};
+    assign fourth_end_beat = third_end_beat + {8'd0, beats};
+
+    // The vertex block under a new beat may land once the block two before
+    // it in the same buffer has landed, so at most two blocks are open. Both
+    // tests are registered for the block_number of the next cycle. They lag
+    // land_pointer by a cycle, which only delays an issue.
+    logic        block_step;
+    logic        distance_above_minus_one;
+    logic        distance_above_zero;
+    logic        distance_above_one;
+
+    assign block_step = finish | (issue & crosses_block);
+    assign land_distance = land_pointer - block_number;
+    assign distance_above_minus_one = ~land_distance[15] | (land_distance == 16'hFFFF);
+    assign distance_above_zero = ~land_distance[15];
+    assign distance_above_one = ~land_distance[15] & (land_distance != 16'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            block_ok <= 1'b0;
+            next_block_ok <= 1'b0;
+        end else begin
+            block_ok <= block_step ? distance_above_zero : distance_above_minus_one;
+            next_block_ok <= block_step ? distance_above_one : distance_above_zero;
+        end
+    end
+
+    assign first_ok = (end_beat[10:6] == info_block) ? block_ok : next_block_ok;
+    assign second_ok = (next_end_beat[10:6] == info_block) ? block_ok : next_block_ok;
+
+    // An even index whose partner has not come yet is still in the pairing
+    // register, the only copy of it.
+    assign from_pair = ~fetch_index[0] & (available == 10'd1) & ~closed;
+    assign take_two = ~fetch_index[0] & (available >= 10'd2) & second_ok;
+    assign queue_room = ({1'b0, queue_count} + (stage_valid ? (stage_two ? 4'd2 : 4'd1) : 4'd0)) <= 4'd2;
+
+    assign issue = window_active & (available != 10'd0) & first_ok & queue_room
+                 & (from_pair | ~bank_write[fetch_bank]);
+    assign issue_end_beat = take_two ? next_end_beat : end_beat;
+    assign crosses_block = issue_end_beat[10:6] != info_block;
+    assign finish = window_active & closed & (available == 10'd0);
+
+    assign read_valid = issue & ~from_pair;
+    assign read_bank = fetch_bank;
+    assign read_address = fetch_index[8:1];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_bank <= 1'b0;
+            window_active <= 1'b0;
+            fetch_index <= 10'd0;
+            end_beat <= 11'd0;
+            next_end_beat <= 11'd0;
+            last_beat <= 6'd0;
+            info_block <= 5'd0;
+            base_parity <= 1'b0;
+            block_number <= 16'd0;
+        end else if (!window_active) begin
+            if (bank_open[fetch_bank]) begin
+                window_active <= 1'b1;
+                fetch_index <= 10'd0;
+                end_beat <= {9'd0, beats_m1};
+                next_end_beat <= {9'd0, beats_m1} + {8'd0, beats};
+                info_block <= 5'd0;
+            end
+        end else if (finish) begin
+            window_active <= 1'b0;
+            fetch_bank <= ~fetch_bank;
+            base_parity <= ~block_number[0];
+            block_number <= block_number + 16'd1;
+        end else if (issue) begin
+            fetch_index <= fetch_index + (take_two ? 10'd2 : 10'd1);
+            end_beat <= take_two ? third_end_beat : next_end_beat;
+            next_end_beat <= take_two ? fourth_end_beat : third_end_beat;
+            last_beat <= issue_end_beat[5:0];
+            if (crosses_block) begin
+                info_block <= info_block + 5'd1;
+                block_number <= block_number + 16'd1;
+            end
+        end
+    end
+
+    assign window_done = finish;
+    assign done_bank = fetch_bank;
+
+    // ------------------------------------------------------------------------
+    // Block information for the vertex blocks
+    // ------------------------------------------------------------------------
+    // A block is complete once a request reaches past it (64 beats) or its
+    // window has been fetched to the end (its last beat).
+    assign info_valid = (issue & crosses_block) | finish;
+    assign info_number = block_number[0];
+    assign info_target = finish ? {1'b0, last_beat} + 7'd1 : 7'd64;
+    assign info_last = finish;
+    assign info_window = window;
+
+    assign table_write = issue;
+    assign table_window = window[0];
+    assign table_base_parity = base_parity;
+    assign table_beats_m1 = beats_m1;
+
+    // ------------------------------------------------------------------------
+    // ID stage
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            stage_two <= take_two;
+            stage_pair <= from_pair;
+            stage_upper <= fetch_index[0];
+            stage_index <= fetch_index[8:0];
+            stage_window <= window;
+        end
+    end
+
+    // The pairing register still holds the taken ID in the stage cycle,
+    // because only an even allocation replaces it and the next one for the
+    // bank is odd.
+    logic [31:0] first_id;
+    logic [31:0] second_id;
+
+    assign first_id = stage_pair ? pair_id : (stage_upper ? read_data[63:32] : read_data[31:0]);
+    assign second_id = read_data[63:32];
+
+    // ------------------------------------------------------------------------
+    // Request queue
+    // ------------------------------------------------------------------------
+    localparam int QUEUE_DEPTH = 4;
+
+    logic [44:0] queue_entry [QUEUE_DEPTH];
+    logic [1:0]  queue_read;
+    logic [1:0]  queue_write;
+    logic        queue_pop;
+    logic [1:0]  push_count;
+
+    assign queue_pop = vfetch_valid & vfetch_ready;
+    assign push_count = stage_valid ? (stage_two ? 2'd2 : 2'd1) : 2'd0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_read <= 2'd0;
+            queue_write <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            queue_read <= queue_read + {1'b0, queue_pop};
+            queue_write <= queue_write + push_count;
+            queue_count <= queue_count + {1'b0, push_count} - {2'd0, queue_pop};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_valid) begin
+            queue_entry[queue_write] <= {first_id, stage_window, stage_index};
+        end
+        if (stage_valid && stage_two) begin
+            queue_entry[queue_write + 2'd1] <= {second_id, stage_window, stage_index + 9'd1};
+        end
+    end
+
+    assign vfetch_valid = queue_count != 3'd0;
+    assign {vfetch_id, vfetch_tag} = queue_entry[queue_read];
+
+    assign fetch_idle = ~window_active & ~stage_valid & (queue_count == 3'd0);
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            queue_no_overflow: assert ({1'b0, queue_count} + {2'd0, push_count} <= 4'd4);
+            window_in_range: assert (!(window_active && (fetch_index > count)));
+        end
+    end
+
+endmodule

@@ -1,0 +1,384 @@
+// ============================================================================
+// vcp_prim_blocks.sv  Primitive block buffers and beat assembly
+// ============================================================================
+
+module vcp_prim_blocks (
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    input  logic                  issue_valid,
+    input  logic                  issue_flush,
+    input  logic [63:0]           issue_record,
+    input  logic                  issue_open,
+    input  logic                  issue_close_last,
+    input  logic [3:0]            issue_window,
+    output logic                  record_write,
+
+    input  logic                  info_valid,
+    input  logic [15:0]           info_base,
+    input  logic [1:0]            info_beats_m1,
+    output logic                  info_pop,
+
+    output logic                  pblk_valid,
+    input  logic                  pblk_ready,
+    output logic [7:0]            pblk_count,
+    output logic [15:0]           pblk_number,
+    output logic [3:0]            pblk_window,
+    output logic                  pblk_last,
+    output logic                  pbeat_valid,
+    input  logic                  pbeat_ready,
+    output logic [255:0]          pbeat_data,
+    output logic                  pbeat_last,
+
+    input  logic [2:0]            inflight,
+    output logic                  room,
+    output logic                  empty
+);
+
+    // The two macros form one ring of 256 records, interleaved by record
+    // address bit 0, so that consecutive records alternate macros. A block
+    // starts on a beat boundary, and the reader takes the records of a beat
+    // in any order, each from the macro that the issue stage leaves free.
+    localparam int RING = 256;
+    localparam int DESC_DEPTH = 8;
+
+    typedef struct packed {
+        logic [7:0] count;
+        logic [8:0] dmax;
+        logic [3:0] window;
+        logic       last;
+    } desc_t;
+
+    // Open block
+    logic                 block_open;
+    logic [7:0]           block_count;
+    logic [8:0]           block_dmax;
+    logic [3:0]           block_window;
+    logic                 close_pending;
+    logic [8:0]           write_pointer;
+
+    logic                 close_now;
+    logic                 close_last;
+    logic [8:0]           write_base;
+    logic [8:0]           write_pointer_next;
+    logic [8:0]           record_dmax;
+    logic [8:0]           merged_dmax;
+
+    // Closed blocks
+    desc_t [DESC_DEPTH-1:0] desc;
+    logic [2:0]           desc_head;
+    logic [2:0]           desc_tail;
+    logic [3:0]           desc_count;
+    logic [3:0]           desc_count_next;
+    desc_t                desc_push;
+    desc_t                desc_top;
+    logic                 header_load;
+    logic                 header_valid;
+    logic                 beats_owed;
+    logic [5:0]           header_block;
+
+    // Reader
+    logic                 reading;
+    logic                 header_taken;
+    logic [7:0]           read_left;
+    logic [8:0]           beat_pointer;
+    logic [3:0]           beat_lanes;
+    logic [3:0]           beat_need;
+    logic [8:0]           free_pointer;
+    logic [3:0]           read_free;
+    logic [3:0]           read_pick;
+    logic [1:0]           read_lane;
+    logic                 read_last_of_beat;
+    logic                 read_issue;
+    logic [2:0]           beat_records;
+    logic                 pending;
+    logic [1:0]           pending_lane;
+    logic                 pending_macro;
+    logic [3:0]           pending_lanes;
+    logic                 pending_beat_last;
+    logic                 pending_block_last;
+    logic [3:0][63:0]     assembly;
+    logic [63:0]          read_data;
+    logic [1:0][63:0]     macro_rdata;
+    logic [1:0]           macro_ce;
+    logic [1:0]           macro_we;
+    logic [1:0][6:0]      macro_addr;
+    logic [8:0]           used_next;
+
+    // ------------------------------------------------------------------------
+    // Block boundaries
+    // ------------------------------------------------------------------------
+    // A full block waits for the next record or the window's close, so that
+    // its last flag is known when it is written out.
+    assign close_now = close_pending | issue_flush
+                     | (issue_valid & block_open & (issue_open | (block_count == 8'd128)));
+    assign close_last = close_pending | issue_flush | issue_open;
+    assign write_base = close_now ? ((write_pointer + 9'd3) & 9'h1FC) : write_pointer;
+    assign write_pointer_next = write_base + 9'(issue_valid);
+    assign record_write = issue_valid;
+
+    always_comb begin
+        record_dmax = issue_record[8:0];
+        if (issue_record[17:9] > record_dmax) begin
+            record_dmax = issue_record[17:9];
+        end
+        if (issue_record[26:18] > record_dmax) begin
+            record_dmax = issue_record[26:18];
+        end
+        merged_dmax = (block_dmax > record_dmax) ? block_dmax : record_dmax;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            block_open <= 1'b0;
+            close_pending <= 1'b0;
+            write_pointer <= 9'd0;
+        end else begin
+            block_open <= issue_valid | (block_open & ~close_now);
+            close_pending <= issue_valid & issue_close_last;
+            write_pointer <= write_pointer_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_valid) begin
+            if (close_now || !block_open) begin
+                block_count <= 8'd1;
+                block_dmax <= record_dmax;
+                block_window <= issue_window;
+            end else begin
+                block_count <= block_count + 8'd1;
+                block_dmax <= merged_dmax;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Closed-block queue
+    // ------------------------------------------------------------------------
+    always_comb begin
+        desc_push.count = block_count;
+        desc_push.dmax = block_dmax;
+        desc_push.window = block_window;
+        desc_push.last = close_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (close_now) begin
+            desc[desc_tail] <= desc_push;
+        end
+    end
+
+    assign desc_top = desc[desc_head];
+    assign header_load = (desc_count != 4'd0) & info_valid & ~header_valid & ~reading;
+    assign beat_records = (desc_top.count > 8'd3) ? 3'd4 : desc_top.count[2:0];
+    assign desc_count_next = desc_count + 4'(close_now) - 4'(header_load);
+
+    // B beats a vertex: the block needed holds beat dmax * B + B - 1
+    always_comb begin
+        case (info_beats_m1)
+            2'd0:    header_block = {3'b000, desc_top.dmax[8:6]};
+            2'd1:    header_block = {2'b00, desc_top.dmax[8:5]};
+            2'd2:    header_block = 6'(({2'b00, desc_top.dmax} + {1'b0, desc_top.dmax, 1'b0} + 11'd2) >> 6);
+            default: header_block = {1'b0, desc_top.dmax[8:4]};
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            desc_head <= 3'd0;
+            desc_tail <= 3'd0;
+            desc_count <= 4'd0;
+            header_valid <= 1'b0;
+            beats_owed <= 1'b0;
+        end else begin
+            if (close_now) begin
+                desc_tail <= desc_tail + 3'd1;
+            end
+            if (header_load) begin
+                desc_head <= desc_head + 3'd1;
+            end
+            desc_count <= desc_count_next;
+            if (header_load) begin
+                header_valid <= 1'b1;
+            end else if (pblk_valid && pblk_ready) begin
+                header_valid <= 1'b0;
+            end
+            if (pblk_valid && pblk_ready) begin
+                beats_owed <= 1'b1;
+            end else if (pbeat_valid && pbeat_ready && pbeat_last) begin
+                beats_owed <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_load) begin
+            pblk_count <= desc_top.count;
+            pblk_number <= info_base + 16'(header_block);
+            pblk_window <= desc_top.window;
+            pblk_last <= desc_top.last;
+        end
+    end
+
+    // A header is offered once the beats of the block before have all gone
+    assign pblk_valid = header_valid & ~beats_owed;
+    assign info_pop = pblk_valid & pblk_ready & pblk_last;
+
+    // ------------------------------------------------------------------------
+    // Reader: four single-record reads a beat
+    // ------------------------------------------------------------------------
+    // The issue stage writes with priority. The reader reads ahead into the
+    // next block once its header is loaded, but the read that completes a
+    // beat waits for the header to be taken and the beat register to free.
+    always_comb begin
+        for (int r = 0; r < 4; r++) begin
+            read_free[r] = beat_need[r] & ~(issue_valid & (write_base[0] == 1'(r)));
+        end
+        read_pick = read_free & ~(read_free - 4'd1);
+        read_lane = 2'd0;
+        for (int r = 3; r >= 0; r--) begin
+            if (read_pick[r]) begin
+                read_lane = 2'(r);
+            end
+        end
+    end
+
+    assign read_last_of_beat = (beat_need & ~read_pick) == 4'b0000;
+    assign read_issue = reading & (read_free != 4'b0000)
+                      & (~read_last_of_beat
+                         | (header_taken & (~pbeat_valid | pbeat_ready) & ~(pending & pending_beat_last)));
+
+    always_comb begin
+        for (int m = 0; m < 2; m++) begin
+            macro_we[m] = issue_valid & (write_base[0] == 1'(m));
+            macro_ce[m] = macro_we[m] | (read_issue & (read_lane[0] == 1'(m)));
+            macro_addr[m] = macro_we[m] ? write_base[7:1] : {beat_pointer[7:2], read_lane[1]};
+        end
+    end
+
+    for (genvar m = 0; m < 2; m++) begin : g_buffer
+        vcp_sram_128x64 u_buffer (
+            .clk   (clk),
+            .ce    (macro_ce[m]),
+            .we    (macro_we[m]),
+            .addr  (macro_addr[m]),
+            .wdata (issue_record),
+            .rdata (macro_rdata[m])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reading <= 1'b0;
+            header_taken <= 1'b0;
+            beat_pointer <= 9'd0;
+            beat_need <= 4'b0000;
+            free_pointer <= 9'd0;
+            pending <= 1'b0;
+            pbeat_valid <= 1'b0;
+        end else begin
+            if (header_load) begin
+                reading <= 1'b1;
+                header_taken <= 1'b0;
+                beat_need <= 4'((5'd1 << beat_records) - 5'd1);
+            end else if (read_issue && read_last_of_beat) begin
+                beat_pointer <= beat_pointer + 9'd4;
+                if (read_left == 8'd0) begin
+                    reading <= 1'b0;
+                    beat_need <= 4'b0000;
+                end else begin
+                    beat_need <= (read_left > 8'd3) ? 4'b1111 : 4'((5'd1 << read_left[1:0]) - 5'd1);
+                end
+            end else if (read_issue) begin
+                beat_need <= beat_need & ~read_pick;
+            end
+            if (pblk_valid && pblk_ready) begin
+                header_taken <= 1'b1;
+            end
+            if (read_issue && read_last_of_beat) begin
+                free_pointer <= beat_pointer + 9'd4;
+            end
+            pending <= read_issue;
+            if (pending && pending_beat_last) begin
+                pbeat_valid <= 1'b1;
+            end else if (pbeat_ready) begin
+                pbeat_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Records not yet given to a beat
+    always_ff @(posedge clk) begin
+        if (header_load) begin
+            read_left <= desc_top.count - 8'(beat_records);
+        end else if (read_issue && read_last_of_beat) begin
+            read_left <= (read_left > 8'd3) ? read_left - 8'd4 : 8'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pending_lane <= read_lane;
+        pending_macro <= read_lane[0];
+        pending_lanes <= beat_lanes;
+        pending_beat_last <= read_last_of_beat;
+        pending_block_last <= read_left == 8'd0;
+    end
+
+    // Lanes of the beat in progress, kept for the zeros past the count
+    always_ff @(posedge clk) begin
+        if (header_load) begin
+            beat_lanes <= 4'((5'd1 << beat_records) - 5'd1);
+        end else if (read_issue && read_last_of_beat) begin
+            beat_lanes <= (read_left > 8'd3) ? 4'b1111 : 4'((5'd1 << read_left[1:0]) - 5'd1);
+        end
+    end
+
+    assign read_data = macro_rdata[pending_macro];
+
+    always_ff @(posedge clk) begin
+        if (pending && !pending_beat_last) begin
+            assembly[pending_lane] <= read_data;
+        end
+    end
+
+    // Records past the block's count read as zero
+    always_ff @(posedge clk) begin
+        if (pending && pending_beat_last) begin
+            for (int r = 0; r < 4; r++) begin
+                if (2'(r) == pending_lane) begin
+                    pbeat_data[64*r +: 64] <= read_data;
+                end else if (pending_lanes[r]) begin
+                    pbeat_data[64*r +: 64] <= assembly[r];
+                end else begin
+                    pbeat_data[64*r +: 64] <= 64'd0;
+                end
+            end
+            pbeat_last <= pending_block_last;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Room for the merge
+    // ------------------------------------------------------------------------
+    // Every triangle still to come takes one record and may close a block,
+    // which pads to a beat boundary (three records) and takes a queue entry.
+    assign used_next = write_pointer_next - free_pointer;
+    assign room = ({1'b0, used_next} + {5'd0, inflight, 2'b00} + 10'd3 <= 10'(RING))
+                & ({1'b0, desc_count_next} + {2'b00, inflight} + 5'd1 <= 5'(DESC_DEPTH));
+    assign empty = ~block_open & ~close_pending & (desc_count == 4'd0)
+                 & ~header_valid & ~reading & ~pending & ~pbeat_valid;
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    a_ring_room: assert property (@(posedge clk) disable iff (!rst_n)
+        (write_pointer - free_pointer) <= 9'(RING));
+
+    a_desc_room: assert property (@(posedge clk) disable iff (!rst_n)
+        !(close_now && (desc_count == 4'(DESC_DEPTH)) && !header_load));
+
+    a_flush_open: assert property (@(posedge clk) disable iff (!rst_n)
+        !(issue_flush && !block_open));
+
+endmodule
