@@ -369,7 +369,9 @@ Batches are given to the enabled lanes in turn, in ascending lane order. The
 merge takes records from the current lane until a record of kind 1, 2 or 3
 and then moves to the next enabled lane without a lost cycle. Records of
 disabled lanes are accepted and discarded, so their links never stall. A
-record of kind 3 counts in ERROR_COUNT.ABORTED. While HALTED is set, every
+record of kind 3 taken from the current lane counts in ERROR_COUNT.ABORTED.
+The merge holds tri_ready low on the enabled lanes that are not current, so
+their records wait in their own output queues. While HALTED is set, every
 record of every lane is accepted and discarded. LANE_MASK is taken at
 RESTART.
 
@@ -412,8 +414,10 @@ and its varyings are fetched twice. No legal triangle is dropped.
 
 A primitive block holds up to 128 triangle records of 64 bits, four to a
 256-bit beat, record 4j + r in bits 64r + 63 to 64r of beat j. Unused
-records of the last beat are 0. A block is written out when it holds 128
-records and when its window closes.
+records of the last beat are 0. A block that holds 128 records is written
+out when the next record of its window arrives or when its window closes, so
+that its descriptor can tell whether it is the window's last. A block that is
+not full is written out when its window closes.
 
 ==========  ============  ===================================================
 Bits        Field         Description
