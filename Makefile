@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Cheaha-VCP build from RTL to placed levels
+# Makefile  Cheaha-VCP build from RTL to routed levels
 # ============================================================================
 
 SHELL        := /bin/bash
@@ -9,8 +9,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all synth-lane place-lane report-lane abstract-lane early-lane equiv-lane check-lane \
-        check-lane-refuses versions FORCE
+.PHONY: all synth-lane place-lane report-lane abstract-lane gds-lane views-lane early-lane equiv-lane \
+        check-lane check-lane-refuses versions FORCE
 all: place-lane
 
 versions:
@@ -96,6 +96,49 @@ $(LANE)/vcp_lane.lef $(LANE)/vcp_lane_ss.lib &: $(LANE)/abstract.stamp
 abstract-lane: $(LANE)/vcp_lane.lef $(LANE)/vcp_lane_ss.lib
 
 # ----------------------------------------------------------------------------
+# Lane: clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+LANE_ROUTE_STAGES := 11_cts 12_cts_repair 13_global_route 14_antenna 15_detail_route 16_fill 17_final
+
+$(eval $(call lane_stage,11_cts,$(LANE)/8_detail_place.odb flow/common/reports.tcl))
+$(foreach index,2 3 4 5 6 7,$(eval $(call lane_stage,$(word $(index),$(LANE_ROUTE_STAGES)),\
+    $(LANE)/$(word $(shell expr $(index) - 1),$(LANE_ROUTE_STAGES)).odb flow/common/reports.tcl)))
+
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/17_final.odb ;
+
+LANE_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+OPENROAD   ?= openroad
+
+$(LANE)/final.gds: $(LANE)/final.def flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top vcp_lane --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LANE_LEFS) --cells $(LANE_CELLS) \
+	    > $(LANE)/logs/stream_gds.log 2>&1 || { tail -20 $(LANE)/logs/stream_gds.log; exit 1; }
+	@tail -1 $(LANE)/logs/stream_gds.log
+
+runs/vcp_lane_layout.png: $(LANE)/final.def flow/common/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1200 \
+	    $(OPENROAD) -no_init -exit flow/common/layout_image.tcl > $(LANE)/logs/layout_image.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/layout_image.log; exit 1; }
+
+gds-lane: $(LANE)/final.gds runs/vcp_lane_layout.png
+
+# Hand-off views: the routed abstract and one Liberty model a corner.
+LANE_VIEWS := $(LANE)/views
+
+$(LANE)/views.stamp: $(LANE)/17_final.odb FORCE
+	$(call stamp,$@,$< $(LANE)/final.spef flow/vcp_lane/18_views.tcl flow/common/setup.tcl \
+	    constraints/vcp_lane_views.sdc constraints/vcp_lane_base.sdc)
+
+$(LANE_VIEWS)/vcp_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/vcp_lane_$(corner).lib) &: $(LANE)/views.stamp
+	$(foreach corner,SS TT FF,$(call pnr_run,flow/vcp_lane/18_views.tcl,$(LANE)/logs/18_views_$(corner).log,\
+	    $(LANE_ENV) VIEW_CORNER=$(corner) VIEW_DIR=$(LANE_VIEWS)) &&) true
+
+views-lane: $(LANE_VIEWS)/vcp_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/vcp_lane_$(corner).lib)
+
+# ----------------------------------------------------------------------------
 # Lane: checks
 # ----------------------------------------------------------------------------
 early-lane: $(LANE)/8_detail_place.def
@@ -126,3 +169,6 @@ check-lane-refuses:
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/vcp_top/top.mk
+include scripts/checks.mk
+
+-include ci.mk

@@ -1,0 +1,350 @@
+# ============================================================================
+# check_targets.tcl  Layout targets outside sign-off, one corner
+# ============================================================================
+#
+# Run by the layout tool from the project root. TARGET_LEVEL names the level,
+# TARGET_LAYOUT its .odb (or .def with the kit's LEF and TARGET_LEFS),
+# TARGET_SDC its constraints and TARGET_CORNER ss or ff. TARGET_LIBS adds
+# the Liberty of macros and blocks at that corner, TARGET_SPEF parasitics.
+
+# ----------------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------------
+# Pin sides: glob patterns of ports, each with the die edge it must lie on.
+set levels {
+    vcp_lane {
+        utilization_pct  {62.0 4.0}
+        aspect           {1.6 0.1}
+        top_layer        M5
+        hold_area_pct    8.0
+        pin_sides {
+            vtx_* north  clk_sc north  rst_sc_n north
+            * south
+        }
+    }
+    vcp_top {
+        aspect           {2.5 0.1}
+        top_layer        M7
+        hold_area_pct    10.0
+        pin_sides {
+            vtx[0-3]_* north  clk_sc[0-3] north
+            vtx[4-7]_* south  clk_sc[4-7] south
+            vfetch_* west  attr_* west
+            pb_* east  tdesc_* east  lite_* east  clk_core east  scan_clk east
+        }
+    }
+}
+set slvt_max_pct 35.0
+set insertion_max_ps {clk_core 600.0 clk_sc* 600.0 clk_cfg 420.0}
+set skew_max_ps      {clk_core 100.0 * 80.0}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+set misses 0
+proc verdict {name measured limit pass} {
+    global misses
+    if {!$pass} { incr misses }
+    puts [format "%-28s %14s %16s   %s" $name $measured $limit [expr {$pass ? "PASS" : "MISS"}]]
+}
+proc unmeasured {name reason} {
+    global misses
+    incr misses
+    puts [format "%-28s %14s %16s   MISS  not measurable: %s" $name - - $reason]
+}
+
+foreach name {TARGET_LEVEL TARGET_LAYOUT TARGET_SDC TARGET_CORNER PLATFORM_DIR} {
+    if {![info exists env($name)] || $env($name) eq ""} {
+        puts "targets: FAIL, $name is not set"
+        exit 1
+    }
+}
+set level  $env(TARGET_LEVEL)
+set corner $env(TARGET_CORNER)
+if {![dict exists $levels $level] || $corner ni {ss ff}} {
+    puts "targets: FAIL, no targets for level $level at corner $corner"
+    exit 1
+}
+set targets [dict get $levels $level]
+foreach path [list $env(TARGET_LAYOUT) $env(TARGET_SDC)] {
+    if {![file exists $path]} {
+        puts "targets: FAIL, no file $path"
+        exit 1
+    }
+}
+
+set platform $env(PLATFORM_DIR)
+set library [string toupper $corner]
+foreach vt {RVT LVT SLVT} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library}_nldm_*.lib]] 0]
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library}_nldm_*.lib.gz]] 0]
+    }
+}
+foreach path [expr {[info exists env(TARGET_LIBS)] ? $env(TARGET_LIBS) : ""}] { read_liberty $path }
+
+set layout $env(TARGET_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach path [expr {[info exists env(TARGET_LEFS)] ? $env(TARGET_LEFS) : ""}] { read_lef $path }
+    read_def $layout
+} else {
+    read_db $layout
+}
+read_sdc $env(TARGET_SDC)
+source $platform/setRC.tcl
+if {[info exists env(TARGET_SPEF)] && $env(TARGET_SPEF) ne ""} {
+    read_spef $env(TARGET_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "targets: $level at $corner from $layout"
+puts [format "%-28s %14s %16s   %s" target measured limit verdict]
+
+# ----------------------------------------------------------------------------
+# Cells and area
+# ----------------------------------------------------------------------------
+proc is_physical {master} { regexp {^(TAPCELL|FILLER|DECAP)} [$master getName] }
+proc area_um2 {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+set cells 0
+set slvt 0
+set cell_area 0.0
+set core_cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set core_cell_area [expr {$core_cell_area + [area_um2 $master]}]
+    if {[is_physical $master]} continue
+    incr cells
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {[dict exists $targets utilization_pct]} {
+    lassign [dict get $targets utilization_pct] goal tolerance
+    set utilization [expr {100.0 * $core_cell_area / $core_area}]
+    verdict utilization_pct [format %.2f $utilization] "$goal +- $tolerance" \
+        [expr {abs($utilization - $goal) <= $tolerance}]
+}
+lassign [dict get $targets aspect] goal tolerance
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict aspect [format %.3f $aspect] "$goal +- $tolerance" [expr {abs($aspect - $goal) <= $tolerance}]
+
+# ----------------------------------------------------------------------------
+# Pin sides and layers
+# ----------------------------------------------------------------------------
+set tech [ord::get_db_tech]
+set top_layer [dict get $targets top_layer]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set die [$block getDieArea]
+set wrong_side {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [$bterm getName]
+    regsub {\[[0-9]+\]$} $port {} base
+    set want ""
+    foreach {pattern side} [dict get $targets pin_sides] {
+        if {[string match $pattern $base]} {
+            set want $side
+            break
+        }
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level} { lappend high_pins $port }
+            set sides {}
+            if {[$box yMax] >= [$die yMax]} { lappend sides north }
+            if {[$box yMin] <= [$die yMin]} { lappend sides south }
+            if {[$box xMin] <= [$die xMin]} { lappend sides west }
+            if {[$box xMax] >= [$die xMax]} { lappend sides east }
+            if {$want ne "" && $want ni $sides} { lappend wrong_side "$port ([join $sides /])" }
+        }
+    }
+}
+verdict pins_off_side [llength $wrong_side] 0 [expr {![llength $wrong_side]}]
+foreach item [lrange $wrong_side 0 9] { puts "    off side: $item" }
+
+set high_wires 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { incr high_wires }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            incr high_wires
+            break
+        }
+    }
+}
+verdict "shapes_above_$top_layer" [expr {[llength $high_pins] + $high_wires}] 0 \
+    [expr {![llength $high_pins] && !$high_wires}]
+
+# ----------------------------------------------------------------------------
+# Threshold voltage
+# ----------------------------------------------------------------------------
+if {!$cells} {
+    unmeasured slvt_pct "no cells"
+} else {
+    set share [expr {100.0 * $slvt / $cells}]
+    verdict slvt_pct [format %.2f $share] "<= $slvt_max_pct" [expr {$share <= $slvt_max_pct}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# A clock has a tree once a buffer or inverter drives its register clock
+# pins; the clock muxes and gates of the RTL alone do not count.
+proc clock_pins {clock} {
+    set clock_name [get_name $clock]
+    if {[llength [get_ports -quiet scan_mode]]} {
+        catch { unset_case_analysis [get_ports scan_mode] }
+        set_case_analysis [expr {$clock_name eq "scan_clk"}] [get_ports scan_mode]
+    }
+    all_registers -clock $clock -clock_pins
+}
+
+proc has_tree {pins} {
+    global block
+    foreach pin $pins {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc limit_of {table name} {
+    foreach {pattern limit} $table {
+        if {[string match $pattern $name]} { return $limit }
+    }
+    return ""
+}
+
+set trees 1
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [clock_pins $clock]
+    if {![llength $pins]} {
+        unmeasured "insertion_$name" "no registers"
+        continue
+    }
+    if {![has_tree $pins]} {
+        set trees 0
+        unmeasured "insertion_$name" "no clock tree"
+        unmeasured "skew_$name" "no clock tree"
+        continue
+    }
+    set latest -1e9
+    set earliest 1e9
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+    }
+    set insertion_limit [limit_of $insertion_max_ps $name]
+    if {$insertion_limit ne ""} {
+        verdict "insertion_${name}_ps" [format %.1f $latest] "<= $insertion_limit" [expr {$latest <= $insertion_limit}]
+    } else {
+        puts [format "%-28s %14.1f %16s" "insertion_${name}_ps" $latest "no target"]
+    }
+    set skew_limit [limit_of $skew_max_ps $name]
+    set skew [expr {$latest - $earliest}]
+    verdict "skew_${name}_ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
+}
+if {[llength [get_ports -quiet scan_mode]]} { catch { unset_case_analysis [get_ports scan_mode] } }
+
+# ----------------------------------------------------------------------------
+# Hold buffers by cause
+# ----------------------------------------------------------------------------
+# The hold repair names its buffers hold<N>. A buffer takes the cause of the
+# shortest path through it: a crossing between clocks, a macro pin at either
+# end, a scan path (scan_en, scan_in or a scan input pin), or other.
+proc cause_of {inst} {
+    global block
+    set input [get_pins -quiet [$inst getName]/A]
+    if {![llength $input]} { return unknown }
+    set paths [find_timing_paths -through $input -path_delay min -group_path_count 1]
+    if {![llength $paths]} { return unknown }
+    set path [lindex $paths 0]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
+        return crossing
+    }
+    foreach pin [list $start $end] {
+        set owner [$block findInst [file dirname $pin]]
+        if {$owner ne "NULL" && [[$owner getMaster] isBlock]} { return macro }
+    }
+    if {$start in {scan_en scan_in} || [file tail $end] in {SI SE}} {
+        return scan
+    }
+    return other
+}
+
+set by_cause [dict create crossing 0.0 macro 0.0 scan 0.0 other 0.0 unknown 0.0]
+set counts [dict create crossing 0 macro 0 scan 0 other 0 unknown 0]
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set cause [cause_of $inst]
+    dict set by_cause $cause [expr {[dict get $by_cause $cause] + [area_um2 [$inst getMaster]]}]
+    dict incr counts $cause
+}
+if {!$trees} {
+    unmeasured hold_area_pct "no clock tree, so no hold repair"
+} else {
+    set total 0.0
+    foreach cause {crossing macro scan other unknown} {
+        set area [dict get $by_cause $cause]
+        set total [expr {$total + $area}]
+        puts [format "%-28s %14s %16s" "  hold_$cause" "[dict get $counts $cause] cells" [format "%.2f um2" $area]]
+    }
+    set limit [dict get $targets hold_area_pct]
+    set share [expr {$cell_area > 0 ? 100.0 * $total / $cell_area : 0.0}]
+    verdict hold_area_pct [format %.2f $share] "< $limit" [expr {$cell_area > 0 && $share < $limit}]
+    if {[dict get $counts unknown]} {
+        unmeasured hold_cause "[dict get $counts unknown] hold buffers on no timed path"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$misses} {
+    puts "targets: FAIL, $misses misses at $corner"
+    exit 1
+}
+puts "targets: PASS at $corner"
+exit 0

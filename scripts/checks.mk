@@ -1,0 +1,148 @@
+# ============================================================================
+# checks.mk  Scan shift, reset and layout target checks
+# ============================================================================
+
+include tools/checks.mk
+
+.PHONY: scan-lane scan-top scan-lane-refuses reset-lane reset-top reset-lane-refuses \
+        targets-lane targets-top targets-lane-refuses checks-lane
+
+CHECKS     ?= $(BUILD_DIR)/checks
+export PYTHONDONTWRITEBYTECODE := 1
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+              $(PLATFORM_DIR)/verilog/stdcell/empty.v
+LANES      := 0 1 2 3 4 5 6 7
+
+# The checks read what the layout flow left in the build folder and build
+# nothing themselves, so a missing netlist or layout fails the check.
+SCAN_LANE_NETLIST  ?= $(BUILD_DIR)/vcp_lane/8_detail_place.v
+SCAN_TOP_NETLIST   ?= $(BUILD_DIR)/vcp_top/8_detail_place.v
+RESET_LANE_NETLIST ?= $(BUILD_DIR)/vcp_lane/synth/netlist.v
+TARGET_LANE_LAYOUT ?= $(BUILD_DIR)/vcp_lane/8_detail_place.odb
+TARGET_TOP_LAYOUT  ?= $(BUILD_DIR)/vcp_top/8_detail_place.odb
+
+checks-lane: scan-lane reset-lane targets-lane
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Shift mode with every reset released; the clock muxes select scan_clk.
+LANE_SHIFT := scan_mode=1 scan_en=1 rst_sc_n=1 rst_core_n=1
+TOP_SHIFT  := scan_mode=1 scan_en=1 rst_core_n=1 rst_cfg_n=1 $(foreach lane,$(LANES),rst_sc$(lane)_n=1)
+
+# $(call scan_shift,DIR,LEVEL,SETTINGS,NETLISTS): the chains' trace, then the
+# shift; the simulator's exit 124 is the time-out.
+scan_shift = rm -rf $(1) && mkdir -p $(1) \
+	&& python3 scripts/scan_chains.py --top $(2) --out $(1) $(addprefix --set ,$(3)) $(4) | tee $(1)/chains.txt \
+	&& printf '%s\n' $(abspath $(KIT_MODELS)) +incdir+$(abspath $(1)) $(abspath scripts/scan_shift_tb.sv) \
+	    | cat $(1)/netlists.f - > $(1)/files.f \
+	&& { $(call check_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || { echo "simulator exit $$?"; false; }; } \
+	&& grep '^scan shift: PASS' $(1)/sim.log
+
+scan-lane:
+	@$(call scan_shift,$(CHECKS)/scan_lane,vcp_lane,$(LANE_SHIFT),$(SCAN_LANE_NETLIST)) \
+	    || { tail -12 $(CHECKS)/scan_lane/sim.log 2>/dev/null; echo "scan-lane: FAIL"; exit 1; }
+
+scan-top:
+	@$(call scan_shift,$(CHECKS)/scan_top,vcp_top,$(TOP_SHIFT),$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)) \
+	    || { tail -12 $(CHECKS)/scan_top/sim.log 2>/dev/null; echo "scan-top: FAIL"; exit 1; }
+
+# Two broken copies of the lane netlist: swapped scan inputs must stop the
+# trace, and a scan enable tied low must fail the shift.
+scan-lane-refuses:
+	@mkdir -p $(CHECKS)/scan_bad
+	@python3 scripts/scan_break.py swap $(SCAN_LANE_NETLIST) $(CHECKS)/scan_bad/swap.v
+	@if ( $(call scan_shift,$(CHECKS)/scan_bad/swap,vcp_lane,$(LANE_SHIFT),$(CHECKS)/scan_bad/swap.v) ) \
+	    > $(CHECKS)/scan_bad/swap.log 2>&1; then echo "scan-lane-refuses: swapped scan inputs passed"; exit 1; fi
+	@grep -E 'loops|on no chain|feeds' $(CHECKS)/scan_bad/swap.log \
+	    || { echo "scan-lane-refuses: the trace failed for another reason"; tail -5 $(CHECKS)/scan_bad/swap.log; exit 1; }
+	@python3 scripts/scan_break.py enable $(SCAN_LANE_NETLIST) $(CHECKS)/scan_bad/enable.v
+	@if ( $(call scan_shift,$(CHECKS)/scan_bad/enable,vcp_lane,$(LANE_SHIFT),$(CHECKS)/scan_bad/enable.v) ) \
+	    > $(CHECKS)/scan_bad/enable.log 2>&1; then echo "scan-lane-refuses: a scan enable tied low passed"; exit 1; fi
+	@grep -m2 '^MISMATCH' $(CHECKS)/scan_bad/enable/sim.log \
+	    || { echo "scan-lane-refuses: the shift failed without a mismatch"; tail -5 $(CHECKS)/scan_bad/enable.log; exit 1; }
+	@echo "scan-lane-refuses: both broken chains refused"
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# Clock half periods in ps; scan_clk stays low in the functional mode.
+LANE_RESET := --clock clk_sc=400 --clock clk_core=469 --reset rst_sc_n --reset rst_core_n \
+              $(addprefix --check ,vtx_ready tri_valid tri_reset cfg_ready cnt_value)
+TOP_RESET  := --clock clk_core=469 $(foreach lane,$(LANES),--clock clk_sc$(lane)=400 --reset rst_sc$(lane)_n) \
+              --reset rst_core_n --reset rst_cfg_n \
+              $(addprefix --check ,$(foreach lane,$(LANES),vtx$(lane)_ready) vfetch_valid attr_ready \
+                  pb_awvalid pb_wvalid pb_bready tdesc_valid lite_awready lite_wready lite_bvalid \
+                  lite_arready lite_rvalid lite_phase)
+TOP_MODELS := $(wildcard rtl/models/*.sv)
+
+# $(call reset_run,DIR,LEVEL,ARGUMENTS,SOURCES)
+reset_run = rm -rf $(1) && mkdir -p $(1) \
+	&& python3 scripts/reset_bench.py --top $(2) --out $(1) $(3) $(4) \
+	&& printf '%s\n' $(abspath $(KIT_MODELS)) | cat - $(1)/sources.f > $(1)/files.f \
+	&& { $(call check_sim,$(1)/files.f,reset_tb,$(1)/sim.log) || { echo "simulator exit $$?"; false; }; }; \
+	sed -n '/^output/,/^reset check/p' $(1)/sim.log; grep -q '^reset check: PASS' $(1)/sim.log
+
+reset-lane:
+	@$(call reset_run,$(CHECKS)/reset_lane_rtl,vcp_lane,$(LANE_RESET),$(LANE_RTL_FILES)) \
+	    || { echo "reset-lane: FAIL on the RTL"; exit 1; }
+	@$(call reset_run,$(CHECKS)/reset_lane_netlist,vcp_lane,$(LANE_RESET),$(RESET_LANE_NETLIST)) \
+	    || { echo "reset-lane: FAIL on the netlist"; exit 1; }
+
+reset-top:
+	@$(call reset_run,$(CHECKS)/reset_top_rtl,vcp_top,$(TOP_RESET),$(TOP_RTL_FILES) $(TOP_MODELS)) \
+	    || { echo "reset-top: FAIL on the RTL"; exit 1; }
+
+# The lane RTL with the reset of tri_valid taken out must fail.
+reset-lane-refuses:
+	@rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad
+	@cp -r rtl $(CHECKS)/reset_bad/
+	@patch -d $(CHECKS)/reset_bad -p1 --quiet < tests/cases/lane_reset_removed/vcp_lane_queue.patch
+	@if ( $(call reset_run,$(CHECKS)/reset_bad/run,vcp_lane,$(LANE_RESET),$(addprefix $(CHECKS)/reset_bad/,$(LANE_RTL_FILES))) ) \
+	    > $(CHECKS)/reset_bad/run.log 2>&1; then echo "reset-lane-refuses: a register without reset passed"; exit 1; fi
+	@grep -E '^tri_valid +[1-9]' $(CHECKS)/reset_bad/run.log \
+	    || { echo "reset-lane-refuses: failed, but not on tri_valid"; tail -5 $(CHECKS)/reset_bad/run.log; exit 1; }
+	@echo "reset-lane-refuses: the lane without the tri_valid reset refused"
+
+# ----------------------------------------------------------------------------
+# Layout targets
+# ----------------------------------------------------------------------------
+# The SRAMs have one typical view, read at both corners, so the top's clock
+# figures at its macros are estimates.
+TOP_MEMORIES := fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+TOP_LIBS_ss  := $(BUILD_DIR)/vcp_lane/vcp_lane_ss.lib \
+                $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+TOP_LIBS_ff  := $(BUILD_DIR)/vcp_lane/vcp_lane_ff.lib \
+                $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# $(call targets_run,LEVEL,LAYOUT,SDC,LIBS_SS,LIBS_FF): both corners, failing
+# if either misses or ends without a verdict.
+define targets_run
+	@mkdir -p $(CHECKS)/targets
+	@status=0; for corner in ss ff; do \
+	    log=$(CHECKS)/targets/$(1)_$$corner.log; \
+	    libs="$(4)"; [ $$corner = ff ] && libs="$(5)"; \
+	    $(call check_pnr,scripts/check_targets.tcl,$$log,TARGET_LEVEL=$(1) TARGET_LAYOUT=$(2) TARGET_SDC=$(3) \
+	        TARGET_CORNER=$$corner TARGET_LIBS="$$libs" PLATFORM_DIR=$(PLATFORM_DIR)) || status=1; \
+	    sed -n '/^targets:/,$$p' $$log | grep -v '^\['; \
+	    grep -q '^targets: PASS' $$log || { status=1; grep -q '^targets: FAIL' $$log || tail -5 $$log; }; \
+	done; exit $$status
+endef
+
+targets-lane:
+	$(call targets_run,vcp_lane,$(TARGET_LANE_LAYOUT),constraints/vcp_lane.sdc,,)
+
+targets-top:
+	$(call targets_run,vcp_top,$(TARGET_TOP_LAYOUT),constraints/vcp_top_func.sdc,$(TOP_LIBS_ss),$(TOP_LIBS_ff))
+
+# The placed lane with every cell made SLVT must miss the SLVT share.
+targets-lane-refuses:
+	@mkdir -p $(CHECKS)/targets_bad
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/{/ TAPCELL/!s/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /}' $(TARGET_LANE_LAYOUT:.odb=.def) \
+	    > $(CHECKS)/targets_bad/lane_slvt.def
+	@$(call check_pnr,scripts/check_targets.tcl,$(CHECKS)/targets_bad/lane_slvt.log,TARGET_LEVEL=vcp_lane \
+	    TARGET_LAYOUT=$(CHECKS)/targets_bad/lane_slvt.def TARGET_SDC=constraints/vcp_lane.sdc TARGET_CORNER=ss \
+	    PLATFORM_DIR=$(PLATFORM_DIR)) && { echo "targets-lane-refuses: an all-SLVT lane passed"; exit 1; } || true
+	@grep -E '^slvt_pct .*MISS' $(CHECKS)/targets_bad/lane_slvt.log \
+	    || { echo "targets-lane-refuses: failed, but not on the SLVT share"; tail -5 $(CHECKS)/targets_bad/lane_slvt.log; exit 1; }
+	@echo "targets-lane-refuses: the all-SLVT lane refused"
