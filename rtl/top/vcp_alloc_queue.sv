@@ -42,6 +42,7 @@ module vcp_alloc_queue (
 
     input  logic [2:0]            inflight,
     output logic                  room,
+    output logic                  room_ahead,
     output logic                  empty
 );
 
@@ -97,6 +98,8 @@ module vcp_alloc_queue (
     logic                 opened;
     logic                 closed;
     logic [11:0]          window_beats;
+    logic                 enable_q;
+    logic [1:0]           beats_m1_q;
 
     // ------------------------------------------------------------------------
     // Entries, one per triangle or idle flush that has items
@@ -220,14 +223,26 @@ module vcp_alloc_queue (
 
     assign vid_bank = vid_window[0];
 
+    // Controls, registered once more beside their users
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            enable_q <= 1'b0;
+            beats_m1_q <= 2'd0;
+        end else begin
+            enable_q <= enable;
+            beats_m1_q <= beats_m1;
+        end
+    end
+
     // B is taken as the open item goes, which is when the window opens
-    assign vid_beats_m1 = beats_m1;
+    assign vid_beats_m1 = beats_m1_q;
 
     // A window opens only while enabled, once the fetch has read its bank
-    assign vid_valid = staged & ((vid_kind != KIND_OPEN) | (enable & bank_free[vid_bank]));
+    assign vid_valid = staged & ((vid_kind != KIND_OPEN) | (enable_q & bank_free[vid_bank]));
 
     assign count_next = count + 4'(push) - 4'(pop);
     assign room = ({1'b0, count_next} + {2'b00, inflight} + 5'd1) <= 5'(DEPTH);
+    assign room_ahead = ({1'b0, count_next} + {2'b00, inflight} + 5'd4) <= 5'(DEPTH);
     assign empty = (count == 4'd0) & ~staged;
 
     // ------------------------------------------------------------------------

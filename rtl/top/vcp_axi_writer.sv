@@ -31,8 +31,9 @@ module vcp_axi_writer (
     input  logic [15:0]  pblk_number,
     input  logic [3:0]   pblk_window,
     input  logic         pblk_last,
+    input  logic         pblk_urgent,
     input  logic         pbeat_valid,
-    output logic         pbeat_ready,
+    output logic         pbeat_credit,
     input  logic [255:0] pbeat_data,
     input  logic         pbeat_last,
 
@@ -73,6 +74,8 @@ module vcp_axi_writer (
     logic [28:0] head_address;
     logic [15:0] next_head;
     logic        ring_room;
+    logic [15:0] ring_spare;
+    logic [15:0] head_lead;
     logic        ring_stale;
     logic        ring_ok;
     logic        block_start;
@@ -88,6 +91,7 @@ module vcp_axi_writer (
             ring_head <= 16'd0;
             head_address <= 29'd0;
             ring_room <= 1'b0;
+            ring_spare <= 16'd0;
             ring_stale <= 1'b1;
         end else begin
             if (win_open) begin
@@ -99,11 +103,16 @@ module vcp_axi_writer (
             end
             head_address <= base_shadow + {13'd0, ring_head};
             ring_room <= (size_shadow >= 16'd2) & (next_head != ring_tail_copy);
+            ring_spare <= size_shadow - 16'd2 - head_lead;
             ring_stale <= block_start | win_open;
         end
     end
 
     assign ring_ok = ring_room & ~ring_stale;
+
+    // Slots in use, head to tail
+    assign head_lead = (ring_head >= ring_tail_copy) ? ring_head - ring_tail_copy
+                                                     : ring_head + size_shadow - ring_tail_copy;
 
     // ------------------------------------------------------------------------
     // Output queues: room
@@ -148,30 +157,89 @@ module vcp_axi_writer (
     logic        primitive_started;
     logic [28:0] primitive_slot;
     logic [4:0]  primitive_beat;
-    logic        primitive_take;
     logic [15:0] started_blocks;
     logic [15:0] next_number;
     logic [15:0] needed_distance;
     logic        needed_started;
 
     assign pblk_ready = ~primitive_valid;
-    assign pbeat_ready = primitive_take;
 
-    // The vertex block that a primitive block needs must hold its slot
-    // first. Otherwise a small ring can fill with primitive blocks that all
-    // wait for a vertex block that finds no slot. The test is registered and
-    // may lag a vertex block start by one cycle, which only delays.
+    // ------------------------------------------------------------------------
+    // Primitive beat queue
+    // ------------------------------------------------------------------------
+    // The primitive blocks push a beat for every credit they hold, so the
+    // queue is never full. A credit goes back once the beat's data has been
+    // copied into the W queue, the cycle after its burst decision.
+    localparam int BEAT_DEPTH = 4;
+
+    logic [255:0] beat_data [BEAT_DEPTH];
+    logic [3:0]   beat_last;
+    logic [1:0]   beat_read;
+    logic [1:0]   beat_write;
+    logic [2:0]   beat_count;
+    logic         beat_head_last;
+    logic [1:0]   w_pending_beat;
+
+    for (genvar entry = 0; entry < BEAT_DEPTH; entry++) begin : g_beat_entry
+        logic         load;
+        logic         entry_clk;
+        logic [255:0] data;
+
+        assign load = pbeat_valid & (beat_write == 2'(entry));
+
+        vcp_icg u_icg (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            data <= pbeat_data;
+        end
+
+        assign beat_data[entry] = data;
+
+        always_ff @(posedge clk) begin
+            if (load) begin
+                beat_last[entry] <= pbeat_last;
+            end
+        end
+    end
+
+    assign beat_head_last = beat_last[beat_read];
+
+    // A primitive block starts once the vertex block that it needs holds its
+    // slot. When the primitive buffers hold the merge back it may start
+    // earlier, while the ring keeps a free slot for that vertex block and
+    // each one before it that has not started. Waiting always would hold a
+    // window's primitive blocks until its last, partial vertex block is
+    // written at the close, more than the primitive buffers hold.
+    // Both tests are registered and may lag a start by one cycle, which
+    // only delays.
+    logic [15:0] missing_blocks;
+    logic [15:0] missing_seen;
+    logic        needed_waiting;
+    logic        slots_kept;
+
     assign started_blocks = vertex_number + {15'd0, vertex_started};
     assign next_number = (pblk_valid & pblk_ready) ? pblk_number : primitive_number;
     assign needed_distance = started_blocks - next_number;
+    assign missing_blocks = 16'd1 - needed_distance;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             needed_started <= 1'b0;
+            needed_waiting <= 1'b0;
+            missing_seen <= 16'd0;
         end else begin
             needed_started <= (needed_distance != 16'd0) & ~needed_distance[15];
+            needed_waiting <= (needed_distance[15] | (needed_distance == 16'd0)) & (missing_blocks <= 16'd16);
+            missing_seen <= missing_blocks;
         end
     end
+
+    assign slots_kept = pblk_urgent & needed_waiting & ~ring_spare[15] & (ring_spare >= missing_seen);
 
     always_ff @(posedge clk) begin
         if (pblk_valid && pblk_ready) begin
@@ -195,10 +263,11 @@ module vcp_axi_writer (
 
     assign common_room = w_room & aw_room & burst_room & ~stream_active;
 
-    // Primitive beats go first. Their rate is set by the primitive buffers,
-    // so vertex bursts take the cycles between them.
-    assign primitive_go = common_room & primitive_valid & pbeat_valid & ~primitive_take
-                        & (primitive_started | (ring_ok & primitive_room & needed_started));
+    // Primitive beats go first, as one-beat bursts, and the queue lets
+    // several of them follow one vertex burst. Their rate is set by the
+    // primitive buffers, so vertex bursts take the cycles between them.
+    assign primitive_go = common_room & primitive_valid & (beat_count != 3'd0)
+                        & (primitive_started | (ring_ok & primitive_room & (needed_started | slots_kept)));
     assign vertex_go = common_room & ~primitive_go & done_valid
                      & (vertex_started | (ring_ok & vertex_room));
 
@@ -230,7 +299,10 @@ module vcp_axi_writer (
             primitive_valid <= 1'b0;
             primitive_started <= 1'b0;
             primitive_beat <= 5'd0;
-            primitive_take <= 1'b0;
+            beat_read <= 2'd0;
+            beat_write <= 2'd0;
+            beat_count <= 3'd0;
+            pbeat_credit <= 1'b0;
         end else begin
             if (vertex_block_start) begin
                 vertex_started <= 1'b1;
@@ -265,14 +337,19 @@ module vcp_axi_writer (
                 primitive_slot <= head_address;
             end
 
-            primitive_take <= primitive_go;
             if (primitive_go) begin
                 primitive_beat <= primitive_beat + 5'd1;
+                beat_read <= beat_read + 2'd1;
             end
-            if (primitive_take && pbeat_last) begin
+            if (primitive_go && beat_head_last) begin
                 primitive_valid <= 1'b0;
                 primitive_started <= 1'b0;
             end
+            if (pbeat_valid) begin
+                beat_write <= beat_write + 2'd1;
+            end
+            beat_count <= beat_count + 3'(pbeat_valid) - 3'(primitive_go);
+            pbeat_credit <= w_pending & w_pending_primitive;
         end
     end
 
@@ -286,18 +363,19 @@ module vcp_axi_writer (
     assign vertex_window = done_window;
     assign vertex_last = done_last;
 
-    // pbeat_last is valid with the offered beat, before it is taken
     assign burst_push = primitive_go | vertex_go;
     assign burst_vertex = vertex_go;
-    assign burst_block_end = vertex_go ? burst_is_end : pbeat_last;
+    assign burst_block_end = vertex_go ? burst_is_end : beat_head_last;
 
     // ------------------------------------------------------------------------
-    // AW queue
+    // AW queue: the output register and one entry behind it
     // ------------------------------------------------------------------------
-    logic [38:0] aw_entry [2];
-    logic        aw_read;
-    logic        aw_write;
+    logic [38:0] aw_push_entry;
+    logic [38:0] aw_held;
+    logic [38:0] aw_out;
+    logic        aw_held_valid;
     logic        aw_pop;
+    logic        aw_out_free;
     logic [28:0] burst_slot;
     logic [5:0]  burst_offset;
 
@@ -305,42 +383,71 @@ module vcp_axi_writer (
     assign burst_slot = primitive_go ? (primitive_started ? primitive_slot : head_address)
                                      : (vertex_started ? vertex_slot : head_address);
     assign burst_offset = primitive_go ? {1'b0, primitive_beat} : {vertex_burst, 4'd0};
+    assign aw_push_entry = {burst_slot, burst_offset, primitive_go ? 4'd0 : burst_length_m1};
     assign aw_pop = pb_awvalid & pb_awready;
+    assign aw_out_free = ~pb_awvalid | pb_awready;
+    assign aw_count = 2'(pb_awvalid) + 2'(aw_held_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            aw_read <= 1'b0;
-            aw_write <= 1'b0;
-            aw_count <= 2'd0;
+            pb_awvalid <= 1'b0;
+            aw_held_valid <= 1'b0;
         end else begin
-            aw_read <= aw_read ^ aw_pop;
-            aw_write <= aw_write ^ burst_push;
-            aw_count <= aw_count + {1'b0, burst_push} - {1'b0, aw_pop};
+            if (aw_out_free) begin
+                pb_awvalid <= aw_held_valid | burst_push;
+                aw_held_valid <= aw_held_valid & burst_push;
+            end else if (burst_push) begin
+                aw_held_valid <= 1'b1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (burst_push) begin
-            aw_entry[aw_write] <= {burst_slot, burst_offset, primitive_go ? 4'd0 : burst_length_m1};
+        if (aw_out_free) begin
+            if (aw_held_valid) begin
+                aw_out <= aw_held;
+            end else if (burst_push) begin
+                aw_out <= aw_push_entry;
+            end
+        end
+        if (burst_push && !(aw_out_free && !aw_held_valid)) begin
+            aw_held <= aw_push_entry;
         end
     end
 
-    assign pb_awvalid = aw_count != 2'd0;
-    assign pb_awaddr = {aw_entry[aw_read][38:4], 5'd0};
-    assign pb_awlen = {4'd0, aw_entry[aw_read][3:0]};
+    assign pb_awaddr = {aw_out[38:4], 5'd0};
+    assign pb_awlen = {4'd0, aw_out[3:0]};
 
     // ------------------------------------------------------------------------
-    // W queue
+    // W queue: the output register and two entries behind it
     // ------------------------------------------------------------------------
-    localparam int W_DEPTH = 3;
-
-    logic [255:0] w_data [W_DEPTH];
-    logic [2:0]   w_last;
-    logic [1:0]   w_read;
-    logic [1:0]   w_write;
+    // A beat is decided a cycle before its data arrives (SRAM read latency).
+    // pb_wvalid is held low until the AW of the head beat's burst has been
+    // accepted.
+    logic [255:0] w_held_data [2];
+    logic [1:0]   w_held_last;
+    logic         w_held_read;
+    logic         w_held_write;
+    logic [1:0]   w_held_count;
+    logic         w_head_valid;
+    logic         w_head_free;
+    logic         w_head_load;
     logic         w_pop;
-    logic [5:0]   aw_ahead;
     logic         w_burst_done;
+    logic [5:0]   aw_ahead;
+    logic [5:0]   aw_ahead_next;
+    logic [255:0] w_in_data;
+    logic         w_to_held;
+    logic         w_head_clk;
+
+    assign w_in_data = w_pending_primitive ? beat_data[w_pending_beat] : drain_data;
+    assign w_pop = pb_wvalid & pb_wready;
+    assign w_burst_done = w_pop & pb_wlast;
+    assign w_head_free = ~w_head_valid | w_pop;
+    assign w_head_load = w_head_free & ((w_held_count != 2'd0) | w_pending);
+    assign w_to_held = w_pending & ~(w_head_free & (w_held_count == 2'd0));
+    assign w_count = 2'(w_head_valid) + w_held_count;
+    assign aw_ahead_next = aw_ahead + 6'(aw_pop) - 6'(w_burst_done);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -353,16 +460,17 @@ module vcp_axi_writer (
     always_ff @(posedge clk) begin
         if (drain_read || primitive_go) begin
             w_pending_primitive <= primitive_go;
+            w_pending_beat <= beat_read;
             w_pending_last <= primitive_go | (stream_beat ? stream_left == 4'd1 : burst_length_m1 == 4'd0);
         end
     end
 
-    for (genvar entry = 0; entry < W_DEPTH; entry++) begin : g_w_entry
+    for (genvar entry = 0; entry < 2; entry++) begin : g_w_entry
         logic         load;
         logic         entry_clk;
         logic [255:0] data;
 
-        assign load = w_pending & (w_write == entry[1:0]);
+        assign load = w_to_held & (w_held_write == entry[0]);
 
         vcp_icg u_icg (
             .clk         (clk),
@@ -372,40 +480,56 @@ module vcp_axi_writer (
         );
 
         always_ff @(posedge entry_clk) begin
-            data <= w_pending_primitive ? pbeat_data : drain_data;
+            data <= w_in_data;
         end
 
-        assign w_data[entry] = data;
+        assign w_held_data[entry] = data;
 
         always_ff @(posedge clk) begin
             if (load) begin
-                w_last[entry] <= w_pending_last;
+                w_held_last[entry] <= w_pending_last;
             end
         end
     end
 
-    // W beats wait for the AW of their burst to be accepted
-    assign pb_wvalid = (w_count != 2'd0) & (aw_ahead != 6'd0);
-    assign pb_wdata = w_data[w_read];
-    assign pb_wlast = w_last[w_read];
-    assign w_pop = pb_wvalid & pb_wready;
-    assign w_burst_done = w_pop & pb_wlast;
+    vcp_icg u_icg_w_head (
+        .clk         (clk),
+        .enable      (w_head_load),
+        .test_enable (scan_en),
+        .gated_clk   (w_head_clk)
+    );
+
+    always_ff @(posedge w_head_clk) begin
+        pb_wdata <= (w_held_count != 2'd0) ? w_held_data[w_held_read] : w_in_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (w_head_load) begin
+            pb_wlast <= (w_held_count != 2'd0) ? w_held_last[w_held_read] : w_pending_last;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            w_read <= 2'd0;
-            w_write <= 2'd0;
-            w_count <= 2'd0;
+            w_head_valid <= 1'b0;
+            pb_wvalid <= 1'b0;
+            w_held_read <= 1'b0;
+            w_held_write <= 1'b0;
+            w_held_count <= 2'd0;
             aw_ahead <= 6'd0;
         end else begin
-            if (w_pop) begin
-                w_read <= (w_read == 2'd2) ? 2'd0 : w_read + 2'd1;
+            if (w_head_free) begin
+                w_head_valid <= w_head_load;
             end
-            if (w_pending) begin
-                w_write <= (w_write == 2'd2) ? 2'd0 : w_write + 2'd1;
+            pb_wvalid <= (w_head_free ? w_head_load : w_head_valid) & (aw_ahead_next != 6'd0);
+            if (w_head_free && (w_held_count != 2'd0)) begin
+                w_held_read <= ~w_held_read;
             end
-            w_count <= w_count + {1'b0, w_pending} - {1'b0, w_pop};
-            aw_ahead <= aw_ahead + {5'd0, aw_pop} - {5'd0, w_burst_done};
+            if (w_to_held) begin
+                w_held_write <= ~w_held_write;
+            end
+            w_held_count <= w_held_count + 2'(w_to_held) - 2'(w_head_free & (w_held_count != 2'd0));
+            aw_ahead <= aw_ahead_next;
         end
     end
 
@@ -413,7 +537,7 @@ module vcp_axi_writer (
     // Status
     // ------------------------------------------------------------------------
     assign ring_full = ~ring_room & ((done_valid & ~vertex_started) | (primitive_valid & ~primitive_started));
-    assign writer_idle = ~done_valid & ~primitive_valid & ~primitive_take & ~w_pending
+    assign writer_idle = ~done_valid & ~primitive_valid & (beat_count == 3'd0) & ~w_pending
                        & (w_count == 2'd0) & (aw_count == 2'd0);
 
     // ------------------------------------------------------------------------
@@ -421,10 +545,11 @@ module vcp_axi_writer (
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            primitive_beat_offered: assert (!(primitive_take && !pbeat_valid));
-            w_no_overflow: assert (!(w_pending && (w_count == 2'd3) && !w_pop));
+            beat_queue_overflow: assert (!(pbeat_valid && (beat_count == 3'(BEAT_DEPTH))));
+            w_no_overflow: assert (!(w_to_held && (w_held_count == 2'd2) && !(w_head_free && (w_held_count != 2'd0))));
             aw_no_overflow: assert (!(burst_push && (aw_count == 2'd2)));
-            primitive_beats_in_block: assert (!(primitive_go && (primitive_beat == 5'd31) && !pbeat_last));
+            primitive_beats_in_block: assert (!(primitive_go && (primitive_beat == 5'd31) && !beat_head_last));
+            w_waits_for_aw: assert (!(pb_wvalid && (aw_ahead == 6'd0)));
         end
     end
 

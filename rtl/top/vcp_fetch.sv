@@ -99,14 +99,26 @@ module vcp_fetch (
     // The vertex block under a new beat may land once the block two before
     // it in the same buffer has landed, so at most two blocks are open. Both
     // tests are registered for the block_number of the next cycle. They lag
-    // land_pointer by a cycle, which only delays an issue.
+    // land_seen by a cycle, which only delays an issue.
     logic        block_step;
     logic        distance_above_minus_one;
     logic        distance_above_zero;
     logic        distance_above_one;
 
+    // land_pointer comes from beside the attribute buffers and is taken
+    // through a register first, which delays an issue by one more cycle.
+    logic [15:0] land_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            land_seen <= 16'd0;
+        end else begin
+            land_seen <= land_pointer;
+        end
+    end
+
     assign block_step = finish | (issue & crosses_block);
-    assign land_distance = land_pointer - block_number;
+    assign land_distance = land_seen - block_number;
     assign distance_above_minus_one = ~land_distance[15] | (land_distance == 16'hFFFF);
     assign distance_above_zero = ~land_distance[15];
     assign distance_above_one = ~land_distance[15] & (land_distance != 16'd0);
@@ -236,7 +248,10 @@ module vcp_fetch (
     logic        queue_pop;
     logic [1:0]  push_count;
 
-    assign queue_pop = vfetch_valid & vfetch_ready;
+    logic        out_free;
+
+    assign out_free = ~vfetch_valid | vfetch_ready;
+    assign queue_pop = out_free & (queue_count != 3'd0);
     assign push_count = stage_valid ? (stage_two ? 2'd2 : 2'd1) : 2'd0;
 
     always_ff @(posedge clk) begin
@@ -260,10 +275,22 @@ module vcp_fetch (
         end
     end
 
-    assign vfetch_valid = queue_count != 3'd0;
-    assign {vfetch_id, vfetch_tag} = queue_entry[queue_read];
+    // Output register, refilled from the queue as it empties
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            vfetch_valid <= 1'b0;
+        end else if (out_free) begin
+            vfetch_valid <= queue_count != 3'd0;
+        end
+    end
 
-    assign fetch_idle = ~window_active & ~stage_valid & (queue_count == 3'd0);
+    always_ff @(posedge clk) begin
+        if (queue_pop) begin
+            {vfetch_id, vfetch_tag} <= queue_entry[queue_read];
+        end
+    end
+
+    assign fetch_idle = ~window_active & ~stage_valid & (queue_count == 3'd0) & ~vfetch_valid;
 
     // ------------------------------------------------------------------------
     // Checks

@@ -42,8 +42,9 @@ module vcp_front (
     output logic [15:0]           pblk_number,
     output logic [3:0]            pblk_window,
     output logic                  pblk_last,
+    output logic                  pblk_urgent,
     output logic                  pbeat_valid,
-    input  logic                  pbeat_ready,
+    input  logic                  pbeat_credit,
     output logic [255:0]          pbeat_data,
     output logic                  pbeat_last
 );
@@ -54,6 +55,7 @@ module vcp_front (
     logic               merge_valid;
     logic [132:0]       merge_triangle;
     logic               merge_busy;
+    logic               merge_empty;
     logic               accepted;
     logic               taken_triangle;
     logic               remap_open;
@@ -77,10 +79,13 @@ module vcp_front (
     logic               info_pop;
 
     logic               queue_room;
+    logic               queue_room_ahead;
     logic               queue_empty;
     logic               alloc_room;
+    logic               alloc_room_ahead;
     logic               alloc_empty;
     logic               prim_room;
+    logic               prim_room_ahead;
     logic               prim_empty;
 
     // ------------------------------------------------------------------------
@@ -99,9 +104,11 @@ module vcp_front (
         .check_valid     (check_valid),
         .inflight        (inflight),
         .room            (queue_room & alloc_room & prim_room),
+        .room_ahead      (queue_room_ahead & alloc_room_ahead & prim_room_ahead),
         .merge_valid     (merge_valid),
         .merge_triangle  (merge_triangle),
         .merge_busy      (merge_busy),
+        .merge_empty     (merge_empty),
         .accepted        (accepted),
         .taken_triangle  (taken_triangle),
         .halted          (front_halted),
@@ -136,6 +143,7 @@ module vcp_front (
         .issue_window      (issue_window),
         .inflight          (inflight),
         .queue_room        (queue_room),
+        .queue_room_ahead  (queue_room_ahead),
         .queue_empty       (queue_empty)
     );
 
@@ -176,6 +184,7 @@ module vcp_front (
         .info_pop          (info_pop),
         .inflight          (inflight),
         .room              (alloc_room),
+        .room_ahead        (alloc_room_ahead),
         .empty             (alloc_empty)
     );
 
@@ -202,24 +211,26 @@ module vcp_front (
         .pblk_number      (pblk_number),
         .pblk_window      (pblk_window),
         .pblk_last        (pblk_last),
+        .pblk_urgent      (pblk_urgent),
         .pbeat_valid      (pbeat_valid),
-        .pbeat_ready      (pbeat_ready),
+        .pbeat_credit     (pbeat_credit),
         .pbeat_data       (pbeat_data),
         .pbeat_last       (pbeat_last),
         .inflight         (inflight),
         .room             (prim_room),
+        .room_ahead       (prim_room_ahead),
         .empty            (prim_empty)
     );
 
-    assign front_idle = ~merge_busy & ~lookup_valid & ~check_valid & ~issue_valid
+    assign front_idle = merge_empty & ~lookup_valid & ~check_valid & ~issue_valid
                       & ~remap_open & queue_empty & alloc_empty & prim_empty;
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    // No stage after the lane port stalls, so every triangle is written to
-    // its primitive block exactly five cycles after its transfer, inside the
-    // specification's nine.
+    // No stage after the merge stalls, so every triangle is written to its
+    // primitive block exactly five cycles after the merge takes it, six
+    // after its transfer when the lane is current.
     a_latency: assert property (@(posedge clk) disable iff (!rst_n)
         !($past(taken_triangle, 5) && !record_write));
 

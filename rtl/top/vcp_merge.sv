@@ -18,10 +18,12 @@ module vcp_merge (
     input  logic                  check_valid,
     output logic [2:0]            inflight,
     input  logic                  room,
+    input  logic                  room_ahead,
 
     output logic                  merge_valid,
     output logic [132:0]          merge_triangle,
     output logic                  merge_busy,
+    output logic                  merge_empty,
     output logic                  accepted,
     output logic                  taken_triangle,
 
@@ -33,60 +35,161 @@ module vcp_merge (
     localparam logic [1:0] KIND_TRIANGLE = 2'd0;
     localparam logic [1:0] KIND_ABORTED  = 2'd3;
 
-    logic [7:0]           input_valid;
-    logic [7:0][134:0]    input_data;
-    logic [7:0]           transfer;
-    logic [7:0]           taken;
+    logic                 restart_q;
+    logic [7:0]           lane_mask_q;
     logic [7:0]           mask;
     logic [2:0]           current;
     logic [7:0]           reset_seen;
+    logic [7:0]           credit;
 
-    logic [1:0]           current_kind;
-    logic                 batch_end;
-    logic [7:0]           mask_next;
-    logic [2:0]           current_next;
-    logic                 halted_next;
+    logic [7:0]           hold_valid;
+    logic [7:0][134:0]    hold_data;
+
+    logic [7:0]           transfer;
+    logic [7:0]           load;
+    logic                 flush;
+    logic                 take;
+    logic [7:0]           take_lane;
     logic [134:0]         selected;
-    logic                 input_triangle;
+    logic                 batch_end;
+    logic [2:0]           first_lane;
+    logic [2:0]           next_lane;
+    logic [2:0]           after_next_lane;
+    logic                 single_lane;
+    logic [2:0]           current_next;
+    logic [2:0]           successor;
+    logic [7:0]           mask_next;
+    logic                 halted_next;
+    logic [7:0]           held_next;
+    logic [7:0]           done_next;
+    logic                 current_done;
+    logic [7:0]           credit_next;
 
     // ------------------------------------------------------------------------
-    // Acceptance at the lane ports
+    // Controls, registered once more beside their users
     // ------------------------------------------------------------------------
-    // Only the current lane is offered credit, so at most one lane is taken
-    // in a cycle. Disabled lanes, and every lane while halted, are drained
-    // and their records dropped.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            restart_q <= 1'b0;
+            lane_mask_q <= 8'hFF;
+        end else begin
+            restart_q <= restart;
+            lane_mask_q <= lane_mask;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Input registers, one beside each lane
+    // ------------------------------------------------------------------------
+    // A lane's register holds one record until the merge reaches that lane,
+    // so the next lane's first record is ready when the current batch ends.
+    // Disabled lanes, and every lane while halted, are drained and their
+    // records dropped.
     assign transfer = lane_valid & lane_ready;
-    assign taken = transfer & mask & {8{~halted}};
-    assign current_kind = lane_data[current][1:0];
-    assign batch_end = taken[current] & (current_kind != KIND_TRIANGLE);
-    assign accepted = |taken;
-    assign taken_triangle = accepted & ~current_kind[1];
+    assign load = transfer & mask & {8{~halted}};
+    assign flush = halted | restart_q;
+
+    assign take = hold_valid[current] & room & ~flush;
+    assign take_lane = {8{take}} & (8'd1 << current);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_valid <= 8'h00;
+        end else begin
+            hold_valid <= (load | (hold_valid & ~take_lane)) & {8{~flush}};
+        end
+    end
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_input
+        always_ff @(posedge clk) begin
+            if (load[lane]) begin
+                hold_data[lane] <= lane_data[lane];
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Batch order
     // ------------------------------------------------------------------------
-    always_comb begin
-        logic found;
+    assign selected = hold_data[current];
+    assign batch_end = take & (selected[1:0] != KIND_TRIANGLE);
 
-        mask_next = restart ? lane_mask : mask;
-        current_next = current;
-        found = 1'b0;
-        if (restart) begin
-            for (int i = 0; i < 8; i++) begin
-                if (!found && lane_mask[i]) begin
-                    current_next = 3'(i);
-                    found = 1'b1;
-                end
-            end
-        end else if (batch_end) begin
-            for (int i = 1; i <= 8; i++) begin
-                if (!found && mask[3'(current + 3'(i))]) begin
-                    current_next = current + 3'(i);
-                    found = 1'b1;
-                end
+    always_comb begin
+        logic found_first;
+        logic found_next;
+        logic found_after;
+
+        first_lane = 3'd0;
+        next_lane = current;
+        after_next_lane = current;
+        found_first = 1'b0;
+        found_next = 1'b0;
+        found_after = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+            if (!found_first && lane_mask_q[i]) begin
+                first_lane = 3'(i);
+                found_first = 1'b1;
             end
         end
-        halted_next = (|lane_reset) | (halted & ~restart);
+        for (int i = 1; i <= 8; i++) begin
+            if (!found_next && mask[3'(current + 3'(i))]) begin
+                next_lane = current + 3'(i);
+                found_next = 1'b1;
+            end
+        end
+        for (int i = 1; i <= 8; i++) begin
+            if (!found_after && mask[3'(next_lane + 3'(i))]) begin
+                after_next_lane = next_lane + 3'(i);
+                found_after = 1'b1;
+            end
+        end
+    end
+
+    assign single_lane = (next_lane == current);
+    assign mask_next = restart_q ? lane_mask_q : mask;
+    assign halted_next = (|lane_reset) | (halted & ~restart_q);
+
+    always_comb begin
+        if (restart_q) begin
+            current_next = first_lane;
+        end else if (batch_end) begin
+            current_next = next_lane;
+        end else begin
+            current_next = current;
+        end
+        successor = batch_end ? after_next_lane : next_lane;
+    end
+
+    // ------------------------------------------------------------------------
+    // Credit, one cycle ahead of the lane edge
+    // ------------------------------------------------------------------------
+    // lane_ready is a plain copy of credit, so a credit given here allows a
+    // transfer two cycles on. A lane is done when the record its register
+    // holds next ends its batch. The lane the merge stays on, or moves to
+    // from a done lane, streams while room_ahead reserves its next three
+    // records. Any other enabled lane may fill an empty register.
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            logic [1:0] next_kind;
+
+            next_kind = load[i] ? lane_data[i][1:0] : hold_data[i][1:0];
+            held_next[i] = load[i] | (hold_valid[i] & ~take_lane[i]);
+            done_next[i] = held_next[i] & (next_kind != KIND_TRIANGLE);
+        end
+        current_done = done_next[current_next];
+
+        for (int i = 0; i < 8; i++) begin
+            logic fill;
+            logic stay;
+            logic move;
+
+            fill = ~held_next[i] & ~credit[i];
+            stay = (current_next == 3'(i)) & (~done_next[i] | single_lane);
+            move = (successor == 3'(i)) & (current_next != 3'(i)) & current_done
+                 & ~done_next[i] & ~(held_next[i] & credit[i]);
+            credit_next[i] = halted_next | ~mask_next[i]
+                           | (~restart_q & (fill | (room_ahead & (stay | move))));
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -94,6 +197,7 @@ module vcp_merge (
             mask <= 8'hFF;
             current <= 3'd0;
             halted <= 1'b1;
+            credit <= 8'h00;
             lane_ready <= 8'h00;
             reset_seen <= 8'h00;
             lane_reset_rose <= 1'b0;
@@ -102,74 +206,48 @@ module vcp_merge (
             mask <= mask_next;
             current <= current_next;
             halted <= halted_next;
-            for (int i = 0; i < 8; i++) begin
-                lane_ready[i] <= halted_next | ~mask_next[i] | ((current_next == 3'(i)) & room);
-            end
+            credit <= credit_next;
+            lane_ready <= credit;
             reset_seen <= lane_reset;
             lane_reset_rose <= |(lane_reset & ~reset_seen);
-            aborted <= taken[current] & (current_kind == KIND_ABORTED);
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Input registers, one beside each lane
-    // ------------------------------------------------------------------------
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            input_valid <= 8'h00;
-        end else begin
-            input_valid <= taken;
-        end
-    end
-
-    for (genvar lane = 0; lane < 8; lane++) begin : g_input
-        always_ff @(posedge clk) begin
-            if (taken[lane]) begin
-                input_data[lane] <= lane_data[lane];
-            end
+            aborted <= take & (selected[1:0] == KIND_ABORTED);
         end
     end
 
     // ------------------------------------------------------------------------
     // Merge register
     // ------------------------------------------------------------------------
-    always_comb begin
-        selected = '0;
-        for (int i = 0; i < 8; i++) begin
-            selected = selected | ({135{input_valid[i]}} & input_data[i]);
-        end
-    end
-
-    assign input_triangle = (|input_valid) & ~selected[1];
+    assign accepted = take;
+    assign taken_triangle = take & ~selected[1];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             merge_valid <= 1'b0;
         end else begin
-            merge_valid <= input_triangle;
+            merge_valid <= taken_triangle;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (input_triangle) begin
+        if (taken_triangle) begin
             merge_triangle <= selected[134:2];
         end
     end
 
-    // Triangles that may still need room: taken this cycle, in the input
-    // registers, the merge register, the lookup and the check stage
-    assign inflight = 3'(accepted) + 3'(input_triangle) + 3'(merge_valid)
-                    + 3'(lookup_valid) + 3'(check_valid) + 3'd1;
+    // Triangles that may still need room: the merge register, the lookup
+    // and the check stage, and the one taken now
+    assign inflight = 3'(merge_valid) + 3'(lookup_valid) + 3'(check_valid) + 3'd1;
 
-    assign merge_busy = (|input_valid) | merge_valid;
+    assign merge_busy = hold_valid[current] | merge_valid;
+    assign merge_empty = (hold_valid == 8'h00) & ~merge_valid;
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    a_one_lane: assert property (@(posedge clk) disable iff (!rst_n)
-        ((taken & (taken - 8'd1)) == 8'h00) && ((input_valid & (input_valid - 8'd1)) == 8'h00));
+    a_hold_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+        flush || ((load & hold_valid & ~take_lane) == 8'h00));
 
-    a_current_only: assert property (@(posedge clk) disable iff (!rst_n)
-        (taken & ~(8'd1 << current)) == 8'h00);
+    a_hold_enabled: assert property (@(posedge clk) disable iff (!rst_n)
+        (hold_valid & ~mask) == 8'h00);
 
 endmodule

@@ -25,13 +25,15 @@ module vcp_prim_blocks (
     output logic [15:0]           pblk_number,
     output logic [3:0]            pblk_window,
     output logic                  pblk_last,
+    output logic                  pblk_urgent,
     output logic                  pbeat_valid,
-    input  logic                  pbeat_ready,
+    input  logic                  pbeat_credit,
     output logic [255:0]          pbeat_data,
     output logic                  pbeat_last,
 
     input  logic [2:0]            inflight,
     output logic                  room,
+    output logic                  room_ahead,
     output logic                  empty
 );
 
@@ -40,7 +42,8 @@ module vcp_prim_blocks (
     // starts on a beat boundary, and the reader takes the records of a beat
     // in any order, each from the macro that the issue stage leaves free.
     localparam int RING = 256;
-    localparam int DESC_DEPTH = 8;
+    localparam int DESC_DEPTH = 16;
+    localparam int BEAT_CREDITS = 4;
 
     typedef struct packed {
         logic [7:0] count;
@@ -66,10 +69,10 @@ module vcp_prim_blocks (
 
     // Closed blocks
     desc_t [DESC_DEPTH-1:0] desc;
-    logic [2:0]           desc_head;
-    logic [2:0]           desc_tail;
-    logic [3:0]           desc_count;
-    logic [3:0]           desc_count_next;
+    logic [3:0]           desc_head;
+    logic [3:0]           desc_tail;
+    logic [4:0]           desc_count;
+    logic [4:0]           desc_count_next;
     desc_t                desc_push;
     desc_t                desc_top;
     logic                 header_load;
@@ -104,6 +107,10 @@ module vcp_prim_blocks (
     logic [1:0]           macro_we;
     logic [1:0][6:0]      macro_addr;
     logic [8:0]           used_next;
+    logic                 record_valid;
+    logic [7:0]           record_address;
+    logic [63:0]          record;
+    logic [2:0]           beat_credits;
 
     // ------------------------------------------------------------------------
     // Block boundaries
@@ -115,7 +122,6 @@ module vcp_prim_blocks (
     assign close_last = close_pending | issue_flush | issue_open;
     assign write_base = close_now ? ((write_pointer + 9'd3) & 9'h1FC) : write_pointer;
     assign write_pointer_next = write_base + 9'(issue_valid);
-    assign record_write = issue_valid;
 
     always_comb begin
         record_dmax = issue_record[8:0];
@@ -170,9 +176,9 @@ module vcp_prim_blocks (
     end
 
     assign desc_top = desc[desc_head];
-    assign header_load = (desc_count != 4'd0) & info_valid & ~header_valid & ~reading;
+    assign header_load = (desc_count != 5'd0) & info_valid & ~header_valid & ~reading;
     assign beat_records = (desc_top.count > 8'd3) ? 3'd4 : desc_top.count[2:0];
-    assign desc_count_next = desc_count + 4'(close_now) - 4'(header_load);
+    assign desc_count_next = desc_count + 5'(close_now) - 5'(header_load);
 
     // B beats a vertex: the block needed holds beat dmax * B + B - 1
     always_comb begin
@@ -186,17 +192,17 @@ module vcp_prim_blocks (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            desc_head <= 3'd0;
-            desc_tail <= 3'd0;
-            desc_count <= 4'd0;
+            desc_head <= 4'd0;
+            desc_tail <= 4'd0;
+            desc_count <= 5'd0;
             header_valid <= 1'b0;
             beats_owed <= 1'b0;
         end else begin
             if (close_now) begin
-                desc_tail <= desc_tail + 3'd1;
+                desc_tail <= desc_tail + 4'd1;
             end
             if (header_load) begin
-                desc_head <= desc_head + 3'd1;
+                desc_head <= desc_head + 4'd1;
             end
             desc_count <= desc_count_next;
             if (header_load) begin
@@ -206,7 +212,7 @@ module vcp_prim_blocks (
             end
             if (pblk_valid && pblk_ready) begin
                 beats_owed <= 1'b1;
-            end else if (pbeat_valid && pbeat_ready && pbeat_last) begin
+            end else if (pbeat_valid && pbeat_last) begin
                 beats_owed <= 1'b0;
             end
         end
@@ -221,19 +227,53 @@ module vcp_prim_blocks (
         end
     end
 
+    // The buffer holds the merge back, so a block waiting for its vertex
+    // block may have to start first
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pblk_urgent <= 1'b0;
+        end else begin
+            pblk_urgent <= ~room;
+        end
+    end
+
     // A header is offered once the beats of the block before have all gone
     assign pblk_valid = header_valid & ~beats_owed;
     assign info_pop = pblk_valid & pblk_ready & pblk_last;
+
+    // ------------------------------------------------------------------------
+    // Record register
+    // ------------------------------------------------------------------------
+    // The buffer is written a cycle after the issue stage, from a register,
+    // so that no path runs from the remap into the macro pins. A record is
+    // read no sooner than two cycles after its block closes.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_valid <= 1'b0;
+        end else begin
+            record_valid <= issue_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_valid) begin
+            record_address <= write_base[7:0];
+            record <= issue_record;
+        end
+    end
+
+    assign record_write = record_valid;
 
     // ------------------------------------------------------------------------
     // Reader: four single-record reads a beat
     // ------------------------------------------------------------------------
     // The issue stage writes with priority. The reader reads ahead into the
     // next block once its header is loaded, but the read that completes a
-    // beat waits for the header to be taken and the beat register to free.
+    // beat waits for the header to be taken and for a credit, a free entry
+    // in the writer's beat queue. A credit comes back as a beat leaves it.
     always_comb begin
         for (int r = 0; r < 4; r++) begin
-            read_free[r] = beat_need[r] & ~(issue_valid & (write_base[0] == 1'(r)));
+            read_free[r] = beat_need[r] & ~(record_valid & (record_address[0] == 1'(r)));
         end
         read_pick = read_free & ~(read_free - 4'd1);
         read_lane = 2'd0;
@@ -247,13 +287,13 @@ module vcp_prim_blocks (
     assign read_last_of_beat = (beat_need & ~read_pick) == 4'b0000;
     assign read_issue = reading & (read_free != 4'b0000)
                       & (~read_last_of_beat
-                         | (header_taken & (~pbeat_valid | pbeat_ready) & ~(pending & pending_beat_last)));
+                         | (header_taken & (beat_credits != 3'd0)));
 
     always_comb begin
         for (int m = 0; m < 2; m++) begin
-            macro_we[m] = issue_valid & (write_base[0] == 1'(m));
+            macro_we[m] = record_valid & (record_address[0] == 1'(m));
             macro_ce[m] = macro_we[m] | (read_issue & (read_lane[0] == 1'(m)));
-            macro_addr[m] = macro_we[m] ? write_base[7:1] : {beat_pointer[7:2], read_lane[1]};
+            macro_addr[m] = macro_we[m] ? record_address[7:1] : {beat_pointer[7:2], read_lane[1]};
         end
     end
 
@@ -263,7 +303,7 @@ module vcp_prim_blocks (
             .ce    (macro_ce[m]),
             .we    (macro_we[m]),
             .addr  (macro_addr[m]),
-            .wdata (issue_record),
+            .wdata (record),
             .rdata (macro_rdata[m])
         );
     end
@@ -277,6 +317,7 @@ module vcp_prim_blocks (
             free_pointer <= 9'd0;
             pending <= 1'b0;
             pbeat_valid <= 1'b0;
+            beat_credits <= 3'(BEAT_CREDITS);
         end else begin
             if (header_load) begin
                 reading <= 1'b1;
@@ -300,11 +341,8 @@ module vcp_prim_blocks (
                 free_pointer <= beat_pointer + 9'd4;
             end
             pending <= read_issue;
-            if (pending && pending_beat_last) begin
-                pbeat_valid <= 1'b1;
-            end else if (pbeat_ready) begin
-                pbeat_valid <= 1'b0;
-            end
+            pbeat_valid <= pending & pending_beat_last;
+            beat_credits <= beat_credits - 3'(read_issue & read_last_of_beat) + 3'(pbeat_credit);
         end
     end
 
@@ -365,8 +403,10 @@ module vcp_prim_blocks (
     // which pads to a beat boundary (three records) and takes a queue entry.
     assign used_next = write_pointer_next - free_pointer;
     assign room = ({1'b0, used_next} + {5'd0, inflight, 2'b00} + 10'd3 <= 10'(RING))
-                & ({1'b0, desc_count_next} + {2'b00, inflight} + 5'd1 <= 5'(DESC_DEPTH));
-    assign empty = ~block_open & ~close_pending & (desc_count == 4'd0)
+                & ({1'b0, desc_count_next} + {3'b000, inflight} + 6'd1 <= 6'(DESC_DEPTH));
+    assign room_ahead = ({1'b0, used_next} + {5'd0, inflight, 2'b00} + 10'd15 <= 10'(RING))
+                      & ({1'b0, desc_count_next} + {3'b000, inflight} + 6'd4 <= 6'(DESC_DEPTH));
+    assign empty = ~block_open & ~close_pending & (desc_count == 5'd0)
                  & ~header_valid & ~reading & ~pending & ~pbeat_valid;
 
     // ------------------------------------------------------------------------
@@ -376,7 +416,10 @@ module vcp_prim_blocks (
         (write_pointer - free_pointer) <= 9'(RING));
 
     a_desc_room: assert property (@(posedge clk) disable iff (!rst_n)
-        !(close_now && (desc_count == 4'(DESC_DEPTH)) && !header_load));
+        !(close_now && (desc_count == 5'(DESC_DEPTH)) && !header_load));
+
+    a_beat_credits: assert property (@(posedge clk) disable iff (!rst_n)
+        beat_credits <= 3'(BEAT_CREDITS));
 
     a_flush_open: assert property (@(posedge clk) disable iff (!rst_n)
         !(issue_flush && !block_open));

@@ -30,6 +30,7 @@ module vcp_remap (
 
     input  logic [2:0]            inflight,
     output logic                  queue_room,
+    output logic                  queue_room_ahead,
     output logic                  queue_empty
 );
 
@@ -93,6 +94,7 @@ module vcp_remap (
     logic [3:0]         window_settled;
     logic [511:0]       entry_valid;
     logic [15:0]        idle_count;
+    logic [15:0]        idle_limit_q;
 
     // Check and issue
     logic [2:0][8:0]    seen_index;
@@ -239,6 +241,7 @@ module vcp_remap (
         .write_live     (write_live),
         .inflight       (inflight),
         .room           (queue_room),
+        .room_ahead     (queue_room_ahead),
         .empty          (queue_empty)
     );
 
@@ -431,8 +434,16 @@ module vcp_remap (
     assign window_change = check_triangle_valid & new_window;
 
     // Idle flush, once the pipeline ahead of the window holds nothing
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            idle_limit_q <= 16'h0100;
+        end else begin
+            idle_limit_q <= idle_limit;
+        end
+    end
+
     assign flush = ~check_triangle_valid & ~lookup_triangle_valid & ~merge_busy
-                 & window_open & (idle_limit != 16'd0) & (idle_count >= idle_limit);
+                 & window_open & (idle_limit_q != 16'd0) & (idle_count >= idle_limit_q);
 
     // ------------------------------------------------------------------------
     // Window state

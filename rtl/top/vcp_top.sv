@@ -146,8 +146,9 @@ module vcp_top (
     logic [15:0]        pblk_number;
     logic [3:0]         pblk_window;
     logic               pblk_last;
+    logic               pblk_urgent;
     logic               pbeat_valid;
-    logic               pbeat_ready;
+    logic               pbeat_credit;
     logic [255:0]       pbeat_data;
     logic               pbeat_last;
 
@@ -454,8 +455,9 @@ module vcp_top (
         .pblk_number       (pblk_number),
         .pblk_window       (pblk_window),
         .pblk_last         (pblk_last),
+        .pblk_urgent       (pblk_urgent),
         .pbeat_valid       (pbeat_valid),
-        .pbeat_ready       (pbeat_ready),
+        .pbeat_credit      (pbeat_credit),
         .pbeat_data        (pbeat_data),
         .pbeat_last        (pbeat_last)
     );
@@ -543,8 +545,9 @@ module vcp_top (
         .pblk_number       (pblk_number),
         .pblk_window       (pblk_window),
         .pblk_last         (pblk_last),
+        .pblk_urgent       (pblk_urgent),
         .pbeat_valid       (pbeat_valid),
-        .pbeat_ready       (pbeat_ready),
+        .pbeat_credit      (pbeat_credit),
         .pbeat_data        (pbeat_data),
         .pbeat_last        (pbeat_last)
     );

@@ -106,22 +106,33 @@ module vcp_vertex_blocks (
     logic         main_clk;
     logic         skid_clk;
 
-    assign attr_ready = ~skid_valid;
+    // attr_ready is registered, from the skid entry's next state, and low
+    // in reset.
     assign accept = attr_valid & attr_ready;
     assign main_load = (~main_valid | land) & (skid_valid | accept);
     assign skid_load = accept & main_valid & ~land;
+
+    logic         skid_valid_next;
+
+    always_comb begin
+        if (~main_valid | land) begin
+            skid_valid_next = 1'b0;
+        end else begin
+            skid_valid_next = skid_valid | accept;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             main_valid <= 1'b0;
             skid_valid <= 1'b0;
+            attr_ready <= 1'b0;
         end else begin
             if (~main_valid | land) begin
                 main_valid <= skid_valid | accept;
-                skid_valid <= 1'b0;
-            end else if (accept) begin
-                skid_valid <= 1'b1;
             end
+            skid_valid <= skid_valid_next;
+            attr_ready <= ~skid_valid_next;
         end
     end
 

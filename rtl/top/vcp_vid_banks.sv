@@ -6,7 +6,6 @@ module vcp_vid_banks (
     input  logic         clk,
     input  logic         rst_n,
 
-    input  logic         win_open,
     input  logic         vid_valid,
     output logic         vid_ready,
     input  logic [1:0]   vid_kind,
@@ -45,7 +44,6 @@ module vcp_vid_banks (
     logic [7:0] write_address;
     logic [63:0] write_data;
     logic [1:0] busy;
-    logic       next_open_bank;
     logic       read_bank_q;
     logic [63:0] bank_rdata [2];
 
@@ -72,24 +70,20 @@ module vcp_vid_banks (
     // ------------------------------------------------------------------------
     // Bank state
     // ------------------------------------------------------------------------
-    // busy rises with the window open pulse, before the open item arrives,
-    // so that bank_free falls as soon as the bank is given away.
+    // A window's bank is bit 0 of its number. busy rises after the open item
+    // of a window is taken (the window open pulse), and falls once the fetch
+    // has read the bank's last ID.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy <= 2'b00;
-            next_open_bank <= 1'b0;
             bank_open <= 2'b00;
             bank_closed <= 2'b00;
             bank_window <= 8'd0;
             bank_beats_m1 <= 4'd0;
             bank_count <= 20'd0;
         end else begin
-            if (win_open) begin
-                next_open_bank <= ~next_open_bank;
-            end
-
             for (int bank = 0; bank < 2; bank++) begin
-                if (win_open && (next_open_bank == bank[0])) begin
+                if (open && (vid_bank == bank[0])) begin
                     busy[bank] <= 1'b1;
                 end else if (window_done && (done_bank == bank[0])) begin
                     busy[bank] <= 1'b0;
@@ -153,7 +147,8 @@ module vcp_vid_banks (
     always_ff @(posedge clk) begin
         if (rst_n) begin
             read_write_exclusive: assert (!(read_valid && bank_write[read_bank]));
-            open_on_given_bank: assert (!(open && !busy[vid_bank]));
+            open_on_free_bank: assert (!(open && busy[vid_bank]));
+            bank_of_window: assert (!(vid_valid && (vid_bank != vid_window[0])));
             allocation_in_order: assert (!(allocate && ({1'b0, vid_index} != bank_count[10 * vid_bank +: 10])));
             close_count_matches: assert (!(close && (vid_count != bank_count[10 * vid_bank +: 10])));
         end

@@ -25,6 +25,7 @@ module vcp_write_queue (
 
     input  logic [2:0]            inflight,
     output logic                  room,
+    output logic                  room_ahead,
     output logic                  empty
 );
 
@@ -58,6 +59,7 @@ module vcp_write_queue (
     logic [4:0]                   count_next;
     logic [4:0]                   count_bound;
     logic [5:0]                   demand;
+    logic [5:0]                   demand_ahead;
 
     // Drained words, newest first: word 0 is written at the coming edge
     logic [1:0]                   drain_valid;
@@ -259,10 +261,14 @@ module vcp_write_queue (
     // drains one a cycle, so n such triangles leave at most
     // max(count, 1) + 2n entries. The count after this edge is bounded by
     // the writes of the issue register, without waiting for their merge.
+    // room_ahead also reserves the three triangles that the merge's credit
+    // may bring in behind the one taken now.
     assign count_next = count + 5'(new_count) - 5'(pop);
     assign count_bound = count + 5'(push_write[0]) + 5'(push_write[1]) + 5'(push_write[2]) - 5'(pop);
     assign demand = ((count_bound == 5'd0) ? 6'd1 : {1'b0, count_bound}) + {2'b00, inflight, 1'b0};
+    assign demand_ahead = demand + 6'd6;
     assign room = (demand <= 6'(DEPTH));
+    assign room_ahead = (demand_ahead <= 6'(DEPTH));
     assign empty = (count == 5'd0) & ~drain_valid[0];
 
     // ------------------------------------------------------------------------

@@ -92,8 +92,9 @@ module vcp_writer (
     input  logic [15:0]  pblk_number,
     input  logic [3:0]   pblk_window,
     input  logic         pblk_last,
+    input  logic         pblk_urgent,
     input  logic         pbeat_valid,
-    output logic         pbeat_ready,
+    output logic         pbeat_credit,
     input  logic [255:0] pbeat_data,
     input  logic         pbeat_last
 );
@@ -173,7 +174,6 @@ module vcp_writer (
     vcp_vid_banks u_vid_banks (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
-        .win_open      (win_open),
         .vid_valid     (vid_valid),
         .vid_ready     (vid_ready),
         .vid_kind      (vid_kind),
@@ -296,8 +296,9 @@ module vcp_writer (
         .pblk_number      (pblk_number),
         .pblk_window      (pblk_window),
         .pblk_last        (pblk_last),
+        .pblk_urgent      (pblk_urgent),
         .pbeat_valid      (pbeat_valid),
-        .pbeat_ready      (pbeat_ready),
+        .pbeat_credit     (pbeat_credit),
         .pbeat_data       (pbeat_data),
         .pbeat_last       (pbeat_last),
         .vertex_start     (vertex_start),
