@@ -359,8 +359,10 @@ responses therefore return in order. pb_awaddr[4:0] is always 0.
 ------------------------
 
 The top takes one record and one attribute beat in every clk_core cycle. A
-triangle reaches the primitive block buffer within 9 clk_core cycles of its
-transfer at a lane's tri\_ port.
+triangle reaches the primitive block buffer 6 clk_core cycles after the merge
+takes it, and never more than 9 after its transfer at the tri\_ port of the
+current lane. A register write takes effect in the datapath within 4
+clk_core cycles of its AXI4-Lite response.
 
 6.2 Merge
 ---------
@@ -370,8 +372,9 @@ merge takes records from the current lane until a record of kind 1, 2 or 3
 and then moves to the next enabled lane without a lost cycle. Records of
 disabled lanes are accepted and discarded, so their links never stall. A
 record of kind 3 taken from the current lane counts in ERROR_COUNT.ABORTED.
-The merge holds tri_ready low on the enabled lanes that are not current, so
-their records wait in their own output queues. While HALTED is set, every
+An enabled lane that is not current can hand over one record, which waits
+in the lane's input register until the lane's turn, so that a change of lane
+loses no cycle. Its other records wait in its own output queue. While HALTED is set, every
 record of every lane is accepted and discarded. LANE_MASK is taken at
 RESTART.
 
@@ -445,9 +448,12 @@ vertex data, and lands in slot g mod 64 of the window's vertex block
 floor(g / 64). A beat whose slot still holds a beat of an earlier block that
 has not been written out is taken into a holding register, and attr_ready
 stays low from the next cycle until that slot has drained and the beat has
-landed. attr_ready is driven from a register. A vertex block is written out when all 64 of its slots have
-landed, or, at the window's close, when every beat of the window has landed
-(a partial block of n beats writes beats 0 to n - 1). A vertex block that no
+landed. attr_ready is driven from a register. A vertex block whose 64 slots
+have landed is written out when the window's next beat lands or when the
+window closes, so that its descriptor can tell whether it is the window's
+last. At the window's close
+the last block is written out once every beat of the window has landed (a
+partial block of n beats writes beats 0 to n - 1). A vertex block that no
 index reaches is not written. Vertex blocks carry a 16-bit running number
 that starts at 0 after rst_core_n and grows by one for each block written.
 
@@ -462,7 +468,10 @@ RING_TAIL, so the ring holds RING_SIZE - 1 blocks. The copy follows RING_TAIL
 within 8 clk_core cycles while CONTROL.ENABLE is set and is frozen otherwise.
 With RING_SIZE below 2 no block starts. The base and size taken at a window's
 opening apply to every block that starts after it. A primitive block starts
-only after the vertex block that it needs has taken its slot.
+after the vertex block that it needs has taken its slot, or earlier while the
+primitive buffer holds the merge back and the ring keeps a free slot for
+every vertex block up to the one that it needs. The order of slots is
+otherwise free, and the descriptors keep the order of section 6.7.
 
 Slot s begins at ``{RING_BASE_HI, RING_BASE_LO} + 2048 * s``. Beat j of a
 primitive block is written at offset 32 * j in a burst of one beat
