@@ -48,7 +48,11 @@ its own domain by the level that uses it, and the synchronized reset reaches
 the registers through two further register stages, so that both assertion
 and release land on a clock edge. All other flip-flops have synchronous
 resets. A port never accepts a transfer while the logic behind it is in
-reset. After power-up, every reset must be asserted at least once, and a
+reset. A reset reaches the registers of its domain at the third rising edge of
+that domain's clock after its port falls, and they leave reset at the fifth
+rising edge after the port rises. Until the third edge a port can still take
+a transfer, whose data is then lost in the reset. After power-up, every reset
+must be asserted at least once, and a
 lane's rst_sc_n and rst_core_n must be low together at least once, because
 only that clears the handshake state of its crossings.
 
