@@ -172,3 +172,4 @@ check-lane-refuses:
 include scripts/checks.mk
 
 -include ci.mk
+-include models/model.mk

@@ -2,9 +2,9 @@
 .. interface.rst  Ports, registers and visible behaviour
 .. ============================================================================
 
-=============================
+==============================
 Cheaha-VCP interface datasheet
-=============================
+==============================
 
 Cheaha-VCP takes the post-transform triangles of eight shader cores, culls
 them in eight lane partitions (``vcp_lane``) and writes the survivors as
@@ -120,7 +120,7 @@ tri_ready       in     1        record accepted when valid and ready are high
 tri_data        out    135      survivor record (section 3.2)
 tri_reset       out    1        high while the output side or a crossing is in reset
 cfg_load        in     1        load cfg_data, only when cfg_ready is high
-cfg_data        in     41      cull configuration (section 3.3)
+cfg_data        in     41       cull configuration (section 3.3)
 cfg_ready       out    1        the previous load has reached the input side
 cnt_sel         in     3        counter select (section 3.4)
 cnt_value       out    32       selected counter, clk_core copy
@@ -347,8 +347,23 @@ pb_bresp          in     2      clk_core
 tdesc_valid       out    1      clk_core    tiler descriptor
 tdesc_ready       in     1      clk_core
 tdesc_data        out    59     clk_core    section 6.8
-lite_aw*, w*, b*  AXI4-Lite write channels, lite_awaddr 12 bits, lite_wdata 32, lite_wstrb 4
-lite_ar*, r*      AXI4-Lite read channels, lite_araddr 12 bits, lite_rdata 32
+lite_awvalid      in     1      clk_cfg     AXI4-Lite write address
+lite_awready      out    1      clk_cfg
+lite_awaddr       in     12     clk_cfg
+lite_wvalid       in     1      clk_cfg     AXI4-Lite write data
+lite_wready       out    1      clk_cfg
+lite_wdata        in     32     clk_cfg
+lite_wstrb        in     4      clk_cfg
+lite_bvalid       out    1      clk_cfg     AXI4-Lite write response
+lite_bready       in     1      clk_cfg
+lite_bresp        out    2      clk_cfg
+lite_arvalid      in     1      clk_cfg     AXI4-Lite read address
+lite_arready      out    1      clk_cfg
+lite_araddr       in     12     clk_cfg
+lite_rvalid       out    1      clk_cfg     AXI4-Lite read data
+lite_rready       in     1      clk_cfg
+lite_rdata        out    32     clk_cfg
+lite_rresp        out    2      clk_cfg
 lite_phase        out    1      clk_core    high in the clk_core cycle that ends on a rising clk_cfg edge
 ================  =====  =====  ==========  ===========================================
 
@@ -405,7 +420,8 @@ of the following steps.
 4. If n is 512 after the triangle, the window closes.
 
 A window also closes when no record has been accepted for IDLE_LIMIT
-clk_core cycles while it is open (an idle flush). Closing a window clears V,
+clk_core cycles while it is open (an idle flush). The flush takes effect
+after every record that the merge accepted before it, in merge order. Closing a window clears V,
 sets n to 0, writes out the open primitive block and the open vertex block,
 and moves to the other vertex-ID bank. A new window opens only while
 CONTROL.ENABLE is set and after the fetch has read every ID of the bank that
@@ -523,15 +539,22 @@ sustained rates meet ``triangles / 4 + attribute beats <= 1`` per clk_core
 cycle. The vertex-ID banks take one allocation in every clk_core cycle. The
 rates by stream are given in this table.
 
-=====================  ===============================  ==========================================
-Stream                 New vertices per triangle        Sustained triangles per clk_core cycle
-=====================  ===============================  ==========================================
-indexed mesh (reuse)   about 0.5                        1, while the write bound holds
-strip                  1                                1 / (1 + B), from the write bound
-sequential list        3                                1 / 3 (one allocation per cycle), less
-                                                        where the write bound is lower
-unrelated list         3                                1 / 3 (one write per remap copy a cycle)
-=====================  ===============================  ==========================================
+=====================  ===========================  ============================================
+Stream                 New vertices per triangle    Sustained triangles per clk_core cycle
+=====================  ===========================  ============================================
+indexed mesh (reuse)   about 0.5                    1 where the write bound allows (B = 1)
+strip                  1                            4 / (4B + 1), from the write bound (0.8 at
+                                                    B = 1)
+sequential list        3                            1 / (3B + 1/4), from the write bound (0.31
+                                                    at B = 1), and at most 1 / 3
+unrelated list         3                            as the sequential list, and at most 1 / 3
+                                                    from the single write port of each remap
+                                                    copy
+=====================  ===========================  ============================================
+
+The remap stage alone takes one triangle in every cycle for the indexed
+mesh, the strip and the sequential list, whose allocations merge into one
+table word, and one in three cycles for the unrelated list.
 
 7 Registers
 ===========

@@ -1,0 +1,220 @@
+.. ============================================================================
+.. design_review.rst  Review findings, fixes and their tests
+.. ============================================================================
+
+==========================
+Cheaha-VCP design review
+==========================
+
+1 Method
+========
+
+The plan of Cheaha-VCP was reviewed against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Only faults that could be shown with a failing case
+were kept. Later changes to the architecture went through the same review,
+and the cases found there are listed after the first nine. The protocol
+models of the specification (section 13) were written after the fixes and
+check the ordering cases again.
+
+A test or run marked *planned* is named but has not been run yet. Its result
+is entered here when it has run.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix,
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A strip with IDs 0 to 1023 has triangles (510, 511, 512) and
+       (511, 512, 513), whose IDs lie on both sides of a multiple of 512.
+       The plan dropped them as protocol errors, although any 32-bit ID is
+       legal and every surviving vertex needs a dense index. In a grid mesh
+       1000 vertices wide every triangle is of this kind.
+     - high
+     - The remap table is direct-mapped on ID[8:0], with ID[15:9] as a tag
+       and ID[31:16] in the window register. A miss allocates and
+       overwrites the entry, a vertex outside the window's ID[31:16] takes
+       an index without a table write, and a window closes when its 512
+       indices are used. No legal triangle is dropped.
+     - top testbench runs strip_across_512, grid_mesh_wide and
+       boundary_64k against the reference model (planned); remap model
+   * - R2
+     - A triangle reads the remap copies in the cycle in which an
+       allocation is written, so its word is old. It then stalls two cycles
+       at check and issue, and the allocation has left both the queue and
+       the two-cycle history by the time it issues, so the vertex gets a
+       second index. A triangle that sampled the valid vector before a
+       window clear also hit on the old window.
+     - high
+     - The merge takes a triangle only when the pending-write queue and
+       the record buffer have room for every triangle already accepted, so
+       nothing after the merge stalls. Lookups carry the window number, and
+       one from an older window counts as all misses.
+     - remap model (queue full, window change, idle flush); top testbench
+       run backpressure_strip_window (planned)
+   * - R3
+     - Window W closes with a primitive block whose highest index is 300.
+       In window W+1 a block with highest index 40 is released as soon as
+       its own write response returns, because W's vertex block 0 already
+       stood for "vertex blocks up to index 40". Fetch tags (bank, index)
+       of windows W and W+2 were also equal.
+     - high
+     - Vertex blocks carry a running number that never resets, and a
+       primitive block records the number of the vertex block that it
+       needs. Fetch tags carry the window number, and a vertex-ID bank is
+       reused only after the fetch has read all of its IDs.
+     - message model; top testbench run short_windows_slow_attr with an
+       assertion that no descriptor leaves before its vertex blocks' write
+       responses (planned)
+   * - R4
+     - A strip allocates one vertex per cycle. The vertex-ID bank
+       (fakeram_256x64) has one port and no write mask, so writing each
+       32-bit ID alone takes the port in every cycle and the varying fetch
+       starves.
+     - high
+     - IDs are written in pairs, one word every two allocations, which
+       leaves every other port cycle to the fetch. The fetch reads two IDs
+       an access and can take a waiting ID from the pairing register.
+     - top testbench run workload, attribute beats per cycle during a strip
+       (planned)
+   * - R5
+     - Fed straight from a primitive block macro (64 bits a read), a
+       32-beat burst holds the W channel for 128 cycles, and AXI4 cannot
+       interleave write data. A strip with one beat a vertex at one
+       triangle a cycle needs 1.25 W beats a cycle.
+     - high
+     - Each primitive beat is assembled from four reads and written as a
+       burst of one beat between vertex bursts. The fetch may issue into a
+       draining vertex block. The sustained bound, triangles / 4 +
+       attribute beats <= 1 a cycle, is stated, and each input rate is
+       measured while the other leaves the channel room. No requirement is
+       relaxed.
+     - top testbench run workload, figures core_cycles_per_triangle and
+       core_cycles_per_attribute_beat, and a run at the bound (planned)
+   * - R6
+     - A list with IDs 3t, 3t+1 and 3t+2 makes three allocations a
+       triangle. With one write a cycle into each 1R1W copy, check and
+       issue passes one triangle every three cycles, and a triangle takes
+       about 15 cycles from the lane port to the primitive block.
+     - high
+     - The pending-write queue merges allocations that fall in one 64-bit
+       word. The merge credit bounds the latency to 9 cycles. Lists of
+       unrelated IDs run at one triangle every three cycles, which the
+       specification states.
+     - top testbench runs sequential_list and unrelated_list with an
+       assertion on the 9-cycle latency (planned); remap model (word
+       merging)
+   * - R7
+     - rst_scN_n in the middle of batch k closes k with an aborted marker,
+       and the core then sends the rest of k, which the lane cannot tell
+       from batch k+8. rst_core_n alone while clk_scN is stopped resets the
+       read pointer and leaves the write pointer at 13, so the read side
+       sees 13 records in an 8-entry queue.
+     - high
+     - Both link flags together mark a batch start, and after a reset the
+       lane drops beats until one arrives. Every crossing is reset from both
+       domains, and each side leaves reset only after the other has
+       acknowledged.
+     - lane testbench runs reset_sc_mid_batch, reset_core_mid_batch,
+       reset_core_sc_stopped and reset_sc_core_stopped, each with an access
+       in the first cycle after the reset (planned)
+   * - R8
+     - rst_core_n in the middle of a 32-beat burst leaves the interconnect
+       waiting for 20 beats, which the next block completes at the old
+       address, and the reset scoreboard takes the old burst's response as
+       its own. rst_cfg_n alone sets the ring registers to 0 while the
+       master keeps writing.
+     - high
+     - rst_core_n is the reset of the pb\_, vfetch\_, attr\_ and tdesc\_
+       interfaces and rst_cfg_n that of lite\_, so each partner is reset
+       with them. The core works from shadow copies loaded at a window
+       start.
+     - top testbench runs reset_core_mid_burst and reset_cfg_mid_window,
+       with the partner models reset alongside and an access in the first
+       cycle after each reset (planned)
+   * - R9
+     - Turned R90, the M4 pins of fakeram7_64x256 (0.048 um pitch) lie
+       closer than two VIA45 landings allow, so half of its pins cannot be
+       reached, and a global route does not show it. Kept at R0, the first
+       outline was 418 x 198 um (2.1:1).
+     - medium
+     - Every macro stays R0 or MY in a band of about 52 um. The lane rows
+       abut the band, and the band runs past the rows at both ends for the
+       port logic, which gives about 420 x 168 um (2.5:1).
+     - floorplan check in CI (macro orientation, aspect) and detailed route
+       of the top (planned)
+   * - C1
+     - The fetch issues into a vertex block that is still being written
+       out. The W channel then stalls, and a returned beat lands in a slot
+       whose old beat has not left, so the old block is written with the
+       new beat.
+     - high
+     - attr_ready is held low while the slot that the offered beat
+       addresses still holds a beat of an earlier block that has not been
+       written out (interface datasheet, sections 6.5 and 8). The fetch
+       issues into a buffer only after the block before it there has
+       landed whole.
+     - message model (fault switch FAULT_NO_HOLD fails); top testbench run
+       write_stall_early_fetch (planned)
+   * - C2
+     - An idle flush writes out the open vertex block 0 but leaves its
+       window open. Indices after the flush land in block 0 again, and a
+       primitive block that needs block 0 is released on the first write's
+       response, before its own varyings have landed.
+     - high
+     - The idle flush closes the window (interface datasheet, section 6.3).
+     - message model (fault switch FAULT_FLUSH_KEEPS_WINDOW fails); remap
+       model (flush in merge order); top testbench run idle_flush (planned)
+   * - C3
+     - A lane reset while no batch is open sends no aborted marker, and
+       rst_core_n clears queues that hold batch-end markers, so the merge
+       waits on a lane for a batch end that never comes, or runs one batch
+       off for good.
+     - high
+     - After any reset the merge halts and discards every lane's records
+       until software restarts the batch sequence at the first enabled lane
+       (interface datasheet, sections 2.2 and 6.2). The aborted marker
+       (kind 3) closes only a batch cut by a flag error.
+     - top testbench runs reset_sc_mid_batch_top and restart_sequence
+       (planned)
+   * - C4
+     - rst_cfg_n alone sets RING_TAIL to 0 and the shadows load the reset
+       values at the next window, so the write master overwrites blocks
+       that the tiler has not read.
+     - high
+     - The core's copy of RING_TAIL is frozen while CONTROL.ENABLE is 0,
+       and no new window opens until software sets ENABLE (interface
+       datasheet, sections 2.1, 6.3 and 6.6).
+     - top testbench run reset_cfg_mid_window (planned)
+   * - C5
+     - A reset is asserted asynchronously into flip-flops with synchronous
+       resets. Flops on different clock edges of the assertion take the
+       reset in different cycles, so a window starts with mixed register
+       contents.
+     - high
+     - Each reset synchronizer is followed by two more register stages,
+       and the second drives every synchronous reset (interface datasheet,
+       section 2.1). Assertion and release both land on a clock edge.
+     - four-state reset simulation in the simulator and each reset alone
+       in both testbenches (planned)
+   * - C6
+     - The plan claimed one triangle a cycle for a list with sequential
+       IDs. That holds for the remap stage only, because the vertex-ID banks
+       take one allocation a cycle and a list makes three.
+     - medium
+     - The rate table states one triangle every three cycles for a
+       sequential list, and less where the write bound is lower (interface
+       datasheet, section 6.9). No change to the design.
+     - top testbench run sequential_list (planned)

@@ -1,0 +1,181 @@
+.. ============================================================================
+.. integration.rst  Integration notes for the chip team
+.. ============================================================================
+
+================================
+Cheaha-VCP integration notes
+================================
+
+1 Design
+========
+
+Cheaha-VCP is delivered as one hard block, ``vcp_top``, of about 420 x 168
+um in ASAP7. It contains eight instances of the lane partition ``vcp_lane``,
+nine SRAM macros and the top logic, and it is routed on M1 to M7. The ports
+and registers are specified in the interface datasheet (Cheaha-VCP
+interface datasheet), and the clocks, floorplan and power grid in the
+specification (Cheaha-VCP specification). This document lists what the
+chip needs to place, connect and start the block.
+
+The design is not signed off. Section 10 gives the state of each level.
+
+2 Hand-off views
+================
+
+The Makefile builds these views for each level from a clean checkout.
+
+==============================  =========================================  =========================================
+View                            vcp_lane                                   vcp_top
+==============================  =========================================  =========================================
+GDS                             layout, used by the top's merge            layout with the lanes and macros merged
+LEF                             abstract with pins on M5 and blockages     abstract for the chip, pins and
+                                on M1 to M5                                blockages on M1 to M7
+Liberty, SS, TT and FF          timing model of both modes (no case        timing model of the block
+                                analysis on scan_mode or scan_en)
+netlist                         routed Verilog netlist with scan           routed Verilog netlist, lanes as
+                                                                           instances of vcp_lane
+SPEF                            extracted parasitics, each corner          extracted parasitics of the top's own
+                                                                           nets, each corner
+SDC                             ``func`` and ``shift``                     ``func`` and ``shift``
+==============================  =========================================  =========================================
+
+The SRAM macros have typical-corner views only. Timing through the macros at
+SS and FF is derived from them with a 10% derate and is an estimate.
+
+3 Lane placement
+================
+
+The lanes are placed by the top's floorplan, and a chip that rebuilds the
+top must keep these rules.
+
+* The lanes stand in two rows of four. ``u_lane0`` to ``u_lane3`` form the
+  north row, west to east, at orientation R0. ``u_lane4`` to ``u_lane7``
+  form the south row, west to east, mirrored about the x axis (MX), so that
+  every shader link faces its die edge.
+* Each row abuts the center band, which holds the macros and the top logic.
+  The channels between lanes of a row are at most 10 um.
+* The top routes over a lane only on M6 and M7. No top cell is placed over a
+  lane.
+* The lane's shader link pins (vtx\_*, clk_sc, rst_sc_n) are on its outer
+  long edge and every other pin on its inner long edge, on M5.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The chip provides the clocks in this table. clk_cfg is made inside the block
+and is not an input.
+
+===========  ==============  ================================================================
+Clock        Frequency       Source and use
+===========  ==============  ================================================================
+clk_core     1066.7 MHz      LPDDR5X at 8533 MT/s divided by 8, east edge; top and every
+                             lane's output side
+clk_sc0..7   up to 1250 MHz  each from its shader core, beside its lane; asynchronous to all
+                             other clocks
+scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
+===========  ==============  ================================================================
+
+Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
+pin, which the chip's clock tree must allow for. The AXI4-Lite port runs on
+clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
+datasheet, section 5).
+
+4.2 Resets
+----------
+
+Every reset input (rst_core_n, rst_cfg_n, rst_sc0_n to rst_sc7_n) is
+asynchronous and active low, and is synchronized inside the block. Each may
+be asserted alone. A reset is released on the domain's own clock, so the
+clock of the domain must run for the reset to take effect and to end. The
+effect of each reset on the rest of the design is stated in the interface
+datasheet, section 2.1.
+
+Each AXI interface of the block shares a reset with its partner, because
+AXI does not let one side of an interface reset alone. These rules apply.
+
+* The partners on pb\_ (AXI4 write), vfetch\_ and attr\_ (varying fetch and
+  attribute return) and tdesc\_ (tiler descriptor) must be reset whenever
+  rst_core_n is asserted, and held in reset as long as it is.
+* The partner on lite\_ (AXI4-Lite) must be reset whenever rst_cfg_n is
+  asserted.
+* After rst_core_n, and after any lane's reset, the merge is halted until
+  software restarts the batch sequence as the interface datasheet states in
+  section 2.2.
+
+5 Attribute partner
+===================
+
+The attribute partner answers each vfetch\_ request with exactly B beats on
+attr\_ (B from ATTR_CONFIG), numbered 0 to B - 1, in any order and
+interleaved with the beats of other requests. No beat may be returned sooner
+than 16 clk_core cycles after the transfer of its request. The block may
+hold attr_ready low for a while, and the partner must keep the offered beat
+stable until it is taken.
+
+6 Start-up and ring set-up
+==========================
+
+The block comes out of reset with the merge halted and CONTROL.ENABLE
+cleared. Software sets it up in this order.
+
+1. Write RING_BASE_LO and RING_BASE_HI (the ring base, 2 KB aligned),
+   RING_SIZE (at least 2 slots) and RING_TAIL.
+2. Write ATTR_CONFIG, CULL_CONFIG, SAMPLE_PATTERN, IDLE_LIMIT and
+   LANE_MASK as needed.
+3. Write CONTROL with ENABLE and RESTART set.
+4. Start the shader cores, giving batch 0 to the first lane that LANE_MASK
+   enables, batch 1 to the next, and so on.
+
+The ring base and size and ATTR_CONFIG are taken when a window opens, so a
+change takes effect at the next window. The tiler returns ring slots by
+writing RING_TAIL. The block follows it within 8 clk_core cycles while
+ENABLE is set, and freezes its copy while ENABLE is clear.
+
+7 Power
+=======
+
+The top grid has M1 rails, M4 and M5 straps in the lanes, and M6 and M7
+straps over the whole block. The chip feeds VDD and VSS at the ends of the
+block's M7 straps on its north and south edges. The block's share of the
+static IR-drop limit is 3% per rail at its feed points (1% in the lane, 2% in
+the top), so the chip's own drop to those points is not part of it. The nine
+SRAM macros are counted at 3 mW each.
+
+8 Scan
+======
+
+The block has eight scan chains. Chain N enters at scan_in[N], passes
+through a segment of top flip-flops and then through lane N, and leaves at
+scan_out[N]. In shift mode (scan_mode 1, scan_en 1) every clock root of the
+block selects scan_clk.
+
+* scan_in and scan_en are driven on the falling edge of scan_clk.
+* scan_out is strobed before the next falling edge. It is driven from a
+  lockup latch and is not defined in ``func`` mode.
+* The chains are of nearly equal length, about 3,500 flip-flops each
+  (planned: 3,000 in the lane and an eighth of the top's flip-flops).
+
+9 Known limits
+==============
+
+The block reaches one triangle and one attribute beat each clk_core cycle at
+its inputs, but the AXI4 write channel bounds the sustained rates to
+triangles / 4 + attribute beats <= 1 a cycle. The rates by kind of stream
+are stated in the interface datasheet, section 6.9.
+
+10 Status
+=========
+
+The design is not signed off. The table below gives the state of each
+level and is updated from the sign-off runs.
+
+=======  ==========  ===========  ===============  ==============  ==============
+Level    Sign-off    Flat timing  Scan shift       Reset           Targets
+                                  simulation       simulation
+=======  ==========  ===========  ===============  ==============  ==============
+lane     not run     not run      not run          not run         not run
+top      not run     not run      not run          not run         not run
+=======  ==========  ===========  ===============  ==============  ==============

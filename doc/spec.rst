@@ -1,0 +1,741 @@
+.. ============================================================================
+.. spec.rst  Specification, floorplan and clocking
+.. ============================================================================
+
+=================================
+Cheaha-VCP specification
+=================================
+
+1 Design
+========
+
+Cheaha-VCP is the vertex compactor between eight shader cores and the
+parameter buffer of a tile-based GPU. The shader cores shade positions
+first, and the compactor keeps only the vertices of triangles that survive
+culling, so that varyings are shaded and stored for those vertices alone.
+It is built in ASAP7 at 1066.7 MHz as two levels: the lane partition
+``vcp_lane``, which is hardened once and placed eight times, and the top
+``vcp_top``, which holds the eight lanes, nine SRAMs and about 16,000 cells
+of its own logic. The design is full scan and clock gated.
+
+Data flows through the block as follows.
+
+1. Each lane takes one vertex a beat from its shader core on the core's own
+   clock, builds triangles, culls them on clip codes, facing and sample
+   coverage, and queues the survivors in link order.
+2. The output queue of each lane crosses to clk_core, where the top merges
+   the eight lanes in batch order.
+3. The top gives every surviving vertex a dense index in the current window
+   through the remap table, writes the triangle records into primitive
+   blocks, and keeps the vertex IDs of the window in a vertex-ID bank.
+4. The varying fetch requests the varyings of every new index, and the
+   returned 256-bit beats are packed into vertex blocks.
+5. The AXI4 write master writes both kinds of block into a ring in the
+   parameter buffer, and the scoreboard releases a descriptor to the tiler
+   once a block and every vertex block that it needs have been written.
+
+What is seen at the ports and registers is stated in the interface
+datasheet (Cheaha-VCP interface datasheet). This document gives the
+implementation behind it: clocks, pipelines, memories, floorplan, power,
+scan and the hold plan. Figures that no run has measured yet are marked
+*planned*.
+
+2 Levels and names
+==================
+
+The names in this table are used unchanged by the constraints, the layout
+scripts and the sign-off configuration.
+
+==============================  ============================================================
+Item                            Name
+==============================  ============================================================
+levels                          ``vcp_lane`` (hardened, placed 8 times), ``vcp_top``
+lane instances                  ``u_lane0`` to ``u_lane3`` north row, ``u_lane4`` to
+                                ``u_lane7`` south row, each row west to east
+clocks at the top               ``clk_core``, ``clk_sc0`` to ``clk_sc7``, ``clk_cfg``
+                                (generated), ``scan_clk``
+clocks at the lane              ``clk_core``, ``clk_sc``, ``scan_clk``
+modes                           ``func`` (scan_mode 0, scan_en 0), ``shift`` (scan_mode 1,
+                                scan_en 1)
+resets, active low              top ``rst_core_n``, ``rst_cfg_n``, ``rst_sc0_n`` to
+                                ``rst_sc7_n``; lane ``rst_core_n``, ``rst_sc_n``
+scan ports                      ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (8 bits
+                                at the top, 1 at the lane)
+lockup latches                  lane ``u_lockup_sc``, ``u_lockup_core``; top
+                                ``u_lockup_top0`` to ``u_lockup_top7``
+sizing parameter                ``OUT_QUEUE_DEPTH`` of the lane, 8 (4 to 16 accepted)
+==============================  ============================================================
+
+3 Clocks
+========
+
+3.1 Clock table
+---------------
+
+The clocks and their limits are given below. Setup uncertainty is 3% of the
+period, hold uncertainty is 8 ps for every clock, and both checks use 5%
+OCV. Insertion delay is counted from the top pin.
+
+=============  ==========  =========  =======  ============================  ==========  ======
+Clock          Period      Setup      Hold     Source                        Insertion   Skew
+                           uncert.    uncert.                                limit       limit
+=============  ==========  =========  =======  ============================  ==========  ======
+clk_core       0.9375 ns   28.125 ps  8 ps     port, east edge               600 ps      100 ps
+clk_sc0..7     0.800 ns    24 ps      8 ps     port beside lane N, outer     600 ps      80 ps
+                                               edge
+clk_cfg        1.875 ns    56.25 ps   8 ps     clk_core divided by 2 at      420 ps      80 ps
+                                               the clk_core root
+scan_clk       10 ns       300 ps     8 ps     port, east edge (shift only)  none        80 ps
+=============  ==========  =========  =======  ============================  ==========  ======
+
+The clk_core skew limit holds across both levels, from the top pin to every
+clk_core register in the top and in all eight lanes. clk_scN is asynchronous
+to every other clock. clk_core comes from the memory clock (LPDDR5X at
+8533 MT/s divided by 8).
+
+3.2 Clock roots and muxes
+-------------------------
+
+Every clock root has a clock mux wrapper (``vcp_clock_mux``, an AO22 with
+an inverter) that selects scan_clk when scan_mode is 1. The top has two
+muxes, one on clk_core and one on clk_cfg after the divider. It passes the
+port clocks clk_core and clk_scN to the lanes unmuxed. Each lane has its own
+two muxes, on clk_sc and on clk_core, so that the lane can be signed off on
+its own in both modes. The mux output is the root of each tree, and the
+insertion delay and skew limits are measured from the top pin through the
+mux.
+
+3.3 Divider and lite_phase
+--------------------------
+
+clk_cfg is made by a non-scan flip-flop that toggles on every clk_core edge
+at the clk_core root. Its tree therefore starts where the clk_core tree
+starts, and the two are built and balanced together, which keeps the
+synchronous 2:1 paths between them short on both sides. The output
+``lite_phase`` is a clk_core register that is high in the clk_core cycle
+that ends on a rising edge of clk_cfg. A partner on clk_core uses it to
+time the AXI4-Lite port without a clock of its own.
+
+3.4 Crossings
+-------------
+
+Each crossing between clock domains uses one of the schemes in this table.
+Asynchronous crossings carry held data qualified by a synchronized signal,
+so their data paths are constrained by a maximum delay of 800 ps without
+clock latency, and hold between the two clocks is not checked.
+
+=====================  ====================  ====================================================
+Crossing               Direction             Scheme
+=====================  ====================  ====================================================
+output queue           clk_sc to clk_core    asynchronous FIFO of ``OUT_QUEUE_DEPTH`` rows, Gray
+                                             pointers through two-stage synchronizers, rows
+                                             held until the read pointer has passed them
+cull configuration     clk_core to clk_sc    41-bit word held while a toggle crosses through a
+                                             two-stage synchronizer, cfg_ready returned by a
+                                             toggle the other way
+cull counters          clk_sc to clk_core    request and acknowledge handshake, six 32-bit
+                                             counts held from one clk_sc edge until
+                                             acknowledged
+crossing resets        both directions       each side synchronizes the other side's reset
+                                             state and leaves reset only after the other has
+                                             acknowledged (section 4)
+registers              clk_cfg to clk_core   synchronous 2:1, timed as ordinary paths, core
+                       and back              copies loaded in the clk_core cycle flagged by
+                                             lite_phase
+=====================  ====================  ====================================================
+
+4 Resets
+========
+
+Every reset port is asynchronous and active low. Each is synchronized by the
+level that uses it, in its own domain, with a ``vcp_reset_sync`` wrapper:
+two flip-flops with asynchronous assertion and synchronous release, followed
+by two more register stages. The second of these drives every synchronous
+reset of the domain, so both assertion and release reach the flip-flops on a
+clock edge. The flip-flops have synchronous resets because no ASAP7 scan
+flip-flop has an asynchronous one. The synchronizer output is held inactive
+while scan_mode is 1, so that shift is not disturbed. The reset nets from
+the second stage are timed as ordinary paths in their own domain.
+
+The reset synchronizers and the staging registers are not scan flip-flops.
+
+A lane crossing (output queue pointers, configuration toggle, counter
+handshake) is reset from both domains. Each side holds its half in reset
+until it has seen the other side in reset and back out, so that a reset of
+one domain alone never leaves the two pointers apart, even with the other
+clock stopped. While any part of a crossing is in reset, tri_reset is high
+and vtx_ready is low.
+
+The effect of each reset alone, the restart of the batch sequence and the
+rules for the interface partners are stated in the interface datasheet,
+sections 2.1 and 2.2.
+
+5 Lane pipeline
+===============
+
+The lane pipeline is listed stage by stage in this table. The input side
+takes one beat a clk_sc cycle, and three beats make a triangle, so every
+stage after assembly has three clk_sc cycles for each triangle. The cycle
+counts are planned.
+
+=====================  ==========  ======  ==============================================
+Stage                  Clock       Cycles  Work
+=====================  ==========  ======  ==============================================
+link register          clk_sc      1       skid buffer of two beats, vtx_ready from a
+                                           register
+assembly               clk_sc      1       three beats into one triangle, flag rules of
+                                           the interface datasheet (section 4.1)
+cull stage 1           clk_sc      1       edge differences, bounding box, depth, clip
+                                           codes
+cull stage 2           clk_sc      1       facing products split into partial products,
+                                           box test, coverage candidates, tile box
+cull stage 3           clk_sc      1       facing sign, edge signs at the candidates,
+                                           cull decision
+survivor record        clk_sc      1       135-bit record, batch end on the last triangle
+output queue           clk_sc to   3 to 4  write on clk_sc, read pointer visible after two
+                       clk_core            clk_core synchronizer stages
+top port               clk_core    1       registered tri_valid and tri_data
+=====================  ==========  ======  ==============================================
+
+The facing test needs two exact products of 25-bit differences. Each is
+split into partial products in stage 2 and summed in stage 3, because a full
+25 x 25 product does not fit one 800 ps cycle at SS with scan flip-flops.
+
+6 Top pipeline
+==============
+
+6.1 Stages
+----------
+
+The top takes one record and one attribute beat a clk_core cycle. No stage
+after the merge stalls, because the merge takes a record only when the
+pending-write queue, the allocation queue and the record buffer have room
+for every triangle already taken. The stages are listed in this table.
+
+=====================  ======  ==============================================================
+Stage                  Cycles  Work
+=====================  ======  ==============================================================
+input register         1       one register per lane at the lane's inner edge, tri_ready
+                               offered only to the current lane while the credit allows
+merge                  0       selects the current lane in the same cycle as the input
+                               register, moves to the next enabled lane after a batch end
+lookup                 1       ID[8:0] of vertex k addresses remap copy k (three
+                               fakeregfile_128x64, 1R1W)
+read register          1       registered read data, window number and the three valid bits
+                               of the 512-bit valid vector
+check and issue        1       the three lookups are checked against the pending-write
+                               queue, the words written at the last two edges and each
+                               other, and the next dense indices are issued
+record                 1       the 64-bit triangle record is written to the open primitive
+                               block (fakeram7_128x64)
+=====================  ======  ==============================================================
+
+6.2 Latency budget
+------------------
+
+A triangle must reach the primitive block buffer within 9 clk_core cycles of
+its transfer at the lane's tri\_ port. The planned stages take 5 cycles,
+which leaves 4 cycles in hand.
+
+=======================================  =======
+Step                                     Cycles
+=======================================  =======
+transfer into the input register         1
+lookup (copies read)                     1
+read register                            1
+check and issue                          1
+record written                           1
+total                                    5
+budget                                   9
+in hand                                  4
+=======================================  =======
+
+The margin is kept for one more register stage on the record path across
+the band, should the route from the center of the band to the primitive
+block buffers in its east region need it. The latency is fixed, because
+nothing after the transfer stalls, and a testbench assertion checks it.
+
+6.3 Remap table and windows
+---------------------------
+
+The remap table has 512 entries of 16 bits, four to a 64-bit word, in each
+of three copies, one copy for each vertex of a triangle. Every allocation is
+written to all three copies through a pending-write queue, which merges
+allocations that fall in one word and writes one word a cycle through the
+bit mask. A lookup is read two cycles before check and issue, so the check
+also covers the words written at the last two edges. Entries of the queue
+and of those two words carry the window number and answer only a lookup of
+the same window. The 512-bit valid vector is a flip-flop vector that is
+cleared in one cycle when a window closes.
+
+An allocation to a word that already has an entry in the queue merges into
+that entry, even in the cycle in which the entry is written, so every word of
+the current window has at most one entry. When a window opens, the queue
+entries and drained words of older windows stop answering lookups, and their
+writes have no effect because the valid vector has been cleared. A
+registered lookup carries the 4-bit window number and lives two cycles, so
+the number cannot wrap under it. The outcome of the remap is the sequential
+rule of the interface datasheet, section 6.3.
+
+6.4 Blocks, fetch and scoreboard
+--------------------------------
+
+IDs of a window are written to its vertex-ID bank in pairs, one word every
+two allocations, which leaves every other port cycle to the varying fetch.
+The fetch reads two IDs an access and sends requests in allocation order.
+It issues a request only when the vertex block buffer that the request's
+last beat will use has landed every beat of the block before it. The fetch
+may therefore issue into a block that is still being written out, and
+attr_ready is held low for a beat whose slot still holds an earlier block's
+beat. A primitive beat is assembled from four 64-bit reads and written as a
+burst of one beat between vertex bursts. The scoreboard keeps the running
+number of the vertex block that each primitive block needs and releases the
+descriptors in the order of the interface datasheet, section 6.7.
+
+7 Memories
+==========
+
+All memories of the design are in the top. The lane has none. The macros are
+listed in this table.
+
+=====================  ===================  =====  ============  ====================  ==============================
+Role                   Macro                Count  Words x bits  Ports                 Contents
+=====================  ===================  =====  ============  ====================  ==============================
+remap copies           fakeregfile_128x64   3      128 x 64      1 read, 1 write,      512 entries of tag ID[15:9]
+                                                                 bit mask              and dense index, 4 a word
+vertex-ID banks        fakeram_256x64       2      256 x 64      1 read or write, no   512 vertex IDs of one window,
+                                                                 mask                  2 a word
+primitive blocks       fakeram7_128x64      2      128 x 64      1 read or write       128 triangle records of 64
+                                                                                       bits
+vertex blocks          fakeram7_64x256      2      64 x 256      1 read or write       64 attribute beats of 256
+                                                                                       bits
+=====================  ===================  =====  ============  ====================  ==============================
+
+Each macro sits behind a wrapper in which it is the instance ``u_macro``.
+Read data appears after the clock edge that takes the read. A read of a word
+written in the same cycle returns the old word.
+
+The macro outlines used by the floorplan are these.
+
+=====================  ================
+Macro                  Width x height
+=====================  ================
+fakeregfile_128x64     8.36 x 33.6 um
+fakeram_256x64         16.72 x 42.0 um
+fakeram7_128x64        16.72 x 21.6 um
+fakeram7_64x256        33.25 x 46.8 um
+=====================  ================
+
+8 Rates and the write channel
+=============================
+
+The stated rates are one triangle and one attribute beat each clk_core
+cycle at the top, and one triangle every three clk_sc cycles in a lane. The
+AXI4 W channel carries one 256-bit beat a cycle. A triangle costs a quarter
+of a beat of primitive data (four 64-bit records a beat) and each new vertex
+B beats of varyings (B from 1 to 4), so the sustained rates meet::
+
+    triangles / 4 + attribute beats <= 1   (per clk_core cycle)
+
+The worked cases below take B = 1 unless stated.
+
+================================  ======================================================
+Stream                            Sustained rate
+================================  ======================================================
+triangles only                    1 triangle a cycle takes 0.25 beats, so 0.75 beats
+                                  remain for varyings
+attributes only                   1 beat a cycle, the full channel
+strip, 1 new vertex a triangle    t / 4 + t <= 1, so t = 0.8 triangles a cycle
+                                  (B = 2: t = 0.44; B = 4: t = 0.24)
+indexed mesh, 0.5 new vertices    t / 4 + 0.5 t <= 1, so the triangle rate of 1 holds
+sequential list                   1 / 3 triangle a cycle, set by the vertex-ID banks
+                                  (one allocation a cycle); the write bound is
+                                  1/12 + 1 = 1.08 beats, so 0.31 triangles a cycle
+unrelated list                    1 / 3 triangle a cycle, set by the one write port of
+                                  each remap copy, and the same write bound as above
+================================  ======================================================
+
+The two input rates are measured separately by the top testbench's
+sustained workload, each while the other leaves the write channel room.
+The lanes deliver at most 1.25 triangles a clk_core cycle in total (8 lanes
+at one triangle per 3 x 0.8 ns), so the merge rate of one triangle a cycle
+is reached only while the current lane has records queued.
+
+9 Floorplan
+===========
+
+9.1 Lane
+--------
+
+The lane size is derived from its planned cells. About 3,000 scan
+flip-flops (SDFHx1, 1.35 x 0.27 um = 0.3645 um2) take 1,094 um2, and about
+21,000 other cells at a planned mean of 0.105 um2 take 2,205 um2, which
+gives about 3,300 um2 of cells. At 62% utilization the core is 3,300 / 0.62
+= 5,323 um2. An aspect of 1.6:1 gives a width of sqrt(5,323 x 1.6) = 92.3 um
+and a height of 57.7 um. The core is set to 92.0 um (1,704 sites of 0.054
+um) by 58.05 um (215 rows of 0.27 um), which is 5,341 um2 and an aspect of
+1.58:1. The exact size is set from the first synthesis, and the outline of
+the top follows it.
+
+The shader link (vtx\_*, clk_sc, rst_sc_n) is on the outer long edge and
+every other pin on the inner long edge, all on M5. The link register and the
+input side lie along the outer edge, the cull pipeline in the middle, and
+the output queue and the top port along the inner edge. The lane is routed
+on M1 to M5. Its supply pins are the M5 straps of its grid.
+
+9.2 Top
+-------
+
+The lanes lie in two rows of four. The south row is mirrored about the x
+axis, so that every shader link faces its die edge and every inner edge
+faces the center band. The band holds all macros and all top logic.
+
+The band height is set by the tallest macro, fakeram7_64x256 at 46.8 um,
+which must not be turned (section 9.4). Ten rows of 0.27 um along each edge
+of the band hold the input registers of the four lanes next to it and keep
+the macros clear of the lane edge, so the band is 46.8 + 2 x 2.7 = 52.2 um,
+taken as 52 um. Each lane row abuts the band, which gives a height of
+2 x 58 + 52 = 168 um.
+
+In width, four lanes of 92 um with three channels of 10 um take
+4 x 92 + 3 x 10 = 398 um. The band and the die extend 11 um past the rows at
+each end for the west port logic (attribute return, varying fetch) and the
+east port logic (AXI4 write, descriptor, AXI4-Lite, clocks and resets), so
+the width is 398 + 2 x 11 = 420 um. The outline is 420 x 168 um, an aspect
+of 2.5:1. Channels between lanes are 10 um, the limit.
+
+The band follows the data flow from west to east, as this table shows.
+
+=============  ==================================================================
+Region         Contents
+=============  ==================================================================
+west           attribute return and varying fetch logic, the two vertex-ID banks
+center         input registers and merge, the three remap copies, check and issue
+east           two primitive block buffers, two vertex block buffers, AXI4 write
+               master, scoreboard, descriptor queue, AXI4-Lite registers, clock
+               divider and muxes
+=============  ==================================================================
+
+The macros take 6,082 um2 of the 420 x 52 um band (21,840 um2), which leaves
+about 15,760 um2. The top's own logic is planned at about 3,000 um2, a
+fifth of that, so it is placed in compact regions beside the macros that it
+serves rather than spread along the band. The 256-bit attribute data
+crosses the band from west to east through one pipeline register. The top
+routes over the lanes only on M6 and M7.
+
+9.3 Top pins
+------------
+
+The top pins are placed by interface as listed below.
+
+=============================================  ==========  =============================
+Pins                                           Side        Placement
+=============================================  ==========  =============================
+vtxN\_*, clk_scN, rst_scN_n, N = 0 to 3        north       above lane N
+vtxN\_*, clk_scN, rst_scN_n, N = 4 to 7        south       below lane N
+attr\_*, vfetch\_*                             west        band height
+pb\_*, tdesc\_*, lite\_*, lite_phase           east        band height
+clk_core, rst_core_n, rst_cfg_n, scan_clk,     east        band height
+scan_en, scan_mode, scan_in, scan_out
+=============================================  ==========  =============================
+
+9.4 Macro orientation
+---------------------
+
+Every macro is placed R0 or MY. The macro pins are M4 shapes on the west
+edge of the macro at a pitch of 0.048 um, which R0 keeps on the west edge and
+MY moves to the east edge, in both cases end-on to the horizontal M4
+tracks. Turned R90, the pins would lie on a horizontal edge and have to be
+reached through VIA45 landings, which cannot stand side by side at that
+pitch, so half of the 521 pins of fakeram7_64x256 could not be reached. A
+global route does not show this, so the floorplan check rejects any other
+orientation. Each macro faces its pins toward the logic that it serves.
+
+10 Power grid
+=============
+
+The lane grid has M1 rails along the rows and M4 and M5 straps. The top
+grid adds M6 and M7 straps, joins each lane's M5 straps from M6, and joins
+each macro's M4 supply pins from M5 straps over the macro. The top grid is
+fed at the ends of its M7 straps on the north and south die edges.
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add: 1% in the lane and 2% at the top. At the nominal
+0.70 V these are 7 mV and 14 mV. Each of the nine macros counts at 3 mW,
+27 mW in all. The cell power comes from the activity of the sustained
+workload run.
+
+11 Scan and clock gating
+========================
+
+Every flip-flop except those of the reset synchronizers and the clock
+divider is a scan flip-flop (SDFH). The chains are listed in this table.
+
+==========  ======================================================================
+Level       Chain
+==========  ======================================================================
+lane        scan_in, clk_sc flip-flops, u_lockup_sc, clk_core flip-flops,
+            u_lockup_core, scan_out (one chain)
+top         scan_in[N], top segment N (clk_cfg flip-flops, then clk_core
+            flip-flops), u_lockup_topN, lane N, scan_out[N] (eight chains)
+==========  ======================================================================
+
+A lockup latch (DLLx1, transparent while its clock is low) ends every
+segment where the chain passes from one clock tree to another. At 100 MHz
+this gives half a scan_clk period of hold margin at each crossing. The
+clk_cfg and clk_core trees of the top share their root and are balanced, so
+the chain passes between them without a latch and any hold repair there is
+counted under scan. The chains are stitched by the layout flow. Each top
+segment takes an eighth of the top's flip-flops, so the eight chains are of
+nearly equal length.
+
+Clock gates are ICGx1 cells behind the ``vcp_icg`` wrapper, with their test
+enable on scan_en, so every gated clock runs in shift. The lane gates each
+output queue row and each cull stage. The top gates the wide registers of
+the attribute path and the primitive beat assembly. The lane's timing views
+are written without case analysis on scan_mode and scan_en, so they hold the
+arcs of both modes.
+
+12 Hold plan
+============
+
+Hold is met at SS, TT and FF. Hold buffers are held under 8% of cell area in
+the lane and 10% at the top, and the project's script splits them by cause.
+Each cause has a designed remedy, as this table shows.
+
+==========  ==========================================  ===========================================
+Cause       Where                                       Remedy
+==========  ==========================================  ===========================================
+crossing    clk_core to clk_cfg and back (synchronous   divider at the clk_core root, both trees
+            2:1), short paths against the longer        built and balanced from one root
+            clk_cfg latency at FF
+crossing    clk_sc to clk_core in the lanes             held data and synchronizers, hold not
+                                                        checked between asynchronous clocks
+macro       SRAM inputs (50 ps hold) and registered     inputs driven from registers placed beside
+            read data of the remap copies               the macro, macro clock pins on a designed
+                                                        early branch
+scan        chain crossings between trees (top to       lockup latches, half a scan_clk period;
+            lane, clk_sc to clk_core, lane to top),     repair inside a tree
+            clk_cfg to clk_core in the top
+other       input ports with a minimum delay of 0,      registers next to their pins, repair
+            remaining short paths
+==========  ==========================================  ===========================================
+
+13 Protocol models
+==================
+
+13.1 Models
+-----------
+
+The ordering rules of the top were model-checked in Murphi before their RTL
+was written. Two models stand in the project, and ``make model`` runs both.
+
+``vcp_messages``
+  The messages between the merge (primitive blocks closing), the varying
+  fetch, the attribute return, the vertex block buffers, the AXI write
+  channel with its write responses, and the scoreboard. A message that the
+  receiving state does not expect is an error. It checks that no descriptor
+  is released before the write responses of every beat that it needs, that
+  descriptors and responses keep their order, that no slot of a vertex block
+  is overwritten before its beat has been written out, and that no state is
+  a deadlock. It includes window changes, the idle flush and write-channel
+  stalls of any length.
+
+``vcp_remap``
+  The remap pipeline cycle by cycle: merge credit, lookup, read register
+  with the window number, check and issue against the pending-write queue and
+  the last two drained words, word merging, window open and close and the
+  idle flush, with only the stalls and bypasses stated in section 6. A
+  reference applies the sequential rule of the interface datasheet (section
+  6.3) to each triangle as the merge takes it. The model checks that every
+  vertex's dense index and every window opening equal the reference's, that
+  the written table equals the reference's table whenever the pipeline is
+  empty, that the queue never overflows, and that the merge can always take
+  a triangle again.
+
+Both are sized at the smallest size at which requests collide, as this
+table shows.
+
+==================  =================================  ================================
+Model               Size                               Full design
+==================  =================================  ================================
+vcp_messages        3 windows of 2 indices, 1 or 2     512 indices a window, 1 to 4
+                    beats a vertex, vertex blocks of   beats, 64 slots, 128 triangles,
+                    3 slots in 2 buffers, 2 triangles  2 buffers, responses in order
+                    a primitive block, 2 primitive
+                    buffers, 2 bursts awaiting a
+                    response
+vcp_remap           4 entries, 2 a word (2 words),     512 entries, 4 a word, 3 copies,
+                    2 vertices a triangle (2 copies    windows of 512, 3 vertices,
+                    kept as one), window of 4          4-bit window number
+                    indices, 7 vertex IDs, queue of
+                    4 words, window age 0 to 2
+==================  =================================  ================================
+
+13.2 Findings and decisions
+---------------------------
+
+The models forced these decisions. Each is part of the design.
+
+1. The fetch must not issue a request until the buffer that its last beat
+   will use has landed every beat of the block before it. Holding
+   attr_ready low for an undrained slot is safe only with this rule: without
+   it the partner can offer a beat of block v + 2 while a beat of block v is
+   still outstanding behind it, and the return channel deadlocks
+   (counterexample M4). Gating on the last beat is enough, because requests
+   leave in allocation order.
+2. With that rule, the hold of attr_ready is reached when the write channel
+   stalls after the fetch has issued into a draining block, and without the
+   hold the old beat is overwritten (counterexample M2, review case C1).
+3. An idle flush must close the window (counterexample M3, review case C2).
+4. A primitive block waits for the descriptor release of the vertex block
+   that it needs, not for that block's write response alone, so that vertex
+   descriptors always go first (counterexample M1).
+5. The idle flush enters the pipeline at the merge like a record and closes
+   the window at check and issue, in merge order. A flush that acts at once
+   closes the window under triangles still in flight, which the sequential
+   rule places before it (counterexample P3).
+6. Queue entries, drained words and registered lookups carry the window
+   number, and only those of the current window answer a lookup
+   (counterexample P2). Writes of an older window that drain after a window
+   change are dropped, or written without effect, because the valid vector
+   was cleared.
+7. The check must cover the words written at the last two edges, because a
+   word drained in the cycle of the read or the cycle after is in neither
+   the read data nor the queue (counterexample P1).
+
+13.3 Runs
+---------
+
+The models were run with rumur, compiled with -O2 -mcx16, with 2 threads
+and a limit of 300 s each (``make model``). Each faulty variant is built from
+the same source with one -D switch, run on one thread so that the first
+error found is always the same, and must stop on its own error
+(``make model-faults``). The results are in this table. The remap model
+takes about 3 minutes on a loaded machine, so it has little room left under
+the limit.
+
+==========================================  ==================================  ==========================
+Run                                         Result                              States
+==========================================  ==================================  ==========================
+vcp_messages                                no error, no deadlock, every run    1,201,881 in 54 s
+                                            completes
+vcp_messages -DFAULT_RELEASE_EARLY          primitive block released before     fails as expected (M1)
+                                            its varyings were written
+vcp_messages -DFAULT_NO_HOLD                vertex block slot overwritten       fails as expected (M2)
+vcp_messages -DFAULT_FLUSH_KEEPS_WINDOW     primitive block released before     fails as expected (M3)
+                                            its varyings were written
+vcp_messages -DFAULT_NO_FETCH_GATE          deadlock                            fails as expected (M4)
+vcp_remap                                   no error, the merge always takes    881,007 in 183 s
+                                            a triangle again
+vcp_remap -DFAULT_NO_HISTORY                dense index differs from the        fails as expected (P1)
+                                            sequential rule
+vcp_remap -DFAULT_ANY_WINDOW                dense index differs from the        fails as expected (P2)
+                                            sequential rule
+vcp_remap -DFAULT_FLUSH_AT_ONCE             drained table differs from the      fails as expected (P3)
+                                            sequential rule
+==========================================  ==================================  ==========================
+
+13.4 What the models leave out
+------------------------------
+
+The models do not cover the following, which the testbenches must.
+
+* Time. Return latency, the 16-cycle minimum, the drain time of a block and
+  the idle timer are not modelled, so any order of events is allowed. The
+  rule that the fetch issues into a draining block only once the block's
+  remaining drain time is shorter than the minimum return latency is a
+  performance rule and is not checked.
+* Sizes. Windows of more than 2 indices in the message model, triangles of
+  three vertices, three separate remap copies, 64-slot blocks, 128-record
+  primitive blocks and window numbers that wrap (the remap model keeps the
+  age of a window, 0 to 2, and the width of the real number is argued in
+  section 6.3).
+* In the message model, a primitive block always needs the vertex block of
+  the newest index of its window, and each block is written as one burst.
+  The ring, RING_TAIL, the vertex-ID banks' paired writes and the lane side
+  are not modelled.
+* In the remap model, back-pressure from the record buffer and the
+  allocation queue appears only as cycles in which the merge takes nothing.
+  Five vertex IDs are used: entries 0, 1 and 2 with one tag, entry 0 with a
+  second tag, and entry 1 with other upper bits.
+* The merge credit never binds in the remap model. With two table words and
+  merging, the queue holds at most two words of the current window, so a
+  variant without the credit found no overflow within the time limit. The
+  credit and the queue depth of the design are left to the testbench and
+  the RTL's overflow assertion.
+* Resets, the halt and restart of the merge, and ENABLE.
+
+13.5 Testbench cases
+--------------------
+
+Each counterexample becomes a testbench case of the top, as listed in this
+table. The cases are planned.
+
+====  ==================================================================================
+Case  Stimulus and check
+====  ==================================================================================
+M1    A triangle with two new vertices closes a window (B = 1). The primitive block's
+      write response returns at once while the attribute returns are slow. Its
+      descriptor must not leave before the vertex block's descriptor.
+M2    A single new vertex (B = 1), then an idle flush, then ATTR_CONFIG B = 2 and a
+      triangle with two new vertices, so that the second vertex's beats straddle two
+      blocks. pb_wready is held low while the beats return promptly, last beat first.
+      No beat may overwrite the flushed block before it has been written out.
+M3    A single new vertex, an idle flush, then a triangle with a new vertex of the
+      same ID[31:16]. The second primitive block's descriptor must wait for the
+      second vertex's varyings.
+M4    Two windows of one vertex each, closed by idle flushes, then a window with
+      B = 2 and two new vertices. The partner holds back the first window's beat and
+      returns later beats first. The block must not deadlock, and no vfetch\_ request
+      may address a buffer whose earlier block has not landed whole.
+P1    A triangle with one vertex ID twice, one idle cycle, then the same triangle
+      again, and the same with gaps of 0 and 2 cycles. The second must hit.
+P2    Two triangles back to back, the second with other ID[31:16] but the same
+      ID[15:0] as a vertex of the first. The second opens a window and must not hit
+      on the first's pending allocation.
+P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
+      belongs to the window that the idle flush closes.
+====  ==================================================================================
+
+14 Targets
+==========
+
+Every target of the design is listed below with its limit. Nothing has
+been measured yet, and each figure is filled in from the sign-off runs.
+
+=========================================  ===========================================  ==========
+Target                                     Limit                                        Measured
+=========================================  ===========================================  ==========
+lane outline                               rectangle of about 1.6:1                     not yet
+lane utilization                           62%                                          not yet
+lane pins                                  shader link on the outer long edge, all      not yet
+                                           others on the inner long edge
+lane routing layers                        M1 to M5                                     not yet
+lane placement                             two rows of four, south row mirrored         not yet
+top outline                                about 2.5:1                                  not yet
+top band                                   macros and top logic in the center band      not yet
+top channels                               at most 10 um                                not yet
+top routing layers                         M1 to M7                                     not yet
+SLVT cells                                 at most 35% of cells, each level             not yet
+hold buffers, lane                         under 8% of cell area                        not yet
+hold buffers, top                          under 10% of cell area                       not yet
+insertion delay, clk_core and clk_sc       at most 600 ps from the top pin              not yet
+insertion delay, clk_cfg                   at most 420 ps from the top pin              not yet
+skew, clk_core                             100 ps across all levels                     not yet
+skew, other clocks                         80 ps                                        not yet
+static IR drop                             at most 3% per rail (lane 1%, top 2%),       not yet
+                                           each SRAM at 3 mW
+=========================================  ===========================================  ==========
+
+15 Estimates
+============
+
+The ASAP7 SRAM macros come with typical-corner views only. Their timing at
+SS and FF is the typical view derated by 10%, their hold requirement is
+taken as 50 ps, and their power is counted at 3 mW each. Every figure that
+rests on these views is an estimate: setup and hold on paths to and from the
+macros, the macro share of the hold-buffer area, and the static IR drop of
+the top. Figures of the top that rest on the lane's abstract and timing
+model rather than its full layout are estimates until the flat timing run
+across both levels confirms them.
