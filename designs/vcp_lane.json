@@ -53,13 +53,25 @@
     "top": "vcp_lane_tb",
     "files": [
       "tb/lane/vcp_lane_ref_pkg.sv",
+      "tb/lane/vcp_lane_stim_pkg.sv",
       "tb/lane/vcp_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=5",
+      "+test=cull +seed=4",
+      "+test=cull +seed=11",
+      "+test=flags +seed=5",
+      "+test=config +seed=7",
+      "+test=queue +seed=7",
+      "+test=reset_sc +seed=8",
+      "+test=reset_core +seed=1",
+      "+test=r7 +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
