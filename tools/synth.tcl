@@ -6,7 +6,8 @@
 #
 # Without FILES the sources, include folders and macros come from
 # designs/LEVEL.json. The environment gives PLATFORM_DIR, SYNTH_SDC,
-# SYNTH_OUT (folder) and SYNTH_THREADS.
+# SYNTH_OUT (folder) and SYNTH_THREADS, and for a level with hardened
+# blocks SYNTH_BLOCKS (module names) and SYNTH_BLOCK_LIBS (their views).
 
 proc json_list {text key} {
     if {![regexp "\"$key\"\\s*:\\s*\\\[(\[^\\\]\]*)\\\]" $text -> body]} { return {} }
@@ -76,6 +77,20 @@ foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
+# A hardened block stays an instance. With its Liberty view its pins are
+# timed; without one it is a black box whose pins get the tool's guesses.
+set blocks {}
+if {[info exists env(SYNTH_BLOCKS)]} { set blocks $env(SYNTH_BLOCKS) }
+set block_libs {}
+if {[info exists env(SYNTH_BLOCK_LIBS)]} { set block_libs $env(SYNTH_BLOCK_LIBS) }
+foreach view $block_libs {
+    if {![file exists $view]} {
+        puts stderr "synth.tcl: block view $view is missing"
+        exit 1
+    }
+    read_liberty $view
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -111,6 +126,7 @@ set_keep_registers
 
 set include_options {}
 foreach dir $includes { lappend include_options -include $dir }
+foreach block $blocks { lappend include_options -blackbox $block }
 read_rtl -top $top {*}$include_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -140,7 +156,9 @@ set area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     incr count(total)
-    set area [expr {$area + [get_property $cell area]}]
+    # A black box has no area.
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} { set area [expr {$area + $cell_area}] }
     switch -glob -- $master {
         DFF* - SDF* { incr count(flop) }
         DLL* - DHL* { incr count(latch) }

@@ -21,10 +21,12 @@ tool_versions = { $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUI
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synth_run,LEVEL,OUT_DIR,SDC,SOURCES): SOURCES may be empty, and the
-# script then reads designs/LEVEL.json.
+# $(call synth_run,LEVEL,OUT_DIR,SDC,SOURCES,BLOCKS,BLOCK_LIBS): SOURCES may
+# be empty, and the script then reads designs/LEVEL.json. BLOCKS are modules
+# kept as hardened blocks, timed by BLOCK_LIBS where those are given.
 synth_run = mkdir -p $(2) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(3) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
+	SYNTH_BLOCKS="$(strip $(5))" SYNTH_BLOCK_LIBS="$(strip $(6))" \
 	$(SYNTH) tools/synth.tcl $(1) $(4) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
