@@ -140,14 +140,17 @@ if {$vcp_lane_mode eq "flow"} {
     set_input_delay {*}$outside -clock_fall -min 0.0    [get_ports scan_en]
 }
 
-# In shift the data ports toggle with scan_clk at the top's registers.
-if {$vcp_lane_mode eq "shift"} {
+# In shift the data ports toggle with scan_clk at the top's registers. The
+# flow adds these delays to the functional ones, so that hold is repaired
+# on the data ports for both modes.
+if {$scan_clock} {
+    set add [expr {$vcp_lane_mode eq "flow" ? "-add_delay" : ""}]
     set data_inputs  [concat $link_inputs $core_inputs]
     set data_outputs [concat $link_outputs $core_outputs]
-    set_input_delay  {*}$outside -max 2000.0 $data_inputs
-    set_input_delay  {*}$outside -min 0.0    $data_inputs
-    set_output_delay {*}$outside -max 2000.0 $data_outputs
-    set_output_delay {*}$outside -min 0.0    $data_outputs
+    set_input_delay  {*}$outside {*}$add -max 2000.0 $data_inputs
+    set_input_delay  {*}$outside {*}$add -min 0.0    $data_inputs
+    set_output_delay {*}$outside {*}$add -max 2000.0 $data_outputs
+    set_output_delay {*}$outside {*}$add -min 0.0    $data_outputs
 }
 
 # ----------------------------------------------------------------------------

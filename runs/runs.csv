@@ -1,3 +1,14 @@
 run,level,stage,wns_setup_ps,tns_setup_ps,wns_hold_ps,overflow,drc,cell_area_um2,note
 lane_d8_place,vcp_lane,detail_place,19.1,0,,,,2569,queue depth 8; ideal clocks; SS; synthesized area
 lane_d16_place,vcp_lane,detail_place,29.4,0,,,,3479,queue depth 16; ideal clocks; SS; placed area incl. taps
+top_place1_first,vcp_top,detail_place,-601.1,-482970,,,,11238,RTL e51df21; flow as brought up on the stand-in lane; ideal clocks; SS
+top_place1_inclusive,vcp_top,detail_place,-475.4,-381109,,,,11954,RTL e51df21; inclusive regions; scan port budget 100 ps
+top_place1_claimed,vcp_top,detail_place,-407.7,-47085,,,,9002,RTL e51df21; gates claimed by region; regions dropped before repair
+top_place1_final,vcp_top,detail_place,-206.4,-27785,,2851,,8900,RTL e51df21; final floorplan; overflow is gcell edges of a global route
+top_place1_rtl2,vcp_top,detail_place,-105.8,-1414,,139,,9617,RTL 2c5aaff; registered controls and outputs; same floorplan
+top_place1_rtl2_final,vcp_top,detail_place,-53.4,-327,,1888,,9752,RTL 2c5aaff; lane configuration registers placed; write column 40 um
+top_place1_rtl2_channel,vcp_top,detail_place,-74.2,-757,,702,,9540,RTL 2c5aaff; channels 9.72 um within the 10 um limit
+lane_route_groute,vcp_lane,global_route,8.0,0,5.7,0,,3734,2026-12-20 RTL a7beeee; flow figures at SS/TT/FF on global routes; hold margin 3 ps kept
+lane_route_pass1,vcp_lane,signoff,18.9,0,-8.8,0,45,3745,2026-12-20 RTL a7beeee; first route; whole sign-off; shift hold at data ports; 122 ports without buffer; V1.S.3
+lane_route_pass2,vcp_lane,signoff,15.3,0,6.4,0,32,3734,2026-12-20 RTL a7beeee; port buffers; shift delays in the flow SDC; V1 keep-outs at rail vias
+lane_route_final,vcp_lane,signoff,15.3,0,6.2,0,0,3734,2026-12-20 RTL a7beeee; M2 end caps at rail vias; whole sign-off with --record; bench does not build

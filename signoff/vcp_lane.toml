@@ -6,7 +6,7 @@ design  = "designs/vcp_lane.json"
 
 [files]
 synth = "build/vcp_lane/synth/netlist.v"
-def   = "build/vcp_lane/8_detail_place.def"
+def   = "build/vcp_lane/final.def"
 gds   = "build/vcp_lane/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -63,3 +63,75 @@ name      = ["vtx_*", "tri_*", "cfg_*", "cnt_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["u_lockup_sc.u_latch", "u_lockup_core.u_latch"]
+reason = "scan lockup latches, one at the end of each chain segment, where the chain leaves a clock tree"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sc_n", "rst_core_n"]
+to     = ["u_resets.u_reset_sc.meta", "u_resets.u_reset_core.meta", "u_resets.u_both_sc.meta", "u_resets.u_both_core.meta"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage synchronizer in the clock that it resets; the both-ports synchronizers reset the crossing handshake"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_queue.write_gray", "u_queue.read_gray"]
+to       = ["u_queue.u_sync_write.meta", "u_queue.u_sync_read.meta"]
+gated_by = ["u_resets.u_side_sc.active", "u_resets.u_side_core.active"]
+reason   = "output queue pointers in Gray code, one bit changes per write or read; the synchronizers clear while their side of the crossing is inactive"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_queue.g_row[*].data"]
+to     = ["u_queue.tri_data"]
+reason = "queue rows are written before the write pointer moves and read only once the synchronized write pointer shows them full"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_config.toggle", "u_config.echo"]
+to       = ["u_config.u_sync_toggle.meta", "u_config.u_sync_echo.meta"]
+gated_by = ["u_resets.u_side_sc.active", "u_resets.u_side_core.active"]
+reason   = "configuration toggle and its echo, one level change per loaded word"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.held"]
+to     = ["u_config.arrived"]
+reason = "held configuration word, stable from the toggle until the echo returns; arrived is clocked only on the synchronized toggle"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_counters.request", "u_counters.acknowledge"]
+to       = ["u_counters.u_sync_request.meta", "u_counters.u_sync_acknowledge.meta"]
+gated_by = ["u_resets.u_side_sc.active", "u_resets.u_side_core.active"]
+reason   = "counter snapshot request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.snapshot"]
+to     = ["u_counters.copies"]
+reason = "counter snapshot, stable from the acknowledge until the next request; copies are clocked only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_resets.u_side_sc.request", "u_resets.u_side_sc.acknowledge", "u_resets.u_side_sc.hold",
+          "u_resets.u_side_core.request", "u_resets.u_side_core.acknowledge", "u_resets.u_side_core.hold"]
+to     = ["u_resets.u_side_sc.u_sync.meta", "u_resets.u_side_core.u_sync.meta"]
+reason = "crossing reset handshake: request and acknowledge toggles and the hold level of each side"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["vtx_data[63:48]"]
+reason = "z[15:0] of the link beat; the lane keeps only z[23:16] as the coarse nearest depth"

@@ -15,13 +15,15 @@ proc need_env {name} {
 set platform  [need_env PLATFORM_DIR]
 set stage_dir [need_env STAGE_DIR]
 set flow_sdc  [need_env FLOW_SDC]
+file mkdir $stage_dir/reports
 
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
-# Slow corner only: placement and repair work at SS, where setup binds.
-# Flops stay RVT, the smallest cells keep out for pin access, and scan
-# flops and clock gates come only from the scan swap and the RTL.
+# Placement and the first repair work at SS alone, where setup binds, and
+# the stages behind the clock tree add TT and FF for hold. Flops stay RVT,
+# the smallest cells keep out for pin access, and scan flops and clock
+# gates come only from the scan swap and the RTL.
 set vt_flavours {R L SL}
 set dont_use_cells {
     *DFFHQx4* *DFFLQx4*
@@ -39,13 +41,21 @@ proc read_kit_lefs {} {
     }
 }
 
-proc read_kit_liberty {} {
+# With one corner the libraries are read plainly, as the stages before the
+# clock tree do; with several each goes to its own timing corner.
+proc read_kit_liberty {{corners SS}} {
     global platform dont_use_cells
     set lib_dir $platform/lib/NLDM
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    if {[llength $corners] > 1} {
+        define_corners {*}[lmap corner $corners { string tolower $corner }]
+    }
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+        foreach vt {RVT LVT SLVT} {
+            read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+            foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+                read_liberty {*}$options $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
+            }
         }
     }
     set_dont_use $dont_use_cells
@@ -59,12 +69,15 @@ proc set_kit_parasitics {} {
 # ----------------------------------------------------------------------------
 # Stage checkpoints
 # ----------------------------------------------------------------------------
-proc open_stage {name} {
+proc open_stage {name {corners SS}} {
     global stage_dir flow_sdc
-    read_kit_liberty
+    read_kit_liberty $corners
     read_db $stage_dir/$name.odb
     read_sdc $flow_sdc
     set_kit_parasitics
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {name} {

@@ -13,6 +13,10 @@ estimate_parasitics -placement
 # RVT) go only to the paths that still miss after sizing and buffering.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
+
+# Every port that switches gets a buffer of its own, which the top's
+# timing views and the sign-off's electrical check expect.
+buffer_ports
 repair_design
 repair_timing -setup
 

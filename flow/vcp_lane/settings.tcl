@@ -50,3 +50,45 @@ set scan_enable_buffer   BUFx4_ASAP7_75t_R
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.70
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Trunks run on M4 and M5, so estimates price clock wires as M5 rather than
+# at the platform's 51 ohm/um. The skew bound leaves room under the 80 ps
+# of clk_sc and scan_clk for what routing adds.
+set clock_min_layer      M4
+set clock_wire_layer     M5
+set clock_root_buffer    BUFx12_ASAP7_75t_R
+set clock_buffers        {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew_ps    60
+
+# ----------------------------------------------------------------------------
+# Repair behind the clock tree
+# ----------------------------------------------------------------------------
+# Setup binds at SS, hold is repaired at all three corners. The margin on
+# placement estimates covers what routing changes; on the global routes
+# only a small one is kept, so that ends which still meet get no buffer.
+set timing_corners       {SS TT FF}
+set hold_margin_ps       10
+set route_hold_margin_ps 3
+set hold_buffer_max_pct  8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment     0.25
+set rail_via_cap_um      0.005
+set rail_via_keepout_um  0.024
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Every threshold voltage needs its own fillers, since a gap takes the
+# implant of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
