@@ -1,0 +1,270 @@
+# ============================================================================
+# 1_floorplan.tcl  Die, lane rows, centre band, macros and regions
+# ============================================================================
+
+source flow/common/setup.tcl
+source flow/vcp_top/settings.tcl
+
+read_kit_lefs
+read_top_lefs
+read_kit_liberty
+read_top_liberty
+read_verilog [need_env NETLIST]
+link_design vcp_top
+read_sdc $flow_sdc
+free_scan_controls
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {round($value * $::dbu)} }
+
+# Snap a length in um up or down to a multiple of a pitch in um.
+proc snap_up   {value pitch} { expr {ceil($value / $pitch - 1e-9) * $pitch} }
+proc snap_down {value pitch} { expr {floor($value / $pitch + 1e-9) * $pitch} }
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+lassign [master_size vcp_lane] lane_width lane_height
+lassign [master_size fakeram7_64x256] block_width block_height
+set lane_rows [expr {int([snap_up $lane_height $row_height] / $row_height + 0.5)}]
+
+# Heights, south to north:
+#   edge strip   8 rows for the link port buffers between die edge and lane
+#   lane row     the lane's height, rounded up to whole rows
+#   band         the vertex block (46.8 um, the tallest macro, upright) and
+#                10 rows on each side for the lane-side input registers
+#   lane row, edge strip
+# With the 55.62 um lane this gives 2 x (2.16 + 55.62) + 52.38 = 167.94 um.
+set strip_height [expr {$strip_rows * $row_height}]
+set lane_span    [expr {$lane_rows * $row_height}]
+set band_height  [snap_up [expr {$block_height + 2 * $band_edge_rows * $row_height}] $row_height]
+set die_height   [expr {2 * ($strip_height + $lane_span) + $band_height}]
+
+# Widths, west to east:
+#   end column   about 11 um of port logic at each end
+#   lanes        four, with three channels between them
+# The lane pitch is the largest on the grid whose channel stays within
+# 10 um, which brings the die nearest the 2.5:1 outline. With the 88.344 um
+# lane this gives a 9.72 um channel and 2 x 11.232 + 3 x 98.064 + 88.56 =
+# 405.216 um, and 2.41:1.
+set end_width [snap_up $end_width $x_grid]
+set channel   [expr {min($max_channel, ($target_aspect * $die_height - 2 * $end_width - 4 * $lane_width) / 3.0)}]
+set lane_pitch [snap_down [expr {$lane_width + $channel}] $x_grid]
+set die_width  [expr {2 * $end_width + 3 * $lane_pitch + [snap_up $lane_width $x_grid]}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+set band_south [expr {$strip_height + $lane_span}]
+set band_north [expr {$band_south + $band_height}]
+
+puts [format "outline   %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "lane      %.3f x %.3f um, pitch %.3f um, channel %.3f um" $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}]]
+puts [format "band      %.3f um, from y %.3f to %.3f" $band_height $band_south $band_north]
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# The north row (u_lane0..3) is upright, with its shader link towards the
+# north edge. The south row (u_lane4..7) is mirrored about x so that its
+# link faces the south edge. Both rows abut the band.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set column [expr {$lane % 4}]
+    set x [expr {$end_width + $column * $lane_pitch}]
+    if {$lane < 4} {
+        set y $band_north
+        set orientation R0
+    } else {
+        set y [expr {$band_south - $lane_height}]
+        set orientation MX
+    }
+    place_macro -macro_name u_lane$lane -location [list $x $y] -orientation $orientation -exact
+    [$block findInst u_lane$lane] setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Macros in the band
+# ----------------------------------------------------------------------------
+# Instances are found by master and taken in name order. Each slot gives the
+# west edge of the macro and its orientation: MY puts the pins on the east
+# edge, R0 on the west edge, and every macro faces the logic it serves.
+proc memories_of {master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+    }
+    lsort -dictionary $found
+}
+
+set id_banks    [memories_of fakeram_256x64]
+set remap       [memories_of fakeregfile_128x64]
+set prim_blocks [memories_of fakeram7_128x64]
+set vert_blocks [memories_of fakeram7_64x256]
+foreach {kind list count} [list "vertex-ID bank" $id_banks 2 "remap copy" $remap 3 \
+                               "primitive block" $prim_blocks 2 "vertex block" $vert_blocks 2] {
+    if {[llength $list] != $count} {
+        error "floorplan: expected $count ${kind}s, found [llength $list]"
+    }
+}
+
+lassign [master_size fakeram_256x64]     bank_width bank_height
+lassign [master_size fakeregfile_128x64] copy_width copy_height
+lassign [master_size fakeram7_128x64]    prim_width prim_height
+
+set halo $macro_halo
+
+# West: the two vertex-ID banks face the fetch and attribute logic between
+# them, next to the west end column.
+set x [expr {$end_width + 4 * $x_grid}]
+set slots {}
+lappend slots [list [lindex $id_banks 0] $x MY]
+set fetch_west [expr {$x + $bank_width}]
+set x [snap_up [expr {$fetch_west + $fetch_column}] $x_grid]
+set fetch_east $x
+lappend slots [list [lindex $id_banks 1] $x R0]
+
+# Centre: the check-and-issue column, the three remap copies round the
+# lookup, then the merge. The remap, by far the largest logic, lies west of
+# the merge so that the merge, which every lane reaches, sits near the
+# middle of the die.
+set x [snap_up [expr {$fetch_east + $bank_width + 4 * $x_grid}] $x_grid]
+set issue_west $x
+set x [snap_up [expr {$x + $issue_column}] $x_grid]
+lappend slots [list [lindex $remap 2] $x R0]
+set x [snap_up [expr {$x + $copy_width + 2 * $halo}] $x_grid]
+lappend slots [list [lindex $remap 1] $x MY]
+set remap_west [expr {$x + $copy_width}]
+set x [snap_up [expr {$remap_west + $remap_column}] $x_grid]
+set remap_east $x
+lappend slots [list [lindex $remap 0] $x R0]
+set merge_west [expr {$x + $copy_width}]
+set x [snap_up [expr {$merge_west + $merge_column}] $x_grid]
+set merge_east $x
+
+# East: the primitive block buffers, stacked, face the write master, which
+# the first vertex block faces from the other side. The second vertex block
+# faces the east end logic and the port registers.
+lappend slots [list [lindex $prim_blocks 0] $x MY upper]
+lappend slots [list [lindex $prim_blocks 1] $x MY lower]
+set write_west [expr {$x + $prim_width}]
+set x [snap_up [expr {$write_west + $write_column}] $x_grid]
+set write_east $x
+lappend slots [list [lindex $vert_blocks 0] $x R0]
+set x [snap_up [expr {$x + $block_width + 2 * $halo}] $x_grid]
+lappend slots [list [lindex $vert_blocks 1] $x MY]
+set east_west [expr {$x + $block_width}]
+
+if {$east_west > $die_width - $end_width} {
+    error [format "floorplan: the band needs %.1f um more width" [expr {$east_west - $die_width + $end_width}]]
+}
+
+# Macros sit on the 0.048 um M4 track pitch in y.
+set band_middle [expr {($band_south + $band_north) / 2.0}]
+set macro_boxes {}
+foreach slot $slots {
+    lassign $slot name x orientation stack
+    set master [[$block findInst $name] getMaster]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    switch -- $stack {
+        upper   { set y [expr {$band_middle + $halo / 2.0}] }
+        lower   { set y [expr {$band_middle - $halo / 2.0 - $height}] }
+        default { set y [expr {$band_middle - $height / 2.0}] }
+    }
+    set y [snap_down $y 0.048]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    puts [format "macro     %-36s %-20s %s at %.3f %.3f" $name [$master getName] $orientation $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# A hard keep-out beside each SRAM's vertical edges leaves its pins free
+# to reach. It matches the rows that the taps cut there; above and below,
+# cells may abut the macro.
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 - $halo}] $y0 [expr {$x1 + $halo}] $y1]
+}
+
+# The channels between lanes are too narrow for logic: a soft blockage
+# leaves them to repair buffers only.
+for {set column 0} {$column < 3} {incr column} {
+    set x0 [expr {$end_width + $column * $lane_pitch + $lane_width}]
+    set x1 [expr {$end_width + ($column + 1) * $lane_pitch}]
+    foreach {y0 y1} [list $strip_height $band_south $band_north [expr {$die_height - $strip_height}]] {
+        create_blockage -soft -region [list $x0 $y0 $x1 $y1]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Logic regions
+# ----------------------------------------------------------------------------
+# Each region holds the top logic that serves the macros or the lane beside
+# it. Its members must stay inside, but other cells may enter, so that the
+# gates between regions and the buffers that repair adds find room.
+proc region {name boxes} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    }
+    odb::dbGroup_create $region $name
+}
+
+set east_limit [expr {$die_width - $end_width}]
+set east_split [snap_down [expr {$east_limit - $control_column}] $x_grid]
+if {$east_split < $east_west + $control_column} {
+    error [format "floorplan: the write region east of the vertex blocks is %.1f um wide" [expr {$east_split - $east_west}]]
+}
+set edge_height [expr {$band_edge_rows * $row_height}]
+
+# The merge's input registers lie in the band rows along each lane's inner
+# edge, under its tri_ pins. The remap region spans its three copies and
+# the check-and-issue column, so that the lookup, check and issue stages
+# stay together.
+set region_boxes [dict create]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set x [expr {$end_width + ($lane % 4) * $lane_pitch}]
+    if {$lane < 4} {
+        set box [list $x [expr {$band_north - $edge_height}] [expr {$x + $lane_width}] $band_north]
+    } else {
+        set box [list $x $band_south [expr {$x + $lane_width}] [expr {$band_south + $edge_height}]]
+    }
+    dict set region_boxes lane$lane [list $box]
+}
+dict set region_boxes west    [list [list 0 $strip_height $end_width [expr {$die_height - $strip_height}]]]
+dict set region_boxes east    [list [list $east_limit $strip_height $die_width [expr {$die_height - $strip_height}]]]
+set inner_south [expr {$band_south + $edge_height}]
+set inner_north [expr {$band_north - $edge_height}]
+dict set region_boxes fetch   [list [list $fetch_west $inner_south $fetch_east $inner_north]]
+dict set region_boxes merge   [list [list $merge_west $inner_south $merge_east $inner_north]]
+dict set region_boxes remap   [list [list $issue_west $inner_south $remap_east $inner_north]]
+dict set region_boxes write   [list [list $write_west $inner_south $write_east $inner_north] \
+                                    [list $east_west $inner_south $east_split $inner_north]]
+dict set region_boxes control [list [list $east_split $inner_south $east_limit $inner_north]]
+dict for {name boxes} $region_boxes {
+    region $name $boxes
+}
+fill_regions
+claim_logic
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo -halo_width_y 0
+
+save_stage 1_floorplan

@@ -1,0 +1,139 @@
+# ============================================================================
+# 3_power.tcl  Power grid of the top
+# ============================================================================
+
+source flow/common/setup.tcl
+source flow/vcp_top/settings.tcl
+
+open_top_stage 2_pins
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+# M1 and M2 rails follow the rows of the band, the end columns and the edge
+# strips. M5 straps join them where there are rows; over the lanes M5 is
+# the lanes' own and the straps stop at their edges. M6 and M7 run over the
+# whole die: M6 crosses the lanes' M5 straps, and M7 is where the supply
+# enters.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 cuts at the default 34 nm pitch break the via spacing rule, which
+# wants 45 nm between cuts.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Each lane brings its supply as M5 straps, which the M6 straps cross.
+define_pdn_grid -name lanes -macro -cells vcp_lane -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# The SRAMs' supply pins are M4 bars across the whole macro. M5 straps over
+# each macro cross them and reach the M6 straps above.
+define_pdn_grid -name memories -macro -voltage_domains CORE -cells $memories
+lassign $memory_m5_strap width spacing pitch offset
+add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Edge strips
+# ----------------------------------------------------------------------------
+# In the edge strips over a lane, the M5 straps and their via stacks reach
+# past the rows into the lane's pin row. They are taken out there. The
+# strip rails stay joined through the straps of the channels and the end
+# columns, and carry only the link port buffers.
+set lane_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vcp_lane"} { lappend lane_boxes [$inst getBBox] }
+}
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set level [[$via getBottomLayer] getRoutingLevel]
+                if {$level < 2 || $level > 4} continue
+            } elseif {[[$box getTechLayer] getRoutingLevel] < 3 || [[$box getTechLayer] getRoutingLevel] > 5} {
+                continue
+            }
+            foreach lane $lane_boxes {
+                if {[$box xMin] < [$lane xMin] || [$box xMax] > [$lane xMax]} continue
+                if {[$lane yMin] > $middle} {
+                    set outside [expr {[$box yMin] >= [$lane yMax] - 500}]
+                } else {
+                    set outside [expr {[$box yMax] <= [$lane yMin] + 500}]
+                }
+                if {$outside} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "grid: $removed strip shapes removed over the lanes"
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+# The supply enters at points on the M7 straps, about one bump pitch apart
+# in both directions. They are written for the sign-off configuration.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set lines {}
+foreach net {VDD VSS} {
+    set columns {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set columns [lsort -integer -unique $columns]
+    set points {}
+    set next_x 0
+    foreach x $columns {
+        if {$x < $next_x} continue
+        set next_x [expr {$x + round($feed_pitch_x * $dbu)}]
+        for {set y [expr {round($feed_pitch_y * $dbu / 2)}]} {$y < [$die yMax]} {incr y [expr {round($feed_pitch_y * $dbu)}]} {
+            lappend points [format {["M7", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+    lappend lines "sources.$net = \[[join $points {, }]\]"
+    puts "power: [llength $points] feed points on $net"
+}
+set channel [open $stage_dir/power_sources.toml w]
+puts $channel "# Generated by flow/vcp_top/3_power.tcl: supply feed points on M7"
+puts $channel [join $lines \n]
+close $channel
+
+save_stage 3_power

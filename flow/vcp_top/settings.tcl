@@ -1,0 +1,312 @@
+# ============================================================================
+# settings.tcl  Top layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set memories {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+
+# Reads the SRAM and lane views that the kit's readers leave out.
+proc read_top_liberty {} {
+    global platform memories
+    foreach memory $memories {
+        read_liberty $platform/lib/NLDM/$memory.lib
+    }
+    read_liberty [need_env LANE_LIB]
+}
+
+proc read_top_lefs {} {
+    global platform memories
+    foreach memory $memories {
+        read_lef $platform/lef/$memory.lef
+    }
+    read_lef [need_env LANE_LEF]
+}
+
+# The layout is timed in the functional mode with the scan controls left
+# free, so that hold is also repaired on the shift paths.
+proc free_scan_controls {} {
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+}
+
+# As open_stage, with the top's views read after the kit's: the SRAM views
+# are in ns and pF, and the first library read sets the units.
+proc open_top_stage {name} {
+    global stage_dir flow_sdc
+    read_kit_liberty
+    read_top_liberty
+    read_db $stage_dir/$name.odb
+    read_sdc $flow_sdc
+    free_scan_controls
+    set_kit_parasitics
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_name       asap7sc7p5t
+set row_height      0.27
+# Lanes and macros sit on a grid of whole sites that also holds the M1, M3
+# and M5 tracks, so that the lanes' M5 pins land on the top's tracks.
+set x_grid          0.432
+set strip_rows      8
+set band_edge_rows  10
+set end_width       11.0
+set max_channel     10.0
+set target_aspect   2.5
+set macro_halo      1.08
+
+# Logic columns beside the macros, about 60% full before repair
+set fetch_column    14.688
+set merge_column    40.0
+set remap_column    40.0
+set issue_column    44.0
+set write_column    40.0
+set control_column  25.0
+
+# Taps
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# Logic regions: name, instance patterns. Boxes are set in the floorplan.
+# The lane regions take the registers at their lane's inner edge, and the
+# port regions the registers that drive an output port of their edge. Of
+# two regions whose patterns find a cell, the first listed takes it.
+set region_cells {
+    lane0   {}
+    lane1   {}
+    lane2   {}
+    lane3   {}
+    lane4   {}
+    lane5   {}
+    lane6   {}
+    lane7   {}
+    west    {}
+    east    {}
+    fetch   {u_writer.u_fetch.* u_writer.u_vid_banks.*}
+    merge   {u_front.u_merge.* u_front.u_alloc.* u_writer.u_regs.lane_cfg_data* u_writer.u_regs.lane_cnt_sel*}
+    remap   {u_front.u_remap.*}
+    write   {u_front.u_prim.* u_writer.u_axi_writer.* u_writer.u_vertex_blocks.*}
+    control {u_writer.u_scoreboard.* u_writer.u_regs.*}
+}
+set lane_record_bits 135
+# attr_ready stays out of the west region: its register is fed from the
+# vertex blocks in the east, so at the edge its input would cross the die.
+set west_ports {vfetch_*}
+set east_ports {pb_* tdesc_* lite_*}
+
+proc is_register {master} {
+    regexp {^(DFF|SDF|DHL|DLL|ICG)} $master
+}
+
+# The registers at one lane's inner edge: the merge's input registers, of
+# which hold_data holds the eight lanes' records one after the other, the
+# lane's credit, and the configuration flag that cfg_ready answers.
+proc lane_registers {block lane} {
+    global lane_record_bits
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_front\.u_merge\.hold_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+            if {$bit / $lane_record_bits == $lane} { lappend found $inst }
+        } elseif {[regexp {^u_front\.u_merge\.(hold_valid|lane_ready)\\?\[([0-9]+)\\?\]} $name -> kind index]
+                  || [regexp {^u_writer\.u_regs\.(lane_dirty)\\?\[([0-9]+)\\?\]} $name -> kind index]} {
+            if {$index == $lane} { lappend found $inst }
+        }
+    }
+    return $found
+}
+
+# Registers that drive an output port through buffers and inverters alone.
+proc port_registers {block patterns} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set name [$bterm getName]
+        set match 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set match 1 } }
+        if {!$match} continue
+        set net [$bterm getNet]
+        for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getMaster] getName]
+            if {[is_register $master]} {
+                if {[string match {[DS]*} $master]} { lappend found $driver }
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $found
+}
+
+# Puts the registers of each region into its group: at the floorplan, and
+# again after the scan swap, which makes the flops anew. A region that finds
+# nothing is an error, but for the port regions, which find registers only
+# where the RTL registers its outputs.
+proc fill_regions {} {
+    global region_cells west_ports east_ports
+    set block [ord::get_db_block]
+    foreach {name patterns} $region_cells {
+        set group [$block findGroup $name]
+        if {$group eq "NULL"} { error "fill_regions: no region $name" }
+        if {[regexp {^lane([0-7])$} $name -> lane]} {
+            set members [lane_registers $block $lane]
+        } elseif {$name in {west east}} {
+            set members [port_registers $block [set ${name}_ports]]
+        } else {
+            set members {}
+            foreach pattern $patterns {
+                set found 0
+                foreach inst [$block getInsts] {
+                    if {[$inst isBlock] || ![string match $pattern [$inst getName]]} continue
+                    incr found
+                    lappend members $inst
+                }
+                if {!$found} { error "fill_regions: region $name: no cell matches $pattern" }
+            }
+        }
+        if {![llength $members] && $name ni {west east}} { error "fill_regions: region $name is empty" }
+        set count 0
+        foreach inst $members {
+            if {[$inst getGroup] ne "NULL"} continue
+            $group addInst $inst
+            incr count
+        }
+        puts [format "region    %-10s %6d cells" $name $count]
+    }
+}
+
+# Gives each gate without a region the region of the registers that it
+# feeds. Synthesis leaves gates without a module name, so the patterns find
+# only registers and kept cells, and a gate left out would be placed
+# outside every region. A gate that feeds several regions goes to the
+# nearest of the main regions, counted in gates, and one that feeds only
+# lane regions (the merge's credit logic) to the merge.
+set main_regions {fetch merge remap write control}
+
+proc gate_drivers {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver_term [$net getITerms] {
+            if {![$driver_term isOutputSignal]} continue
+            set driver [$driver_term getInst]
+            if {[$driver getGroup] ne "NULL" || [$driver isBlock]} continue
+            set master [[$driver getMaster] getName]
+            if {[is_register $master] || [string match TAPCELL* $master]} continue
+            lappend found $driver
+        }
+    }
+    return $found
+}
+
+proc claim_logic {} {
+    global main_regions
+    set block [ord::get_db_block]
+
+    # Gates that feed one region alone
+    set owner [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { lappend queue [list $inst [$group getName]] }
+    }
+    while {[llength $queue]} {
+        set next {}
+        foreach item $queue {
+            lassign $item inst name
+            foreach driver [gate_drivers $inst] {
+                set key [$driver getName]
+                if {![dict exists $owner $key]} {
+                    dict set owner $key $name
+                    lappend next [list $driver $name]
+                } elseif {[dict get $owner $key] ni [list $name *]} {
+                    dict set owner $key *
+                    lappend next [list $driver *]
+                }
+            }
+        }
+        set queue $next
+    }
+    dict for {key name} $owner {
+        if {$name ne "*"} { [$block findGroup $name] addInst [$block findInst $key] }
+    }
+
+    # Shared gates, nearest main region first
+    set queue {}
+    foreach name $main_regions {
+        lappend queue {*}[[$block findGroup $name] getInsts]
+    }
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            set group [$inst getGroup]
+            foreach driver [gate_drivers $inst] {
+                if {[$driver getGroup] ne "NULL"} continue
+                $group addInst $driver
+                lappend next $driver
+            }
+        }
+        set queue $next
+    }
+    set merge [$block findGroup merge]
+    foreach key [dict keys $owner] {
+        set inst [$block findInst $key]
+        if {[$inst getGroup] eq "NULL"} { $merge addInst $inst }
+    }
+
+    foreach group [$block getGroups] {
+        puts [format "region    %-10s %6d cells with gates" [$group getName] [llength [$group getInsts]]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set min_routing_layer M2
+set max_routing_layer M7
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set link_pin_layer  M5
+set edge_pin_layers {M4 M6}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width      0.018
+set rail_pitch      0.54
+set m5_strap        {0.12  0.072 4.32   1.5}
+set m6_strap        {0.288 0.096 8.64   2.0}
+set m7_strap        {0.544 0.128 10.752 2.5}
+set memory_m5_strap {0.12  0.072 2.16   0.5}
+# Supply feed points on the M7 straps, about one bump pitch apart
+set feed_pitch_x    43.0
+set feed_pitch_y    43.2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port   scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_lockup        u_lockup_top%d
+set scan_clocks        {clk_cfg clk_core}
+# The clk_cfg divider stays a plain flop.
+set scan_keep_cells    {*divider_q*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.60

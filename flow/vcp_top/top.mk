@@ -1,0 +1,92 @@
+# ============================================================================
+# top.mk  Top level synthesis, layout stages and checks
+# ============================================================================
+
+.PHONY: synth-top place-top report-top image-top early-top early-top-placed
+
+TOP          := $(BUILD_DIR)/vcp_top
+TOP_SDC      := constraints/vcp_top_func.sdc constraints/vcp_top_common.sdc
+TOP_RTL      ?=
+TOP_RTL_FILES := $(or $(TOP_RTL),$(shell python3 scripts/design_files.py vcp_top))
+
+# The lane's abstract and slow-corner timing view, as the lane flow writes
+# them.
+LANE_LEF     ?= $(BUILD_DIR)/vcp_lane/vcp_lane.lef
+LANE_LIB     ?= $(BUILD_DIR)/vcp_lane/vcp_lane_ss.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The lane is never built into the top: its timing view is read where the
+# lane flow has written one, and it is a black box otherwise.
+TOP_BLOCK_LIBS = $(wildcard $(LANE_LIB))
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,tools/synth.tcl $(TOP_SDC) $(wildcard designs/vcp_top.json) $(TOP_RTL_FILES) $(TOP_BLOCK_LIBS))
+
+$(TOP)/synth/netlist.v: $(TOP)/synth.stamp
+	$(call synth_run,vcp_top,$(TOP)/synth,constraints/vcp_top_func.sdc,$(TOP_RTL),vcp_lane,$(TOP_BLOCK_LIBS))
+	@cat $(TOP)/synth/cell_counts.txt
+
+synth-top: $(TOP)/synth/netlist.v
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_repair 8_detail_place
+TOP_FLOW   := flow/common/setup.tcl flow/common/scan.tcl flow/vcp_top/settings.tcl $(TOP_SDC) \
+              $(LANE_LEF) $(LANE_LIB)
+TOP_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(TOP) FLOW_SDC=constraints/vcp_top_func.sdc \
+              NETLIST=$(TOP)/synth/netlist.v LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+
+# The top runs beside the lane's flow, so it takes fewer threads.
+TOP_THREADS ?= 4
+$(TOP)/synth/netlist.v $(TOP)/%.odb $(TOP)/reports/summary.txt: THREADS = $(TOP_THREADS)
+
+# $(call top_stage,STAGE,INPUT): the stage's checkpoint from the one before.
+define top_stage
+$(TOP)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$$@,$(2) flow/vcp_top/$(1).tcl $(TOP_FLOW))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).stamp
+	$$(call pnr_run,flow/vcp_top/$(1).tcl,$(TOP)/logs/$(1).log,$$(TOP_ENV))
+endef
+
+$(eval $(call top_stage,1_floorplan,$(TOP)/synth/netlist.v))
+$(foreach index,2 3 4 5 6 7 8,$(eval $(call top_stage,$(word $(index),$(TOP_STAGES)),$(TOP)/$(word $(shell expr $(index) - 1),$(TOP_STAGES)).odb)))
+
+$(TOP)/8_detail_place.def $(TOP)/8_detail_place.v: $(TOP)/8_detail_place.odb ;
+$(TOP)/power_sources.toml: $(TOP)/3_power.odb ;
+
+$(TOP)/reports.stamp: $(TOP)/8_detail_place.odb FORCE
+	$(call stamp,$@,$< flow/vcp_top/9_reports.tcl flow/common/reports.tcl flow/common/setup.tcl $(TOP_SDC))
+
+$(TOP)/reports/summary.txt: $(TOP)/reports.stamp
+	$(call pnr_run,flow/vcp_top/9_reports.tcl,$(TOP)/logs/9_reports.log,$(TOP_ENV))
+	@cat $@
+
+place-top: $(TOP)/reports/summary.txt
+report-top: $(TOP)/reports/summary.txt
+
+# Picture of the placed top, drawn at twice its width and scaled down.
+runs/vcp_top_placed.png: $(TOP)/8_detail_place.def flow/vcp_top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(LANE_LEF) IMAGE_DEF=$< \
+	    IMAGE_FILE=$(TOP)/placed_full.png IMAGE_WIDTH=2800 \
+	    $(OPENROAD) -no_init -exit flow/vcp_top/image.tcl > $(TOP)/logs/image.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/image.log; exit 1; }
+	convert $(TOP)/placed_full.png -resize 1400x $@
+
+image-top: runs/vcp_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The constraints are judged on the synthesized netlist, which needs no lane
+# views and no placed top. The lane is then timed by its routed views where
+# they are built, and is a black box where they are not.
+early-top: $(TOP)/synth/netlist.v
+	signoff run signoff/vcp_top.toml --early $<
+
+# The same on the placed top, which adds the tap rule.
+early-top-placed: $(TOP)/8_detail_place.def
+	signoff run signoff/vcp_top.toml --early $<
