@@ -146,13 +146,27 @@
   "bench": {
     "top": "vcp_top_tb",
     "files": [
+      "tb/top/vcp_top_tb_if.sv",
+      "tb/top/vcp_top_tb_model.sv",
+      "tb/top/vcp_top_tb_agents.sv",
+      "tb/top/vcp_top_tb_env.sv",
       "tb/top/vcp_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ids",
+      "+test=backpressure",
+      "+test=windows",
+      "+test=resets",
+      "+test=cfgreset",
+      "+test=ring",
+      "+test=lanes",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
@@ -161,7 +175,8 @@
     "fakeregfile_128x64",
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "vcp_lane"
   ],
   "platform": "asap7",
   "flow": {

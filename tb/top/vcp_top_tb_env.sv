@@ -1,0 +1,1269 @@
+// ============================================================================
+// vcp_top_tb_env.sv  Stimulus, software sequences and runs
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+package vcp_top_tb_env_pkg;
+
+    import vcp_top_tb_model_pkg::*;
+    import vcp_top_tb_agents_pkg::*;
+
+    class tb_env;
+        virtual vcp_ctrl_if ctrl;
+        virtual vcp_core_if core;
+        virtual vcp_link_if link_vif[8];
+
+        // --------------------------------------------------------------------
+        // Bench objects
+        // --------------------------------------------------------------------
+        localparam logic [11:0] CONTROL        = 12'h000;
+        localparam logic [11:0] STATUS         = 12'h004;
+        localparam logic [11:0] LANE_MASK      = 12'h008;
+        localparam logic [11:0] CULL_CONFIG    = 12'h00C;
+        localparam logic [11:0] SAMPLE_PATTERN = 12'h010;
+        localparam logic [11:0] ATTR_CONFIG    = 12'h014;
+        localparam logic [11:0] IDLE_LIMIT     = 12'h018;
+        localparam logic [11:0] RING_BASE_LO   = 12'h020;
+        localparam logic [11:0] RING_BASE_HI   = 12'h024;
+        localparam logic [11:0] RING_SIZE      = 12'h028;
+        localparam logic [11:0] RING_TAIL      = 12'h02C;
+        localparam logic [11:0] RING_HEAD      = 12'h030;
+        localparam logic [11:0] ERROR_COUNT    = 12'h034;
+
+        typedef struct packed {
+            beat_t v2;
+            beat_t v1;
+            beat_t v0;
+        } tri_t;
+
+        typedef enum int {S_FRONT, S_BACK, S_CLIP, S_DEGEN, S_SMALL, S_WILD, S_HUGE} shape_t;
+
+        top_model    top;
+        reg_model    regs;
+        link_driver  link[8];
+        attr_partner partner;
+        axi_mem      mem;
+        desc_sink    sink;
+        lite_master  lite;
+
+        string       test;
+        int unsigned seed;
+        longint      watchdog = 40000;
+        bit          tail_auto = 1;
+        bit [7:0]    sw_mask = 8'hFF;
+        int          sw_next;
+        int          lane_resets_base;
+        int          lane_resets;
+        int          cull_mix = 15;
+
+        // --------------------------------------------------------------------
+        // Stimulus
+        // --------------------------------------------------------------------
+        function beat_t vertex(logic [31:0] id, longint x, longint y, logic [5:0] clip);
+            beat_t b;
+            b      = '0;
+            b.id   = id;
+            b.x    = x[23:0];
+            b.y    = y[23:0];
+            b.z    = 24'($urandom);
+            b.clip = clip;
+            return b;
+        endfunction
+
+        function tri_t make_tri(logic [31:0] a, logic [31:0] b, logic [31:0] c, shape_t shape);
+            tri_t       t;
+            longint     x0, y0, dx, dy;
+            logic [5:0] c0, c1, c2, k;
+            c0 = 6'($urandom);
+            c1 = ~c0 & 6'($urandom);
+            c2 = 6'($urandom);
+            x0 = longint'($urandom_range(3000)) * 256 + longint'($urandom_range(255));
+            y0 = longint'($urandom_range(3000)) * 256 + longint'($urandom_range(255));
+            dx = longint'($urandom_range(40, 2)) * 256 + longint'($urandom_range(255));
+            dy = longint'($urandom_range(40, 2)) * 256 + longint'($urandom_range(255));
+            case (shape)
+                S_BACK: begin
+                    t.v0 = vertex(a, x0, y0, c0);
+                    t.v1 = vertex(b, x0, y0 + dy, c1);
+                    t.v2 = vertex(c, x0 + dx, y0, c2);
+                end
+                S_CLIP: begin
+                    k = 6'b1 << $urandom_range(5);
+                    t.v0 = vertex(a, x0, y0, c0 | k);
+                    t.v1 = vertex(b, x0 + dx, y0, c1 | k);
+                    t.v2 = vertex(c, x0, y0 + dy, c2 | k);
+                end
+                S_DEGEN: begin
+                    t.v0 = vertex(a, x0, y0, c0);
+                    t.v1 = vertex(b, x0 + dx, y0 + dy, c1);
+                    t.v2 = vertex(c, x0 + 2 * dx, y0 + 2 * dy, c2);
+                end
+                S_SMALL: begin
+                    dx = longint'($urandom_range(200)) - 100;
+                    dy = longint'($urandom_range(200)) - 100;
+                    t.v0 = vertex(a, x0, y0, c0);
+                    t.v1 = vertex(b, x0 + longint'($urandom_range(160)) - 80, y0 + dy, c1);
+                    t.v2 = vertex(c, x0 + dx, y0 + longint'($urandom_range(160)) - 80, c2);
+                end
+                // areas near 2^48, the top of the exact product
+                S_HUGE: begin
+                    dx = longint'($urandom_range(24'h7F_FFFF, 24'h40_0000));
+                    t.v0 = vertex(a, -dx, -dx, c0);
+                    if ($urandom_range(1)) begin
+                        t.v1 = vertex(b, dx, -dx, c1);
+                        t.v2 = vertex(c, -dx, dx, c2);
+                    end else begin
+                        t.v1 = vertex(b, -dx, dx, c1);
+                        t.v2 = vertex(c, dx, -dx, c2);
+                    end
+                end
+                S_WILD: begin
+                    t.v0 = vertex(a, longint'($signed(24'($urandom))), longint'($signed(24'($urandom))), c0);
+                    t.v1 = vertex(b, longint'($signed(24'($urandom))), longint'($signed(24'($urandom))), c1);
+                    t.v2 = vertex(c, longint'($signed(24'($urandom))), longint'($signed(24'($urandom))), c2);
+                end
+                default: begin
+                    t.v0 = vertex(a, x0, y0, c0);
+                    t.v1 = vertex(b, x0 + dx, y0, c1);
+                    t.v2 = vertex(c, x0, y0 + dy, c2);
+                end
+            endcase
+            return t;
+        endfunction
+
+        // mostly survivors, with cull_mix percent of the other shapes
+        function shape_t any_shape();
+            if ($urandom_range(99) >= cull_mix) return S_FRONT;
+            return shape_t'($urandom_range(6, 1));
+        endfunction
+
+        function int first_lane(bit [7:0] m);
+            for (int l = 0; l < 8; l++) if (m[l]) return l;
+            return 0;
+        endfunction
+
+        function int sw_lane();
+            int l;
+            l = sw_next;
+            for (int k = 1; k <= 8; k++)
+                if (sw_mask[(l + k) % 8]) begin
+                    sw_next = (l + k) % 8;
+                    break;
+                end
+            return l;
+        endfunction
+
+        function void push_beats(int lane, tri_t tris[$], int from, int upto, bit end_batch);
+            beat_t b;
+            for (int i = from; i < upto; i++) begin
+                b = tris[i].v0;
+                b.first = 1'b1;
+                b.last  = i == 0;
+                link[lane].q.push_back(b);
+                b = tris[i].v1;
+                b.first = 1'b0;
+                b.last  = 1'b0;
+                link[lane].q.push_back(b);
+                b = tris[i].v2;
+                b.first = 1'b0;
+                b.last  = end_batch && i == tris.size() - 1;
+                link[lane].q.push_back(b);
+            end
+        endfunction
+
+        function void send_to(int lane, tri_t tris[$]);
+            push_beats(lane, tris, 0, tris.size(), 1);
+        endfunction
+
+        function void send(tri_t tris[$]);
+            send_to(sw_lane(), tris);
+        endfunction
+
+        // split a list into batches of random size, in software batch order
+        function void send_list(ref tri_t list[$], input int min_size, input int max_size);
+            tri_t batch[$];
+            int   size;
+            while (list.size() > 0) begin
+                size = $urandom_range(max_size, min_size);
+                batch.delete();
+                for (int k = 0; k < size && list.size() > 0; k++) batch.push_back(list.pop_front());
+                send(batch);
+            end
+        endfunction
+
+        function void strip(ref tri_t list[$], input logic [31:0] first, input int count);
+            for (int t = 0; t < count; t++)
+                list.push_back(make_tri(first + t, first + t + 1, first + t + 2, any_shape()));
+        endfunction
+
+        function void seq_list(ref tri_t list[$], input logic [31:0] first, input int count);
+            for (int t = 0; t < count; t++)
+                list.push_back(make_tri(first + 3 * t, first + 3 * t + 1, first + 3 * t + 2, any_shape()));
+        endfunction
+
+        function void grid(ref tri_t list[$], input logic [31:0] first, input int width,
+                                     input int rows, input int cols);
+            logic [31:0] v;
+            for (int r = 0; r < rows; r++)
+                for (int c = 0; c < cols; c++) begin
+                    v = first + r * width + c;
+                    list.push_back(make_tri(v, v + 1, v + width, any_shape()));
+                    list.push_back(make_tri(v + 1, v + width + 1, v + width, any_shape()));
+                end
+        endfunction
+
+        function void unrelated(ref tri_t list[$], input logic [15:0] upper, input int count);
+            for (int t = 0; t < count; t++)
+                list.push_back(make_tri({upper, 16'($urandom)}, {upper, 16'($urandom)}, {upper, 16'($urandom)}, any_shape()));
+        endfunction
+
+        function void reuse(ref tri_t list[$], ref logic [31:0] pool[$], input int count);
+            int a, b, c;
+            for (int t = 0; t < count; t++) begin
+                a = $urandom_range(pool.size() - 1);
+                b = (a + 1 + $urandom_range(pool.size() - 2)) % pool.size();
+                c = $urandom_range(pool.size() - 1);
+                while (c == a || c == b) c = (c + 1) % pool.size();
+                list.push_back(make_tri(pool[a], pool[b], pool[c], any_shape()));
+            end
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Waits
+        // --------------------------------------------------------------------
+        task wait_cycles(int count);
+            repeat (count) @(posedge ctrl.clk);
+        endtask
+
+        function bit links_idle();
+            for (int l = 0; l < 8; l++) if (!link[l].idle()) return 0;
+            return 1;
+        endfunction
+
+        task wait_links(int limit = 30000);
+            longint start;
+            start = cycle;
+            while (!links_idle()) begin
+                @(posedge ctrl.clk);
+                if (cycle - start > limit) begin
+                    fail("shader links still stalled after the wait limit");
+                    return;
+                end
+            end
+        endtask
+
+        // a one-triangle batch for the lane that the merge waits on
+        task balance();
+            tri_t one[$];
+            for (int k = 0; k < 16 && top.pending_records() > 0 && !top.halted; k++) begin
+                one.delete();
+                one.push_back(make_tri(32'h0F00_0000, 32'h0F00_0000, 32'h0F00_0000, S_DEGEN));
+                send_to(top.cur, one);
+                wait_links();
+            end
+        endtask
+
+        task wait_drain(int limit = 30000);
+            longint start;
+            start = cycle;
+            while (top.vq.size() > 0 || top.pq.size() > 0 || top.fq.size() > 0 || !partner.idle() || !mem.idle()) begin
+                @(posedge ctrl.clk);
+                if (cycle - start > limit) begin
+                    fail($sformatf("no drain: %0d vertex and %0d primitive descriptors, %0d fetches, %0d returns due, memory %s",
+                                   top.vq.size(), top.pq.size(), top.fq.size(), partner.pend.size(),
+                                   mem.idle() ? "idle" : "busy"));
+                    return;
+                end
+            end
+        endtask
+
+        // close the open window by an idle flush, once the top has taken
+        // every record, so that the lowered limit cannot cut a stall short
+        task flush_window(int limit = 24, bit restore = 1);
+            logic [31:0] old;
+            logic [31:0] v;
+            longint      start;
+            old = regs.value[IDLE_LIMIT];
+            wait_links();
+            start = cycle;
+            while ((top.fq.size() > 0 || !partner.idle()) && cycle - start < 20000) @(posedge ctrl.clk);
+            wait_cycles(100);
+            if (old == 0 || old > limit) lite.write(IDLE_LIMIT, limit);
+            top.flush();
+            start = cycle;
+            do begin
+                wait_cycles(limit + 20);
+                lite.read(STATUS, v);
+            end while (v[1] && cycle - start < 20000);
+            if (v[1]) fail("the window stayed open after the idle limit");
+            if (restore && (old == 0 || old > limit)) lite.write(IDLE_LIMIT, old);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Register checks
+        // --------------------------------------------------------------------
+        task check_status(int halted, int window_open, int idle, string when, int ring_full = -1);
+            logic [31:0] v;
+            lite.read(STATUS, v);
+            if (halted >= 0 && v[0] != halted[0]) fail($sformatf("%s: STATUS.HALTED %0d, expected %0d", when, v[0], halted));
+            if (window_open >= 0 && v[1] != window_open[0])
+                fail($sformatf("%s: STATUS.WINDOW_OPEN %0d, expected %0d", when, v[1], window_open));
+            if (ring_full >= 0 && v[2] != ring_full[0]) fail($sformatf("%s: STATUS.RING_FULL %0d, expected %0d", when, v[2], ring_full));
+            if (idle >= 0 && v[3] != idle[0]) fail($sformatf("%s: STATUS.IDLE %0d, expected %0d", when, v[3], idle));
+            // LANE_RESET is checked where a live and a sticky reading agree
+            if ((!top.halted || ctrl.rst_sc_n != 8'hFF) && (v[11:4] & ctrl.rst_sc_n) != 0)
+                fail($sformatf("%s: STATUS.LANE_RESET %b with lane resets %b", when, v[11:4], ~ctrl.rst_sc_n));
+            if ((v[11:4] | ctrl.rst_sc_n) != 8'hFF)
+                fail($sformatf("%s: STATUS.LANE_RESET %b while lane resets %b are held", when, v[11:4], ~ctrl.rst_sc_n));
+            if (window_open == 1 && top.open && v[15:12] != 4'(top.win.num))
+                fail($sformatf("%s: STATUS.WINDOW %0d, expected %0d", when, v[15:12], top.win.num));
+            if (v[31:16] != 0) fail($sformatf("%s: STATUS reserved bits %h", when, v[31:16]));
+        endtask
+
+        task check_counters(string when);
+            logic [31:0] v;
+            int          expect_resets;
+            lite.read(RING_HEAD, v);
+            if (v !== 32'(mem.head)) fail($sformatf("%s: RING_HEAD %0d, expected %0d", when, v, mem.head));
+            lite.read(ERROR_COUNT, v);
+            expect_resets = lane_resets_base + lane_resets > 255 ? 255 : lane_resets_base + lane_resets;
+            if (v[7:0] != 8'(top.aborted)) fail($sformatf("%s: ERROR_COUNT.ABORTED %0d, expected %0d", when, v[7:0], top.aborted));
+            if (v[15:8] != 8'(mem.axi_errors > 255 ? 255 : mem.axi_errors))
+                fail($sformatf("%s: ERROR_COUNT.AXI %0d, expected %0d", when, v[15:8], mem.axi_errors));
+            if (v[23:16] != 8'(expect_resets))
+                fail($sformatf("%s: ERROR_COUNT.LANE_RESETS %0d, expected %0d", when, v[23:16], expect_resets));
+            if (v[31:24] != 0) fail($sformatf("%s: ERROR_COUNT reserved bits %h", when, v[31:24]));
+            for (int l = 0; l < 8; l++)
+                for (int c = 0; c < 6; c++) begin
+                    lite.read(12'h100 + 12'(32 * l + 4 * c), v);
+                    if (v !== 32'(top.lanes[l].count[c]))
+                        fail($sformatf("%s: LANE_COUNT lane %0d counter %0d is %0d, expected %0d",
+                                       when, l, c, v, top.lanes[l].count[c]));
+                end
+        endtask
+
+        // a counter read during traffic, bounded by the model's counts
+        task sample_counter(int lane, int counter);
+            logic [31:0] v;
+            int unsigned earlier;
+            earlier = top.lanes[lane].count[counter];
+            lite.read(12'h100 + 12'(32 * lane + 4 * counter), v);
+            if (v > top.lanes[lane].count[counter])
+                fail($sformatf("LANE_COUNT lane %0d counter %0d read %0d ahead of %0d",
+                               lane, counter, v, top.lanes[lane].count[counter]));
+            if (earlier > 64 && v + 64 < earlier)
+                fail($sformatf("LANE_COUNT lane %0d counter %0d read %0d, stale against %0d",
+                               lane, counter, v, earlier));
+        endtask
+
+        // --------------------------------------------------------------------
+        // Bring-up and software sequences
+        // --------------------------------------------------------------------
+        task program_ring(logic [39:0] base, int slots, bit clear_tail = 1);
+            lite.write(RING_BASE_LO, base[31:0]);
+            lite.write(RING_BASE_HI, 32'(base[39:32]));
+            lite.write(RING_SIZE, slots);
+            mem.base = {base[39:11], 11'h0};
+            mem.size = slots;
+            if (clear_tail) begin
+                lite.write(RING_TAIL, 0);
+                sink.tail = 0;
+            end
+        endtask
+
+        task restart(bit [7:0] mask);
+            if (regs.value[LANE_MASK][7:0] != mask) lite.write(LANE_MASK, mask);
+            lite.write(CONTROL, 32'h3);
+            sw_mask = mask;
+            sw_next = first_lane(mask);
+            wait_cycles(40);
+        endtask
+
+        task read_reset_values();
+            logic [31:0] v;
+            for (int a = 0; a <= 12'h02C; a += 4) if (regs.is_rw(a)) lite.read(12'(a), v);
+            lite.read(RING_HEAD, v);
+            if (v !== 0) fail($sformatf("RING_HEAD %0d after reset", v));
+            lite.read(ERROR_COUNT, v);
+            if (v[15:0] !== 0) fail($sformatf("ERROR_COUNT %h after reset", v));
+            lane_resets_base = v[23:16];
+            lane_resets      = 0;
+        endtask
+
+        task boot(int beats = 1, int slots = 32, logic [15:0] idle = 0,
+                            logic [39:0] base = 40'h3A_5C12_3000);
+            // clk_cfg stops while rst_core_n and rst_cfg_n are both low, so
+            // rst_cfg_n is held for 16 more clk_core cycles to be clocked in
+            #0.1;
+            ctrl.rst_core_n = 1'b0;
+            ctrl.rst_cfg_n  = 1'b0;
+            ctrl.rst_sc_n   = '0;
+            -> ctrl.rst_change;
+            wait_cycles(20);
+            #0.21 ctrl.rst_sc_n = 8'hFF;
+            -> ctrl.rst_change;
+            #0.17 ctrl.rst_core_n = 1'b1;
+            -> ctrl.rst_change;
+            wait_cycles(16);
+            #0.33 ctrl.rst_cfg_n = 1'b1;
+            -> ctrl.rst_change;
+            wait_cycles(6);
+            lite.phase_check = 1;
+            wait_cycles(10);
+            read_reset_values();
+            check_status(1, 0, -1, "after reset");
+            program_ring(base, slots);
+            lite.write(ATTR_CONFIG, beats - 1);
+            lite.write(IDLE_LIMIT, idle);
+            restart(8'hFF);
+            check_status(0, 0, 1, "after RESTART");
+        endtask
+
+        task finish_run();
+            wait_links();
+            balance();
+            wait_cycles(60);
+            flush_window(24, 0);
+            wait_drain();
+            while (sink.tail_dirty && tail_auto) @(posedge ctrl.clk);
+            wait_cycles(60);
+            check_status(top.halted, 0, 1, "at the end");
+            check_counters("at the end");
+            if (mem.slots.size() != 0) fail($sformatf("%0d ring slots written but never released", mem.slots.size()));
+            info($sformatf("%0d triangles, %0d windows, %0d descriptors, %0d fetches, %0d attribute beats, %0d blocks",
+                           top.triangles, top.windows_opened, sink.received, partner.fetches, partner.returns,
+                           mem.blocks_started));
+        endtask
+
+        // a run of batches of a fixed size on every enabled lane, for rates
+        function real lane_rate(int r0, int r1, int batch);
+            longint cycles = 0;
+            longint tris = 0;
+            int     lanes = 0;
+            for (int l = 0; l < 8; l++) if (sw_mask[l]) lanes++;
+            for (int l = 0; l < 8; l++)
+                if (sw_mask[l] && link[l].end_cycles.size() > r1) begin
+                    cycles += link[l].end_cycles[r1] - link[l].end_cycles[r0];
+                    tris   += longint'(r1 - r0) * lanes * batch;
+                end
+            if (tris == 0) return 99.0;
+            return real'(cycles) / real'(tris);
+        endfunction
+
+        function void clear_rate();
+            for (int l = 0; l < 8; l++) link[l].end_cycles.delete();
+        endfunction
+
+        // --------------------------------------------------------------------
+        // workload run, sustained rates at the real clocks
+        // --------------------------------------------------------------------
+        task test_workload();
+            tri_t        list[$];
+            logic [31:0] pool[$];
+            real         per_tri, per_beat;
+            int          rounds;
+            watchdog = 9000;
+            cull_mix = 0;
+            boot(1, 64);
+
+            // triangle rate, lanes filled while ENABLE is 0 and then released
+            lite.write(CONTROL, 32'h0);
+            for (int k = 0; k < 40; k++) pool.push_back(32'h0042_0000 + 37 * k);
+            rounds = 12;
+            clear_rate();
+            for (int r = 0; r < rounds; r++)
+                for (int l = 0; l < 8; l++) begin
+                    list.delete();
+                    reuse(list, pool, 8);
+                    send(list);
+                end
+            wait_cycles(150);
+            lite.write(CONTROL, 32'h1);
+            fork
+                begin
+                    wait_cycles(300);
+                    sample_counter(2, 4);
+                    sample_counter(5, 0);
+                end
+            join_none
+            wait_links();
+            per_tri = lane_rate(3, rounds - 2, 8);
+
+            // attribute rate, new vertices with four beats each
+            flush_window();
+            lite.write(ATTR_CONFIG, 3);
+            partner.lat_min  = 16;
+            partner.lat_max  = 24;
+            list.delete();
+            seq_list(list, 32'h0100_0000, 96);
+            fork
+                begin
+                    while (partner.returns < 128) @(posedge ctrl.clk);
+                    partner.offered   = 0;
+                    partner.taken     = 0;
+                    partner.measuring = 1;
+                    while (partner.returns < 1024) @(posedge ctrl.clk);
+                    partner.measuring = 0;
+                end
+            join_none
+            send_list(list, 4, 4);
+            wait_links();
+            while (!partner.idle() || top.fq.size() > 0) @(posedge ctrl.clk);
+            per_beat = partner.taken > 0 ? real'(partner.offered) / real'(partner.taken) : 99.0;
+            info($sformatf("triangle rate over rounds 3 to %0d, attribute rate over %0d beats", rounds - 2, partner.taken));
+            $display("FIGURE core_cycles_per_triangle %0.3f", per_tri);
+            $display("FIGURE core_cycles_per_attribute_beat %0.3f", per_beat);
+            if (per_tri > 1.0) fail($sformatf("%0.3f clk_core cycles per triangle, above 1", per_tri));
+            if (per_beat > 1.0) fail($sformatf("%0.3f clk_core cycles per attribute beat, above 1", per_beat));
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // ids run, windows across ID boundaries, evictions and list rates
+        // --------------------------------------------------------------------
+        task rate_run(string name, int kind, real bound);
+            tri_t list[$];
+            real  rate;
+            clear_rate();
+            for (int r = 0; r < 5; r++)
+                for (int l = 0; l < 8; l++) begin
+                    list.delete();
+                    if (kind == 0) seq_list(list, 32'h0200_0000 + 3 * 8 * (8 * r + l), 8);
+                    else unrelated(list, 16'h0055, 8);
+                    send(list);
+                end
+            wait_links();
+            rate = lane_rate(1, 4, 8);
+            $display("RATE %s_cycles_per_triangle %0.3f", name, rate);
+            if (rate > bound) fail($sformatf("%s: %0.3f cycles per triangle, above %0.2f", name, rate, bound));
+        endtask
+
+        task test_ids();
+            tri_t list[$];
+            watchdog = 11000;
+            cull_mix = 15;
+            boot(1, 32);
+
+            // strip across ID 512
+            strip(list, 32'd480, 90);
+            send_list(list, 1, 12);
+
+            // triangles across a 64K boundary, repeated IDs and one table entry
+            list.push_back(make_tri(32'h0000_FFFE, 32'h0000_FFFF, 32'h0001_0000, S_FRONT));
+            list.push_back(make_tri(32'h0000_FFFF, 32'h0001_0000, 32'h0001_0001, S_FRONT));
+            list.push_back(make_tri(32'h0001_0000, 32'h0001_0001, 32'h0000_FFFF, S_FRONT));
+            list.push_back(make_tri(32'h0001_0005, 32'h0001_0005, 32'h0001_0006, S_FRONT));
+            list.push_back(make_tri(32'h0000_FFFF, 32'h0000_FFFF, 32'h0001_0000, S_FRONT));
+            list.push_back(make_tri(32'h0001_0003, 32'h0001_0203, 32'h0001_0003, S_FRONT));
+            list.push_back(make_tri(32'h0001_FFFF, 32'h0002_0000, 32'h0003_0000, S_FRONT));
+            list.push_back(make_tri(32'h0002_0000, 32'h0003_0000, 32'h0003_0000, S_FRONT));
+            send_list(list, 1, 3);
+
+            // wide grid mesh
+            grid(list, 32'h0004_0000 + 7 * 1000, 1000, 2, 40);
+            send_list(list, 4, 12);
+
+            // evictions on one entry
+            for (int t = 0; t < 24; t++)
+                list.push_back(make_tri(32'h0005_0010 + 512 * (t % 3), 32'h0005_0011 + 512 * (t % 2),
+                                        32'h0005_0012 + 512 * (t % 5), any_shape()));
+            send_list(list, 2, 6);
+
+            // a window that fills all 512 indices
+            seq_list(list, 32'h0006_0000, 180);
+            send_list(list, 6, 12);
+            wait_links();
+
+            // list rates at the write bound, 1 + 1/4 beats per new vertex triple
+            cull_mix = 0;
+            rate_run("sequential_list", 0, 3.6);
+            rate_run("unrelated_list", 1, 3.6);
+            cull_mix = 15;
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // backpressure run, AXI stalls during a strip and a window change
+        // --------------------------------------------------------------------
+        task test_backpressure();
+            tri_t list[$];
+            watchdog = 11000;
+            cull_mix = 10;
+            boot(2, 16);
+            mem.aw_pct      = 60;
+            mem.w_pct       = 50;
+            mem.b_pct       = 70;
+            mem.b_lat_max   = 40;
+            partner.lat_max = 120;
+            partner.gap_pct = 10;
+            partner.fetch_pct = 70;
+            sink.ready_pct  = 60;
+
+            // strip over the 64K boundary changes window mid-strip
+            strip(list, 32'h0000_FFA0, 150);
+            send_list(list, 3, 12);
+
+            // list that closes a window at 512 indices
+            seq_list(list, 32'h0011_0000, 90);
+            send_list(list, 4, 10);
+            wait_links();
+
+            // long write stall with fast returns, so fetches issue into draining blocks
+            mem.w_stall_until = cycle + 600;
+            partner.lat_min   = 16;
+            partner.lat_max   = 20;
+            partner.gap_pct   = 0;
+            partner.fetch_pct = 100;
+            seq_list(list, 32'h0012_0000, 100);
+            send_list(list, 5, 10);
+            wait_links();
+            while (cycle <= mem.w_stall_until) @(posedge ctrl.clk);
+
+            // out-of-order returns with a wide latency spread
+            partner.lat_max = 300;
+            grid(list, 32'h0013_0000, 64, 3, 20);
+            send_list(list, 2, 10);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // windows run, short windows, slow returns and idle flush
+        // --------------------------------------------------------------------
+        task test_windows();
+            tri_t        list[$];
+            logic [15:0] upper;
+            int          count;
+            watchdog = 12000;
+            cull_mix = 10;
+            boot(1, 12);
+            partner.lat_min = 40;
+            partner.lat_max = 160;
+            mem.b_lat_max   = 60;
+            sink.ready_pct  = 80;
+
+            for (int b = 1; b <= 4; b++) begin
+                if (b > 1) begin
+                    flush_window();
+                    lite.write(ATTR_CONFIG, b - 1);
+                end
+                for (int t = 0; t < 12; t++) begin
+                    upper = 16'($urandom);
+                    count = $urandom_range(3, 1);
+                    for (int k = 0; k < count; k++)
+                        list.push_back(make_tri({upper, 16'($urandom)}, {upper, 16'($urandom)},
+                                                {16'($urandom), 16'($urandom)}, any_shape()));
+                end
+                send_list(list, 1, 5);
+            end
+            wait_links();
+            wait_drain();
+
+            // idle flush at the default limit, and a gap below it
+            lite.write(IDLE_LIMIT, 32'h100);
+            list.delete();
+            grid(list, 32'h0777_0000, 64, 1, 12);
+            send_list(list, 4, 8);
+            wait_links();
+            wait_cycles(60);
+            check_status(0, 1, 0, "gap below IDLE_LIMIT");
+            list.delete();
+            grid(list, 32'h0777_0000 + 64, 64, 1, 12);
+            send_list(list, 4, 8);
+            wait_links();
+            top.flush();
+            wait_cycles(320);
+            wait_drain();
+            wait_cycles(40);
+            check_status(0, 0, 1, "after the idle flush");
+            list.delete();
+            grid(list, 32'h0777_0000 + 128, 64, 1, 6);
+            send_list(list, 4, 8);
+            wait_links();
+            wait_cycles(40);
+            check_status(0, 1, -1, "after a window opened again");
+            lite.write(IDLE_LIMIT, 0);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // resets run, rst_core_n in a burst and rst_scN_n in a batch
+        // --------------------------------------------------------------------
+        task test_resets();
+            tri_t        list[$];
+            tri_t        part[$];
+            logic [31:0] v;
+            int          lane;
+            longint      start;
+            beat_t       b;
+            watchdog = 5000;
+            cull_mix = 10;
+            boot(2, 16);
+            mem.aw_pct = 70;
+            mem.w_pct  = 25;
+
+            // rst_core_n while a burst is half written, clk_sc5 stopped
+            grid(list, 32'h0020_0000, 100, 2, 24);
+            send_list(list, 4, 10);
+            wait_links();
+            start = cycle;
+            while (!(mem.awq.size() > 0 && mem.awq[0].got > 0) && cycle - start < 3000) @(posedge ctrl.clk);
+            if (!(mem.awq.size() > 0 && mem.awq[0].got > 0)) fail("no burst in flight to reset into");
+            ctrl.sc_run[5] = 0;
+            #0.11 ctrl.rst_core_n = 1'b0;
+            -> ctrl.rst_change;
+            top.reset_core();
+            wait_cycles(8);
+            list.delete();
+            for (int l = 0; l < 3; l++) begin
+                part.delete();
+                part.push_back(make_tri(32'h0021_0000 + 3 * l, 32'h0021_0001 + 3 * l, 32'h0021_0002 + 3 * l, S_FRONT));
+                send_to(l, part);
+            end
+            wait_cycles(6);
+            @(posedge ctrl.clk);
+            #0.13 ctrl.rst_core_n = 1'b1;
+            -> ctrl.rst_change;
+            fork
+                lite.read(STATUS, v);
+            join_none
+            wait_cycles(30);
+            ctrl.sc_run[5] = 1;
+            mem.w_pct = 60;
+            wait_links();
+            wait_cycles(60);
+            check_status(1, 0, -1, "after rst_core_n");
+            lite.read(ERROR_COUNT, v);
+            if (v[15:0] != 0) fail($sformatf("ERROR_COUNT %h after rst_core_n", v));
+            lane_resets_base = v[23:16];
+            lane_resets      = 0;
+            sink.tail = 0;
+            lite.write(RING_TAIL, 0);
+            restart(8'hFF);
+            list.delete();
+            strip(list, 32'h0022_0000, 60);
+            send_list(list, 3, 9);
+            wait_links();
+            wait_cycles(100);
+
+            // rst_scN_n on the lane whose batch the merge is draining
+            lite.write(IDLE_LIMIT, 32);
+            lane = sw_lane();
+            list.delete();
+            strip(list, 32'h0023_0000, 4);
+            list[3] = make_tri(32'h0023_0003, 32'h0023_0004, 32'h0023_0005, S_FRONT);
+            push_beats(lane, list, 0, 3, 0);
+            b = list[3].v0;
+            b.first = 1'b1;
+            link[lane].q.push_back(b);
+            for (int k = 0; k < 4; k++) begin
+                part.delete();
+                strip(part, 32'h0024_0000 + 16 * k, 5);
+                send(part);
+            end
+            wait_links();
+            wait_cycles(120);
+            top.flush();
+            wait_cycles(10);
+            @(posedge ctrl.clk);
+            #0.09 ctrl.rst_sc_n[lane] = 1'b0;
+            -> ctrl.rst_change;
+            top.lanes[lane].reset_input();
+            top.halted = 1;
+            top.advance();
+            lane_resets++;
+            link[lane].q.push_back(list[3].v1);
+            b = list[3].v2;
+            b.last = 1'b1;
+            link[lane].q.push_back(b);
+            wait_cycles(30);
+            check_status(1, -1, -1, "lane reset held");
+            #0.23 ctrl.rst_sc_n[lane] = 1'b1;
+            -> ctrl.rst_change;
+            wait_links();
+            wait_cycles(120);
+            wait_drain();
+            check_status(1, 0, -1, "after the lane reset");
+            lite.write(IDLE_LIMIT, 0);
+            restart(8'hFF);
+            list.delete();
+            grid(list, 32'h0025_0000, 40, 2, 20);
+            send_list(list, 2, 10);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // cfgreset run, rst_cfg_n alone in an open window
+        // --------------------------------------------------------------------
+        task test_cfgreset();
+            tri_t        list[$];
+            logic [31:0] v;
+            int unsigned fetches;
+            int          next;
+            watchdog = 6000;
+            cull_mix = 0;
+            boot(1, 8, 16'h100);
+            tail_auto = 0;
+
+            // four blocks written and released, then RING_TAIL moved to 2,
+            // with single triangles keeping the window open meanwhile
+            strip(list, 32'h0007_0000, 200);
+            send_list(list, 8, 8);
+            wait_links();
+            next = 200;
+            while (sink.received < 4 && cycle < watchdog) begin
+                wait_cycles(120);
+                strip(list, 32'h0007_0000 + next, 1);
+                send_list(list, 1, 1);
+                next++;
+            end
+            wait_cycles(20);
+            lite.write(RING_TAIL, 2);
+            wait_cycles(12);
+
+            // registers return to reset, the datapath keeps its copies
+            @(posedge ctrl.clk);
+            #0.07 ctrl.rst_cfg_n = 1'b0;
+            -> ctrl.rst_change;
+            lite.cfg_reset();
+            fork
+                lite.read(CONTROL, v);
+                lite.read(RING_TAIL, v);
+            join_none
+            wait_cycles(16);
+            #0.05 ctrl.rst_cfg_n = 1'b1;
+            -> ctrl.rst_change;
+
+            // the open window goes on, up to the frozen free pointer
+            list.delete();
+            strip(list, 32'h0007_0000 + next, 200);
+            send_list(list, 8, 8);
+            wait_links();
+            top.flush();
+            wait_cycles(500);
+            if (mem.head != 1) fail($sformatf("RING_HEAD %0d with RING_TAIL frozen at 2, expected 1", mem.head));
+            check_status(0, 0, 0, "ring full on the frozen RING_TAIL", 1);
+
+            // no new window while ENABLE is 0
+            fetches = partner.fetches;
+            list.delete();
+            strip(list, 32'h0009_0000, 4);
+            send_list(list, 4, 4);
+            for (int k = 0; k < 5; k++) begin
+                wait_cycles(50);
+                check_status(0, 0, 0, "new window held back while ENABLE is 0");
+            end
+            if (partner.fetches != fetches) fail("a window opened while CONTROL.ENABLE was 0");
+
+            // software sets the registers again
+            program_ring(40'h3A_5C12_3000, 8, 0);
+            lite.write(IDLE_LIMIT, 0);
+            lite.write(RING_TAIL, sink.tail);
+            tail_auto = 1;
+            lite.write(CONTROL, 32'h1);
+            flush_window();
+            list.delete();
+            strip(list, 32'h0009_0004, 40);
+            send_list(list, 4, 8);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // ring run, RING_SIZE below 2, ring full and free pointer updates
+        // --------------------------------------------------------------------
+        task test_ring();
+            tri_t        list[$];
+            logic [31:0] v;
+            longint      start;
+            watchdog = 7000;
+            cull_mix = 0;
+            boot(1, 1);
+
+            // no block starts with a one-slot ring
+            strip(list, 32'h0030_0000, 20);
+            send_list(list, 5, 5);
+            wait_links();
+            flush_window();
+            wait_cycles(300);
+            if (mem.blocks_started != 0) fail("blocks written with RING_SIZE 1");
+            check_status(0, 0, 0, "RING_SIZE 1", 1);
+
+            // only rst_core_n recovers the stuck window
+            @(posedge ctrl.clk);
+            #0.11 ctrl.rst_core_n = 1'b0;
+            -> ctrl.rst_change;
+            top.reset_core();
+            wait_cycles(10);
+            #0.2 ctrl.rst_core_n = 1'b1;
+            -> ctrl.rst_change;
+            wait_cycles(20);
+            lite.read(ERROR_COUNT, v);
+            lane_resets_base = v[23:16];
+            lane_resets      = 0;
+            tail_auto = 0;
+            program_ring(40'h00_FFFE_0000, 6);
+            restart(8'hFF);
+
+            // the ring fills at five blocks
+            list.delete();
+            seq_list(list, 32'h0031_0000, 150);
+            send_list(list, 6, 6);
+            start = cycle;
+            while (mem.blocks_started < 5 && cycle - start < 6000) @(posedge ctrl.clk);
+            wait_cycles(300);
+            if (mem.blocks_started != 5 || mem.head != 5)
+                fail($sformatf("%0d blocks started and RING_HEAD %0d on a full ring of 6", mem.blocks_started, mem.head));
+            check_status(0, 1, 0, "ring full", 1);
+            lite.read(RING_HEAD, v);
+            if (v != 5) fail($sformatf("RING_HEAD reads %0d on the full ring, expected 5", v));
+
+            // the free pointer moves by two
+            lite.write(RING_TAIL, 2);
+            start = cycle;
+            while (mem.head != 1 && cycle - start < 3000) @(posedge ctrl.clk);
+            wait_cycles(300);
+            if (mem.head != 1) fail($sformatf("RING_HEAD %0d after RING_TAIL 2, expected 1", mem.head));
+
+            // the tiler frees slots as it goes
+            tail_auto = 1;
+            sink.tail_dirty = 1;
+            wait_links();
+            list.delete();
+            grid(list, 32'h0032_0000, 50, 4, 20);
+            send_list(list, 4, 12);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // lanes run, lane mask and cull configurations written in batches
+        // --------------------------------------------------------------------
+        task test_lanes();
+            tri_t        list[$];
+            tri_t        batch[$];
+            logic [8:0]  cull[5];
+            logic [31:0] pattern[5];
+            int          lanes[$];
+            int          cut[$];
+            logic [31:0] pool[$];
+            watchdog = 6000;
+            cull_mix = 45;
+            boot(1, 32);
+            cull[0] = 9'b01_10_1_1_0_10;  pattern[0] = 32'h0000_CC44;
+            cull[1] = 9'b10_11_1_0_0_00;  pattern[1] = 32'h2E6A_A2E6;
+            cull[2] = 9'b11_01_0_1_0_01;  pattern[2] = 32'h5B3F_E1C8;
+            cull[3] = 9'b00_00_1_1_1_11;  pattern[3] = 32'h0000_0011;
+            cull[4] = 9'b00_01_1_1_0_01;  pattern[4] = 32'h0000_0088;
+
+            // lanes 3 and 6 disabled, their links fed and drained
+            restart(8'hB7);
+            for (int k = 0; k < 30; k++) begin
+                list.delete();
+                unrelated(list, 16'h0040, $urandom_range(10, 1));
+                send(list);
+                if (k % 5 == 0) begin
+                    list.delete();
+                    unrelated(list, 16'h0041, 3);
+                    send_to(3, list);
+                    send_to(6, list);
+                end
+            end
+
+            // LANE_MASK takes effect only at RESTART
+            lite.write(LANE_MASK, 32'hFF);
+            for (int c = 0; c < 5; c++) begin
+                // a batch cut in two on each lane, the configuration written between
+                wait_links();
+                lanes.delete();
+                cut.delete();
+                list.delete();
+                for (int k = 0; k < 6; k++) begin
+                    lanes.push_back(sw_lane());
+                    batch.delete();
+                    grid(batch, 32'h0043_0000 + 4096 * c + 256 * k, 16, 1, 4);
+                    cut.push_back($urandom_range(6, 1));
+                    push_beats(lanes[k], batch, 0, cut[k], 0);
+                    foreach (batch[i]) list.push_back(batch[i]);
+                end
+                wait_links();
+                wait_cycles(20);
+                lite.write(CULL_CONFIG, cull[c]);
+                lite.write(SAMPLE_PATTERN, pattern[c]);
+                wait_cycles(200);
+                for (int k = 0; k < 6; k++) begin
+                    batch.delete();
+                    for (int i = 0; i < 8; i++) batch.push_back(list[8 * k + i]);
+                    push_beats(lanes[k], batch, cut[k], 8, 1);
+                end
+                list.delete();
+                for (int k = 0; k < 10; k++) begin
+                    list.delete();
+                    for (int t = 0; t < 6; t++)
+                        list.push_back(make_tri(32'h0044_0000 + 64 * k + 3 * t, 32'h0044_0001 + 64 * k + 3 * t,
+                                                32'h0044_0002 + 64 * k + 3 * t, shape_t'($urandom_range(6))));
+                    send(list);
+                end
+                list.delete();
+                sample_counter(c, 3);
+            end
+
+            // all lanes again after a restart
+            wait_links();
+            balance();
+            wait_cycles(100);
+            restart(8'hFF);
+            for (int k = 1; k <= 5; k++) pool.push_back(32'h0045_0000 + k);
+            for (int k = 0; k < 16; k++) begin
+                list.delete();
+                reuse(list, pool, 4);
+                send(list);
+            end
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // protocol run, link flag errors, AXI error responses, register map
+        // --------------------------------------------------------------------
+        task test_protocol();
+            tri_t        list[$];
+            logic [31:0] v;
+            longint      w_taken, r_taken;
+            int          lane;
+            beat_t       b;
+            logic [11:0] unlisted[9];
+            watchdog = 5000;
+            cull_mix = 10;
+            unlisted = '{12'h01C, 12'h038, 12'h0FC, 12'h118, 12'h11C, 12'h1F8, 12'h200, 12'h7FC, 12'hFFC};
+            boot(1, 16);
+
+            // register map: unlisted addresses, read-only writes, strobes
+            foreach (unlisted[i]) begin
+                lite.read(unlisted[i], v);
+                lite.write(unlisted[i], 32'hFFFF_FFFF);
+            end
+            lite.write(STATUS, 32'hFFFF_FFFF);
+            lite.write(RING_HEAD, 32'hFFFF_FFFF);
+            lite.write(ERROR_COUNT, 32'hFFFF_FFFF);
+            lite.write(12'h100, 32'hFFFF_FFFF);
+            check_counters("after writes to read-only registers");
+            lite.write(SAMPLE_PATTERN, 32'hAABB_CCDD, 4'b0101);
+            lite.read(SAMPLE_PATTERN, v);
+            lite.write(SAMPLE_PATTERN, 32'h1122_3344, 4'b1010);
+            lite.read(SAMPLE_PATTERN, v);
+            lite.write(CONTROL, 32'h0, 4'b0000);
+            lite.read(CONTROL, v);
+            lite.write(RING_BASE_LO, 32'hFFFF_FFFF);
+            lite.write(RING_SIZE, 32'hFFFF_FFFF);
+            lite.write(CULL_CONFIG, 32'hFFFF_FFFF);
+            lite.write(ATTR_CONFIG, 32'hFFFF_FFFF, 4'b1110);
+            for (int a = 0; a <= 12'h02C; a += 4) if (regs.is_rw(a)) lite.read(12'(a), v);
+            lite.write_read(IDLE_LIMIT, 32'h0000_1234, IDLE_LIMIT, v, w_taken, r_taken);
+            info($sformatf("read and write of IDLE_LIMIT taken at cycles %0d and %0d", r_taken, w_taken));
+            lite.write_read(SAMPLE_PATTERN, 32'h0000_0088, SAMPLE_PATTERN, v, w_taken, r_taken);
+            lite.write(CULL_CONFIG, 32'h059);
+            lite.write(ATTR_CONFIG, 0);
+            lite.write(IDLE_LIMIT, 0);
+            program_ring(40'h3A_5C12_3000, 16);
+            wait_cycles(200);
+
+            // link flag errors, each batch keeping its place in the batch order
+            mem.err_pct = 25;
+            for (int k = 0; k < 8; k++) begin
+                lane = sw_lane();
+                list.delete();
+                strip(list, 32'h0050_0000 + 64 * k, 4);
+                case (k % 4)
+                    0: begin
+                        // first vertex while one is held
+                        push_beats(lane, list, 0, 1, 0);
+                        b = list[1].v0;  b.first = 1;  link[lane].q.push_back(b);
+                        push_beats(lane, list, 1, 4, 1);
+                    end
+                    1: begin
+                        // stray second vertex, then beats with no batch open
+                        push_beats(lane, list, 0, 2, 0);
+                        b = list[2].v1;  link[lane].q.push_back(b);
+                        push_beats(lane, list, 2, 4, 1);
+                        b = list[0].v0;  b.first = 1;  link[lane].q.push_back(b);
+                        b = list[0].v1;  link[lane].q.push_back(b);
+                        b = list[0].v2;  b.last = 1;   link[lane].q.push_back(b);
+                    end
+                    2: begin
+                        // batch end on a second vertex
+                        push_beats(lane, list, 0, 2, 0);
+                        b = list[2].v0;  b.first = 1;  link[lane].q.push_back(b);
+                        b = list[2].v1;  b.last = 1;   link[lane].q.push_back(b);
+                    end
+                    default: begin
+                        // batch left open, aborted by the lane's next batch start
+                        push_beats(lane, list, 0, 2, 0);
+                        b = list[2].v0;  b.first = 1;  link[lane].q.push_back(b);
+                    end
+                endcase
+            end
+            for (int k = 0; k < 24; k++) begin
+                list.delete();
+                strip(list, 32'h0051_0000 + 32 * k, $urandom_range(8, 1));
+                send(list);
+            end
+            wait_links();
+            mem.err_pct = 0;
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // random run, mixed traffic, slow shader clocks, random back-pressure
+        // --------------------------------------------------------------------
+        task test_random();
+            tri_t        list[$];
+            logic [31:0] pool[$];
+            bit [7:0]    mask;
+            watchdog = 16000;
+            for (int l = 0; l < 8; l++) ctrl.sc_ns[l] = 0.8 + 0.01 * $urandom_range(270);
+            cull_mix = $urandom_range(40);
+            boot($urandom_range(4, 1), $urandom_range(24, 3));
+            for (int seg = 0; seg < 6; seg++) begin
+                mem.aw_pct        = $urandom_range(100, 30);
+                mem.w_pct         = $urandom_range(100, 30);
+                mem.b_pct         = $urandom_range(100, 30);
+                mem.b_lat_max     = $urandom_range(50, 1);
+                mem.err_pct       = $urandom_range(3) == 0 ? 10 : 0;
+                partner.lat_max   = $urandom_range(200, 16);
+                partner.gap_pct   = $urandom_range(40);
+                partner.fetch_pct = $urandom_range(100, 40);
+                partner.in_order  = $urandom_range(1);
+                sink.ready_pct    = $urandom_range(100, 30);
+                lite.ready_pct    = $urandom_range(100, 50);
+                for (int l = 0; l < 8; l++) link[l].gap_pct = $urandom_range(30);
+                list.delete();
+                case ($urandom_range(5))
+                    0: strip(list, $urandom, 60);
+                    1: grid(list, $urandom, $urandom_range(1200, 8), 2, 15);
+                    2: seq_list(list, $urandom, 40);
+                    3: unrelated(list, 16'($urandom), 40);
+                    4: begin
+                        pool.delete();
+                        for (int k = 0; k < 12; k++) pool.push_back({16'($urandom_range(1)), 16'($urandom)});
+                        reuse(list, pool, 60);
+                    end
+                    default: for (int t = 0; t < 40; t++) list.push_back(make_tri($urandom, $urandom, $urandom, any_shape()));
+                endcase
+                send_list(list, 1, 10);
+                if ($urandom_range(2) == 0) begin
+                    flush_window();
+                    wait_drain();
+                    case ($urandom_range(2))
+                        0: lite.write(ATTR_CONFIG, $urandom_range(3));
+                        1: begin
+                            lite.write(CULL_CONFIG, $urandom_range(511));
+                            lite.write(SAMPLE_PATTERN, $urandom);
+                            wait_cycles(200);
+                        end
+                        default: begin
+                            balance();
+                            wait_cycles(100);
+                            mask = 8'($urandom) | 8'h01;
+                            restart(mask);
+                        end
+                    endcase
+                end
+            end
+            mem.err_pct = 0;
+            finish_run();
+        endtask
+
+
+        // --------------------------------------------------------------------
+        // Run
+        // --------------------------------------------------------------------
+        function new(virtual vcp_ctrl_if ctrl, virtual vcp_core_if core);
+            this.ctrl = ctrl;
+            this.core = core;
+        endfunction
+
+        function void state();
+            string lanes;
+            lanes = "";
+            for (int l = 0; l < 8; l++)
+                lanes = {lanes, $sformatf(" %0d/%0d", link[l].q.size(), top.lanes[l].recs.size())};
+            info($sformatf("links and records%s; merge lane %0d halted %0d open %0d; due: %0d vertex, %0d primitive, %0d fetches; %0d returns pending; %0d slots, head %0d; %0d writes queued",
+                           lanes, top.cur, top.halted, top.open, top.vq.size(), top.pq.size(), top.fq.size(),
+                           partner.pend.size(), mem.slots.size(), mem.head, lite.q.size()));
+        endfunction
+
+        task tail_writer();
+            forever begin
+                @(posedge ctrl.clk);
+                if (tail_auto && sink.tail_dirty && ctrl.rst_core_n && ctrl.rst_cfg_n) begin
+                    sink.tail_dirty = 0;
+                    lite.write(RING_TAIL, sink.tail);
+                end
+            end
+        endtask
+
+        task run();
+            if (!$value$plusargs("test=%s", test)) test = "workload";
+            if (!$value$plusargs("seed=%d", seed)) seed = 1;
+            verbose = $test$plusargs("verbose");
+            void'($urandom(seed));
+            salt = $urandom;
+
+            top     = new();
+            regs    = new();
+            mem     = new(core);
+            partner = new(core, top);
+            sink    = new(core, top, mem);
+            lite    = new(core, regs, top, mem);
+            for (int l = 0; l < 8; l++) begin
+                link[l]      = new(link_vif[l], l, top);
+                link[l].ctrl = ctrl;
+            end
+            mem.ctrl     = ctrl;
+            partner.ctrl = ctrl;
+            sink.ctrl    = ctrl;
+            lite.ctrl    = ctrl;
+
+            fork
+                mem.run();
+                partner.run();
+                sink.run();
+                lite.run();
+                link[0].run();
+                link[1].run();
+                link[2].run();
+                link[3].run();
+                link[4].run();
+                link[5].run();
+                link[6].run();
+                link[7].run();
+                tail_writer();
+                begin
+                    while (cycle <= watchdog) @(posedge ctrl.clk);
+                    fail($sformatf("watchdog: run %s did not finish in %0d clk_core cycles", test, watchdog));
+                    state();
+                    $display("BENCH FAIL");
+                    $finish;
+                end
+            join_none
+
+            info($sformatf("run %s seed %0d", test, seed));
+            case (test)
+                "workload":     test_workload();
+                "ids":          test_ids();
+                "backpressure": test_backpressure();
+                "windows":      test_windows();
+                "resets":       test_resets();
+                "cfgreset":     test_cfgreset();
+                "ring":         test_ring();
+                "lanes":        test_lanes();
+                "protocol":     test_protocol();
+                "random":       test_random();
+                default:        fail($sformatf("unknown run %s", test));
+            endcase
+
+            if (errors == 0) $display("BENCH PASS");
+            else $display("BENCH FAIL (%0d errors)", errors);
+            $finish;
+        endtask
+    endclass
+
+endpackage
