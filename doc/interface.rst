@@ -51,8 +51,10 @@ resets. A port never accepts a transfer while the logic behind it is in
 reset. A reset reaches the registers of its domain at the third rising edge of
 that domain's clock after its port falls, and they leave reset at the fifth
 rising edge after the port rises. Until the third edge a port can still take
-a transfer, whose data is then lost in the reset. After power-up, every reset
-must be asserted at least once, and a
+a transfer, whose data is then lost in the reset. The clk_cfg divider stops while rst_core_n and rst_cfg_n are both low, so
+rst_cfg_n must stay low for at least 16 clk_core cycles after rst_core_n
+rises whenever both are asserted together. After power-up, every reset must
+be asserted at least once, and a
 lane's rst_sc_n and rst_core_n must be low together at least once, because
 only that clears the handshake state of its crossings.
 
@@ -450,6 +452,7 @@ Bits        Field         Description
 26:18       index2        dense index of vertex 2
 27          front         as in the lane record
 55:28       tile box      tile_x_min, tile_x_max, tile_y_min, tile_y_max, 7 bits each
+                          from bit 28 up
 63:56       depth         as in the lane record
 ==========  ============  ===================================================
 
@@ -559,7 +562,10 @@ table word, and one in three cycles for the unrelated list.
 7 Registers
 ===========
 
-The registers are on AXI4-Lite at clk_cfg. Byte strobes are honoured. An
+The registers are on AXI4-Lite at clk_cfg. Byte strobes are honoured. Bits
+outside the listed fields read 0. RING_HEAD, STATUS and ERROR_COUNT are
+clk_core state, so rst_cfg_n leaves them as they are. ERROR_COUNT.LANE_RESETS
+grows by one for each reset of a lane's crossings. An
 access to an address not listed returns SLVERR, reads 0 and writes nothing. A
 write to a read-only register returns OKAY and changes nothing. The slave
 takes at most one write in two clk_cfg cycles.
