@@ -51,7 +51,8 @@ resets. A port never accepts a transfer while the logic behind it is in
 reset. A reset reaches the registers of its domain at the third rising edge of
 that domain's clock after its port falls, and they leave reset at the fifth
 rising edge after the port rises. Until the third edge a port can still take
-a transfer, whose data is then lost in the reset. The clk_cfg divider stops while rst_core_n and rst_cfg_n are both low, so
+a transfer, whose data is then lost in the reset. The clk_cfg divider stops while rst_core_n and
+rst_cfg_n are both low, so
 rst_cfg_n must stay low for at least 16 clk_core cycles after rst_core_n
 rises whenever both are asserted together. After power-up, every reset must
 be asserted at least once, and a
