@@ -292,11 +292,14 @@ Coverage
 ---------------------------
 
 Records leave in link order. The output queue holds ``OUT_QUEUE_DEPTH``
-records (8) and crosses from clk_sc to clk_core. The input side takes one
+records (16, set from the first synthesis) and crosses from clk_sc to
+clk_core. The input side takes one
 beat in every clk_sc cycle while the queue has room, so a lane culls one
 triangle in three clk_sc cycles. When the queue is full, vtx_ready falls.
-A new configuration is taken by the input side at the first batch-start beat
-after it has arrived. A batch that starts after cfg_ready has risen again
+A new configuration is taken by the first batch-start beat that the link
+accepts after the configuration has arrived, and applies from that batch on.
+While such a beat waits in the link and a newer configuration has arrived,
+vtx_ready stays low. A batch that starts after cfg_ready has risen again
 uses the new configuration, and a batch that started before cfg_load uses
 the old one. After any reset of its crossings the lane sends its held
 configuration across again, and vtx_ready stays low until it has arrived.

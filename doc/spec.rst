@@ -63,7 +63,7 @@ scan ports                      ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_
                                 at the top, 1 at the lane)
 lockup latches                  lane ``u_lockup_sc``, ``u_lockup_core``; top
                                 ``u_lockup_top0`` to ``u_lockup_top7``
-sizing parameter                ``OUT_QUEUE_DEPTH`` of the lane, 8 (4 to 16 accepted)
+sizing parameter                ``OUT_QUEUE_DEPTH`` of the lane, 16 (4 to 16 accepted; set from the first synthesis)
 ==============================  ============================================================
 
 3 Clocks

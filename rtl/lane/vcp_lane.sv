@@ -86,7 +86,11 @@ module vcp_lane #(
     // ------------------------------------------------------------------------
     logic [40:0] config_word;
     logic        config_present;
+    logic        config_fresh;
+    logic        link_hold;
+    logic        start_accepted;
     logic        batch_start;
+    logic        batch_claimed;
 
     vcp_lane_config u_config (
         .clk_core       (core_clock),
@@ -99,7 +103,11 @@ module vcp_lane #(
         .clk_sc         (sc_clock),
         .sc_reset_n     (sc_reset_n),
         .sc_active      (sc_active),
+        .start_accepted (start_accepted),
         .batch_start    (batch_start),
+        .batch_claimed  (batch_claimed),
+        .fresh          (config_fresh),
+        .link_hold      (link_hold),
         .config_word    (config_word),
         .config_present (config_present)
     );
@@ -121,16 +129,20 @@ module vcp_lane #(
     logic         count_error;
 
     vcp_lane_link u_link (
-        .clk         (sc_clock),
-        .test_enable (scan_en),
-        .rst_n       (sc_active),
-        .open        (config_present),
-        .vtx_valid   (vtx_valid),
-        .vtx_data    (vtx_data),
-        .vtx_ready   (vtx_ready),
-        .beat_valid  (beat_valid),
-        .beat_data   (beat_data),
-        .take        (advance)
+        .clk            (sc_clock),
+        .test_enable    (scan_en),
+        .rst_n          (sc_active),
+        .open           (config_present),
+        .fresh          (config_fresh),
+        .hold           (link_hold),
+        .vtx_valid      (vtx_valid),
+        .vtx_data       (vtx_data),
+        .vtx_ready      (vtx_ready),
+        .beat_valid     (beat_valid),
+        .beat_data      (beat_data),
+        .beat_claimed   (batch_claimed),
+        .start_accepted (start_accepted),
+        .take           (advance)
     );
 
     vcp_lane_assemble u_assemble (

@@ -13,7 +13,11 @@ module vcp_lane_config (
     input  logic        clk_sc,
     input  logic        sc_reset_n,
     input  logic        sc_active,
+    input  logic        start_accepted,
     input  logic        batch_start,
+    input  logic        batch_claimed,
+    output logic        fresh,
+    output logic        link_hold,
     output logic [40:0] config_word,
     output logic        config_present
 );
@@ -68,14 +72,19 @@ module vcp_lane_config (
     end
 
     // ------------------------------------------------------------------------
-    // Arrived and applied words (clk_sc)
+    // Arrived, claimed and applied words (clk_sc)
     // ------------------------------------------------------------------------
     logic        toggle_sync;
     logic        capture;
+    logic        claim;
     logic        apply;
-    logic        arrived_new;
+    logic        claimed;
+    logic        fresh_next;
+    logic        claimed_next;
     logic [40:0] arrived;
+    logic [40:0] chosen;
     logic        arrived_clock;
+    logic        chosen_clock;
     logic        applied_clock;
 
     vcp_sync u_sync_toggle (
@@ -85,8 +94,13 @@ module vcp_lane_config (
         .q     (toggle_sync)
     );
 
+    // A word is claimed by the first batch-start beat that the link accepts
+    // after its arrival, and applied when that beat reaches assembly. A batch
+    // start that waits in a stalled link therefore keeps the word that was in
+    // force when it was accepted.
     assign capture = toggle_sync ^ echo;
-    assign apply   = batch_start & arrived_new;
+    assign claim   = start_accepted & fresh;
+    assign apply   = batch_start & batch_claimed;
 
     always_ff @(posedge clk_sc) begin
         if (!sc_active) begin
@@ -98,15 +112,28 @@ module vcp_lane_config (
         end
     end
 
+    assign fresh_next   = capture | (fresh & ~claim);
+    assign claimed_next = claim | (claimed & ~apply);
+
     always_ff @(posedge clk_sc) begin
         if (!sc_reset_n) begin
-            arrived_new <= 1'b0;
-        end else if (capture) begin
-            arrived_new <= 1'b1;
-        end else if (apply) begin
-            arrived_new <= 1'b0;
+            fresh <= 1'b0;
+        end else begin
+            fresh <= fresh_next;
         end
     end
+
+    always_ff @(posedge clk_sc) begin
+        if (!sc_active) begin
+            claimed <= 1'b0;
+        end else begin
+            claimed <= claimed_next;
+        end
+    end
+
+    // Only one claimed word can wait, so the link takes no beat while one
+    // waits and a newer word has arrived
+    assign link_hold = fresh_next & claimed_next;
 
     vcp_icg u_icg_arrived (
         .clk         (clk_sc),
@@ -117,6 +144,17 @@ module vcp_lane_config (
 
     always_ff @(posedge arrived_clock) begin
         arrived <= held;
+    end
+
+    vcp_icg u_icg_chosen (
+        .clk         (clk_sc),
+        .enable      (claim),
+        .test_enable (test_enable),
+        .gated_clk   (chosen_clock)
+    );
+
+    always_ff @(posedge chosen_clock) begin
+        chosen <= arrived;
     end
 
     vcp_icg u_icg_applied (
@@ -130,7 +168,18 @@ module vcp_lane_config (
         if (!sc_reset_n) begin
             config_word <= RESET_VALUE;
         end else begin
-            config_word <= arrived;
+            config_word <= chosen;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    // A claim never meets a waiting one, and every apply has its claim
+    always_ff @(posedge clk_sc) begin
+        if (sc_active) begin
+            assert (!(claim && claimed));
+            assert (!apply || claimed);
         end
     end
 

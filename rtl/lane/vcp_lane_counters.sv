@@ -108,6 +108,17 @@ module vcp_lane_counters (
         end
     end
 
-    assign cnt_value = (cnt_sel < 3'd6) ? copies[cnt_sel] : 32'd0;
+    // Select 6 and 7 read 0
+    always_comb begin
+        case (cnt_sel)
+            3'd0:    cnt_value = copies[0];
+            3'd1:    cnt_value = copies[1];
+            3'd2:    cnt_value = copies[2];
+            3'd3:    cnt_value = copies[3];
+            3'd4:    cnt_value = copies[4];
+            3'd5:    cnt_value = copies[5];
+            default: cnt_value = 32'd0;
+        endcase
+    end
 
 endmodule

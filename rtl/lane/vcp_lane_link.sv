@@ -7,17 +7,24 @@ module vcp_lane_link (
     input  logic         test_enable,
     input  logic         rst_n,
     input  logic         open,
+    input  logic         fresh,
+    input  logic         hold,
     input  logic         vtx_valid,
     input  logic [111:0] vtx_data,
     output logic         vtx_ready,
     output logic         beat_valid,
     output logic [95:0]  beat_data,
+    output logic         beat_claimed,
+    output logic         start_accepted,
     input  logic         take
 );
 
     logic         skid_valid;
     logic [95:0]  skid_data;
+    logic         skid_claimed;
     logic [95:0]  incoming;
+    logic         incoming_start;
+    logic         incoming_claimed;
     logic         accept;
     logic         head_free;
     logic         head_load;
@@ -30,11 +37,17 @@ module vcp_lane_link (
     // The lane never uses z[15:0]
     assign incoming = {vtx_data[111:64], vtx_data[47:0]};
 
+    // A batch start accepted while a new configuration waits claims it
+    assign incoming_start   = vtx_data[111] & vtx_data[110];
+    assign incoming_claimed = incoming_start & fresh;
+
     // Transfers
     assign accept    = vtx_valid & vtx_ready;
     assign head_free = ~beat_valid | take;
     assign head_load = head_free & (skid_valid | accept);
     assign skid_load = accept & ~head_free;
+
+    assign start_accepted = accept & incoming_start;
 
     assign beat_valid_next = head_free ? (skid_valid | accept) : 1'b1;
     assign skid_valid_next = ~head_free & (skid_valid | accept);
@@ -42,13 +55,21 @@ module vcp_lane_link (
     // Control
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            beat_valid <= 1'b0;
-            skid_valid <= 1'b0;
-            vtx_ready  <= 1'b0;
+            beat_valid   <= 1'b0;
+            skid_valid   <= 1'b0;
+            beat_claimed <= 1'b0;
+            skid_claimed <= 1'b0;
+            vtx_ready    <= 1'b0;
         end else begin
             beat_valid <= beat_valid_next;
             skid_valid <= skid_valid_next;
-            vtx_ready  <= open & ~skid_valid_next;
+            if (head_load) begin
+                beat_claimed <= skid_valid ? skid_claimed : incoming_claimed;
+            end
+            if (skid_load) begin
+                skid_claimed <= incoming_claimed;
+            end
+            vtx_ready <= open & ~hold & ~skid_valid_next;
         end
     end
 

@@ -68,6 +68,9 @@ module vcp_lane_reset_handshake (
         end
     end
 
-    assign clear_n = both_reset_n & ~served & ~completed;
+    // The pointers are cleared by the handshake alone, never by the reset of
+    // both ports. That reset reaches the two clocks at different edges, so a
+    // side cleared by it could be seen by a partner that still moves records.
+    assign clear_n = ~served & ~completed;
 
 endmodule
