@@ -13,10 +13,12 @@ ci:
 # ----------------------------------------------------------------------------
 # Function: bench and mutants on the RTL
 # ----------------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants join a level once its bench passes; the top's does not yet.
+LANE_FUNCTION ?= lock,design,bench,coverage,mutants
+TOP_FUNCTION  ?= lock,design,bench
 
 function-lane:
-	signoff run signoff/vcp_lane.toml --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function_lane
+	signoff run signoff/vcp_lane.toml --only $(LANE_FUNCTION) --out $(BUILD_DIR)/signoff/function_lane
 
 function-top:
-	signoff run signoff/vcp_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function_top
+	signoff run signoff/vcp_top.toml --only $(TOP_FUNCTION) --out $(BUILD_DIR)/signoff/function_top
