@@ -37,6 +37,13 @@ shift. Top chain N enters at scan_in[N], passes through the top's own
 segment N and then through lane N, and leaves at scan_out[N]. Scan ports
 carry no function in ``func`` mode, and scan_out is not defined there.
 
+Before the layout stitches the chains, the scan path of a lane in the RTL is
+scan_in through two lockup latches to scan_out, the first transparent while
+the lane's clk_sc root is low and the second while its clk_core root is low
+(both are scan_clk in ``shift``). The layout puts the clk_sc flip-flops ahead
+of the first latch and the clk_core flip-flops between the two. A chain does
+not invert its data, and scan_out holds its value while scan_clk is high.
+
 2 Resets
 ========
 
@@ -50,8 +57,10 @@ and release land on a clock edge. All other flip-flops have synchronous
 resets. A port never accepts a transfer while the logic behind it is in
 reset. A reset reaches the registers of its domain at the third rising edge of
 that domain's clock after its port falls, and they leave reset at the fifth
-rising edge after the port rises. Until the third edge a port can still take
-a transfer, whose data is then lost in the reset. The clk_cfg divider stops while rst_core_n and
+rising edge after the port rises. Port outputs show the reset after the
+fourth edge, and until then a port can still take a transfer, whose data is
+then lost in the reset. While both of a lane's resets are low, both of its
+clocks must run for at least 8 cycles. The clk_cfg divider stops while rst_core_n and
 rst_cfg_n are both low, so
 rst_cfg_n must stay low for at least 16 clk_core cycles after rst_core_n
 rises whenever both are asserted together. After power-up, every reset must

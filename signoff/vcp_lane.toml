@@ -4,10 +4,15 @@
 include = "signoff/vcp_lane.limits.toml"
 design  = "designs/vcp_lane.json"
 
+# The build folder can be named with -D build=FOLDER for a layout built
+# elsewhere.
+[vars]
+build = "build"
+
 [files]
-synth = "build/vcp_lane/synth/netlist.v"
-def   = "build/vcp_lane/final.def"
-gds   = "build/vcp_lane/final.gds"
+synth = "$build/vcp_lane/synth/netlist.v"
+def   = "$build/vcp_lane/final.def"
+gds   = "$build/vcp_lane/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -24,10 +29,10 @@ sdc  = ["constraints/vcp_lane_shift.sdc"]
 # Scan inserted by the layout flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_lockup_sc.u_latch/D" = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and the chain is stitched after placement"
+reason = "scan flip-flops are swapped in and the chain is stitched after placement, which also moves the data input of the lockup latch between the clk_sc and clk_core segments from scan_in to the end of the clk_sc segment; that input serves only the chain, so it is held in the functional comparison, and the scan shift simulation tests the chain"
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -133,5 +138,5 @@ reason = "crossing reset handshake: request and acknowledge toggles and the hold
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["vtx_data[63:48]"]
+names  = ["vtx_data[48]", "vtx_data[49]", "vtx_data[50]", "vtx_data[51]", "vtx_data[52]", "vtx_data[53]", "vtx_data[54]", "vtx_data[55]", "vtx_data[56]", "vtx_data[57]", "vtx_data[58]", "vtx_data[59]", "vtx_data[60]", "vtx_data[61]", "vtx_data[62]", "vtx_data[63]"]
 reason = "z[15:0] of the link beat; the lane keeps only z[23:16] as the coarse nearest depth"

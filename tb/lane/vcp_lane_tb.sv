@@ -67,7 +67,15 @@ module vcp_lane_tb;
   localparam int      RESET_EDGES = 6;      // edges for an asserted reset to reach the ports
   localparam int      PIPE_SC     = 12;     // clk_sc cycles from a beat to its counter update
   localparam int      LIVE_CYCLES = 400;    // bound on any wait for the lane
-  localparam int      OUT_QUEUE_DEPTH = 8;
+  localparam int      OUT_QUEUE_DEPTH = 16;
+  localparam int      TAKE_EDGE   = 3;      // edge after a reset port falls that resets the registers
+  localparam int      LEAVE_EDGE  = 5;      // edge after it rises that releases them
+  localparam int      PORT_LAG    = 1;      // further edges before the handshake ports show it
+  localparam realtime SCAN_HALF   = 5.0;
+  localparam int      SCAN_FIRST  = 128;    // shift cycles before the chain length is first sought
+  localparam int      SCAN_BLOCK  = 512;
+  localparam int      SCAN_WINDOW = 64;     // bits that fix a chain length
+  localparam int      SCAN_LONGEST = 16384;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -96,6 +104,7 @@ module vcp_lane_tb;
   longint  sc_edges     = 0;
   longint  core_edges   = 0;
   realtime sc_rise      = -1.0;
+  realtime core_rise    = -1.0;
 
   // link driver
   beat_t   link_q[$];
@@ -147,6 +156,25 @@ module vcp_lane_tb;
   realtime ready_low_since  = -1.0;
   int      resets_done      = 0;
 
+  // reset edges, as clock edge counts at the last fall and rise of each port
+  longint  sc_fell_at       = -1;
+  longint  sc_rose_at       = -1;
+  longint  core_fell_at     = -1;
+  longint  core_rose_at     = -1;
+  bit      treset_quiet     = 1'b0;
+  longint  edge_checks      = 0;
+
+  // scan shift
+  bit      shifting         = 1'b0;
+  bit      scan_drive_high  = 1'b0;
+  logic    scan_next        = 1'b0;
+  logic    scan_held        = 1'b0;
+  logic    shifted_in[$];
+  logic    shifted_out[$];
+  int      scan_length      = -1;
+  bit      scan_inverted    = 1'b0;
+  longint  scan_checks      = 0;
+
   function automatic void fail(string text);
     model.fail(text);
   endfunction
@@ -196,6 +224,7 @@ module vcp_lane_tb;
       core_sample();
       #(LEAD);
       clk_core   = 1'b1;
+      core_rise  = $realtime;
       core_edges = core_edges + 1;
       #(core_period / 4.0);
       core_drive();
@@ -204,9 +233,68 @@ module vcp_lane_tb;
     end
   end
 
+  // In shift mode each cycle moves scan_in once, in the low or the high
+  // phase, samples scan_in and scan_out just before the rising edge, and
+  // checks scan_out twice while scan_clk is high.
   initial begin : scan_clock
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #(SCAN_HALF / 2.0);
+      if (shifting && !scan_drive_high) scan_in = scan_next;
+      #(SCAN_HALF / 2.0 - LEAD);
+      if (shifting) scan_sample();
+      #(LEAD);
+      scan_clk = 1'b1;
+      #(SCAN_HALF / 5.0);
+      if (shifting) scan_check_held("early in");
+      #(SCAN_HALF / 5.0);
+      if (shifting && scan_drive_high) scan_in = scan_next;
+      #(3.0 * SCAN_HALF / 5.0 - LEAD);
+      if (shifting) scan_check_held("at the end of");
+      #(LEAD);
+      scan_clk = 1'b0;
+    end
   end
+
+  // --------------------------------------------------------------------------
+  // Reset edges
+  // --------------------------------------------------------------------------
+
+  always @(negedge rst_sc_n) begin
+    sc_fell_at   = sc_edges;
+    treset_quiet = 1'b0;
+  end
+  always @(posedge rst_sc_n) sc_rose_at = sc_edges;
+  always @(negedge rst_core_n) core_fell_at = core_edges;
+  always @(posedge rst_core_n) core_rose_at = core_edges;
+
+  // After edge e of its clock the logic behind a reset port is in reset when
+  // the port fell TAKE_EDGE edges or more before and has not been high for
+  // LEAVE_EDGE edges. The handshake ports are reset through the crossing's
+  // own reset register, so they show an assertion lag edges later.
+  function automatic bit held_in_reset(longint fell, longint rose, logic port, longint e,
+                                       int lag);
+    if (fell < 0 || e < fell + TAKE_EDGE + lag) return 0;
+    if (port === 1'b1 && rose >= fell && e >= rose + LEAVE_EDGE) return 0;
+    return 1;
+  endfunction
+
+  // A reset port moves only away from both clocks' rising edges, so that the
+  // edge count after it is exact.
+  function automatic bit near_edge(realtime t);
+    realtime gap, to_sc, to_core;
+    gap     = 0.03;
+    to_sc   = sc_rise + sc_period - t;
+    to_core = core_rise + core_period - t;
+    if (!sc_stopped && (t - sc_rise < gap || (to_sc >= 0 && to_sc < gap))) return 1;
+    if (!core_stopped && (t - core_rise < gap || (to_core >= 0 && to_core < gap))) return 1;
+    return 0;
+  endfunction
+
+  task automatic set_resets(bit set_sc, bit sc_value, bit set_core, bit core_value);
+    while (near_edge($realtime)) #(0.011);
+    if (set_sc) rst_sc_n = sc_value;
+    if (set_core) rst_core_n = core_value;
+  endtask
 
   // ==========================================================================
   // Link side
@@ -250,6 +338,12 @@ module vcp_lane_tb;
 
     if (chk_ready_low && vtx_ready !== 1'b0)
       fail("vtx_ready high while the logic behind it is in reset");
+    if (held_in_reset(sc_fell_at, sc_rose_at, rst_sc_n, sc_edges, PORT_LAG)) begin
+      edge_checks++;
+      if (vtx_ready !== 1'b0)
+        fail($sformatf("vtx_ready high at clk_sc edge %0d after rst_sc_n fell (%0d after it rose)",
+                       sc_edges + 1 - sc_fell_at, sc_edges + 1 - sc_rose_at));
+    end
 
     // The input side takes a beat in every cycle while the queue has room.
     if (!in_reset && vtx_ready === 1'b0 && model.pending_records() <= 3) begin
@@ -317,6 +411,20 @@ module vcp_lane_tb;
     if (!in_reset && tri_reset !== 1'b0) fail("tri_reset high outside a reset");
     if (tri_reset === 1'b1) seen_treset = 1'b1;
     if (port_released && seen_treset && tri_reset === 1'b0) treset_fell = 1'b1;
+    if (held_in_reset(core_fell_at, core_rose_at, rst_core_n, core_edges, 0)) begin
+      edge_checks++;
+      if (cnt_value !== 32'd0)
+        fail($sformatf("cnt_value %0d at clk_core edge %0d after rst_core_n fell (%0d after it rose)",
+                       cnt_value, core_edges + 1 - core_fell_at, core_edges + 1 - core_rose_at));
+    end
+    if (held_in_reset(core_fell_at, core_rose_at, rst_core_n, core_edges, PORT_LAG) &&
+        (tri_valid !== 1'b0 || tri_reset !== 1'b1 || cfg_ready !== 1'b0))
+      fail($sformatf("tri_valid %b, tri_reset %b, cfg_ready %b at clk_core edge %0d after rst_core_n fell (%0d after it rose)",
+                     tri_valid, tri_reset, cfg_ready, core_edges + 1 - core_fell_at,
+                     core_edges + 1 - core_rose_at));
+    if (treset_quiet && core_edges < core_fell_at + TAKE_EDGE && tri_reset !== 1'b0)
+      fail($sformatf("tri_reset rose before clk_core edge %0d after rst_core_n fell", TAKE_EDGE));
+    if (core_edges >= core_fell_at + TAKE_EDGE) treset_quiet = 1'b0;
     if (chk_count_zero && cnt_value !== 32'd0)
       fail($sformatf("cnt_value %0d for cnt_sel %0d while the copies are in reset", cnt_value, cnt_sel));
     if (chk_first_core) begin
@@ -368,6 +476,84 @@ module vcp_lane_tb;
 
     cnt_sel = (forced_sel >= 0) ? 3'(forced_sel) : 3'(r_core.range(0, 7));
   endfunction
+
+  // ==========================================================================
+  // Scan shift
+  // ==========================================================================
+
+  // The chain ends in a lockup latch that is open while scan_clk is low, so
+  // scan_out holds from the rising edge to the falling edge.
+  function automatic void scan_sample();
+    shifted_in.push_back(scan_in);
+    shifted_out.push_back(scan_out);
+    scan_held       = scan_out;
+    scan_next       = r.chance(50);
+    scan_drive_high = r.chance(50);
+  endfunction
+
+  function automatic void scan_check_held(string when);
+    scan_checks++;
+    if (scan_out !== scan_held)
+      fail($sformatf("scan_out moved %s the high phase of scan_clk (%b, held %b)", when,
+                     scan_out, scan_held));
+  endfunction
+
+  // A chain of n flip-flops gives each bit n cycles after it went in, and
+  // inverted if an odd number of its stages invert.
+  function automatic bit scan_fits(int n, bit inverted, int from, int upto);
+    for (int k = from; k < upto; k++)
+      if (shifted_out[k] !== (shifted_in[k - n] ^ inverted)) return 0;
+    return 1;
+  endfunction
+
+  // Shift mode with clk_sc and clk_core stopped low: the chain length is the
+  // only one that explains the last SCAN_WINDOW bits, and it must then
+  // explain every bit that has had time to pass.
+  task automatic scan_shift();
+    int cycles, tried;
+    stop_clock(1);
+    stop_clock(0);
+    rst_sc_n   = 1'b1;
+    rst_core_n = 1'b1;
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    shifted_in.delete();
+    shifted_out.delete();
+    scan_length = -1;
+    tried       = 0;
+    shifting    = 1'b1;
+    cycles      = SCAN_FIRST;
+    while (scan_length < 0 && cycles <= SCAN_LONGEST + SCAN_BLOCK) begin
+      while (shifted_out.size() < cycles) @(negedge scan_clk);
+      for (int n = tried; n <= cycles - SCAN_WINDOW && scan_length < 0; n++)
+        for (int inverted = 0; inverted < 2 && scan_length < 0; inverted++)
+          if (scan_fits(n, inverted, cycles - SCAN_WINDOW, cycles)) begin
+            scan_length   = n;
+            scan_inverted = inverted;
+          end
+      tried  = cycles - SCAN_WINDOW + 1;
+      cycles = cycles + SCAN_BLOCK;
+    end
+    @(negedge scan_clk);
+    shifting = 1'b0;
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    rst_sc_n   = 1'b0;
+    rst_core_n = 1'b0;
+
+    if (scan_length < 0) begin
+      fail($sformatf("scan_out follows scan_in through no chain of up to %0d flip-flops",
+                     SCAN_LONGEST));
+    end else begin
+      if (!scan_fits(scan_length, scan_inverted, scan_length, shifted_out.size()))
+        fail($sformatf("scan_out strays from a chain of %0d flip-flops", scan_length));
+      $display("[%0t] scan shift: %0d cycles, a chain of %0d flip-flops, inverted %0d, %0d checks of the held output",
+               $realtime, shifted_out.size(), scan_length, scan_inverted, scan_checks);
+    end
+    start_clock(1);
+    start_clock(0);
+  endtask
 
   // ==========================================================================
   // Bench tasks
@@ -510,13 +696,19 @@ module vcp_lane_tb;
   endtask
 
   // Pulses rst_sc_n, rst_core_n or both. stop = 1 stops clk_sc and stop = 2
-  // stops clk_core around the pulse. Beats taken before the reset has surely
-  // reached the input side are left out of the model, so the link never
-  // offers a batch start then.
-  task automatic reset_pulse(bit do_sc, bit do_core, int stop, int hold_cycles, bit first);
+  // stops clk_core around the pulse, which is then given pulses times. With
+  // both ports, fall and rise choose which moves first (0 together, 1
+  // rst_sc_n, 2 rst_core_n, -1 at random), lag is the number of edges
+  // between the falls, and bounce releases and reasserts one port while the
+  // other stays low. Beats taken before the reset has surely reached the
+  // input side are left out of the model, so the link never offers a batch
+  // start then.
+  task automatic reset_pulse(bit do_sc, bit do_core, int stop, int hold_cycles, bit first,
+                             int pulses = 1, int fall = 0, int lag = 0, int rise = -1,
+                             bit bounce = 0);
     longint sc0, core0;
     int     n, stale_mark;
-    bit     core_only;
+    bit     core_only, sc_first, sc_bounce;
     core_only = do_core && !do_sc;
 
     if (!first) begin
@@ -530,8 +722,10 @@ module vcp_lane_tb;
     end
 
     if (model.verbose)
-      $display("[%0t] reset%s%s, stop %0d, clk_sc %0.3f ns, clk_core %0.3f ns", $realtime,
-               do_sc ? " rst_sc_n" : "", do_core ? " rst_core_n" : "", stop, sc_period, core_period);
+      $display("[%0t] reset%s%s, stop %0d, pulses %0d, fall %0d, lag %0d, rise %0d, bounce %0d, clk_sc %0.3f ns, clk_core %0.3f ns",
+               $realtime, do_sc ? " rst_sc_n" : "", do_core ? " rst_core_n" : "", stop, pulses,
+               fall, lag, rise, bounce, sc_period, core_period);
+    treset_quiet    = !in_reset && tri_reset === 1'b0;
     in_reset        = 1'b1;
     port_released   = 1'b0;
     seen_treset     = 1'b0;
@@ -543,8 +737,15 @@ module vcp_lane_tb;
     else need_slack = 1'b1;
     if (do_core) model.config_resend(do_sc ? CONFIG_RESET : model.committed, CONFIG_RESET);
     else model.config_resend(CONFIG_RESET, model.loaded);
-    if (do_sc) rst_sc_n = 1'b0;
-    if (do_core) rst_core_n = 1'b0;
+    if (do_sc && do_core && fall > 0 && stop == 0) begin
+      sc_first = (fall == 1);
+      set_resets(sc_first, 1'b0, !sc_first, 1'b0);
+      if (sc_first) sc_cycles(lag);
+      else core_cycles(lag);
+      set_resets(!sc_first, 1'b0, sc_first, 1'b0);
+    end else begin
+      set_resets(do_sc, 1'b0, do_core, 1'b0);
+    end
     sc0   = sc_edges;
     core0 = core_edges;
 
@@ -557,12 +758,21 @@ module vcp_lane_tb;
       chk_count_zero  = 1'b1;
       core_cycles(hold_cycles);
       #(r.range(3, 97) * 0.01 * core_period);
-      rst_core_n     = 1'b1;
+      set_resets(0, 1'b0, 1, 1'b1);
       port_released  = 1'b1;
       chk_count_zero = 1'b0;
       chk_first_core = 1'b1;
       // the clk_sc side has not acknowledged, so the lane stays in reset
       core_cycles(40);
+      for (int p = 1; p < pulses; p++) begin
+        #(r.range(3, 97) * 0.01 * core_period);
+        set_resets(0, 1'b0, 1, 1'b0);
+        core_cycles(r.range(1, 2 * RESET_EDGES));
+        #(r.range(3, 97) * 0.01 * core_period);
+        set_resets(0, 1'b0, 1, 1'b1);
+        chk_first_core = 1'b1;
+        core_cycles(r.range(1, 40));
+      end
       chk_valid_low   = 1'b0;
       chk_treset_high = 1'b0;
       link_pause      = 1'b1;
@@ -580,10 +790,18 @@ module vcp_lane_tb;
       chk_ready_low   = 1'b1;
       sc_cycles(hold_cycles);
       #(r.range(3, 97) * 0.01 * sc_period);
-      rst_sc_n      = 1'b1;
+      set_resets(1, 1'b1, 0, 1'b0);
       port_released = 1'b1;
       // the clk_core side has not acknowledged, so vtx_ready stays low
       sc_cycles(40);
+      for (int p = 1; p < pulses; p++) begin
+        #(r.range(3, 97) * 0.01 * sc_period);
+        set_resets(1, 1'b0, 0, 1'b0);
+        sc_cycles(r.range(1, 2 * RESET_EDGES));
+        #(r.range(3, 97) * 0.01 * sc_period);
+        set_resets(1, 1'b1, 0, 1'b0);
+        sc_cycles(r.range(1, 40));
+      end
       chk_ready_low = 1'b0;
       start_clock(0);
       stale_mark = model.stale_seen;
@@ -603,15 +821,26 @@ module vcp_lane_tb;
       chk_count_zero  = do_core;
       if (sc_period > core_period) sc_cycles(hold_cycles);
       else core_cycles(hold_cycles);
+      // one port leaves reset for a few edges and goes back while the other stays low
+      if (do_sc && do_core && bounce) begin
+        sc_bounce = r.chance(50);
+        #(r.range(3, 97) * 0.01 * max_period());
+        set_resets(sc_bounce, 1'b1, !sc_bounce, 1'b1);
+        if (sc_bounce) sc_cycles(r.range(0, 2 * LEAVE_EDGE));
+        else core_cycles(r.range(0, 2 * LEAVE_EDGE));
+        #(r.range(3, 97) * 0.01 * max_period());
+        set_resets(sc_bounce, 1'b0, !sc_bounce, 1'b0);
+        if (sc_period > core_period) sc_cycles(r.range(1, hold_cycles));
+        else core_cycles(r.range(1, hold_cycles));
+      end
       #(r.range(3, 97) * 0.01 * max_period());
       // with both asserted, either may end first
-      if (do_sc && do_core && r.chance(60)) begin
-        if (r.chance(50)) rst_sc_n = 1'b1;
-        else rst_core_n = 1'b1;
+      if (do_sc && do_core && (rise < 0 ? r.chance(60) : rise > 0)) begin
+        if (rise < 0 ? r.chance(50) : rise == 1) set_resets(1, 1'b1, 0, 1'b0);
+        else set_resets(0, 1'b0, 1, 1'b1);
         #(r.range(0, 24) * 0.5 * max_period() + 0.013);
       end
-      if (do_sc) rst_sc_n = 1'b1;
-      if (do_core) rst_core_n = 1'b1;
+      set_resets(do_sc, 1'b1, do_core, 1'b1);
       port_released   = 1'b1;
       chk_ready_low   = 1'b0;
       chk_valid_low   = 1'b0;
@@ -1081,7 +1310,12 @@ module vcp_lane_tb;
         wait_link_drained();
         sc_cycles(r.range(0, 6));
       end
-      reset_pulse(do_sc, do_core, 0, r.range(2 * RESET_EDGES, 40), 0);
+      // with both ports, every order of the falls and of the rises in turn
+      if (do_sc && do_core)
+        reset_pulse(1, 1, 0, r.range(2 * RESET_EDGES, 40), 0, 1, k % 3, r.range(0, 8),
+                    (k / 3) % 3, k % 4 == 3);
+      else
+        reset_pulse(do_sc, do_core, 0, r.range(2 * RESET_EDGES, 40), 0);
       random_batches(4, 5, 0);
       settle();
     end
@@ -1093,11 +1327,13 @@ module vcp_lane_tb;
 
   task automatic test_reset_core();
     reset_rounds(0, 1, 16);
-    reset_rounds(1, 1, 4);
+    reset_rounds(1, 1, 9);
   endtask
 
-  // A reset of one domain while the other clock is stopped must not leave the
-  // queue pointers apart: no record is lost or invented afterwards.
+  // A reset of one domain while the other clock is stopped, once or several
+  // times, must keep the lane in reset until the stopped side runs, and must
+  // not leave the queue pointers apart: no record is lost or invented
+  // afterwards.
   task automatic test_r7();
     int fill;
     gen.no_degenerate = 1;
@@ -1116,7 +1352,8 @@ module vcp_lane_tb;
       push_batch(link_q, gen, fill + 2, SHAPE_LARGE);
       wait_beats(3 * fill + r.range(0, 2));
       sc_cycles(8);
-      reset_pulse(k % 2 == 0, k % 2 == 1, (k % 2 == 0) ? 2 : 1, r.range(2 * RESET_EDGES, 30), 0);
+      reset_pulse(k % 2 == 0, k % 2 == 1, (k % 2 == 0) ? 2 : 1, r.range(2 * RESET_EDGES, 30), 0,
+                  1 + (k / 2) % 3);
       ready_mode = READY_RANDOM;
       ready_percent = 70;
       push_batch(link_q, gen, OUT_QUEUE_DEPTH + 5, SHAPE_LARGE);
@@ -1157,6 +1394,8 @@ module vcp_lane_tb;
     endcase
     $display("test %s seed %0d", test_name, seed);
 
+    // shift mode straight after power-up, which the first reset must undo
+    if (test_name == "r7") scan_shift();
 
     // power-on reset with both clocks at their stated periods
     reset_pulse(1, 1, 0, 10, 1);
@@ -1183,8 +1422,8 @@ module vcp_lane_tb;
     $display("culled clip %0d, facing %0d, coverage %0d, survivors %0d",
              model.outcome_hits[CULLED_CLIP], model.outcome_hits[CULLED_FACING],
              model.outcome_hits[CULLED_COVERAGE], model.outcome_hits[SURVIVORS]);
-    $display("loads %0d, resets %0d, counter samples %0d, errors %0d, %0.1f us",
-             loads, resets_done, cnt_samples, model.errors, $realtime / 1000.0);
+    $display("loads %0d, resets %0d, counter samples %0d, reset edge samples %0d, errors %0d, %0.1f us",
+             loads, resets_done, cnt_samples, edge_checks, model.errors, $realtime / 1000.0);
     if (model.records_seen == 0 || cnt_samples == 0)
       fail("the run checked no record or no counter sample");
     if (model.errors == 0) $display("BENCH PASS");
