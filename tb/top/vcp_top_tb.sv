@@ -32,19 +32,44 @@ module vcp_top_tb;
         rst_sc_n   = ctrl.rst_sc_n;
     end
 
+    // Edges fall on the nearest picosecond of their exact times, so that
+    // the period averages exactly core_ns (0.9375 ns alternates 937 and
+    // 938 ps) and the stated shader clocks keep a fixed phase to it.
     initial begin
+        real edge_ns;
         void'($value$plusargs("period_ns=%f", core_ns));
-        forever #(core_ns / 2.0) clk_core = ~clk_core;
+        ctrl.core_ns = core_ns;
+        edge_ns = 0.0;
+        forever begin
+            edge_ns += core_ns / 2.0;
+            #(edge_ns - $realtime) clk_core = ~clk_core;
+        end
     end
 
+    // A shader clock with sc_div set rises 0.2 ns after every sc_div-th
+    // clk_core edge and stays high for half a clk_core period, so that
+    // records reach the merge at a fixed cycle.
     for (genvar i = 0; i < 8; i++) begin : g_sc
         initial begin
             #(0.037 + 0.071 * i);
             forever begin
-                if (ctrl.sc_run[i]) clk_sc[i] = ~clk_sc[i];
-                #(ctrl.sc_ns[i] / 2.0);
+                if (ctrl.sc_div[i] > 0) begin
+                    repeat (ctrl.sc_div[i]) @(posedge clk_core);
+                    #0.2 clk_sc[i] = 1'b1;
+                    #(core_ns / 2.0) clk_sc[i] = 1'b0;
+                end else begin
+                    if (ctrl.sc_run[i]) clk_sc[i] = ~clk_sc[i];
+                    #(ctrl.sc_ns[i] / 2.0);
+                end
             end
         end
+    end
+
+    // scan_clk runs at 10 ns where a run asks for it. scan_mode stays 0, so
+    // no flip-flop takes it.
+    initial forever begin
+        #5.0;
+        if (ctrl.scan_run) scan_clk = ~scan_clk;
     end
 
     always @(negedge clk_core) cycle++;

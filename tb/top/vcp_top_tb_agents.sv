@@ -26,9 +26,17 @@ package vcp_top_tb_agents_pkg;
         bit          paused;
         bit          driving;
         beat_t       cur;
+        int          cur_n;
+        int          pushed;
+        int          popped;
+        int          gap_at[int];
+        bit          flush_at[int];
+        int          gap_left;
         int unsigned accepted;
         int          reset_cycles;
         int          sc_reset_cycles;
+        int          sc_release;
+        longint      last_stall = -1000;
         longint      end_cycles[$];
 
         function new(virtual vcp_link_if vif, int lane, top_model top);
@@ -41,6 +49,16 @@ package vcp_top_tb_agents_pkg;
             return q.size() == 0 && !driving;
         endfunction
 
+        // A beat may wait gap idle link cycles. With flush set, the model
+        // closes the window once the beat is taken, where the bench has timed
+        // an idle flush to follow the triangle.
+        function void add(beat_t b, int gap = 0, bit flush = 0);
+            if (gap > 0) gap_at[pushed] = gap;
+            if (flush) flush_at[pushed] = 1;
+            q.push_back(b);
+            pushed++;
+        endfunction
+
         task run();
             vif.valid = 1'b0;
             vif.data  = '0;
@@ -50,12 +68,22 @@ package vcp_top_tb_agents_pkg;
                 // reset behaviour of the port
                 if (ctrl.rst_sc_n[lane] !== 1'b1 || ctrl.rst_core_n !== 1'b1) reset_cycles++;
                 else reset_cycles = 0;
-                if (ctrl.rst_sc_n[lane] !== 1'b1) sc_reset_cycles++;
-                else sc_reset_cycles = 0;
-                // the lane's own reset acts after its synchronizer and two
-                // stages, rst_core_n after the lane's handshake as well
-                if (vif.ready !== 1'b0 && (ctrl.rst_sc_n[lane] !== 1'b1 ? sc_reset_cycles > 5 : reset_cycles > 16))
-                    fail($sformatf("vtx%0d_ready is %b while its logic is in reset", lane, vif.ready));
+                if (ctrl.rst_sc_n[lane] !== 1'b1) begin
+                    sc_reset_cycles++;
+                    sc_release = 0;
+                end else begin
+                    sc_release      = sc_reset_cycles > 0 ? 1 : (sc_release > 0 && sc_release < 6) ? sc_release + 1 : 0;
+                    sc_reset_cycles = 0;
+                end
+
+                // The lane's own reset holds from the third clk_sc edge to the
+                // fifth after release. rst_core_n acts through the crossings.
+                if (vif.ready !== 1'b0 && sc_reset_cycles > 3)
+                    fail_kind("vtx_reset", $sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_sc%0d_n", lane, vif.ready, sc_reset_cycles, lane));
+                if (vif.ready !== 1'b0 && sc_release > 0 && sc_release <= 5)
+                    fail($sformatf("vtx%0d_ready is %b at clk_sc edge %0d after rst_sc%0d_n rose", lane, vif.ready, sc_release, lane));
+                if (vif.ready !== 1'b0 && ctrl.rst_sc_n[lane] === 1'b1 && reset_cycles > 16)
+                    fail($sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_core_n", lane, vif.ready, reset_cycles));
 
                 if (ctrl.rst_sc_n[lane] !== 1'b1) begin
                     driving = 0;
@@ -66,6 +94,9 @@ package vcp_top_tb_agents_pkg;
                     continue;
                 end
 
+                // a full queue may hold triangles ahead of the cull
+                if (vif.ready !== 1'b1) last_stall = cycle;
+
                 // transfer
                 if (driving) begin
                     if (vif.ready === 1'b1) begin
@@ -74,15 +105,28 @@ package vcp_top_tb_agents_pkg;
                         if (cur.last && !cur.first) end_cycles.push_back(cycle);
                         top.lanes[lane].beat(cur);
                         top.advance();
+                        if (flush_at.exists(cur_n)) begin
+                            flush_at.delete(cur_n);
+                            top.flush();
+                            top.advance();
+                        end
                     end else if (vif.ready !== 1'b0 && reset_cycles == 0) begin
                         fail($sformatf("vtx%0d_ready is %b", lane, vif.ready));
                     end
                 end
 
                 // next beat
-                if (!driving && !paused && q.size() > 0 && $urandom_range(99) >= gap_pct) begin
-                    cur     = q.pop_front();
-                    driving = 1;
+                if (!driving && !paused && q.size() > 0) begin
+                    if (gap_at.exists(popped)) begin
+                        gap_left = gap_at[popped];
+                        gap_at.delete(popped);
+                    end
+                    if (gap_left > 0) gap_left--;
+                    else if ($urandom_range(99) >= gap_pct) begin
+                        cur     = q.pop_front();
+                        cur_n   = popped++;
+                        driving = 1;
+                    end
                 end
                 #DRIVE_NS;
                 vif.valid = driving;
@@ -108,6 +152,10 @@ package vcp_top_tb_agents_pkg;
         top_model    top;
         int          lat_min = 16;
         int          lat_max = 40;
+        int          lat_plan[$];
+        bit          last_first;
+        bit          stall_armed;
+        longint      stall_at = -1;
         int          gap_pct;
         int          fetch_pct = 100;
         bit          in_order;
@@ -119,8 +167,17 @@ package vcp_top_tb_agents_pkg;
         bit          fetch_wait;
         logic [44:0] fetch_seen;
         int          reset_cycles;
+        int          release_cycles;
+        bit          armed;
         logic        ready_seen;
         bit          took;
+        bit          took_clash;
+        vbeat_t      took_beat;
+        int unsigned clash_by[$];
+        bit          holding;
+        bit          complained;
+        int unsigned hold_by[$];
+        int unsigned holds;
         bit          measuring;
         longint      offered;
         longint      taken;
@@ -136,10 +193,14 @@ package vcp_top_tb_agents_pkg;
             return pend.size() == 0 && !showing;
         endfunction
 
+        // lat_plan sets the latency of the next fetches one by one, and
+        // last_first makes a vertex's last beat due first. With stall_armed,
+        // stall_at marks the first fetch into a block issued while the block
+        // two before it was still being written out.
         function void fetched(logic [31:0] id, logic [12:0] tag);
             fetch_t e;
             ret_t   r;
-            int     lat;
+            int     lat, fixed;
             fetches++;
             if (top.fq.size() == 0) begin
                 fail($sformatf("vfetch id %h tag %h with no allocation due", id, tag));
@@ -149,8 +210,12 @@ package vcp_top_tb_agents_pkg;
             if (id !== e.id || tag !== e.tag)
                 fail($sformatf("vfetch id %h tag %h (window %0d index %0d), expected id %h tag %h (window %0d index %0d)",
                                id, tag, tag[12:9], tag[8:0], e.id, e.tag, e.tag[12:9], e.tag[8:0]));
+            if (stall_armed && stall_at < 0 && top.earlier_busy(e.win.r0 + (int'(tag[8:0]) * e.b + e.b - 1) / 64))
+                stall_at = cycle;
+            fixed = lat_plan.size() > 0 ? lat_plan.pop_front() : -1;
             for (int b = 0; b < e.b; b++) begin
-                lat   = $urandom_range(lat_max, lat_min);
+                lat    = fixed >= 0 ? fixed : $urandom_range(lat_max, lat_min);
+                if (last_first) lat += 2 * (e.b - 1 - b);
                 r.id   = e.id;
                 r.tag  = e.tag;
                 r.beat = b;
@@ -173,33 +238,88 @@ package vcp_top_tb_agents_pkg;
             pend.delete(k);
         endfunction
 
+        // attr_ready falls only in the cycle after a beat is taken whose
+        // slot still holds a beat of an earlier vertex block, and stays low
+        // only while such a block is still being written out
+        function void check_ready();
+            bit busy;
+            if (vif.attr_ready !== 1'b0 && vif.attr_ready !== 1'b1) begin
+                fail($sformatf("attr_ready is %b", vif.attr_ready));
+                return;
+            end
+            if (vif.attr_ready === 1'b1) begin
+                holding    = 0;
+                complained = 0;
+                return;
+            end
+            if (ready_seen === 1'b1) begin
+                if (!took) fail("attr_ready fell with no beat taken in the cycle before");
+                else if (!took_clash)
+                    fail($sformatf("attr_ready fell after a beat for slot %0d of vertex block %0d, which no earlier block held",
+                                   took_beat == null ? -1 : took_beat.slot, took_beat == null ? -1 : took_beat.running));
+                else begin
+                    holding = 1;
+                    hold_by = clash_by;
+                    holds++;
+                end
+                return;
+            end
+            if (release_cycles > 0 || complained) return;
+            if (!holding) begin
+                fail("attr_ready low with no beat held");
+                complained = 1;
+                return;
+            end
+            busy = 0;
+            foreach (hold_by[i]) if (top.block_busy(hold_by[i], 12)) busy = 1;
+            if (!busy) begin
+                fail($sformatf("attr_ready still low 12 cycles after vertex block %0d, which held the slot, was written out",
+                               hold_by[0]));
+                complained = 1;
+            end
+        endfunction
+
         task run();
+            vbeat_t vb;
             vif.vfetch_ready = 1'b0;
             vif.attr_valid   = 1'b0;
             forever begin
                 @(posedge vif.clk);
                 if (ctrl.rst_core_n !== 1'b1) begin
                     reset_cycles++;
+                    release_cycles = 0;
                     pend.delete();
                     showing     = 0;
                     fetch_ready = 0;
                     fetch_wait  = 0;
                     ready_seen  = 1'bx;
-                    if (reset_cycles > 4 && vif.vfetch_valid !== 1'b0)
-                        fail($sformatf("vfetch_valid is %b in reset", vif.vfetch_valid));
-                    if (reset_cycles > 4 && vif.attr_ready !== 1'b0)
-                        fail($sformatf("attr_ready is %b in reset", vif.attr_ready));
+                    holding     = 0;
+                    took        = 0;
+                    if (reset_cycles > 3) begin
+                        armed = 1;
+                        if (vif.vfetch_valid !== 1'b0) fail($sformatf("vfetch_valid is %b in reset", vif.vfetch_valid));
+                        if (vif.attr_ready !== 1'b0) fail($sformatf("attr_ready is %b in reset", vif.attr_ready));
+                    end
                     #DRIVE_NS;
                     vif.vfetch_ready = 1'b0;
                     vif.attr_valid   = 1'b0;
                     -> vif.drive;
                     continue;
                 end
-                reset_cycles = 0;
+                release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 8) ? release_cycles + 1 : 0;
+                reset_cycles   = 0;
+
+                // the port stays in reset up to the fifth edge after release
+                if (armed && release_cycles > 0 && release_cycles <= 5 &&
+                    (vif.vfetch_valid !== 1'b0 || vif.attr_ready !== 1'b0))
+                    fail($sformatf("vfetch_valid %b attr_ready %b at edge %0d after rst_core_n rose",
+                                   vif.vfetch_valid, vif.attr_ready, release_cycles));
 
                 // fetch channel
                 if (vif.vfetch_valid !== 1'b0 && vif.vfetch_valid !== 1'b1)
                     fail($sformatf("vfetch_valid is %b", vif.vfetch_valid));
+                if (vif.vfetch_valid === 1'b1 && $isunknown({vif.vfetch_id, vif.vfetch_tag}))
+                    fail($sformatf("vfetch request %h %h has unknown bits", vif.vfetch_id, vif.vfetch_tag));
                 if (fetch_wait && (vif.vfetch_valid !== 1'b1 || {vif.vfetch_id, vif.vfetch_tag} !== fetch_seen))
                     fail("vfetch request changed or withdrawn before vfetch_ready");
                 fetch_wait = 0;
@@ -211,19 +331,19 @@ package vcp_top_tb_agents_pkg;
                     end
                 end
 
-                // attribute channel, where attr_ready falls only after a transfer
-                if (ready_seen === 1'b1 && !took && vif.attr_ready === 1'b0)
-                    fail("attr_ready fell with no beat taken in the cycle before");
+                // attribute channel
+                if (armed) check_ready();
                 ready_seen = vif.attr_ready;
-                took       = showing && vif.attr_ready === 1'b1;
+                took       = 0;
                 if (showing) begin
                     if (measuring) offered++;
                     if (vif.attr_ready === 1'b1) begin
                         showing = 0;
                         returns++;
                         if (measuring) taken++;
-                    end else if (vif.attr_ready !== 1'b0) begin
-                        fail($sformatf("attr_ready is %b", vif.attr_ready));
+                        took       = 1;
+                        took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
+                        took_beat  = vb;
                     end
                 end
                 if (!showing && !hold && pend.size() > 0 && $urandom_range(99) >= gap_pct) pick();
@@ -252,26 +372,45 @@ package vcp_top_tb_agents_pkg;
     typedef class slot_t;
 
     class burst_t;
-        slot_t sl;
-        int    first;
-        int    len;
-        int    got;
-        bit    responded;
+        slot_t  sl;
+        int     first;
+        int     len;
+        int     got;
+        bit     responded;
+        longint resp_cycle;
     endclass
 
     class slot_t;
         int           s;
+        int           ring_size;
         burst_t       bursts[$];
         logic [255:0] data[64];
         int           wcount[64];
         int           outstanding;
         bit           released;
         longint       start_cycle;
+
+        // cycle of the last write response once the bursts of a block of
+        // count beats are all written and answered, else -1
+        function longint done_cycle(bit vertex, int count);
+            int     want, seen;
+            longint last;
+            want = vertex ? (count + 15) / 16 : (count + 3) / 4;
+            seen = 0;
+            last = -1;
+            foreach (bursts[i]) begin
+                if (!bursts[i].responded || bursts[i].got != bursts[i].len) return -1;
+                seen++;
+                if (bursts[i].resp_cycle > last) last = bursts[i].resp_cycle;
+            end
+            return seen == want ? last : -1;
+        endfunction
     endclass
 
     class axi_mem;
         virtual vcp_core_if vif;
         virtual vcp_ctrl_if ctrl;
+        top_model     top;
         logic [39:0]  base;
         int           size;
         slot_t        slots[int];
@@ -298,13 +437,18 @@ package vcp_top_tb_agents_pkg;
         logic [1:0]   b_code;
         bit           aw_wait;
         logic [47:0]  aw_seen;
+        longint       aw_since;
         bit           w_wait;
         logic [256:0] w_seen;
         int           reset_cycles;
+        int           release_cycles;
+        bit           armed;
 
         int           axi_errors;
+        longint       err_cyc[$];
         int unsigned  blocks_started;
         int unsigned  beats_written;
+        int unsigned  prim_bursts;
         longint       last_aw_cycle;
 
         // histories for the ring checks
@@ -315,8 +459,9 @@ package vcp_top_tb_agents_pkg;
         bit           en_val[$];
         longint       en_cyc[$];
 
-        function new(virtual vcp_core_if vif);
+        function new(virtual vcp_core_if vif, top_model top);
             this.vif = vif;
+            this.top = top;
             note_tail(0);
             note_enable(0);
             head_val.push_back(0);
@@ -349,20 +494,55 @@ package vcp_top_tb_agents_pkg;
             return 0;
         endfunction
 
-        // Could the master's copy of RING_TAIL differ from next during the
-        // last 24 cycles? The copy follows within 8 cycles while ENABLE is
-        // set and is frozen at the value it held when ENABLE fell.
+        // The values the master's copy of RING_TAIL can hold at cycle c. It
+        // follows RING_TAIL within 8 cycles while ENABLE is set and keeps
+        // the value it had when ENABLE fell.
+        function void copies_at(longint c, ref int values[$]);
+            longint fell, from, upto;
+            values.delete();
+            if (enable_at(c)) begin
+                from = c - 8;
+                upto = c;
+            end else begin
+                fell = enable_fell_before(c);
+                from = fell - 8;
+                upto = fell;
+            end
+            for (longint u = from; u <= upto; u++) values.push_back(tail_at(u));
+        endfunction
+
+        // A block may start at slot s when the next slot can differ from the
+        // copy, from the cycle its address was first offered, with 16 more
+        // cycles for the register crossing.
         function bit start_allowed(int next);
-            longint fell;
-            for (longint c = cycle - 24; c <= cycle; c++) begin
-                if (enable_at(c)) begin
-                    for (longint u = c - 8; u <= c; u++) if (tail_at(u) != next) return 1;
-                end else begin
-                    fell = enable_fell_before(c);
-                    for (longint u = fell - 8; u <= fell; u++) if (tail_at(u) != next) return 1;
+            int values[$];
+            for (longint c = aw_since - 16; c <= cycle; c++) begin
+                copies_at(c, values);
+                foreach (values[i]) if (values[i] != next) return 1;
+            end
+            return 0;
+        endfunction
+
+        // After a block at slot s started at cycle c, could the ring still
+        // hold free slots for pending more blocks?
+        function bit room_after(int s, int ring_size, longint c, int pending);
+            int values[$];
+            int used;
+            for (longint u = c - 16; u <= c; u++) begin
+                copies_at(u, values);
+                foreach (values[i]) begin
+                    used = (s + 1 - values[i] + ring_size) % ring_size;
+                    if (used == 0) used = ring_size;
+                    if (used + pending <= ring_size - 1) return 1;
                 end
             end
             return 0;
+        endfunction
+
+        function int errors_at(longint c);
+            int count = 0;
+            foreach (err_cyc[i]) if (err_cyc[i] <= c) count++;
+            return count > 255 ? 255 : count;
         endfunction
 
         function bit head_was(int v, longint since);
@@ -383,6 +563,7 @@ package vcp_top_tb_agents_pkg;
             resp_code.delete();
             head       = 0;
             axi_errors = 0;
+            err_cyc.delete();
             b_vld      = 0;
             aw_rdy     = 0;
             w_rdy      = 0;
@@ -405,6 +586,7 @@ package vcp_top_tb_agents_pkg;
             b.sl.wcount[i]++;
             b.got++;
             beats_written++;
+            top.beat_written(data);
             if (b.got == b.len) begin
                 if (!last) fail($sformatf("pb_wlast low on the last beat of a %0d-beat burst", b.len));
                 void'(awq.pop_front());
@@ -438,7 +620,8 @@ package vcp_top_tb_agents_pkg;
                     fail($sformatf("block started at slot %0d while RING_TAIL is %0d (ring full)", s, (s + 1) % size));
                 slots[s]             = new();
                 slots[s].s           = s;
-                slots[s].start_cycle = cycle;
+                slots[s].ring_size   = size;
+                slots[s].start_cycle = aw_since;
                 head = size > 0 ? (s + 1) % size : 0;
                 head_val.push_back(head);
                 head_cyc.push_back(cycle);
@@ -446,6 +629,7 @@ package vcp_top_tb_agents_pkg;
             end else if (slots[s].released) begin
                 fail($sformatf("burst to slot %0d after its descriptor was released", s));
             end
+            if (len == 1 && first % 16 != 0) prim_bursts++;
             if (!(len == 1 || (first % 16 == 0 && len <= 16)))
                 fail($sformatf("burst of %0d beats at slot offset %0d", len, 32 * first));
             if (first + len > 64) fail($sformatf("burst at %h runs past its slot", addr));
@@ -468,10 +652,14 @@ package vcp_top_tb_agents_pkg;
                 @(posedge vif.clk);
                 if (ctrl.rst_core_n !== 1'b1) begin
                     reset_cycles++;
+                    release_cycles = 0;
                     if (reset_cycles == 1) reset();
-                    if (reset_cycles > 4 && (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0))
-                        fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b in reset",
-                                       vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready));
+                    if (reset_cycles > 3) begin
+                        armed = 1;
+                        if (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0)
+                            fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b in reset",
+                                           vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready));
+                    end
                     #DRIVE_NS;
                     vif.pb_awready = 1'b0;
                     vif.pb_wready  = 1'b0;
@@ -479,16 +667,27 @@ package vcp_top_tb_agents_pkg;
                     -> vif.drive;
                     continue;
                 end
-                reset_cycles = 0;
+                release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 6) ? release_cycles + 1 : 0;
+                reset_cycles   = 0;
 
                 // protocol
+                if (armed && release_cycles > 0 && release_cycles <= 5 &&
+                    (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0))
+                    fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b at edge %0d after rst_core_n rose",
+                                   vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready, release_cycles));
+                if (armed && vif.pb_awaddr[4:0] !== 5'b0) fail($sformatf("pb_awaddr[4:0] is %b", vif.pb_awaddr[4:0]));
                 if (vif.pb_awvalid !== 1'b0 && vif.pb_awvalid !== 1'b1) fail($sformatf("pb_awvalid is %b", vif.pb_awvalid));
                 if (vif.pb_wvalid !== 1'b0 && vif.pb_wvalid !== 1'b1) fail($sformatf("pb_wvalid is %b", vif.pb_wvalid));
                 if (vif.pb_bready !== 1'b0 && vif.pb_bready !== 1'b1) fail($sformatf("pb_bready is %b", vif.pb_bready));
+                if (vif.pb_awvalid === 1'b1 && $isunknown({vif.pb_awaddr, vif.pb_awlen}))
+                    fail($sformatf("pb_awaddr %h pb_awlen %h have unknown bits", vif.pb_awaddr, vif.pb_awlen));
+                if (vif.pb_wvalid === 1'b1 && $isunknown({vif.pb_wlast, vif.pb_wdata}))
+                    fail("pb_wdata or pb_wlast has unknown bits");
                 if (aw_wait && (vif.pb_awvalid !== 1'b1 || {vif.pb_awaddr, vif.pb_awlen} !== aw_seen))
                     fail("write address changed or withdrawn before pb_awready");
                 if (w_wait && (vif.pb_wvalid !== 1'b1 || {vif.pb_wlast, vif.pb_wdata} !== w_seen))
                     fail("write data changed or withdrawn before pb_wready");
+                if (vif.pb_awvalid === 1'b1 && !aw_wait) aw_since = cycle;
                 aw_wait = vif.pb_awvalid === 1'b1 && !aw_rdy;
                 aw_seen = {vif.pb_awaddr, vif.pb_awlen};
                 w_wait  = vif.pb_wvalid === 1'b1 && !w_rdy;
@@ -508,9 +707,13 @@ package vcp_top_tb_agents_pkg;
                     b = respq.pop_front();
                     void'(resp_due.pop_front());
                     void'(resp_code.pop_front());
-                    b.responded = 1;
+                    b.responded  = 1;
+                    b.resp_cycle = cycle;
                     b.sl.outstanding--;
-                    if (b_code != 2'b00) axi_errors++;
+                    if (b_code != 2'b00) begin
+                        axi_errors++;
+                        err_cyc.push_back(cycle);
+                    end
                     b_vld = 0;
                 end
 
@@ -540,13 +743,22 @@ package vcp_top_tb_agents_pkg;
         top_model    top;
         axi_mem      mem;
         int          ready_pct = 100;
+        longint      stall_until;
         bit          rdy;
         bit          showing;
         logic [58:0] shown;
         int          tail;
         bit          tail_dirty;
         int          reset_cycles;
+        int          release_cycles;
+        bit          armed;
+        blk_t        shown_blk;
+        blk_t        shown_log[$];
+        blk_t        vdone[$];
         int unsigned received;
+        int unsigned ties;
+        int unsigned early;
+        int unsigned answered_first;
 
         function new(virtual vcp_core_if vif, top_model top, axi_mem mem);
             this.vif = vif;
@@ -594,9 +806,70 @@ package vcp_top_tb_agents_pkg;
             end
         endfunction
 
+        // the slot that holds vertex block k, found by its first beat
+        function slot_t find_slot(blk_t k);
+            foreach (mem.slots[s])
+                if (mem.slots[s].wcount[0] > 0 && mem.slots[s].data[0] === k.beats[0]) return mem.slots[s];
+            return null;
+        endfunction
+
+        // A primitive descriptor must not pass the next vertex block when
+        // that block was answered four or more cycles before the primitive
+        // block was ready, because both were then ready together.
+        function void check_tie(blk_t k, slot_t sl, blk_t need, string what);
+            blk_t   v;
+            slot_t  vs;
+            longint v_done, p_ready;
+            if (top.vq.size() == 0) return;
+            v  = top.vq[0];
+            vs = find_slot(v);
+            if (vs == null) return;
+            v_done = vs.done_cycle(1, v.count);
+            if (v_done < 0) return;
+            ties++;
+            p_ready = sl.done_cycle(0, k.count);
+            if (need != null && need.taken_cycle > p_ready) p_ready = need.taken_cycle;
+            if (v_done + 4 <= p_ready)
+                fail($sformatf("%s went ahead of vertex block %0d, answered at cycle %0d, while it was ready only at %0d",
+                               what, v.number, v_done, p_ready));
+        endfunction
+
+        // The last full vertex block of a window waits for the close, any
+        // other full block for a beat of a later block of its window.
+        function void check_full_start(blk_t k, string what);
+            int     idx;
+            longint later;
+            if (k.count != 64) return;
+            idx = k.seq - k.win.vblocks[0].seq;
+            if (k.last == 3) begin
+                fail_kind("full", $sformatf("%s: full block written before a later beat of its window landed or the window closed", what));
+            end else if (k.last == 0) begin
+                later = k.win.landed_after(idx);
+                if (later < 0 || k.start_cycle <= later)
+                    fail_kind("full", $sformatf("%s: full block started at cycle %0d, before a beat of a later block landed (%0d)",
+                                                what, k.start_cycle, later));
+            end else if (k.win.close_cycle < 0 || k.start_cycle <= k.win.close_cycle) begin
+                fail_kind("full", $sformatf("%s: last full block started at cycle %0d, before its window closed", what, k.start_cycle));
+            end
+        endfunction
+
+        // A primitive block that started before the vertex blocks it needs
+        // had to leave a free slot for each of them.
+        function void check_early(blk_t k, slot_t sl, blk_t need, string what);
+            int pending = 0;
+            foreach (vdone[i])
+                if (vdone[i].seq <= need.seq && vdone[i].start_cycle > k.start_cycle) pending++;
+            if (pending == 0) return;
+            early++;
+            if (!mem.room_after(sl.s, sl.ring_size, k.start_cycle, pending))
+                fail($sformatf("%s started at cycle %0d ahead of %0d vertex blocks it needs, with no free slot kept for each",
+                               what, k.start_cycle, pending));
+        endfunction
+
         function void check(logic [58:0] d);
             blk_t        k;
-            blk_t        vb;
+            blk_t        need;
+            slot_t       sl;
             longint      off;
             int          s;
             string       what;
@@ -605,39 +878,56 @@ package vcp_top_tb_agents_pkg;
             if (verbose) info($sformatf("descriptor %h", d));
             what = $sformatf("%s descriptor (slot %h number %0d count %0d window %0d last %0d)",
                              kind ? "vertex" : "primitive", d[28:0], d[44:29], d[52:45], d[56:53], d[58]);
+            if ($isunknown(d)) begin
+                fail($sformatf("tdesc_data %h has unknown bits", d));
+                return;
+            end
             if (kind) k = top.vq.size() > 0 ? top.vq.pop_front() : null;
             else      k = top.pq.size() > 0 ? top.pq.pop_front() : null;
+            shown_blk = k;
+            if (k != null) shown_log.push_back(k);
             if (k == null) begin
                 fail($sformatf("%s with no block of its kind due", what));
                 return;
             end
             if (int'(d[56:53]) != k.window || int'(d[44:29]) != k.number || int'(d[52:45]) != (k.count & 8'hFF))
                 fail($sformatf("%s, expected number %0d count %0d window %0d", what, k.number, k.count, k.window));
-            if ((k.last == 0 || k.last == 1) && int'(d[58]) != k.last)
+            if (k.last == 3 && !kind)
+                fail($sformatf("%s: full block written before the next record of its window or its close", what));
+            else if (k.last != 3 && int'(d[58]) != k.last)
                 fail($sformatf("%s, expected last %0d", what, k.last));
             k.dut_last = d[58];
 
             // data in the slot
             off = longint'({d[28:0], 11'h0}) - longint'(mem.base);
-            if (off < 0 || off >= longint'(mem.size) * 2048) begin
+            sl  = null;
+            if (off < 0 || off >= longint'(mem.size) * 2048 || off % 2048 != 0) begin
                 fail($sformatf("%s names a slot outside the ring", what));
             end else begin
                 s = int'(off / 2048);
                 if (!mem.slots.exists(s)) fail($sformatf("%s names slot %0d, which holds no block", what, s));
                 else begin
-                    check_slot(mem.slots[s], k, what);
-                    k.start_cycle = mem.slots[s].start_cycle;
+                    sl = mem.slots[s];
+                    check_slot(sl, k, what);
+                    k.start_cycle = sl.start_cycle;
+                    k.slot        = s;
                 end
             end
 
-            // order against the vertex block it needs
-            if (!kind) begin
-                vb = k.need_k < k.win.vblocks.size() ? k.win.vblocks[k.need_k] : null;
-                if (vb == null || !vb.released)
+            if (kind) begin
+                if (sl != null) check_full_start(k, what);
+                vdone.push_back(k);
+                if (vdone.size() > 64) void'(vdone.pop_front());
+            end else begin
+                // order against the vertex block it needs
+                need = k.need_k < k.win.vblocks.size() ? k.win.vblocks[k.need_k] : null;
+                if (need == null || !need.released)
                     fail($sformatf("%s left before the vertex block it needs (number %0d)", what, k.number));
-                else if (vb.start_cycle >= k.start_cycle)
-                    fail($sformatf("%s started at cycle %0d, before vertex block %0d took its slot at %0d",
-                                   what, k.start_cycle, vb.number, vb.start_cycle));
+                else if (sl != null) begin
+                    if (sl.done_cycle(0, k.count) < need.start_cycle) answered_first++;
+                    check_early(k, sl, need, what);
+                    check_tie(k, sl, need, what);
+                end
             end
             k.released = 1;
             received++;
@@ -665,18 +955,25 @@ package vcp_top_tb_agents_pkg;
                 @(posedge vif.clk);
                 if (ctrl.rst_core_n !== 1'b1) begin
                     reset_cycles++;
+                    release_cycles = 0;
                     showing    = 0;
                     rdy        = 0;
                     tail       = 0;
                     tail_dirty = 0;
-                    if (reset_cycles > 4 && vif.tdesc_valid !== 1'b0)
-                        fail($sformatf("tdesc_valid is %b in reset", vif.tdesc_valid));
+                    vdone.delete();
+                    if (reset_cycles > 3) begin
+                        armed = 1;
+                        if (vif.tdesc_valid !== 1'b0) fail($sformatf("tdesc_valid is %b in reset", vif.tdesc_valid));
+                    end
                     #DRIVE_NS;
                     vif.tdesc_ready = 1'b0;
                     -> vif.drive;
                     continue;
                 end
-                reset_cycles = 0;
+                release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 6) ? release_cycles + 1 : 0;
+                reset_cycles   = 0;
+                if (armed && release_cycles > 0 && release_cycles <= 5 && vif.tdesc_valid !== 1'b0)
+                    fail($sformatf("tdesc_valid is %b at edge %0d after rst_core_n rose", vif.tdesc_valid, release_cycles));
                 if (vif.tdesc_valid === 1'b1) begin
                     if (!showing) begin
                         check(vif.tdesc_data);
@@ -687,6 +984,7 @@ package vcp_top_tb_agents_pkg;
                     end
                     if (rdy) begin
                         showing = 0;
+                        if (shown_blk != null) shown_blk.taken_cycle = cycle;
                         take(shown);
                     end
                 end else begin
@@ -694,7 +992,7 @@ package vcp_top_tb_agents_pkg;
                     if (showing) fail("tdesc_valid fell before tdesc_ready");
                     showing = 0;
                 end
-                rdy = $urandom_range(99) < ready_pct;
+                rdy = cycle >= stall_until && $urandom_range(99) < ready_pct;
                 #DRIVE_NS;
                 vif.tdesc_ready = rdy;
                 -> vif.drive;
@@ -736,6 +1034,8 @@ package vcp_top_tb_agents_pkg;
         bit          phase_check;
         logic        prev_phase;
         int          reset_rises;
+        int          release_rises;
+        bit          armed;
         bit          b_wait, r_wait;
         logic [33:0] r_seen;
         logic [1:0]  b_seen;
@@ -787,13 +1087,20 @@ package vcp_top_tb_agents_pkg;
         endtask
 
         task read(logic [11:0] a, output logic [31:0] d);
+            longint taken;
+            read_at(a, d, taken);
+        endtask
+
+        // a read with the cycle at which the slave took its address
+        task read_at(logic [11:0] a, output logic [31:0] d, output longint taken);
             lite_req r;
             r = new();
             r.is_read = 1;
             r.raddr   = a;
             q.push_back(r);
             while (!r.done) @(posedge vif.clk);
-            d = r.rdata;
+            d     = r.rdata;
+            taken = r.r_taken;
         endtask
 
         // a read and a write offered together
@@ -844,9 +1151,11 @@ package vcp_top_tb_agents_pkg;
             bit aw_hs, w_hs, ar_hs, b_hs, r_hs;
             if (ctrl.rst_cfg_n !== 1'b1) begin
                 reset_rises++;
-                if (reset_rises > 4 && {vif.lite_awready, vif.lite_wready, vif.lite_arready, vif.lite_bvalid, vif.lite_rvalid} !== 5'b0)
-                    fail($sformatf("AXI4-Lite port active in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                                   vif.lite_awready, vif.lite_wready, vif.lite_arready, vif.lite_bvalid, vif.lite_rvalid));
+                release_rises = 0;
+                if (reset_rises > 3 && {vif.lite_awready, vif.lite_wready, vif.lite_arready, vif.lite_bvalid, vif.lite_rvalid} !== 5'b0)
+                    fail($sformatf("AXI4-Lite port active %0d clk_cfg edges into rst_cfg_n: awready %b wready %b arready %b bvalid %b rvalid %b",
+                                   reset_rises, vif.lite_awready, vif.lite_wready, vif.lite_arready, vif.lite_bvalid, vif.lite_rvalid));
+                if (reset_rises > 3) armed = 1;
                 if (cur != null) begin
                     cur.dropped = 1;
                     cur.done    = 1;
@@ -856,10 +1165,18 @@ package vcp_top_tb_agents_pkg;
                 r_wait = 0;
                 return;
             end
-            reset_rises = 0;
+            release_rises = reset_rises > 0 ? 1 : (release_rises > 0 && release_rises < 6) ? release_rises + 1 : 0;
+            reset_rises   = 0;
+            if (armed && release_rises > 0 && release_rises <= 5 &&
+                {vif.lite_awready, vif.lite_wready, vif.lite_arready, vif.lite_bvalid, vif.lite_rvalid} !== 5'b0)
+                fail($sformatf("AXI4-Lite port active at clk_cfg edge %0d after rst_cfg_n rose: awready %b wready %b arready %b bvalid %b rvalid %b",
+                               release_rises, vif.lite_awready, vif.lite_wready, vif.lite_arready, vif.lite_bvalid, vif.lite_rvalid));
 
             if (vif.lite_bvalid !== 1'b0 && vif.lite_bvalid !== 1'b1) fail($sformatf("lite_bvalid is %b", vif.lite_bvalid));
             if (vif.lite_rvalid !== 1'b0 && vif.lite_rvalid !== 1'b1) fail($sformatf("lite_rvalid is %b", vif.lite_rvalid));
+            if (vif.lite_bvalid === 1'b1 && $isunknown(vif.lite_bresp)) fail($sformatf("lite_bresp is %b", vif.lite_bresp));
+            if (vif.lite_rvalid === 1'b1 && $isunknown({vif.lite_rresp, vif.lite_rdata}))
+                fail($sformatf("lite_rdata %h lite_rresp %b have unknown bits", vif.lite_rdata, vif.lite_rresp));
             if (b_wait && (vif.lite_bvalid !== 1'b1 || vif.lite_bresp !== b_seen)) fail("write response withdrawn before lite_bready");
             if (r_wait && (vif.lite_rvalid !== 1'b1 || {vif.lite_rresp, vif.lite_rdata} !== r_seen)) fail("read data withdrawn before lite_rready");
             b_wait = 0;

@@ -53,7 +53,6 @@ package vcp_top_tb_env_pkg;
         bit          tail_auto = 1;
         bit [7:0]    sw_mask = 8'hFF;
         int          sw_next;
-        int          lane_resets_base;
         int          lane_resets;
         int          cull_mix = 15;
 
@@ -154,21 +153,24 @@ package vcp_top_tb_env_pkg;
             return l;
         endfunction
 
-        function void push_beats(int lane, tri_t tris[$], int from, int upto, bit end_batch);
+        // Each triangle after the first waits gap idle link cycles, and bit i
+        // of flush makes the model close the window after triangle i.
+        function void push_beats(int lane, tri_t tris[$], int from, int upto, bit end_batch,
+                                 int gap = 0, bit [31:0] flush = 0);
             beat_t b;
             for (int i = from; i < upto; i++) begin
                 b = tris[i].v0;
                 b.first = 1'b1;
                 b.last  = i == 0;
-                link[lane].q.push_back(b);
+                link[lane].add(b, i > from ? gap : 0);
                 b = tris[i].v1;
                 b.first = 1'b0;
                 b.last  = 1'b0;
-                link[lane].q.push_back(b);
+                link[lane].add(b);
                 b = tris[i].v2;
                 b.first = 1'b0;
                 b.last  = end_batch && i == tris.size() - 1;
-                link[lane].q.push_back(b);
+                link[lane].add(b, 0, flush[i]);
             end
         endfunction
 
@@ -327,7 +329,7 @@ package vcp_top_tb_env_pkg;
             lite.read(RING_HEAD, v);
             if (v !== 32'(mem.head)) fail($sformatf("%s: RING_HEAD %0d, expected %0d", when, v, mem.head));
             lite.read(ERROR_COUNT, v);
-            expect_resets = lane_resets_base + lane_resets > 255 ? 255 : lane_resets_base + lane_resets;
+            expect_resets = lane_resets > 255 ? 255 : lane_resets;
             if (v[7:0] != 8'(top.aborted)) fail($sformatf("%s: ERROR_COUNT.ABORTED %0d, expected %0d", when, v[7:0], top.aborted));
             if (v[15:8] != 8'(mem.axi_errors > 255 ? 255 : mem.axi_errors))
                 fail($sformatf("%s: ERROR_COUNT.AXI %0d, expected %0d", when, v[15:8], mem.axi_errors));
@@ -343,18 +345,84 @@ package vcp_top_tb_env_pkg;
                 end
         endtask
 
-        // a counter read during traffic, bounded by the model's counts
-        task sample_counter(int lane, int counter);
+        function real sc_period(int lane);
+            return ctrl.sc_div[lane] > 0 ? ctrl.sc_div[lane] * ctrl.core_ns : ctrl.sc_ns[lane];
+        endfunction
+
+        // A count reaches cnt_value within 12 clk_core and 6 clk_sc cycles.
+        // The model counts at the third beat, so 8 clk_sc cycles of cull and
+        // 4 clk_core cycles of register path are allowed on top. That holds
+        // only while the lane's queue has room, because a full queue holds
+        // triangles before the cull for any time, also while the link is
+        // idle. Reads with timed 0, and reads on a lane whose link stalled
+        // lately, must only not run ahead of the model.
+        task sample_counter(int lane, int counter, bit timed = 0);
             logic [31:0] v;
-            int unsigned earlier;
-            earlier = top.lanes[lane].count[counter];
-            lite.read(12'h100 + 12'(32 * lane + 4 * counter), v);
-            if (v > top.lanes[lane].count[counter])
-                fail($sformatf("LANE_COUNT lane %0d counter %0d read %0d ahead of %0d",
-                               lane, counter, v, top.lanes[lane].count[counter]));
-            if (earlier > 64 && v + 64 < earlier)
-                fail($sformatf("LANE_COUNT lane %0d counter %0d read %0d, stale against %0d",
-                               lane, counter, v, earlier));
+            longint      taken, span;
+            lite.read_at(12'h100 + 12'(32 * lane + 4 * counter), v, taken);
+            span = 16 + longint'($ceil(14.0 * sc_period(lane) / ctrl.core_ns));
+            if (!timed || link[lane].last_stall >= taken - span - 64) span = 0;
+            if (!top.lanes[lane].count_seen(counter, v, taken, span)) begin
+                if (span == 0)
+                    fail($sformatf("LANE_COUNT lane %0d counter %0d read %0d at cycle %0d, above the count then",
+                                   lane, counter, v, taken));
+                else
+                    fail($sformatf("LANE_COUNT lane %0d counter %0d read %0d at cycle %0d, a value last held %0d cycles before (at most %0d allowed)",
+                                   lane, counter, v, taken, top.lanes[lane].count_age(counter, v, taken), span));
+            end
+        endtask
+
+        // RING_HEAD during traffic is a value it held in the last 16 cycles,
+        // or one the master took while its address waited for pb_awready
+        task sample_head();
+            logic [31:0] v;
+            longint      taken;
+            bit          seen;
+            lite.read_at(RING_HEAD, v, taken);
+            seen = 0;
+            for (int i = mem.head_val.size() - 1; i >= 0; i--) begin
+                if (mem.head_cyc[i] <= taken + 40 && mem.head_val[i] == int'(v)) seen = 1;
+                if (mem.head_cyc[i] < taken - 16) break;
+            end
+            if (!seen) fail($sformatf("RING_HEAD read %0d at cycle %0d, which it did not hold then", v, taken));
+        endtask
+
+        // ERROR_COUNT.AXI during traffic counts the error responses taken
+        // up to 16 cycles before the read
+        task sample_errors();
+            logic [31:0] v;
+            longint      taken;
+            lite.read_at(ERROR_COUNT, v, taken);
+            if (int'(v[15:8]) < mem.errors_at(taken - 16) || int'(v[15:8]) > mem.errors_at(taken))
+                fail($sformatf("ERROR_COUNT.AXI read %0d at cycle %0d, expected %0d to %0d", v[15:8], taken,
+                               mem.errors_at(taken - 16), mem.errors_at(taken)));
+        endtask
+
+        // STATUS during traffic shows no halt and no lane in reset, and is not
+        // idle while a block that started before the read still waits for
+        // its descriptor
+        task sample_status();
+            logic [31:0] v;
+            longint      taken;
+            bit          busy;
+            lite.read_at(STATUS, v, taken);
+            busy = 0;
+            foreach (mem.slots[s]) if (mem.slots[s].start_cycle < taken - 4 && !mem.slots[s].released) busy = 1;
+            if (!top.halted && v[0]) fail($sformatf("STATUS.HALTED read 1 at cycle %0d", taken));
+            if (v[11:4] != 0 && ctrl.rst_sc_n == 8'hFF && !top.halted)
+                fail($sformatf("STATUS.LANE_RESET read %b at cycle %0d with no lane in reset", v[11:4], taken));
+            if (busy && v[3]) fail($sformatf("STATUS.IDLE read 1 at cycle %0d while a written block awaits its descriptor", taken));
+            if (v[31:16] != 0) fail($sformatf("STATUS reserved bits %h", v[31:16]));
+        endtask
+
+        // counter and status reads spread over a stretch of traffic
+        task sampler(int every, int count);
+            for (int k = 0; k < count; k++) begin
+                wait_cycles(every);
+                if (ctrl.rst_core_n !== 1'b1 || ctrl.rst_cfg_n !== 1'b1) continue;
+                sample_counter($urandom_range(7), $urandom_range(5));
+                sample_status();
+            end
         endtask
 
         // --------------------------------------------------------------------
@@ -385,10 +453,16 @@ package vcp_top_tb_env_pkg;
             for (int a = 0; a <= 12'h02C; a += 4) if (regs.is_rw(a)) lite.read(12'(a), v);
             lite.read(RING_HEAD, v);
             if (v !== 0) fail($sformatf("RING_HEAD %0d after reset", v));
+            after_core_reset("after reset");
+        endtask
+
+        // ERROR_COUNT is cleared by rst_core_n, and the crossing resets that
+        // rst_core_n itself causes do not count in LANE_RESETS
+        task after_core_reset(string when);
+            logic [31:0] v;
             lite.read(ERROR_COUNT, v);
-            if (v[15:0] !== 0) fail($sformatf("ERROR_COUNT %h after reset", v));
-            lane_resets_base = v[23:16];
-            lane_resets      = 0;
+            if (v !== 0) fail($sformatf("%s: ERROR_COUNT %h, expected 0", when, v));
+            lane_resets = 0;
         endtask
 
         task boot(int beats = 1, int slots = 32, logic [15:0] idle = 0,
@@ -434,6 +508,8 @@ package vcp_top_tb_env_pkg;
             info($sformatf("%0d triangles, %0d windows, %0d descriptors, %0d fetches, %0d attribute beats, %0d blocks",
                            top.triangles, top.windows_opened, sink.received, partner.fetches, partner.returns,
                            mem.blocks_started));
+            info($sformatf("%0d attribute holds, %0d primitive blocks started early, %0d answered before their vertex block started, %0d descriptor ties checked",
+                           partner.holds, sink.early, sink.answered_first, sink.ties));
         endtask
 
         // a run of batches of a fixed size on every enabled lane, for rates
@@ -448,12 +524,291 @@ package vcp_top_tb_env_pkg;
                     tris   += longint'(r1 - r0) * lanes * batch;
                 end
             if (tris == 0) return 99.0;
+            if (verbose)
+                for (int l = 0; l < 8; l++)
+                    if (link[l].end_cycles.size() > r1)
+                        info($sformatf("lane %0d rounds: %p", l, link[l].end_cycles));
             return real'(cycles) / real'(tris);
         endfunction
 
         function void clear_rate();
             for (int l = 0; l < 8; l++) link[l].end_cycles.delete();
         endfunction
+
+        // --------------------------------------------------------------------
+        // Directed cases of the protocol models
+        // --------------------------------------------------------------------
+        // a batch on the next lane, which the model follows with an idle
+        // flush, sent while IDLE_LIMIT is limit and the merge has no other work
+        task send_flushed(tri_t tris[$], int limit);
+            if (regs.value[IDLE_LIMIT] != limit) lite.write(IDLE_LIMIT, limit);
+            push_beats(sw_lane(), tris, 0, tris.size(), 1, 0, 32'h1 << (tris.size() - 1));
+            wait_links();
+            wait_cycles(limit + 40);
+        endtask
+
+        // no window open and ENABLE 0, so that the batches sent next wait in
+        // the lanes and reach the merge back to back once ENABLE is set
+        task hold_merge();
+            wait_links();
+            balance();
+            flush_window();
+            wait_drain();
+            lite.write(CONTROL, 32'h0);
+        endtask
+
+        // the records wait in the top, which is therefore not idle
+        task release_merge();
+            wait_cycles(150);
+            check_status(0, 0, 0, "records held while ENABLE is 0");
+            lite.write(CONTROL, 32'h1);
+            wait_links();
+        endtask
+
+        function tri_t single(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+            return make_tri(a, b, c, S_FRONT);
+        endfunction
+
+        // Case P1, a triangle with one ID twice, then the same triangle after
+        // 0, 1 and 2 cycles without a triangle, made of batch ends. All must
+        // hit.
+        task case_p1();
+            tri_t        one[$];
+            tri_t        t, d;
+            logic [15:0] upper;
+            upper = 16'h0A11;
+            hold_merge();
+            d = make_tri(32'h0F00_0000, 32'h0F00_0001, 32'h0F00_0002, S_DEGEN);
+            for (int gap = 0; gap <= 2; gap++) begin
+                t = single({upper, 16'(16 * gap + 1)}, {upper, 16'(16 * gap + 2)}, {upper, 16'(16 * gap + 1)});
+                one.delete();
+                one.push_back(t);
+                if (gap == 0) one.push_back(t);
+                else one.push_back(d);
+                send(one);
+                if (gap == 2) begin
+                    one.delete();
+                    one.push_back(d);
+                    send(one);
+                end
+                if (gap > 0) begin
+                    one.delete();
+                    one.push_back(t);
+                    send(one);
+                end
+            end
+            release_merge();
+        endtask
+
+        // Case P2, back-to-back triangles, the second in a new window with the
+        // same ID[15:0] as a vertex of the first, which is still pending
+        task case_p2();
+            tri_t        two[$];
+            logic [15:0] u1, u2;
+            logic [15:0] low[3];
+            hold_merge();
+            for (int v = 0; v < 3; v++) begin
+                u1  = 16'h0B00 + 16'(2 * v);
+                u2  = u1 + 16'h1;
+                low = '{16'h1230 + 16'(8 * v), 16'h1231 + 16'(8 * v), 16'h1232 + 16'(8 * v)};
+                two.delete();
+                two.push_back(single({u1, low[0]}, {u1, low[1]}, {u1, low[2]}));
+                two.push_back(single({u2, low[v]}, {u2, 16'h7000 + 16'(v)}, {u2, low[(v + 1) % 3]}));
+                send(two);
+            end
+            release_merge();
+        endtask
+
+        // Case P3, IDLE_LIMIT 1 and 2 with a single triangle, which belongs to
+        // the window that the idle flush closes
+        task case_p3();
+            tri_t one[$];
+            for (int limit = 1; limit <= 2; limit++) begin
+                one.delete();
+                one.push_back(single({16'h0C00 + 16'(limit), 16'h0010}, {16'h0C00 + 16'(limit), 16'h0011},
+                                     {16'h0C00 + 16'(limit), 16'h0012}));
+                send_flushed(one, limit);
+            end
+            lite.write(IDLE_LIMIT, 0);
+        endtask
+
+        // Idle flush edge. With shader clocks locked at three clk_core
+        // cycles, the triangles of one batch reach the merge a fixed number
+        // of cycles apart. t0 opens the window and t1 follows 18 cycles later,
+        // after any stall of the opening. t2 follows t1 by g cycles, which
+        // leaves g - 1 cycles without a record. IDLE_LIMIT g - 1 closes the
+        // window between t1 and t2, and g does not. t1 and t2 share a vertex,
+        // which hits only in one window, and t3 ends the batch 18 cycles
+        // after t2.
+        task case_idle_edge();
+            tri_t        t[4];
+            beat_t       b;
+            int          g, limit, lane;
+            logic [15:0] upper;
+            for (int gap = 4; gap <= 5; gap++)
+                for (int over = 0; over <= 1; over++) begin
+                    g     = ctrl.sc_div[0] * (3 + gap);
+                    limit = g - 1 + over;
+                    upper = 16'h0D00 + 16'(2 * gap + over);
+                    lite.write(IDLE_LIMIT, limit);
+                    t[0] = single({upper, 16'h0100}, {upper, 16'h0101}, {upper, 16'h0102});
+                    t[1] = single({upper, 16'h0110}, {upper, 16'h0111}, {upper, 16'h0112});
+                    t[2] = single({upper, 16'h0112}, {upper, 16'h0113}, {upper, 16'h0114});
+                    t[3] = single({upper, 16'h0120}, {upper, 16'h0121}, {upper, 16'h0122});
+                    lane = sw_lane();
+                    for (int i = 0; i < 4; i++) begin
+                        b = t[i].v0;  b.first = 1'b1;  b.last = i == 0;
+                        link[lane].add(b, i == 0 ? 0 : i == 2 ? gap : 3);
+                        b = t[i].v1;  b.first = 1'b0;  b.last = 1'b0;
+                        link[lane].add(b);
+                        b = t[i].v2;  b.first = 1'b0;  b.last = i == 3;
+                        link[lane].add(b, 0, i == 3 || (i == 1 && over == 0));
+                    end
+                    wait_links();
+                    wait_cycles(limit + 60);
+                end
+            lite.write(IDLE_LIMIT, 0);
+        endtask
+
+        // Case M1, one-triangle windows with two new vertices each, slow
+        // attribute returns and fast write responses, so that primitive
+        // blocks are answered before their vertex blocks are written
+        task case_m1();
+            tri_t        list[$];
+            int          old_min, old_max;
+            int unsigned first;
+            old_min = partner.lat_min;
+            old_max = partner.lat_max;
+            partner.lat_min = 200;
+            partner.lat_max = 260;
+            mem.b_lat_max   = 1;
+            for (int w = 0; w < 6; w++)
+                list.push_back(single({16'h0E00 + 16'(w), 16'h0020}, {16'h0E00 + 16'(w), 16'h0021},
+                                      {16'h0E00 + 16'(w), 16'h0020}));
+            first = sink.answered_first;
+            send(list);
+            wait_links();
+            flush_window();
+            wait_drain();
+            info($sformatf("M1: %0d primitive blocks answered before their vertex block started",
+                           sink.answered_first - first));
+            partner.lat_min = old_min;
+            partner.lat_max = old_max;
+        endtask
+
+        // Vertex first. A full primitive block on the first vertex block,
+        // then new vertices into a second vertex block, with the tiler
+        // stalled until every block is written. Taking the first vertex
+        // descriptor makes the primitive block ready in the cycle in which
+        // the second vertex block is long ready, so the vertex block must go
+        // first.
+        task case_tie();
+            tri_t        list[$];
+            logic [31:0] pool[$];
+            string       order;
+            int          mix;
+            mix      = cull_mix;
+            cull_mix = 0;
+            for (int k = 0; k < 60; k++) pool.push_back(32'h0E40_0000 + k);
+            reuse(list, pool, 128);
+            seq_list(list, 32'h0E40_0100, 10);
+            sink.stall_until = cycle + 100000;
+            sink.shown_log.delete();
+            send_list(list, 8, 16);
+            wait_links();
+            flush_window();
+            wait_cycles(300);
+            sink.stall_until = cycle;
+            wait_drain();
+            order = "";
+            foreach (sink.shown_log[i])
+                order = {order, sink.shown_log[i].vertex ? "V" : "P", $sformatf("%0d ", sink.shown_log[i].count)};
+            if (order != "V64 V26 P128 P10 ")
+                fail($sformatf("vertex-first case: descriptors came as %s, expected V64 V26 P128 P10", order));
+            cull_mix = mix;
+        endtask
+
+        // Case M3, a single vertex and an idle flush, then a new vertex under
+        // the same ID[31:16], whose slow varyings hold the second descriptor
+        // back
+        task case_m3();
+            tri_t one[$];
+            one.push_back(single(32'h0E10_0040, 32'h0E10_0040, 32'h0E10_0040));
+            send_flushed(one, 24);
+            partner.lat_plan.push_back(220);
+            one.delete();
+            one.push_back(single(32'h0E10_0041, 32'h0E10_0041, 32'h0E10_0041));
+            send_flushed(one, 24);
+            lite.write(IDLE_LIMIT, 0);
+            wait_drain();
+        endtask
+
+        // Case M2, a single vertex flushed at B = 1, then 33 new vertices at
+        // B = 2 returned at once and last beat first, so that the second
+        // block's beats meet the flushed block's. pb_wready is held low from
+        // the first fetch that issues while an earlier block is still being
+        // written out, and again for each of two full blocks before them.
+        task case_m2();
+            tri_t list[$];
+            tri_t one[$];
+            flush_window();
+            wait_drain();
+            lite.write(ATTR_CONFIG, 0);
+            partner.lat_min   = 16;
+            partner.lat_max   = 18;
+            partner.gap_pct   = 0;
+            partner.fetch_pct = 100;
+            fork
+                begin
+                    for (int k = 0; k < 3; k++) begin
+                        partner.stall_at    = -1;
+                        partner.stall_armed = 1;
+                        while (partner.stall_at < 0 && partner.stall_armed) @(posedge ctrl.clk);
+                        if (!partner.stall_armed) break;
+                        info("M2: pb_wready held low after a fetch into a block behind one still being written");
+                        mem.w_stall_until = cycle + 300;
+                        while (cycle <= mem.w_stall_until) @(posedge ctrl.clk);
+                    end
+                end
+            join_none
+            seq_list(list, 32'h0E1F_0000, 43);
+            send_flushed(list, 24);
+            one.push_back(single(32'h0E20_0000, 32'h0E20_0000, 32'h0E20_0000));
+            send_flushed(one, 24);
+            lite.write(ATTR_CONFIG, 1);
+            partner.last_first = 1;
+            list.delete();
+            seq_list(list, 32'h0E21_0000, 11);
+            send_flushed(list, 24);
+            wait_drain();
+            partner.stall_armed = 0;
+            partner.last_first  = 0;
+            lite.write(IDLE_LIMIT, 0);
+        endtask
+
+        // Case M4, two one-vertex windows closed by idle flushes, the first
+        // one's beat held back, then two new vertices at B = 2. The varyings
+        // must still drain.
+        task case_m4();
+            tri_t one[$];
+            flush_window();
+            wait_drain();
+            lite.write(ATTR_CONFIG, 0);
+            partner.lat_min = 16;
+            partner.lat_max = 24;
+            partner.lat_plan.push_back(300);
+            one.push_back(single(32'h0E30_0000, 32'h0E30_0000, 32'h0E30_0000));
+            send_flushed(one, 24);
+            one.delete();
+            one.push_back(single(32'h0E31_0000, 32'h0E31_0000, 32'h0E31_0000));
+            send_flushed(one, 24);
+            lite.write(ATTR_CONFIG, 1);
+            one.delete();
+            one.push_back(single(32'h0E32_0000, 32'h0E32_0001, 32'h0E32_0000));
+            send_flushed(one, 24);
+            wait_drain(2000);
+            lite.write(IDLE_LIMIT, 0);
+        endtask
 
         // --------------------------------------------------------------------
         // workload run, sustained rates at the real clocks
@@ -463,8 +818,10 @@ package vcp_top_tb_env_pkg;
             logic [31:0] pool[$];
             real         per_tri, per_beat;
             int          rounds;
+            int unsigned first_beat, prim_writes;
             watchdog = 9000;
             cull_mix = 0;
+            for (int l = 0; l < 8; l++) ctrl.sc_ns[l] = 0.8;
             boot(1, 64);
 
             // triangle rate, lanes filled while ENABLE is 0 and then released
@@ -490,21 +847,29 @@ package vcp_top_tb_env_pkg;
             wait_links();
             per_tri = lane_rate(3, rounds - 2, 8);
 
-            // attribute rate, new vertices with four beats each
+            // Attribute rate, new vertices with four beats each. The blocks
+            // of the first part are written first, and the 96 triangles stay
+            // in one primitive block that leaves at the close, so the write
+            // channel carries vertex blocks alone while the rate is measured.
             flush_window();
+            wait_drain();
             lite.write(ATTR_CONFIG, 3);
             partner.lat_min  = 16;
             partner.lat_max  = 24;
             list.delete();
             seq_list(list, 32'h0100_0000, 96);
+            first_beat = partner.returns;
             fork
                 begin
-                    while (partner.returns < 128) @(posedge ctrl.clk);
+                    while (partner.returns < first_beat + 128) @(posedge ctrl.clk);
                     partner.offered   = 0;
                     partner.taken     = 0;
+                    prim_writes       = mem.prim_bursts;
                     partner.measuring = 1;
-                    while (partner.returns < 1024) @(posedge ctrl.clk);
+                    while (partner.returns < first_beat + 1024) @(posedge ctrl.clk);
                     partner.measuring = 0;
+                    if (mem.prim_bursts != prim_writes)
+                        fail("primitive data was written while the attribute rate was measured");
                 end
             join_none
             send_list(list, 4, 4);
@@ -575,6 +940,10 @@ package vcp_top_tb_env_pkg;
             send_list(list, 6, 12);
             wait_links();
 
+            // lookups against allocations still in flight
+            case_p1();
+            case_p2();
+
             // list rates at the write bound, 1 + 1/4 beats per new vertex triple
             cull_mix = 0;
             rate_run("sequential_list", 0, 3.6);
@@ -588,9 +957,15 @@ package vcp_top_tb_env_pkg;
         // --------------------------------------------------------------------
         task test_backpressure();
             tri_t list[$];
-            watchdog = 11000;
+            watchdog = 13000;
             cull_mix = 10;
             boot(2, 16);
+
+            // vertex block buffers shared between windows
+            case_m2();
+            case_m4();
+            lite.write(ATTR_CONFIG, 1);
+
             mem.aw_pct      = 60;
             mem.w_pct       = 50;
             mem.b_pct       = 70;
@@ -634,19 +1009,30 @@ package vcp_top_tb_env_pkg;
             tri_t        list[$];
             logic [15:0] upper;
             int          count;
-            watchdog = 12000;
+            watchdog = 14000;
             cull_mix = 10;
+            for (int l = 0; l < 8; l++) ctrl.sc_div[l] = 3;
             boot(1, 12);
+
+            // idle flush and ordering cases at B = 1
+            case_p3();
+            case_m3();
+            case_m1();
+            case_tie();
+
             partner.lat_min = 40;
             partner.lat_max = 160;
             mem.b_lat_max   = 60;
             sink.ready_pct  = 80;
 
+            // the tiler stalls for 150 cycles at each B, so that both kinds
+            // of descriptor come ready together behind it
             for (int b = 1; b <= 4; b++) begin
                 if (b > 1) begin
                     flush_window();
                     lite.write(ATTR_CONFIG, b - 1);
                 end
+                sink.stall_until = cycle + 150;
                 for (int t = 0; t < 12; t++) begin
                     upper = 16'($urandom);
                     count = $urandom_range(3, 1);
@@ -683,6 +1069,10 @@ package vcp_top_tb_env_pkg;
             wait_cycles(40);
             check_status(0, 1, -1, "after a window opened again");
             lite.write(IDLE_LIMIT, 0);
+            flush_window();
+            wait_drain();
+            lite.write(ATTR_CONFIG, 0);
+            case_idle_edge();
             finish_run();
         endtask
 
@@ -693,6 +1083,7 @@ package vcp_top_tb_env_pkg;
             tri_t        list[$];
             tri_t        part[$];
             logic [31:0] v;
+            logic [7:0]  resets_before;
             int          lane;
             longint      start;
             beat_t       b;
@@ -733,10 +1124,7 @@ package vcp_top_tb_env_pkg;
             wait_links();
             wait_cycles(60);
             check_status(1, 0, -1, "after rst_core_n");
-            lite.read(ERROR_COUNT, v);
-            if (v[15:0] != 0) fail($sformatf("ERROR_COUNT %h after rst_core_n", v));
-            lane_resets_base = v[23:16];
-            lane_resets      = 0;
+            after_core_reset("after rst_core_n");
             sink.tail = 0;
             lite.write(RING_TAIL, 0);
             restart(8'hFF);
@@ -755,7 +1143,7 @@ package vcp_top_tb_env_pkg;
             push_beats(lane, list, 0, 3, 0);
             b = list[3].v0;
             b.first = 1'b1;
-            link[lane].q.push_back(b);
+            link[lane].add(b);
             for (int k = 0; k < 4; k++) begin
                 part.delete();
                 strip(part, 32'h0024_0000 + 16 * k, 5);
@@ -772,10 +1160,10 @@ package vcp_top_tb_env_pkg;
             top.halted = 1;
             top.advance();
             lane_resets++;
-            link[lane].q.push_back(list[3].v1);
+            link[lane].add(list[3].v1);
             b = list[3].v2;
             b.last = 1'b1;
-            link[lane].q.push_back(b);
+            link[lane].add(b);
             wait_cycles(30);
             check_status(1, -1, -1, "lane reset held");
             #0.23 ctrl.rst_sc_n[lane] = 1'b1;
@@ -786,6 +1174,28 @@ package vcp_top_tb_env_pkg;
             check_status(1, 0, -1, "after the lane reset");
             lite.write(IDLE_LIMIT, 0);
             restart(8'hFF);
+
+            // two lanes reset together count twice in LANE_RESETS
+            lite.read(ERROR_COUNT, v);
+            resets_before = v[23:16];
+            @(posedge ctrl.clk);
+            #0.19 ctrl.rst_sc_n = 8'hBB;
+            -> ctrl.rst_change;
+            top.lanes[2].reset_input();
+            top.lanes[6].reset_input();
+            top.halted = 1;
+            top.advance();
+            lane_resets += 2;
+            wait_cycles(20);
+            #0.07 ctrl.rst_sc_n = 8'hFF;
+            -> ctrl.rst_change;
+            wait_cycles(80);
+            lite.read(ERROR_COUNT, v);
+            if (v[23:16] != resets_before + 8'd2)
+                fail($sformatf("ERROR_COUNT.LANE_RESETS went from %0d to %0d over resets of two lanes", resets_before, v[23:16]));
+            check_counters("after two lane resets");
+            restart(8'hFF);
+
             list.delete();
             grid(list, 32'h0025_0000, 40, 2, 20);
             send_list(list, 2, 10);
@@ -806,7 +1216,9 @@ package vcp_top_tb_env_pkg;
             tail_auto = 0;
 
             // four blocks written and released, then RING_TAIL moved to 2,
-            // with single triangles keeping the window open meanwhile
+            // with single triangles keeping the window open meanwhile. Some
+            // error responses give ERROR_COUNT a value to keep.
+            mem.err_pct = 30;
             strip(list, 32'h0007_0000, 200);
             send_list(list, 8, 8);
             wait_links();
@@ -818,6 +1230,7 @@ package vcp_top_tb_env_pkg;
                 next++;
             end
             wait_cycles(20);
+            mem.err_pct = 0;
             lite.write(RING_TAIL, 2);
             wait_cycles(12);
 
@@ -843,6 +1256,10 @@ package vcp_top_tb_env_pkg;
             wait_cycles(500);
             if (mem.head != 1) fail($sformatf("RING_HEAD %0d with RING_TAIL frozen at 2, expected 1", mem.head));
             check_status(0, 0, 0, "ring full on the frozen RING_TAIL", 1);
+
+            // RING_HEAD, STATUS and ERROR_COUNT are clk_core state
+            if (mem.axi_errors == 0) fail("no error response before rst_cfg_n, so ERROR_COUNT.AXI was not tested");
+            check_counters("after rst_cfg_n");
 
             // no new window while ENABLE is 0
             fetches = partner.fetches;
@@ -897,9 +1314,7 @@ package vcp_top_tb_env_pkg;
             #0.2 ctrl.rst_core_n = 1'b1;
             -> ctrl.rst_change;
             wait_cycles(20);
-            lite.read(ERROR_COUNT, v);
-            lane_resets_base = v[23:16];
-            lane_resets      = 0;
+            after_core_reset("after rst_core_n");
             tail_auto = 0;
             program_ring(40'h00_FFFE_0000, 6);
             restart(8'hFF);
@@ -931,6 +1346,11 @@ package vcp_top_tb_env_pkg;
             list.delete();
             grid(list, 32'h0032_0000, 50, 4, 20);
             send_list(list, 4, 12);
+            for (int k = 0; k < 12; k++) begin
+                wait_cycles(40);
+                sample_head();
+                sample_status();
+            end
             finish_run();
         endtask
 
@@ -940,6 +1360,7 @@ package vcp_top_tb_env_pkg;
         task test_lanes();
             tri_t        list[$];
             tri_t        batch[$];
+            tri_t        fixed;
             logic [8:0]  cull[5];
             logic [31:0] pattern[5];
             int          lanes[$];
@@ -1017,6 +1438,44 @@ package vcp_top_tb_env_pkg;
                 reuse(list, pool, 4);
                 send(list);
             end
+
+            // counter reads every 16 cycles while one-triangle batches trickle
+            // through every lane without stalling a link
+            wait_links();
+            for (int l = 0; l < 8; l++) link[l].gap_pct = 90;
+            for (int k = 0; k < 96; k++) begin
+                list.delete();
+                list.push_back(make_tri(32'h0046_0000 + 3 * k, 32'h0046_0001 + 3 * k, 32'h0046_0002 + 3 * k,
+                                        any_shape()));
+                send(list);
+            end
+            for (int k = 0; k < 24; k++) begin
+                wait_cycles(16);
+                sample_counter(k % 8, k % 3 == 0 ? 4 : 0, 1);
+            end
+            wait_links();
+            for (int l = 0; l < 8; l++) link[l].gap_pct = 0;
+
+            // Small triangles under the reset configuration, which take the
+            // exact coverage test at one sample. The first one covers the
+            // centre of pixel (329, 2462) with edge values 1844, 660 and 1242.
+            wait_cycles(100);
+            lite.write(CULL_CONFIG, CULL_RESET);
+            lite.write(SAMPLE_PATTERN, PATTERN_RESET);
+            wait_cycles(200);
+            for (int k = 0; k < 8; k++) begin
+                list.delete();
+                if (k == 0) begin
+                    fixed.v0 = vertex(32'h0047_0400, 84346, 630368, 6'b101100);
+                    fixed.v1 = vertex(32'h0047_0401, 84422, 630466, 6'b000001);
+                    fixed.v2 = vertex(32'h0047_0402, 84307, 630367, 6'b101100);
+                    list.push_back(fixed);
+                end
+                for (int i = 0; i < 24; i++)
+                    list.push_back(make_tri(32'h0047_0000 + 64 * k + 3 * i, 32'h0047_0001 + 64 * k + 3 * i,
+                                            32'h0047_0002 + 64 * k + 3 * i, S_SMALL));
+                send(list);
+            end
             finish_run();
         endtask
 
@@ -1033,6 +1492,7 @@ package vcp_top_tb_env_pkg;
             watchdog = 5000;
             cull_mix = 10;
             unlisted = '{12'h01C, 12'h038, 12'h0FC, 12'h118, 12'h11C, 12'h1F8, 12'h200, 12'h7FC, 12'hFFC};
+            ctrl.scan_run = 1;
             boot(1, 16);
 
             // register map: unlisted addresses, read-only writes, strobes
@@ -1075,28 +1535,28 @@ package vcp_top_tb_env_pkg;
                     0: begin
                         // first vertex while one is held
                         push_beats(lane, list, 0, 1, 0);
-                        b = list[1].v0;  b.first = 1;  link[lane].q.push_back(b);
+                        b = list[1].v0;  b.first = 1;  link[lane].add(b);
                         push_beats(lane, list, 1, 4, 1);
                     end
                     1: begin
                         // stray second vertex, then beats with no batch open
                         push_beats(lane, list, 0, 2, 0);
-                        b = list[2].v1;  link[lane].q.push_back(b);
+                        b = list[2].v1;  link[lane].add(b);
                         push_beats(lane, list, 2, 4, 1);
-                        b = list[0].v0;  b.first = 1;  link[lane].q.push_back(b);
-                        b = list[0].v1;  link[lane].q.push_back(b);
-                        b = list[0].v2;  b.last = 1;   link[lane].q.push_back(b);
+                        b = list[0].v0;  b.first = 1;  link[lane].add(b);
+                        b = list[0].v1;  link[lane].add(b);
+                        b = list[0].v2;  b.last = 1;   link[lane].add(b);
                     end
                     2: begin
                         // batch end on a second vertex
                         push_beats(lane, list, 0, 2, 0);
-                        b = list[2].v0;  b.first = 1;  link[lane].q.push_back(b);
-                        b = list[2].v1;  b.last = 1;   link[lane].q.push_back(b);
+                        b = list[2].v0;  b.first = 1;  link[lane].add(b);
+                        b = list[2].v1;  b.last = 1;   link[lane].add(b);
                     end
                     default: begin
                         // batch left open, aborted by the lane's next batch start
                         push_beats(lane, list, 0, 2, 0);
-                        b = list[2].v0;  b.first = 1;  link[lane].q.push_back(b);
+                        b = list[2].v0;  b.first = 1;  link[lane].add(b);
                     end
                 endcase
             end
@@ -1104,6 +1564,10 @@ package vcp_top_tb_env_pkg;
                 list.delete();
                 strip(list, 32'h0051_0000 + 32 * k, $urandom_range(8, 1));
                 send(list);
+            end
+            for (int k = 0; k < 10; k++) begin
+                wait_cycles(30);
+                sample_errors();
             end
             wait_links();
             mem.err_pct = 0;
@@ -1132,6 +1596,7 @@ package vcp_top_tb_env_pkg;
                 partner.fetch_pct = $urandom_range(100, 40);
                 partner.in_order  = $urandom_range(1);
                 sink.ready_pct    = $urandom_range(100, 30);
+                if ($urandom_range(1)) sink.stall_until = cycle + $urandom_range(300, 50);
                 lite.ready_pct    = $urandom_range(100, 50);
                 for (int l = 0; l < 8; l++) link[l].gap_pct = $urandom_range(30);
                 list.delete();
@@ -1148,6 +1613,9 @@ package vcp_top_tb_env_pkg;
                     default: for (int t = 0; t < 40; t++) list.push_back(make_tri($urandom, $urandom, $urandom, any_shape()));
                 endcase
                 send_list(list, 1, 10);
+                fork
+                    sampler(60, 6);
+                join_none
                 if ($urandom_range(2) == 0) begin
                     flush_window();
                     wait_drain();
@@ -1190,6 +1658,24 @@ package vcp_top_tb_env_pkg;
                            partner.pend.size(), mem.slots.size(), mem.head, lite.q.size()));
         endfunction
 
+        // rst_cfg_n stays low for 16 clk_core cycles after rst_core_n rises
+        // whenever both were low together
+        task reset_order();
+            bit     both;
+            longint rose = -1;
+            forever begin
+                @(ctrl.rst_change);
+                if (ctrl.rst_core_n !== 1'b1 && ctrl.rst_cfg_n !== 1'b1) both = 1;
+                if (both && ctrl.rst_core_n === 1'b1 && rose < 0) rose = cycle;
+                if (both && ctrl.rst_cfg_n === 1'b1) begin
+                    if (rose < 0 || cycle - rose < 16)
+                        fail("the bench released rst_cfg_n less than 16 clk_core cycles after rst_core_n");
+                    both = 0;
+                    rose = -1;
+                end
+            end
+        endtask
+
         task tail_writer();
             forever begin
                 @(posedge ctrl.clk);
@@ -1209,7 +1695,7 @@ package vcp_top_tb_env_pkg;
 
             top     = new();
             regs    = new();
-            mem     = new(core);
+            mem     = new(core, top);
             partner = new(core, top);
             sink    = new(core, top, mem);
             lite    = new(core, regs, top, mem);
@@ -1236,6 +1722,7 @@ package vcp_top_tb_env_pkg;
                 link[6].run();
                 link[7].run();
                 tail_writer();
+                reset_order();
                 begin
                     while (cycle <= watchdog) @(posedge ctrl.clk);
                     fail($sformatf("watchdog: run %s did not finish in %0d clk_core cycles", test, watchdog));
@@ -1260,6 +1747,7 @@ package vcp_top_tb_env_pkg;
                 default:        fail($sformatf("unknown run %s", test));
             endcase
 
+            if (quiet_errors > 0) info($sformatf("%0d more failures of checks that already printed three", quiet_errors));
             if (errors == 0) $display("BENCH PASS");
             else $display("BENCH FAIL (%0d errors)", errors);
             $finish;

@@ -69,5 +69,8 @@ interface vcp_ctrl_if (input logic clk);
     logic [7:0] rst_sc_n = '1;
     bit         sc_run[8] = '{default: 1'b1};
     real        sc_ns[8] = '{default: 0.8};
+    int         sc_div[8] = '{default: 0};
+    bit         scan_run;
+    real        core_ns = 0.9375;
     event       rst_change;
 endinterface

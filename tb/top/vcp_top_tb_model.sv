@@ -24,6 +24,20 @@ package vcp_top_tb_model_pkg;
         end
     endfunction
 
+    // A check that fails in many places prints its first three failures and
+    // counts the rest, so that one fault does not stop the run.
+    int unsigned kind_count[string];
+    int unsigned quiet_errors;
+
+    function automatic void fail_kind(string kind, string msg);
+        kind_count[kind]++;
+        if (kind_count[kind] <= 3) fail(msg);
+        else begin
+            errors++;
+            quiet_errors++;
+        end
+    endfunction
+
     function automatic void info(string msg);
         $display("%t cycle %0d: %s", $realtime, cycle, msg);
     endfunction
@@ -57,11 +71,20 @@ package vcp_top_tb_model_pkg;
         logic [1:0]  kind;
     } lane_rec_t;
 
+    typedef class win_t;
+    typedef class blk_t;
+
     typedef struct {
         logic [31:0] id;
         logic [12:0] tag;
         int          b;
+        win_t        win;
     } fetch_t;
+
+    typedef struct {
+        longint      at;
+        int unsigned count[6];
+    } count_snap_t;
 
     // ------------------------------------------------------------------------
     // Attribute data that the partner returns
@@ -219,6 +242,7 @@ package vcp_top_tb_model_pkg;
         int          held;
         beat_t       vtx[3];
         int unsigned count[6];
+        count_snap_t history[$];
         lane_rec_t   recs[$];
 
         function new(int lane);
@@ -235,6 +259,44 @@ package vcp_top_tb_model_pkg;
             cfg_live   = {PATTERN_RESET, CULL_RESET};
             foreach (count[i]) count[i] = 0;
             recs.delete();
+            note_counts();
+        endfunction
+
+        // counter values with the cycle of the beat that changed them,
+        // kept for 400 cycles for reads taken during traffic
+        function void note_counts();
+            count_snap_t snap;
+            snap.at    = cycle;
+            snap.count = count;
+            history.push_back(snap);
+            while (history.size() > 2 && history[1].at < cycle - 400) void'(history.pop_front());
+        endfunction
+
+        // cycles from the end of the last stretch in which counter c held v
+        // up to cycle taken, or -1
+        function longint count_age(int c, int unsigned v, longint taken);
+            for (int i = history.size() - 1; i >= 0; i--) begin
+                if (history[i].at > taken) continue;
+                if (history[i].count[c] == v) return i == history.size() - 1 ? 0 : taken - history[i + 1].at;
+            end
+            return -1;
+        endfunction
+
+        // could a read taken at cycle taken, which may show any value of the
+        // last span cycles, return v for counter c? With span 0 it may show
+        // any value up to the one of cycle taken, since counts only grow.
+        function bit count_seen(int c, int unsigned v, longint taken, longint span);
+            if (span == 0) begin
+                for (int i = history.size() - 1; i >= 0; i--)
+                    if (history[i].at <= taken) return v <= history[i].count[c];
+                return v <= count[c];
+            end
+            for (int i = history.size() - 1; i >= 0; i--) begin
+                if (history[i].at > taken) continue;
+                if (history[i].count[c] == v) return 1;
+                if (history[i].at < taken - span) return 0;
+            end
+            return v == 0;
         endfunction
 
         // rst_core_n loses the queue, and the input side waits for a batch start
@@ -265,6 +327,12 @@ package vcp_top_tb_model_pkg;
                 r.kind = last ? 2'd1 : 2'd0;
                 recs.push_back(r);
             end
+            note_counts();
+        endfunction
+
+        function void link_error();
+            count[5]++;
+            note_counts();
         endfunction
 
         function void beat(beat_t b);
@@ -276,7 +344,7 @@ package vcp_top_tb_model_pkg;
             // batch start
             if (b.first && b.last) begin
                 if (batch_open) begin
-                    count[5]++;
+                    link_error();
                     push_end(2'd3);
                 end
                 cfg_live   = cfg_next;
@@ -287,13 +355,13 @@ package vcp_top_tb_model_pkg;
             end
 
             if (!batch_open) begin
-                count[5]++;
+                link_error();
                 return;
             end
 
             // first vertex of a triangle
             if (b.first) begin
-                if (held != 0) count[5]++;
+                if (held != 0) link_error();
                 held   = 1;
                 vtx[0] = b;
                 return;
@@ -301,11 +369,11 @@ package vcp_top_tb_model_pkg;
 
             // second or third vertex, the batch stays open without a triangle
             if (held == 0) begin
-                count[5]++;
+                link_error();
                 return;
             end
             if (b.last && held == 1) begin
-                count[5]++;
+                link_error();
                 held       = 0;
                 batch_open = 0;
                 push_end(2'd2);
@@ -326,8 +394,6 @@ package vcp_top_tb_model_pkg;
     // ------------------------------------------------------------------------
     // Windows and blocks
     // ------------------------------------------------------------------------
-    typedef class blk_t;
-
     class win_t;
         int          seq;
         int          num;
@@ -335,9 +401,35 @@ package vcp_top_tb_model_pkg;
         int          r0;
         logic [31:0] ids[$];
         blk_t        vblocks[$];
+        longint      close_cycle = -1;
+        longint      land_first[int];
+
+        // first landing of a beat in each vertex block of the window
+        function void landed(int k);
+            if (!land_first.exists(k)) land_first[k] = cycle;
+        endfunction
+
+        // first landing in any block after block k, or -1
+        function longint landed_after(int k);
+            longint first = -1;
+            foreach (land_first[j])
+                if (j > k && (first < 0 || land_first[j] < first)) first = land_first[j];
+            return first;
+        endfunction
     endclass
 
-    // last is 0 (not last), 1 (last), 2 (either, a full final vertex block) or 3 (not known yet)
+    // One attribute beat from its fetch to its write, keyed by its data.
+    // running is the running number of its vertex block, slot is g mod 64.
+    class vbeat_t;
+        win_t   win;
+        int     g;
+        int     running;
+        int     slot;
+        longint landed = -1;
+        longint written = -1;
+    endclass
+
+    // last is 0 (not last), 1 (last) or 3 (not known yet)
     class blk_t;
         bit           vertex;
         int           window;
@@ -349,6 +441,8 @@ package vcp_top_tb_model_pkg;
         int           dut_last = -1;
         bit           released;
         longint       start_cycle;
+        longint       taken_cycle;
+        int           slot = -1;
         logic [255:0] beats[$];
         win_t         win;
     endclass
@@ -387,6 +481,13 @@ package vcp_top_tb_model_pkg;
         blk_t        pq[$];
         blk_t        vq[$];
         fetch_t      fq[$];
+        vbeat_t      vbeat_of[logic [255:0]];
+        vbeat_t      slot_wait[64][$];
+        int          vb_made[int];
+        int          vb_written[int];
+        longint      vb_last_write[int];
+        longint      slot_freed_at[64];
+        int unsigned slot_freed_run[64];
         int          aborted;
         int          triangles;
         int          windows_opened;
@@ -418,7 +519,72 @@ package vcp_top_tb_model_pkg;
             pq.delete();
             vq.delete();
             fq.delete();
+            vbeat_of.delete();
+            foreach (slot_wait[s]) slot_wait[s].delete();
+            vb_made.delete();
+            vb_written.delete();
+            vb_last_write.delete();
+            foreach (slot_freed_at[s]) slot_freed_at[s] = -100;
             for (int l = 0; l < 8; l++) lanes[l].reset_crossing();
+        endfunction
+
+        // A beat taken at attr_* returns 1 when an earlier block still holds
+        // a beat in its slot, which is the only reason to hold it.
+        function bit beat_landed(logic [255:0] data, output vbeat_t vb, ref int unsigned held_by[$]);
+            bit clash = 0;
+            held_by.delete();
+            if (!vbeat_of.exists(data)) begin
+                vb = null;
+                return 0;
+            end
+            vb = vbeat_of[data];
+            vb.landed = cycle;
+            vb.win.landed(vb.g / 64);
+            for (int i = 0; i < slot_wait[vb.slot].size(); i++)
+                if (slot_wait[vb.slot][i].running < vb.running) begin
+                    clash = 1;
+                    held_by.push_back(slot_wait[vb.slot][i].running);
+                end
+            // a beat written out in the last two cycles may still have held the slot
+            if (slot_freed_at[vb.slot] >= cycle - 2 && slot_freed_run[vb.slot] < vb.running) begin
+                clash = 1;
+                held_by.push_back(slot_freed_run[vb.slot]);
+            end
+            slot_wait[vb.slot].push_back(vb);
+            return clash;
+        endfunction
+
+        // a beat seen on pb_wdata
+        function void beat_written(logic [255:0] data);
+            vbeat_t vb;
+            if (!vbeat_of.exists(data)) return;
+            vb = vbeat_of[data];
+            vbeat_of.delete(data);
+            vb.written = cycle;
+            for (int i = 0; i < slot_wait[vb.slot].size(); i++)
+                if (slot_wait[vb.slot][i] == vb) begin
+                    slot_wait[vb.slot].delete(i);
+                    break;
+                end
+            vb_written[vb.running] = vb_written.exists(vb.running) ? vb_written[vb.running] + 1 : 1;
+            vb_last_write[vb.running] = cycle;
+            slot_freed_at[vb.slot]  = cycle;
+            slot_freed_run[vb.slot] = vb.running;
+        endfunction
+
+        // block r - 2 or an earlier one still has beats to write, which
+        // with two vertex block buffers is the block whose slots r reuses
+        function bit earlier_busy(int unsigned r);
+            foreach (vb_made[k]) if (k + 2 <= r && block_busy(k, 0)) return 1;
+            return 0;
+        endfunction
+
+        // block r still holds beats, or was written out less than span cycles ago
+        function bit block_busy(int unsigned r, longint span);
+            int done;
+            done = vb_written.exists(r) ? vb_written[r] : 0;
+            if (vb_made.exists(r) && done < vb_made[r]) return 1;
+            return vb_last_write.exists(r) && vb_last_write[r] >= cycle - span;
         endfunction
 
         function int first_lane(bit [7:0] m);
@@ -456,7 +622,7 @@ package vcp_top_tb_model_pkg;
         // resolve a last flag that waited for the window's next event
         function void resolve(blk_t k, int value);
             k.last = value;
-            if (k.dut_last >= 0 && value != 2 && k.dut_last != value)
+            if (k.dut_last >= 0 && k.dut_last != value)
                 fail($sformatf("%s block %0d of window %0d: descriptor last=%0d, block turned out %0s",
                                k.vertex ? "vertex" : "primitive", k.number, k.window, k.dut_last,
                                value ? "last" : "not last"));
@@ -536,8 +702,9 @@ package vcp_top_tb_model_pkg;
             end
             prim_pending = null;
             if ((n * win.b) % 64 != 0) make_vblock((n * win.b) % 64, 1);
-            else if (vert_pending != null) resolve(vert_pending, 2);
+            else if (vert_pending != null) resolve(vert_pending, 1);
             vert_pending = null;
+            win.close_cycle = cycle;
             open = 0;
             n    = 0;
             clear_table();
@@ -549,9 +716,27 @@ package vcp_top_tb_model_pkg;
         endfunction
 
         function void new_index(int d, logic [31:0] id);
+            vbeat_t      vb;
+            logic [12:0] tag;
+            tag = {win.num[3:0], d[8:0]};
             win.ids.push_back(id);
-            fq.push_back('{id: id, tag: {win.num[3:0], d[8:0]}, b: win.b});
+            fq.push_back('{id: id, tag: tag, b: win.b, win: win});
+            for (int b = 0; b < win.b; b++) begin
+                vb         = new();
+                vb.win     = win;
+                vb.g       = d * win.b + b;
+                vb.running = win.r0 + vb.g / 64;
+                vb.slot    = vb.g % 64;
+                vbeat_of[attr_word(id, tag, b)] = vb;
+                vb_made[vb.running] = vb_made.exists(vb.running) ? vb_made[vb.running] + 1 : 1;
+            end
             while ((win.vblocks.size() + 1) * 64 <= n * win.b) make_vblock(64, 3);
+
+            // a beat past the last full block makes that block not the last
+            if (vert_pending != null && n * win.b > 64 * win.vblocks.size()) begin
+                resolve(vert_pending, 0);
+                vert_pending = null;
+            end
         endfunction
 
         function int count_alloc(logic [31:0] id[3]);
