@@ -76,9 +76,10 @@ package vcp_top_tb_agents_pkg;
                     sc_reset_cycles = 0;
                 end
 
-                // The lane's own reset holds from the third clk_sc edge to the
-                // fifth after release. rst_core_n acts through the crossings.
-                if (vif.ready !== 1'b0 && sc_reset_cycles > 3)
+                // The lane's own reset reaches its registers at the third clk_sc
+                // edge and its ports after the fourth; it holds to the fifth
+                // edge after release. rst_core_n acts through the crossings.
+                if (vif.ready !== 1'b0 && sc_reset_cycles > 4)
                     fail_kind("vtx_reset", $sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_sc%0d_n", lane, vif.ready, sc_reset_cycles, lane));
                 if (vif.ready !== 1'b0 && sc_release > 0 && sc_release <= 5)
                     fail($sformatf("vtx%0d_ready is %b at clk_sc edge %0d after rst_sc%0d_n rose", lane, vif.ready, sc_release, lane));
