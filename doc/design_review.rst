@@ -18,8 +18,12 @@ and the cases found there are listed after the first nine. The protocol
 models of the specification (section 13) were written after the fixes and
 check the ordering cases again.
 
-A test or run marked *planned* is named but has not been run yet. Its result
-is entered here when it has run.
+The last column names the runs that cover each finding and gives their
+result on the present design. Testbench runs are those of the lane and top
+sign-off configurations (their bench group), whose names are the ``+test``
+names of the two testbenches. The protocol models are run with ``make model``
+and their faulty variants with ``make model-faults``. A finding that no run
+covers, or covers only in part, says so.
 
 2 Findings
 ==========
@@ -48,8 +52,9 @@ and the test or run that covers it.
        overwrites the entry, a vertex outside the window's ID[31:16] takes
        an index without a table write, and a window closes when its 512
        indices are used. No legal triangle is dropped.
-     - top testbench runs strip_across_512, grid_mesh_wide and
-       boundary_64k against the reference model (planned); remap model
+     - Top testbench run ids (strip across ID 512, triangles across 64K,
+       grid 1000 wide) passes, as do random seeds 1 and 2. The remap model
+       passes.
    * - R2
      - A triangle reads the remap copies in the cycle in which an
        allocation is written, so its word is old. It then stalls two cycles
@@ -62,8 +67,9 @@ and the test or run that covers it.
        the record buffer have room for every triangle already accepted, so
        nothing after the merge stalls. Lookups carry the window number, and
        one from an older window counts as all misses.
-     - remap model (queue full, window change, idle flush); top testbench
-       run backpressure_strip_window (planned)
+     - The remap model (queue full, window change, idle flush) passes, and
+       its variants FAULT_NO_HISTORY and FAULT_ANY_WINDOW fail as expected.
+       Top testbench run backpressure passes.
    * - R3
      - Window W closes with a primitive block whose highest index is 300.
        In window W+1 a block with highest index 40 is released as soon as
@@ -75,9 +81,11 @@ and the test or run that covers it.
        primitive block records the number of the vertex block that it
        needs. Fetch tags carry the window number, and a vertex-ID bank is
        reused only after the fetch has read all of its IDs.
-     - message model; top testbench run short_windows_slow_attr with an
-       assertion that no descriptor leaves before its vertex blocks' write
-       responses (planned)
+     - The message model passes, and FAULT_RELEASE_EARLY fails as
+       expected. Top testbench run windows passes, and every top run checks
+       that a primitive block's descriptor follows the vertex block it
+       needs. Case M1 in the windows run got no early answer, so the early
+       path is taken only in runs ids, backpressure, workload and ring.
    * - R4
      - A strip allocates one vertex per cycle. The vertex-ID bank
        (fakeram_256x64) has one port and no write mask, so writing each
@@ -87,8 +95,9 @@ and the test or run that covers it.
      - IDs are written in pairs, one word every two allocations, which
        leaves every other port cycle to the fetch. The fetch reads two IDs
        an access and can take a waiting ID from the pairing register.
-     - top testbench run workload, attribute beats per cycle during a strip
-       (planned)
+     - Top testbench run workload passes with
+       core_cycles_per_attribute_beat 1.000 (limit 1.0), measured on a
+       sequential list at one allocation a cycle.
    * - R5
      - Fed straight from a primitive block macro (64 bits a read), a
        32-beat burst holds the W channel for 128 cycles, and AXI4 cannot
@@ -101,8 +110,10 @@ and the test or run that covers it.
        attribute beats <= 1 a cycle, is stated, and each input rate is
        measured while the other leaves the channel room. No requirement is
        relaxed.
-     - top testbench run workload, figures core_cycles_per_triangle and
-       core_cycles_per_attribute_beat, and a run at the bound (planned)
+     - Top testbench run workload passes with core_cycles_per_triangle
+       and core_cycles_per_attribute_beat both 1.000 (limit 1.0). The list
+       rates of run ids are taken at the write bound, and run
+       backpressure passes.
    * - R6
      - A list with IDs 3t, 3t+1 and 3t+2 makes three allocations a
        triangle. With one write a cycle into each 1R1W copy, check and
@@ -113,9 +124,10 @@ and the test or run that covers it.
        word. The merge credit bounds the latency to 9 cycles. Lists of
        unrelated IDs run at one triangle every three cycles, which the
        specification states.
-     - top testbench runs sequential_list and unrelated_list with an
-       assertion on the 9-cycle latency (planned); remap model (word
-       merging)
+     - Top testbench run ids passes at 2.686 cycles a triangle for the
+       sequential list and 3.006 for the unrelated list (run limit 3.6).
+       The RTL assertion of five cycles from the merge to the primitive
+       block holds in every top run. The remap model (word merging) passes.
    * - R7
      - rst_scN_n in the middle of batch k closes k with an aborted marker,
        and the core then sends the rest of k, which the lane cannot tell
@@ -127,9 +139,9 @@ and the test or run that covers it.
        lane drops beats until one arrives. Every crossing is reset from both
        domains, and each side leaves reset only after the other has
        acknowledged.
-     - lane testbench runs reset_sc_mid_batch, reset_core_mid_batch,
-       reset_core_sc_stopped and reset_sc_core_stopped, each with an access
-       in the first cycle after the reset (planned)
+     - Lane testbench runs reset_sc, reset_core and r7 pass, also on the
+       synthesized and final netlists in the lane sign-off (gatesim). Top
+       testbench run resets passes.
    * - R8
      - rst_core_n in the middle of a 32-beat burst leaves the interconnect
        waiting for 20 beats, which the next block completes at the old
@@ -141,9 +153,8 @@ and the test or run that covers it.
        interfaces and rst_cfg_n that of lite\_, so each partner is reset
        with them. The core works from shadow copies loaded at a window
        start.
-     - top testbench runs reset_core_mid_burst and reset_cfg_mid_window,
-       with the partner models reset alongside and an access in the first
-       cycle after each reset (planned)
+     - Top testbench runs resets (rst_core_n inside a burst, partners
+       reset with it) and cfgreset pass.
    * - R9
      - Turned R90, the M4 pins of fakeram7_64x256 (0.048 um pitch) lie
        closer than two VIA45 landings allow, so half of its pins cannot be
@@ -153,8 +164,10 @@ and the test or run that covers it.
      - Every macro stays R0 or MY in a band of about 52 um. The lane rows
        abut the band, and the band runs past the rows at both ends for the
        port logic, which gives about 420 x 168 um (2.5:1).
-     - floorplan check in CI (macro orientation, aspect) and detailed route
-       of the top (planned)
+     - The top placement run places every macro R0 or MY on an outline of
+       405.216 x 167.940 um (2.41:1). No check rejects another orientation,
+       because the CI floorplan check (check-lane) covers the lane alone.
+       Pin access awaits a detailed route of the top.
    * - C1
      - The fetch issues into a vertex block that is still being written
        out. The W channel then stalls, and a returned beat lands in a slot
@@ -166,8 +179,10 @@ and the test or run that covers it.
        written out (interface datasheet, sections 6.5 and 8). The fetch
        issues into a buffer only after the block before it there has
        landed whole.
-     - message model (fault switch FAULT_NO_HOLD fails); top testbench run
-       write_stall_early_fetch (planned)
+     - The message model passes, and FAULT_NO_HOLD and
+       FAULT_NO_FETCH_GATE fail as expected. Top testbench run
+       backpressure (cases M2 and M4) passes, but no top run reaches the
+       attr_ready hold, so the hold is shown by the model alone.
    * - C2
      - An idle flush writes out the open vertex block 0 but leaves its
        window open. Indices after the flush land in block 0 again, and a
@@ -175,8 +190,10 @@ and the test or run that covers it.
        response, before its own varyings have landed.
      - high
      - The idle flush closes the window (interface datasheet, section 6.3).
-     - message model (fault switch FAULT_FLUSH_KEEPS_WINDOW fails); remap
-       model (flush in merge order); top testbench run idle_flush (planned)
+     - The message model passes, and FAULT_FLUSH_KEEPS_WINDOW fails as
+       expected. The remap model passes, and FAULT_FLUSH_AT_ONCE fails as
+       expected. Top testbench run windows (idle flush, cases M3 and P3)
+       passes.
    * - C3
      - A lane reset while no batch is open sends no aborted marker, and
        rst_core_n clears queues that hold batch-end markers, so the merge
@@ -187,8 +204,8 @@ and the test or run that covers it.
        until software restarts the batch sequence at the first enabled lane
        (interface datasheet, sections 2.2 and 6.2). The aborted marker
        (kind 3) closes only a batch cut by a flag error.
-     - top testbench runs reset_sc_mid_batch_top and restart_sequence
-       (planned)
+     - Top testbench runs resets (rst_scN_n inside the batch being merged,
+       restart) and lanes (LANE_MASK taken at RESTART) pass.
    * - C4
      - rst_cfg_n alone sets RING_TAIL to 0 and the shadows load the reset
        values at the next window, so the write master overwrites blocks
@@ -197,7 +214,7 @@ and the test or run that covers it.
      - The core's copy of RING_TAIL is frozen while CONTROL.ENABLE is 0,
        and no new window opens until software sets ENABLE (interface
        datasheet, sections 2.1, 6.3 and 6.6).
-     - top testbench run reset_cfg_mid_window (planned)
+     - Top testbench run cfgreset passes.
    * - C5
      - A reset is asserted asynchronously into flip-flops with synchronous
        resets. Flops on different clock edges of the assertion take the
@@ -207,8 +224,11 @@ and the test or run that covers it.
      - Each reset synchronizer is followed by two more register stages,
        and the second drives every synchronous reset (interface datasheet,
        section 2.1). Assertion and release both land on a clock edge.
-     - four-state reset simulation in the simulator and each reset alone
-       in both testbenches (planned)
+     - The reset edges are checked in every lane and top run, and all
+       pass. The lane runs also pass on the synthesized and final netlists
+       from random and all-ones starts (gatesim). The four-state reset
+       check (``make reset-lane`` and ``make reset-top``) passes on the
+       lane RTL and netlist and on the top RTL.
    * - C6
      - The plan claimed one triangle a cycle for a list with sequential
        IDs. That holds for the remap stage only, because the vertex-ID banks
@@ -217,4 +237,24 @@ and the test or run that covers it.
      - The rate table states one triangle every three cycles for a
        sequential list, and less where the write bound is lower (interface
        datasheet, section 6.9). No change to the design.
-     - top testbench run sequential_list (planned)
+     - Top testbench run ids passes at 2.686 cycles a triangle for the
+       sequential list (run limit 3.6).
+
+3 Open points
+=============
+
+The runs above leave these points open.
+
+* No top testbench run reaches the attr_ready hold of finding C1. Every run
+  prints 0 attribute holds, so the hold and the fetch gate rest on the
+  message model alone.
+* Case M1 of the windows run leaves no primitive block answered before its
+  vertex block starts. The order that finding R3 protects is checked only
+  where other runs happen to reach it.
+* The list rates of run ids are taken over three merge rounds, in which the
+  lanes' output queues still fill. The sequential list gives 2.686 cycles a
+  triangle, faster than the 3 cycles that the vertex-ID banks allow, so the
+  figure reads faster than the steady rate and the run's limit of 3.6 is
+  loose.
+* No check rejects a macro orientation other than R0 or MY (finding R9),
+  and the top has no detailed route yet.

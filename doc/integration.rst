@@ -17,7 +17,8 @@ interface datasheet), and the clocks, floorplan and power grid in the
 specification (Cheaha-VCP specification). This document lists what the
 chip needs to place, connect and start the block.
 
-The design is not signed off. Section 10 gives the state of each level.
+The lane is signed off and the top is not. Section 10 gives the state of
+each level.
 
 2 Hand-off views
 ================
@@ -155,8 +156,9 @@ block selects scan_clk.
 * scan_in and scan_en are driven on the falling edge of scan_clk.
 * scan_out is strobed before the next falling edge. It is driven from a
   lockup latch and is not defined in ``func`` mode.
-* The chains are of nearly equal length, about 3,500 flip-flops each
-  (planned: 3,000 in the lane and an eighth of the top's flip-flops).
+* The chains are of nearly equal length, about 6,100 flip-flops each. The
+  lane's stitched chain holds 4,770, and an eighth of the top's 10,598
+  flip-flops adds about 1,320.
 
 9 Known limits
 ==============
@@ -169,13 +171,31 @@ are stated in the interface datasheet, section 6.9.
 10 Status
 =========
 
-The design is not signed off. The table below gives the state of each
-level and is updated from the sign-off runs.
+The lane is signed off on its own, and the top has been placed but not
+routed. The table below gives the state of each level as the run records
+show it.
 
-=======  ==========  ===========  ===============  ==============  ==============
-Level    Sign-off    Flat timing  Scan shift       Reset           Targets
-                                  simulation       simulation
-=======  ==========  ===========  ===============  ==============  ==============
-lane     not run     not run      not run          not run         not run
-top      not run     not run      not run          not run         not run
-=======  ==========  ===========  ===============  ==============  ==============
+=====================  ============================================  ============================================
+Item                   vcp_lane                                      vcp_top
+=====================  ============================================  ============================================
+sign-off               SIGNOFF PASS in a whole run on the layout     not run
+                       of commit c6faa5d, 27 checks passed (lane
+                       sign-off record)
+layout                 routed, GDS and views written                 placed through detailed placement on the
+                                                                     lane abstract, setup WNS -74 ps at SS
+                                                                     with ideal clocks, no clock tree, not
+                                                                     routed (top placement run record)
+testbench              12 runs pass on the RTL, the synthesized      11 runs pass on the RTL, both rate
+                       and the final netlist                         figures 1.000 against a limit of 1.0
+flat timing            not run                                       not run
+scan shift simulation  passes in run r7 on the final netlist,        not run
+                       4,770 flip-flops in the chain
+reset simulation       four-state check passes on the RTL and the    four-state check and the reset runs pass
+                       synthesized netlist, reset runs pass on the   on the RTL
+                       final netlist from random and all-ones
+                       starts
+targets                met except two misses of the target script    outline and channels met at placement,
+                       (scan_clk skew with derates, utilization      clock, hold and IR drop not yet measured
+                       with fill), as the specification's section
+                       14 states
+=====================  ============================================  ============================================

@@ -393,9 +393,10 @@ responses therefore return in order. pb_awaddr[4:0] is always 0.
 ------------------------
 
 The top takes one record and one attribute beat in every clk_core cycle. A
-triangle reaches the primitive block buffer 6 clk_core cycles after the merge
-takes it, and never more than 9 after its transfer at the tri\_ port of the
-current lane. A register write takes effect in the datapath within 4
+triangle of the current lane reaches the primitive block buffer 6 clk_core
+cycles after its transfer at the lane's tri\_ port, within the bound of 9. A
+record that a waiting lane handed over early reaches it 5 cycles after the
+merge takes it. A register write takes effect in the datapath within 4
 clk_core cycles of its AXI4-Lite response.
 
 6.2 Merge

@@ -15,8 +15,9 @@ first, and the compactor keeps only the vertices of triangles that survive
 culling, so that varyings are shaded and stored for those vertices alone.
 It is built in ASAP7 at 1066.7 MHz as two levels: the lane partition
 ``vcp_lane``, which is hardened once and placed eight times, and the top
-``vcp_top``, which holds the eight lanes, nine SRAMs and about 16,000 cells
-of its own logic. The design is full scan and clock gated.
+``vcp_top``, which holds the eight lanes, nine SRAMs and its own logic of
+about 42,100 to 44,300 synthesized cells (section 9.2). The design is full
+scan and clock gated.
 
 Data flows through the block as follows.
 
@@ -37,8 +38,8 @@ Data flows through the block as follows.
 What is seen at the ports and registers is stated in the interface
 datasheet (Cheaha-VCP interface datasheet). This document gives the
 implementation behind it: clocks, pipelines, memories, floorplan, power,
-scan and the hold plan. Figures that no run has measured yet are marked
-*planned*.
+scan and the hold plan. A measured figure names the run record that gave
+it, and a figure that no run has measured yet is marked *planned*.
 
 2 Levels and names
 ==================
@@ -63,7 +64,8 @@ scan ports                      ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_
                                 at the top, 1 at the lane)
 lockup latches                  lane ``u_lockup_sc``, ``u_lockup_core``; top
                                 ``u_lockup_top0`` to ``u_lockup_top7``
-sizing parameter                ``OUT_QUEUE_DEPTH`` of the lane, 16 (4 to 16 accepted; set from the first synthesis)
+sizing parameter                ``OUT_QUEUE_DEPTH`` of the lane, 16 (4 to 16 accepted, set
+                                from the first synthesis)
 ==============================  ============================================================
 
 3 Clocks
@@ -175,8 +177,9 @@ sections 2.1 and 2.2.
 
 The lane pipeline is listed stage by stage in this table. The input side
 takes one beat a clk_sc cycle, and three beats make a triangle, so every
-stage after assembly has three clk_sc cycles for each triangle. The cycle
-counts are planned.
+stage after assembly has three clk_sc cycles for each triangle. The lane
+testbench's workload run measures 3.0 clk_sc cycles a triangle at the
+lane's ports (lane sign-off record).
 
 =====================  ==========  ======  ==============================================
 Stage                  Clock       Cycles  Work
@@ -217,8 +220,9 @@ Stage                  Cycles  Work
 =====================  ======  ==============================================================
 input register         1       one register per lane at the lane's inner edge, tri_ready
                                offered only to the current lane while the credit allows
-merge                  0       selects the current lane in the same cycle as the input
-                               register, moves to the next enabled lane after a batch end
+merge                  1       selects the current lane from the input registers and
+                               registers its record, moves to the next enabled lane after
+                               a batch end
 lookup                 1       ID[8:0] of vertex k addresses remap copy k (three
                                fakeregfile_128x64, 1R1W)
 read register          1       registered read data, window number and the three valid bits
@@ -234,26 +238,29 @@ record                 1       the 64-bit triangle record is written to the open
 ------------------
 
 A triangle must reach the primitive block buffer within 9 clk_core cycles of
-its transfer at the lane's tri\_ port. The planned stages take 5 cycles,
-which leaves 4 cycles in hand.
+its transfer at the lane's tri\_ port. The stages take 6 cycles, which
+leaves 3 cycles in hand, as this table shows.
 
 =======================================  =======
 Step                                     Cycles
 =======================================  =======
 transfer into the input register         1
+merge register                           1
 lookup (copies read)                     1
 read register                            1
 check and issue                          1
 record written                           1
-total                                    5
+total                                    6
 budget                                   9
-in hand                                  4
+in hand                                  3
 =======================================  =======
 
 The margin is kept for one more register stage on the record path across
 the band, should the route from the center of the band to the primitive
 block buffers in its east region need it. The latency is fixed, because
-nothing after the transfer stalls, and a testbench assertion checks it.
+nothing after the transfer stalls. An RTL assertion requires every record
+to be written exactly 5 cycles after the merge takes its triangle, and it
+holds in all eleven runs of the top testbench.
 
 6.3 Remap table and windows
 ---------------------------
@@ -377,6 +384,15 @@ um) by 58.05 um (215 rows of 0.27 um), which is 5,341 um2 and an aspect of
 1.58:1. The exact size is set from the first synthesis, and the outline of
 the top follows it.
 
+The first synthesis with 16 queue rows gave 19,117 cells, 4,742 of them
+flip-flops, and 2,990 um2 of cell area. The layout flow sets the core to
+92.9 x 58.3 um (1.59:1), and placement reaches 64.6% utilization (Run
+record: lane size and output queue depth). The lane falls about a fifth
+short of the 24,000 cells above because the cull datapath needs fewer gates
+than estimated, and no logic is added to reach a size. The signed-off lane,
+built from commit c6faa5d, synthesizes to 18,650 cells and holds 3,725 um2
+of cells after routing, 69% of its core (lane sign-off record).
+
 The shader link (vtx\_*, clk_sc, rst_sc_n) is on the outer long edge and
 every other pin on the inner long edge, all on M5. The link register and the
 input side lie along the outer edge, the cull pipeline in the middle, and
@@ -417,11 +433,25 @@ east           two primitive block buffers, two vertex block buffers, AXI4 write
 =============  ==================================================================
 
 The macros take 6,082 um2 of the 420 x 52 um band (21,840 um2), which leaves
-about 15,760 um2. The top's own logic is planned at about 3,000 um2, a
-fifth of that, so it is placed in compact regions beside the macros that it
-serves rather than spread along the band. The 256-bit attribute data
-crosses the band from west to east through one pipeline register. The top
-routes over the lanes only on M6 and M7.
+about 15,760 um2. The plan put the top's own logic at about 16,000 cells and
+3,000 um2, a fifth of that room. It synthesizes to about 42,100 to 44,300
+cells over the RTL revisions so far (44,307 cells with 10,598 flip-flops in
+Run record: top placement on the real RTL, section 1), nearly three times
+the plan. Most of the difference lies in four structures that the plan's
+estimate undersized. The 512-bit valid vector is built of flip-flops, the
+16-entry pending-write queue is searched three ways in every cycle, once
+for each vertex of a triangle, the allocation queue carries every issued
+vertex to the writer side, and the attribute and write paths are 256 bits
+wide. The count is above the specification's limit of 32,000 cells and
+below the 48,000 at which the sign-off size check fails. The placed top
+holds about 6,600 um2 of cells before repair in about 15,200 um2 of free
+rows, so the band is close to full. The logic is placed in regions beside
+the macros that it serves. The 256-bit attribute data crosses the band
+from west to east through one pipeline register. The top routes over the
+lanes only on M6 and M7.
+
+The placed outline is 405.216 x 167.940 um (2.41:1), with channels of 9.72
+um between the lanes (Run record: top placement on the real RTL).
 
 9.3 Top pins
 ------------
@@ -448,8 +478,10 @@ MY moves to the east edge, in both cases end-on to the horizontal M4
 tracks. Turned R90, the pins would lie on a horizontal edge and have to be
 reached through VIA45 landings, which cannot stand side by side at that
 pitch, so half of the 521 pins of fakeram7_64x256 could not be reached. A
-global route does not show this, so the floorplan check rejects any other
-orientation. Each macro faces its pins toward the logic that it serves.
+global route does not show this. The top's floorplan script places every
+macro R0 or MY, but no check rejects another orientation yet, because the
+floorplan check of the CI covers the lane alone. Each macro faces its pins
+toward the logic that it serves.
 
 10 Power grid
 =============
@@ -463,7 +495,9 @@ The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 1% in the lane and 2% at the top. At the nominal
 0.70 V these are 7 mV and 14 mV. Each of the nine macros counts at 3 mW,
 27 mW in all. The cell power comes from the activity of the sustained
-workload run.
+workload run. The signed-off lane draws 5.67 mW at TT in its workload run,
+and its static drop is within the lane's 1% on both rails (lane sign-off
+record).
 
 11 Scan and clock gating
 ========================
@@ -487,7 +521,9 @@ clk_cfg and clk_core trees of the top share their root and are balanced, so
 the chain passes between them without a latch and any hold repair there is
 counted under scan. The chains are stitched by the layout flow. Each top
 segment takes an eighth of the top's flip-flops, so the eight chains are of
-nearly equal length.
+nearly equal length. The lane's stitched chain holds 4,770 flip-flops
+(Lane testbench, section 4), and an eighth of the top's 10,598 flip-flops
+adds about 1,320, so each chain is about 6,100 long.
 
 Clock gates are ICGx1 cells behind the ``vcp_icg`` wrapper, with their test
 enable on scan_en, so every gated clock runs in shift. The lane gates each
@@ -670,7 +706,12 @@ The models do not cover the following, which the testbenches must.
 --------------------
 
 Each counterexample becomes a testbench case of the top, as listed in this
-table. The cases are planned.
+table. Cases M2 and M4 run in the top testbench's backpressure run, M1, M3
+and P3 in its windows run, and P1 and P2 in its ids run, and all three runs
+pass. In the present RTL case M1 leaves no primitive block answered before
+its vertex block starts, so it does not reach the order that it was written
+for. That order is checked where runs ids, backpressure, workload and ring
+reach it.
 
 ====  ==================================================================================
 Case  Stimulus and check
@@ -701,32 +742,45 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 14 Targets
 ==========
 
-Every target of the design is listed below with its limit. Nothing has
-been measured yet, and each figure is filled in from the sign-off runs.
+Every target of the design is listed below with its limit and the figure
+measured so far. The lane figures come from the lane's run records and its
+sign-off record, and the top figures from the top placement run record. A
+target that no run has measured says so.
 
-=========================================  ===========================================  ==========
-Target                                     Limit                                        Measured
-=========================================  ===========================================  ==========
-lane outline                               rectangle of about 1.6:1                     not yet
-lane utilization                           62%                                          not yet
-lane pins                                  shader link on the outer long edge, all      not yet
-                                           others on the inner long edge
-lane routing layers                        M1 to M5                                     not yet
-lane placement                             two rows of four, south row mirrored         not yet
-top outline                                about 2.5:1                                  not yet
-top band                                   macros and top logic in the center band      not yet
-top channels                               at most 10 um                                not yet
-top routing layers                         M1 to M7                                     not yet
-SLVT cells                                 at most 35% of cells, each level             not yet
-hold buffers, lane                         under 8% of cell area                        not yet
-hold buffers, top                          under 10% of cell area                       not yet
-insertion delay, clk_core and clk_sc       at most 600 ps from the top pin              not yet
-insertion delay, clk_cfg                   at most 420 ps from the top pin              not yet
-skew, clk_core                             100 ps across all levels                     not yet
-skew, other clocks                         80 ps                                        not yet
-static IR drop                             at most 3% per rail (lane 1%, top 2%),       not yet
-                                           each SRAM at 3 mW
-=========================================  ===========================================  ==========
+=====================================  ====================================  ==============================================
+Target                                 Limit                                 Measured
+=====================================  ====================================  ==============================================
+lane outline                           rectangle of about 1.6:1              core 92.9 x 58.3 um, 1.59:1
+lane utilization                       62%                                   64.6% placed, 69% routed
+lane pins                              shader link on the outer long edge,   not recorded
+                                       all others on the inner long edge
+lane routing layers                    M1 to M5                              M1 to M5, lane sign-off passes
+lane placement                         two rows of four, south row mirrored  as required in the top placement run
+top outline                            about 2.5:1                           405.216 x 167.940 um, 2.41:1, placed
+top band                               macros and top logic in the center    as required, band close to full
+                                       band
+top channels                           at most 10 um                         9.72 um
+top routing layers                     M1 to M7                              not yet routed in a run record
+SLVT cells                             at most 35% of cells, each level      lane 0.8%, top not yet
+hold buffers, lane                     under 8% of cell area                 4.6%
+hold buffers, top                      under 10% of cell area                not yet
+insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 239 ps (clk_core) and 309 ps
+                                                                             (clk_sc) at SS, from the top pin not yet
+insertion delay, clk_cfg               at most 420 ps from the top pin       not yet
+skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS, across levels not yet
+skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 57 ps at SS
+                                                                             (89.4 ps with the 5% derates counted)
+static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off, top not yet
+                                       2%), each SRAM at 3 mW
+=====================================  ====================================  ==============================================
+
+The lane's clock, SLVT and hold-buffer figures are those of the final
+layout in Run record: lane from placement to GDS, pass 1 (section 4), built
+from the RTL before commit c6faa5d. Its clock figures are taken at the
+register clock pins without derates. The project's target script counts the 5% derates into the
+spread and reads the scan_clk skew as 89.4 ps, a miss against the 80 ps, and
+it reads 100% utilization on the routed lane because it counts filler and
+decap cells. Both misses are listed here and not waived.
 
 15 Estimates
 ============

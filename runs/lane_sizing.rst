@@ -2,9 +2,9 @@
 .. lane_sizing.rst  Output queue depth from the first lane synthesis
 .. ============================================================================
 
-==========================================
+============================================
 Run record: lane size and output queue depth
-==========================================
+============================================
 
 1 Question
 ==========
