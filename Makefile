@@ -173,3 +173,4 @@ include scripts/checks.mk
 
 -include ci.mk
 -include models/model.mk
+-include signoff.mk

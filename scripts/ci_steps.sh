@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci_steps.sh  Runs the integration steps and counts their outcome
+# ci_steps.sh  Runs make steps and counts their outcome
 # ============================================================================
 # Each argument is a make target. Every step runs even after a failure, so
 # one landing shows every miss; the exit status is that of the worst step.
@@ -30,5 +30,5 @@ done
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

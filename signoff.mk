@@ -1,0 +1,20 @@
+# ============================================================================
+# signoff.mk  Every level from a clean checkout to GDS and sign-off
+# ============================================================================
+# Runs outside CI. Every step runs even after a failure, and the failures
+# are the next work; signoff/pending lists what is open.
+
+.PHONY: signoff signoff-lane signoff-top checks-top
+
+SIGNOFF_STEPS := gds-lane views-lane signoff-lane checks-lane gds-top signoff-top checks-top
+
+signoff:
+	@scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-lane:
+	signoff run signoff/vcp_lane.toml
+
+signoff-top:
+	signoff run signoff/vcp_top.toml
+
+checks-top: scan-top reset-top targets-top
