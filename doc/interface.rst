@@ -506,8 +506,8 @@ within 8 clk_core cycles while CONTROL.ENABLE is set and is frozen otherwise.
 With RING_SIZE below 2 no block starts. The base and size taken at a window's
 opening apply to every block that starts after it. A primitive block starts
 after the vertex block that it needs has taken its slot, or earlier while the
-primitive buffer holds the merge back and the ring keeps a free slot for
-every vertex block up to the one that it needs. The order of slots is
+primitive buffer holds more than 128 records and the ring keeps a free slot
+for every vertex block up to the one that it needs. The order of slots is
 otherwise free, and the descriptors keep the order of section 6.7.
 
 Slot s begins at ``{RING_BASE_HI, RING_BASE_LO} + 2048 * s``. Beat j of a

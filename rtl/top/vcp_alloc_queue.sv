@@ -100,6 +100,8 @@ module vcp_alloc_queue (
     logic [11:0]          window_beats;
     logic                 enable_q;
     logic [1:0]           beats_m1_q;
+    logic [1:0]           bank_free_q;
+    logic [3:0]           count_bound;
 
     // ------------------------------------------------------------------------
     // Entries, one per triangle or idle flush that has items
@@ -223,14 +225,18 @@ module vcp_alloc_queue (
 
     assign vid_bank = vid_window[0];
 
-    // Controls, registered once more beside their users
+    // Controls and bank states, registered once more beside their users.
+    // A bank only turns busy when its own open item is taken, and the next
+    // open item is for the other bank, so a stale free bit only delays.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             enable_q <= 1'b0;
             beats_m1_q <= 2'd0;
+            bank_free_q <= 2'b00;
         end else begin
             enable_q <= enable;
             beats_m1_q <= beats_m1;
+            bank_free_q <= bank_free;
         end
     end
 
@@ -238,11 +244,35 @@ module vcp_alloc_queue (
     assign vid_beats_m1 = beats_m1_q;
 
     // A window opens only while enabled, once the fetch has read its bank
-    assign vid_valid = staged & ((vid_kind != KIND_OPEN) | (enable_q & bank_free[vid_bank]));
+    assign vid_valid = staged & ((vid_kind != KIND_OPEN) | (enable_q & bank_free_q[vid_bank]));
 
+    // Room counts the entry pushed now but not the one popped now, which
+    // keeps the writer's side out of the merge's credit path. Each triangle
+    // in flight may push one entry.
     assign count_next = count + 4'(push) - 4'(pop);
-    assign room = ({1'b0, count_next} + {2'b00, inflight} + 5'd1) <= 5'(DEPTH);
-    assign room_ahead = ({1'b0, count_next} + {2'b00, inflight} + 5'd4) <= 5'(DEPTH);
+    assign count_bound = count + 4'(push);
+
+    always_comb begin
+        case (inflight)
+            3'd1: begin
+                room = count_bound <= 4'(DEPTH - 2);
+                room_ahead = count_bound <= 4'(DEPTH - 5);
+            end
+            3'd2: begin
+                room = count_bound <= 4'(DEPTH - 3);
+                room_ahead = count_bound <= 4'(DEPTH - 6);
+            end
+            3'd3: begin
+                room = count_bound <= 4'(DEPTH - 4);
+                room_ahead = count_bound <= 4'(DEPTH - 7);
+            end
+            default: begin
+                room = count_bound <= 4'(DEPTH - 5);
+                room_ahead = count_bound <= 4'(DEPTH - 8);
+            end
+        endcase
+    end
+
     assign empty = (count == 4'd0) & ~staged;
 
     // ------------------------------------------------------------------------
@@ -293,10 +323,10 @@ module vcp_alloc_queue (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(push && (count == 4'(DEPTH)) && !pop));
 
-    a_info_pop: assert property (@(posedge clk) disable iff (!rst_n)
+    a_info_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(info_pop && (info_count == 3'd0)));
 
 endmodule

@@ -19,7 +19,10 @@ module vcp_axi_writer (
     input  logic [3:0]   done_window,
     input  logic         done_last,
     output logic         done_pop,
-    output logic         drain_claim,
+    input  logic [1:0]   land_port,
+    output logic [15:0]  drain_number,
+    output logic [6:0]   drain_position,
+    output logic         drain_near,
     output logic         drain_read,
     output logic         drain_buffer,
     output logic [5:0]   drain_slot,
@@ -71,48 +74,55 @@ module vcp_axi_writer (
     // ------------------------------------------------------------------------
     logic [28:0] base_shadow;
     logic [15:0] size_shadow;
+    logic [15:0] size_spare;
     logic [28:0] head_address;
     logic [15:0] next_head;
     logic        ring_room;
-    logic [15:0] ring_spare;
+    logic        head_below_tail;
     logic [15:0] head_lead;
-    logic        ring_stale;
+    logic [15:0] ring_spare;
+    logic [1:0]  ring_stale;
     logic        ring_ok;
     logic        block_start;
 
     assign next_head = (ring_head + 16'd1 >= size_shadow) ? 16'd0 : ring_head + 16'd1;
 
-    // The ring state is registered, so it is stale for one cycle after a
-    // block start or a shadow load, and no block starts then.
+    // Spare slots, RING_SIZE - 2 less those in use from tail to head, take
+    // two stages: the head's distance from the tail, then the spare count.
+    // With the head below the tail the count is tail - head - 2, which is
+    // the complement of the distance less one. The ring state is registered
+    // too, so no block starts for two cycles after a block start or a
+    // shadow load.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             base_shadow <= 29'd0;
             size_shadow <= 16'd0;
+            size_spare <= 16'hFFFE;
             ring_head <= 16'd0;
             head_address <= 29'd0;
             ring_room <= 1'b0;
+            head_below_tail <= 1'b0;
+            head_lead <= 16'd0;
             ring_spare <= 16'd0;
-            ring_stale <= 1'b1;
+            ring_stale <= 2'b11;
         end else begin
             if (win_open) begin
                 base_shadow <= ring_base;
                 size_shadow <= ring_size;
+                size_spare <= ring_size - 16'd2;
             end
             if (block_start) begin
                 ring_head <= next_head;
             end
             head_address <= base_shadow + {13'd0, ring_head};
             ring_room <= (size_shadow >= 16'd2) & (next_head != ring_tail_copy);
-            ring_spare <= size_shadow - 16'd2 - head_lead;
-            ring_stale <= block_start | win_open;
+            {head_below_tail, head_lead} <= {1'b0, ring_head} - {1'b0, ring_tail_copy};
+            ring_spare <= head_below_tail ? ~head_lead - 16'd1 : size_spare - head_lead;
+            ring_stale <= {ring_stale[0], block_start | win_open};
         end
     end
 
-    assign ring_ok = ring_room & ~ring_stale;
-
-    // Slots in use, head to tail
-    assign head_lead = (ring_head >= ring_tail_copy) ? ring_head - ring_tail_copy
-                                                     : ring_head + size_shadow - ring_tail_copy;
+    assign ring_ok = ring_room & (ring_stale == 2'b00);
 
     // ------------------------------------------------------------------------
     // Output queues: room
@@ -260,28 +270,28 @@ module vcp_axi_writer (
     logic primitive_block_start;
     logic stream_beat;
     logic vertex_block_done;
+    logic drain_port_free;
 
+    // A landing beat has the buffer's port, and the drain waits for it
     assign common_room = w_room & aw_room & burst_room & ~stream_active;
+    assign drain_port_free = ~land_port[vertex_number[0]];
 
     // Primitive beats go first, as one-beat bursts, and the queue lets
     // several of them follow one vertex burst. Their rate is set by the
     // primitive buffers, so vertex bursts take the cycles between them.
     assign primitive_go = common_room & primitive_valid & (beat_count != 3'd0)
                         & (primitive_started | (ring_ok & primitive_room & (needed_started | slots_kept)));
-    assign vertex_go = common_room & ~primitive_go & done_valid
+    assign vertex_go = common_room & ~primitive_go & done_valid & drain_port_free
                      & (vertex_started | (ring_ok & vertex_room));
 
     assign primitive_block_start = primitive_go & ~primitive_started;
     assign vertex_block_start = vertex_go & ~vertex_started;
     assign block_start = primitive_block_start | vertex_block_start;
 
-    assign stream_beat = stream_active & w_room;
+    assign stream_beat = stream_active & w_room & drain_port_free;
     assign vertex_block_done = (stream_beat & (stream_left == 4'd1) & stream_block_end)
                              | (vertex_go & burst_is_end & (burst_length_m1 == 4'd0));
 
-    // The landing side keeps off the buffer whenever the drain may read it,
-    // which keeps the burst decision out of the landing path.
-    assign drain_claim = w_room & (stream_active | done_valid);
     assign drain_read = stream_beat | vertex_go;
     assign drain_buffer = vertex_number[0];
     assign drain_slot = stream_active ? stream_slot : {vertex_burst, 4'd0};
@@ -352,6 +362,35 @@ module vcp_axi_writer (
             pbeat_credit <= w_pending & w_pending_primitive;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Drain progress
+    // ------------------------------------------------------------------------
+    // Vertex blocks before drain_number have been read out, and the first
+    // drain_position slots of block drain_number. drain_near marks the last
+    // DRAIN_NEAR beats of that block, during which the fetch may request
+    // into its slots already read. DRAIN_NEAR is below the least time from
+    // an issue to its first beat landing (about 22 cycles with the minimum
+    // return latency), so these beats land after the drain has ended unless
+    // the write channel stalls it. A landing beat takes the port first, so
+    // more overlap would hold the drain up.
+    localparam logic [6:0] DRAIN_NEAR = 7'd20;
+
+    logic [6:0] drain_beats;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drain_beats <= 7'd0;
+        end else if (vertex_block_done) begin
+            drain_beats <= 7'd0;
+        end else if (drain_read) begin
+            drain_beats <= drain_beats + 7'd1;
+        end
+    end
+
+    assign drain_number = vertex_number;
+    assign drain_position = drain_beats;
+    assign drain_near = done_valid & ((done_count - drain_beats) <= DRAIN_NEAR);
 
     // ------------------------------------------------------------------------
     // Scoreboard notices
@@ -544,7 +583,7 @@ module vcp_axi_writer (
     // Checks
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n === 1'b1) begin
             beat_queue_overflow: assert (!(pbeat_valid && (beat_count == 3'(BEAT_DEPTH))));
             w_no_overflow: assert (!(w_to_held && (w_held_count == 2'd2) && !(w_head_free && (w_held_count != 2'd0))));
             aw_no_overflow: assert (!(burst_push && (aw_count == 2'd2)));

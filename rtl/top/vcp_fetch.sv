@@ -20,7 +20,9 @@ module vcp_fetch (
     output logic         window_done,
     output logic         done_bank,
 
-    input  logic [15:0]  land_pointer,
+    input  logic [15:0]  drain_number,
+    input  logic [6:0]   drain_position,
+    input  logic         drain_near,
     output logic         table_write,
     output logic         table_window,
     output logic         table_base_parity,
@@ -70,9 +72,7 @@ module vcp_fetch (
     logic [10:0] next_end_beat;
     logic [10:0] third_end_beat;
     logic [10:0] fourth_end_beat;
-    logic [15:0] land_distance;
-    logic        block_ok;
-    logic        next_block_ok;
+    logic [3:0]  drain_distance;
     logic        first_ok;
     logic        second_ok;
     logic        from_pair;
@@ -96,45 +96,67 @@ module vcp_fetch (
     assign third_end_beat = next_end_beat + {8'd0, beats};
     assign fourth_end_beat = third_end_beat + {8'd0, beats};
 
-    // The vertex block under a new beat may land once the block two before
-    // it in the same buffer has landed, so at most two blocks are open. Both
-    // tests are registered for the block_number of the next cycle. They lag
-    // land_seen by a cycle, which only delays an issue.
+    // A request may reach into a vertex block once the block two before it
+    // in the same buffer has been read out, and within the last DRAIN_NEAR
+    // beats of that block's drain into the slots already read. So a beat
+    // never returns to an occupied slot, and at most two blocks are open.
+    // The block tests are registered for the block_number of the next
+    // cycle, and the drain state comes from the east end of the band
+    // through a register. Both lags only delay an issue.
     logic        block_step;
-    logic        distance_above_minus_one;
-    logic        distance_above_zero;
-    logic        distance_above_one;
-
-    // land_pointer comes from beside the attribute buffers and is taken
-    // through a register first, which delays an issue by one more cycle.
-    logic [15:0] land_seen;
+    logic [3:0]  drain_number_seen;
+    logic [6:0]  drain_position_seen;
+    logic        drain_near_seen;
+    logic        block_full;
+    logic        block_partial;
+    logic        next_full;
+    logic        next_partial;
+    logic        first_read;
+    logic        second_read;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            land_seen <= 16'd0;
+            drain_number_seen <= 4'd0;
+            drain_position_seen <= 7'd0;
+            drain_near_seen <= 1'b0;
         end else begin
-            land_seen <= land_pointer;
+            drain_number_seen <= drain_number[3:0];
+            drain_position_seen <= drain_position;
+            drain_near_seen <= drain_near;
         end
     end
 
+    // The drain is at most three blocks behind block_number and never ahead
+    // of it, so the distance is taken on the low four bits, signed.
     assign block_step = finish | (issue & crosses_block);
-    assign land_distance = land_seen - block_number;
-    assign distance_above_minus_one = ~land_distance[15] | (land_distance == 16'hFFFF);
-    assign distance_above_zero = ~land_distance[15];
-    assign distance_above_one = ~land_distance[15] & (land_distance != 16'd0);
+    assign drain_distance = drain_number_seen - block_number[3:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            block_ok <= 1'b0;
-            next_block_ok <= 1'b0;
+            block_full <= 1'b0;
+            block_partial <= 1'b0;
+            next_full <= 1'b0;
+            next_partial <= 1'b0;
+        end else if (block_step) begin
+            block_full <= ~drain_distance[3];
+            block_partial <= drain_distance == 4'hF;
+            next_full <= ~drain_distance[3] & (drain_distance != 4'd0);
+            next_partial <= drain_distance == 4'd0;
         end else begin
-            block_ok <= block_step ? distance_above_zero : distance_above_minus_one;
-            next_block_ok <= block_step ? distance_above_one : distance_above_zero;
+            block_full <= ~drain_distance[3] | (drain_distance == 4'hF);
+            block_partial <= drain_distance == 4'hE;
+            next_full <= ~drain_distance[3];
+            next_partial <= drain_distance == 4'hF;
         end
     end
 
-    assign first_ok = (end_beat[10:6] == info_block) ? block_ok : next_block_ok;
-    assign second_ok = (next_end_beat[10:6] == info_block) ? block_ok : next_block_ok;
+    assign first_read = drain_near_seen & ({1'b0, end_beat[5:0]} < drain_position_seen);
+    assign second_read = drain_near_seen & ({1'b0, next_end_beat[5:0]} < drain_position_seen);
+
+    assign first_ok = (end_beat[10:6] == info_block) ? (block_full | (block_partial & first_read))
+                                                     : (next_full | (next_partial & first_read));
+    assign second_ok = (next_end_beat[10:6] == info_block) ? (block_full | (block_partial & second_read))
+                                                           : (next_full | (next_partial & second_read));
 
     // An even index whose partner has not come yet is still in the pairing
     // register, the only copy of it.
@@ -296,9 +318,10 @@ module vcp_fetch (
     // Checks
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n === 1'b1) begin
             queue_no_overflow: assert ({1'b0, queue_count} + {2'd0, push_count} <= 4'd4);
             window_in_range: assert (!(window_active && (fetch_index > count)));
+            drain_within_reach: assert ((block_number - drain_number) <= 16'd3);
         end
     end
 

@@ -127,6 +127,8 @@ module vcp_front (
         .accepted          (accepted),
         .merge_busy        (merge_busy),
         .idle_limit        (ctl_idle_limit),
+        .stream_open       (front_window_open),
+        .stream_window     (front_window),
         .lookup_valid      (lookup_valid),
         .check_valid       (check_valid),
         .window_open       (remap_open),
@@ -231,10 +233,10 @@ module vcp_front (
     // No stage after the merge stalls, so every triangle is written to its
     // primitive block exactly five cycles after the merge takes it, six
     // after its transfer when the lane is current.
-    a_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    a_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !($past(taken_triangle, 5) && !record_write));
 
-    a_no_stray_record: assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_stray_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(record_write && !$past(taken_triangle, 5)));
 
 endmodule

@@ -44,6 +44,8 @@ module vcp_merge (
 
     logic [7:0]           hold_valid;
     logic [7:0][134:0]    hold_data;
+    logic [7:0]           hold_end;
+    logic [7:0]           lane_end;
 
     logic [7:0]           transfer;
     logic [7:0]           load;
@@ -100,10 +102,15 @@ module vcp_merge (
         end
     end
 
+    // A record that ends its batch is flagged as it is loaded, which keeps
+    // the kind decode out of the lane-change path.
     for (genvar lane = 0; lane < 8; lane++) begin : g_input
+        assign lane_end[lane] = lane_data[lane][1:0] != KIND_TRIANGLE;
+
         always_ff @(posedge clk) begin
             if (load[lane]) begin
                 hold_data[lane] <= lane_data[lane];
+                hold_end[lane] <= lane_end[lane];
             end
         end
     end
@@ -112,7 +119,7 @@ module vcp_merge (
     // Batch order
     // ------------------------------------------------------------------------
     assign selected = hold_data[current];
-    assign batch_end = take & (selected[1:0] != KIND_TRIANGLE);
+    assign batch_end = take & hold_end[current];
 
     always_comb begin
         logic found_first;
@@ -170,11 +177,8 @@ module vcp_merge (
     // records. Any other enabled lane may fill an empty register.
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            logic [1:0] next_kind;
-
-            next_kind = load[i] ? lane_data[i][1:0] : hold_data[i][1:0];
             held_next[i] = load[i] | (hold_valid[i] & ~take_lane[i]);
-            done_next[i] = held_next[i] & (next_kind != KIND_TRIANGLE);
+            done_next[i] = held_next[i] & (load[i] ? lane_end[i] : hold_end[i]);
         end
         current_done = done_next[current_next];
 
@@ -244,10 +248,10 @@ module vcp_merge (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    a_hold_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    a_hold_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         flush || ((load & hold_valid & ~take_lane) == 8'h00));
 
-    a_hold_enabled: assert property (@(posedge clk) disable iff (!rst_n)
+    a_hold_enabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (hold_valid & ~mask) == 8'h00);
 
 endmodule

@@ -106,7 +106,13 @@ module vcp_prim_blocks (
     logic [1:0]           macro_ce;
     logic [1:0]           macro_we;
     logic [1:0][6:0]      macro_addr;
+    logic [8:0]           used;
     logic [8:0]           used_next;
+    logic [8:0]           free_pointer_next;
+    logic                 record_room;
+    logic                 record_room_ahead;
+    logic                 desc_room;
+    logic                 desc_room_ahead;
     logic                 record_valid;
     logic [7:0]           record_address;
     logic [63:0]          record;
@@ -227,13 +233,14 @@ module vcp_prim_blocks (
         end
     end
 
-    // The buffer holds the merge back, so a block waiting for its vertex
-    // block may have to start first
+    // Once the buffer holds more than one block, the block waiting for its
+    // vertex block may start first. Waiting until the merge is held back
+    // would leave the reader idle for the start latency of every block.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pblk_urgent <= 1'b0;
         end else begin
-            pblk_urgent <= ~room;
+            pblk_urgent <= used_next > 9'd128;
         end
     end
 
@@ -337,9 +344,7 @@ module vcp_prim_blocks (
             if (pblk_valid && pblk_ready) begin
                 header_taken <= 1'b1;
             end
-            if (read_issue && read_last_of_beat) begin
-                free_pointer <= beat_pointer + 9'd4;
-            end
+            free_pointer <= free_pointer_next;
             pending <= read_issue;
             pbeat_valid <= pending & pending_beat_last;
             beat_credits <= beat_credits - 3'(read_issue & read_last_of_beat) + 3'(pbeat_credit);
@@ -401,27 +406,71 @@ module vcp_prim_blocks (
     // ------------------------------------------------------------------------
     // Every triangle still to come takes one record and may close a block,
     // which pads to a beat boundary (three records) and takes a queue entry.
-    assign used_next = write_pointer_next - free_pointer;
-    assign room = ({1'b0, used_next} + {5'd0, inflight, 2'b00} + 10'd3 <= 10'(RING))
-                & ({1'b0, desc_count_next} + {3'b000, inflight} + 6'd1 <= 6'(DESC_DEPTH));
-    assign room_ahead = ({1'b0, used_next} + {5'd0, inflight, 2'b00} + 10'd15 <= 10'(RING))
-                      & ({1'b0, desc_count_next} + {3'b000, inflight} + 6'd4 <= 6'(DESC_DEPTH));
+    // The bounds start from registered counts, so that no path runs from the
+    // issue register into the merge's credit: the issue register itself may
+    // add four records and one close, one more close may be pending, and
+    // records read out in this cycle are not counted.
+    assign free_pointer_next = (read_issue && read_last_of_beat) ? beat_pointer + 9'd4 : free_pointer;
+    assign used_next = write_pointer_next - free_pointer_next;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            used <= 9'd0;
+        end else begin
+            used <= used_next;
+        end
+    end
+
+    always_comb begin
+        case (inflight)
+            3'd1: begin
+                record_room = used <= 9'(RING - 11);
+                record_room_ahead = used <= 9'(RING - 23);
+                desc_room = desc_count <= 5'(DESC_DEPTH - 3);
+                desc_room_ahead = desc_count <= 5'(DESC_DEPTH - 6);
+            end
+            3'd2: begin
+                record_room = used <= 9'(RING - 15);
+                record_room_ahead = used <= 9'(RING - 27);
+                desc_room = desc_count <= 5'(DESC_DEPTH - 4);
+                desc_room_ahead = desc_count <= 5'(DESC_DEPTH - 7);
+            end
+            3'd3: begin
+                record_room = used <= 9'(RING - 19);
+                record_room_ahead = used <= 9'(RING - 31);
+                desc_room = desc_count <= 5'(DESC_DEPTH - 5);
+                desc_room_ahead = desc_count <= 5'(DESC_DEPTH - 8);
+            end
+            default: begin
+                record_room = used <= 9'(RING - 23);
+                record_room_ahead = used <= 9'(RING - 35);
+                desc_room = desc_count <= 5'(DESC_DEPTH - 6);
+                desc_room_ahead = desc_count <= 5'(DESC_DEPTH - 9);
+            end
+        endcase
+    end
+
+    assign room = record_room & desc_room;
+    assign room_ahead = record_room_ahead & desc_room_ahead;
     assign empty = ~block_open & ~close_pending & (desc_count == 5'd0)
                  & ~header_valid & ~reading & ~pending & ~pbeat_valid;
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    a_ring_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_ring_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (write_pointer - free_pointer) <= 9'(RING));
 
-    a_desc_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_used_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        used == (write_pointer - free_pointer));
+
+    a_desc_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(close_now && (desc_count == 5'(DESC_DEPTH)) && !header_load));
 
-    a_beat_credits: assert property (@(posedge clk) disable iff (!rst_n)
+    a_beat_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         beat_credits <= 3'(BEAT_CREDITS));
 
-    a_flush_open: assert property (@(posedge clk) disable iff (!rst_n)
+    a_flush_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(issue_flush && !block_open));
 
 endmodule

@@ -46,7 +46,6 @@ module vcp_regs (
     input  logic         ring_full,
     input  logic [15:0]  ring_head,
     input  logic         front_aborted,
-    input  logic         front_lane_reset,
     input  logic         axi_error,
 
     output logic [28:0]  ring_base,
@@ -128,9 +127,20 @@ module vcp_regs (
     logic [31:0] write_data;
     logic [31:0] write_mask;
     logic        write_commit;
+    logic        port_open;
 
-    assign lite_awready = ~write_address_held;
-    assign lite_wready = ~write_data_held;
+    // The readies stay low from the edge that takes the reset until the
+    // first edge out of it, so no transfer is taken and lost in reset.
+    always_ff @(posedge clk_cfg) begin
+        if (!cfg_rst_n) begin
+            port_open <= 1'b0;
+        end else begin
+            port_open <= 1'b1;
+        end
+    end
+
+    assign lite_awready = port_open & ~write_address_held;
+    assign lite_wready = port_open & ~write_data_held;
     assign write_commit = write_address_held & write_data_held & ~lite_bvalid;
 
     always_ff @(posedge clk_cfg) begin
@@ -220,7 +230,7 @@ module vcp_regs (
     logic [31:0] read_value;
 
     assign read_word = lite_araddr[11:2];
-    assign lite_arready = ~lite_rvalid & ~count_pending;
+    assign lite_arready = port_open & ~lite_rvalid & ~count_pending;
 
     // clk_core state is sampled straight across the 2:1 boundary
     always_comb begin
@@ -341,11 +351,31 @@ module vcp_regs (
     // ------------------------------------------------------------------------
     // Error counts
     // ------------------------------------------------------------------------
+    // Every lane whose crossings go into reset counts once. A lane still in
+    // reset when rst_core_n ends does not count, because rst_core_n clears
+    // the count.
+    logic [7:0] lane_reset_seen;
+    logic [7:0] lane_reset_rose;
+    logic [3:0] lane_reset_new;
+    logic [8:0] lane_reset_sum;
+
+    assign lane_reset_rose = lane_reset & ~lane_reset_seen;
+
+    always_comb begin
+        lane_reset_new = 4'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+            lane_reset_new = lane_reset_new + {3'd0, lane_reset_rose[lane]};
+        end
+    end
+
+    assign lane_reset_sum = {1'b0, error_lane_resets} + {5'd0, lane_reset_new};
+
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
             error_aborted <= 8'd0;
             error_axi <= 8'd0;
             error_lane_resets <= 8'd0;
+            lane_reset_seen <= 8'hFF;
         end else begin
             if (front_aborted && (error_aborted != 8'hFF)) begin
                 error_aborted <= error_aborted + 8'd1;
@@ -353,9 +383,8 @@ module vcp_regs (
             if (axi_error && (error_axi != 8'hFF)) begin
                 error_axi <= error_axi + 8'd1;
             end
-            if (front_lane_reset && (error_lane_resets != 8'hFF)) begin
-                error_lane_resets <= error_lane_resets + 8'd1;
-            end
+            error_lane_resets <= lane_reset_sum[8] ? 8'hFF : lane_reset_sum[7:0];
+            lane_reset_seen <= lane_reset;
         end
     end
 

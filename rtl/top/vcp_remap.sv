@@ -11,6 +11,8 @@ module vcp_remap (
     input  logic                  accepted,
     input  logic                  merge_busy,
     input  logic [15:0]           idle_limit,
+    input  logic                  stream_open,
+    input  logic [3:0]            stream_window,
 
     output logic                  lookup_valid,
     output logic                  check_valid,
@@ -42,6 +44,7 @@ module vcp_remap (
     // Declarations
     // ------------------------------------------------------------------------
     logic [2:0][31:0]   merge_id;
+    logic [2:0][15:0]   merge_low;
     logic [2:0][63:0]   table_word;
 
     logic               write_enable;
@@ -54,7 +57,12 @@ module vcp_remap (
     logic               lookup_triangle_valid;
     logic [132:0]       lookup_triangle;
     logic [2:0][31:0]   lookup_id;
-    logic [2:0][15:0]   lookup_low;
+    logic [2:0][2:0]    issue_prior_entry;
+    logic [2:0][2:0]    issue_prior_tag;
+    logic [2:0][2:0]    pushed_prior_entry;
+    logic [2:0][2:0]    pushed_prior_tag;
+    logic [2:0][3:0]    ahead_word_valid;
+    logic [2:0][3:0]    lookup_word_valid;
     logic [2:0]         queue_found;
     logic [2:0]         queue_hit;
     logic [2:0][8:0]    queue_index;
@@ -95,6 +103,7 @@ module vcp_remap (
     logic [511:0]       entry_valid;
     logic [15:0]        idle_count;
     logic [15:0]        idle_limit_q;
+    logic               window_live;
 
     // Check and issue
     logic [2:0][8:0]    seen_index;
@@ -115,9 +124,11 @@ module vcp_remap (
     logic               flush;
     logic               window_change;
 
-    // Issue stage
+    // Issue stage, and its writes of the cycle before
     logic [2:0]         issue_write;
     logic [2:0][8:0]    issue_index;
+    logic [2:0]         pushed_write;
+    logic [2:0][8:0]    pushed_index;
     logic [2:0]         issue_same_word;
     logic [2:0][15:0]   issue_value;
     logic [127:0]       word_written;
@@ -129,6 +140,7 @@ module vcp_remap (
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             merge_id[k] = merge_triangle[ID_BITS*k +: ID_BITS];
+            merge_low[k] = merge_id[k][15:0];
         end
     end
 
@@ -157,14 +169,37 @@ module vcp_remap (
         end
     end
 
+    // The valid bits and the IDs of the two triangles ahead in the issue
+    // register are compared a cycle ahead: the one now in the check stage
+    // will be issued during the lookup, and the one now issued will have
+    // just been pushed. The four valid bits of a table word are taken as
+    // they will stand after the edge.
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            for (int s = 0; s < 4; s++) begin
+                ahead_word_valid[k][s] = (entry_valid[{merge_id[k][8:2], 2'(s)}] & ~vector_clear)
+                                       | (write_enable & write_live & (write_word == merge_id[k][8:2])
+                                          & write_mask[16*s]);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         lookup_triangle <= merge_triangle;
+        lookup_word_valid <= ahead_word_valid;
+        for (int j = 0; j < 3; j++) begin
+            for (int k = 0; k < 3; k++) begin
+                issue_prior_entry[j][k] <= check_id[j][8:0] == merge_id[k][8:0];
+                issue_prior_tag[j][k] <= check_id[j][15:9] == merge_id[k][15:9];
+                pushed_prior_entry[j][k] <= issue_id[j][8:0] == merge_id[k][8:0];
+                pushed_prior_tag[j][k] <= issue_id[j][15:9] == merge_id[k][15:9];
+            end
+        end
     end
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             lookup_id[k] = lookup_triangle[ID_BITS*k +: ID_BITS];
-            lookup_low[k] = lookup_id[k][15:0];
         end
 
         // Vertex pairs 01, 02, 12
@@ -230,7 +265,7 @@ module vcp_remap (
         .push_value     (issue_value),
         .push_same_word (issue_same_word),
         .window_change  (window_change),
-        .look_id        (lookup_low),
+        .look_ahead_id  (merge_low),
         .look_found     (queue_found),
         .look_hit       (queue_hit),
         .look_index     (queue_index),
@@ -248,10 +283,10 @@ module vcp_remap (
     // ------------------------------------------------------------------------
     // Entry as seen two cycles after the copies were read
     // ------------------------------------------------------------------------
-    // Newest first: the issue register, the pending writes (with the words
-    // written at this and the last edge), then the copies. The copies count
-    // only if no window opened at the last edge, because the valid vector
-    // clears a cycle after the window number moves.
+    // Newest first: the issue register, the writes it pushed at the last
+    // edge, the pending writes as the queue saw them at the read, then the
+    // copies. The copies count only if no window opened at the last edge,
+    // because the valid vector clears a cycle after the window number moves.
     always_comb begin
         logic table_current;
 
@@ -260,16 +295,27 @@ module vcp_remap (
             logic        prior_found;
             logic        prior_hit;
             logic [8:0]  prior_index;
+            logic        last_found;
+            logic        last_hit;
+            logic [8:0]  last_index;
             logic [15:0] table_entry;
 
             prior_found = 1'b0;
             prior_hit = 1'b0;
             prior_index = 9'd0;
+            last_found = 1'b0;
+            last_hit = 1'b0;
+            last_index = 9'd0;
             for (int j = 0; j < 3; j++) begin
-                if (issue_write[j] && (issue_id[j][8:0] == lookup_id[k][8:0])) begin
+                if (issue_write[j] && issue_prior_entry[j][k]) begin
                     prior_found = 1'b1;
-                    prior_hit = issue_id[j][15:9] == lookup_id[k][15:9];
+                    prior_hit = issue_prior_tag[j][k];
                     prior_index = issue_index[j];
+                end
+                if (pushed_write[j] && pushed_prior_entry[j][k]) begin
+                    last_found = 1'b1;
+                    last_hit = pushed_prior_tag[j][k];
+                    last_index = pushed_index[j];
                 end
             end
             table_entry = table_word[k][16*lookup_id[k][1:0] +: 16];
@@ -277,11 +323,14 @@ module vcp_remap (
             if (prior_found) begin
                 lookup_hit[k] = prior_hit;
                 lookup_index[k] = prior_index;
+            end else if (last_found) begin
+                lookup_hit[k] = last_hit;
+                lookup_index[k] = last_index;
             end else if (queue_found[k]) begin
                 lookup_hit[k] = queue_hit[k];
                 lookup_index[k] = queue_index[k];
             end else begin
-                lookup_hit[k] = entry_valid[lookup_id[k][8:0]] & table_current
+                lookup_hit[k] = lookup_word_valid[k][lookup_id[k][1:0]] & table_current
                               & (table_entry[15:9] == lookup_id[k][15:9]);
                 lookup_index[k] = table_entry[8:0];
             end
@@ -442,8 +491,16 @@ module vcp_remap (
         end
     end
 
+    // The idle count runs only while the allocation stream has opened the
+    // remap's window toward the writer. A window whose opening still waits
+    // for CONTROL.ENABLE or a free bank is not open yet and cannot be
+    // flushed. idle_count holds the idle cycles before this one, so the
+    // window closes in the cycle that completes IDLE_LIMIT of them, ahead
+    // of a record that arrives in the next.
+    assign window_live = window_open & stream_open & (stream_window == window_number);
+
     assign flush = ~check_triangle_valid & ~lookup_triangle_valid & ~merge_busy
-                 & window_open & (idle_limit_q != 16'd0) & (idle_count >= idle_limit_q);
+                 & window_live & (idle_limit_q != 16'd0) & (idle_count >= idle_limit_q - 16'd1);
 
     // ------------------------------------------------------------------------
     // Window state
@@ -473,7 +530,7 @@ module vcp_remap (
                 next_index <= 10'd0;
             end
             window_settled <= window_number;
-            if (accepted) begin
+            if (accepted || !window_live) begin
                 idle_count <= 16'd0;
             end else if (idle_count != 16'hFFFF) begin
                 idle_count <= idle_count + 16'd1;
@@ -520,6 +577,19 @@ module vcp_remap (
         issue_window <= (check_triangle_valid && new_window) ? window_number + 4'd1 : window_number;
     end
 
+    // Writes pushed at the last edge, dropped with a window change there
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pushed_write <= 3'b000;
+        end else begin
+            pushed_write <= issue_write & {3{~window_change}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pushed_index <= issue_index;
+    end
+
     // ------------------------------------------------------------------------
     // Valid vector
     // ------------------------------------------------------------------------
@@ -547,10 +617,10 @@ module vcp_remap (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    a_index_range: assert property (@(posedge clk) disable iff (!rst_n)
+    a_index_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !window_open || (next_index <= 10'd511));
 
-    a_flush_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    a_flush_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(flush && check_triangle_valid));
 
 endmodule

@@ -183,7 +183,7 @@ module vcp_scoreboard (
     // Checks
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n === 1'b1) begin
             response_expected: assert (!(response && (burst_count == 6'd0)));
             burst_no_overflow: assert (!(burst_push && !burst_room));
             vertex_no_overflow: assert (!(vertex_start && !vertex_room));

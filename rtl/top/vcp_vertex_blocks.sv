@@ -22,7 +22,6 @@ module vcp_vertex_blocks (
     input  logic [6:0]   info_target,
     input  logic         info_last,
     input  logic [3:0]   info_window,
-    output logic [15:0]  land_pointer,
 
     output logic         done_valid,
     output logic [6:0]   done_count,
@@ -30,7 +29,7 @@ module vcp_vertex_blocks (
     output logic         done_last,
     input  logic         done_pop,
 
-    input  logic         drain_claim,
+    output logic [1:0]   land_port,
     input  logic         drain_read,
     input  logic         drain_buffer,
     input  logic [5:0]   drain_slot,
@@ -60,138 +59,100 @@ module vcp_vertex_blocks (
     end
 
     // ------------------------------------------------------------------------
-    // Slot of an offered beat
+    // West-edge input register
+    // ------------------------------------------------------------------------
+    // Only the window's low bit and the index's low seven bits place a beat
+    logic         accept;
+    logic         input_valid;
+    logic         input_window;
+    logic [6:0]   input_index;
+    logic [1:0]   input_beat;
+    logic [255:0] input_data;
+    logic         input_clk;
+
+    assign accept = attr_valid & attr_ready;
+
+    vcp_icg u_icg_input (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+        input_window <= attr_tag[9];
+        input_index <= attr_tag[6:0];
+        input_beat <= attr_beat;
+        input_data <= attr_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot of the input beat
     // ------------------------------------------------------------------------
     // The table entry of a window is written with its first request, at
-    // least the minimum return latency before any of its beats, so the slot
-    // is worked out ahead of the input register.
-    logic [6:0] index;
+    // least the minimum return latency before any of its beats.
     logic [1:0] beats_m1;
     logic [6:0] beat_position;
-    logic       offered_buffer;
-    logic [5:0] offered_slot;
+    logic       input_buffer;
+    logic [5:0] input_slot;
 
-    assign index = attr_tag[6:0];
-    assign beats_m1 = table_beats_entry[attr_tag[9]];
+    assign beats_m1 = table_beats_entry[input_window];
 
     always_comb begin
         case (beats_m1)
-            2'd0:    beat_position = index;
-            2'd1:    beat_position = {index[5:0], attr_beat[0]};
-            2'd2:    beat_position = {index[5:0], 1'b0} + index + {5'd0, attr_beat};
-            default: beat_position = {index[4:0], attr_beat};
+            2'd0:    beat_position = input_index;
+            2'd1:    beat_position = {input_index[5:0], input_beat[0]};
+            2'd2:    beat_position = {input_index[5:0], 1'b0} + input_index + {5'd0, input_beat};
+            default: beat_position = {input_index[4:0], input_beat};
         endcase
     end
 
     // Beat g = index * B + beat of a window lands in slot g mod 64 of the
     // buffer of block base + g / 64
-    assign offered_buffer = table_parity_entry[attr_tag[9]] ^ beat_position[6];
-    assign offered_slot = beat_position[5:0];
+    assign input_buffer = table_parity_entry[input_window] ^ beat_position[6];
+    assign input_slot = beat_position[5:0];
 
     // ------------------------------------------------------------------------
-    // Input register and skid entry
+    // Landing register
     // ------------------------------------------------------------------------
+    // The fetch requests a beat only into a slot that the drain has already
+    // read, so every beat lands in the cycle after its input register and
+    // attr_ready stays high out of reset. The landing beat has its buffer's
+    // port, and the drain keeps off it.
     logic         main_valid;
     logic         buffer;
     logic [5:0]   slot;
     logic [255:0] main_data;
-    logic         skid_valid;
-    logic         skid_buffer;
-    logic [5:0]   skid_slot;
-    logic [255:0] skid_data;
-    logic         accept;
     logic         land;
-    logic         main_load;
-    logic         skid_load;
     logic         main_clk;
-    logic         skid_clk;
-
-    // attr_ready is registered, from the skid entry's next state, and low
-    // in reset.
-    assign accept = attr_valid & attr_ready;
-    assign main_load = (~main_valid | land) & (skid_valid | accept);
-    assign skid_load = accept & main_valid & ~land;
-
-    logic         skid_valid_next;
-
-    always_comb begin
-        if (~main_valid | land) begin
-            skid_valid_next = 1'b0;
-        end else begin
-            skid_valid_next = skid_valid | accept;
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            input_valid <= 1'b0;
             main_valid <= 1'b0;
-            skid_valid <= 1'b0;
             attr_ready <= 1'b0;
         end else begin
-            if (~main_valid | land) begin
-                main_valid <= skid_valid | accept;
-            end
-            skid_valid <= skid_valid_next;
-            attr_ready <= ~skid_valid_next;
+            input_valid <= accept;
+            main_valid <= input_valid;
+            attr_ready <= 1'b1;
         end
     end
 
     vcp_icg u_icg_main (
         .clk         (clk),
-        .enable      (main_load),
+        .enable      (input_valid),
         .test_enable (scan_en),
         .gated_clk   (main_clk)
     );
 
-    vcp_icg u_icg_skid (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
     always_ff @(posedge main_clk) begin
-        buffer <= skid_valid ? skid_buffer : offered_buffer;
-        slot <= skid_valid ? skid_slot : offered_slot;
-        main_data <= skid_valid ? skid_data : attr_data;
+        buffer <= input_buffer;
+        slot <= input_slot;
+        main_data <= input_data;
     end
 
-    always_ff @(posedge skid_clk) begin
-        skid_buffer <= offered_buffer;
-        skid_slot <= offered_slot;
-        skid_data <= attr_data;
-    end
-
-    // ------------------------------------------------------------------------
-    // Slot occupancy
-    // ------------------------------------------------------------------------
-    // A slot holds a beat from its landing until the drain reads it. A beat
-    // for an occupied slot belongs to a later block and waits in the input
-    // register, so attr_ready falls once the skid entry fills.
-    logic [63:0] slot_full [2];
-    logic        slot_busy;
-    logic        port_busy;
-
-    assign slot_busy = slot_full[buffer][slot];
-    assign port_busy = drain_claim & (drain_buffer == buffer);
-    assign land = main_valid & ~slot_busy & ~port_busy;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            slot_full[0] <= 64'd0;
-            slot_full[1] <= 64'd0;
-        end else begin
-            for (int side = 0; side < 2; side++) begin
-                for (int position = 0; position < 64; position++) begin
-                    if (land && (buffer == side[0]) && (slot == position[5:0])) begin
-                        slot_full[side][position] <= 1'b1;
-                    end else if (drain_read && (drain_buffer == side[0]) && (drain_slot == position[5:0])) begin
-                        slot_full[side][position] <= 1'b0;
-                    end
-                end
-            end
-        end
-    end
+    assign land = main_valid;
+    assign land_port = {land & buffer, land & ~buffer};
 
     // ------------------------------------------------------------------------
     // Buffers
@@ -210,7 +171,7 @@ module vcp_vertex_blocks (
             .clk   (clk),
             .ce    (write_here | read_here),
             .we    (write_here),
-            .addr  (read_here ? drain_slot : slot),
+            .addr  (write_here ? slot : drain_slot),
             .wdata (main_data),
             .rdata (buffer_rdata[side])
         );
@@ -227,25 +188,28 @@ module vcp_vertex_blocks (
     // ------------------------------------------------------------------------
     // Landing counts
     // ------------------------------------------------------------------------
-    // Each buffer lands one block at a time, the block land_pointer or the
-    // one after it. Blocks complete in running number order.
-    logic [6:0] land_count [2];
-    logic [1:0] info_known;
-    logic [6:0] info_target_entry [2];
-    logic [1:0] info_last_entry;
-    logic [3:0] info_window_entry [2];
-    logic       complete_side;
-    logic       complete;
-    logic [2:0] done_count_entries;
+    // Each buffer lands one block at a time. Blocks complete in running
+    // number order, so complete_side alternates.
+    logic [6:0]  land_count [2];
+    logic [1:0]  info_known;
+    logic [6:0]  info_target_entry [2];
+    logic [1:0]  info_last_entry;
+    logic [3:0]  info_window_entry [2];
+    logic        complete_side;
+    logic        complete;
+    logic [2:0]  done_count_entries;
 
-    assign complete_side = land_pointer[0];
+    // A full block that is not its window's last completes only once a beat
+    // of the next block has landed, so that its descriptor knows it is not
+    // the last.
     assign complete = info_known[complete_side]
                     & (land_count[complete_side] == info_target_entry[complete_side])
+                    & (info_last_entry[complete_side] | (land_count[~complete_side] != 7'd0))
                     & (done_count_entries != 3'd4);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            land_pointer <= 16'd0;
+            complete_side <= 1'b0;
             land_count[0] <= 7'd0;
             land_count[1] <= 7'd0;
             info_known <= 2'b00;
@@ -256,7 +220,7 @@ module vcp_vertex_blocks (
             info_window_entry[1] <= 4'd0;
         end else begin
             if (complete) begin
-                land_pointer <= land_pointer + 16'd1;
+                complete_side <= ~complete_side;
             end
             for (int side = 0; side < 2; side++) begin
                 if (complete && (complete_side == side[0])) begin
@@ -305,18 +269,36 @@ module vcp_vertex_blocks (
     assign done_valid = done_count_entries != 3'd0;
     assign {done_count, done_window, done_last} = done_entry[done_read];
 
-    assign vertex_idle = ~main_valid & ~skid_valid & (info_known == 2'b00)
+    assign vertex_idle = ~input_valid & ~main_valid & (info_known == 2'b00)
                        & (land_count[0] == 7'd0) & (land_count[1] == 7'd0)
                        & (done_count_entries == 3'd0);
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // Slot occupancy, kept for the checks only. A beat lands only in a slot
+    // that the drain has read, and the drain reads only landed slots.
+    logic [63:0] slot_full [2];
+
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            slot_full[0] <= 64'd0;
+            slot_full[1] <= 64'd0;
+        end else begin
+            if (land) begin
+                slot_full[buffer][slot] <= 1'b1;
+            end
+            if (drain_read) begin
+                slot_full[drain_buffer][drain_slot] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n === 1'b1) begin
             no_land_on_full_slot: assert (!(land && slot_full[buffer][slot]));
             drain_reads_full_slot: assert (!(drain_read && !slot_full[drain_buffer][drain_slot]));
-            drain_read_claimed: assert (!(drain_read && !drain_claim));
+            drain_off_landing: assert (!(drain_read && land_port[drain_buffer]));
             info_slot_free: assert (!(info_valid && info_known[info_number]));
             landing_within_target: assert (!(info_known[0] && (land_count[0] > info_target_entry[0])));
             done_pop_has_entry: assert (!(done_pop && !done_valid));

@@ -145,7 +145,7 @@ module vcp_vid_banks (
     // Checks
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n === 1'b1) begin
             read_write_exclusive: assert (!(read_valid && bank_write[read_bank]));
             open_on_free_bank: assert (!(open && busy[vid_bank]));
             bank_of_window: assert (!(vid_valid && (vid_bank != vid_window[0])));

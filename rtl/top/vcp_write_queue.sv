@@ -12,7 +12,7 @@ module vcp_write_queue (
     input  logic [2:0]            push_same_word,
     input  logic                  window_change,
 
-    input  logic [2:0][15:0]      look_id,
+    input  logic [2:0][15:0]      look_ahead_id,
     output logic [2:0]            look_found,
     output logic [2:0]            look_hit,
     output logic [2:0][8:0]       look_index,
@@ -58,15 +58,18 @@ module vcp_write_queue (
     logic [3:0][15:0]             head_data;
     logic [4:0]                   count_next;
     logic [4:0]                   count_bound;
-    logic [5:0]                   demand;
-    logic [5:0]                   demand_ahead;
 
-    // Drained words, newest first: word 0 is written at the coming edge
-    logic [1:0]                   drain_valid;
-    logic [1:0]                   drain_live;
-    logic [1:0][6:0]              drain_word;
-    logic [1:0][3:0]              drain_mask;
-    logic [1:0][3:0][15:0]        drain_data;
+    // Lookup made a cycle ahead, registered
+    logic [2:0]                   ahead_found;
+    logic [2:0]                   ahead_hit;
+    logic [2:0][8:0]              ahead_index;
+
+    // Drained word, written into the copies at the coming edge
+    logic                         drain_valid;
+    logic                         drain_live;
+    logic [6:0]                   drain_word;
+    logic [3:0]                   drain_mask;
+    logic [3:0][15:0]             drain_data;
 
     // ------------------------------------------------------------------------
     // Push targets
@@ -173,11 +176,11 @@ module vcp_write_queue (
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            drain_valid <= 2'b00;
-            drain_live <= 2'b00;
+            drain_valid <= 1'b0;
+            drain_live <= 1'b0;
         end else begin
-            drain_valid <= {drain_valid[0], pop};
-            drain_live <= {drain_live[0], entry_live[head]} & {2{~window_change}};
+            drain_valid <= pop;
+            drain_live <= entry_live[head] & ~window_change;
         end
     end
 
@@ -195,63 +198,71 @@ module vcp_write_queue (
     end
 
     always_ff @(posedge clk) begin
-        drain_word <= {drain_word[0], entry_word[head]};
-        drain_mask <= {drain_mask[0], head_mask};
-        drain_data <= {drain_data[0], head_data};
+        drain_word <= entry_word[head];
+        drain_mask <= head_mask;
+        drain_data <= head_data;
     end
 
-    assign write_enable = drain_valid[0];
-    assign write_word = drain_word[0];
-    assign write_data = drain_data[0];
-    assign write_live = drain_live[0];
+    assign write_enable = drain_valid;
+    assign write_word = drain_word;
+    assign write_data = drain_data;
+    assign write_live = drain_live;
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            write_mask[16*s +: 16] = {16{drain_mask[0][s]}};
+            write_mask[16*s +: 16] = {16{drain_mask[s]}};
         end
     end
 
     // ------------------------------------------------------------------------
-    // In-flight lookup: queue, then the word being written, then the word
-    // written at the last edge
+    // In-flight lookup, a cycle ahead: queue, then the word being written
     // ------------------------------------------------------------------------
-    // look_id is ID[15:0]: the entry is ID[8:0] and the tag ID[15:9]. Each
-    // source compares the tag itself, so that the hit is ready with the index.
+    // look_ahead_id is ID[15:0] in the cycle in which the remap copies are
+    // read: the entry is ID[8:0] and the tag ID[15:9]. The lookup sees the
+    // queue and the drained word as they stand then, which are exactly the
+    // words that the read misses, and is registered. The writes pushed at
+    // the edge after it are left to the remap, which still holds them in
+    // its issue stage, and a window change at that edge drops the result.
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             logic [DEPTH-1:0] queue_match;
             logic [DEPTH-1:0] queue_tag;
             logic [8:0]       queue_index;
-            logic [1:0]       drain_match;
-            logic [1:0]       drain_tag;
+            logic             drain_match;
             logic [1:0]       slot;
 
-            slot = look_id[k][1:0];
+            slot = look_ahead_id[k][1:0];
             queue_index = 9'd0;
             for (int i = 0; i < DEPTH; i++) begin
                 queue_match[i] = entry_valid[i] & entry_live[i]
-                               & (entry_word[i] == look_id[k][8:2]) & entry_mask[i][slot];
-                queue_tag[i] = entry_data[i][slot][15:9] == look_id[k][15:9];
+                               & (entry_word[i] == look_ahead_id[k][8:2]) & entry_mask[i][slot];
+                queue_tag[i] = entry_data[i][slot][15:9] == look_ahead_id[k][15:9];
                 queue_index = queue_index | ({9{queue_match[i]}} & entry_data[i][slot][8:0]);
             end
-            for (int d = 0; d < 2; d++) begin
-                drain_match[d] = drain_valid[d] & drain_live[d]
-                               & (drain_word[d] == look_id[k][8:2]) & drain_mask[d][slot];
-                drain_tag[d] = drain_data[d][slot][15:9] == look_id[k][15:9];
-            end
+            drain_match = drain_valid & drain_live & (drain_word == look_ahead_id[k][8:2]) & drain_mask[slot];
 
-            look_found[k] = (|queue_match) | (|drain_match);
+            ahead_found[k] = (|queue_match) | drain_match;
             if (|queue_match) begin
-                look_hit[k] = |(queue_match & queue_tag);
-                look_index[k] = queue_index;
-            end else if (drain_match[0]) begin
-                look_hit[k] = drain_tag[0];
-                look_index[k] = drain_data[0][slot][8:0];
+                ahead_hit[k] = |(queue_match & queue_tag);
+                ahead_index[k] = queue_index;
             end else begin
-                look_hit[k] = drain_tag[1];
-                look_index[k] = drain_data[1][slot][8:0];
+                ahead_hit[k] = drain_data[slot][15:9] == look_ahead_id[k][15:9];
+                ahead_index[k] = drain_data[slot][8:0];
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            look_found <= 3'b000;
+        end else begin
+            look_found <= ahead_found & {3{~window_change}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        look_hit <= ahead_hit;
+        look_index <= ahead_index;
     end
 
     // ------------------------------------------------------------------------
@@ -260,25 +271,44 @@ module vcp_write_queue (
     // Each triangle still to push adds at most three words while the queue
     // drains one a cycle, so n such triangles leave at most
     // max(count, 1) + 2n entries. The count after this edge is bounded by
-    // the writes of the issue register, without waiting for their merge.
-    // room_ahead also reserves the three triangles that the merge's credit
-    // may bring in behind the one taken now.
+    // the writes of the issue register, without waiting for their merge,
+    // and without the word that drains now, so that only registers feed
+    // the merge's credit. room_ahead also reserves the three triangles that
+    // the merge's credit may bring in behind the one taken now.
     assign count_next = count + 5'(new_count) - 5'(pop);
-    assign count_bound = count + 5'(push_write[0]) + 5'(push_write[1]) + 5'(push_write[2]) - 5'(pop);
-    assign demand = ((count_bound == 5'd0) ? 6'd1 : {1'b0, count_bound}) + {2'b00, inflight, 1'b0};
-    assign demand_ahead = demand + 6'd6;
-    assign room = (demand <= 6'(DEPTH));
-    assign room_ahead = (demand_ahead <= 6'(DEPTH));
-    assign empty = (count == 5'd0) & ~drain_valid[0];
+    assign count_bound = count + 5'(push_write[0]) + 5'(push_write[1]) + 5'(push_write[2]);
+
+    always_comb begin
+        case (inflight)
+            3'd1: begin
+                room = count_bound <= 5'(DEPTH - 2);
+                room_ahead = count_bound <= 5'(DEPTH - 8);
+            end
+            3'd2: begin
+                room = count_bound <= 5'(DEPTH - 4);
+                room_ahead = count_bound <= 5'(DEPTH - 10);
+            end
+            3'd3: begin
+                room = count_bound <= 5'(DEPTH - 6);
+                room_ahead = count_bound <= 5'(DEPTH - 12);
+            end
+            default: begin
+                room = count_bound <= 5'(DEPTH - 8);
+                room_ahead = count_bound <= 5'(DEPTH - 14);
+            end
+        endcase
+    end
+
+    assign empty = (count == 5'd0) & ~drain_valid;
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         {1'b0, count} + 6'(new_count) <= 6'(DEPTH));
 
     for (genvar k = 0; k < 3; k++) begin : g_check
-        a_unique_word: assert property (@(posedge clk) disable iff (!rst_n)
+        a_unique_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
             (push_match[k] & (push_match[k] - 1'b1)) == '0);
     end
 

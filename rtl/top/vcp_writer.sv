@@ -116,7 +116,9 @@ module vcp_writer (
     logic [19:0]  bank_count;
     logic [31:0]  pair_id;
 
-    logic [15:0]  land_pointer;
+    logic [15:0]  drain_number;
+    logic [6:0]   drain_position;
+    logic         drain_near;
     logic         table_write;
     logic         table_window;
     logic         table_base_parity;
@@ -132,7 +134,7 @@ module vcp_writer (
     logic [3:0]   done_window;
     logic         done_last;
     logic         done_pop;
-    logic         drain_claim;
+    logic [1:0]   land_port;
     logic         drain_read;
     logic         drain_buffer;
     logic [5:0]   drain_slot;
@@ -200,71 +202,72 @@ module vcp_writer (
     );
 
     vcp_fetch u_fetch (
-        .clk            (clk_core),
-        .rst_n          (core_rst_n),
-        .bank_open      (bank_open),
-        .bank_closed    (bank_closed),
-        .bank_window    (bank_window),
-        .bank_beats_m1  (bank_beats_m1),
-        .bank_count     (bank_count),
-        .bank_write     (bank_write),
-        .pair_id        (pair_id),
-        .read_valid     (fetch_read_valid),
-        .read_bank      (fetch_read_bank),
-        .read_address   (fetch_read_address),
-        .read_data      (bank_read_data),
-        .window_done    (window_done),
-        .done_bank      (done_bank),
-        .land_pointer   (land_pointer),
-        .table_write    (table_write),
-        .table_window   (table_window),
-        .table_base_parity     (table_base_parity),
-        .table_beats_m1 (table_beats_m1),
-        .info_valid     (info_valid),
-        .info_number    (info_number),
-        .info_target    (info_target),
-        .info_last      (info_last),
-        .info_window    (info_window),
-        .vfetch_valid   (vfetch_valid),
-        .vfetch_ready   (vfetch_ready),
-        .vfetch_id      (vfetch_id),
-        .vfetch_tag     (vfetch_tag),
-        .fetch_idle     (fetch_idle)
+        .clk               (clk_core),
+        .rst_n             (core_rst_n),
+        .bank_open         (bank_open),
+        .bank_closed       (bank_closed),
+        .bank_window       (bank_window),
+        .bank_beats_m1     (bank_beats_m1),
+        .bank_count        (bank_count),
+        .bank_write        (bank_write),
+        .pair_id           (pair_id),
+        .read_valid        (fetch_read_valid),
+        .read_bank         (fetch_read_bank),
+        .read_address      (fetch_read_address),
+        .read_data         (bank_read_data),
+        .window_done       (window_done),
+        .done_bank         (done_bank),
+        .drain_number      (drain_number),
+        .drain_position    (drain_position),
+        .drain_near        (drain_near),
+        .table_write       (table_write),
+        .table_window      (table_window),
+        .table_base_parity (table_base_parity),
+        .table_beats_m1    (table_beats_m1),
+        .info_valid        (info_valid),
+        .info_number       (info_number),
+        .info_target       (info_target),
+        .info_last         (info_last),
+        .info_window       (info_window),
+        .vfetch_valid      (vfetch_valid),
+        .vfetch_ready      (vfetch_ready),
+        .vfetch_id         (vfetch_id),
+        .vfetch_tag        (vfetch_tag),
+        .fetch_idle        (fetch_idle)
     );
 
     // ------------------------------------------------------------------------
     // Vertex blocks
     // ------------------------------------------------------------------------
     vcp_vertex_blocks u_vertex_blocks (
-        .clk            (clk_core),
-        .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
-        .attr_valid     (attr_valid),
-        .attr_ready     (attr_ready),
-        .attr_tag       (attr_tag),
-        .attr_beat      (attr_beat),
-        .attr_data      (attr_data),
-        .table_write    (table_write),
-        .table_window   (table_window),
-        .table_base_parity     (table_base_parity),
-        .table_beats_m1 (table_beats_m1),
-        .info_valid     (info_valid),
-        .info_number    (info_number),
-        .info_target    (info_target),
-        .info_last      (info_last),
-        .info_window    (info_window),
-        .land_pointer   (land_pointer),
-        .done_valid     (done_valid),
-        .done_count     (done_count),
-        .done_window    (done_window),
-        .done_last      (done_last),
-        .done_pop       (done_pop),
-        .drain_claim    (drain_claim),
-        .drain_read     (drain_read),
-        .drain_buffer   (drain_buffer),
-        .drain_slot     (drain_slot),
-        .drain_data     (drain_data),
-        .vertex_idle    (vertex_idle)
+        .clk               (clk_core),
+        .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
+        .attr_valid        (attr_valid),
+        .attr_ready        (attr_ready),
+        .attr_tag          (attr_tag),
+        .attr_beat         (attr_beat),
+        .attr_data         (attr_data),
+        .table_write       (table_write),
+        .table_window      (table_window),
+        .table_base_parity (table_base_parity),
+        .table_beats_m1    (table_beats_m1),
+        .info_valid        (info_valid),
+        .info_number       (info_number),
+        .info_target       (info_target),
+        .info_last         (info_last),
+        .info_window       (info_window),
+        .done_valid        (done_valid),
+        .done_count        (done_count),
+        .done_window       (done_window),
+        .done_last         (done_last),
+        .done_pop          (done_pop),
+        .land_port         (land_port),
+        .drain_read        (drain_read),
+        .drain_buffer      (drain_buffer),
+        .drain_slot        (drain_slot),
+        .drain_data        (drain_data),
+        .vertex_idle       (vertex_idle)
     );
 
     // ------------------------------------------------------------------------
@@ -285,7 +288,10 @@ module vcp_writer (
         .done_window      (done_window),
         .done_last        (done_last),
         .done_pop         (done_pop),
-        .drain_claim      (drain_claim),
+        .land_port        (land_port),
+        .drain_number     (drain_number),
+        .drain_position   (drain_position),
+        .drain_near       (drain_near),
         .drain_read       (drain_read),
         .drain_buffer     (drain_buffer),
         .drain_slot       (drain_slot),
@@ -403,7 +409,6 @@ module vcp_writer (
         .ring_full         (ring_full),
         .ring_head         (ring_head),
         .front_aborted     (front_aborted),
-        .front_lane_reset  (front_lane_reset),
         .axi_error         (axi_error),
         .ring_base         (ring_base),
         .ring_size         (ring_size),
