@@ -73,14 +73,16 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
     }
 }
+# A hardened block stays an instance. With its Liberty view its pins are
+# timed; without one it is a black box whose pins get the tool's guesses.
+# The design file lists it among the macros, whose kit views it lacks.
+set blocks {}
+if {[info exists env(SYNTH_BLOCKS)]} { set blocks $env(SYNTH_BLOCKS) }
+set macros [lmap macro $macros { if {$macro in $blocks} continue; set macro }]
 foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
-# A hardened block stays an instance. With its Liberty view its pins are
-# timed; without one it is a black box whose pins get the tool's guesses.
-set blocks {}
-if {[info exists env(SYNTH_BLOCKS)]} { set blocks $env(SYNTH_BLOCKS) }
 set block_libs {}
 if {[info exists env(SYNTH_BLOCK_LIBS)]} { set block_libs $env(SYNTH_BLOCK_LIBS) }
 foreach view $block_libs {
