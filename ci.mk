@@ -13,9 +13,9 @@ ci:
 # ----------------------------------------------------------------------------
 # Function: bench and mutants on the RTL
 # ----------------------------------------------------------------------------
-# Mutants join a level once its bench passes; the top's does not yet.
+# Mutants join a level once its bench passes; both benches pass.
 LANE_FUNCTION ?= lock,design,bench,coverage,mutants
-TOP_FUNCTION  ?= lock,design,bench
+TOP_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 function-lane:
 	signoff run signoff/vcp_lane.toml --only $(LANE_FUNCTION) --out $(BUILD_DIR)/signoff/function_lane
