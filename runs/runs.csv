@@ -12,3 +12,4 @@ lane_route_groute,vcp_lane,global_route,8.0,0,5.7,0,,3734,2026-12-20 RTL a7beeee
 lane_route_pass1,vcp_lane,signoff,18.9,0,-8.8,0,45,3745,2026-12-20 RTL a7beeee; first route; whole sign-off; shift hold at data ports; 122 ports without buffer; V1.S.3
 lane_route_pass2,vcp_lane,signoff,15.3,0,6.4,0,32,3734,2026-12-20 RTL a7beeee; port buffers; shift delays in the flow SDC; V1 keep-outs at rail vias
 lane_route_final,vcp_lane,signoff,15.3,0,6.2,0,0,3734,2026-12-20 RTL a7beeee; M2 end caps at rail vias; whole sign-off with --record; bench does not build
+top_place2,vcp_top,detail_place,-5.1,-5.1,,0,,9494,RTL 6f8956b; routed lane views; outline 432.9 x 183.1 um; ideal clocks; SS

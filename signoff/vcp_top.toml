@@ -3,15 +3,17 @@
 # ============================================================================
 include = "signoff/vcp_top.limits.toml"
 design  = "designs/vcp_top.json"
+# Eight lanes and 60,000 cells of the top: every tool gets twice its time.
+patience = 2
 
-# The lane's routed views. Before they exist, -D lane_views=build/vcp_lane
-# points at the placed lane's abstract and slow view.
+# The lane's routed views and layout.
 [vars]
 lane_views = "build/vcp_lane/views"
 
 [files]
 synth = "build/vcp_top/synth/netlist.v"
-def   = "build/vcp_top/8_detail_place.def"
+def   = "build/vcp_top/final.def"
+gds   = "build/vcp_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -39,6 +41,7 @@ reason = "scan flip-flops are swapped in and the top chain segments are stitched
 [[macro]]
 name = "vcp_lane"
 lef  = "$lane_views/vcp_lane.lef"
+gds  = "build/vcp_lane/final.gds"
 lib  = { slow = "$lane_views/vcp_lane_ss.lib", typical = "$lane_views/vcp_lane_tt.lib", fast = "$lane_views/vcp_lane_ff.lib" }
 
 [[macro]]
@@ -79,3 +82,74 @@ name      = ["vtx*", "attr_*", "vfetch_*", "pb_*", "tdesc_*", "lite_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clocks.u_reset_core.meta", "u_clocks.u_reset_divider.meta"]
+modes  = ["func"]
+reason = "asynchronous reset port, released through two-stage synchronizers on the clk_core root; the divider's synchronizer is held only while rst_core_n and rst_cfg_n are both asserted"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_clocks.u_reset_cfg.meta", "u_clocks.u_reset_divider.meta"]
+modes  = ["func"]
+reason = "asynchronous reset port, released through a two-stage synchronizer on the clk_cfg root, and the second input of the divider's reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_sc*_n"]
+to     = ["u_lane*.rst_core_n", "u_lane*.rst_sc_n"]
+modes  = ["func"]
+reason = "raw asynchronous resets into the hardened lane, which releases each through two-stage synchronizers in its own clk_sc and clk_core domains; the lane's sign-off checks those chains"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lockup_top*.u_latch"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan path only: the lane's scan_in reaches nothing but the SI pin of its first scan flip-flop, which scan_en at 0 deselects in the functional mode; in shift mode both sides take scan_clk, and the latch holds the bit for half a period"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Supply feed points on the M7 straps, about one bump pitch (43 um) apart,
+# as flow/vcp_top/3_power.tcl writes them for this outline.
+[power]
+sources.VDD = [
+    ["M7", 3.172, 21.600], ["M7", 3.172, 64.800], ["M7", 3.172, 108.000], ["M7", 3.172, 151.200],
+    ["M7", 46.180, 21.600], ["M7", 46.180, 64.800], ["M7", 46.180, 108.000], ["M7", 46.180, 151.200],
+    ["M7", 89.188, 21.600], ["M7", 89.188, 64.800], ["M7", 89.188, 108.000], ["M7", 89.188, 151.200],
+    ["M7", 132.196, 21.600], ["M7", 132.196, 64.800], ["M7", 132.196, 108.000], ["M7", 132.196, 151.200],
+    ["M7", 175.204, 21.600], ["M7", 175.204, 64.800], ["M7", 175.204, 108.000], ["M7", 175.204, 151.200],
+    ["M7", 218.212, 21.600], ["M7", 218.212, 64.800], ["M7", 218.212, 108.000], ["M7", 218.212, 151.200],
+    ["M7", 261.220, 21.600], ["M7", 261.220, 64.800], ["M7", 261.220, 108.000], ["M7", 261.220, 151.200],
+    ["M7", 304.228, 21.600], ["M7", 304.228, 64.800], ["M7", 304.228, 108.000], ["M7", 304.228, 151.200],
+    ["M7", 347.236, 21.600], ["M7", 347.236, 64.800], ["M7", 347.236, 108.000], ["M7", 347.236, 151.200],
+    ["M7", 390.244, 21.600], ["M7", 390.244, 64.800], ["M7", 390.244, 108.000], ["M7", 390.244, 151.200]
+]
+sources.VSS = [
+    ["M7", 2.500, 21.600], ["M7", 2.500, 64.800], ["M7", 2.500, 108.000], ["M7", 2.500, 151.200],
+    ["M7", 45.508, 21.600], ["M7", 45.508, 64.800], ["M7", 45.508, 108.000], ["M7", 45.508, 151.200],
+    ["M7", 88.516, 21.600], ["M7", 88.516, 64.800], ["M7", 88.516, 108.000], ["M7", 88.516, 151.200],
+    ["M7", 131.524, 21.600], ["M7", 131.524, 64.800], ["M7", 131.524, 108.000], ["M7", 131.524, 151.200],
+    ["M7", 174.532, 21.600], ["M7", 174.532, 64.800], ["M7", 174.532, 108.000], ["M7", 174.532, 151.200],
+    ["M7", 217.540, 21.600], ["M7", 217.540, 64.800], ["M7", 217.540, 108.000], ["M7", 217.540, 151.200],
+    ["M7", 260.548, 21.600], ["M7", 260.548, 64.800], ["M7", 260.548, 108.000], ["M7", 260.548, 151.200],
+    ["M7", 303.556, 21.600], ["M7", 303.556, 64.800], ["M7", 303.556, 108.000], ["M7", 303.556, 151.200],
+    ["M7", 346.564, 21.600], ["M7", 346.564, 64.800], ["M7", 346.564, 108.000], ["M7", 346.564, 151.200],
+    ["M7", 389.572, 21.600], ["M7", 389.572, 64.800], ["M7", 389.572, 108.000], ["M7", 389.572, 151.200],
+    ["M7", 432.580, 21.600], ["M7", 432.580, 64.800], ["M7", 432.580, 108.000], ["M7", 432.580, 151.200]
+]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["u_lockup_top*.u_latch"]
+reason = "scan lockup latches, one at the end of each top chain segment, where the chain leaves the top's clk_core tree for a lane"

@@ -320,7 +320,7 @@ proc scan_enable_tree {block port fanout buffer} {
                 foreach item $group { incr x [lindex $item 0]; incr y [lindex $item 1] }
                 set count [llength $group]
                 set name ${port}_tree_${level}_$index
-                set gate [odb::dbInst_create $block $master $name]
+                set gate [odb::dbInst_create $block $master ${name}_buffer]
                 set leaf [odb::dbNet_create $block $name]
                 $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
                 $gate setPlacementStatus PLACED

@@ -3,6 +3,8 @@
 # ============================================================================
 
 import argparse
+import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -12,6 +14,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEF")
 parser.add_argument("--cells", nargs="+", required=True, help="GDS files with the cells' layouts")
+parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of hardened blocks, one top cell each")
+parser.add_argument("--empty", nargs="*", default=[], help="macros that the kit ships without a layout")
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -21,11 +25,11 @@ args = parser.parse_args()
 # ----------------------------------------------------------------------------
 # The LEF files are named in full here: the technology file gives them
 # relative to the DEF's folder, and a DEF read from elsewhere would lose
-# its vias with only a warning.
+# its vias with only a warning. A relative path would count from there too.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
@@ -55,6 +59,38 @@ for path in args.cells:
         cell = layout.cell(name)
         cell.clear()
         cell.copy_tree(library.cell(name))
+        filled.add(name)
+
+# ----------------------------------------------------------------------------
+# Hardened blocks and empty macros
+# ----------------------------------------------------------------------------
+# The block's GDS is read into the layout as it is, so that its cell stays
+# exactly as drawn in its library. Its kit cells and vias take the names,
+# and so the drawings, that the top already holds.
+for path in args.blocks:
+    library = db.Layout()
+    library.read(path)
+    name = library.top_cell().name
+    if name not in placed:
+        sys.exit(f"stream_gds: the DEF places no {name} from {path}")
+    abstract = layout.cell(name).cell_index()
+    layout.rename_cell(abstract, f"{name}_abstract")
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(path, block_options)
+    block = layout.cell(name).cell_index()
+    copies = [inst for inst in layout.cell(args.top).each_inst() if inst.cell_index == abstract]
+    for inst in copies:
+        inst.cell_index = block
+    layout.delete_cell(abstract)
+    filled.add(name)
+    print(f"stream_gds: {len(copies)} copies of {name} from {path}")
+
+# The macros without a layout stay as empty cells, so that the checks see
+# them as black boxes at their places.
+for name in sorted(placed - filled):
+    if any(fnmatch.fnmatch(name, pattern) for pattern in args.empty):
+        layout.cell(name).clear()
         filled.add(name)
 
 missing = sorted(placed - filled)

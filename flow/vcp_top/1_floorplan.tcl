@@ -39,9 +39,11 @@ set lane_rows [expr {int([snap_up $lane_height $row_height] / $row_height + 0.5)
 #   edge strip   8 rows for the link port buffers between die edge and lane
 #   lane row     the lane's height, rounded up to whole rows
 #   band         the vertex block (46.8 um, the tallest macro, upright) and
-#                10 rows on each side for the lane-side input registers
+#                band_edge_rows on each side for the lane-side input
+#                registers and the buses that pass the macros
 #   lane row, edge strip
-# With the 55.62 um lane this gives 2 x (2.16 + 55.62) + 52.38 = 167.94 um.
+# With the routed 60.48 um lane and 22 edge rows this gives
+# 2 x (2.16 + 60.48) + 58.86 = 184.14 um.
 set strip_height [expr {$strip_rows * $row_height}]
 set lane_span    [expr {$lane_rows * $row_height}]
 set band_height  [snap_up [expr {$block_height + 2 * $band_edge_rows * $row_height}] $row_height]
@@ -51,9 +53,9 @@ set die_height   [expr {2 * ($strip_height + $lane_span) + $band_height}]
 #   end column   about 11 um of port logic at each end
 #   lanes        four, with three channels between them
 # The lane pitch is the largest on the grid whose channel stays within
-# 10 um, which brings the die nearest the 2.5:1 outline. With the 88.344 um
-# lane this gives a 9.72 um channel and 2 x 11.232 + 3 x 98.064 + 88.56 =
-# 405.216 um, and 2.41:1.
+# 10 um, which brings the die nearest the 2.5:1 outline. With the 95.148 um
+# lane this gives a 9.828 um channel and 2 x 11.232 + 3 x 104.976 + 95.472 =
+# 432.864 um, and 2.35:1.
 set end_width [snap_up $end_width $x_grid]
 set channel   [expr {min($max_channel, ($target_aspect * $die_height - 2 * $end_width - 4 * $lane_width) / 3.0)}]
 set lane_pitch [snap_down [expr {$lane_width + $channel}] $x_grid]
@@ -264,6 +266,53 @@ claim_logic
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
+# The lane abstract blocks M1 and M2 up to its edge, so a row that ends on a
+# lane edge would put its rail inside the lane's obstruction. Those rows
+# give up the part along the lane and a halo at either end of it.
+set lane_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vcp_lane"} { lappend lane_boxes [$inst getBBox] }
+}
+set cut_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach lane $lane_boxes {
+        if {[$box yMax] != [$lane yMin] && [$box yMin] != [$lane yMax]} continue
+        set kept {}
+        foreach span $spans {
+            lassign $span x0 x1
+            set lane_x0 [expr {[$lane xMin] - [um $halo]}]
+            set lane_x1 [expr {[$lane xMax] + [um $halo]}]
+            if {$x1 <= $lane_x0 || $x0 >= $lane_x1} {
+                lappend kept $span
+                continue
+            }
+            if {$x0 < $lane_x0} { lappend kept [list $x0 $lane_x0] }
+            if {$x1 > $lane_x1} { lappend kept [list $lane_x1 $x1] }
+        }
+        set spans $kept
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach span $spans {
+        lassign $span x0 x1
+        set x0 [expr {(($x0 + $site_width - 1) / $site_width) * $site_width}]
+        set count [expr {($x1 - $x0) / $site_width}]
+        if {$count < 1} continue
+        odb::dbRow_create $block ${name}_$piece $site $x0 $y $orient HORIZONTAL $count $site_width
+        incr piece
+    }
+    incr cut_rows
+}
+puts "rows      $cut_rows rows cut along the lane edges"
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo -halo_width_y 0
 

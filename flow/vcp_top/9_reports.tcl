@@ -54,10 +54,19 @@ set figures [dict merge $figures $counts]
 # ----------------------------------------------------------------------------
 # A global route of the placed cells, kept out of the database, counts the
 # gcell edges that ask for more tracks than they have.
-global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
-set channel [open $report_dir/congestion.rpt]
-set overflow [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+# The router writes its report only where edges overflow, and without
+# -allow_congestion it stops there, so a route that ends is free of them.
+file delete $report_dir/congestion.rpt
+if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt} message]} {
+    if {![file exists $report_dir/congestion.rpt]} {
+        error "reports: global route failed without a congestion report: $message"
+    }
+    set channel [open $report_dir/congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+} else {
+    set overflow 0
+}
 dict set figures route_overflow_edges $overflow
 
 write_summary $report_dir/summary.txt $figures

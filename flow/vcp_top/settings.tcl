@@ -7,13 +7,19 @@
 # ----------------------------------------------------------------------------
 set memories {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
 
-# Reads the SRAM and lane views that the kit's readers leave out.
-proc read_top_liberty {} {
+# Reads the SRAM and lane views that the kit's readers leave out. The SRAMs
+# have one typical view, which every corner takes, and the lane has a view
+# for each corner.
+proc read_top_liberty {{corners SS}} {
     global platform memories
-    foreach memory $memories {
-        read_liberty $platform/lib/NLDM/$memory.lib
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+        foreach memory $memories {
+            read_liberty {*}$options $platform/lib/NLDM/$memory.lib
+        }
+        set view [expr {$corner eq "SS" ? "LANE_LIB" : "LANE_LIB_$corner"}]
+        read_liberty {*}$options [need_env $view]
     }
-    read_liberty [need_env LANE_LIB]
 }
 
 proc read_top_lefs {} {
@@ -22,6 +28,19 @@ proc read_top_lefs {} {
         read_lef $platform/lef/$memory.lef
     }
     read_lef [need_env LANE_LEF]
+}
+
+# Area of the lanes and SRAMs, which the cell counts take in.
+proc macro_area_um2 {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    return $area
 }
 
 # The layout is timed in the functional mode with the scan controls left
@@ -33,14 +52,17 @@ proc free_scan_controls {} {
 
 # As open_stage, with the top's views read after the kit's: the SRAM views
 # are in ns and pF, and the first library read sets the units.
-proc open_top_stage {name} {
+proc open_top_stage {name {corners SS}} {
     global stage_dir flow_sdc
-    read_kit_liberty
-    read_top_liberty
+    read_kit_liberty $corners
+    read_top_liberty $corners
     read_db $stage_dir/$name.odb
     read_sdc $flow_sdc
     free_scan_controls
     set_kit_parasitics
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -52,7 +74,11 @@ set row_height      0.27
 # and M5 tracks, so that the lanes' M5 pins land on the top's tracks.
 set x_grid          0.432
 set strip_rows      8
-set band_edge_rows  10
+# The rows above and below the macros carry every bus that passes them
+# below M5, so the band takes 22 of them a side. With 10 and 14 the global
+# route of the routed lane's outline ended 19,000 and 3,400 tracks short
+# there.
+set band_edge_rows  22
 set end_width       11.0
 set max_channel     10.0
 set target_aspect   2.5
@@ -63,7 +89,9 @@ set fetch_column    14.688
 set merge_column    40.0
 set remap_column    40.0
 set issue_column    44.0
-set write_column    40.0
+# The write column is widened to 70 um, which moves the first vertex block
+# off lane 2's tri_data pins.
+set write_column    70.0
 set control_column  25.0
 
 # Taps
@@ -280,7 +308,8 @@ set max_routing_layer M7
 # Pins
 # ----------------------------------------------------------------------------
 set link_pin_layer  M5
-set edge_pin_layers {M4 M6}
+# The M6 straps run to the die edge, so edge pins stay on M4.
+set edge_pin_layers {M4}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -288,7 +317,9 @@ set edge_pin_layers {M4 M6}
 set rail_width      0.018
 set rail_pitch      0.54
 set m5_strap        {0.12  0.072 4.32   1.5}
-set m6_strap        {0.288 0.096 8.64   2.0}
+# The M6 pairs keep clear of the lane edges (2.16 and 0.54 um past a
+# multiple of the pitch), where the router reaches the lanes' M5 pins on M6.
+set m6_strap        {0.288 0.096 8.64   4.0}
 set m7_strap        {0.544 0.128 10.752 2.5}
 set memory_m5_strap {0.12  0.072 2.16   0.5}
 # Supply feed points on the M7 straps, about one bump pitch apart
@@ -310,3 +341,52 @@ set scan_keep_cells    {*divider_q*}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The clk_core mux, the clk_cfg divider and the clk_cfg mux are placed
+# together at the middle of the band, so that both trees start at one point
+# and reach either end of the band over the same distance.
+set clock_root_cells {
+    u_clocks.u_mux_core.u_gate u_clocks.u_mux_core.u_invert
+    u_clocks.divider_q* u_clocks.u_mux_cfg.u_gate u_clocks.u_mux_cfg.u_invert
+}
+set clock_root_x        205.0
+set clock_min_layer     M4
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12_ASAP7_75t_R
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew_ps   50
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the
+# register tree this many levels above the nearest leaf buffer.
+set memory_clock_levels 3
+set memory_clock_buffer BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Repair behind the clock tree
+# ----------------------------------------------------------------------------
+set timing_corners       {SS TT FF}
+set hold_margin_ps       10
+set route_hold_margin_ps 3
+set hold_buffer_max_pct  10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The lane abstract blocks M1 to M5 over its whole outline, so the top
+# crosses the lanes on M6 and M7 alone. The band needs every track, so no
+# layer is derated.
+set route_adjustment     0.0
+set rail_via_cap_um      0.005
+set rail_via_keepout_um  0.024
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

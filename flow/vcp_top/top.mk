@@ -2,17 +2,18 @@
 # top.mk  Top level synthesis, layout stages and checks
 # ============================================================================
 
-.PHONY: synth-top place-top report-top image-top early-top early-top-placed
+.PHONY: synth-top place-top report-top image-top gds-top early-top early-top-placed
 
 TOP          := $(BUILD_DIR)/vcp_top
 TOP_SDC      := constraints/vcp_top_func.sdc constraints/vcp_top_common.sdc
 TOP_RTL      ?=
 TOP_RTL_FILES := $(or $(TOP_RTL),$(shell python3 scripts/design_files.py vcp_top))
 
-# The lane's abstract and slow-corner timing view, as the lane flow writes
-# them.
-LANE_LEF     ?= $(BUILD_DIR)/vcp_lane/vcp_lane.lef
-LANE_LIB     ?= $(BUILD_DIR)/vcp_lane/vcp_lane_ss.lib
+# The routed lane's abstract and timing views, one a corner.
+LANE_LEF     ?= $(LANE_VIEWS)/vcp_lane.lef
+LANE_LIB     ?= $(LANE_VIEWS)/vcp_lane_ss.lib
+LANE_LIB_TT  ?= $(LANE_VIEWS)/vcp_lane_tt.lib
+LANE_LIB_FF  ?= $(LANE_VIEWS)/vcp_lane_ff.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -35,9 +36,10 @@ synth-top: $(TOP)/synth/netlist.v
 # ----------------------------------------------------------------------------
 TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_repair 8_detail_place
 TOP_FLOW   := flow/common/setup.tcl flow/common/scan.tcl flow/vcp_top/settings.tcl $(TOP_SDC) \
-              $(LANE_LEF) $(LANE_LIB)
+              $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF)
 TOP_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(TOP) FLOW_SDC=constraints/vcp_top_func.sdc \
-              NETLIST=$(TOP)/synth/netlist.v LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+              NETLIST=$(TOP)/synth/netlist.v LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
+              LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF)
 
 # The top runs beside the lane's flow, so it takes fewer threads.
 TOP_THREADS ?= 4
@@ -77,6 +79,40 @@ runs/vcp_top_placed.png: $(TOP)/8_detail_place.def flow/vcp_top/image.tcl
 	convert $(TOP)/placed_full.png -resize 1400x $@
 
 image-top: runs/vcp_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and final layout
+# ----------------------------------------------------------------------------
+TOP_ROUTE_STAGES := 10_cts 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_fill 16_final
+
+$(eval $(call top_stage,10_cts,$(TOP)/8_detail_place.odb flow/common/reports.tcl))
+$(foreach index,2 3 4 5 6 7,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
+    $(TOP)/$(word $(shell expr $(index) - 1),$(TOP_ROUTE_STAGES)).odb flow/common/reports.tcl flow/common/route.tcl)))
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/16_final.odb ;
+
+# The lane comes in as its own GDS. The kit ships the SRAMs as LEF views
+# alone, so they stay empty cells, which the checks take as black boxes.
+TOP_MEMORY_LEFS := $(foreach memory,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,\
+                   $(PLATFORM_DIR)/lef/$(memory).lef)
+LANE_GDS ?= $(BUILD_DIR)/vcp_lane/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def flow/common/stream_gds.py $(LANE_GDS)
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --top vcp_top --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LANE_LEFS) $(TOP_MEMORY_LEFS) $(LANE_LEF) \
+	    --cells $(LANE_CELLS) --blocks $(LANE_GDS) --empty 'fake*' \
+	    > $(TOP)/logs/stream_gds.log 2>&1 || { tail -20 $(TOP)/logs/stream_gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/stream_gds.log
+
+# Picture of the routed top, drawn at twice its width and scaled down.
+runs/vcp_top_layout.png: $(TOP)/final.def flow/vcp_top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(LANE_LEF) IMAGE_DEF=$< \
+	    IMAGE_FILE=$(TOP)/layout_full.png IMAGE_WIDTH=2800 \
+	    $(OPENROAD) -no_init -exit flow/vcp_top/image.tcl > $(TOP)/logs/layout_image.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/layout_image.log; exit 1; }
+	convert $(TOP)/layout_full.png -resize 1400x $@
+
+gds-top: $(TOP)/final.gds runs/vcp_top_layout.png
 
 # ----------------------------------------------------------------------------
 # Checks
