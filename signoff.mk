@@ -17,4 +17,4 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/vcp_top.toml
 
-checks-top: scan-top reset-top targets-top
+checks-top: scan-top reset-top targets-top flat-top flat-top-refuses

@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 .PHONY: scan-lane scan-top scan-lane-refuses reset-lane reset-top reset-lane-refuses \
-        targets-lane targets-top targets-lane-refuses checks-lane
+        targets-lane targets-top targets-lane-refuses checks-lane flat-top flat-top-refuses
 
 CHECKS     ?= $(BUILD_DIR)/checks
 export PYTHONDONTWRITEBYTECODE := 1
@@ -146,3 +146,65 @@ targets-lane-refuses:
 	@grep -E '^slvt_pct .*MISS' $(CHECKS)/targets_bad/lane_slvt.log \
 	    || { echo "targets-lane-refuses: failed, but not on the SLVT share"; tail -5 $(CHECKS)/targets_bad/lane_slvt.log; exit 1; }
 	@echo "targets-lane-refuses: the all-SLVT lane refused"
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top
+# ----------------------------------------------------------------------------
+# The routed top and the routed lane, read flat with every lane copy under
+# its instance. An empty FLAT_TOP_SPEF estimates the top's wires from the
+# placed layout, and the check then fails.
+FLAT_DIR          ?= $(BUILD_DIR)/flat
+FLAT_TOP_NETLIST  ?= $(BUILD_DIR)/vcp_top/final.v
+FLAT_TOP_SPEF     ?= $(BUILD_DIR)/vcp_top/final.spef
+FLAT_TOP_LAYOUT   ?= $(BUILD_DIR)/vcp_top/8_detail_place.odb
+FLAT_LANE_NETLIST ?= $(BUILD_DIR)/vcp_lane/final.v
+FLAT_LANE_SPEF    ?= $(BUILD_DIR)/vcp_lane/final.spef
+FLAT_SDC_func     := constraints/vcp_top_func.sdc constraints/vcp_top_flat.sdc
+FLAT_SDC_shift    := constraints/vcp_top_shift.sdc
+FLAT_RUNS         := ss_func ss_shift ff_func ff_shift
+FLAT_BAD_SDC      := tests/cases/flat_timing_bad/vcp_top_func.sdc constraints/vcp_top_flat.sdc
+
+flat-top flat-top-refuses: CHECK_TIMEOUT = 600
+
+# $(call flat_estimate,DIR): sets top_spef and estimate for the sessions.
+flat_estimate = top_spef="$(FLAT_TOP_SPEF)"; estimate=0; \
+	if [ -z "$$top_spef" ]; then \
+	    echo "FLAT_TOP_SPEF is empty: the top's wires are estimated from $(FLAT_TOP_LAYOUT), which cannot pass"; \
+	    top_spef=$(1)/top_estimate.spef; estimate=1; \
+	    $(call check_pnr,scripts/flat_estimate.tcl,$(1)/estimate.log,PLATFORM_DIR=$(PLATFORM_DIR) \
+	        FLAT_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) FLAT_ESTIMATE_SPEF=$$top_spef) || tail -3 $(1)/estimate.log; \
+	fi
+
+# $(call flat_session,DIR,SDC,LANES): the corner and mode that the shell's
+# $run names (such as ss_func); the exit status is kept for the verdict.
+flat_session = $(call check_pnr,scripts/flat_timing.tcl,$(1)/$$run.log,PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef FLAT_TOP_ESTIMATE=$$estimate \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_LANES="$(3)" \
+	    FLAT_SDC="$(2)" FLAT_CORNER=$${run%_*} FLAT_MODE=$${run#*_} FLAT_REPORT=$(1)/$$run.txt); \
+	echo $$? > $(1)/$$run.rc
+
+flat-top:
+	@rm -rf $(FLAT_DIR)/runs && mkdir -p $(FLAT_DIR)/runs
+	@$(call flat_estimate,$(FLAT_DIR)/runs); \
+	for run in $(FLAT_RUNS); do \
+	    sdc="$(FLAT_SDC_func)"; [ $${run#*_} = shift ] && sdc="$(FLAT_SDC_shift)"; \
+	    $(call flat_session,$(FLAT_DIR)/runs,$$sdc,); \
+	done; \
+	python3 scripts/flat_timing.py --dir $(FLAT_DIR)/runs $(FLAT_RUNS) | tee $(FLAT_DIR)/runs/summary.txt
+
+# At SS in the functional mode, clk_core at 400 ps must fail on setup, and
+# the lane parasitics left out of u_lane5 must fail on its annotation.
+flat-top-refuses:
+	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/period $(FLAT_DIR)/bad/lane5
+	@$(call flat_estimate,$(FLAT_DIR)/bad); run=ss_func; \
+	$(call flat_session,$(FLAT_DIR)/bad/period,$(FLAT_BAD_SDC),); \
+	$(call flat_session,$(FLAT_DIR)/bad/lane5,$(FLAT_SDC_func),0 1 2 3 4 6 7); \
+	if python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/period ss_func > $(FLAT_DIR)/bad/period.txt; then \
+	    echo "flat-top-refuses: clk_core at 400 ps passed"; exit 1; fi; \
+	grep -E '^ +setup -' $(FLAT_DIR)/bad/period.txt \
+	    || { echo "flat-top-refuses: clk_core at 400 ps failed, but not on setup"; tail -3 $(FLAT_DIR)/bad/period.txt; exit 1; }; \
+	if python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/lane5 ss_func > $(FLAT_DIR)/bad/lane5.txt; then \
+	    echo "flat-top-refuses: u_lane5 without parasitics passed"; exit 1; fi; \
+	grep -E 'not read for u_lane5|u_lane5 has [1-9]' $(FLAT_DIR)/bad/lane5.txt \
+	    || { echo "flat-top-refuses: u_lane5 without parasitics failed, but not on them"; tail -3 $(FLAT_DIR)/bad/lane5.txt; exit 1; }; \
+	echo "flat-top-refuses: clk_core at 400 ps and u_lane5 without parasitics refused"

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py  Verdict of the flat timing runs
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SKEW_LIMIT_PS = 100.0
+INSERTION_LIMIT_PS = 600.0
+OWNERS = ["top"] + [f"u_lane{lane}" for lane in range(8)]
+
+NUMBER = r"(-?[0-9]+\.[0-9])"
+NAME = r"(\S+)"
+GRAMMAR = {
+    "head": rf"^flat vcp_top (ss|ff) (func|shift)$",
+    "input": rf"^input (top_netlist|lane_netlist|lane_spef|sdc) {NAME}$",
+    "top_spef": rf"^input top_spef {NAME} (extracted|estimate)$",
+    "cells": r"^cells total ([0-9]+) lanes ([0-9]+)$",
+    "spef": r"^spef (top|u_lane[0-7]) read$",
+    "annotation": r"^annotation (top|u_lane[0-7]) unannotated ([0-9]+) partial ([0-9]+) open ([0-9]+)$",
+    "wns": rf"^(setup|hold) wns (?:{NUMBER}|(none))$",
+    "violations": r"^(setup|hold) violations ([0-9]+)$",
+    "path": rf"^(setup|hold) path ([1-5]) {NUMBER} {NAME} {NAME}$",
+    "registers": r"^clock clk_core registers ([0-9]+) excluded ([0-9]+)$",
+    "no_sinks": r"^clock clk_core (top|u_lane[0-7]) sinks 0$",
+    "sinks": rf"^clock clk_core (top|u_lane[0-7]|all) sinks ([0-9]+) min {NUMBER} max {NUMBER}$",
+    "spread": rf"^clock clk_core spread {NUMBER} derated {NUMBER}$",
+    "insertion": rf"^clock clk_core insertion {NUMBER} derated {NUMBER}$",
+    "done": r"^flat done$",
+}
+
+
+def read_run(folder, run):
+    """Parses one run's report; returns its figures and the reasons it fails."""
+    corner, mode = run.split("_")
+    reasons = []
+    figures = {"corner": corner, "mode": mode, "lanes_read": set(), "annotation": {},
+               "setup": {}, "hold": {}, "sinks": {}}
+
+    log = folder / f"{run}.log"
+    log_text = log.read_text(errors="replace") if log.exists() else ""
+    refusal = re.search(r"^flat: FAIL, (.*)$", log_text, re.M)
+    if refusal:
+        reasons.append(refusal.group(1))
+    errors = [line for line in log_text.splitlines() if line.startswith("[ERROR")]
+    if errors:
+        reasons.append(f"tool error: {errors[0]}")
+    misfits = re.findall(r"^\[WARNING STA-[0-9]+\] \S+\.spef: .*$", log_text, re.M)
+    if misfits:
+        reasons.append(f"{len(misfits)} SPEF warnings, first: {misfits[0]}")
+
+    status = folder / f"{run}.rc"
+    if not status.exists():
+        reasons.append("no exit status")
+    else:
+        code = status.read_text().strip()
+        if code == "124":
+            reasons.append("time-out")
+        elif code != "0":
+            reasons.append(f"exit {code}")
+
+    report = folder / f"{run}.txt"
+    if not report.exists():
+        reasons.append(f"no report {report}")
+        return figures, reasons
+
+    lines = report.read_text().splitlines()
+    for line in lines:
+        kind, match = None, None
+        for name, pattern in GRAMMAR.items():
+            match = re.match(pattern, line)
+            if match:
+                kind = name
+                break
+        if not kind:
+            reasons.append(f"unparsed line: {line}")
+            continue
+        if kind == "head":
+            figures["head"] = (match.group(1), match.group(2))
+        elif kind == "top_spef":
+            figures["top_parasitics"] = match.group(2)
+        elif kind == "cells":
+            figures["lane_cells"] = int(match.group(2))
+        elif kind == "spef" and match.group(1) != "top":
+            figures["lanes_read"].add(match.group(1))
+        elif kind == "spef":
+            figures["top_read"] = True
+        elif kind == "annotation":
+            figures["annotation"][match.group(1)] = (int(match.group(2)), int(match.group(3)))
+        elif kind == "wns":
+            figures[match.group(1)]["wns"] = None if match.group(3) else float(match.group(2))
+        elif kind == "violations":
+            figures[match.group(1)]["violations"] = int(match.group(2))
+        elif kind == "no_sinks":
+            figures["sinks"][match.group(1)] = 0
+        elif kind == "sinks":
+            figures["sinks"][match.group(1)] = int(match.group(2))
+        elif kind == "spread":
+            figures["spread"] = (float(match.group(1)), float(match.group(2)))
+        elif kind == "insertion":
+            figures["insertion"] = (float(match.group(1)), float(match.group(2)))
+        elif kind == "done":
+            figures["done"] = True
+
+    if figures.get("head") != (corner, mode):
+        reasons.append(f"report is not of {corner} {mode}")
+    if not figures.get("done"):
+        reasons.append("report ends early")
+        return figures, reasons
+
+    # Parasitics
+    parasitics = figures.get("top_parasitics")
+    if parasitics is None or not figures.get("top_read"):
+        reasons.append("top parasitics not read")
+    elif parasitics == "estimate":
+        reasons.append("top wires estimated from placement, not extracted")
+    missing = [owner for owner in OWNERS[1:] if owner not in figures["lanes_read"]]
+    if missing:
+        reasons.append(f"lane parasitics not read for {' '.join(missing)}")
+    if not figures.get("lane_cells"):
+        reasons.append("no lane cells")
+    for owner in OWNERS:
+        if owner not in figures["annotation"]:
+            reasons.append(f"no annotation count for {owner}")
+            continue
+        unannotated, partial = figures["annotation"][owner]
+        if unannotated or partial:
+            reasons.append(f"{owner} has {unannotated} unannotated and {partial} partly annotated drivers")
+
+    # Slack
+    for side in ("setup", "hold"):
+        result = figures[side]
+        if "wns" not in result or "violations" not in result:
+            reasons.append(f"no {side} section")
+        elif result["wns"] is None:
+            reasons.append(f"no {side} paths")
+        elif result["wns"] < 0 or result["violations"]:
+            reasons.append(f"{side} {result['wns']:+.1f} ps at {result['violations']} endpoints")
+
+    # clk_core across levels
+    if mode == "func":
+        for owner in OWNERS:
+            if not figures["sinks"].get(owner):
+                reasons.append(f"no clk_core sinks in {owner}")
+        if "spread" not in figures or "insertion" not in figures:
+            reasons.append("no clk_core section")
+        else:
+            if figures["spread"][0] > SKEW_LIMIT_PS:
+                reasons.append(f"clk_core skew {figures['spread'][0]:.1f} ps over {SKEW_LIMIT_PS:.0f}")
+            if figures["insertion"][0] > INSERTION_LIMIT_PS:
+                reasons.append(f"clk_core insertion {figures['insertion'][0]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
+    return figures, reasons
+
+
+def slack_columns(result):
+    if result.get("wns") is None or "violations" not in result:
+        return f"{'-':>9} {'-':>8}"
+    return f"{result['wns']:9.1f} {result['violations']:8d}"
+
+
+def clock_column(figures, key):
+    return f"{figures[key][0]:9.1f}" if key in figures else f"{'-':>9}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Verdict of the flat timing runs")
+    parser.add_argument("--dir", required=True, type=Path)
+    parser.add_argument("runs", nargs="+", help="CORNER_MODE, such as ss_func")
+    arguments = parser.parse_args()
+
+    print(f"{'corner':6} {'mode':5} {'setup_ps':>9} {'failing':>8} {'hold_ps':>9} {'failing':>8} "
+          f"{'skew_ps':>9} {'insert_ps':>9}  verdict")
+    failures = []
+    for run in arguments.runs:
+        figures, reasons = read_run(arguments.dir, run)
+        print(f"{figures['corner']:6} {figures['mode']:5} {slack_columns(figures['setup'])} "
+              f"{slack_columns(figures['hold'])} {clock_column(figures, 'spread')} "
+              f"{clock_column(figures, 'insertion')}  {'FAIL' if reasons else 'PASS'}")
+        for reason in reasons:
+            print(f"    {reason}")
+        failures += [f"{run}: {reason}" for reason in reasons]
+
+    if failures:
+        shown = ", ".join(failures[:4]) + (f", and {len(failures) - 4} more" if len(failures) > 4 else "")
+        print(f"flat timing: FAIL ({shown})")
+        return 1
+    print("flat timing: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

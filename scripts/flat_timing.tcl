@@ -1,0 +1,286 @@
+# ============================================================================
+# flat_timing.tcl  Top and lanes timed flat, one corner and mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+proc fail {reason} {
+    puts "flat: FAIL, $reason"
+    exit 1
+}
+
+foreach name {PLATFORM_DIR FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF
+              FLAT_SDC FLAT_CORNER FLAT_MODE FLAT_REPORT} {
+    if {![info exists env($name)] || $env($name) eq ""} { fail "$name is not set" }
+}
+set corner [string tolower $env(FLAT_CORNER)]
+set mode   $env(FLAT_MODE)
+if {$corner ni {ss ff} || $mode ni {func shift}} { fail "no corner $corner or mode $mode" }
+foreach path [list $env(FLAT_TOP_NETLIST) $env(FLAT_TOP_SPEF) $env(FLAT_LANE_NETLIST) $env(FLAT_LANE_SPEF) {*}$env(FLAT_SDC)] {
+    if {![file exists $path]} { fail "no file $path" }
+}
+
+# FLAT_LANES names the copies whose parasitics are read, all eight unless
+# a test leaves one out.
+set lanes {0 1 2 3 4 5 6 7}
+if {[info exists env(FLAT_LANES)] && $env(FLAT_LANES) ne ""} { set lanes $env(FLAT_LANES) }
+set top_parasitics extracted
+if {[info exists env(FLAT_TOP_ESTIMATE)] && $env(FLAT_TOP_ESTIMATE) eq "1"} {
+    set top_parasitics estimate
+}
+
+set report [open $env(FLAT_REPORT) w]
+proc record {args} {
+    global report
+    set line [join $args " "]
+    puts $report $line
+    puts $line
+}
+record flat vcp_top $corner $mode
+record input top_netlist  $env(FLAT_TOP_NETLIST)
+record input top_spef     $env(FLAT_TOP_SPEF) $top_parasitics
+record input lane_netlist $env(FLAT_LANE_NETLIST)
+record input lane_spef    $env(FLAT_LANE_SPEF)
+record input sdc          [join $env(FLAT_SDC) ,]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set platform $env(PLATFORM_DIR)
+set memories {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory $memories {
+    read_lef $platform/lef/$memory.lef
+}
+
+# The kit's cells go first, because the first library read sets the units
+# and the SRAM views are in ns and pF. The SRAMs have a typical view only.
+set library [string toupper $corner]
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${library}_nldm_220123.lib
+    foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${library}_nldm_${release}.lib.gz
+    }
+}
+foreach memory $memories {
+    read_liberty $lib_dir/$memory.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+# The hierarchy is kept, so that each lane's own parasitics can be read
+# under its instance and the nets that cross a lane's edge join up there.
+read_verilog $env(FLAT_LANE_NETLIST)
+read_verilog $env(FLAT_TOP_NETLIST)
+link_design -hier vcp_top
+
+record cells total [llength [get_cells -quiet *]] lanes [llength [get_cells -quiet u_lane*/*]]
+
+if {[catch { read_spef $env(FLAT_TOP_SPEF) } message]} { fail "top parasitics: $message" }
+record spef top read
+foreach lane $lanes {
+    if {[catch { read_spef -path u_lane$lane $env(FLAT_LANE_SPEF) } message]} {
+        fail "parasitics of u_lane$lane: $message"
+    }
+    record spef u_lane$lane read
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Port budgets follow the mean clock arrival of the built trees, which the
+# constraints take from the parasitics read above.
+set ::clock_tree_built 1
+foreach sdc $env(FLAT_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+# A driver without a load (an unused output, or a port whose lane input is
+# unused) has no wire in any SPEF and is left out of the count.
+proc load_count {name} {
+    set object [get_pins -quiet $name]
+    if {![llength $object]} { set object [get_ports -quiet $name] }
+    if {![llength $object]} { return -1 }
+    if {![llength [get_nets -quiet -of_objects $object]]} { return 0 }
+    if {[catch { with_output_to_variable text { report_net $name } }]} { return -1 }
+    if {![regexp {Number of loads: *([0-9]+)} $text -> loads]} { return -1 }
+    return $loads
+}
+
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set kind ""
+set missing [dict create]
+foreach line [split $text \n] {
+    if {[regexp {^Found ([0-9]+) unannotated drivers} $line]} {
+        set kind unannotated
+    } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line]} {
+        set kind partial
+    } elseif {[regexp {^\s+(\S+)\s*$} $line -> pin] && $kind ne ""} {
+        dict lappend missing $kind $pin
+    } elseif {[string trim $line] ne ""} {
+        fail "annotation report line not understood: $line"
+    }
+}
+
+set counts [dict create]
+foreach owner [concat top [lmap lane {0 1 2 3 4 5 6 7} { string cat u_lane $lane }]] {
+    dict set counts $owner [dict create unannotated 0 partial 0 open 0]
+}
+foreach kind {unannotated partial} {
+    if {![dict exists $missing $kind]} continue
+    foreach pin [dict get $missing $kind] {
+        set owner top
+        regexp {^(u_lane[0-7])/} $pin -> owner
+        set loads [load_count $pin]
+        if {$loads == 0} {
+            dict with counts $owner { incr open }
+            continue
+        }
+        dict with counts $owner { incr $kind }
+        puts "flat: $kind driver $pin ($loads loads)"
+    }
+}
+dict for {owner count} $counts {
+    record annotation $owner unannotated [dict get $count unannotated] partial [dict get $count partial] \
+        open [dict get $count open]
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+set paths_file [file rootname $env(FLAT_REPORT)]_paths.txt
+close [open $paths_file w]
+
+foreach {side delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    set ranked [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]]
+    if {![llength $ranked]} {
+        record $side wns none
+        continue
+    }
+    record $side wns [format %.1f [lindex $ranked 0 0]]
+    record $side violations [sta::endpoint_violation_count $delay]
+    set rank 0
+    foreach item [lrange $ranked 0 4] {
+        lassign $item slack end
+        set start [get_full_name [get_property $end startpoint]]
+        set finish [get_full_name [get_property $end endpoint]]
+        record $side path [incr rank] [format %.1f $slack] $start $finish
+        report_checks -path_delay $delay -from [get_property $end startpoint] \
+            -to [get_property $end endpoint] -digits 1 >> $paths_file
+    }
+}
+
+# ----------------------------------------------------------------------------
+# clk_core across levels
+# ----------------------------------------------------------------------------
+# The sinks are the rising-edge flops of clk_core in the top and the lanes.
+# Macros are no sinks of the tree, and neither is the clk_cfg divider at the
+# root, which is found as a register within three cells ahead of a
+# generated clock.
+# Figures are taken without derates, as the specification counts them, and
+# the derated spread is listed beside them.
+proc clock_sources {} {
+    set found {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} { lappend found {*}[get_property $clock sources] }
+    }
+    return $found
+}
+
+proc is_sink {pin roots} {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} { return 0 }
+    if {[dict exists $roots [get_full_name $cell]]} { return 0 }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $output]} { return 0 }
+    }
+    return 1
+}
+
+proc arrivals {pins} {
+    set found {}
+    foreach pin $pins {
+        set owner top
+        regexp {^(u_lane[0-7])/} [get_full_name $pin] -> owner
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} { return -code error "no clock arrival at [get_full_name $pin]" }
+        dict lappend found $owner [list $early $late]
+    }
+    return $found
+}
+
+proc extremes {pairs} {
+    set earliest [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
+    set latest [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]]
+    list $earliest $latest
+}
+
+if {$mode eq "func"} {
+    set clock [get_clocks -quiet clk_core]
+    if {![llength $clock]} { fail "no clock clk_core in the functional mode" }
+    set roots [dict create]
+    set sources [clock_sources]
+    if {[llength $sources]} {
+        foreach cell [get_fanin -to $sources -flat -only_cells -levels 3] {
+            dict set roots [get_full_name $cell] 1
+        }
+    }
+    set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    set sinks {}
+    set excluded {}
+    foreach pin $registers {
+        if {[is_sink $pin $roots]} {
+            lappend sinks $pin
+        } else {
+            lappend excluded [get_full_name $pin]
+        }
+    }
+    record clock clk_core registers [llength $registers] excluded [llength $excluded]
+    foreach name $excluded {
+        puts "flat: not a sink of clk_core: $name"
+    }
+    if {[catch { set derated [arrivals $sinks] } message]} { fail $message }
+
+    foreach side {early late} {
+        set_timing_derate -$side 1.0 -cell_delay
+        set_timing_derate -$side 1.0 -net_delay
+    }
+    if {[catch { set nominal [arrivals $sinks] } message]} { fail $message }
+
+    set all_nominal {}
+    set all_derated {}
+    foreach owner [concat top [lmap lane {0 1 2 3 4 5 6 7} { string cat u_lane $lane }]] {
+        if {![dict exists $nominal $owner]} {
+            record clock clk_core $owner sinks 0
+            continue
+        }
+        lassign [extremes [dict get $nominal $owner]] earliest latest
+        record clock clk_core $owner sinks [llength [dict get $nominal $owner]] \
+            min [format %.1f $earliest] max [format %.1f $latest]
+        lappend all_nominal {*}[dict get $nominal $owner]
+        lappend all_derated {*}[dict get $derated $owner]
+    }
+    lassign [extremes $all_nominal] earliest latest
+    lassign [extremes $all_derated] derated_earliest derated_latest
+    record clock clk_core all sinks [llength $all_nominal] min [format %.1f $earliest] max [format %.1f $latest]
+    record clock clk_core spread [format %.1f [expr {$latest - $earliest}]] \
+        derated [format %.1f [expr {$derated_latest - $derated_earliest}]]
+    record clock clk_core insertion [format %.1f $latest] derated [format %.1f $derated_latest]
+}
+
+record flat done
+close $report
+exit 0
