@@ -18,3 +18,7 @@ signoff-top:
 	signoff run signoff/vcp_top.toml
 
 checks-top: scan-top reset-top targets-top flat-top flat-top-refuses
+
+# The targets are judged on the final layouts.
+checks-lane: TARGET_LANE_LAYOUT = $(BUILD_DIR)/vcp_lane/17_final.odb
+checks-top: TARGET_TOP_LAYOUT = $(BUILD_DIR)/vcp_top/16_final.odb

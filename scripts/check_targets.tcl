@@ -249,10 +249,31 @@ proc limit_of {table name} {
     return ""
 }
 
+# At a level with hardened blocks, a block's clock pin is no register: its
+# registers lie behind its own tree, which flat timing measures across both
+# levels. The clk_cfg divider is clocked from the root and is no sink of the
+# tree either. Both are left out here.
+proc own_sinks {pins} {
+    global block
+    set own {}
+    foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+        if {[string match *divider_q* [get_full_name [get_property $pin instance]]]} continue
+        lappend own $pin
+    }
+    return $own
+}
+
 set trees 1
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set pins [clock_pins $clock]
+    set all_pins [clock_pins $clock]
+    set pins [own_sinks $all_pins]
+    if {![llength $pins] && [llength $all_pins]} {
+        puts [format "%-28s %14s %16s   registers only behind hardened blocks, see flat timing" "insertion_$name" - -]
+        continue
+    }
     if {![llength $pins]} {
         unmeasured "insertion_$name" "no registers"
         continue

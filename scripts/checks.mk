@@ -13,6 +13,9 @@ KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
               $(PLATFORM_DIR)/verilog/stdcell/empty.v
 LANES      := 0 1 2 3 4 5 6 7
 
+# The SRAMs' own models, which the top's netlist instantiates
+SRAM_MODELS := $(sort $(wildcard rtl/models/*.sv))
+
 # The checks read what the layout flow left in the build folder and build
 # nothing themselves, so a missing netlist or layout fails the check.
 SCAN_LANE_NETLIST  ?= $(BUILD_DIR)/vcp_lane/8_detail_place.v
@@ -34,7 +37,7 @@ TOP_SHIFT  := scan_mode=1 scan_en=1 rst_core_n=1 rst_cfg_n=1 $(foreach lane,$(LA
 # shift; the simulator's exit 124 is the time-out.
 scan_shift = rm -rf $(1) && mkdir -p $(1) \
 	&& python3 scripts/scan_chains.py --top $(2) --out $(1) $(addprefix --set ,$(3)) $(4) | tee $(1)/chains.txt \
-	&& printf '%s\n' $(abspath $(KIT_MODELS)) +incdir+$(abspath $(1)) $(abspath scripts/scan_shift_tb.sv) \
+	&& printf '%s\n' $(abspath $(KIT_MODELS) $(SRAM_MODELS)) +incdir+$(abspath $(1)) $(abspath scripts/scan_shift_tb.sv) \
 	    | cat $(1)/netlists.f - > $(1)/files.f \
 	&& { $(call check_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || { echo "simulator exit $$?"; false; }; } \
 	&& grep '^scan shift: PASS' $(1)/sim.log
@@ -110,9 +113,9 @@ reset-lane-refuses:
 # The SRAMs have one typical view, read at both corners, so the top's clock
 # figures at its macros are estimates.
 TOP_MEMORIES := fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
-TOP_LIBS_ss  := $(BUILD_DIR)/vcp_lane/vcp_lane_ss.lib \
+TOP_LIBS_ss  := $(BUILD_DIR)/vcp_lane/views/vcp_lane_ss.lib \
                 $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
-TOP_LIBS_ff  := $(BUILD_DIR)/vcp_lane/vcp_lane_ff.lib \
+TOP_LIBS_ff  := $(BUILD_DIR)/vcp_lane/views/vcp_lane_ff.lib \
                 $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
 # $(call targets_run,LEVEL,LAYOUT,SDC,LIBS_SS,LIBS_FF): both corners, failing

@@ -18,9 +18,19 @@ write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $stage_dir
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+# Extraction refuses a route with shorts. The DEF, netlist and GDS of such
+# a route still go to sign-off, and the reports then rest on placement
+# estimates, which the summary says.
+file delete $stage_dir/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "final: extraction refused the route ($message); no final.spef"
+    set parasitics placement_estimate
+    estimate_parasitics -placement
+} else {
+    set parasitics extracted
+    write_spef $stage_dir/final.spef
+    read_spef $stage_dir/final.spef
+}
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -48,6 +58,7 @@ set core [$block getCoreArea]
 set free_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu) - $macro_area}]
 
 set figures [corner_slacks $corners]
+dict set figures parasitics $parasitics
 dict set figures hold_buffers $hold_buffers
 dict set figures hold_area_um2 $hold_area
 dict set figures hold_area_pct [expr {100.0 * $hold_area / $cell_area}]

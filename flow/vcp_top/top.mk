@@ -86,10 +86,21 @@ image-top: runs/vcp_top_placed.png
 TOP_ROUTE_STAGES := 10_cts 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_fill 16_final
 
 $(eval $(call top_stage,10_cts,$(TOP)/8_detail_place.odb flow/common/reports.tcl))
-$(foreach index,2 3 4 5 6 7,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
+$(foreach index,2 3 4 5,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
     $(TOP)/$(word $(shell expr $(index) - 1),$(TOP_ROUTE_STAGES)).odb flow/common/reports.tcl flow/common/route.tcl)))
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/16_final.odb ;
+# A detailed route that ends with violations is kept as
+# 14_detail_route_failed and stops the flow. TOP_ROUTE_SOURCE =
+# 14_detail_route_failed takes such a route on to fill, final views and GDS,
+# so that sign-off can judge a first pass whole. Its routing checks fail.
+TOP_ROUTE_SOURCE ?= 14_detail_route
+$(eval $(call top_stage,15_fill,$(TOP)/$(TOP_ROUTE_SOURCE).odb))
+$(eval $(call top_stage,16_final,$(TOP)/15_fill.odb flow/common/reports.tcl))
+$(TOP)/15_fill.odb: TOP_ENV += ROUTE_SOURCE=$(TOP_ROUTE_SOURCE)
+$(TOP)/14_detail_route_failed.odb:
+	@echo "$@: run the detailed route stage first"; exit 1
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/16_final.odb ;
 
 # The lane comes in as its own GDS. The kit ships the SRAMs as LEF views
 # alone, so they stay empty cells, which the checks take as black boxes.
