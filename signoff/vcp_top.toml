@@ -30,10 +30,10 @@ sdc  = ["constraints/vcp_top_shift.sdc"]
 # Scan inserted by the layout flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_lockup_top0.u_latch/D" = 0, "u_lockup_top1.u_latch/D" = 0, "u_lockup_top2.u_latch/D" = 0, "u_lockup_top3.u_latch/D" = 0, "u_lockup_top4.u_latch/D" = 0, "u_lockup_top5.u_latch/D" = 0, "u_lockup_top6.u_latch/D" = 0, "u_lockup_top7.u_latch/D" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and the top chain segments are stitched after placement"
+reason = "scan flip-flops are swapped in and the top chain segments are stitched after placement, which also moves the data input of each lockup latch from scan_in to the end of its top segment; that input serves only the chain, so it is held in the functional comparison, and the scan shift simulation tests the chains"
 
 # ----------------------------------------------------------------------------
 # Hardened lane and SRAMs
@@ -153,3 +153,13 @@ sources.VSS = [
 what   = "latch"
 names  = ["u_lockup_top*.u_latch"]
 reason = "scan lockup latches, one at the end of each top chain segment, where the chain leaves the top's clk_core tree for a lane"
+
+[[allow]]
+what   = "constant_output"
+names  = ["pb_awaddr[0]", "pb_awaddr[1]", "pb_awaddr[2]", "pb_awaddr[3]", "pb_awaddr[4]", "pb_awlen[4]", "pb_awlen[5]", "pb_awlen[6]", "pb_awlen[7]"]
+reason = "every burst starts on a 32-byte beat, so pb_awaddr[4:0] is 0, and bursts are at most 16 beats long, so pb_awlen[7:4] is 0 (interface datasheet, sections 5 and 6.6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["attr_tag[7]", "attr_tag[8]", "attr_tag[10]", "attr_tag[11]", "attr_tag[12]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
+reason = "a returned beat's slot and buffer follow from the dense index bits 6:0 and the window's lowest bit, so the other tag bits come back unread; the AXI4-Lite registers are 32-bit words, so the byte address bits 1:0 are not decoded"
