@@ -175,9 +175,19 @@ module vcp_lane_config (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    // A claim never meets a waiting one, and every apply has its claim
+    // A claim never meets a waiting one, and every apply has its claim. The
+    // check starts at the first reset, since before it the flip-flops hold
+    // their power-up state.
+    logic checked = 1'b0;
+
     always_ff @(posedge clk_sc) begin
-        if (sc_active) begin
+        if (!sc_active) begin
+            checked <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_sc) begin
+        if (checked && sc_active) begin
             assert (!(claim && claimed));
             assert (!apply || claimed);
         end

@@ -96,9 +96,19 @@ module vcp_lane_link (
         skid_data <= incoming;
     end
 
-    // The skid entry is free whenever vtx_ready is high
+    // The skid entry is free whenever vtx_ready is high. The check starts at
+    // the first reset, since before it the flip-flops hold their power-up
+    // state.
+    logic checked = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checked <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (checked && rst_n) begin
             assert (!(accept && skid_valid));
         end
     end

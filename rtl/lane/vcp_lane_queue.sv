@@ -156,19 +156,36 @@ module vcp_lane_queue #(
     // Checks
     // ------------------------------------------------------------------------
     // No write into a full queue, each pointer step changes one bit, and the
-    // read side never sees more than DEPTH records
+    // read side never sees more than DEPTH records. Each side is checked from
+    // its first clear on, since before it the pointers hold the power-up
+    // state of their flip-flops.
+    logic sc_checked = 1'b0;
+    logic core_checked = 1'b0;
+
     always_ff @(posedge clk_sc) begin
-        if (sc_clear_n && write) begin
+        if (!sc_clear_n) begin
+            sc_checked <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!core_clear_n) begin
+            core_checked <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_sc) begin
+        if (sc_checked && sc_clear_n && write) begin
             assert (sc_active && !full);
             assert ($countones(to_gray(write_binary + 1'b1) ^ write_gray) == 1);
         end
     end
 
     always_ff @(posedge clk_core) begin
-        if (core_clear_n && load) begin
+        if (core_checked && core_clear_n && load) begin
             assert ($countones(to_gray(read_binary + 1'b1) ^ read_gray) == 1);
         end
-        if (core_active) begin
+        if (core_checked && sc_checked && core_active) begin
             assert (POINTER_BITS'(to_binary(write_gray_sync) - read_binary) <= POINTER_BITS'(DEPTH));
         end
     end
