@@ -256,5 +256,10 @@ The runs above leave these points open.
   triangle, faster than the 3 cycles that the vertex-ID banks allow, so the
   figure reads faster than the steady rate and the run's limit of 3.6 is
   loose.
-* No check rejects a macro orientation other than R0 or MY (finding R9),
-  and the top has no detailed route yet.
+* No check rejects a macro orientation other than R0 or MY (finding R9).
+  The top's first detailed route keeps every macro R0 or MY, but it is not
+  clean (Run record: top to GDS and sign-off, pass 2).
+* The top's gate-level runs from an all-ones start show AXI4-Lite bvalid
+  and rvalid at 1 four clk_cfg edges into rst_cfg_n, which finding C5's
+  reset stages do not explain alone; the RTL runs, which start from X,
+  pass. The cause is not yet found (same run record, section 4).

@@ -171,31 +171,32 @@ are stated in the interface datasheet, section 6.9.
 10 Status
 =========
 
-The lane is signed off on its own, and the top has been placed but not
-routed. The table below gives the state of each level as the run records
-show it.
+The lane is signed off on its own. The top has reached GDS in a first pass
+whose detailed route is not clean, and its whole sign-off fails. The table
+below gives the state of each level as the run records show it.
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS in a whole run on the layout     not run
-                       of commit c6faa5d, 27 checks passed (lane
+sign-off               SIGNOFF PASS in a whole run on the layout     SIGNOFF FAIL in a whole run on the first
+                       of commit c2f8e09, 27 checks passed (lane     routed pass (top pass 2 record)
                        sign-off record)
-layout                 routed, GDS and views written                 placed through detailed placement on the
-                                                                     lane abstract, setup WNS -74 ps at SS
-                                                                     with ideal clocks, no clock tree, not
-                                                                     routed (top placement run record)
+layout                 routed, GDS and views written                 routed with 1,439 router violations left,
+                                                                     GDS written; setup WNS -267 ps at SS in
+                                                                     sign-off
 testbench              12 runs pass on the RTL, the synthesized      11 runs pass on the RTL, both rate
                        and the final netlist                         figures 1.000 against a limit of 1.0
-flat timing            not run                                       not run
-scan shift simulation  passes in run r7 on the final netlist,        not run
-                       4,770 flip-flops in the chain
-reset simulation       four-state check passes on the RTL and the    four-state check and the reset runs pass
-                       synthesized netlist, reset runs pass on the   on the RTL
+flat timing            not run                                       the check (make flat-top) refuses the
+                                                                     first pass, which has no extracted
+                                                                     parasitics
+scan shift simulation  passes in run r7 on the final netlist,        passes through all eight chains of 6,085
+                       4,770 flip-flops in the chain                 or 6,086 flip-flops, lanes included
+reset simulation       four-state check passes on the RTL and the    four-state check passes on the RTL, 20
+                       synthesized netlist, reset runs pass on the   outputs known after reset
                        final netlist from random and all-ones
                        starts
-targets                met except two misses of the target script    outline and channels met at placement,
-                       (scan_clk skew with derates, utilization      clock, hold and IR drop not yet measured
-                       with fill), as the specification's section
+targets                met except two misses of the target script    misses outline aspect, clk_core and
+                       (scan_clk skew with derates, utilization      clk_cfg insertion, skew and hold-buffer
+                       with fill), as the specification's section    area (top pass 2 record)
                        14 states
 =====================  ============================================  ============================================

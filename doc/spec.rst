@@ -744,8 +744,9 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records and its
-sign-off record, and the top figures from the top placement run record. A
-target that no run has measured says so.
+sign-off record, and the top figures from the top placement record and the
+record of the top's second pass to GDS, whose detailed route is not clean.
+A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
 Target                                 Limit                                 Measured
@@ -756,22 +757,27 @@ lane pins                              shader link on the outer long edge,   not
                                        all others on the inner long edge
 lane routing layers                    M1 to M5                              M1 to M5, lane sign-off passes
 lane placement                         two rows of four, south row mirrored  as required in the top placement run
-top outline                            about 2.5:1                           405.216 x 167.940 um, 2.41:1, placed
-top band                               macros and top logic in the center    as required, band close to full
-                                       band
-top channels                           at most 10 um                         9.72 um
-top routing layers                     M1 to M7                              not yet routed in a run record
-SLVT cells                             at most 35% of cells, each level      lane 0.8%, top not yet
+top outline                            about 2.5:1                           432.864 x 183.060 um, 2.36:1, a miss
+top band                               macros and top logic in the center    as required, band short of horizontal
+                                       band                                  tracks once routed
+top channels                           at most 10 um                         9.828 um
+top routing layers                     M1 to M7                              M2 to M7, 1,439 router violations left
+SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 12.1%
 hold buffers, lane                     under 8% of cell area                 4.6%
-hold buffers, top                      under 10% of cell area                not yet
+hold buffers, top                      under 10% of cell area                11.3%, a miss (9,070 of 13,400 buffers at
+                                                                             a lane or SRAM pin)
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 239 ps (clk_core) and 309 ps
-                                                                             (clk_sc) at SS, from the top pin not yet
-insertion delay, clk_cfg               at most 420 ps from the top pin       not yet
-skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS, across levels not yet
+                                                                             (clk_sc) at SS; clk_core from the top pin
+                                                                             627 ps at SS with derates, a miss
+insertion delay, clk_cfg               at most 420 ps from the top pin       767 ps at SS with derates, a miss
+skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS; the top's own
+                                                                             registers 120 ps at SS with derates, a
+                                                                             miss; across the levels not yet measured
+                                                                             on extracted wires
 skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 57 ps at SS
                                                                              (89.4 ps with the 5% derates counted)
-static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off, top not yet
-                                       2%), each SRAM at 3 mW
+static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 10.8%
+                                       2%), each SRAM at 3 mW                in the edge strips, a miss
 =====================================  ====================================  ==============================================
 
 The lane's clock, SLVT and hold-buffer figures are those of the final

@@ -13,3 +13,8 @@ lane_route_pass1,vcp_lane,signoff,18.9,0,-8.8,0,45,3745,2026-12-20 RTL a7beeee; 
 lane_route_pass2,vcp_lane,signoff,15.3,0,6.4,0,32,3734,2026-12-20 RTL a7beeee; port buffers; shift delays in the flow SDC; V1 keep-outs at rail vias
 lane_route_final,vcp_lane,signoff,15.3,0,6.2,0,0,3734,2026-12-20 RTL a7beeee; M2 end caps at rail vias; whole sign-off with --record; bench does not build
 top_place2,vcp_top,detail_place,-5.1,-5.1,,0,,9494,RTL 6f8956b; routed lane views; outline 432.9 x 183.1 um; ideal clocks; SS
+top_pass2_groute,vcp_top,global_route,-443.3,-80910,1.6,0,,10460,RTL 6f8956b; flow figures at SS and FF after hold repair; 193848 tracks of first overflow removed by detours
+top_pass2,vcp_top,signoff,-266.8,,-870.6,0,1439,10876,RTL 6f8956b; failed detailed route taken on to GDS; whole sign-off FAIL; drc count is the router's
+top_exp_band36,vcp_top,global_route,-327.3,-64517,1.7,0,,,36 band edge rows in place of 22; not taken
+top_exp_memory_straps,vcp_top,detail_route,,,,0,1620,,SRAM M5 straps at 8.64 um in place of 2.16 um; not taken
+top_exp_merge_columns,vcp_top,global_route,-406.0,-139916,,0,,10695,merge selects by lane column one cycle earlier; first overflow 138589 tracks; RTL not taken

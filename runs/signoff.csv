@@ -13,3 +13,14 @@ vcp_lane,setup_slack_ns,0.01917
 vcp_lane,synth_cells,18650
 vcp_lane,timed_endpoints,19520
 vcp_lane,wire_length_um,95518.2
+vcp_top,bench_core_cycles_per_attribute_beat,1
+vcp_top,bench_core_cycles_per_triangle,1
+vcp_top,cell_area_um2,10876.2
+vcp_top,core_area_um2,79240.1
+vcp_top,die_area_um2,79240.1
+vcp_top,hold_slack_ns,-0.870613
+vcp_top,period_ns,0.9375
+vcp_top,power_mw,93.3157
+vcp_top,setup_slack_ns,-0.266801
+vcp_top,synth_cells,42599
+vcp_top,wire_length_um,1.37818e+06

@@ -10,34 +10,39 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after detailed placement](runs/vcp_top_placed.png)
+![Top level after routing, first pass](runs/vcp_top_layout.png)
 
-**Status: not signed off.** The lane has reached GDS and passes every layout,
-timing and deck check of the sign-off; its function checks are open. The top
-is placed and not yet routed. Every open item is listed in
-[signoff/pending](signoff/pending).
+**Status: not signed off.** The lane gives SIGNOFF PASS in a whole run. The
+top has reached GDS in a first pass whose detailed route is not clean, and
+its whole sign-off fails; the top's misses and their causes are in
+[runs/vcp_top_pass2.rst](runs/vcp_top_pass2.rst), and every open item is
+listed in [signoff/pending](signoff/pending). The RTL is not frozen: the
+top's routed timing calls for changes to the merge and the shader-link
+ports first.
 
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/) and the commit it comes
 from. SRAM figures rest on the kit's typical-only views and are estimates.
+Top figures from the routed first pass rest on a detailed route with
+violations.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| clk_core setup at SS | 0 ps slack | +15.3 ps after routing (vcp_lane_pass1, f2a8212) | -74 ps placed, ideal clocks (vcp_top_place1, 0be6134) |
-| clk_sc setup at SS | 0 ps slack | included above | +151 ps placed (vcp_top_place1) |
-| Hold at SS, TT, FF | 0 ps slack | +6.2 ps worst, FF shift (vcp_lane_pass1) | not run |
+| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09) | FAIL, whole run (vcp_top_pass2, cad16c8) |
+| clk_core setup at SS | 0 ps slack | +19.2 ps (signoff_vcp_lane) | -5.1 ps placed, ideal clocks (vcp_top_place2, cad16c8); -266.8 ps in sign-off (vcp_top_pass2) |
+| Hold at SS, TT, FF | 0 ps slack | +5.6 ps (signoff_vcp_lane) | met in the functional mode, -871 ps in the shift mode at SS (vcp_top_pass2) |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.59:1; 64.6% placed, 69.3% routed (vcp_lane_pass1) | |
-| Top aspect, channels | about 2.5:1, at most 10 um | | 420.3 x 172.8 um (2.43:1), 9.72 um (vcp_top_place1) |
-| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | not measured |
-| Hold buffers | 8% lane, 10% top of cell area | 4.6% (vcp_lane_pass1) | not run |
-| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | not run |
-| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39, scan_clk 57 ps (89 ps with derates, open) | not run |
-| Static IR drop | 1% lane, 2% top | not yet run | not run |
-| Cells | about 24,000 a lane, 16,000 top logic | 19,117 synthesized (lane_sizing) | 44,307 synthesized (vcp_top_place1) |
+| Top aspect, channels | about 2.5:1, at most 10 um | | 432.9 x 183.1 um (2.36:1), 9.83 um (vcp_top_place2) |
+| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | 12.1% routed (vcp_top_pass2) |
+| Hold buffers | 8% lane, 10% top of cell area | 4.6% (vcp_lane_pass1) | 11.3% routed (vcp_top_pass2) |
+| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | clk_core 627 ps, clk_cfg 767 ps at SS with derates (vcp_top_pass2) |
+| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39, scan_clk 57 ps (89 ps with derates, open) | clk_core 120 ps among the top's registers at SS with derates; across the levels not measured on extracted wires (vcp_top_pass2) |
+| Static IR drop | 1% lane, 2% top | within 1% (signoff_vcp_lane) | 10.8% in the edge strips (vcp_top_pass2) |
+| Cells | about 24,000 a lane, 16,000 top logic | 18,650 synthesized (signoff_vcp_lane) | 42,599 synthesized (vcp_top_place2) |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
-| Top rates | 1 core cycle a triangle and an attribute beat | | 1.29 and 1.80 (top bench workload, failing) |
-| DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean (vcp_lane_pass1) | not run |
+| Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 and 1.000 (top bench workload, 6f8956b) |
+| DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean (signoff_vcp_lane) | 1,439 router violations; LVS 233 shorts, 2 opens (vcp_top_pass2) |
 
 ## Use
 
@@ -50,9 +55,10 @@ with their versions and the step each runs, OpenROAD, KLayout and Verilator.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through signoff, the lane flow through placement with its floorplan and scan check, the equivalence proof, and early sign-off of both levels |
 | `make place-lane`, `make gds-lane`, `make views-lane` | the lane through placement, to GDS, and its LEF and Liberty views |
-| `make place-top` | the top through detailed placement |
+| `make place-top`, `make gds-top` | the top through detailed placement, and to GDS (`TOP_ROUTE_SOURCE=14_detail_route_failed` takes a failed detailed route on, for a first sign-off) |
 | `make model`, `make model-faults` | the two protocol models, and their broken variants, which must fail |
-| `make checks-lane` | scan shift through every chain, four-state reset, and the layout targets that signoff does not measure |
+| `make checks-lane`, `make checks-top` | scan shift through every chain, four-state reset, the layout targets that signoff does not measure, and at the top the flat timing of both levels with its refusal test |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off and the own checks |
 
 The build folder `build/` is made afresh from the committed files.
 
