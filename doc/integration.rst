@@ -171,14 +171,14 @@ are stated in the interface datasheet, section 6.9.
 10 Status
 =========
 
-The lane is signed off on its own. The top has reached GDS in a first pass
+The lane is signed off on its own. The top has reached GDS in a second pass
 whose detailed route is not clean, and its whole sign-off fails. The table
 below gives the state of each level as the run records show it.
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS in a whole run on the layout     SIGNOFF FAIL in a whole run on the first
+sign-off               SIGNOFF PASS in a whole run on the layout     SIGNOFF FAIL in a whole run on the second
                        of commit c2f8e09, 27 checks passed (lane     routed pass (top pass 2 record)
                        sign-off record)
 layout                 routed, GDS and views written                 routed with 1,439 router violations left,

@@ -10,11 +10,11 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after routing, first pass](runs/vcp_top_layout.png)
+![Top level after routing, pass 2](runs/vcp_top_layout.png)
 
 **Status: not signed off.** The lane gives SIGNOFF PASS in a whole run. The
-top has reached GDS in a first pass whose detailed route is not clean, and
-its whole sign-off fails; the top's misses and their causes are in
+top has reached GDS, but its detailed route is not clean, and its whole
+sign-off fails; the top's misses and their causes are in
 [runs/vcp_top_pass2.rst](runs/vcp_top_pass2.rst), and every open item is
 listed in [signoff/pending](signoff/pending). The RTL is not frozen: the
 top's routed timing calls for changes to the merge and the shader-link
@@ -24,7 +24,7 @@ ports first.
 
 Each figure names the run record in [runs/](runs/) and the commit it comes
 from. SRAM figures rest on the kit's typical-only views and are estimates.
-Top figures from the routed first pass rest on a detailed route with
+Top figures from the routed pass 2 rest on a detailed route with
 violations.
 
 | Target | Limit | Lane | Top |
