@@ -3,8 +3,10 @@
 # ============================================================================
 include = "signoff/vcp_top.limits.toml"
 design  = "designs/vcp_top.json"
-# Eight lanes and 60,000 cells of the top: every tool gets twice its time.
-patience = 2
+# Eight lanes and 60,000 cells of the top. At twice its time, the timing
+# audit of the shift mode at SS had passed 1,306 of 1,583 input ports when
+# its 120 minutes ended, so every tool now gets four times its time.
+patience = 4
 
 # The lane's routed views and layout.
 [vars]
