@@ -120,8 +120,9 @@ gatesim         every run, synthesized and final      the lane RTL's queue check
                                                       four clk_cfg edges into rst_cfg_n from the
                                                       all-ones start, cause not yet found
 clocks, sdc,    not judged                            the timing audit of the shift mode at SS
-constrained,                                          had not finished after 120 minutes
-exceptions
+constrained,                                          had passed 1,306 of 1,583 input ports when
+exceptions                                            its 120 minutes ended; the configuration
+                                                      now gives the tools four times their time
 levels          no lane run on this GDS               the lane's whole run on this machine
                                                       followed (SIGNOFF PASS on commit c2f8e09),
                                                       and --only levels then passes
