@@ -386,6 +386,40 @@ The AXI4 write master omits AWID, BID, AWSIZE, AWBURST and WSTRB. It uses one
 ID, writes 32 bytes a beat with every strobe set, and bursts are INCR. Write
 responses therefore return in order. pb_awaddr[4:0] is always 0.
 
+5.1 Shader link slice
+---------------------
+
+Each shader link passes through a register slice in the top before it
+reaches its lane. The slice is clocked by clk_scN, holds two beats and is
+placed beside the link's pins, so that every vtxN\_ port meets a register
+of the top. The slice's registers are listed in this table.
+
+=============  ======  ==================================================
+Register       Width   Use
+=============  ======  ==================================================
+main entry     113     valid and beat offered to the lane's vtx\_ ports
+second entry   113     valid and a beat taken while the main entry waits
+ready          1       drives vtxN_ready
+=============  ======  ==================================================
+
+vtxN_ready is the ready register's output and depends on no input in the
+same cycle. The register is set for the next cycle when the second entry
+will be empty, the lane's vtx_ready is high in the current cycle and the
+slice is out of reset. A beat taken at the vtxN\_ ports goes to the main
+entry when that is empty or hands its beat to the lane in the same cycle,
+and to the second entry otherwise. The lane sees a beat one clk_scN cycle
+after the top port takes it at the earliest, and beats leave in the order
+in which they came. With the lane ready in every cycle, the slice takes a
+beat in every cycle.
+
+The slice has its own reset synchronizer on rst_scN_n, with the edges of
+section 2.1, so vtxN_ready falls after the fourth clk_scN edge, as the
+lane's vtx_ready does, and its beats are lost in the reset. vtxN_ready
+rises one clk_scN cycle after the lane's vtx_ready rises. rst_core_n does
+not reset the slice. While rst_core_n holds a lane's crossings in reset,
+its slice keeps the beats that it has taken (two at most), and the lane
+takes them once its crossings have left reset.
+
 6 Top function
 ==============
 

@@ -100,8 +100,9 @@ to every other clock. clk_core comes from the memory clock (LPDDR5X at
 
 Every clock root has a clock mux wrapper (``vcp_clock_mux``, an AO22 with
 an inverter) that selects scan_clk when scan_mode is 1. The top has two
-muxes, one on clk_core and one on clk_cfg after the divider. It passes the
-port clocks clk_core and clk_scN to the lanes unmuxed. Each lane has its own
+muxes, one on clk_core and one on clk_cfg after the divider, and one on
+each clk_scN for the shader link slice (interface datasheet, section 5.1).
+It passes the port clocks clk_core and clk_scN to the lanes unmuxed. Each lane has its own
 two muxes, on clk_sc and on clk_core, so that the lane can be signed off on
 its own in both modes. The mux output is the root of each tree, and the
 insertion delay and skew limits are measured from the top pin through the
@@ -511,7 +512,8 @@ Level       Chain
 lane        scan_in, clk_sc flip-flops, u_lockup_sc, clk_core flip-flops,
             u_lockup_core, scan_out (one chain)
 top         scan_in[N], top segment N (clk_cfg flip-flops, then clk_core
-            flip-flops), u_lockup_topN, lane N, scan_out[N] (eight chains)
+            flip-flops), u_lockup_topN, link slice N (clk_scN flip-flops),
+            its lockup latch, lane N, scan_out[N] (eight chains)
 ==========  ======================================================================
 
 A lockup latch (DLLx1, transparent while its clock is low) ends every
@@ -553,8 +555,8 @@ macro       SRAM inputs (50 ps hold) and registered     inputs driven from regis
 scan        chain crossings between trees (top to       lockup latches, half a scan_clk period;
             lane, clk_sc to clk_core, lane to top),     repair inside a tree
             clk_cfg to clk_core in the top
-other       input ports with a minimum delay of 0,      registers next to their pins, repair
-            remaining short paths
+other       input ports with a minimum delay of 0,      registers next to their pins (the link
+            remaining short paths                       slices for the shader links), repair
 ==========  ==========================================  ===========================================
 
 13 Protocol models
