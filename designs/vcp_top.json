@@ -26,6 +26,7 @@
     "rtl/top/vcp_axi_writer.sv",
     "rtl/top/vcp_fetch.sv",
     "rtl/top/vcp_front.sv",
+    "rtl/top/vcp_link_port.sv",
     "rtl/top/vcp_merge.sv",
     "rtl/top/vcp_prim_blocks.sv",
     "rtl/top/vcp_regs.sv",

@@ -60,13 +60,18 @@ that domain's clock after its port falls, and they leave reset at the fifth
 rising edge after the port rises. Port outputs show the reset after the
 fourth edge, and until then a port can still take a transfer, whose data is
 then lost in the reset. While both of a lane's resets are low, both of its
-clocks must run for at least 8 cycles. The clk_cfg divider stops while rst_core_n and
-rst_cfg_n are both low, so
-rst_cfg_n must stay low for at least 16 clk_core cycles after rst_core_n
-rises whenever both are asserted together. After power-up, every reset must
-be asserted at least once, and a
-lane's rst_sc_n and rst_core_n must be low together at least once, because
-only that clears the handshake state of its crossings.
+clocks must run for at least 8 cycles.
+
+clk_cfg runs through every reset. While rst_core_n and rst_cfg_n are both
+low, the AXI4-Lite registers are reset no later than the second rising
+clk_cfg edge after both fell, and the lite\_ outputs show the reset after
+that edge. When the first of the two rises again, clk_cfg can stay high for
+one more clk_core cycle, and lite_phase is then low for two clk_core cycles
+in a row.
+
+After power-up, every reset must be asserted at least once, and a lane's
+rst_sc_n and rst_core_n must be low together at least once, because only
+that clears the handshake state of its crossings.
 
 The effect of each reset alone is given in this table.
 

@@ -530,7 +530,9 @@ adds about 1,320, so each chain is about 6,100 long.
 Clock gates are ICGx1 cells behind the ``vcp_icg`` wrapper, with their test
 enable on scan_en, so every gated clock runs in shift. The lane gates each
 output queue row and each cull stage. The top gates the wide registers of
-the attribute path and the primitive beat assembly. The lane's timing views
+the attribute path, the primitive beat assembly, the merge's input
+registers, the allocation queue's entries and the two entries of each link
+slice. The lane's timing views
 are written without case analysis on scan_mode and scan_en, so they hold the
 arcs of both modes.
 

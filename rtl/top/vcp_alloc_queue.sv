@@ -5,6 +5,7 @@
 module vcp_alloc_queue (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     input  logic                  issue_valid,
     input  logic                  issue_flush,
@@ -119,9 +120,18 @@ module vcp_alloc_queue (
 
     assign push = (issue_valid | issue_flush) & (|push_entry.items);
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[tail] <= push_entry;
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+        logic entry_clk;
+
+        vcp_icg u_icg (
+            .clk         (clk),
+            .enable      (push & (tail == 4'(slot))),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[slot] <= push_entry;
         end
     end
 

@@ -5,6 +5,7 @@
 module vcp_front (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     input  logic [7:0]            lane_valid,
     input  logic [7:0][134:0]     lane_data,
@@ -94,6 +95,7 @@ module vcp_front (
     vcp_merge u_merge (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .lane_valid      (lane_valid),
         .lane_data       (lane_data),
         .lane_ready      (lane_ready),
@@ -155,6 +157,7 @@ module vcp_front (
     vcp_alloc_queue u_alloc (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .issue_valid       (issue_valid),
         .issue_flush       (issue_flush),
         .issue_alloc       (issue_alloc),

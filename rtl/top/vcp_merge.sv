@@ -5,6 +5,7 @@
 module vcp_merge (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     input  logic [7:0]            lane_valid,
     input  logic [7:0][134:0]     lane_data,
@@ -105,13 +106,20 @@ module vcp_merge (
     // A record that ends its batch is flagged as it is loaded, which keeps
     // the kind decode out of the lane-change path.
     for (genvar lane = 0; lane < 8; lane++) begin : g_input
+        logic input_clk;
+
         assign lane_end[lane] = lane_data[lane][1:0] != KIND_TRIANGLE;
 
-        always_ff @(posedge clk) begin
-            if (load[lane]) begin
-                hold_data[lane] <= lane_data[lane];
-                hold_end[lane] <= lane_end[lane];
-            end
+        vcp_icg u_icg (
+            .clk         (clk),
+            .enable      (load[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (input_clk)
+        );
+
+        always_ff @(posedge input_clk) begin
+            hold_data[lane] <= lane_data[lane];
+            hold_end[lane] <= lane_end[lane];
         end
     end
 

@@ -104,7 +104,11 @@ module vcp_top (
     logic [7:0]         vtx_valid;
     logic [7:0]         vtx_ready;
     logic [7:0][111:0]  vtx_data;
+    logic [7:0]         link_scan_in;
     logic [7:0]         lane_scan_in;
+    logic [7:0]         lane_vtx_valid;
+    logic [7:0]         lane_vtx_ready;
+    logic [7:0][111:0]  lane_vtx_data;
 
     logic [7:0]         tri_valid;
     logic [7:0][134:0]  tri_data;
@@ -169,7 +173,7 @@ module vcp_top (
     );
 
     // ------------------------------------------------------------------------
-    // Lanes
+    // Link slices and lanes
     // ------------------------------------------------------------------------
     assign clk_sc = {clk_sc7, clk_sc6, clk_sc5, clk_sc4, clk_sc3, clk_sc2, clk_sc1, clk_sc0};
     assign rst_sc_n = {rst_sc7_n, rst_sc6_n, rst_sc5_n, rst_sc4_n, rst_sc3_n, rst_sc2_n, rst_sc1_n, rst_sc0_n};
@@ -180,7 +184,23 @@ module vcp_top (
     vcp_lockup u_lockup_top0 (
         .clk (clk_core_root),
         .d   (scan_in[0]),
-        .q   (lane_scan_in[0])
+        .q   (link_scan_in[0])
+    );
+
+    vcp_link_port u_link0 (
+        .clk_sc     (clk_sc[0]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[0]),
+        .scan_in    (link_scan_in[0]),
+        .scan_out   (lane_scan_in[0]),
+        .vtx_valid  (vtx_valid[0]),
+        .vtx_data   (vtx_data[0]),
+        .vtx_ready  (vtx_ready[0]),
+        .lane_valid (lane_vtx_valid[0]),
+        .lane_data  (lane_vtx_data[0]),
+        .lane_ready (lane_vtx_ready[0])
     );
 
     vcp_lane u_lane0 (
@@ -193,9 +213,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[0]),
         .scan_out   (scan_out[0]),
-        .vtx_valid  (vtx_valid[0]),
-        .vtx_ready  (vtx_ready[0]),
-        .vtx_data   (vtx_data[0]),
+        .vtx_valid  (lane_vtx_valid[0]),
+        .vtx_ready  (lane_vtx_ready[0]),
+        .vtx_data   (lane_vtx_data[0]),
         .tri_valid  (tri_valid[0]),
         .tri_ready  (tri_ready[0]),
         .tri_data   (tri_data[0]),
@@ -210,7 +230,23 @@ module vcp_top (
     vcp_lockup u_lockup_top1 (
         .clk (clk_core_root),
         .d   (scan_in[1]),
-        .q   (lane_scan_in[1])
+        .q   (link_scan_in[1])
+    );
+
+    vcp_link_port u_link1 (
+        .clk_sc     (clk_sc[1]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[1]),
+        .scan_in    (link_scan_in[1]),
+        .scan_out   (lane_scan_in[1]),
+        .vtx_valid  (vtx_valid[1]),
+        .vtx_data   (vtx_data[1]),
+        .vtx_ready  (vtx_ready[1]),
+        .lane_valid (lane_vtx_valid[1]),
+        .lane_data  (lane_vtx_data[1]),
+        .lane_ready (lane_vtx_ready[1])
     );
 
     vcp_lane u_lane1 (
@@ -223,9 +259,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[1]),
         .scan_out   (scan_out[1]),
-        .vtx_valid  (vtx_valid[1]),
-        .vtx_ready  (vtx_ready[1]),
-        .vtx_data   (vtx_data[1]),
+        .vtx_valid  (lane_vtx_valid[1]),
+        .vtx_ready  (lane_vtx_ready[1]),
+        .vtx_data   (lane_vtx_data[1]),
         .tri_valid  (tri_valid[1]),
         .tri_ready  (tri_ready[1]),
         .tri_data   (tri_data[1]),
@@ -240,7 +276,23 @@ module vcp_top (
     vcp_lockup u_lockup_top2 (
         .clk (clk_core_root),
         .d   (scan_in[2]),
-        .q   (lane_scan_in[2])
+        .q   (link_scan_in[2])
+    );
+
+    vcp_link_port u_link2 (
+        .clk_sc     (clk_sc[2]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[2]),
+        .scan_in    (link_scan_in[2]),
+        .scan_out   (lane_scan_in[2]),
+        .vtx_valid  (vtx_valid[2]),
+        .vtx_data   (vtx_data[2]),
+        .vtx_ready  (vtx_ready[2]),
+        .lane_valid (lane_vtx_valid[2]),
+        .lane_data  (lane_vtx_data[2]),
+        .lane_ready (lane_vtx_ready[2])
     );
 
     vcp_lane u_lane2 (
@@ -253,9 +305,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[2]),
         .scan_out   (scan_out[2]),
-        .vtx_valid  (vtx_valid[2]),
-        .vtx_ready  (vtx_ready[2]),
-        .vtx_data   (vtx_data[2]),
+        .vtx_valid  (lane_vtx_valid[2]),
+        .vtx_ready  (lane_vtx_ready[2]),
+        .vtx_data   (lane_vtx_data[2]),
         .tri_valid  (tri_valid[2]),
         .tri_ready  (tri_ready[2]),
         .tri_data   (tri_data[2]),
@@ -270,7 +322,23 @@ module vcp_top (
     vcp_lockup u_lockup_top3 (
         .clk (clk_core_root),
         .d   (scan_in[3]),
-        .q   (lane_scan_in[3])
+        .q   (link_scan_in[3])
+    );
+
+    vcp_link_port u_link3 (
+        .clk_sc     (clk_sc[3]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[3]),
+        .scan_in    (link_scan_in[3]),
+        .scan_out   (lane_scan_in[3]),
+        .vtx_valid  (vtx_valid[3]),
+        .vtx_data   (vtx_data[3]),
+        .vtx_ready  (vtx_ready[3]),
+        .lane_valid (lane_vtx_valid[3]),
+        .lane_data  (lane_vtx_data[3]),
+        .lane_ready (lane_vtx_ready[3])
     );
 
     vcp_lane u_lane3 (
@@ -283,9 +351,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[3]),
         .scan_out   (scan_out[3]),
-        .vtx_valid  (vtx_valid[3]),
-        .vtx_ready  (vtx_ready[3]),
-        .vtx_data   (vtx_data[3]),
+        .vtx_valid  (lane_vtx_valid[3]),
+        .vtx_ready  (lane_vtx_ready[3]),
+        .vtx_data   (lane_vtx_data[3]),
         .tri_valid  (tri_valid[3]),
         .tri_ready  (tri_ready[3]),
         .tri_data   (tri_data[3]),
@@ -300,7 +368,23 @@ module vcp_top (
     vcp_lockup u_lockup_top4 (
         .clk (clk_core_root),
         .d   (scan_in[4]),
-        .q   (lane_scan_in[4])
+        .q   (link_scan_in[4])
+    );
+
+    vcp_link_port u_link4 (
+        .clk_sc     (clk_sc[4]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[4]),
+        .scan_in    (link_scan_in[4]),
+        .scan_out   (lane_scan_in[4]),
+        .vtx_valid  (vtx_valid[4]),
+        .vtx_data   (vtx_data[4]),
+        .vtx_ready  (vtx_ready[4]),
+        .lane_valid (lane_vtx_valid[4]),
+        .lane_data  (lane_vtx_data[4]),
+        .lane_ready (lane_vtx_ready[4])
     );
 
     vcp_lane u_lane4 (
@@ -313,9 +397,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[4]),
         .scan_out   (scan_out[4]),
-        .vtx_valid  (vtx_valid[4]),
-        .vtx_ready  (vtx_ready[4]),
-        .vtx_data   (vtx_data[4]),
+        .vtx_valid  (lane_vtx_valid[4]),
+        .vtx_ready  (lane_vtx_ready[4]),
+        .vtx_data   (lane_vtx_data[4]),
         .tri_valid  (tri_valid[4]),
         .tri_ready  (tri_ready[4]),
         .tri_data   (tri_data[4]),
@@ -330,7 +414,23 @@ module vcp_top (
     vcp_lockup u_lockup_top5 (
         .clk (clk_core_root),
         .d   (scan_in[5]),
-        .q   (lane_scan_in[5])
+        .q   (link_scan_in[5])
+    );
+
+    vcp_link_port u_link5 (
+        .clk_sc     (clk_sc[5]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[5]),
+        .scan_in    (link_scan_in[5]),
+        .scan_out   (lane_scan_in[5]),
+        .vtx_valid  (vtx_valid[5]),
+        .vtx_data   (vtx_data[5]),
+        .vtx_ready  (vtx_ready[5]),
+        .lane_valid (lane_vtx_valid[5]),
+        .lane_data  (lane_vtx_data[5]),
+        .lane_ready (lane_vtx_ready[5])
     );
 
     vcp_lane u_lane5 (
@@ -343,9 +443,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[5]),
         .scan_out   (scan_out[5]),
-        .vtx_valid  (vtx_valid[5]),
-        .vtx_ready  (vtx_ready[5]),
-        .vtx_data   (vtx_data[5]),
+        .vtx_valid  (lane_vtx_valid[5]),
+        .vtx_ready  (lane_vtx_ready[5]),
+        .vtx_data   (lane_vtx_data[5]),
         .tri_valid  (tri_valid[5]),
         .tri_ready  (tri_ready[5]),
         .tri_data   (tri_data[5]),
@@ -360,7 +460,23 @@ module vcp_top (
     vcp_lockup u_lockup_top6 (
         .clk (clk_core_root),
         .d   (scan_in[6]),
-        .q   (lane_scan_in[6])
+        .q   (link_scan_in[6])
+    );
+
+    vcp_link_port u_link6 (
+        .clk_sc     (clk_sc[6]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[6]),
+        .scan_in    (link_scan_in[6]),
+        .scan_out   (lane_scan_in[6]),
+        .vtx_valid  (vtx_valid[6]),
+        .vtx_data   (vtx_data[6]),
+        .vtx_ready  (vtx_ready[6]),
+        .lane_valid (lane_vtx_valid[6]),
+        .lane_data  (lane_vtx_data[6]),
+        .lane_ready (lane_vtx_ready[6])
     );
 
     vcp_lane u_lane6 (
@@ -373,9 +489,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[6]),
         .scan_out   (scan_out[6]),
-        .vtx_valid  (vtx_valid[6]),
-        .vtx_ready  (vtx_ready[6]),
-        .vtx_data   (vtx_data[6]),
+        .vtx_valid  (lane_vtx_valid[6]),
+        .vtx_ready  (lane_vtx_ready[6]),
+        .vtx_data   (lane_vtx_data[6]),
         .tri_valid  (tri_valid[6]),
         .tri_ready  (tri_ready[6]),
         .tri_data   (tri_data[6]),
@@ -390,7 +506,23 @@ module vcp_top (
     vcp_lockup u_lockup_top7 (
         .clk (clk_core_root),
         .d   (scan_in[7]),
-        .q   (lane_scan_in[7])
+        .q   (link_scan_in[7])
+    );
+
+    vcp_link_port u_link7 (
+        .clk_sc     (clk_sc[7]),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rst_sc_n   (rst_sc_n[7]),
+        .scan_in    (link_scan_in[7]),
+        .scan_out   (lane_scan_in[7]),
+        .vtx_valid  (vtx_valid[7]),
+        .vtx_data   (vtx_data[7]),
+        .vtx_ready  (vtx_ready[7]),
+        .lane_valid (lane_vtx_valid[7]),
+        .lane_data  (lane_vtx_data[7]),
+        .lane_ready (lane_vtx_ready[7])
     );
 
     vcp_lane u_lane7 (
@@ -403,9 +535,9 @@ module vcp_top (
         .scan_mode  (scan_mode),
         .scan_in    (lane_scan_in[7]),
         .scan_out   (scan_out[7]),
-        .vtx_valid  (vtx_valid[7]),
-        .vtx_ready  (vtx_ready[7]),
-        .vtx_data   (vtx_data[7]),
+        .vtx_valid  (lane_vtx_valid[7]),
+        .vtx_ready  (lane_vtx_ready[7]),
+        .vtx_data   (lane_vtx_data[7]),
         .tri_valid  (tri_valid[7]),
         .tri_ready  (tri_ready[7]),
         .tri_data   (tri_data[7]),
@@ -423,6 +555,7 @@ module vcp_top (
     vcp_front u_front (
         .clk               (clk_core_root),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .lane_valid        (tri_valid),
         .lane_data         (tri_data),
         .lane_ready        (tri_ready),

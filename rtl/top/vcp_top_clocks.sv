@@ -17,8 +17,11 @@ module vcp_top_clocks (
 
     logic divider_rst_async_n;
     logic divider_rst_n;
-    logic divider_run;
+    logic divider_released;
+    logic divider_load;
+    logic divider_next;
     logic divider_q;
+    logic cfg_sync_rst_n;
 
     // clk_core root
     vcp_clock_mux u_mux_core (
@@ -35,8 +38,7 @@ module vcp_top_clocks (
         .rst_n       (core_rst_n)
     );
 
-    // The divider stops only while both resets are asserted (power-on), so
-    // that either domain alone can be reset with the other still clocked.
+    // Power-on reset, both resets asserted
     assign divider_rst_async_n = rst_core_n_port | rst_cfg_n_port;
 
     vcp_reset_sync u_reset_divider (
@@ -46,15 +48,24 @@ module vcp_top_clocks (
         .rst_n       (divider_rst_n)
     );
 
+    // The divider keeps running through every reset, so that clk_cfg clocks
+    // its own reset in. It is set for one clk_core cycle as the power-on
+    // reset ends, which gives it a known start in a four-state simulation.
+    always_ff @(posedge clk_core_root) begin
+        divider_released <= divider_rst_n;
+        divider_load <= divider_rst_n & ~divider_released;
+    end
+
+    assign divider_next = ~divider_q | divider_load;
+
     // clk_cfg divider, non-scan
     always_ff @(posedge clk_core_root) begin
-        divider_run <= divider_rst_n;
-        divider_q <= ~divider_q & divider_run;
+        divider_q <= divider_next;
     end
 
     // Phase of the next clk_core cycle, from the divider's next state
     always_ff @(posedge clk_core_root) begin
-        lite_phase <= divider_rst_n & (divider_q | ~divider_run);
+        lite_phase <= ~divider_next;
     end
 
     // clk_cfg root
@@ -69,7 +80,14 @@ module vcp_top_clocks (
         .clk         (clk_cfg_root),
         .rst_async_n (rst_cfg_n_port),
         .scan_mode   (scan_mode),
-        .rst_n       (cfg_rst_n)
+        .rst_n       (cfg_sync_rst_n)
     );
+
+    // At power-on lite_phase holds its start value up to the first clk_core
+    // edge, so it can mark a clk_cfg edge that never happened. The power-on
+    // reset therefore also reaches the clk_cfg registers from the clk_core
+    // side, one clk_cfg edge sooner, which closes the port by the fourth edge
+    // that lite_phase marks.
+    assign cfg_rst_n = cfg_sync_rst_n & divider_rst_n;
 
 endmodule
