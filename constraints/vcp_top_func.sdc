@@ -92,8 +92,8 @@ set_false_path -hold -from $resets
 # ----------------------------------------------------------------------------
 set shader_clocks [get_clocks clk_sc*]
 # clk_core meets clk_scN at this level only where scan chain N leaves its top
-# lockup latch for lane N, whose view times scan_in against clk_sc. The
-# clocks are asynchronous, so the path is bounded instead of timed.
+# lockup latch for the first scan flip-flop of link slice N. The clocks are
+# asynchronous, so the path is bounded instead of timed.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks clk_core] -to $shader_clocks
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to $shader_clocks

@@ -32,10 +32,10 @@ sdc  = ["constraints/vcp_top_shift.sdc"]
 # Scan inserted by the layout flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0, "u_lockup_top0.u_latch/D" = 0, "u_lockup_top1.u_latch/D" = 0, "u_lockup_top2.u_latch/D" = 0, "u_lockup_top3.u_latch/D" = 0, "u_lockup_top4.u_latch/D" = 0, "u_lockup_top5.u_latch/D" = 0, "u_lockup_top6.u_latch/D" = 0, "u_lockup_top7.u_latch/D" = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_lockup_top0.u_latch/D" = 0, "u_lockup_top1.u_latch/D" = 0, "u_lockup_top2.u_latch/D" = 0, "u_lockup_top3.u_latch/D" = 0, "u_lockup_top4.u_latch/D" = 0, "u_lockup_top5.u_latch/D" = 0, "u_lockup_top6.u_latch/D" = 0, "u_lockup_top7.u_latch/D" = 0, "u_link0.u_lockup.u_latch/D" = 0, "u_link1.u_lockup.u_latch/D" = 0, "u_link2.u_lockup.u_latch/D" = 0, "u_link3.u_lockup.u_latch/D" = 0, "u_link4.u_lockup.u_latch/D" = 0, "u_link5.u_lockup.u_latch/D" = 0, "u_link6.u_lockup.u_latch/D" = 0, "u_link7.u_lockup.u_latch/D" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and the top chain segments are stitched after placement, which also moves the data input of each lockup latch from scan_in to the end of its top segment; that input serves only the chain, so it is held in the functional comparison, and the scan shift simulation tests the chains"
+reason = "scan flip-flops are swapped in and the top chain segments are stitched after placement, which also moves the data input of each lockup latch to the end of its segment (top segment N, link slice N); that input serves only the chain, so it is held in the functional comparison, and the scan shift simulation tests the chains"
 
 # ----------------------------------------------------------------------------
 # Hardened lane and SRAMs
@@ -103,6 +103,13 @@ modes  = ["func"]
 reason = "asynchronous reset port, released through a two-stage synchronizer on the clk_cfg root, and the second input of the divider's reset"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_sc*_n"]
+to     = ["u_link*.u_reset.meta"]
+modes  = ["func"]
+reason = "asynchronous reset port of shader link N, released through a two-stage synchronizer on the link slice's clk_scN root"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_sc*_n"]
 to     = ["u_lane*.rst_core_n", "u_lane*.rst_sc_n"]
@@ -112,9 +119,8 @@ reason = "raw asynchronous resets into the hardened lane, which releases each th
 [[crossing]]
 scheme = "other"
 from   = ["u_lockup_top*.u_latch"]
-to     = ["u_lane*.scan_in"]
 modes  = ["func"]
-reason = "scan path only: the lane's scan_in reaches nothing but the SI pin of its first scan flip-flop, which scan_en at 0 deselects in the functional mode; in shift mode both sides take scan_clk, and the latch holds the bit for half a period"
+reason = "scan path only: the top segment's lockup latch on clk_core feeds nothing but the SI pin of the first scan flip-flop of link slice N on clk_scN, which scan_en at 0 deselects in the functional mode; in shift mode both sides take scan_clk, and the latch holds the bit for half a period"
 
 # ----------------------------------------------------------------------------
 # Power
@@ -132,7 +138,8 @@ sources.VDD = [
     ["M7", 261.220, 21.600], ["M7", 261.220, 64.800], ["M7", 261.220, 108.000], ["M7", 261.220, 151.200],
     ["M7", 304.228, 21.600], ["M7", 304.228, 64.800], ["M7", 304.228, 108.000], ["M7", 304.228, 151.200],
     ["M7", 347.236, 21.600], ["M7", 347.236, 64.800], ["M7", 347.236, 108.000], ["M7", 347.236, 151.200],
-    ["M7", 390.244, 21.600], ["M7", 390.244, 64.800], ["M7", 390.244, 108.000], ["M7", 390.244, 151.200]
+    ["M7", 390.244, 21.600], ["M7", 390.244, 64.800], ["M7", 390.244, 108.000], ["M7", 390.244, 151.200],
+    ["M7", 433.252, 21.600], ["M7", 433.252, 64.800], ["M7", 433.252, 108.000], ["M7", 433.252, 151.200]
 ]
 sources.VSS = [
     ["M7", 2.500, 21.600], ["M7", 2.500, 64.800], ["M7", 2.500, 108.000], ["M7", 2.500, 151.200],
@@ -153,8 +160,8 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "latch"
-names  = ["u_lockup_top*.u_latch"]
-reason = "scan lockup latches, one at the end of each top chain segment, where the chain leaves the top's clk_core tree for a lane"
+names  = ["u_lockup_top*.u_latch", "u_link*.u_lockup.u_latch"]
+reason = "scan lockup latches, one at the end of each top chain segment, where the chain leaves the top's clk_core tree for link slice N, and one at the end of each link slice, where it leaves the slice's clk_scN tree for lane N"
 
 [[allow]]
 what   = "constant_output"

@@ -13,6 +13,181 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# scan_clk distribution
+# ----------------------------------------------------------------------------
+# In shift mode scan_clk enters every tree where a functional clock enters
+# it: at the B inputs of the top's clock muxes (and of the copies that the
+# tree builder made of them) and at the lanes' scan_clk pins. Each entry gets
+# a buffer chain of its own from the port, padded so that scan_clk arrives
+# there as the functional clock arrives at the partner pin (the mux's A
+# input, the lane's clk_core pin) plus one common offset. The registers of
+# both levels then keep their functional balance in shift mode. The lanes'
+# clk_sc trees also start from their scan_clk pins in shift mode, so each
+# link mux adds the lane's clk_core to clk_sc difference.
+proc is_buffer {inst} {
+    regexp {^BUF} [[$inst getMaster] getName]
+}
+
+proc term_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_arrival {name} {
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {$value eq "-INF"} { set value [get_property [get_pins $name] arrival_max_fall] }
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "scan_clk: no clock arrival at $name"
+    }
+    return $value
+}
+
+proc partner_of {name} {
+    if {[regexp {^(.*)/B1$} $name -> gate]} { return $gate/A1 }
+    if {[regexp {^(u_lane[0-7])/scan_clk$} $name -> lane]} { return $lane/clk_core }
+    error "scan_clk: it reaches $name, which has no functional partner"
+}
+
+set scan_port [$block findBTerm scan_clk]
+set scan_net  [$scan_port getNet]
+
+# Repair buffers on the port net go first.
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach iterm [$scan_net getITerms] {
+        set cell [$iterm getInst]
+        if {![is_buffer $cell]} continue
+        set output [[$cell findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getInst] eq $cell} continue
+            $load disconnect
+            $load connect $scan_net
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+        break
+    }
+}
+
+set targets [dict create]
+foreach iterm [$scan_net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set target [pin_arrival [partner_of $name]]
+    if {[regexp {u_link([0-7])[._]} $name -> lane]} {
+        set target [expr {$target + [pin_arrival u_lane$lane/clk_core] - [pin_arrival u_lane$lane/clk_sc]}]
+    }
+    dict set targets $name [list $iterm $target]
+}
+puts "scan_clk: [dict size $targets] tree entries, $removed repair buffers taken out"
+
+# Chains run along the middle of the band and then straight to their entry,
+# with a buffer every step.
+set buffer_master [$db findMaster $scan_clock_buffer]
+set port_box [$scan_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set step [expr {round($scan_clock_step_um * $dbu)}]
+set scan_buffers {}
+proc scan_buffer {x y input} {
+    global block buffer_master scan_buffers
+    set index [llength $scan_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master scan_clock_buffer_$index]
+    set output [odb::dbNet_create $block scan_clock_$index]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lappend scan_buffers $buffer
+    return $output
+}
+
+# The chains are clock nets, so that the router and the estimate take them
+# to the clock layers as they take the trees.
+$scan_net setSigType CLOCK
+set chains [dict create]
+dict for {name item} $targets {
+    lassign $item iterm target
+    lassign [term_center $iterm] x y
+    set points {}
+    set length [expr {abs($x - $port_x)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    for {set stop 1} {$stop <= $count} {incr stop} {
+        lappend points [list [expr {round($port_x + ($x - $port_x) * double($stop) / $count)}] $port_y]
+    }
+    set count [expr {int(ceil(double(abs($y - $port_y)) / $step))}]
+    for {set stop 1} {$stop <= $count} {incr stop} {
+        lappend points [list $x [expr {round($port_y + ($y - $port_y) * double($stop) / $count)}]]
+    }
+    $iterm disconnect
+    set net $scan_net
+    foreach point $points {
+        set net [scan_buffer {*}$point $net]
+    }
+    $iterm connect $net
+    dict set chains $name [list $iterm $net]
+}
+detailed_placement
+
+# The common offset is what the slowest entry lacks. Every other chain is
+# padded with buffers beside its entry, in two rounds with legalization
+# between them.
+# scan_clk is timed here as data from its port. The estimate follows the
+# case analysis, so it runs again once the port is free.
+unset_case_analysis [get_ports scan_clk]
+set_input_delay 0.0 -clock clk_core [get_ports scan_clk]
+estimate_parasitics -placement
+set offset -1e9
+dict for {name item} $targets {
+    lassign $item iterm target
+    set offset [expr {max($offset, [pin_arrival $name] - $target)}]
+}
+set padded 0
+for {set round 0} {$round < 2} {incr round} {
+    dict for {name chain} $chains {
+        lassign $chain iterm net
+        set target [expr {[lindex [dict get $targets $name] 1] + $offset}]
+        lassign [term_center $iterm] x y
+        for {set added 0} {$added < 40} {incr added} {
+            if {[pin_arrival $name] >= $target - $scan_clock_tolerance_ps} break
+            $iterm disconnect
+            set net [scan_buffer $x $y $net]
+            $iterm connect $net
+            incr padded
+            estimate_parasitics -placement
+        }
+        dict set chains $name [list $iterm $net]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set worst 0.0
+dict for {name item} $targets {
+    set error [expr {[pin_arrival $name] - [lindex $item 1] - $offset}]
+    set worst [expr {max($worst, abs($error))}]
+    puts [format "scan_clk: %-40s %+7.1f ps from its target" $name $error]
+}
+puts [format "scan_clk: offset %.1f ps, %d buffers (%d padding), worst entry %.1f ps from its target" \
+          $offset [llength $scan_buffers] $padded $worst]
+unset_input_delay -clock clk_core [get_ports scan_clk]
+set_case_analysis 0 [get_ports scan_clk]
+
+# Repair leaves the distribution as it stands.
+foreach cell $scan_buffers {
+    $cell setDoNotTouch 1
+    [[$cell findITerm Y] getNet] setDoNotTouch 1
+}
+$scan_net setDoNotTouch 1
+
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------

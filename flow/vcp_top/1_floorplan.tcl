@@ -36,7 +36,7 @@ lassign [master_size fakeram7_64x256] block_width block_height
 set lane_rows [expr {int([snap_up $lane_height $row_height] / $row_height + 0.5)}]
 
 # Heights, south to north:
-#   edge strip   8 rows for the link port buffers between die edge and lane
+#   edge strip   10 rows for the link slice between die edge and lane
 #   lane row     the lane's height, rounded up to whole rows
 #   band         the vertex block (46.8 um, the tallest macro, upright) and
 #                band_edge_rows on each side for the lane-side input
@@ -246,6 +246,16 @@ for {set lane 0} {$lane < 8} {incr lane} {
         set box [list $x $band_south [expr {$x + $lane_width}] [expr {$band_south + $edge_height}]]
     }
     dict set region_boxes lane$lane [list $box]
+}
+# Each link slice lies in the edge strip beside its lane's link pins.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set x [expr {$end_width + ($lane % 4) * $lane_pitch}]
+    if {$lane < 4} {
+        set box [list $x [expr {$die_height - $strip_height}] [expr {$x + $lane_width}] $die_height]
+    } else {
+        set box [list $x 0 [expr {$x + $lane_width}] $strip_height]
+    }
+    dict set region_boxes link$lane [list $box]
 }
 dict set region_boxes west    [list [list 0 $strip_height $end_width [expr {$die_height - $strip_height}]]]
 dict set region_boxes east    [list [list $east_limit $strip_height $die_width [expr {$die_height - $strip_height}]]]

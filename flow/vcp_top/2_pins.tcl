@@ -26,17 +26,15 @@ proc ports {pattern} {
 # Shader links, north and south
 # ----------------------------------------------------------------------------
 # Each link port goes on the die edge straight above (lanes 0 to 3) or
-# below (lanes 4 to 7) the lane pin that its net reaches, on M5 like the
-# lane pins, so that its port buffer in the edge strip needs no jog.
+# below (lanes 4 to 7) the lane pin of the same name, on M5 like the lane
+# pins, so that the link slice between them in the edge strip keeps each
+# bit in its own column.
 set link_count 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![regexp {^(vtx|clk_sc|rst_sc)([0-7])} $name -> kind lane]} continue
-    set lane_pin ""
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getInst] getName] eq "u_lane$lane"} { set lane_pin $iterm }
-    }
-    if {$lane_pin eq ""} { error "pins: $name does not reach u_lane$lane" }
+    if {![regexp {^(vtx|clk_sc|rst_sc)([0-7])(.*)$} $name -> kind lane rest]} continue
+    set lane_pin [[$block findInst u_lane$lane] findITerm $kind$rest]
+    if {$lane_pin eq "NULL"} { error "pins: u_lane$lane has no pin $kind$rest for $name" }
     set box [$lane_pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {$lane < 4 ? $die_height : 0.0}]

@@ -33,6 +33,10 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     lassign $strap width spacing pitch offset
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+lassign $strip_m6_strap width spacing offset
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set strip_pitch [expr {$die_height - 2 * $offset - 2 * $width - $spacing}]
+add_pdn_stripe -grid top -layer M6 -width $width -spacing $spacing -pitch $strip_pitch -offset $offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -63,16 +67,18 @@ pdngen
 # ----------------------------------------------------------------------------
 # Edge strips
 # ----------------------------------------------------------------------------
-# In the edge strips over a lane, the M5 straps and their via stacks reach
-# past the rows into the lane's pin row. They are taken out there. The
-# strip rails stay joined through the straps of the channels and the end
-# columns, and carry only the link port buffers.
+# In the edge strips over a lane, the M5 straps and their via stacks would
+# reach into the lane's pin row. The straps are cut back short of the lane
+# edge and the via stacks there are taken out. The straps still join the
+# strip rails to the strip's own M6 pair, which the M7 straps feed.
 set lane_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vcp_lane"} { lappend lane_boxes [$inst getBBox] }
 }
-set middle [expr {[[$block getDieArea] yMax] / 2}]
+set middle  [expr {[[$block getDieArea] yMax] / 2}]
+set keepout [expr {round($strip_keepout * $dbu)}]
 set removed 0
+set shortened 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -87,20 +93,30 @@ foreach net {VDD VSS} {
             foreach lane $lane_boxes {
                 if {[$box xMin] < [$lane xMin] || [$box xMax] > [$lane xMax]} continue
                 if {[$lane yMin] > $middle} {
-                    set outside [expr {[$box yMin] >= [$lane yMax] - 500}]
+                    set limit [expr {[$lane yMax] + $keepout}]
+                    if {[$box yMax] <= [$lane yMax] || [$box yMin] >= $limit} continue
+                    set kept [list [$box xMin] $limit [$box xMax] [$box yMax]]
                 } else {
-                    set outside [expr {[$box yMax] <= [$lane yMin] + 500}]
+                    set limit [expr {[$lane yMin] - $keepout}]
+                    if {[$box yMin] >= [$lane yMin] || [$box yMax] <= $limit} continue
+                    set kept [list [$box xMin] [$box yMin] [$box xMax] $limit]
                 }
-                if {$outside} {
-                    odb::dbSBox_destroy $box
+                set layer [$box getTechLayer]
+                set is_via [$box isVia]
+                odb::dbSBox_destroy $box
+                lassign $kept x0 y0 x1 y1
+                if {!$is_via && $y1 - $y0 > $keepout} {
+                    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+                    incr shortened
+                } else {
                     incr removed
-                    break
                 }
+                break
             }
         }
     }
 }
-puts "grid: $removed strip shapes removed over the lanes"
+puts "grid: $shortened strip straps cut back and $removed shapes removed at the lane edges"
 
 # ----------------------------------------------------------------------------
 # Feed points

@@ -27,12 +27,23 @@ foreach clock $scan_clocks {
     puts "scan stitch: $count scan flops on $clock"
 }
 
-set flops {}
+set all_flops {}
 foreach inst [$block getInsts] {
-    if {[is_scan_flop [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {[is_scan_flop [[$inst getMaster] getName]]} { lappend all_flops $inst }
 }
-if {[dict size $domain_of] != [llength $flops]} {
-    error "scan stitch: [dict size $domain_of] of [llength $flops] scan flops lie in one domain"
+if {[dict size $domain_of] != [llength $all_flops]} {
+    error "scan stitch: [dict size $domain_of] of [llength $all_flops] scan flops lie in one domain"
+}
+
+# The link slices' flops form a segment of their own in each chain.
+set flops {}
+set link_flops [dict create]
+foreach inst $all_flops {
+    if {[regexp {^clk_sc([0-7])$} [dict get $domain_of [$inst getName]] -> lane]} {
+        dict lappend link_flops $lane $inst
+    } else {
+        lappend flops $inst
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -69,6 +80,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend counts "[llength $own] on $clock"
     }
     puts "scan stitch: chain $chain ahead of [$lockup getName]: [join $counts {, }]"
+
+    # Link slice N, between the top segment's latch and the link's own,
+    # which hands the chain to lane N.
+    set lockup [find_lockup $block [format $scan_link_lockup $chain]]
+    if {![dict exists $link_flops $chain]} { error "scan stitch: link slice $chain has no scan flops" }
+    set own [dict get $link_flops $chain]
+    stitch_segment $block $lockup $own {} $band_height
+    puts "scan stitch: chain $chain ahead of [$lockup getName]: [llength $own] on clk_sc$chain"
 }
 
 # ----------------------------------------------------------------------------

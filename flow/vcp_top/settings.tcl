@@ -73,13 +73,18 @@ set row_height      0.27
 # Lanes and macros sit on a grid of whole sites that also holds the M1, M3
 # and M5 tracks, so that the lanes' M5 pins land on the top's tracks.
 set x_grid          0.432
-set strip_rows      8
+# The edge strips hold the link slices beside the link pins. Of their rows
+# the one along the lane is cut, which leaves nine for about 100 um2 of
+# slice logic a lane.
+set strip_rows      10
 # The rows above and below the macros carry every bus that passes them
 # below M5, so the band takes 22 of them a side. With 10 and 14 the global
 # route of the routed lane's outline ended 19,000 and 3,400 tracks short
 # there.
 set band_edge_rows  22
-set end_width       11.0
+# The end columns carry the port logic and the wide buses to the pins
+# beside the lanes. At 16.2 um the outline comes to 2.4:1.
+set end_width       16.2
 set max_channel     10.0
 set target_aspect   2.5
 set macro_halo      1.08
@@ -103,6 +108,14 @@ set tap_distance    25
 # port regions the registers that drive an output port of their edge. Of
 # two regions whose patterns find a cell, the first listed takes it.
 set region_cells {
+    link0   {u_link0.*}
+    link1   {u_link1.*}
+    link2   {u_link2.*}
+    link3   {u_link3.*}
+    link4   {u_link4.*}
+    link5   {u_link5.*}
+    link6   {u_link6.*}
+    link7   {u_link7.*}
     lane0   {}
     lane1   {}
     lane2   {}
@@ -131,13 +144,22 @@ proc is_register {master} {
 
 # The registers at one lane's inner edge: the merge's input registers, of
 # which hold_data holds the eight lanes' records one after the other, the
-# lane's credit, and the configuration flag that cfg_ready answers.
+# lane's credit, and the configuration flag that cfg_ready answers. The
+# column registers of the merge, where the RTL has them, go with the
+# north lane of their column.
+set column_record_bits 133
 proc lane_registers {block lane} {
-    global lane_record_bits
+    global lane_record_bits column_record_bits
     set found {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[regexp {^u_front\.u_merge\.hold_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+        if {[regexp {^u_front\.u_merge\.column_data\\?\[([0-9]+)\\?\](\\?\[([0-9]+)\\?\])?} $name -> first outer second]} {
+            set column [expr {$second ne "" ? $first : $first / $column_record_bits}]
+            if {$column == $lane} { lappend found $inst }
+        } elseif {[regexp {^u_front\.u_merge\.column_valid\\?\[([0-9]+)\\?\]} $name -> column]
+                  || [regexp {^u_front\.u_merge\.g_(input|column)\\?\[([0-9]+)\\?\]\.u_icg} $name -> kind column]} {
+            if {$column == $lane} { lappend found $inst }
+        } elseif {[regexp {^u_front\.u_merge\.hold_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
             if {$bit / $lane_record_bits == $lane} { lappend found $inst }
         } elseif {[regexp {^u_front\.u_merge\.(hold_valid|lane_ready)\\?\[([0-9]+)\\?\]} $name -> kind index]
                   || [regexp {^u_writer\.u_regs\.(lane_dirty)\\?\[([0-9]+)\\?\]} $name -> kind index]} {
@@ -147,7 +169,9 @@ proc lane_registers {block lane} {
     return $found
 }
 
-# Registers that drive an output port through buffers and inverters alone.
+# Registers that drive an output port through buffers and inverters alone,
+# with those buffers and inverters, which no other rule places near the
+# port.
 proc port_registers {block patterns} {
     set found {}
     foreach bterm [$block getBTerms] {
@@ -157,6 +181,7 @@ proc port_registers {block patterns} {
         foreach pattern $patterns { if {[string match $pattern $name]} { set match 1 } }
         if {!$match} continue
         set net [$bterm getNet]
+        set chain {}
         for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
             set driver ""
             foreach iterm [$net getITerms] {
@@ -165,10 +190,11 @@ proc port_registers {block patterns} {
             if {$driver eq ""} break
             set master [[$driver getMaster] getName]
             if {[is_register $master]} {
-                if {[string match {[DS]*} $master]} { lappend found $driver }
+                if {[string match {[DS]*} $master]} { lappend found $driver {*}$chain }
                 break
             }
             if {![regexp {^(BUF|INV|HB)} $master]} break
+            lappend chain $driver
             set net [[$driver findITerm A] getNet]
         }
     }
@@ -322,6 +348,11 @@ set m5_strap        {0.12  0.072 4.32   1.5}
 set m6_strap        {0.288 0.096 8.64   4.0}
 set m7_strap        {0.544 0.128 10.752 2.5}
 set memory_m5_strap {0.12  0.072 2.16   0.5}
+# One M6 pair in each edge strip, below the lane's pin row and above the
+# link pins, which the strip's short M5 straps reach
+set strip_m6_strap  {0.288 0.096 0.7}
+# The strip's M5 straps and via stacks end this far short of the lane edge
+set strip_keepout   0.5
 # Supply feed points on the M7 straps, about one bump pitch apart
 set feed_pitch_x    43.0
 set feed_pitch_y    43.2
@@ -333,7 +364,8 @@ set scan_enable_port   scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_lockup        u_lockup_top%d
-set scan_clocks        {clk_cfg clk_core}
+set scan_link_lockup   u_link%d.u_lockup
+set scan_clocks        {clk_cfg clk_core clk_sc0 clk_sc1 clk_sc2 clk_sc3 clk_sc4 clk_sc5 clk_sc6 clk_sc7}
 # The clk_cfg divider stays a plain flop.
 set scan_keep_cells    {*divider_q*}
 
@@ -362,6 +394,10 @@ set clock_max_skew_ps   50
 # register tree this many levels above the nearest leaf buffer.
 set memory_clock_levels 3
 set memory_clock_buffer BUFx4_ASAP7_75t_R
+# scan_clk chains: one buffer every step, padded to within the tolerance
+set scan_clock_buffer    BUFx4_ASAP7_75t_R
+set scan_clock_step_um   60.0
+set scan_clock_tolerance_ps 8.0
 
 # ----------------------------------------------------------------------------
 # Repair behind the clock tree
