@@ -259,7 +259,20 @@ The runs above leave these points open.
 * No check rejects a macro orientation other than R0 or MY (finding R9).
   The top's first detailed route keeps every macro R0 or MY, but it is not
   clean (Run record: top to GDS and sign-off, pass 2).
-* The top's gate-level runs from an all-ones start show AXI4-Lite bvalid
-  and rvalid at 1 four clk_cfg edges into rst_cfg_n, which finding C5's
-  reset stages do not explain alone; the RTL runs, which start from X,
-  pass. The cause is not yet found (same run record, section 4).
+* The top's gate-level runs from an all-ones start showed AXI4-Lite bvalid
+  and rvalid at 1 four clk_cfg edges into rst_cfg_n. The clk_cfg divider
+  stopped after one clk_cfg edge while both resets were low, before the
+  reset stages of the clk_cfg domain had been clocked. The divider now runs
+  through every reset, and the power-on reset also reaches the AXI4-Lite
+  registers from the clk_core side (commit 8c932fe). The 44 gate-level runs
+  (11 runs from all ones and three random starts) pass on the synthesized
+  netlist of that commit in a Verilator build of the same kind as the
+  sign-off tool's; the sign-off tool's own gate-level check is judged in the
+  next whole sign-off. The top bench counts lite_phase's start value at the
+  first clk_core edge as a clk_cfg edge, one more than the datasheet allows
+  (interface datasheet, section 2.1); the power-on reset path above closes
+  the port one edge earlier, so the bench passes, and the count stays as
+  written.
+* The mutant that holds the divider's release flag at 1 survives the bench,
+  because a two-state run starts the divider at 0 anyway. The four-state
+  reset check (make reset-top) fails on it, with six outputs unknown.

@@ -112,7 +112,8 @@ mux.
 --------------------------
 
 clk_cfg is made by a non-scan flip-flop that toggles on every clk_core edge
-at the clk_core root. Its tree therefore starts where the clk_core tree
+at the clk_core root, and keeps toggling through every reset, so that the
+AXI4-Lite registers are clocked into their reset. Its tree therefore starts where the clk_core tree
 starts, and the two are built and balanced together, which keeps the
 synchronous 2:1 paths between them short on both sides. The output
 ``lite_phase`` is a clk_core register that is high in the clk_core cycle
