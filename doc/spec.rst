@@ -804,3 +804,37 @@ macros, the macro share of the hold-buffer area, and the static IR drop of
 the top. Figures of the top that rest on the lane's abstract and timing
 model rather than its full layout are estimates until the flat timing run
 across both levels confirms them.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 8c932fe. The outline is fixed with it at
+451.872 x 188.460 um (2.40:1), from the routed lane of 95.256 x 59.940 um,
+with channels of 9.720 um, end columns of 20.736 um, edge strips of 2.70 um
+and a band of 63.18 um. The RTL changes made after the first full pass of
+both levels to GDS, and their reasons, are listed in this table.
+
+==================================  ============================================  ====================================
+Change                              Reason                                        Run or test
+==================================  ============================================  ====================================
+link slice on clk_scN at each       vtxN_ready missed its output budget by        Run record: top to GDS and sign-off,
+shader link (interface datasheet,   148 ps, the link inputs took about 370 ps     pass 2, sections 4 and 5; flat
+section 5.1)                        of hold buffers that broke setup into the     timing of that pass
+                                    lane's link clock gate by 333.6 ps
+clk_cfg divider running through     AXI4-Lite bvalid and rvalid at 1 in reset     gate-level runs from an all-ones
+every reset, power-on reset of the  from an all-ones start, since the divider     start (review, open points)
+AXI4-Lite registers from clk_core   stopped before the reset was clocked in
+clock gates on the link slice       without them the link slices took synthesis   synthesis of the top, 47,960 cells
+entries, the merge's input          to 47,960 cells, 40 below the sign-off size   without the gates and 43,120 at the
+registers and the allocation        bar of 48,000                                 frozen commit
+queue's entries
+==================================  ============================================  ====================================
+
+A distributed merge, in which each lane column first selects between its two
+lanes and registers the record, was tried twice and is not part of the
+frozen RTL. It cut the band's first global-route overflow (193,848 to
+138,589 tracks on the RTL before the freeze) but not its setup loss (-443 to
+-406 ps), it needs room for five triangles in flight in three credit tables,
+and with the link slices its top bench fails the windows run (the vertex
+block sizes around an idle flush differ from the bench's expectation). Later RTL
+changes need a reason from a run report, a review or a failing test.

@@ -116,12 +116,6 @@ to     = ["u_lane*.rst_core_n", "u_lane*.rst_sc_n"]
 modes  = ["func"]
 reason = "raw asynchronous resets into the hardened lane, which releases each through two-stage synchronizers in its own clk_sc and clk_core domains; the lane's sign-off checks those chains"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_lockup_top*.u_latch"]
-modes  = ["func"]
-reason = "scan path only: the top segment's lockup latch on clk_core feeds nothing but the SI pin of the first scan flip-flop of link slice N on clk_scN, which scan_en at 0 deselects in the functional mode; in shift mode both sides take scan_clk, and the latch holds the bit for half a period"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

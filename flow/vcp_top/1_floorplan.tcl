@@ -42,20 +42,19 @@ set lane_rows [expr {int([snap_up $lane_height $row_height] / $row_height + 0.5)
 #                band_edge_rows on each side for the lane-side input
 #                registers and the buses that pass the macros
 #   lane row, edge strip
-# With the routed 60.48 um lane and 22 edge rows this gives
-# 2 x (2.16 + 60.48) + 58.86 = 184.14 um.
+# With the routed 59.94 um lane, 10 strip rows and 30 edge rows this gives
+# 2 x (2.70 + 59.94) + 63.18 = 188.46 um.
 set strip_height [expr {$strip_rows * $row_height}]
 set lane_span    [expr {$lane_rows * $row_height}]
 set band_height  [snap_up [expr {$block_height + 2 * $band_edge_rows * $row_height}] $row_height]
 set die_height   [expr {2 * ($strip_height + $lane_span) + $band_height}]
 
 # Widths, west to east:
-#   end column   about 11 um of port logic at each end
+#   end column   about 20 um of port logic at each end
 #   lanes        four, with three channels between them
 # The lane pitch is the largest on the grid whose channel stays within
-# 10 um, which brings the die nearest the 2.5:1 outline. With the 95.148 um
-# lane this gives a 9.828 um channel and 2 x 11.232 + 3 x 104.976 + 95.472 =
-# 432.864 um, and 2.35:1.
+# 10 um, which brings the die nearest the 2.5:1 outline. With the 95.256 um
+# lane this gives a 9.720 um channel and 451.872 um in all, and 2.40:1.
 set end_width [snap_up $end_width $x_grid]
 set channel   [expr {min($max_channel, ($target_aspect * $die_height - 2 * $end_width - 4 * $lane_width) / 3.0)}]
 set lane_pitch [snap_down [expr {$lane_width + $channel}] $x_grid]

@@ -78,13 +78,12 @@ set x_grid          0.432
 # slice logic a lane.
 set strip_rows      10
 # The rows above and below the macros carry every bus that passes them
-# below M5, so the band takes 22 of them a side. With 10 and 14 the global
-# route of the routed lane's outline ended 19,000 and 3,400 tracks short
-# there.
-set band_edge_rows  22
+# below M5, so the band takes 30 of them a side. With 22 the detailed route
+# of the link-slice RTL ended with 8,005 violations, with 30 with 1,261.
+set band_edge_rows  30
 # The end columns carry the port logic and the wide buses to the pins
-# beside the lanes. At 16.2 um the outline comes to 2.4:1.
-set end_width       16.2
+# beside the lanes. At 20.6 um the outline comes to 2.40:1.
+set end_width       20.6
 set max_channel     10.0
 set target_aspect   2.5
 set macro_halo      1.08
