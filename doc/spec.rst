@@ -809,9 +809,11 @@ across both levels confirms them.
 =============
 
 The RTL is frozen at commit 8c932fe. The outline is fixed with it at
-451.872 x 188.460 um (2.40:1), from the routed lane of 95.256 x 59.940 um,
-with channels of 9.720 um, end columns of 20.736 um, edge strips of 2.70 um
-and a band of 63.18 um. The RTL changes made after the first full pass of
+452.736 x 188.460 um (2.402:1), from the routed lane of 95.256 x 59.940 um,
+with channels of 9.720 um, end columns of 21.168 um, edge strips of 2.70 um
+and a band of 63.18 um. The third pass to GDS (Run record: top to GDS on the
+frozen RTL, pass 3) ran with end columns one grid step narrower, at 451.872
+um and 2.398:1. The RTL changes made after the first full pass of
 both levels to GDS, and their reasons, are listed in this table.
 
 ==================================  ============================================  ====================================

@@ -18,3 +18,10 @@ top_pass2,vcp_top,signoff,-266.8,,-870.6,0,1439,10876,RTL 6f8956b; failed detail
 top_exp_band36,vcp_top,global_route,-327.3,-64517,1.7,0,,,36 band edge rows in place of 22; not taken
 top_exp_memory_straps,vcp_top,detail_route,,,,0,1620,,SRAM M5 straps at 8.64 um in place of 2.16 um; not taken
 top_exp_merge_columns,vcp_top,global_route,-406.0,-139916,,0,,10695,merge selects by lane column one cycle earlier; first overflow 138589 tracks; RTL not taken
+top_trial_link,vcp_top,global_route,-311.4,-102322,4.1,0,,10871,link slices without the clk_cfg change; 22 band edge rows; end columns 16.2 um; placed WNS -127.1 ps
+top_pass3a_place,vcp_top,detail_place,-1.9,-1.9,,0,,10244,RTL 8c932fe; 22 band edge rows; end columns 16.2 um; outline 443.2 x 184.1 um; ideal clocks; SS
+top_pass3a_groute,vcp_top,global_route,-351.7,-151611,3.9,0,,11272,RTL 8c932fe; 202247 tracks of first overflow removed by detours; 17852 hold buffers
+top_pass3a,vcp_top,detail_route,,,,0,8005,,RTL 8c932fe; failed detailed route taken on to GDS; sign-off without drc
+top_pass3b_place,vcp_top,detail_place,-30.9,-736,,0,,10227,RTL 8c932fe; 30 band edge rows; end columns 20.6 um; outline 451.9 x 188.5 um; ideal clocks; SS; TOP_THREADS=6
+top_pass3b_groute,vcp_top,global_route,-242.0,-74774,28.9,0,,,RTL 8c932fe; 203792 tracks of first overflow removed by detours; 12264 hold buffers
+top_pass3b,vcp_top,detail_route,,,,0,1261,,RTL 8c932fe; failed detailed route taken on to GDS; sign-off without drc

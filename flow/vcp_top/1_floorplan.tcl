@@ -54,7 +54,7 @@ set die_height   [expr {2 * ($strip_height + $lane_span) + $band_height}]
 #   lanes        four, with three channels between them
 # The lane pitch is the largest on the grid whose channel stays within
 # 10 um, which brings the die nearest the 2.5:1 outline. With the 95.256 um
-# lane this gives a 9.720 um channel and 451.872 um in all, and 2.40:1.
+# lane this gives a 9.720 um channel and 452.736 um in all, and 2.402:1.
 set end_width [snap_up $end_width $x_grid]
 set channel   [expr {min($max_channel, ($target_aspect * $die_height - 2 * $end_width - 4 * $lane_width) / 3.0)}]
 set lane_pitch [snap_down [expr {$lane_width + $channel}] $x_grid]

@@ -82,8 +82,9 @@ set strip_rows      10
 # of the link-slice RTL ended with 8,005 violations, with 30 with 1,261.
 set band_edge_rows  30
 # The end columns carry the port logic and the wide buses to the pins
-# beside the lanes. At 20.6 um the outline comes to 2.40:1.
-set end_width       20.6
+# beside the lanes. At 21.0 um (21.168 on the grid) the outline comes to
+# 2.402:1, inside the 2.4 to 2.6 of the target; 20.6 um gave 2.398:1.
+set end_width       21.0
 set max_channel     10.0
 set target_aspect   2.5
 set macro_halo      1.08
