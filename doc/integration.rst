@@ -171,32 +171,34 @@ are stated in the interface datasheet, section 6.9.
 10 Status
 =========
 
-The lane is signed off on its own. The top has reached GDS in a second pass
-whose detailed route is not clean, and its whole sign-off fails. The table
+The lane is signed off on its own. The RTL is frozen at commit 8c932fe. The
+top has reached GDS on the frozen RTL in a third pass whose detailed route
+is not clean, and its sign-off, run without the DRC deck, fails. The table
 below gives the state of each level as the run records show it.
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS in a whole run on the layout     SIGNOFF FAIL in a whole run on the second
-                       of commit c2f8e09, 27 checks passed (lane     routed pass (top pass 2 record)
-                       sign-off record)
-layout                 routed, GDS and views written                 routed with 1,439 router violations left,
-                                                                     GDS written; setup WNS -267 ps at SS in
+sign-off               SIGNOFF PASS in a whole run on the layout     FAIL without the DRC deck on pass 3b (top
+                       of commit c2f8e09, 27 checks passed (lane     pass 3 record); FAIL in a whole run on pass
+                       sign-off record)                              2 (top pass 2 record)
+layout                 routed, GDS and views written                 routed with 1,261 router violations left,
+                                                                     GDS written; setup WNS -105.8 ps at SS in
                                                                      sign-off
-testbench              12 runs pass on the RTL, the synthesized      11 runs pass on the RTL, both rate
-                       and the final netlist                         figures 1.000 against a limit of 1.0
-flat timing            not run                                       the check (make flat-top) refuses the
-                                                                     first pass, which has no extracted
-                                                                     parasitics
-scan shift simulation  passes in run r7 on the final netlist,        passes through all eight chains of 6,085
-                       4,770 flip-flops in the chain                 or 6,086 flip-flops, lanes included
+testbench              12 runs pass on the RTL, the synthesized      11 runs pass on the RTL and on the final
+                       and the final netlist                         netlist, both rate figures 1.000 against a
+                                                                     limit of 1.0
+flat timing            not run                                       fails on sign-off's parasitics of pass 3b:
+                                                                     setup -177.4 ps at SS, shift hold -127.1
+                                                                     ps, clk_core skew 192.4 ps across levels
+scan shift simulation  passes in run r7 on the final netlist,        passes through all eight chains of 6,312
+                       4,770 flip-flops in the chain                 to 6,314 flip-flops, lanes included
 reset simulation       four-state check passes on the RTL and the    four-state check passes on the RTL, 20
                        synthesized netlist, reset runs pass on the   outputs known after reset
                        final netlist from random and all-ones
                        starts
-targets                met except two misses of the target script    misses outline aspect, clk_core and
-                       (scan_clk skew with derates, utilization      clk_cfg insertion, skew and hold-buffer
-                       with fill), as the specification's section    area (top pass 2 record)
-                       14 states
+targets                met except two misses of the target script    misses aspect by 0.002 (mended in the
+                       (scan_clk skew with derates, utilization      frozen outline), clk_core and clk_cfg
+                       with fill), as the specification's section    insertion and skew, clk_scN skew; hold
+                       14 states                                     buffers 8.90% (top pass 3 record)
 =====================  ============================================  ============================================

@@ -2,9 +2,9 @@
 .. vcp_top_pass3.rst  Top to GDS on the frozen RTL, pass 3
 .. ============================================================================
 
-==============================================
+================================================
 Run record: top to GDS on the frozen RTL, pass 3
-==============================================
+================================================
 
 1 Runs
 ======
