@@ -351,8 +351,10 @@ set memory_m5_strap {0.12  0.072 2.16   0.5}
 # One M6 pair in each edge strip, below the lane's pin row and above the
 # link pins, which the strip's short M5 straps reach
 set strip_m6_strap  {0.288 0.096 0.7}
-# The strip's M5 straps and via stacks end this far short of the lane edge
-set strip_keepout   0.5
+# The strip's M5 straps and via stacks end this far short of the lane edge.
+# At 0.5 um the rail under the last row of cells lost its vias, and a clk_sc
+# root buffer there drew 5.6% of static drop.
+set strip_keepout   0.2
 # Supply feed points on the M7 straps, about one bump pitch apart
 set feed_pitch_x    43.0
 set feed_pitch_y    43.2
