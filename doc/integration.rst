@@ -179,26 +179,26 @@ below gives the state of each level as the run records show it.
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS in a whole run on the layout     FAIL without the DRC deck on pass 3b (top
-                       of commit c2f8e09, 27 checks passed (lane     pass 3 record); FAIL in a whole run on pass
-                       sign-off record)                              2 (top pass 2 record)
-layout                 routed, GDS and views written                 routed with 1,261 router violations left,
-                                                                     GDS written; setup WNS -105.8 ps at SS in
+sign-off               SIGNOFF PASS in a whole run on the layout     FAIL without the DRC deck and the timing
+                       of commit c2f8e09, 27 checks passed (lane     audit on pass 3c, 14 checks passed (top
+                       sign-off record)                              pass 3 record); FAIL whole on pass 2
+layout                 routed, GDS and views written                 routed with 917 router violations left,
+                                                                     GDS written; setup WNS -126.3 ps at SS in
                                                                      sign-off
 testbench              12 runs pass on the RTL, the synthesized      11 runs pass on the RTL and on the final
                        and the final netlist                         netlist, both rate figures 1.000 against a
                                                                      limit of 1.0
-flat timing            not run                                       fails on sign-off's parasitics of pass 3b:
-                                                                     setup -177.4 ps at SS, shift hold -127.1
-                                                                     ps, clk_core skew 192.4 ps across levels
+flat timing            not run                                       fails on sign-off's parasitics of pass 3c:
+                                                                     setup -126.5 ps at SS, shift hold -144.3
+                                                                     ps, clk_core skew 290.4 ps across levels
 scan shift simulation  passes in run r7 on the final netlist,        passes through all eight chains of 6,312
                        4,770 flip-flops in the chain                 to 6,314 flip-flops, lanes included
 reset simulation       four-state check passes on the RTL and the    four-state check passes on the RTL, 20
                        synthesized netlist, reset runs pass on the   outputs known after reset
                        final netlist from random and all-ones
                        starts
-targets                met except two misses of the target script    misses aspect by 0.002 (mended in the
-                       (scan_clk skew with derates, utilization      frozen outline), clk_core and clk_cfg
-                       with fill), as the specification's section    insertion and skew, clk_scN skew; hold
-                       14 states                                     buffers 8.90% (top pass 3 record)
+targets                met except two misses of the target script    misses clk_core and clk_cfg insertion and
+                       (scan_clk skew with derates, utilization      skew and clk_scN skew at SS; hold buffers
+                       with fill), as the specification's section    8.26%, every target met at FF (top pass 3
+                       14 states                                     record)
 =====================  ============================================  ============================================

@@ -456,8 +456,8 @@ The routed lane (95.256 x 59.940 um) and the measured wiring of the top
 set the outline that is fixed at RTL freeze (section 16): 452.736 x 188.460
 um (2.402:1) with channels of 9.72 um. The band takes 30 rows of 0.27 um
 along each edge, since with 22 the detailed route ended with 8,005
-violations, and 30 left 1,261 (Run record: top to GDS on the frozen RTL,
-pass 3). Edge strips of ten rows between the die edge and each lane row
+violations, and 30 left 1,261, and 917 in the frozen outline (Run record: top to GDS on
+the frozen RTL, pass 3). Edge strips of ten rows between the die edge and each lane row
 hold the link slices, and end columns of 21.168 um hold the port logic and
 the wide buses to the pins beside the lanes.
 
@@ -756,7 +756,8 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records and its
 sign-off record, and the top figures from the record of the top's third
-pass to GDS (pass 3b), whose detailed route is not clean.
+pass to GDS (pass 3c, the layout of the committed flow), whose detailed
+route is not clean.
 A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
@@ -768,30 +769,29 @@ lane pins                              shader link on the outer long edge,   not
                                        all others on the inner long edge
 lane routing layers                    M1 to M5                              M1 to M5, lane sign-off passes
 lane placement                         two rows of four, south row mirrored  as required in the top placement run
-top outline                            about 2.5:1                           451.872 x 188.460 um, 2.398:1, a miss by
-                                                                             0.002; the frozen outline is 2.402:1
+top outline                            about 2.5:1                           452.736 x 188.460 um, 2.402:1
 top band                               macros and top logic in the center    as required, band short of horizontal
                                        band                                  tracks once routed
 top channels                           at most 10 um                         9.720 um
-top routing layers                     M1 to M7                              M2 to M7, 1,261 router violations left
-SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 6.5%
+top routing layers                     M1 to M7                              M2 to M7, 917 router violations left
+SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 13.5%
 hold buffers, lane                     under 8% of cell area                 4.6%
-hold buffers, top                      under 10% of cell area                8.90%
+hold buffers, top                      under 10% of cell area                8.26%
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 239 ps (clk_core) and 309 ps
                                                                              (clk_sc) at SS; clk_core from the top pin
-                                                                             647 ps at SS with derates, a miss;
-                                                                             clk_scN at most 384 ps
-insertion delay, clk_cfg               at most 420 ps from the top pin       729 ps at SS with derates, a miss
+                                                                             669 ps at SS with derates, a miss;
+                                                                             clk_scN at most 385 ps
+insertion delay, clk_cfg               at most 420 ps from the top pin       777 ps at SS with derates, a miss
 skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS; the top's own
-                                                                             registers 138 ps at SS with derates, and
-                                                                             192.4 ps across the levels on extracted
+                                                                             registers 170 ps at SS with derates, and
+                                                                             290.4 ps across the levels on extracted
                                                                              wires (flat check), misses
 skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 57 ps at SS
                                                                              (89.4 ps with the 5% derates counted);
-                                                                             top clk_scN 78 to 97 ps, clk_cfg 88.5 ps
+                                                                             top clk_scN 82 to 102 ps, clk_cfg 98 ps
                                                                              at SS with derates, misses
-static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 5.63%
-                                       2%), each SRAM at 3 mW                on VDD in an edge strip, a miss
+static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 5.15%
+                                       2%), each SRAM at 3 mW                at a remap copy, a miss
 =====================================  ====================================  ==============================================
 
 The lane's clock, SLVT and hold-buffer figures are those of the final
@@ -820,9 +820,8 @@ across both levels confirms them.
 The RTL is frozen at commit 8c932fe. The outline is fixed with it at
 452.736 x 188.460 um (2.402:1), from the routed lane of 95.256 x 59.940 um,
 with channels of 9.720 um, end columns of 21.168 um, edge strips of 2.70 um
-and a band of 63.18 um. The third pass to GDS (Run record: top to GDS on the
-frozen RTL, pass 3) ran with end columns one grid step narrower, at 451.872
-um and 2.398:1. The RTL changes made after the first full pass of
+and a band of 63.18 um. The third pass to GDS reached it in its last run,
+pass 3c (Run record: top to GDS on the frozen RTL, pass 3). The RTL changes made after the first full pass of
 both levels to GDS, and their reasons, are listed in this table.
 
 ==================================  ============================================  ====================================

@@ -21,7 +21,10 @@ top_exp_merge_columns,vcp_top,global_route,-406.0,-139916,,0,,10695,merge select
 top_trial_link,vcp_top,global_route,-311.4,-102322,4.1,0,,10871,link slices without the clk_cfg change; 22 band edge rows; end columns 16.2 um; placed WNS -127.1 ps
 top_pass3a_place,vcp_top,detail_place,-1.9,-1.9,,0,,10244,RTL 8c932fe; 22 band edge rows; end columns 16.2 um; outline 443.2 x 184.1 um; ideal clocks; SS
 top_pass3a_groute,vcp_top,global_route,-351.7,-151611,3.9,0,,11272,RTL 8c932fe; 202247 tracks of first overflow removed by detours; 17852 hold buffers
-top_pass3a,vcp_top,detail_route,,,,0,8005,,RTL 8c932fe; failed detailed route taken on to GDS; sign-off without drc
+top_pass3a,vcp_top,detail_route,,,,0,8005,,RTL 8c932fe; failed detailed route taken on to GDS; sign-off stopped once superseded
 top_pass3b_place,vcp_top,detail_place,-30.9,-736,,0,,10227,RTL 8c932fe; 30 band edge rows; end columns 20.6 um; outline 451.9 x 188.5 um; ideal clocks; SS; TOP_THREADS=6
 top_pass3b_groute,vcp_top,global_route,-242.0,-74774,28.9,0,,,RTL 8c932fe; 203792 tracks of first overflow removed by detours; 12264 hold buffers
-top_pass3b,vcp_top,detail_route,,,,0,1261,,RTL 8c932fe; failed detailed route taken on to GDS; sign-off without drc
+top_pass3b,vcp_top,signoff,-105.8,,-146.0,0,1261,,RTL 8c932fe; failed detailed route taken on to GDS; sign-off without drc; timing audit not finished
+top_pass3c_place,vcp_top,detail_place,-27.0,-122,,0,,10232,RTL 8c932fe; flow c1bd947; frozen outline 452.7 x 188.5 um; ideal clocks; SS; TOP_THREADS=6
+top_pass3c_groute,vcp_top,global_route,-223.9,-47311,23.7,0,,,RTL 8c932fe; 154898 tracks of first overflow removed by detours; 11421 hold buffers
+top_pass3c,vcp_top,signoff,-126.3,,-186.6,0,917,11351,RTL 8c932fe; failed detailed route taken on to GDS; sign-off without drc and the timing audit; FAIL with 14 checks passed

@@ -15,8 +15,8 @@ clock gated.
 **Status: not signed off.** The RTL is frozen at commit 8c932fe, and the
 outline with it (specification, section 16). The lane gives SIGNOFF PASS in
 a whole run. The top has reached GDS on the frozen RTL (pass 3), but its
-detailed route is not clean, and its sign-off, run without the DRC deck,
-fails; the misses and their causes are in
+detailed route is not clean, and its sign-off, run without the DRC deck
+and the timing audit, fails; the misses and their causes are in
 [runs/vcp_top_pass3.rst](runs/vcp_top_pass3.rst), and every open item is
 listed in [signoff/pending](signoff/pending). Later RTL changes need a
 reason from a run report, a review or a failing test.
@@ -26,24 +26,24 @@ reason from a run report, a review or a failing test.
 Each figure names the run record in [runs/](runs/) and the commit it comes
 from. SRAM figures rest on the kit's typical-only views and are estimates.
 Top figures of pass 3 rest on a detailed route with violations, on the
-frozen RTL (8c932fe) and the flow of commit 0b8ecb7.
+frozen RTL (8c932fe) and the flow of commit c1bd947 (pass 3c).
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09) | FAIL without the DRC deck (vcp_top_pass3, pass 3b); FAIL whole (vcp_top_pass2, cad16c8) |
-| clk_core setup at SS | 0 ps slack | +19.2 ps (signoff_vcp_lane) | -30.9 ps placed, ideal clocks; -105.8 ps in sign-off (vcp_top_pass3) |
-| Hold at SS, TT, FF | 0 ps slack | +5.6 ps (signoff_vcp_lane) | met in the functional mode; -146 ps in the shift mode at SS, held link inputs into the link slices (vcp_top_pass3) |
+| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09) | FAIL without the DRC deck and the timing audit, 14 checks passed (vcp_top_pass3, pass 3c, c1bd947); FAIL whole (vcp_top_pass2, cad16c8) |
+| clk_core setup at SS | 0 ps slack | +19.2 ps (signoff_vcp_lane) | -27.0 ps placed, ideal clocks; -126.3 ps in sign-off (vcp_top_pass3, pass 3c) |
+| Hold at SS, TT, FF | 0 ps slack | +5.6 ps (signoff_vcp_lane) | met in the functional mode; -186.6 ps in the shift mode at SS, held link inputs into the link slices (vcp_top_pass3, pass 3c) |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.59:1; 64.6% placed, 69.3% routed (vcp_lane_pass1) | |
-| Top aspect, channels | about 2.5:1, at most 10 um | | 451.9 x 188.5 um (2.398:1) in pass 3; frozen outline 452.7 x 188.5 um (2.402:1); 9.72 um |
-| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | 6.5% routed (vcp_top_pass3) |
-| Hold buffers | 8% lane, 10% top of cell area | 4.6% (vcp_lane_pass1) | 8.9% routed (vcp_top_pass3) |
-| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | clk_core 647 ps, clk_cfg 729 ps, clk_scN at most 384 ps at SS with derates (vcp_top_pass3) |
-| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39, scan_clk 57 ps (89 ps with derates, open) | clk_core 138 ps among the top's registers and 192.4 ps across the levels at SS; clk_scN 78 to 97 ps (vcp_top_pass3) |
-| Static IR drop | 1% lane, 2% top | within 1% (signoff_vcp_lane) | 5.63% VDD at a clk_sc root buffer in an edge strip, 4.93% VSS at a remap copy (vcp_top_pass3); 10.8% in pass 2 |
+| Top aspect, channels | about 2.5:1, at most 10 um | | 452.7 x 188.5 um (2.402:1), the frozen outline; 9.72 um (vcp_top_pass3, pass 3c) |
+| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | 13.5% routed (vcp_top_pass3, pass 3c) |
+| Hold buffers | 8% lane, 10% top of cell area | 4.6% (vcp_lane_pass1) | 8.26% routed (vcp_top_pass3, pass 3c) |
+| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | clk_core 669 ps, clk_cfg 777 ps, clk_scN at most 385 ps at SS with derates; all met at FF (vcp_top_pass3, pass 3c) |
+| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39, scan_clk 57 ps (89 ps with derates, open) | clk_core 170 ps among the top's registers and 290.4 ps across the levels at SS; clk_scN 82 to 102 ps (vcp_top_pass3, pass 3c) |
+| Static IR drop | 1% lane, 2% top | within 1% (signoff_vcp_lane) | 5.15% VDD and 5.14% VSS at a remap copy (vcp_top_pass3, pass 3c); 10.8% in pass 2 |
 | Cells | about 24,000 a lane, 16,000 top logic | 18,650 synthesized (signoff_vcp_lane) | 43,120 synthesized (8c932fe) |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
 | Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 and 1.000 (top bench workload, 8c932fe) |
-| DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean (signoff_vcp_lane) | 1,261 router violations; LVS 113 shorts; DRC deck not run on pass 3 (vcp_top_pass3) |
+| DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean (signoff_vcp_lane) | 917 router violations; LVS 46 shorts, 2 opens; DRC deck not run on pass 3 (vcp_top_pass3, pass 3c) |
 
 ## Use
 
