@@ -1032,8 +1032,11 @@ package vcp_top_tb_agents_pkg;
         bit          aw_done, w_done, ar_done, b_done, r_done;
         bit          bready_d, rready_d;
         int          ready_pct = 100;
-        bit          phase_check;
         logic        prev_phase;
+        longint      phase_edges;
+        bit          both_low;
+        int          release_edges;
+        bit          stretched;
         int          reset_rises;
         int          release_rises;
         bit          armed;
@@ -1269,6 +1272,41 @@ package vcp_top_tb_agents_pkg;
             -> vif.drive;
         endtask
 
+        // The start value is not checked, because no clk_core cycle ends at
+        // the first edge. One repeated low is allowed when the first of
+        // rst_core_n and rst_cfg_n rises after both were low, from the second
+        // to the seventh clk_core edge after the port rose.
+        function void check_phase(logic ph);
+            string msg;
+
+            // edges since the release
+            if (ctrl.rst_core_n !== 1'b1 && ctrl.rst_cfg_n !== 1'b1) begin
+                both_low      = 1;
+                release_edges = 0;
+                stretched     = 0;
+            end else if (both_low) begin
+                both_low      = 0;
+                release_edges = 1;
+            end else if (release_edges > 0 && release_edges < 8) begin
+                release_edges++;
+            end
+
+            phase_edges++;
+            if (phase_edges >= 2 && ph !== 1'b0 && ph !== 1'b1) fail($sformatf("lite_phase is %b", ph));
+            else if (phase_edges >= 3 && ph === prev_phase) begin
+                if (ph === 1'b0 && release_edges >= 2 && release_edges <= 7 && !stretched) begin
+                    stretched = 1;
+                end else begin
+                    msg = $sformatf("lite_phase did not alternate, %b in two clk_core cycles in a row", ph);
+                    if (release_edges > 0 && release_edges < 8)
+                        msg = {msg, $sformatf(" at clk_core edge %0d after the first of rst_core_n and rst_cfg_n rose",
+                                              release_edges)};
+                    fail(msg);
+                end
+            end
+            prev_phase = ph;
+        endfunction
+
         task run();
             logic ph;
             vif.lite_awvalid = 1'b0;
@@ -1279,11 +1317,7 @@ package vcp_top_tb_agents_pkg;
             forever begin
                 @(posedge vif.clk);
                 ph = vif.lite_phase;
-                if (phase_check) begin
-                    if (ph !== 1'b0 && ph !== 1'b1) fail($sformatf("lite_phase is %b", ph));
-                    else if (ph === prev_phase) fail("lite_phase did not alternate");
-                end
-                prev_phase = ph;
+                check_phase(ph);
                 if (ph === 1'b1) rise();
                 else if (ph === 1'b0) mid();
             end
