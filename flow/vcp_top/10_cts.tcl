@@ -117,8 +117,11 @@ detailed_placement
 # view against the registers behind the mux. Each clk_sc port gets a
 # buffer in its edge strip, and scan_clk reaches the same trees through the
 # muxes.
+# No tree waits for another: with the divider held out, the builder takes
+# clk_cfg to start at the mux and delayed its tree by 197 ps against
+# clk_core, which the divider's own 200 ps then made later still.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew_ps -apply_ndr root_only
+    -max_skew $clock_max_skew_ps -apply_ndr root_only -no_tree_balance
 report_cts -out_file $stage_dir/reports/cts.txt
 
 # The divider takes the root net beside the clk_core mux, so clk_cfg starts

@@ -7,7 +7,7 @@ source flow/common/reports.tcl
 source flow/vcp_top/settings.tcl
 
 set ::clock_tree_built 1
-open_top_stage 11_cts_repair $timing_corners
+open_top_stage 11_shift_hold $timing_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_min_layer-$max_routing_layer
 

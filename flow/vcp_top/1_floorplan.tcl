@@ -279,7 +279,20 @@ dict set region_boxes east    [list [list $east_limit $strip_height $die_width [
 set inner_south [expr {$band_south + $edge_height}]
 set inner_north [expr {$band_north - $edge_height}]
 dict set region_boxes fetch   [list [list $fetch_west $inner_south $fetch_east $inner_north]]
-dict set region_boxes merge   [list [list $merge_west $inner_south $merge_east $inner_north]]
+# The config box stands round the clock root in the merge column, and the
+# merge region takes the rest of the column.
+set config_west  [snap_down [expr {$clock_root_x - $config_width / 2.0}] $x_grid]
+set config_east  [snap_up [expr {$clock_root_x + $config_width / 2.0}] $x_grid]
+set config_south [expr {$band_middle - $config_height / 2.0}]
+set config_north [expr {$band_middle + $config_height / 2.0}]
+if {$config_west < $merge_west || $config_east > $merge_east} {
+    error "floorplan: the config box round the clock root leaves the merge column"
+}
+dict set region_boxes config  [list [list $config_west $config_south $config_east $config_north]]
+dict set region_boxes merge   [list [list $merge_west $inner_south $config_west $inner_north] \
+                                    [list $config_east $inner_south $merge_east $inner_north] \
+                                    [list $config_west $inner_south $config_east $config_south] \
+                                    [list $config_west $config_north $config_east $inner_north]]
 dict set region_boxes remap   [list [list $issue_west $inner_south $remap_east $inner_north]]
 dict set region_boxes prim    [list [list $merge_east $inner_south $write_west $inner_north]]
 dict set region_boxes write   [list [list $write_west $inner_south $write_east $inner_north] \

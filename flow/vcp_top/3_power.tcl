@@ -118,16 +118,19 @@ foreach net {VDD VSS} {
 }
 puts "grid: $shortened strip straps cut back and $removed shapes removed at the lane edges"
 
-# The link pins share M5 columns with the strip straps at the die edge, and
+# Some link pins share M5 columns with the strip straps at the die edge, and
 # the M6 pair that lies across the north lanes' outer edge has vias to the
-# lanes' M5 straps 21 nm from the strip straps. The strip straps stop short
-# of the die edge with their via stacks, and that pair is taken out with its
-# vias, as the strip's own pair feeds the strip (54 and 84 spacing
-# violations of pass 3c). The stacks' M3 and M4 landing pads stay until the
-# fill stage takes them out. Taken out here, the placement came
-# out otherwise, and its clock trees 110 to 200 ps later (trial 4q).
+# lanes' M5 straps 21 nm from the strip straps. The strip straps in a link
+# pin's column stop short of the die edge with their via stacks, and that
+# pair is taken out with its vias, as the strip's own pair feeds the strip
+# (54 and 84 spacing violations of pass 3c). The stacks' M3 and M4 landing
+# pads stay until the fill stage takes them out. Taken out here, the
+# placement came out otherwise, and its clock trees 110 to 200 ps later
+# (trial 4q).
 set die_top [[$block getDieArea] yMax]
 set pin_keepout [expr {round($strip_pin_keepout * $dbu)}]
+set pin_spans [link_pin_spans $block]
+set kept_columns 0
 set outer_edges {}
 foreach lane $lane_boxes {
     lappend outer_edges [expr {[$lane yMin] > $middle ? [$lane yMax] : [$lane yMin]}]
@@ -162,6 +165,10 @@ foreach net {VDD VSS} {
                 if {[$box xMin] >= [$lane xMin] && [$box xMax] <= [$lane xMax]} { set over_lane 1 }
             }
             if {!$over_lane} continue
+            if {![in_pin_column $box $pin_spans]} {
+                incr kept_columns
+                continue
+            }
             if {[$box isVia]} {
                 odb::dbSBox_destroy $box
                 incr dropped
@@ -197,7 +204,7 @@ foreach box $stale_boxes {
     odb::dbBox_destroy $box
     incr dropped
 }
-puts "grid: $trimmed strip straps cut back at the die edge, $dropped shapes removed across the lanes' outer edges"
+puts "grid: $trimmed strip shapes cut back at the die edge in [llength $pin_spans] link pin columns, $kept_columns kept, $dropped shapes removed across the lanes' outer edges"
 
 # ----------------------------------------------------------------------------
 # Feed points

@@ -133,11 +133,20 @@ set region_cells {
     east    {}
     fetch   {u_writer.u_fetch.* u_writer.u_vid_banks.*}
     merge   {u_front.u_merge.* u_front.u_alloc.* u_writer.u_regs.lane_cfg_data* u_writer.u_regs.lane_cnt_sel*}
+    config  {u_writer.u_regs.* u_clocks.u_reset_cfg.*}
     remap   {u_front.u_remap.*}
     prim    {u_front.u_prim.*}
     write   {u_writer.u_axi_writer.* u_writer.u_vertex_blocks.*}
-    control {u_writer.u_scoreboard.* u_writer.u_regs.*}
+    control {u_writer.u_scoreboard.*}
 }
+# The configuration registers, the clk_cfg registers among them, lie in a
+# box round the clock root, so that the clk_cfg tree starts at the divider
+# beside them and meets the clk_core tree there. At the east end of the
+# band, 200 um from the divider, the clk_cfg tree reached 766 ps and launched
+# the configuration 250 ps after the clk_core registers that take it (pass
+# 4).
+set config_width    14.0
+set config_height   24.0
 set lane_record_bits 135
 # The vertex block buffer's input register takes attr_data at the west
 # edge, so that the band is crossed from a register with a whole cycle to
@@ -147,7 +156,9 @@ set lane_record_bits 135
 # attr_ready stays out of the west region: its register is fed from the
 # vertex blocks in the east, so at the edge its input would cross the die.
 set west_ports {vfetch_*}
-set east_ports {pb_* tdesc_* lite_*}
+# The AXI4-Lite registers stay in the config region: only lite_phase, a
+# clk_core register, lies at the east edge.
+set east_ports {pb_* tdesc_* lite_phase}
 
 proc is_register {master} {
     regexp {^(DFF|SDF|DHL|DLL|ICG)} $master
@@ -256,7 +267,7 @@ proc fill_regions {} {
 # outside every region. A gate that feeds several regions goes to the
 # nearest of the main regions, counted in gates, and one that feeds only
 # lane regions (the merge's credit logic) to the merge.
-set main_regions {fetch merge remap prim write control}
+set main_regions {fetch merge config remap prim write control}
 
 proc gate_drivers {inst} {
     set found {}
@@ -367,9 +378,42 @@ set strip_m6_strap  {0.288 0.096 0.7}
 # At 0.5 um the rail under the last row of cells lost its vias, and a clk_sc
 # root buffer there drew 5.6% of static drop.
 set strip_keepout   0.2
-# The strip straps end this far short of the die edge, clear of the 0.4 um
-# link pins.
+# Where a strip strap shares its M5 column with a link pin, it ends this far
+# short of the die edge, clear of the 0.4 um pin. The other strip straps run
+# to the edge with their via stacks, which the outer rows' rails need (cut
+# back at every strap, those rows read 10.9% of static drop, pass 4).
 set strip_pin_keepout 0.6
+# A strap shares a link pin's column when it comes within this of the pin.
+set strip_pin_margin  0.048
+
+# The x spans of the M5 link pins at the die edge, widened by the margin.
+proc link_pin_spans {block} {
+    global strip_pin_margin
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($strip_pin_margin * $dbu)}]
+    set die_top [[$block getDieArea] yMax]
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box yMin] > 0 && [$box yMax] < $die_top} continue
+                lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+            }
+        }
+    }
+    if {![llength $spans]} { error "link_pin_spans: no M5 pin at the die edge" }
+    return $spans
+}
+
+proc in_pin_column {box spans} {
+    foreach span $spans {
+        lassign $span x0 x1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} { return 1 }
+    }
+    return 0
+}
 # Supply feed points on the M7 straps, about one bump pitch apart
 set feed_pitch_x    43.0
 set feed_pitch_y    43.2

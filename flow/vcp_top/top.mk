@@ -48,7 +48,7 @@ $(TOP)/synth/netlist.v $(TOP)/%.odb $(TOP)/reports/summary.txt: THREADS = $(TOP_
 # $(call top_stage,STAGE,INPUT): the stage's checkpoint from the one before.
 define top_stage
 $(TOP)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$$@,$(2) flow/vcp_top/$(1).tcl $(TOP_FLOW))
+	$$(call stamp,$$@,$(2) flow/vcp_top/$(1).tcl $(TOP_FLOW) $(TOP_STAGE_INPUTS_$(1)))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 	$$(call pnr_run,flow/vcp_top/$(1).tcl,$(TOP)/logs/$(1).log,$$(TOP_ENV))
@@ -83,10 +83,12 @@ image-top: runs/vcp_top_placed.png
 # ----------------------------------------------------------------------------
 # Clock trees, routing and final layout
 # ----------------------------------------------------------------------------
-TOP_ROUTE_STAGES := 10_cts 11_cts_repair 12_global_route 13_antenna 14_detail_route 15_fill 16_final
+TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenna 14_detail_route 15_fill 16_final
+# Inputs of a stage beyond the functional constraints and the flow scripts
+TOP_STAGE_INPUTS_11_shift_hold := constraints/vcp_top_shift.sdc
 
 $(eval $(call top_stage,10_cts,$(TOP)/8_detail_place.odb flow/common/reports.tcl))
-$(foreach index,2 3 4 5,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
+$(foreach index,2 3 4 5 6,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
     $(TOP)/$(word $(shell expr $(index) - 1),$(TOP_ROUTE_STAGES)).odb flow/common/reports.tcl flow/common/route.tcl)))
 
 # A detailed route that ends with violations is kept as
