@@ -478,6 +478,9 @@ set route_adjustment     0.0
 set rail_via_cap_um      0.005
 set rail_via_keepout_um  0.024
 set route_repair_rounds  4
+# Timing repair on the extracted route
+set routed_repair_rounds   3
+set routed_setup_margin_ps 10
 
 # ----------------------------------------------------------------------------
 # Fill

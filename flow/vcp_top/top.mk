@@ -83,19 +83,20 @@ image-top: runs/vcp_top_placed.png
 # ----------------------------------------------------------------------------
 # Clock trees, routing and final layout
 # ----------------------------------------------------------------------------
-TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenna 14_detail_route 15_fill 16_final
+TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenna 14_detail_route 14_routed_repair
 # Inputs of a stage beyond the functional constraints and the flow scripts
 TOP_STAGE_INPUTS_11_shift_hold := constraints/vcp_top_shift.sdc
 
 $(eval $(call top_stage,10_cts,$(TOP)/8_detail_place.odb flow/common/reports.tcl))
-$(foreach index,2 3 4 5 6,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
+$(foreach index,2 3 4 5 6 7,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
     $(TOP)/$(word $(shell expr $(index) - 1),$(TOP_ROUTE_STAGES)).odb flow/common/reports.tcl flow/common/route.tcl)))
 
 # A detailed route that ends with violations is kept as
 # 14_detail_route_failed and stops the flow. TOP_ROUTE_SOURCE =
 # 14_detail_route_failed takes such a route on to fill, final views and GDS,
-# so that sign-off can judge a first pass whole. Its routing checks fail.
-TOP_ROUTE_SOURCE ?= 14_detail_route
+# without the timing repair on the route, so that sign-off can judge a
+# first pass whole. Its routing checks fail.
+TOP_ROUTE_SOURCE ?= 14_routed_repair
 $(eval $(call top_stage,15_fill,$(TOP)/$(TOP_ROUTE_SOURCE).odb))
 $(eval $(call top_stage,16_final,$(TOP)/15_fill.odb flow/common/reports.tcl))
 $(TOP)/15_fill.odb: TOP_ENV += ROUTE_SOURCE=$(TOP_ROUTE_SOURCE)
