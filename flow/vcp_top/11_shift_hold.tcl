@@ -24,14 +24,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# With scan_en free, the timer would also check hold on every functional
-# input in shift mode, where scan_clk times the crossings between clocks
-# that the functional mode leaves asynchronous: the first trial added 4,844
-# buffers on such paths. In shift mode the scan flip-flops take SI, so
-# their D pins, the clock gates' enables (the gates pass the clock on
-# scan_en), the SRAM inputs and the lanes' functional inputs are left out of
-# this repair. Output ports, SI, the lanes' scan inputs and the registers
-# without scan keep their hold checks.
+# Only SI, output ports, the lanes' scan inputs and the registers without
+# scan are repaired here. Sign-off checks shift-mode hold at every end, the
+# scan flip-flops' D pins, the clock gates' enables, the SRAM inputs and the
+# lanes' functional inputs too, but the layout timer reads those ends up
+# to 60 ps worse than sign-off does (held inputs into the link slices), and
+# repairing them all took 4,844 to 5,019 buffers. Pass 5 then missed shift
+# hold at sign-off by 2.4 ps at SS on a lane input and by 5.7 and 8.5 ps at
+# TT and FF on held inputs into link slice 3.
 set functional_ends {}
 foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
