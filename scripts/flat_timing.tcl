@@ -187,8 +187,9 @@ foreach {side delay} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # The sinks are the rising-edge flops of clk_core in the top and the lanes.
 # Macros are no sinks of the tree, and neither is the clk_cfg divider at the
-# root, which is found as a register within three cells ahead of a
-# generated clock.
+# root, which is found as the register ahead of a generated clock's source
+# through buffers and inverters alone (the repairs may put a buffer between
+# the divider and its mux).
 # Figures are taken without derates, as the specification counts them, and
 # the derated spread is listed beside them.
 proc clock_sources {} {
@@ -232,10 +233,22 @@ if {$mode eq "func"} {
     set clock [get_clocks -quiet clk_core]
     if {![llength $clock]} { fail "no clock clk_core in the functional mode" }
     set roots [dict create]
-    set sources [clock_sources]
-    if {[llength $sources]} {
-        foreach cell [get_fanin -to $sources -flat -only_cells -levels 3] {
-            dict set roots [get_full_name $cell] 1
+    foreach source [clock_sources] {
+        set inputs [get_pins -of_objects [$source instance] -filter "direction == input"]
+        for {set step 0} {$step < 16 && [llength $inputs]} {incr step} {
+            set next {}
+            foreach input $inputs {
+                foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                    set cell [$driver instance]
+                    set master [get_property $cell ref_name]
+                    if {[regexp {^(DFF|SDF)} $master]} {
+                        dict set roots [get_full_name $cell] 1
+                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                        lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
+                    }
+                }
+            }
+            set inputs $next
         }
     }
     set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
