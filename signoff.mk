@@ -19,9 +19,12 @@ signoff-top:
 
 checks-top: scan-top reset-top targets-top flat-top flat-top-refuses macros-top macros-top-refuses
 
-# The targets are judged on the final layouts.
+# The targets are judged on the final layouts, and the chains are shifted
+# through the final netlists, with every buffer that the repairs put on them.
 checks-lane: TARGET_LANE_LAYOUT = $(BUILD_DIR)/vcp_lane/17_final.odb
 checks-top: TARGET_TOP_LAYOUT = $(BUILD_DIR)/vcp_top/16_final.odb
+checks-top: SCAN_TOP_NETLIST = $(BUILD_DIR)/vcp_top/final.v
+checks-top: SCAN_LANE_NETLIST = $(BUILD_DIR)/vcp_lane/final.v
 checks-top: MACRO_TOP_LAYOUT = $(BUILD_DIR)/vcp_top/16_final.odb
 
 # Where the flow's own extraction refuses a route with shorts, flat timing
