@@ -62,7 +62,7 @@ LANE_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(LANE) FLOW_SDC=constrain
 # $(call lane_stage,STAGE,INPUT): the stage's checkpoint from the one before.
 define lane_stage
 $(LANE)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$$@,$(2) flow/vcp_lane/$(1).tcl $(LANE_FLOW))
+	$$(call stamp,$$@,$(2) flow/vcp_lane/$(1).tcl $(LANE_FLOW) $(LANE_STAGE_INPUTS_$(1)))
 
 $(LANE)/$(1).odb: $(LANE)/$(1).stamp
 	$$(call pnr_run,flow/vcp_lane/$(1).tcl,$(LANE)/logs/$(1).log,$$(LANE_ENV))
@@ -99,6 +99,8 @@ abstract-lane: $(LANE)/vcp_lane.lef $(LANE)/vcp_lane_ss.lib
 # Lane: clock tree, routing and final layout
 # ----------------------------------------------------------------------------
 LANE_ROUTE_STAGES := 11_cts 12_cts_repair 13_global_route 14_antenna 15_detail_route 16_fill 17_final
+# Inputs of a stage beyond its predecessor, the flow scripts and the reports
+LANE_STAGE_INPUTS_15_detail_route := tools/layout_hooks.tcl
 
 $(eval $(call lane_stage,11_cts,$(LANE)/8_detail_place.odb flow/common/reports.tcl))
 $(foreach index,2 3 4 5 6 7,$(eval $(call lane_stage,$(word $(index),$(LANE_ROUTE_STAGES)),\

@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/vcp_lane/settings.tcl
+source tools/layout_hooks.tcl
 
 set ::clock_tree_built 1
 open_stage 14_antenna
@@ -68,7 +69,7 @@ set channel [open $check_report]
 set violations [regexp -all -line {violation type} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file $stage_dir/reports/antenna_routed.txt]
-set faults [check_wiring]
+set faults [wiring_fault_count]
 puts "detailed route: $violations violations, $antennas antenna violations, $faults wiring faults"
 
 # A route with violations is kept apart for study, and the stage fails.

@@ -6,6 +6,7 @@ source flow/common/setup.tcl
 source flow/common/reports.tcl
 source flow/common/route.tcl
 source flow/vcp_top/settings.tcl
+source tools/layout_hooks.tcl
 
 set ::clock_tree_built 1
 open_top_stage 14_detail_route $timing_corners
@@ -23,9 +24,8 @@ puts "routed repair: before [corner_slacks $corners]"
 # round that loses is taken back. The rail via keep-outs stand as in the
 # first route.
 set keepouts [cap_rail_vias $rail_via_cap_um $rail_via_keepout_um 0]
-repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin_ps \
-    -hold_margin $route_hold_margin_ps -extract_args $extract_options \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_on_route $routed_repair_rounds $routed_setup_margin_ps $route_hold_margin_ps \
+    $extract_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 set violations [route_violations $stage_dir/reports/route_check_repair.rpt]

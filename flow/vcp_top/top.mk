@@ -86,6 +86,7 @@ image-top: runs/vcp_top_placed.png
 TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenna 14_detail_route 14_routed_repair
 # Inputs of a stage beyond the functional constraints and the flow scripts
 TOP_STAGE_INPUTS_11_shift_hold := constraints/vcp_top_shift.sdc
+TOP_STAGE_INPUTS_14_routed_repair := tools/layout_hooks.tcl
 
 $(eval $(call top_stage,10_cts,$(TOP)/8_detail_place.odb flow/common/reports.tcl))
 $(foreach index,2 3 4 5 6 7,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
