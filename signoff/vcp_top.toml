@@ -132,33 +132,34 @@ reason = "raw asynchronous resets into the hardened lane, which releases each th
 # Power
 # ----------------------------------------------------------------------------
 # Supply feed points on the M7 straps, about one bump pitch (43 um) apart,
-# as flow/vcp_top/3_power.tcl writes them for this outline.
+# each on an M6 to M7 via of its net, as flow/vcp_top/3_power.tcl writes
+# them for this outline (build/vcp_top/power_sources.toml).
 [power]
 sources.VDD = [
-    ["M7", 3.172, 21.600], ["M7", 3.172, 64.800], ["M7", 3.172, 108.000], ["M7", 3.172, 151.200],
-    ["M7", 46.180, 21.600], ["M7", 46.180, 64.800], ["M7", 46.180, 108.000], ["M7", 46.180, 151.200],
-    ["M7", 89.188, 21.600], ["M7", 89.188, 64.800], ["M7", 89.188, 108.000], ["M7", 89.188, 151.200],
-    ["M7", 132.196, 21.600], ["M7", 132.196, 64.800], ["M7", 132.196, 108.000], ["M7", 132.196, 151.200],
-    ["M7", 175.204, 21.600], ["M7", 175.204, 64.800], ["M7", 175.204, 108.000], ["M7", 175.204, 151.200],
-    ["M7", 218.212, 21.600], ["M7", 218.212, 64.800], ["M7", 218.212, 108.000], ["M7", 218.212, 151.200],
-    ["M7", 261.220, 21.600], ["M7", 261.220, 64.800], ["M7", 261.220, 108.000], ["M7", 261.220, 151.200],
-    ["M7", 304.228, 21.600], ["M7", 304.228, 64.800], ["M7", 304.228, 108.000], ["M7", 304.228, 151.200],
-    ["M7", 347.236, 21.600], ["M7", 347.236, 64.800], ["M7", 347.236, 108.000], ["M7", 347.236, 151.200],
-    ["M7", 390.244, 21.600], ["M7", 390.244, 64.800], ["M7", 390.244, 108.000], ["M7", 390.244, 151.200],
-    ["M7", 433.252, 21.600], ["M7", 433.252, 64.800], ["M7", 433.252, 108.000], ["M7", 433.252, 151.200]
+    ["M7", 3.172, 21.664], ["M7", 3.172, 64.864], ["M7", 3.172, 108.064], ["M7", 3.172, 151.264],
+    ["M7", 46.180, 21.664], ["M7", 46.180, 64.864], ["M7", 46.180, 108.064], ["M7", 46.180, 151.264],
+    ["M7", 89.188, 21.664], ["M7", 89.188, 64.864], ["M7", 89.188, 108.064], ["M7", 89.188, 151.264],
+    ["M7", 132.196, 21.664], ["M7", 132.196, 64.864], ["M7", 132.196, 108.064], ["M7", 132.196, 151.264],
+    ["M7", 175.204, 21.664], ["M7", 175.204, 64.864], ["M7", 175.204, 108.064], ["M7", 175.204, 151.264],
+    ["M7", 218.212, 21.664], ["M7", 218.212, 64.864], ["M7", 218.212, 108.064], ["M7", 218.212, 151.264],
+    ["M7", 261.220, 21.664], ["M7", 261.220, 64.864], ["M7", 261.220, 108.064], ["M7", 261.220, 151.264],
+    ["M7", 304.228, 21.664], ["M7", 304.228, 64.864], ["M7", 304.228, 108.064], ["M7", 304.228, 151.264],
+    ["M7", 347.236, 21.664], ["M7", 347.236, 64.864], ["M7", 347.236, 108.064], ["M7", 347.236, 151.264],
+    ["M7", 390.244, 21.664], ["M7", 390.244, 64.864], ["M7", 390.244, 108.064], ["M7", 390.244, 151.264],
+    ["M7", 433.252, 21.664], ["M7", 433.252, 64.864], ["M7", 433.252, 108.064], ["M7", 433.252, 151.264]
 ]
 sources.VSS = [
-    ["M7", 2.500, 21.600], ["M7", 2.500, 64.800], ["M7", 2.500, 108.000], ["M7", 2.500, 151.200],
-    ["M7", 45.508, 21.600], ["M7", 45.508, 64.800], ["M7", 45.508, 108.000], ["M7", 45.508, 151.200],
-    ["M7", 88.516, 21.600], ["M7", 88.516, 64.800], ["M7", 88.516, 108.000], ["M7", 88.516, 151.200],
-    ["M7", 131.524, 21.600], ["M7", 131.524, 64.800], ["M7", 131.524, 108.000], ["M7", 131.524, 151.200],
-    ["M7", 174.532, 21.600], ["M7", 174.532, 64.800], ["M7", 174.532, 108.000], ["M7", 174.532, 151.200],
-    ["M7", 217.540, 21.600], ["M7", 217.540, 64.800], ["M7", 217.540, 108.000], ["M7", 217.540, 151.200],
-    ["M7", 260.548, 21.600], ["M7", 260.548, 64.800], ["M7", 260.548, 108.000], ["M7", 260.548, 151.200],
-    ["M7", 303.556, 21.600], ["M7", 303.556, 64.800], ["M7", 303.556, 108.000], ["M7", 303.556, 151.200],
-    ["M7", 346.564, 21.600], ["M7", 346.564, 64.800], ["M7", 346.564, 108.000], ["M7", 346.564, 151.200],
-    ["M7", 389.572, 21.600], ["M7", 389.572, 64.800], ["M7", 389.572, 108.000], ["M7", 389.572, 151.200],
-    ["M7", 432.580, 21.600], ["M7", 432.580, 64.800], ["M7", 432.580, 108.000], ["M7", 432.580, 151.200]
+    ["M7", 2.500, 21.280], ["M7", 2.500, 64.480], ["M7", 2.500, 107.680], ["M7", 2.500, 150.880],
+    ["M7", 45.508, 21.280], ["M7", 45.508, 64.480], ["M7", 45.508, 107.680], ["M7", 45.508, 150.880],
+    ["M7", 88.516, 21.280], ["M7", 88.516, 64.480], ["M7", 88.516, 107.680], ["M7", 88.516, 150.880],
+    ["M7", 131.524, 21.280], ["M7", 131.524, 64.480], ["M7", 131.524, 107.680], ["M7", 131.524, 150.880],
+    ["M7", 174.532, 21.280], ["M7", 174.532, 64.480], ["M7", 174.532, 107.680], ["M7", 174.532, 150.880],
+    ["M7", 217.540, 21.280], ["M7", 217.540, 64.480], ["M7", 217.540, 107.680], ["M7", 217.540, 150.880],
+    ["M7", 260.548, 21.280], ["M7", 260.548, 64.480], ["M7", 260.548, 107.680], ["M7", 260.548, 150.880],
+    ["M7", 303.556, 21.280], ["M7", 303.556, 64.480], ["M7", 303.556, 107.680], ["M7", 303.556, 150.880],
+    ["M7", 346.564, 21.280], ["M7", 346.564, 64.480], ["M7", 346.564, 107.680], ["M7", 346.564, 150.880],
+    ["M7", 389.572, 21.280], ["M7", 389.572, 64.480], ["M7", 389.572, 107.680], ["M7", 389.572, 150.880],
+    ["M7", 432.580, 21.280], ["M7", 432.580, 64.480], ["M7", 432.580, 107.680], ["M7", 432.580, 150.880]
 ]
 
 # ----------------------------------------------------------------------------
