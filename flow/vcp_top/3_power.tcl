@@ -212,11 +212,12 @@ puts "grid: $trimmed strip shapes cut back at the die edge in [llength $pin_span
 # The supply enters at points on the M7 straps, about one bump pitch apart
 # in both directions. The chip grid comes down onto a strap where it crosses
 # the block's own grid, so each point sits on the centre of the M6 to M7 via
-# of its net that lies nearest the bump pitch. A point between two vias
-# lands on no node of the grid, and the static drop analysis leaves it
-# unfed: on the plain bump pitch (first row at 21.6 um) every VSS point lay
-# over the VDD strap of an M6 pair, 0.32 um from the nearest VSS via. The
-# points are written for the sign-off configuration.
+# of its net that lies nearest the bump pitch. On the plain bump pitch
+# (first row at 21.6 um) every VSS point lay over the VDD strap of an M6
+# pair, 0.32 um from the nearest VSS via; the static drop of pass 5 was
+# 5.05% on VDD and 5.04% on VSS with those points and 5.05% and 5.01% with
+# these, so the band's straps, not the points, decide it. The points are
+# written for the sign-off configuration.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set lines {}
