@@ -47,7 +47,7 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 
 lassign [listed_hold_buffers [list $reports/hold_buffers.txt $reports/hold_buffers_shift.txt \
-                                    $reports/hold_buffers_route.txt]] \
+                                    $reports/hold_buffers_route.txt $reports/hold_buffers_shift_eco.txt]] \
     hold_buffers hold_area
 
 # Cell area leaves out the lanes, the SRAMs, fill and decap; utilization
