@@ -4,9 +4,10 @@
 # Run in OpenROAD on a DEF and SPEF of the routed top, with the environment
 # of a layout stage and ECO_DEF, ECO_SPEF, ECO_CORNER (SS, TT or FF),
 # ECO_MARGIN_PS, ECO_OUT and ECO_LIB_DIR, which holds the copies of the
-# kit's sequential views that scripts/clock_gate_views.py writes. Writes every end whose shift-mode hold slack is
-# under the margin, one "corner end slack_ps" a line, and a last line
-# "ends N" with their count.
+# kit's sequential views that scripts/clock_gate_views.py writes. Writes
+# every end whose shift-mode hold slack is under the margin, one "corner end
+# slack_ps startpoint" a line, the startpoint being that of the end's worst
+# path, and a last line "ends N" with their count.
 #
 # The layout timer gives a path that starts at an input delay with a
 # reference pin no credit for the clock path that the reference pin and the
@@ -59,7 +60,8 @@ set count 0
 foreach end $ends {
     set slack [get_property $end slack]
     if {$slack eq "" || $slack >= $margin} continue
-    puts $channel [format "%s %s %.2f" $corner [get_full_name [get_property $end endpoint]] $slack]
+    puts $channel [format "%s %s %.2f %s" $corner [get_full_name [get_property $end endpoint]] $slack \
+                       [get_full_name [get_property $end startpoint]]]
     incr count
 }
 puts $channel "ends $count"
