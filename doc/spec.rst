@@ -114,8 +114,11 @@ mux.
 clk_cfg is made by a non-scan flip-flop that toggles on every clk_core edge
 at the clk_core root, and keeps toggling through every reset, so that the
 AXI4-Lite registers are clocked into their reset. Its tree therefore starts where the clk_core tree
-starts, and the two are built and balanced together, which keeps the
-synchronous 2:1 paths between them short on both sides. The output
+starts. The clk_cfg registers lie round that point (section 3.4), so their
+tree is short and ends about when the clk_core tree reaches the registers
+round them, which keeps the synchronous 2:1 paths between them short on
+both sides; what hold these paths still miss is repaired like any other.
+The output
 ``lite_phase`` is a clk_core register that is high in the clk_core cycle
 that ends on a rising edge of clk_cfg. A partner on clk_core uses it to
 time the AXI4-Lite port without a clock of its own.
@@ -126,9 +129,11 @@ time the AXI4-Lite port without a clock of its own.
 The clock limits hold from the top pin to every register at SS with the 5%
 derates: 600 ps for clk_core and clk_scN, 420 ps for clk_cfg, 100 ps of
 clk_core skew across both levels and 80 ps for the other clocks. The
-clk_core pin is on the east edge, and the root mux stands at the middle of
-the band, 250 um away, so that the tree below it reaches both ends of the
-450 um band over the same distance. The budget of each part is derived in
+clk_core pin is on the east edge, and the root mux stands at x = 205 um,
+248 um from the pin and 21 um west of the middle of the 452.7 um die,
+where the remap, the largest logic, pulls the register mass; the tree
+below it then reaches both ends of the band over about the same distance.
+The budget of each part is derived in
 this table, with the figure measured on the layout of pass 4 (Run record:
 band wiring and closure, pass 4).
 
@@ -144,21 +149,44 @@ top registers                  550 ps      sum of the above, 50 ps under the    
                                            limit for derates                       (estimate)
 lane clk_core pin              315 ps      top registers' mean less the lane's     321 to 352 ps
                                            own 235 ps (its Liberty model)
-clk_cfg registers              420 ps      root mux 180 ps, divider 50 ps, clk_cfg 701 to 731 ps
-                                           mux 30 ps, tree 160 ps, so the clk_cfg  (estimate)
-                                           registers must lie within about 60 um
-                                           of the divider
+clk_cfg registers              400 ps      root mux 180 ps, divider flop and its   701 to 731 ps at the
+                                           inverter 100 ps, clk_cfg mux 30 ps,     tree (estimate), 766.2
+                                           tree 90 ps, so the clk_cfg registers    ps on the final layout
+                                           lie within about 20 um of the divider;  with derates
+                                           20 ps under the limit for derates
 =============================  ==========  ======================================  =====================
+
+The divider's part is the one that the layout of pass 5 shows largest after
+the trunk: its RVT flip-flop takes 95 ps from clock to output and its
+inverter 48 ps, since the inverter also drives a data net 50 um long, and
+the clk_cfg mux 52 ps, 196 ps in all against 130 in the budget. An SLVT
+divider flip-flop and an inverter that drives the mux alone would bring it
+within the budget.
 
 The tree of pass 4 misses the budget at its first part: the tree builder
 balances the root mux against the lanes' clk_core pins and reaches the mux
 through about 300 ps of buffers. A trunk built by hand from BUFx12 cells
 every 60 um on the M5 clock layer reached the mux at 319.5 ps, no faster,
-so the trunk needs wider wires on M6 and M7 and fewer, larger buffers. The
-clk_cfg registers lie at the east end of the band with the AXI4-Lite logic,
-200 um from the divider, and the three lane_cnt_sel registers in the merge
-region, so the clk_cfg tree spans the band's east half. Both are open
-(signoff/pending).
+so the trunk needs wider wires on M6 and M7 and fewer, larger buffers. This
+part is open (signoff/pending).
+
+In pass 4 the clk_cfg registers lay at the east end of the band with the
+AXI4-Lite logic, 200 um from the divider, so the clk_cfg tree spanned the
+band's east half (766 ps), and the configuration registers launched about
+250 ps after the clk_core registers that take their values (lane_dirty,
+-156.5 ps at SS). From pass 5 the clk_cfg registers, with the rest of the
+configuration registers and the clk_cfg reset synchronizer, lie in a
+config box of 14 x 24 um round the clock
+root (section 9.2). The tree builder is also told that no tree waits for a
+later one. With the divider held out of the clk_core tree while it is
+built, the builder takes clk_cfg to start at its mux and delays that tree
+to the clk_core latency (by 197 ps in the first pass 5 trial), and the
+divider's own 200 ps then come on top: clk_cfg 717 to 742 ps against 520 to
+542 ps without the wait (placement estimates, no derates). The clk_cfg
+registers are then clocked about when the clk_core registers round them
+are, as the synchronous 2:1 paths between them want. The 420 ps limit
+needs the first part of the budget and the divider's part as well, so
+clk_cfg stays open with them.
 
 3.5 Crossings
 -------------
@@ -468,10 +496,11 @@ The band follows the data flow from west to east, as this table shows.
 Region         Contents
 =============  ==================================================================
 west           attribute return and varying fetch logic, the two vertex-ID banks
-center         input registers and merge, the three remap copies, check and issue
+center         input registers and merge, the three remap copies, check and issue,
+               the clock root (clk_core mux, divider, clk_cfg mux) with the
+               AXI4-Lite and other configuration registers in a box round it
 east           two primitive block buffers, two vertex block buffers, AXI4 write
-               master, scoreboard, descriptor queue, AXI4-Lite registers, clock
-               divider and muxes
+               master, scoreboard, descriptor queue
 =============  ==================================================================
 
 The macros take 6,082 um2 of the 420 x 52 um band (21,840 um2), which leaves
@@ -495,6 +524,20 @@ input register lies in the west end column beside the attr_data pins, and
 the landing register beside the vertex blocks, so that the port's budget
 covers the pins to the edge and the band is crossed in a whole cycle from
 register to register. The top routes over the lanes only on M6 and M7.
+
+The configuration registers lie in a box of 14 x 24 um round the clock
+root in the merge column, and the merge region takes the rest of the
+column. The box holds the register file, the AXI4-Lite port registers
+among them, and the clk_cfg reset synchronizer, with the gates that feed
+them alone (about 1,450 cells). The lanes' configuration copy and select
+stay in the merge region and the lane_dirty flags at their lanes' inner
+edges. The AXI4-Lite pins stay on the east edge, so their buses
+(about 110 nets) cross the east half of the band within the 1,160 ps or so
+that the input and output delays of 660 ps leave of the 1,875 ps clk_cfg
+period, and the configuration reaches the merge, the lanes' configuration
+register and the writer from the middle of the band (section 3.4).
+lite_phase, a clk_core output with about 250 ps inside the block, keeps its
+register at the east edge beside its pin.
 
 The band's wiring is measured by cut lines across it (``make band-cuts``):
 at each cut the nets that must cross it are counted against the free
@@ -564,7 +607,23 @@ the shift they fell to 39 and 7 (Run record: band wiring and closure, pass
 The lane grid has M1 rails along the rows and M4 and M5 straps. The top
 grid adds M6 and M7 straps, joins each lane's M5 straps from M6, and joins
 each macro's M4 supply pins from M5 straps over the macro. The top grid is
-fed at the ends of its M7 straps on the north and south die edges.
+fed on its M7 straps at one bump pitch (about 43 um) in both directions,
+each point on the M6-to-M7 via of its own net nearest the pitch, as the chip
+grid brings the supply down (integration notes, section 7). On the plain
+pitch every VSS point lay over the VDD strap of an M6 pair, 0.32 um from a
+VSS via. The static drop of pass 5 is 5.05% on VDD and 5.01% on VSS with
+the points on the vias, and 5.05% and 5.04% with the plain pitch: the
+band's M6 straps, which carry the current of the feed points to the remap
+copies, decide it, against the top's 2% (Run record: clock root and repair
+on the route, pass 5).
+
+In the edge strips over the lanes the strip's M5 straps join the strip
+rails to the strip's own M6 pair. Where a strap shares its M5 column with a
+link pin (within 0.048 um of it), it stops 0.6 um short of the die edge
+with its via stack, clear of the 0.4 um pin; every other strap runs to the
+die edge with its vias. In pass 4 every strap over a lane stopped short,
+which cost the rails of the strips' outer rows their vias: 10.88% of static
+drop on VDD there.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 1% in the lane and 2% at the top. At the nominal
@@ -593,9 +652,10 @@ top         scan_in[N], top segment N (clk_cfg flip-flops, then clk_core
 A lockup latch (DLLx1, transparent while its clock is low) ends every
 segment where the chain passes from one clock tree to another. At 100 MHz
 this gives half a scan_clk period of hold margin at each crossing. The
-clk_cfg and clk_core trees of the top share their root and are balanced, so
-the chain passes between them without a latch and any hold repair there is
-counted under scan. The chains are stitched by the layout flow. Each top
+clk_cfg and clk_core trees of the top share their root, and the clk_cfg
+registers lie round it (section 3.4), so the chain passes between them
+without a latch; the scan_clk entries of both muxes share one trunk in shift
+mode, and any hold repair there is counted under scan. The chains are stitched by the layout flow. Each top
 segment takes an eighth of the top's flip-flops, so the eight chains are of
 nearly equal length. The lane's stitched chain holds 4,770 flip-flops
 (Lane testbench, section 4), and an eighth of the top's 10,598 flip-flops
@@ -611,6 +671,28 @@ arrival there plus one common offset. The trees below the muxes then serve
 both modes. With a separate chain from the pin to every mux copy, the 5%
 derates on about 1 ns of unshared buffers cost the link slices up to 100 ps
 of shift hold between copies of one mux (pass 3c).
+
+The layout flow repairs hold in shift mode as well, after the functional
+repair and before the global route, with the shift constraints at SS, TT
+and FF and scan_en left free, so that the clock gates pass the clock in the
+timer. The repair takes SI, the output ports, the lanes' scan inputs and
+the registers without scan. Sign-off checks shift-mode hold at every end,
+since the kit's scan flip-flops and clock gates check hold at D and ENA
+without a condition on SE, and the SRAMs and the lanes check their inputs
+in both modes. The layout tool's timer reads the held inputs into the link
+slices up to 60 ps worse than sign-off does, since it gives a path from an
+input delay with a reference pin no clock reconvergence credit, and
+repairing every end took about 5,000 buffers, so those ends are left out of
+this repair. On pass 5 they missed at sign-off by 2.4 ps at SS (one lane
+input) and by 5.7 and 8.5 ps at TT and FF (held inputs into link slice 3).
+An ECO on the routed layout closes them: OpenSTA on OpenROAD's extraction,
+one corner a session as sign-off times them, lists the ends under 3 ps with
+their slack, and the layout tool repairs each to the target that this
+shortfall gives in its own reading, corner by corner, and routes the new
+cells as an ECO (193 hold buffers on pass 5e; shift-mode hold met at every
+corner at sign-off). The SI paths between copies of one link slice mux, on
+which pass 4 missed shift hold by 17.7 ps, are repaired with the functional
+margin of 10 ps.
 
 The shift constraints name scan_clk at each root (scan_clk_core,
 scan_clk_cfg and scan_clk_link0 to 7, generated clocks of scan_clk on the
@@ -640,8 +722,8 @@ Each cause has a designed remedy, as this table shows.
 ==========  ==========================================  ===========================================
 Cause       Where                                       Remedy
 ==========  ==========================================  ===========================================
-crossing    clk_core to clk_cfg and back (synchronous   divider at the clk_core root, both trees
-            2:1), short paths against the longer        built and balanced from one root
+crossing    clk_core to clk_cfg and back (synchronous   divider at the clk_core root, clk_cfg
+            2:1), short paths against the longer        registers round it on a short tree, repair
             clk_cfg latency at FF
 crossing    clk_sc to clk_core in the lanes             held data and synchronizers, hold not
                                                         checked between asynchronous clocks
@@ -649,8 +731,9 @@ macro       SRAM inputs (50 ps hold) and registered     inputs driven from regis
             read data of the remap copies               the macro, macro clock pins on a designed
                                                         early branch
 scan        chain crossings between trees (top to       lockup latches, half a scan_clk period;
-            lane, clk_sc to clk_core, lane to top),     repair inside a tree
-            clk_cfg to clk_core in the top
+            lane, clk_sc to clk_core, lane to top),     repair inside a tree in both modes
+            clk_cfg to clk_core in the top, copies of
+            one clock mux in shift mode
 other       input ports with a minimum delay of 0,      registers next to their pins (the link
             remaining short paths                       slices for the shader links), repair
 ==========  ==========================================  ===========================================
