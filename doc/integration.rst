@@ -154,8 +154,14 @@ ENABLE is set, and freezes its copy while ENABLE is clear.
 =======
 
 The top grid has M1 rails, M4 and M5 straps in the lanes, and M6 and M7
-straps over the whole block. The chip feeds VDD and VSS at the ends of the
-block's M7 straps on its north and south edges. The block's share of the
+straps over the whole block. The chip feeds VDD and VSS from its bumps
+onto the block's M7 straps, one point a net about every 43 um in both
+directions (one bump pitch), each where the block's M6 strap of the same
+net crosses the M7 strap: 44 points a net, which the block's grid stage
+writes for this outline (build/vcp_top/power_sources.toml) and the sign-off
+configuration lists. The block's figures of static drop hold for feed points
+so placed; a chip grid that comes down elsewhere on a strap, or at a wider
+pitch, adds its own drop along M7. The block's share of the
 static IR-drop limit is 3% per rail at its feed points (1% in the lane, 2% in
 the top), so the chip's own drop to those points is not part of it. The nine
 SRAM macros are counted at 3 mW each.
