@@ -348,6 +348,116 @@ a risk are listed below.
        register's place changed, not the RTL.
      - Top testbench rates 1.000 and 1.000 on the frozen RTL.
 
+2.2 Clock root, configuration box, edge strips and shift-mode hold
+------------------------------------------------------------------
+
+The changes of pass 5 (the configuration registers in a box round the
+clock root, no tree waiting for another, the edge-strip straps cut back
+only in link pin columns, and hold repair in shift mode) were reviewed in
+the same way, against the requirements and the changed sections of the
+specification alone (sections 3.3, 3.4, 9.2, 10, 11 and 12). Twenty cases
+were worked through, and the eleven that found a fault or a risk are
+listed below. Pass 5 is the layout of commit 0fcc584.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The shift-mode repair leaves out the scan flip-flops' D pins, the
+       clock gates' enables, the SRAM inputs and the lanes' inputs, and
+       sign-off checks hold there in shift mode.
+     - high
+     - The kit's scan flip-flops and clock gates do check hold at D and ENA
+       without a condition on SE, so the reason first given was wrong and is
+       corrected (section 11). The ends stay out of the repair before the
+       route, because the layout tool's timer reads the held inputs into the
+       link slices up to 60 ps worse than sign-off (it gives them no clock
+       reconvergence credit) and repairing every end took about 5,000
+       buffers. An ECO on the routed layout repairs the ends that OpenSTA
+       finds short, each to a target in the layout timer.
+     - Sign-off slack of pass 5, shift mode: 1 end at -2.4 ps at SS, 54 at
+       -5.7 ps at TT and 100 at -8.5 ps at FF; of pass 5e (193 ECO hold
+       buffers): met at SS, TT and FF.
+   * - D2
+     - With no tree waiting for another, the clk_cfg and clk_core trees are
+       no longer balanced, which sections 3.3, 11 and 12 relied on.
+     - medium
+     - The text now says what holds: both trees start at one point, the
+       clk_cfg registers lie round it on a short tree, and the hold that
+       their 2:1 paths still miss is repaired like any other.
+     - Sign-off slack of pass 5, functional mode: hold met at SS, TT and
+       FF; crossing hold buffers 0.54% of cell area (targets check).
+   * - D3
+     - The clk_cfg budget gives the divider 50 ps, the text 200 ps, and the
+       parts sum to more than the total.
+     - medium
+     - The budget row is derived again: 100 ps for the divider and its
+       inverter, against 196 ps measured on pass 5, with the remedy.
+     - Specification, section 3.4. The clk_cfg limit stays open.
+   * - D4
+     - The clk_cfg budget sums to the 420 ps limit, with nothing left for
+       the derates.
+     - low
+     - The budget is 400 ps, 20 ps under the limit.
+     - Specification, section 3.4.
+   * - D5
+     - The AXI4-Lite registers are said to cross the band within a port
+       budget of 660 ps, which is the partner's delay, and lite_phase has
+       only about 250 ps inside the block.
+     - medium
+     - The text gives the 1,160 ps that the 660 ps delays leave of the
+       clk_cfg period, and lite_phase keeps its register at the east edge.
+     - Sign-off slack of pass 5: no AXI4-Lite port path among the misses.
+   * - D6
+     - The root mux is said to stand at the middle of the band, 250 um from
+       the pin, while the die is 452.7 um wide.
+     - low
+     - The text gives x = 205 um, 248 um from the pin and 21 um west of the
+       middle, and the reason.
+     - Specification, section 3.4.
+   * - D7
+     - The clk_cfg registers now launch near the clk_core arrival of the
+       registers round them; the 2:1 paths could miss hold at FF.
+     - medium
+     - Hold repair, as for any short path.
+     - Sign-off slack of pass 5: functional hold met at SS, TT and FF.
+   * - D8
+     - If the link pins lay at a pitch that the strap pitch is a multiple
+       of, every strip strap over a lane would still be cut back.
+     - medium
+     - The cut is made per strap against the pins found in the layout: 104
+       shapes in 928 link pin columns are cut back and 1,244 kept.
+     - Sign-off grid of pass 5 passes; the static drop of the strips is in
+       the run record of pass 5.
+   * - D9
+     - A strap 0.12 um wide two tracks from a pin could fall under the
+       spacing rule, which the 0.048 um margin does not cover.
+     - low
+     - The margin is measured from the strap's edge, not its centre, so a
+       strap within 0.048 um of a pin is cut wherever its width lies.
+     - Sign-off routing and LVS of pass 5: no violation.
+   * - D10
+     - The config box holds about 1,450 cells in 336 um2 with the root
+       cells, and could overflow.
+     - low
+     - None needed.
+     - Sign-off placement of pass 5 passes, and the route is clean. The
+       box's own fill was not measured.
+   * - D11
+     - Telling the tree builder that no tree waits for another also acts on
+       the link slice trees, and could widen the clk_scN skew.
+     - medium
+     - None made.
+     - Targets check of pass 5: clk_scN skew 73.6 to 101.6 ps at SS with
+       derates, against 84.8 to 99.4 ps in pass 4; seven of eight still miss
+       80 ps. Open.
+
 3 Open points
 =============
 
@@ -386,3 +496,16 @@ The runs above leave these points open.
 * The mutant that holds the divider's release flag at 1 survives the bench,
   because a two-state run starts the divider at 0 anyway. The four-state
   reset check (make reset-top) fails on it, with six outputs unknown.
+* The whole sign-off of pass 5 lists three mutants that survive the bench
+  (its mutant check passes): the one above; the remap's
+  'entry_valid[e] & ~vector_clear' stuck at 0; and lane 7's rst_sc_n stuck
+  at 1 in 'rst_sc_n | rst_core_n'. No test has yet been written that kills
+  the last two; each needs one.
+* The sign-off tool's own gate-level check of pass 5 fails 11 of 22 runs,
+  every run from the random start of seed 1 (the all-ones start and seeds 2
+  and 3 pass): lite_phase is 0 at two clk_core edges in a row at the second
+  edge. As reasoned from the RTL, not traced in the run, that random start
+  loads the divider at the first edge and clk_cfg stretches by one cycle,
+  which lite_phase follows as its definition asks, while the bench allows a
+  repeated low only after a reset release. Whether the bench's rule or the
+  divider's power-on start changes is not decided (signoff/pending).
