@@ -40,3 +40,15 @@ top_pass4m_groute,vcp_top,global_route,-283.8,-65335,,0,,,vertex blocks round th
 top_pass4_groute,vcp_top,global_route,-270.8,-42641,,0,,,RTL 8c932fe; flow 504e248; TOP_THREADS=8; SS
 top_pass4,vcp_top,detail_route,,,,0,7,,304 then 19 6 18 7 violations over four repair rounds
 top_pass4q,vcp_top,detail_route,,,,0,0,,landing pads taken out at the grid stage (42d185a); clock trees 110 to 200 ps later; not kept
+top_pass5a,vcp_top,cts,,,,,,,config box; shift repair of every end (4844 buffers); clk_cfg 717 to 742 ps at the tree; stopped
+top_pass5_groute,vcp_top,global_route,-164.0,-13936,23.4,0,,,RTL 8c932fe; flow 0fcc584 (rebuilt at 67bb7d4 with the same result); TOP_THREADS=8; SS; first overflow 124617 tracks
+top_pass5c_groute,vcp_top,global_route,-260.0,-45800,,0,,,write master and scoreboard east of the vertex blocks; not taken
+top_pass5d_groute,vcp_top,global_route,-201.8,-51300,,0,,,divider control registers in the config box; not taken
+top_pass6a_groute,vcp_top,global_route,-321.7,-100400,,0,,,more M6 and M7 straps over the band and shift repair of every end (5019 buffers); first overflow 151745; not taken
+top_pass5,vcp_top,routed_repair,-8.8,-14.3,3.5,0,0,11352,3434 then 19 7 7 0 router violations; routed repair -69.1 to -8.7 ps; flow final report; hold buffers 9.40%
+top_pass5f,vcp_top,routed_repair,-8.7,-14.3,,0,0,,pass 5 with a further repair on the route keeping every gaining round; every round taken back; not taken
+top_pass5g,vcp_top,routed_repair,-8.7,-14.3,,0,0,,5f with sizing alone; both rounds gained too little; not taken
+top_pass5h,vcp_top,shift_eco,,,,0,0,,shift-hold ECO with targets from the layout timer's worst path per end at 3 ps; 72 hold buffers; three FF ends still under 0 in OpenSTA; not taken
+top_pass5i,vcp_top,shift_eco,,,-1.1,0,0,,5h at 6 ps; 121 hold buffers; sign-off shift hold FF -1.08 ps at 3 ends; not taken
+top_pass5j,vcp_top,shift_eco,,,,0,0,,5i with full extraction in the ECO sessions; 1849 hold buffers; not taken
+top_pass5e,vcp_top,signoff,-11.9,-25.8,2.8,0,0,11369,flow 4a8c697; shift-hold ECO with targets from OpenSTA's worst path per end; 193 hold buffers; sign-off --only slack 41 of 42; hold buffers 9.55%

@@ -1,0 +1,295 @@
+.. ============================================================================
+.. vcp_top_pass5.rst  Clock root, repair on the route and shift-hold ECO, pass 5
+.. ============================================================================
+
+=====================================================
+Run record: clock root and repair on the route, pass 5
+=====================================================
+
+1 Runs
+======
+
+Pass 5 takes the top of the frozen RTL (8c932fe) from pass 4 (flow 504e248)
+to a clean detailed route with the flow of commit 0fcc584, built with
+``make gds-top TOP_THREADS=8``. The synthesized netlist is byte-identical to
+pass 4's (sha256 5497025f). Every trial ran the flow from the floorplan and
+was judged at global route, with the placement estimate ahead of it. On a
+new machine the flow of commit 67bb7d4, which only moves the supply feed
+points of the sign-off configuration onto vias (section 2), rebuilt pass 5
+with the same figures at every stage: global route -164.0 ps and a first
+overflow of 124,617 tracks, the same four rounds of router repair, and the
+same final report. Pass 5e is pass 5 with the shift-mode hold ECO on the
+routed layout (flow/vcp_top/14_shift_eco.tcl, section 2.1).
+
+Sign-off ran whole on pass 5, ``signoff run signoff/vcp_top.toml --record
+-j 4``, and ``--only slack`` on pass 5e (runs/signoff_vcp_top_pass5.txt
+holds the report lines of both).
+
+2 Causes and fixes
+==================
+
+* **clk_cfg launch.** The worst setup path of pass 4 ran from the AXI4-Lite
+  sample pattern (clk_cfg) to lane_dirty[4] (clk_core), -156.5 ps at SS. Its
+  launch clock arrived at 804 ps and its capture clock at 555 ps: the
+  clk_cfg registers lay at the east end of the band, 200 um from the
+  divider at the clock root, and the clk_cfg tree spanned the band's east
+  half. The register file, with the AXI4-Lite port registers and the
+  clk_cfg reset synchronizer, now lies in a box of 14 x 24 um round the
+  clock root (1,448 cells with their gates).
+* **Tree waiting.** With the registers beside the divider, the tree builder
+  delayed the clk_cfg tree by 197 ps (five BUFx4 in a row beside the mux):
+  it had been told that paths into a later tree would miss hold, and it
+  took clk_cfg to start at its mux, since the divider is held out of the
+  clk_core tree while it is built. The divider's own 200 ps then came on
+  top. The builder is now told that no tree waits for another: clk_cfg
+  reaches its registers at 520.6 to 541.6 ps against 717.1 to 741.8 ps
+  (placement estimate, no derates).
+* **Shift-mode hold between mux copies.** A stage after the functional
+  repair times the layout with the shift constraints at SS, TT and FF and
+  repairs hold on SI, the output ports and the registers without scan (559
+  buffers; -18.9 ps at SS before). Section 5 gives what it leaves open.
+* **Strip straps.** Pass 4 stopped every strip strap over a lane 0.6 um
+  short of the die edge, and the rails of the strips' outer rows lost their
+  vias (10.88% on VDD there). Only the straps in a link pin's M5 column
+  stop short now: 104 shapes in 928 pin columns, 1,244 kept.
+* **Feed points.** The sign-off configuration fed the M7 straps on the
+  plain bump pitch, where every VSS point lay over the VDD strap of an M6
+  pair, 0.32 um from the nearest VSS via. The grid stage now puts each point
+  on the M6-to-M7 via of its own net nearest the pitch. The static drop of
+  pass 5 is 5.05% on VDD and 5.01% on VSS with the new points and 5.05% and
+  5.04% with the old ones (``--only ir`` with each), so the points do not
+  decide it: the band's M6 straps do (section 6).
+* **Repair on the route.** The placement estimate ahead of the route saw
+  -41 ps where the global route saw -164.0 ps and the extracted route -69.1
+  ps: the band's detours appear only with wires. A stage between the
+  detailed route and fill repairs setup and hold on the extracted route,
+  routes the changed nets again, extracts anew and takes back a round that
+  loses. On pass 5 the first round kept -69.2 ps, the second -8.7 ps
+  (14.2 ps in all), and the third was taken back; the route stayed clean.
+
+2.1 Shift-mode hold on the route
+--------------------------------
+
+Sign-off of pass 5 missed shift-mode hold by 2.4 ps at SS (u_link6.lane_data
+into lane 6's vtx_data[111]), by 5.7 ps at TT (54 ends) and by 8.5 ps at FF
+(100 ends, held inputs vtx3_data into link slice 3). The flow's shift-hold
+stage leaves these ends out, and the layout timer and sign-off disagreed on
+them by up to 60 ps. Two causes were found, each by timing the routed top
+in a session of one corner on the same database:
+
+* The layout timer gives a path that starts at an input delay with a
+  reference pin no clock reconvergence credit, which OpenSTA gives: at FF it
+  read -28.5 ps on vtx3_data[100] into link slice 3 with a credit of 0,
+  where OpenSTA read -8.5 ps with 20.2 ps of credit on the scan_clk buffers
+  that the reference register and the capturing register share; at SS
+  sign-off's report shows 73.5 ps of credit on vtx1_valid into link slice 1.
+  The layout timer finds about 1,800 ends under 0 in shift mode, OpenSTA
+  101.
+* OpenSTA times a clock gate's conditional clock arc only where its
+  condition can hold. With the kit's clock gate views OpenSTA found 1 end
+  under 3 ps at FF; with the open gate's arcs unconditional 101 under 0, the
+  worst -8.47 ps on vtx3_data[100], which are sign-off's figures.
+
+The ECO therefore takes the ends and their shortfall from OpenSTA on
+OpenROAD's extraction of the routed layout (scripts/eco_extract.tcl, whose
+SPEF of the final layout equalled sign-off's slow parasitics line for line
+below the date; scripts/shift_hold_ends.tcl, with the clock gate views of
+scripts/clock_gate_views.py), one corner a session as sign-off times them.
+In a session of the same corner the layout timer's slack of each listed end
+plus OpenSTA's shortfall to the margin gives the end's target in the
+layout timer, and the ends are repaired to their targets, lowest first,
+with every other end held out and no cell moved, and the new cells are
+routed as an ECO, at FF, then TT, then SS.
+
+Trial 5h left three ends at FF under 0 in OpenSTA, and trial 5i with a
+wider margin the same three: their worst path in OpenSTA starts at a link
+slice register (u_link3.second_data[73] into lane_data[73]), in the layout
+timer at the held input, so the target taken from the layout timer's worst
+path was met while OpenSTA's path was not touched. The ECO now takes the
+target from the layout timer's slack of OpenSTA's own worst path of each
+end, lists the ends under 3 ps and aims 3 ps further, since the layout
+timer prices most nets by a quick extraction (flow of commit 4a8c697):
+
+=======  =======================  =============  ======================
+Corner   ends under 3 ps          hold buffers   route after the corner
+=======  =======================  =============  ======================
+FF       182                      193            0 violations, 0 wiring
+                                                 faults
+TT       80                       0              clean
+SS       5                        0              clean
+=======  =======================  =============  ======================
+
+The repair at FF covers the ends of TT and SS. OpenSTA on OpenROAD's
+extraction of the final layout of pass 5e finds no end under 1 ps in shift
+mode at SS, TT or FF (own run of scripts/shift_hold_ends.tcl at a 1 ps
+margin). Sign-off ``--only slack`` on pass 5e passes 41 of 42 items: shift-mode
+hold is met at SS, TT and FF, and the one setup path at SS remains
+(runs/signoff_vcp_top_pass5.txt).
+
+3 Trials
+========
+
+The trials are listed in the order they ran, with their global-route setup
+at SS (the flow's estimate), or for the trials on the route the layout
+timer's setup on the extracted route.
+
+=====  ==============================================================  ======================  ==========================
+Trial  Change                                                          global route            result
+=====  ==============================================================  ======================  ==========================
+5a     config box; shift repair of every end                           not run                 clk_cfg 717 to 742 ps at
+                                                                                               the tree; 4,844 shift hold
+                                                                                               buffers; stopped
+5b     5a with no tree waiting, shift repair of SI and the ports       -164.0 ps, 13.9 ns      pass 5: 0 router
+                                                                       total, first overflow   violations after four
+                                                                       124,617                 repair rounds
+5c     5b with the write master and scoreboard east of the vertex     -260.0 ps, 45.8 ns      not taken: the vertex
+       blocks, the vertex block logic west of them                                             blocks' done flags cross
+                                                                                               the blocks to the writer
+                                                                                               (-234 ps)
+5d     5b with the divider's control registers in the config box       -201.8 ps, 51.3 ns      not taken
+6a     5b with more M6 and M7 straps over the band and every end in    -321.7 ps, 100.4 ns,    not taken: the band loses
+       the shift repair (5,019 buffers)                                first overflow 151,745  its tracks
+5f     pass 5, a further repair on the route that keeps every round    -8.7 ps on the          not taken: every round
+       that gains and at the end of a narrow miss shortens late nets   extracted route before  was taken back (worse or
+       and moves late registers' clocks, margin 12 ps, three rounds    and after               too little gain)
+       and two more
+5g     5f with sizing alone (no buffers, no gate copies), no slew      -8.7 ps before and      not taken: both rounds
+       repair and no layer changes                                     after                   gained too little
+5h     pass 5 with the shift-hold ECO, targets from each end's worst   72 hold buffers, route  not taken: three of 182
+       path in the layout timer, margin 3 ps                           clean                   ends at FF still under 0
+                                                                                               in OpenSTA (-1.1 ps)
+5i     5h at a margin of 6 ps                                          121 hold buffers, route  not taken: sign-off
+                                                                       clean                   (--only slack) found the
+                                                                                               same three ends at FF,
+                                                                                               -1.08 ps; the rest of
+                                                                                               shift hold passed
+5j     5i with every net extracted in full in the ECO sessions         1,849 hold buffers      not taken: the repair
+                                                                                               padded ends that the
+                                                                                               held-out list should have
+                                                                                               kept out; cause not found
+=====  ==============================================================  ======================  ==========================
+
+Trial 5d differs from pass 5 by three registers and their gates, and its
+global route came out 38 ps and 37 ns worse: the spread from run to run
+seen in pass 4 (section 3 of its record) is as large as the effect of most
+single changes, so a change is kept only with a cause behind it.
+
+The cut table of pass 5 (runs/band_cuts_pass5.csv, chart
+vcp_top_band_cuts.png) carries 0.88 to 1.08 nets a free track over the
+vertex blocks, against 1.07 to 1.16 in pass 4. Over the blocks' east face
+the largest buses are the landing register (256 nets), the second block's
+read data on its way west to the write entries (168), the merge's input
+registers (146), the primitive beat (89), the first block's read data on
+its way east (88) and the write entries (142). In trial 5c, with the whole
+write master east of the blocks, the done flags of the vertex block logic
+crossed instead and cost 100 ps more than they saved.
+
+4 Figures
+=========
+
+The flow's own figures of pass 5 are compared with pass 4 in this table.
+
+==============================  ==================  ==================
+Stage                           pass 4              pass 5
+==============================  ==================  ==================
+global route WNS, TNS at SS     -270.8 ps, 42.6 ns  -164.0 ps, 13.9 ns
+detailed-route violations       304, 19, 6, 18, 7   3,434, then 19, 7,
+                                                    7, 0
+extracted route WNS at SS       not measured        -69.1 ps, then
+                                                    -8.7 ps after repair
+hold buffers, % of cell area    7.98%               9.41% (9.55% in 5e)
+==============================  ==================  ==================
+
+Sign-off of pass 5 (whole run) and pass 5e (``--only slack``) against
+pass 4 is compared in this table.
+
+==================  ==========================  ==========================
+Check               pass 4                      pass 5 (5e)
+==================  ==========================  ==========================
+setup, SS func      -156.5 ps, 190 endpoints    -11.9 ps, 6 endpoints
+                                                (pb_bvalid to the
+                                                scoreboard's burst count);
+                                                5e the same
+hold, func          met at SS, TT and FF        met at SS, TT and FF
+hold, shift         -17.7 ps at SS, 16          -2.4 ps at SS (1 end, a
+                    endpoints                   lane input), -5.7 ps at TT
+                                                (54), -8.5 ps at FF (100),
+                                                held inputs into link 3;
+                                                5e met at every corner,
+                                                +2.8 ps at worst
+routing             7 router violations         pass
+lvs                 5 shorts                    pass
+drc                 2 markers in 175 windows    pass, 175 of 874 windows
+electrical          pass                        pass (5e pass)
+ir                  10.88% VDD, 11.09% VSS      5.05% VDD, 5.01% VSS at
+                    (edge strips)               remap copy 2 in the band
+clocks, sdc,        not judged                  pass, in 103 minutes of
+constrained,                                    the whole run
+exceptions
+gatesim             not run                     11 of 22 runs fail, all
+                                                from random start seed 1
+                                                (lite_phase at the second
+                                                clk_core edge)
+bench, coverage,    not run (CI)                pass
+mutants
+verdict             FAIL                        FAIL: 26 passed, gatesim
+                                                failed, ir and slack open
+==================  ==========================  ==========================
+
+5 Own checks
+============
+
+On pass 5e (and pass 5 where it differs):
+
+* Scan shift through all eight chains of the final netlists passes (6,514
+  cycles), and the four-state reset check passes (20 outputs known).
+* Targets at SS with derates: clk_core insertion 624.2 ps (pass 4 651.8)
+  and skew 119.6 ps (127.1), clk_cfg insertion 521.5 ps (766.2) and skew
+  67.7 ps (98.3, now met), clk_scN skew 73.6 to 101.6 ps, seven of eight
+  over 80 ps; every target passes at FF. Hold buffers 9.55% of cell area:
+  scan 3.31%, crossing 0.54%, macro 0%, other 5.71% (pass 5: 9.41%, other
+  5.56%).
+* Flat timing on the flow's extraction: SS func setup -25.6 ps, on
+  rst_core_n into lane 4's reset synchronizers against the 800 ps bound;
+  clk_core skew 161.5 ps and insertion 645.2 ps across the levels; FF func
+  hold -0.6 ps at 5 ends (pass 5: -2.0 ps at 20); SS shift hold -40.3 ps at
+  1,495 ends and FF shift hold -26.3 ps at 1,758 ends (pass 5: -59.9 and
+  -34.0 ps), on held inputs into the link slices, which the flat check
+  times in the layout tool's timer without the reconvergence credit that
+  sign-off gives (section 2.1). The flat check finds the clk_cfg divider
+  through the buffer that the repairs put between it and its mux, and
+  leaves it out of the skew.
+* OpenSTA on OpenROAD's extraction of the final layout of pass 5e finds no
+  shift-mode end under 1 ps at SS, TT or FF.
+* The macro check passes.
+
+6 Not run or open
+=================
+
+* Setup at SS: -11.9 ps on pb_bvalid into the scoreboard's burst count
+  (6 endpoints). The capturing registers get clk_core 81 ps before the
+  register that the port budget counts from (the mean), and their own
+  launches into the write master keep 12 ps, so a later clock at them
+  alone would move the miss. Trials 5f and 5g, further repair on the route,
+  took every round back. The cause is the clk_core skew of the band (119.6
+  ps), which the clock distribution of section 3.4 of the specification is
+  to bring under 100 ps.
+* Static IR drop: 5.05% and 5.01% at remap copy 2, where the band's M6
+  straps of 0.288 um at an 8.64 um pitch carry the current of feed points
+  43 um apart; more straps over the band took the tracks that the band's
+  buses need (trial 6a). Open.
+* Gate-level runs: every run from the random start of seed 1 fails at the
+  second clk_core edge, lite_phase 0 twice. As reasoned from the RTL, not
+  traced in the run: the random start loads the divider at the first
+  clk_core edge, clk_cfg stretches by one cycle, and lite_phase follows it;
+  the bench allows a repeated low only after a reset release. Whether the
+  bench or the divider's power-on start changes is open.
+* Mutants: the check passes; three mutants survive the bench, listed in
+  the review's open points (doc/design_review.rst, section 3).
+* The flat timing check times shift mode in the layout tool's timer, which
+  gives the held inputs no reconvergence credit, so its shift-mode hold
+  figures are pessimistic against sign-off's; it was not moved to OpenSTA.
+* The divider path to the clk_cfg mux holds a buffer that the repair put
+  there (load_slew43610), so clk_cfg starts later than the budget wants.
+* The clock targets (section 5) stay open.
+* SIGNOFF_WHOLE_5E
