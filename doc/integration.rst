@@ -80,22 +80,23 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The layout of pass 4 does
-not meet it yet. Its figures from each pin to the top's registers are given
-in this table, at SS with the 5% derates and at FF (Run record: band
-wiring and closure, pass 4, targets check).
+pin, which the chip's clock tree must allow for. The layout of pass 5e
+does not meet it for clk_core and clk_cfg yet. Its figures from each pin to
+the top's registers are given in this table, at SS with the 5% derates and
+at FF (Run record: clock root and repair on the route, pass 5, targets
+check of pass 5e).
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     651.8 / 358.5 ps        127.1 / 76.3 ps         600 ps, 100 ps
-clk_cfg      766.2 / 406.5 ps        98.3 / 51.2 ps          420 ps, 80 ps
-clk_sc0..7   347.6 to 383.4 ps /     84.8 to 99.4 ps /       600 ps, 80 ps
-             184.4 to 199.1 ps       42.7 to 48.5 ps
+clk_core     624.2 / 346.0 ps        119.6 / 79.1 ps         600 ps, 100 ps
+clk_cfg      521.5 / 269.5 ps        67.7 / 34.3 ps          420 ps, 80 ps
+clk_sc0..7   352.0 to 394.6 ps /     73.6 to 101.6 ps /      600 ps, 80 ps
+             187.1 to 207.3 ps       39.3 to 53.6 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 151.8 ps at SS and 99.7 ps at FF
-(flat timing of pass 4). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 161.5 ps at SS and 115.7 ps at FF
+(flat timing of pass 5e). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
@@ -209,8 +210,8 @@ Mode       Constraint                                           Reason
 =========  ===================================================  ======================================================
 func       scan_mode 0, scan_en 0, scan_clk 0 (case analysis)   the clock muxes pass the functional clocks, every scan
                                                                 flip-flop takes D, the tester holds scan_clk low
-func       clk_cfg, clk_core divided by 2 on the clk_cfg mux     the divider's own output would stop the clock tree
-           output                                               builder
+func       clk_cfg, clk_core divided by 2 on the clk_cfg        the divider's own output would stop the clock tree
+           mux output                                           builder
 func       resets: max delay 800 ps without clock latency,      asynchronous inputs, synchronized where they are used
            no hold check
 func       clk_core to clk_scN: max delay 800 ps without        the only path is scan chain N from its top lockup latch

@@ -738,6 +738,21 @@ other       input ports with a minimum delay of 0,      registers next to their 
             remaining short paths                       slices for the shader links), repair
 ==========  ==========================================  ===========================================
 
+The hold buffers of the routed layouts split by cause as this table shows,
+as shares of each level's standard cell area (targets check, on the lane's
+final layout and on the top's of pass 5e).
+
+==========  =====================  ======================
+Cause       lane                   top (pass 5e)
+==========  =====================  ======================
+scan        2.83% (1,421 cells)    3.31% (4,586 cells)
+crossing    0% (0 cells)           0.54% (710 cells)
+macro       0% (0 cells)           0% (0 cells)
+other       1.66% (763 cells)      5.71% (7,640 cells)
+total       4.49% (2,184 cells)    9.55% (12,936 cells)
+limit       8%                     10%
+==========  =====================  ======================
+
 13 Protocol models
 ==================
 
@@ -926,8 +941,8 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: band wiring and closure, pass 4, whose detailed
-route ends with 7 violations.
+figures from Run record: clock root and repair on the route, pass 5, on the
+routed top of pass 5e (pass 5 with the shift-mode hold ECO).
 A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
@@ -940,42 +955,44 @@ lane pins                              shader link on the outer long edge,   not
 lane routing layers                    M1 to M5                              M1 to M5, lane sign-off passes
 lane placement                         two rows of four, south row mirrored  as required in the top placement run
 top outline                            about 2.5:1                           452.736 x 188.460 um, 2.402:1
-die area, lane                         at most 5,710 um2, the frozen outline 95.256 x 59.940 um = 5,709.6 um2
+die area, lane                         at most 5,710 um2, the frozen         95.256 x 59.940 um = 5,709.6 um2
+                                       outline
 die area, top                          at most 85,323 um2, the frozen        452.736 x 188.460 um = 85,322.6 um2
                                        outline
 cells, lane                            at most 38,000 (twice about 19,000)   18,650 synthesized
 cells, top                             at most 86,000 (twice about 43,000)   43,120 synthesized at the frozen commit
-top band                               macros and top logic in the center    as required but the attribute input
-                                       band                                  register (west end column); the vertex
-                                                                             block cuts carry 1.07 to 1.16 nets a
-                                                                             free track
+top band                               macros and top logic in the center    as required but the attribute input register
+                                       band                                  (west end column); the vertex block cuts carry
+                                                                             0.88 to 1.08 nets a free track
 top channels                           at most 10 um                         9.720 um
-top routing layers                     M1 to M7                              M2 to M7, 7 router violations left
-SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 6.8%
+top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
+                                                                             LVS pass
+SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 6.56%
 hold buffers, lane                     under 8% of cell area                 4.49%
-hold buffers, top                      under 10% of cell area                7.98% (scan 1.90%, crossing 0.02%,
-                                                                             macro 0%, other 6.06%)
+hold buffers, top                      under 10% of cell area                9.55% (scan 3.31%, crossing 0.54%, macro 0%,
+                                                                             other 5.71%)
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 239 ps (clk_core) and 309 ps
                                                                              (clk_sc) at SS; clk_core from the top pin
-                                                                             652 ps at SS with derates, a miss;
-                                                                             clk_scN at most 384 ps
-insertion delay, clk_cfg               at most 420 ps from the top pin       766 ps at SS with derates, a miss
+                                                                             624.2 ps at SS with derates, a miss; clk_scN
+                                                                             at most 394.6 ps
+insertion delay, clk_cfg               at most 420 ps from the top pin       521.5 ps at SS with derates, a miss
 skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS; the top's own
-                                                                             registers 127 ps at SS with derates, and
-                                                                             151.8 ps across the levels on extracted
-                                                                             wires (flat check), misses; 99.7 ps at FF
-skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 71.7 ps at
-                                                                             SS with derates; top clk_scN 85 to 99 ps,
-                                                                             clk_cfg 98 ps at SS with derates, misses
-static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 5.15%
-                                       2%), each SRAM at 3 mW                at a remap copy, a miss
+                                                                             registers 119.6 ps at SS with derates, and
+                                                                             161.5 ps across the levels on extracted wires
+                                                                             (flat check), misses; 115.7 ps at FF
+skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 71.7 ps at SS with
+                                                                             derates; top clk_scN 73.6 to 101.6 ps, seven
+                                                                             of eight a miss; clk_cfg 67.7 ps at SS with
+                                                                             derates
+static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 5.05% on
+                                       2%), each SRAM at 3 mW                VDD and 5.01% on VSS at remap copy 2, a miss
 =====================================  ====================================  ==============================================
 
 The lane's clock and SLVT figures are those of the final layout in Run
 record: lane from placement to GDS, pass 1 (section 4), built from the RTL
 before commit c6faa5d, taken at the register clock pins without derates.
 The targets check reads the utilization, hold buffers and scan_clk skew on
-the lane's final layout that the top of pass 4 was built on. It counts
+the lane's final layout that the tops of pass 4 and 5 were built on. It counts
 logic cells alone over the core (filler, decap and tap cells were counted
 before, which read 100%), and reads the scan_clk skew as 71.7 ps at SS with
 the derates (89.4 ps on the lane's layout of pass 1). The routed

@@ -2,9 +2,9 @@
 .. vcp_top_pass5.rst  Clock root, repair on the route and shift-hold ECO, pass 5
 .. ============================================================================
 
-=====================================================
+======================================================
 Run record: clock root and repair on the route, pass 5
-=====================================================
+======================================================
 
 1 Runs
 ======
@@ -142,8 +142,8 @@ Trial  Change                                                          global ro
 5b     5a with no tree waiting, shift repair of SI and the ports       -164.0 ps, 13.9 ns      pass 5: 0 router
                                                                        total, first overflow   violations after four
                                                                        124,617                 repair rounds
-5c     5b with the write master and scoreboard east of the vertex     -260.0 ps, 45.8 ns      not taken: the vertex
-       blocks, the vertex block logic west of them                                             blocks' done flags cross
+5c     5b with the write master and scoreboard east of the             -260.0 ps, 45.8 ns      not taken: the vertex
+       vertex blocks, the vertex block logic west of them                                      blocks' done flags cross
                                                                                                the blocks to the writer
                                                                                                (-234 ps)
 5d     5b with the divider's control registers in the config box       -201.8 ps, 51.3 ns      not taken
@@ -158,8 +158,8 @@ Trial  Change                                                          global ro
 5h     pass 5 with the shift-hold ECO, targets from each end's worst   72 hold buffers, route  not taken: three of 182
        path in the layout timer, margin 3 ps                           clean                   ends at FF still under 0
                                                                                                in OpenSTA (-1.1 ps)
-5i     5h at a margin of 6 ps                                          121 hold buffers, route  not taken: sign-off
-                                                                       clean                   (--only slack) found the
+5i     5h at a margin of 6 ps                                          121 hold buffers,       not taken: sign-off
+                                                                       route clean             (--only slack) found the
                                                                                                same three ends at FF,
                                                                                                -1.08 ps; the rest of
                                                                                                shift hold passed
