@@ -277,7 +277,12 @@ On pass 5e (and pass 5 where it differs):
 * Static IR drop: 5.05% and 5.01% at remap copy 2, where the band's M6
   straps of 0.288 um at an 8.64 um pitch carry the current of feed points
   43 um apart; more straps over the band took the tracks that the band's
-  buses need (trial 6a). Open.
+  buses need (trial 6a). The whole run's VDD voltages (ir/VDD.voltage.csv)
+  show the drop spread over the band, not at one macro: the three remap
+  copies read 24.8, 25.9 and 35.4 mV, and the worst standard cell of each
+  20 um column of the band 16 to 26 mV from x = 20 to 260 um (2.3% to
+  3.8%), against 5 to 6 mV near the east edge. The band's grid as a whole needs
+  more metal or more feed points. Open.
 * Gate-level runs: every run from the random start of seed 1 fails at the
   second clk_core edge, lite_phase 0 twice. As reasoned from the RTL, not
   traced in the run: the random start loads the divider at the first
