@@ -98,17 +98,23 @@ $(foreach index,2 3 4 5 6 7,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_
 # extraction of the routed layout, one corner a session, as sign-off reads
 # the layout, and repairs them one corner after another
 # (flow/vcp_top/14_shift_eco.tcl says why).
+# These steps are redone when the content of their inputs changes, as the
+# stages are: the stamp holds the hashes of the routed layout and the
+# scripts, constraints and views that the ends depend on.
 $(TOP)/14_routed_repair.def: $(TOP)/14_routed_repair.odb ;
-$(TOP_ECO)/routed.spef: $(TOP)/14_routed_repair.def scripts/eco_extract.tcl $(LANE_LEF)
+$(TOP_ECO)/ends.stamp: $(TOP)/14_routed_repair.odb FORCE
+	$(call stamp,$@,$(TOP)/14_routed_repair.odb scripts/eco_extract.tcl scripts/shift_hold_ends.tcl \
+	    scripts/clock_gate_views.py constraints/vcp_top_shift.sdc constraints/vcp_top_common.sdc \
+	    $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF) flow/common/setup.tcl flow/vcp_top/settings.tcl)
+$(TOP_ECO)/routed.spef: $(TOP_ECO)/ends.stamp $(TOP)/14_routed_repair.def
 	@mkdir -p $(TOP_ECO)
-	$(TOP_ENV) ECO_DEF=$< ECO_SPEF=$@ $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit scripts/eco_extract.tcl \
+	$(TOP_ENV) ECO_DEF=$(TOP)/14_routed_repair.def ECO_SPEF=$@ $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit scripts/eco_extract.tcl \
 	    > $(TOP_ECO)/extract.log 2>&1 || { tail -20 $(TOP_ECO)/extract.log; exit 1; }
 TOP_ECO_SEQ := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(TOP_ECO)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-$(TOP_ECO)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/clock_gate_views.py
+$(TOP_ECO)/liberty/%.lib: $(TOP_ECO)/ends.stamp
 	@mkdir -p $(dir $@)
-	python3 scripts/clock_gate_views.py $< $@
-$(TOP_ECO)/shift_hold_ends_%.txt: $(TOP_ECO)/routed.spef scripts/shift_hold_ends.tcl constraints/vcp_top_shift.sdc \
-    $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF) $(TOP_ECO_SEQ)
+	python3 scripts/clock_gate_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+$(TOP_ECO)/shift_hold_ends_%.txt: $(TOP_ECO)/routed.spef $(TOP_ECO_SEQ)
 	$(TOP_ENV) ECO_DEF=$(TOP)/14_routed_repair.def ECO_SPEF=$< ECO_CORNER=$* ECO_MARGIN_PS=3 ECO_OUT=$@ \
 	    ECO_LIB_DIR=$(TOP_ECO)/liberty \
 	    $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit scripts/shift_hold_ends.tcl \
