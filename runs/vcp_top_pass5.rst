@@ -119,7 +119,9 @@ TT       80                       0              clean
 SS       5                        0              clean
 =======  =======================  =============  ======================
 
-The repair at FF covers the ends of TT and SS. OpenSTA on OpenROAD's
+The repair at FF covers the ends of TT and SS. The flow of commit 1498566
+rebuilt pass 5e from pass 5's routed layout in a build folder of its own,
+with a final DEF and netlist identical to those that sign-off judged. OpenSTA on OpenROAD's
 extraction of the final layout of pass 5e finds no end under 1 ps in shift
 mode at SS, TT or FF (own run of scripts/shift_hold_ends.tcl at a 1 ps
 margin). Sign-off ``--only slack`` on pass 5e passes 41 of 42 items: shift-mode
