@@ -137,12 +137,16 @@ $(TOP)/14_shift_eco.odb: $(TOP)/14_shift_eco.stamp
 	$(call pnr_run,flow/vcp_top/14_shift_eco.tcl,$(TOP)/logs/14_shift_eco_SS.log,\
 	    $(TOP_ENV) ECO_STEP=repair ECO_CORNER=SS ECO_TARGETS=$(TOP_ECO)/targets_SS.txt ECO_FROM=14_shift_eco_tt ECO_TO=14_shift_eco)
 
+# Late sinks taken off repeaters beyond them, after the shift-hold ECO
+TOP_STAGE_INPUTS_14_retap_eco := tools/layout_hooks.tcl
+$(eval $(call top_stage,14_retap_eco,$(TOP)/14_shift_eco.odb flow/common/reports.tcl flow/common/route.tcl))
+
 # A detailed route that ends with violations is kept as
 # 14_detail_route_failed and stops the flow. TOP_ROUTE_SOURCE =
 # 14_detail_route_failed takes such a route on to fill, final views and GDS,
 # without the timing repair on the route, so that sign-off can judge a
 # first pass whole. Its routing checks fail.
-TOP_ROUTE_SOURCE ?= 14_shift_eco
+TOP_ROUTE_SOURCE ?= 14_retap_eco
 $(eval $(call top_stage,15_fill,$(TOP)/$(TOP_ROUTE_SOURCE).odb))
 $(eval $(call top_stage,16_final,$(TOP)/15_fill.odb flow/common/reports.tcl))
 $(TOP)/15_fill.odb: TOP_ENV += ROUTE_SOURCE=$(TOP_ROUTE_SOURCE)
