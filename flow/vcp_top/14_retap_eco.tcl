@@ -13,7 +13,10 @@
 # buffer drives is moved to the buffer of the same chain nearest to it,
 # when that one lies nearer by more than the least gain. A chain of
 # non-inverting buffers carries one signal, so the logic stays as it is.
-# The changed nets are routed as an ECO.
+# The changed nets are routed as an ECO. The sink that pass 5 left far away
+# hid four ends that sign-off read 0.5 to 2.4 ps short (trial 5k); two more
+# rounds of the repair on the route then aim 8 ps above them. The shift-hold
+# ECO follows on this layout, which goes out as DEF for its OpenSTA run.
 
 source flow/common/setup.tcl
 source flow/common/reports.tcl
@@ -22,14 +25,17 @@ source flow/vcp_top/settings.tcl
 source tools/layout_hooks.tcl
 
 # Setup slack under which an end's worst path is looked at (sign-off read
-# 3.2 ps less than the layout timer on pass 5), the least gain in distance
-# and the longest chain walked back.
+# 3.2 ps less than the layout timer on pass 5), the least gain in distance,
+# the longest chain walked back, and the rounds and margin of the repair
+# that follows.
 set retap_margin_ps   12.0
 set retap_min_gain_um 20.0
 set retap_chain_depth 8
+set retap_repair_rounds    2
+set retap_setup_margin_ps  8
 
 set ::clock_tree_built 1
-open_top_stage 14_shift_eco $timing_corners
+open_top_stage 14_routed_repair $timing_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_min_layer-$max_routing_layer
 set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
@@ -130,12 +136,16 @@ foreach move $moves {
 global_route -end_incremental
 puts "retap eco: [llength $moves] sinks moved"
 
+set keepouts [cap_rail_vias $rail_via_cap_um $rail_via_keepout_um 0]
 if {[llength $moves]} {
-    set keepouts [cap_rail_vias $rail_via_cap_um $rail_via_keepout_um 0]
     detailed_route -output_drc $stage_dir/reports/route_drc_retap_eco.rpt \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-    foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+    extract_parasitics -for_timing {*}$extract_options
+    puts "retap eco: moved [corner_slacks $corners]"
 }
+repair_on_route $retap_repair_rounds $retap_setup_margin_ps $route_hold_margin_ps $extract_options \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 set violations [route_violations $stage_dir/reports/route_check_retap_eco.rpt]
 set antennas [check_antennas -report_file $stage_dir/reports/antenna_retap_eco.txt]
 set faults [wiring_fault_count]
@@ -145,6 +155,7 @@ if {$violations > 0 || $antennas > 0 || $faults > 0} {
     error "retap eco: the route is not clean"
 }
 save_stage 14_retap_eco
+write_def $stage_dir/14_retap_eco.def
 
 extract_parasitics -for_timing {*}$extract_options
 set after [corner_slacks $corners]

@@ -36,8 +36,6 @@ if {$violations > 0 || $antennas > 0} {
     error "routed repair: the route is no longer clean"
 }
 save_stage 14_routed_repair
-# The shift-hold ECO times this layout in OpenSTA, which reads it as DEF.
-write_def $stage_dir/14_routed_repair.def
 
 extract_parasitics -for_timing {*}$extract_options
 write_summary $stage_dir/reports/routed_repair.txt [corner_slacks $corners]

@@ -6,8 +6,8 @@ source flow/common/setup.tcl
 source flow/vcp_top/settings.tcl
 
 set ::clock_tree_built 1
-# The route to fill, 14_retap_eco unless a failed route is taken on
-set route_source [expr {[info exists ::env(ROUTE_SOURCE)] ? $::env(ROUTE_SOURCE) : "14_retap_eco"}]
+# The route to fill, 14_shift_eco unless a failed route is taken on
+set route_source [expr {[info exists ::env(ROUTE_SOURCE)] ? $::env(ROUTE_SOURCE) : "14_shift_eco"}]
 open_top_stage $route_source
 
 # The M3 and M4 landing pads that the grid stage left at the die edge in the
