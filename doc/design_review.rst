@@ -382,7 +382,7 @@ listed below. Pass 5 is the layout of commit 0fcc584.
        buffers. An ECO on the routed layout repairs the ends that OpenSTA
        finds short, each to a target in the layout timer.
      - Sign-off slack of pass 5, shift mode: 1 end at -2.4 ps at SS, 54 at
-       -5.7 ps at TT and 100 at -8.5 ps at FF; of pass 5e (193 ECO hold
+       -5.7 ps at TT and 100 at -8.5 ps at FF; of pass 5r (192 ECO hold
        buffers): met at SS, TT and FF.
    * - D2
      - With no tree waiting for another, the clk_cfg and clk_core trees are

@@ -80,11 +80,11 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The layout of pass 5e
+pin, which the chip's clock tree must allow for. The layout of pass 5r
 does not meet it for clk_core and clk_cfg yet. Its figures from each pin to
 the top's registers are given in this table, at SS with the 5% derates and
 at FF (Run record: clock root and repair on the route, pass 5, targets
-check of pass 5e).
+check of pass 5r).
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
@@ -95,8 +95,8 @@ clk_sc0..7   352.0 to 394.6 ps /     73.6 to 101.6 ps /      600 ps, 80 ps
              187.1 to 207.3 ps       39.3 to 53.6 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 161.5 ps at SS and 115.7 ps at FF
-(flat timing of pass 5e). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 161.6 ps at SS and 116.0 ps at FF
+(flat timing of pass 5r). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 

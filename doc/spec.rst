@@ -689,7 +689,7 @@ An ECO on the routed layout closes them: OpenSTA on OpenROAD's extraction,
 one corner a session as sign-off times them, lists the ends under 3 ps with
 their slack, and the layout tool repairs each to the target that this
 shortfall gives in its own reading, corner by corner, and routes the new
-cells as an ECO (193 hold buffers on pass 5e; shift-mode hold met at every
+cells as an ECO (192 hold buffers on pass 5r; shift-mode hold met at every
 corner at sign-off). The SI paths between copies of one link slice mux, on
 which pass 4 missed shift hold by 17.7 ps, are repaired with the functional
 margin of 10 ps.
@@ -740,16 +740,16 @@ other       input ports with a minimum delay of 0,      registers next to their 
 
 The hold buffers of the routed layouts split by cause as this table shows,
 as shares of each level's standard cell area (targets check, on the lane's
-final layout and on the top's of pass 5e).
+final layout and on the top's of pass 5r).
 
 ==========  =====================  ======================
-Cause       lane                   top (pass 5e)
+Cause       lane                   top (pass 5r)
 ==========  =====================  ======================
-scan        2.83% (1,421 cells)    3.31% (4,586 cells)
-crossing    0% (0 cells)           0.54% (710 cells)
+scan        2.83% (1,421 cells)    3.28% (4,587 cells)
+crossing    0% (0 cells)           0.53% (710 cells)
 macro       0% (0 cells)           0% (0 cells)
-other       1.66% (763 cells)      5.71% (7,640 cells)
-total       4.49% (2,184 cells)    9.55% (12,936 cells)
+other       1.66% (763 cells)      5.65% (7,639 cells)
+total       4.49% (2,184 cells)    9.46% (12,936 cells)
 limit       8%                     10%
 ==========  =====================  ======================
 
@@ -942,7 +942,7 @@ Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
 figures from Run record: clock root and repair on the route, pass 5, on the
-routed top of pass 5e (pass 5 with the shift-mode hold ECO).
+routed top of pass 5r (pass 5 with the setup and shift-mode hold ECOs).
 A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
@@ -967,7 +967,7 @@ top band                               macros and top logic in the center    as 
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 6.56%
+SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 6.84%
 hold buffers, lane                     under 8% of cell area                 4.49%
 hold buffers, top                      under 10% of cell area                9.55% (scan 3.31%, crossing 0.54%, macro 0%,
                                                                              other 5.71%)

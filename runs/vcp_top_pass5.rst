@@ -19,11 +19,15 @@ points of the sign-off configuration onto vias (section 2), rebuilt pass 5
 with the same figures at every stage: global route -164.0 ps and a first
 overflow of 124,617 tracks, the same four rounds of router repair, and the
 same final report. Pass 5e is pass 5 with the shift-mode hold ECO on the
-routed layout (flow/vcp_top/14_shift_eco.tcl, section 2.1).
+routed layout (flow/vcp_top/14_shift_eco.tcl, section 2.1). Pass 5r, the
+layout of the flow of commit 783ebfb, takes pass 5's routed repair through
+the setup ECO (flow/vcp_top/14_retap_eco.tcl, section 2.2) and then the
+shift-mode hold ECO.
 
-Sign-off ran whole on pass 5, ``signoff run signoff/vcp_top.toml --record
--j 4``, and ``--only slack`` on pass 5e (runs/signoff_vcp_top_pass5.txt
-holds the report lines of both).
+Sign-off ran whole on pass 5 and again on pass 5e, ``signoff run
+signoff/vcp_top.toml --record -j 4``, and ``--only slack, electrical,
+routing, lvs, equiv, parasitics, corners`` on pass 5r
+(runs/signoff_vcp_top_pass5.txt holds the report lines).
 
 2 Causes and fixes
 ==================
@@ -128,6 +132,40 @@ margin). Sign-off ``--only slack`` on pass 5e passes 41 of 42 items: shift-mode
 hold is met at SS, TT and FF, and the one setup path at SS remains
 (runs/signoff_vcp_top_pass5.txt).
 
+2.2 A late sink on a far repeater
+---------------------------------
+
+The setup miss of pass 5 and 5e (-11.9 ps at SS, pb_bvalid into the
+scoreboard's burst count) ran from the pin at x = 452.7 um through
+repeaters at 421, 391 and 381 um to one at 309 um, and from there back east
+to the AND gate at 398 um that starts the burst count's logic: the repairs
+had left that sink on the last repeater of the chain, 90 um beyond it. Two
+further repairs on the route took every round back (trials 5f, 5g). An ECO
+stage (flow/vcp_top/14_retap_eco.tcl) walks the worst path of every end
+under 12 ps at SS and moves each sink that a buffer drives to the buffer of
+the same chain nearest to it, where that one is more than 20 um nearer, and
+routes the changed nets. On pass 5e it moved that one sink, 81.4 um nearer,
+and the layout timer's setup at SS went from -8.7 ps to +0.8 ps, route
+clean (trial 5k, flow of commit 8f5a73c). Sign-off (``--only slack,
+electrical, routing, lvs, equiv, parasitics, corners``) on trial 5k: the
+burst count path passes; four ends miss setup at SS by 0.5 to 2.4 ps, which
+were hidden behind it before (divider_load into the clk_cfg divider, which
+the tree reaches 414 ps before the divider_load register, -2.4 ps; the
+vertex blocks' done count into lite_rdata[2], -1.4 ps; aw_held[0], -0.7 ps;
+merge lane_ready[7] into lane 7, -0.5 ps); the layout timer reads them 2 to
+3 ps better. electrical, routing, lvs, equiv, parasitics and corners pass.
+
+The setup ECO therefore ends with two rounds of the repair on the route at
+a margin of 8 ps, both kept (+2.4 ps, then +8.7 ps in the layout timer),
+and runs before the shift-hold ECO, which then takes its ends from the
+layout it leaves (pass 5r): setup at SS +9.8 ps after the setup ECO, 192
+shift-hold buffers at FF and none at TT and SS, every route clean, +8.3 ps
+in the final report. Sign-off on pass 5r meets setup and hold at every
+corner in both modes: setup +5.2 ps at SS (functional), hold +3.2 ps at FF
+(functional) and +2.7 ps at FF (shift); slack fails only on its pending row,
+which no longer fails and is removed. electrical, routing, lvs, equiv,
+parasitics and corners pass.
+
 3 Trials
 ========
 
@@ -169,6 +207,9 @@ Trial  Change                                                          global ro
                                                                                                padded ends that the
                                                                                                held-out list should have
                                                                                                kept out; cause not found
+5k     pass 5e with the late sink moved (section 2.2), no further      +0.8 ps, route clean    not taken: four ends
+       repair                                                                                  under 0 at sign-off
+                                                                                               (-2.4 ps at worst)
 =====  ==============================================================  ======================  ==========================
 
 Trial 5d differs from pass 5 by three registers and their gates, and its
@@ -189,93 +230,105 @@ crossed instead and cost 100 ps more than they saved.
 4 Figures
 =========
 
-The flow's own figures of pass 5 are compared with pass 4 in this table.
+The flow's own figures are compared with pass 4 in this table.
 
 ==============================  ==================  ==================
-Stage                           pass 4              pass 5
+Stage                           pass 4              pass 5 (5r)
 ==============================  ==================  ==================
 global route WNS, TNS at SS     -270.8 ps, 42.6 ns  -164.0 ps, 13.9 ns
 detailed-route violations       304, 19, 6, 18, 7   3,434, then 19, 7,
                                                     7, 0
 extracted route WNS at SS       not measured        -69.1 ps, then
-                                                    -8.7 ps after repair
-hold buffers, % of cell area    7.98%               9.41% (9.55% in 5e)
+                                                    -8.7 ps after
+                                                    repair; 5r +9.8 ps
+                                                    after the setup ECO
+final report WNS at SS          not measured        -8.8 ps; 5r +8.3 ps
+hold buffers, % of cell area    7.98%               9.41%; 5r 9.46%
 ==============================  ==================  ==================
 
-Sign-off of pass 5 (whole run) and pass 5e (``--only slack``) against
+Sign-off of pass 5 and 5e (whole runs) and of pass 5r (``--only``) against
 pass 4 is compared in this table.
 
 ==================  ==========================  ==========================
-Check               pass 4                      pass 5 (5e)
+Check               pass 4                      pass 5, 5e, 5r
 ==================  ==========================  ==========================
-setup, SS func      -156.5 ps, 190 endpoints    -11.9 ps, 6 endpoints
-                                                (pb_bvalid to the
-                                                scoreboard's burst count);
-                                                5e the same
-hold, func          met at SS, TT and FF        met at SS, TT and FF
-hold, shift         -17.7 ps at SS, 16          -2.4 ps at SS (1 end, a
-                    endpoints                   lane input), -5.7 ps at TT
-                                                (54), -8.5 ps at FF (100),
-                                                held inputs into link 3;
-                                                5e met at every corner,
-                                                +2.8 ps at worst
-routing             7 router violations         pass
-lvs                 5 shorts                    pass
+setup, SS func      -156.5 ps, 190 endpoints    5 and 5e: -11.9 ps, 6
+                                                endpoints (pb_bvalid to
+                                                the scoreboard's burst
+                                                count); 5r: +5.2 ps
+hold, func          met at SS, TT and FF        met at SS, TT and FF; 5r
+                                                +3.2 ps at FF
+hold, shift         -17.7 ps at SS, 16          5: -2.4 ps at SS (1 end),
+                    endpoints                   -5.7 ps at TT (54), -8.5
+                                                ps at FF (100), held
+                                                inputs into link 3; 5e
+                                                and 5r: met at every
+                                                corner, 5r +2.7 ps at FF
+routing, lvs        7 router violations, 5      pass (5, 5e, 5r)
+                    shorts
 drc                 2 markers in 175 windows    pass, 175 of 874 windows
-electrical          pass                        pass (5e pass)
+                                                (5, 5e)
+electrical, equiv   pass                        pass (5, 5e, 5r)
 ir                  10.88% VDD, 11.09% VSS      5.05% VDD, 5.01% VSS at
-                    (edge strips)               remap copy 2 in the band
-clocks, sdc,        not judged                  pass, in 103 minutes of
-constrained,                                    the whole run
-exceptions
+                    (edge strips)               remap copy 2 (5, 5e)
+clocks, sdc,        not judged                  pass, within whole runs
+constrained,                                    of 114 and 108 minutes
+exceptions                                      (5, 5e)
 gatesim             not run                     11 of 22 runs fail, all
                                                 from random start seed 1
                                                 (lite_phase at the second
-                                                clk_core edge)
-bench, coverage,    not run (CI)                pass
+                                                clk_core edge) (5, 5e)
+bench, coverage,    not run (CI)                pass (5, 5e)
 mutants
-verdict             FAIL                        FAIL: 26 passed, gatesim
-                                                failed, ir and slack open
+levels              not run                     5: pass; 5e: fail, no
+                                                run of the lane's own in
+                                                the same build folder
+verdict             FAIL                        5: FAIL, 26 passed; 5e:
+                                                FAIL, 25 passed; gatesim
+                                                and ir open
 ==================  ==========================  ==========================
 
 5 Own checks
 ============
 
-On pass 5e (and pass 5 where it differs):
+On pass 5r (and earlier passes where they differ):
 
 * Scan shift through all eight chains of the final netlists passes (6,514
   cycles), and the four-state reset check passes (20 outputs known).
 * Targets at SS with derates: clk_core insertion 624.2 ps (pass 4 651.8)
   and skew 119.6 ps (127.1), clk_cfg insertion 521.5 ps (766.2) and skew
   67.7 ps (98.3, now met), clk_scN skew 73.6 to 101.6 ps, seven of eight
-  over 80 ps; every target passes at FF. Hold buffers 9.55% of cell area:
-  scan 3.31%, crossing 0.54%, macro 0%, other 5.71% (pass 5: 9.41%, other
-  5.56%).
-* Flat timing on the flow's extraction: SS func setup -25.6 ps, on
-  rst_core_n into lane 4's reset synchronizers against the 800 ps bound;
-  clk_core skew 161.5 ps and insertion 645.2 ps across the levels; FF func
-  hold -0.6 ps at 5 ends (pass 5: -2.0 ps at 20); SS shift hold -40.3 ps at
-  1,495 ends and FF shift hold -26.3 ps at 1,758 ends (pass 5: -59.9 and
-  -34.0 ps), on held inputs into the link slices, which the flat check
+  over 80 ps; every target passes at FF. Hold buffers 9.46% of cell area:
+  scan 3.28%, crossing 0.53%, macro 0%, other 5.65% (pass 5: 9.41%).
+  SLVT 6.84%.
+* Flat timing on the flow's extraction: SS func setup -57.2 ps at 10
+  endpoints, rst_core_n into lane 4's reset synchronizers against the
+  800 ps bound (pass 5: -25.6 ps at 5), which sign-off with the lane's
+  timing view passes with 187 ps to the lane pin; clk_core skew 161.6 ps
+  and insertion 645.9 ps across the levels; FF func hold -0.8 ps at 8
+  ends; SS shift hold -41.0 ps at 1,495 ends and FF shift hold -26.4 ps at
+  1,760 ends on held inputs into the link slices, which the flat check
   times in the layout tool's timer without the reconvergence credit that
-  sign-off gives (section 2.1). The flat check finds the clk_cfg divider
-  through the buffer that the repairs put between it and its mux, and
-  leaves it out of the skew.
-* OpenSTA on OpenROAD's extraction of the final layout of pass 5e finds no
+  sign-off gives (section 2.1).
+* OpenSTA on OpenROAD's extraction of the final layout of pass 5r finds no
   shift-mode end under 1 ps at SS, TT or FF.
 * The macro check passes.
 
 6 Not run or open
 =================
 
-* Setup at SS: -11.9 ps on pb_bvalid into the scoreboard's burst count
-  (6 endpoints). The capturing registers get clk_core 81 ps before the
-  register that the port budget counts from (the mean), and their own
-  launches into the write master keep 12 ps, so a later clock at them
-  alone would move the miss. Trials 5f and 5g, further repair on the route,
-  took every round back. The cause is the clk_core skew of the band (119.6
-  ps), which the clock distribution of section 3.4 of the specification is
-  to bring under 100 ps.
+* Setup at SS is met on pass 5r with 5.2 ps, a thin margin: the band's
+  clk_core skew (119.6 ps; the scoreboard's registers get the clock 81 ps
+  before the register that the port budgets count from) stays the cause of
+  the closest paths, and the clock distribution of section 3.4 of the
+  specification is to bring it under 100 ps.
+* Flat timing across the levels fails on rst_core_n into lane 4's reset
+  synchronizers (-57.2 ps against the 800 ps bound on pass 5r), which the
+  lane's timing view does not show to the top's repair. Open.
+* The whole sign-off has not run on pass 5r; its layout-dependent timing
+  and route checks ran (``--only``), and drc, ir, gatesim, power, the audit
+  and the rest ran whole on pass 5e, whose layout differs from 5r by the
+  setup ECO and 1 hold buffer.
 * Static IR drop: 5.05% and 5.01% at remap copy 2, where the band's M6
   straps of 0.288 um at an 8.64 um pitch carry the current of feed points
   43 um apart; more straps over the band took the tracks that the band's
@@ -299,4 +352,3 @@ On pass 5e (and pass 5 where it differs):
 * The divider path to the clk_cfg mux holds a buffer that the repair put
   there (load_slew43610), so clk_cfg starts later than the budget wants.
 * The clock targets (section 5) stay open.
-* SIGNOFF_WHOLE_5E

@@ -10,19 +10,21 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after routing, pass 5e](runs/vcp_top_layout.png)
+![Top level after routing, pass 5r](runs/vcp_top_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 8c932fe, and the
 outline with it (specification, section 16). The lane gives SIGNOFF PASS in
-a whole run. The top routes clean on the frozen RTL (pass 5), and its whole
-sign-off passes 26 checks, the timing audit (clocks, sdc, constrained,
-exceptions) among them, which it judged in 103 minutes; it fails on the
-gate-level runs from one random start (lite_phase, a bench or power-on
-question not yet decided), on one setup path at SS (-11.9 ps, pb_bvalid into
-the scoreboard) and on static IR drop (5.05% in the band against 2%). The
-shift-mode hold misses of pass 5 are closed by an ECO on the routed layout
-(pass 5e). The clock targets (insertion of clk_core and clk_cfg, skew of
-clk_core and of seven link slices) are missed at SS. Figures, causes and
+a whole run. The top routes clean on the frozen RTL, and on its latest
+layout (pass 5r) sign-off meets setup and hold at every corner in both
+modes, with routing, LVS, equivalence and the electrical checks passing. Its
+last whole sign-off (pass 5e, which differs from 5r by the setup ECO and
+one hold buffer) passes 25 checks, the timing audit (clocks, sdc,
+constrained, exceptions) among them, and leaves open static IR drop (5.05%
+in the band against 2%) and the gate-level runs from one random start
+(lite_phase, a bench or power-on question not yet decided). The clock
+targets (insertion of clk_core and clk_cfg, skew of clk_core and of seven
+link slices) are missed at SS, and the flat timing check across the levels
+fails on rst_core_n into lane 4's reset synchronizers. Figures, causes and
 trials are in [runs/vcp_top_pass5.rst](runs/vcp_top_pass5.rst), and every
 open item is listed in [signoff/pending](signoff/pending). Release 1.0 has
 not been made. Later RTL changes need a reason from a run report, a review
@@ -33,26 +35,27 @@ or a failing test.
 Each figure names the run record in [runs/](runs/) and the commit it comes
 from. SRAM figures rest on the kit's typical-only views and are estimates.
 Top figures come from the frozen RTL (8c932fe): pass 5 is the layout of the
-flow of commit 0fcc584 (rebuilt unchanged at 67bb7d4), pass 5e the same
-layout after the shift-hold ECO (flow of commit 4a8c697).
+flow of commit 0fcc584 (rebuilt unchanged at 67bb7d4), pass 5e pass 5 with
+the shift-hold ECO (flow 4a8c697), and pass 5r the layout of the flow of
+commit 783ebfb, with the setup ECO ahead of the shift-hold ECO.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09; again on this machine at 73f6a72) | FAIL whole on pass 5: 26 passed, gatesim failed, ir and slack open (signoff_vcp_top_pass5) |
-| clk_core setup at SS | 0 ps slack | +19.2 ps (signoff_vcp_lane) | -11.9 ps at 6 endpoints, pb_bvalid into the scoreboard's burst count (pass 5 and 5e) |
-| Hold at SS, TT, FF | 0 ps slack | +5.6 ps (signoff_vcp_lane) | met in both modes at every corner, +2.8 ps at worst (pass 5e); pass 5 missed shift-mode hold by 8.5 ps at FF on 100 held inputs into link slice 3 |
+| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09; again on this machine at 73f6a72 and on pass 5r's build) | FAIL whole on pass 5e: 25 passed, gatesim and ir open, levels failed for want of the lane's run in that build; pass 5r: slack, electrical, routing, lvs, equiv pass (signoff_vcp_top_pass5) |
+| clk_core setup at SS | 0 ps slack | +19.2 ps (signoff_vcp_lane) | +5.2 ps (pass 5r); -11.9 ps at 6 endpoints on pass 5 and 5e |
+| Hold at SS, TT, FF | 0 ps slack | +5.6 ps (signoff_vcp_lane) | met in both modes at every corner, +2.7 ps at worst (shift, FF, pass 5r); pass 5 missed shift-mode hold by 8.5 ps at FF on 100 held inputs into link slice 3 |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.59:1; 64.75% placed, 69.25% routed, a miss (targets check, lane layout of pass 4's build) | |
 | Top aspect, channels | about 2.5:1, at most 10 um | | 452.7 x 188.5 um (2.402:1), the frozen outline; 9.72 um (vcp_top_pass4) |
-| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | 6.56% routed (targets check, pass 5e) |
-| Hold buffers | 8% lane, 10% top of cell area | 4.49% (targets check, lane layout of pass 4's build) | 9.55% routed: scan 3.31%, crossing 0.54%, macro 0%, other 5.71% (targets check, pass 5e) |
-| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | clk_core 624.2 ps, clk_cfg 521.5 ps, clk_scN at most 394.6 ps at SS with derates; all met at FF (targets check, pass 5e) |
-| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39 ps (vcp_lane_pass1); scan_clk 71.7 ps with derates (targets check) | clk_core 119.6 ps among the top's registers and 161.5 ps across the levels at SS; clk_scN 73.6 to 101.6 ps, seven of eight over; clk_cfg 67.7 ps; all met at FF (targets and flat checks, pass 5e) |
-| Static IR drop | 1% lane, 2% top | within 1% (signoff_vcp_lane) | 5.05% VDD and 5.01% VSS at remap copy 2 in the band (signoff_vcp_top_pass5); the edge strips no longer lead (10.9% in pass 4) |
-| Routing, LVS | no violation | clean (signoff_vcp_lane) | clean (signoff_vcp_top_pass5) |
+| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | 6.84% routed (targets check, pass 5r) |
+| Hold buffers | 8% lane, 10% top of cell area | 4.49%: scan 2.83%, other 1.66% (targets check, lane layout) | 9.46% routed: scan 3.28%, crossing 0.53%, macro 0%, other 5.65% (targets check, pass 5r) |
+| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | clk_core 624.2 ps, clk_cfg 521.5 ps, clk_scN at most 394.6 ps at SS with derates; all met at FF (targets check, pass 5r) |
+| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39 ps (vcp_lane_pass1); scan_clk 71.7 ps with derates (targets check) | clk_core 119.6 ps among the top's registers and 161.6 ps across the levels at SS; clk_scN 73.6 to 101.6 ps, seven of eight over; clk_cfg 67.7 ps; all met at FF (targets and flat checks, pass 5r) |
+| Static IR drop | 1% lane, 2% top | within 1% (signoff_vcp_lane) | 5.05% VDD and 5.01% VSS at remap copy 2 in the band (pass 5 and 5e, signoff_vcp_top_pass5); the edge strips no longer lead (10.9% in pass 4) |
+| Routing, LVS | no violation | clean (signoff_vcp_lane) | clean on pass 5, 5e and 5r (signoff_vcp_top_pass5) |
 | Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized (signoff_vcp_lane) | 43,120 synthesized (8c932fe) |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
 | Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 and 1.000 (top bench workload, 8c932fe) |
-| DRC | no marker beyond a stock block's | 0 markers (signoff_vcp_lane) | no marker in the 175 of 874 windows that the deck ran on (signoff_vcp_top_pass5) |
+| DRC | no marker beyond a stock block's | 0 markers (signoff_vcp_lane) | no marker in the 175 of 874 windows that the deck ran on (pass 5 and 5e, signoff_vcp_top_pass5) |
 
 ## Use
 
