@@ -52,3 +52,5 @@ top_pass5h,vcp_top,shift_eco,,,,0,0,,shift-hold ECO with targets from the layout
 top_pass5i,vcp_top,shift_eco,,,-1.1,0,0,,5h at 6 ps; 121 hold buffers; sign-off shift hold FF -1.08 ps at 3 ends; not taken
 top_pass5j,vcp_top,shift_eco,,,,0,0,,5i with full extraction in the ECO sessions; 1849 hold buffers; not taken
 top_pass5e,vcp_top,signoff,-11.9,-25.8,2.8,0,0,11369,flow 4a8c697; shift-hold ECO with targets from OpenSTA's worst path per end; 193 hold buffers; sign-off --only slack 41 of 42; hold buffers 9.55%
+top_pass5k,vcp_top,retap_eco,0.8,0,,0,0,,pass 5e with the late sink of pb_bvalid moved 81.4 um nearer; sign-off setup -2.4 ps at 4 ends; not taken
+top_pass5r,vcp_top,signoff,5.2,0,2.7,0,0,11476,flow 783ebfb; setup ECO (sink moved; two repair rounds at 8 ps) then shift-hold ECO (192 buffers); sign-off slack routing lvs equiv electrical pass; hold buffers 9.46%
