@@ -282,7 +282,9 @@ bench, coverage,    not run (CI)                pass (5, 5e)
 mutants
 levels              not run                     5: pass; 5e: fail, no
                                                 run of the lane's own in
-                                                the same build folder
+                                                the same build folder;
+                                                5r: pass after the lane's
+                                                whole run there
 verdict             FAIL                        5: FAIL, 26 passed; 5e:
                                                 FAIL, 25 passed; gatesim
                                                 and ir open

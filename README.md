@@ -41,7 +41,7 @@ commit 783ebfb, with the setup ECO ahead of the shift-hold ECO.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09; again on this machine at 73f6a72 and on pass 5r's build) | FAIL whole on pass 5e: 25 passed, gatesim and ir open, levels failed for want of the lane's run in that build; pass 5r: slack, electrical, routing, lvs, equiv pass (signoff_vcp_top_pass5) |
+| Sign-off | SIGNOFF PASS | PASS, whole run (signoff_vcp_lane, c2f8e09; again on this machine at 73f6a72 and on pass 5r's build) | FAIL whole on pass 5e: 25 passed, gatesim and ir open, levels failed for want of the lane's run in that build folder; pass 5r: slack, electrical, routing, lvs, equiv, levels pass (signoff_vcp_top_pass5) |
 | clk_core setup at SS | 0 ps slack | +19.2 ps (signoff_vcp_lane) | +5.2 ps (pass 5r); -11.9 ps at 6 endpoints on pass 5 and 5e |
 | Hold at SS, TT, FF | 0 ps slack | +5.6 ps (signoff_vcp_lane) | met in both modes at every corner, +2.7 ps at worst (shift, FF, pass 5r); pass 5 missed shift-mode hold by 8.5 ps at FF on 100 held inputs into link slice 3 |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.59:1; 64.75% placed, 69.25% routed, a miss (targets check, lane layout of pass 4's build) | |
