@@ -11,11 +11,14 @@ SIGNOFF_STEPS := gds-lane views-lane signoff-lane checks-lane gds-top views-top 
 signoff:
 	@scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS passes options to both runs, e.g. --record or -j 4.
+SIGNOFF_FLAGS ?=
+
 signoff-lane:
-	signoff run signoff/vcp_lane.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/vcp_lane.toml
 
 signoff-top:
-	signoff run signoff/vcp_top.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/vcp_top.toml
 
 checks-top: scan-top reset-top targets-top flat-top flat-top-refuses macros-top macros-top-refuses
 

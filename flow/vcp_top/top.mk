@@ -41,8 +41,9 @@ TOP_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(TOP) FLOW_SDC=constraints
               NETLIST=$(TOP)/synth/netlist.v LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
               LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF)
 
-# The top runs beside the lane's flow, so it takes fewer threads.
-TOP_THREADS ?= 4
+# Pinned so that runs repeat exactly: pass 5 and every later pass were
+# built with 8.
+TOP_THREADS ?= 8
 $(TOP)/synth/netlist.v $(TOP)/%.odb $(TOP)/reports/summary.txt: THREADS = $(TOP_THREADS)
 
 # $(call top_stage,STAGE,INPUT): the stage's checkpoint from the one before.
