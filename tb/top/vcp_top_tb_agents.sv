@@ -1034,6 +1034,7 @@ package vcp_top_tb_agents_pkg;
         int          ready_pct = 100;
         logic        prev_phase;
         longint      phase_edges;
+        int          power_on_edges;
         bit          both_low;
         int          release_edges;
         bit          stretched;
@@ -1272,12 +1273,23 @@ package vcp_top_tb_agents_pkg;
             -> vif.drive;
         endtask
 
-        // The start value is not checked, because no clk_core cycle ends at
-        // the first edge. One repeated low is allowed when the first of
-        // rst_core_n and rst_cfg_n rises after both were low, from the second
-        // to the seventh clk_core edge after the port rose.
+        // Nothing is judged before the power-on reset has acted: the
+        // interface datasheet (section 2.1) has outputs show a reset after
+        // the fourth clk_core edge with the port low, and until then the
+        // registers hold their start values, from which the divider may be
+        // loaded once. lite_phase is judged from its value after that edge,
+        // and alternates from there through every reset. One repeated low is
+        // allowed when the first of rst_core_n and rst_cfg_n rises after
+        // both were low, from the second to the seventh clk_core edge after
+        // the port rose.
         function void check_phase(logic ph);
             string msg;
+            bit    judged;
+
+            // power-on: edges with both ports low, up to the fourth
+            judged = power_on_edges >= 4;
+            if (!judged && ctrl.rst_core_n !== 1'b1 && ctrl.rst_cfg_n !== 1'b1)
+                power_on_edges++;
 
             // edges since the release
             if (ctrl.rst_core_n !== 1'b1 && ctrl.rst_cfg_n !== 1'b1) begin
@@ -1291,9 +1303,9 @@ package vcp_top_tb_agents_pkg;
                 release_edges++;
             end
 
-            phase_edges++;
-            if (phase_edges >= 2 && ph !== 1'b0 && ph !== 1'b1) fail($sformatf("lite_phase is %b", ph));
-            else if (phase_edges >= 3 && ph === prev_phase) begin
+            if (judged) phase_edges++;
+            if (phase_edges >= 1 && ph !== 1'b0 && ph !== 1'b1) fail($sformatf("lite_phase is %b", ph));
+            else if (phase_edges >= 2 && ph === prev_phase) begin
                 if (ph === 1'b0 && release_edges >= 2 && release_edges <= 7 && !stretched) begin
                     stretched = 1;
                 end else begin

@@ -467,8 +467,8 @@ package vcp_top_tb_env_pkg;
 
         task boot(int beats = 1, int slots = 32, logic [15:0] idle = 0,
                             logic [39:0] base = 40'h3A_5C12_3000);
-            // clk_cfg stops while rst_core_n and rst_cfg_n are both low, so
-            // rst_cfg_n is held for 16 more clk_core cycles to be clocked in
+            // rst_cfg_n is held for 16 more clk_core cycles (8 clk_cfg
+            // cycles), so that the clk_core side leaves reset first
             #0.1;
             ctrl.rst_core_n = 1'b0;
             ctrl.rst_cfg_n  = 1'b0;
