@@ -501,11 +501,20 @@ The runs above leave these points open.
   'entry_valid[e] & ~vector_clear' stuck at 0; and lane 7's rst_sc_n stuck
   at 1 in 'rst_sc_n | rst_core_n'. No test has yet been written that kills
   the last two; each needs one.
-* The sign-off tool's own gate-level check of pass 5 fails 11 of 22 runs,
-  every run from the random start of seed 1 (the all-ones start and seeds 2
-  and 3 pass): lite_phase is 0 at two clk_core edges in a row at the second
-  edge. As reasoned from the RTL, not traced in the run, that random start
-  loads the divider at the first edge and clk_cfg stretches by one cycle,
-  which lite_phase follows as its definition asks, while the bench allows a
-  repeated low only after a reset release. Whether the bench's rule or the
-  divider's power-on start changes is not decided (signoff/pending).
+* The sign-off tool's own gate-level check of pass 5 failed 11 of 22 runs,
+  every run from the random start of seed 1: lite_phase was 0 at two
+  clk_core edges in a row at cycle 3. The random start held the
+  divider's reset synchronizer released and its release flag clear, so the
+  divider was loaded at the first edge, before the power-on reset had
+  reached it. The bench judged lite_phase from the second edge, before any
+  reset had acted, which neither the interface datasheet (section 2.1: an
+  output shows a reset after the fourth edge) nor the gate-level check asks.
+  The bench now judges lite_phase from its value after the fourth clk_core
+  edge of the power-on reset. With that rule the check passes all 22 runs on
+  both netlists of pass 5r (--only bench,gatesim), and it still fails every
+  run at clk_core cycle 27 on an RTL copy whose divider load lasts two cycles
+  at each release.
+* No run asserts rst_core_n and rst_cfg_n together after the first reset,
+  so the divider's response to a second power-on reset is not exercised: an
+  RTL copy whose divider is loaded as that reset starts, instead of as it
+  ends, passes every run.
