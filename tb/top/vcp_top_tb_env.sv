@@ -231,6 +231,58 @@ package vcp_top_tb_env_pkg;
             end
         endfunction
 
+        // Triangles at the limits of the exact coverage test at one sample,
+        // from pixel (px, py) to at most two pixels on. Outcome 3 is culled
+        // on coverage and 0 survives, under the reset configuration.
+        function void coverage_edges(ref tri_t list[$], input logic [31:0] first, input longint px,
+                                     input longint py);
+            longint      x, y;
+            tri_t        t[6];
+            int          outcome[6];
+            logic [40:0] cfg;
+            lane_rec_t   rec;
+            x = 256 * px;
+            y = 256 * py;
+
+            // one pixel, the sample outside the corner and then inside it
+            t[0].v0 = vertex(first, x + 100, y + 100, 6'b0);
+            t[0].v1 = vertex(first + 1, x + 140, y + 100, 6'b0);
+            t[0].v2 = vertex(first + 2, x + 100, y + 140, 6'b0);
+            outcome[0] = 3;
+            t[1].v0 = vertex(first + 3, x + 100, y + 100, 6'b0);
+            t[1].v1 = vertex(first + 4, x + 200, y + 100, 6'b0);
+            t[1].v2 = vertex(first + 5, x + 100, y + 200, 6'b0);
+            outcome[1] = 0;
+
+            // spans of one pixel in x and in y, the sample just outside the long edge
+            t[2].v0 = vertex(first + 6, x + 300, y + 100, 6'b0);
+            t[2].v1 = vertex(first + 7, x + 300, y + 140, 6'b0);
+            t[2].v2 = vertex(first + 8, x + 100, y + 140, 6'b0);
+            outcome[2] = 3;
+            t[3].v0 = vertex(first + 9, x + 140, y + 100, 6'b0);
+            t[3].v1 = vertex(first + 10, x + 140, y + 300, 6'b0);
+            t[3].v2 = vertex(first + 11, x + 100, y + 300, 6'b0);
+            outcome[3] = 3;
+
+            // spans of two pixels take the box test, which holds the sample
+            t[4].v0 = vertex(first + 12, x + 100, y + 100, 6'b0);
+            t[4].v1 = vertex(first + 13, x + 600, y + 100, 6'b0);
+            t[4].v2 = vertex(first + 14, x + 100, y + 140, 6'b0);
+            outcome[4] = 0;
+            t[5].v0 = vertex(first + 15, x + 100, y + 100, 6'b0);
+            t[5].v1 = vertex(first + 16, x + 140, y + 100, 6'b0);
+            t[5].v2 = vertex(first + 17, x + 100, y + 600, 6'b0);
+            outcome[5] = 0;
+
+            // The model must agree, or the cases test nothing.
+            cfg = {PATTERN_RESET, CULL_RESET};
+            for (int i = 0; i < 6; i++) begin
+                if (cull_triangle(t[i].v0, t[i].v1, t[i].v2, cfg, rec) != outcome[i])
+                    fail($sformatf("coverage edge case %0d: the model does not give outcome %0d", i, outcome[i]));
+                list.push_back(t[i]);
+            end
+        endfunction
+
         // --------------------------------------------------------------------
         // Waits
         // --------------------------------------------------------------------
@@ -1457,6 +1509,7 @@ package vcp_top_tb_env_pkg;
             // Small triangles under the reset configuration, which take the
             // exact coverage test at one sample. The first one covers the
             // centre of pixel (329, 2462) with edge values 1844, 660 and 1242.
+            // Each lane also gets the six cases at the edge of the exact test.
             wait_cycles(100);
             lite.write(CULL_CONFIG, CULL_RESET);
             lite.write(SAMPLE_PATTERN, PATTERN_RESET);
@@ -1469,6 +1522,7 @@ package vcp_top_tb_env_pkg;
                     fixed.v2 = vertex(32'h0047_0402, 84307, 630367, 6'b101100);
                     list.push_back(fixed);
                 end
+                coverage_edges(list, 32'h0047_0800 + 32 * k, 700 + 9 * k, 900 + 5 * k);
                 for (int i = 0; i < 24; i++)
                     list.push_back(make_tri(32'h0047_0000 + 64 * k + 3 * i, 32'h0047_0001 + 64 * k + 3 * i,
                                             32'h0047_0002 + 64 * k + 3 * i, S_SMALL));
