@@ -283,6 +283,23 @@ package vcp_top_tb_env_pkg;
             end
         endfunction
 
+        // Entries first to first + 255 in one window, three new IDs a
+        // triangle, then the same IDs in reverse order. Every vertex of the
+        // second pass must hit and take its first index.
+        function void sweep_entries(ref tri_t list[$], input logic [15:0] upper, input int first);
+            logic [31:0] id[3];
+            int          entry;
+            for (int pass = 0; pass < 2; pass++)
+                for (int t = 0; t < 86; t++) begin
+                    for (int v = 0; v < 3; v++) begin
+                        entry = (3 * t + v) % 256;
+                        if (pass == 1) entry = 255 - entry;
+                        id[v] = {upper, 16'(first + entry)};
+                    end
+                    list.push_back(single(id[0], id[1], id[2]));
+                end
+        endfunction
+
         // --------------------------------------------------------------------
         // Waits
         // --------------------------------------------------------------------
@@ -988,6 +1005,13 @@ package vcp_top_tb_env_pkg;
             // a window that fills all 512 indices
             seq_list(list, 32'h0006_0000, 180);
             send_list(list, 6, 12);
+            wait_links();
+
+            // every table entry written, then hit again some 80 triangles later
+            for (int half = 0; half < 2; half++) begin
+                sweep_entries(list, 16'h0008 + 16'(half), 256 * half);
+                send_list(list, 6, 12);
+            end
             wait_links();
 
             // lookups against allocations still in flight
