@@ -1270,10 +1270,65 @@ package vcp_top_tb_env_pkg;
             check_counters("after two lane resets");
             restart(8'hFF);
 
+            // lane 7 after both of its resets low together
+            both_resets_lane7();
+
             list.delete();
             grid(list, 32'h0025_0000, 40, 2, 20);
             send_list(list, 2, 10);
             finish_run();
+        endtask
+
+        // rst_sc7_n alone starts the crossing handshake of lane 7, and
+        // clk_sc7 stops a few cycles after the release, so that the request
+        // of its input side is still outstanding. rst_core_n and rst_sc7_n
+        // then fall together while both clocks run, which must clear the
+        // handshake, and lane 7 must carry batches again after the restart.
+        task both_resets_lane7();
+            tri_t list[$];
+            wait_links();
+            balance();
+            flush_window();
+            wait_drain();
+
+            @(posedge ctrl.clk);
+            #0.09 ctrl.rst_sc_n[7] = 1'b0;
+            -> ctrl.rst_change;
+            top.lanes[7].reset_input();
+            top.halted = 1;
+            top.advance();
+            lane_resets++;
+            wait_cycles(16);
+            #0.23 ctrl.rst_sc_n[7] = 1'b1;
+            -> ctrl.rst_change;
+            repeat (7) @(posedge link_vif[7].clk);
+            ctrl.sc_run[7] = 0;
+            wait_cycles(12);
+
+            #0.11 ctrl.rst_core_n = 1'b0;
+            -> ctrl.rst_change;
+            top.reset_core();
+            wait_cycles(2);
+            #0.05 ctrl.rst_sc_n[7] = 1'b0;
+            -> ctrl.rst_change;
+            ctrl.sc_run[7] = 1;
+            wait_cycles(24);
+            #0.21 ctrl.rst_sc_n[7] = 1'b1;
+            -> ctrl.rst_change;
+            #0.17 ctrl.rst_core_n = 1'b1;
+            -> ctrl.rst_change;
+            wait_cycles(60);
+
+            check_status(1, 0, -1, "after both resets of lane 7");
+            after_core_reset("after both resets of lane 7");
+            sink.tail = 0;
+            lite.write(RING_TAIL, 0);
+            restart(8'hFF);
+            for (int k = 0; k < 16; k++) begin
+                list.delete();
+                strip(list, 32'h0026_0000 + 64 * k, 6);
+                send(list);
+            end
         endtask
 
         // --------------------------------------------------------------------
