@@ -20,7 +20,8 @@ signoff-lane:
 signoff-top:
 	signoff run $(SIGNOFF_FLAGS) signoff/vcp_top.toml
 
-checks-top: scan-top reset-top targets-top flat-top flat-top-refuses macros-top macros-top-refuses
+checks-top: scan-top reset-top targets-top flat-top flat-top-refuses macros-top macros-top-refuses \
+            feed-top feed-top-refuses
 
 # The targets are judged on the final layouts, and the chains are shifted
 # through the final netlists, with every buffer that the repairs put on them.

@@ -155,17 +155,37 @@ ENABLE is set, and freezes its copy while ENABLE is clear.
 =======
 
 The top grid has M1 rails, M4 and M5 straps in the lanes, and M6 and M7
-straps over the whole block. The chip feeds VDD and VSS from its bumps
-onto the block's M7 straps, one point a net about every 43 um in both
-directions (one bump pitch), each where the block's M6 strap of the same
-net crosses the M7 strap: 44 points a net, which the block's grid stage
+straps over the whole block. The chip grid must feed VDD and VSS from M8
+straps that cross the block east to west in rows at most 17.28 um apart
+(two M6 pitches), each landing on every M7 strap of its net that it crosses
+(42 straps a net, about 10.75 um apart). The block's figures of static drop
+are taken with one feed point at each such landing, on the M6-to-M7 via of
+the net nearest the row: 462 points a net, which the block's grid stage
 writes for this outline (build/vcp_top/power_sources.toml) and the sign-off
-configuration lists. The block's figures of static drop hold for feed points
-so placed; a chip grid that comes down elsewhere on a strap, or at a wider
-pitch, adds its own drop along M7. The block's share of the
-static IR-drop limit is 3% per rail at its feed points (1% in the lane, 2% in
-the top), so the chip's own drop to those points is not part of it. The nine
-SRAM macros are counted at 3 mW each.
+configuration lists (make feed-top compares the two). The block's share of
+the static IR-drop limit is 3% per rail at its feed points (1% in the lane,
+2% in the top), so the chip's own drop to those points is not part of it.
+The nine SRAM macros are counted at 3 mW each.
+
+The static drop of the top depends on the row pitch, as this table shows
+for the layout of pass 5r (sign-off's ir check, run with each set of
+points).
+
+=====================================  ========  =========  =========
+Feed points                            Points    VDD drop   VSS drop
+=====================================  ========  =========  =========
+one a net every 43 um in both ways     44        5.05%      5.01%
+every M7 strap, rows 43.2 um apart     168       2.42%      2.46%
+every M7 strap, rows 25.92 um apart    294       1.96%      2.21%
+every M7 strap, rows 17.28 um apart    462       1.63%      2.19%
+=====================================  ========  =========  =========
+
+With rows 17.28 um apart the VSS figure (15.3 mV) is set by one cell row
+along the lower edge of the vertex blocks (y = 70.74 um, x = 311 to
+380 um), whose rail has no via to the M5 straps, which end one row lower.
+Elsewhere the worst point is remap copy 0, at 11.4 mV on VDD and 11.6 mV on
+VSS (1.7%). A chip grid coarser than 17.28 um adds drop at the remap
+copies, as the table shows.
 
 8 Scan
 ======

@@ -606,16 +606,19 @@ the shift they fell to 39 and 7 (Run record: band wiring and closure, pass
 
 The lane grid has M1 rails along the rows and M4 and M5 straps. The top
 grid adds M6 and M7 straps, joins each lane's M5 straps from M6, and joins
-each macro's M4 supply pins from M5 straps over the macro. The top grid is
-fed on its M7 straps at one bump pitch (about 43 um) in both directions,
-each point on the M6-to-M7 via of its own net nearest the pitch, as the chip
-grid brings the supply down (integration notes, section 7). On the plain
-pitch every VSS point lay over the VDD strap of an M6 pair, 0.32 um from a
-VSS via. The static drop of pass 5 is 5.05% on VDD and 5.01% on VSS with
-the points on the vias, and 5.05% and 5.04% with the plain pitch: the
-band's M6 straps, which carry the current of the feed points to the remap
-copies, decide it, against the top's 2% (Run record: clock root and repair
-on the route, pass 5).
+each macro's M4 supply pins from M5 straps over the macro. The chip's
+M8 straps feed the top grid where they land on its M7 straps, in rows
+17.28 um apart on every M7 strap of their net (integration notes,
+section 7). The M7 straps of one net lie 10.75 um apart, and the M6 straps
+8.64 um apart, so every M6 strap lies within about 9 um of M7 and 5 um of
+M6 of a feed point. Fed at one point a net every 43 um (pass 5), the
+band's M6 straps carried the current of each point to the remap copies over
+up to 21 um, and the static drop was 5.05% on VDD and 5.01% on VSS. On the
+same layout (pass 5r) the rows give 1.63% on VDD and 2.19% on VSS, against
+the top's 2%. The VSS figure is set by the cell row along the lower edge of
+the vertex blocks (y = 70.74 um), whose rail the grid leaves without a via
+to the M5 straps for 69 um, and the remap copies read 11.4 mV and 11.6 mV
+(1.7%) (Run record: clock root and repair on the route, pass 5).
 
 In the edge strips over the lanes the strip's M5 straps join the strip
 rails to the strip's own M6 pair. Where a strap shares its M5 column with a

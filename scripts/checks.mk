@@ -6,7 +6,7 @@ include tools/checks.mk
 
 .PHONY: scan-lane scan-top scan-lane-refuses reset-lane reset-top reset-lane-refuses \
         targets-lane targets-top targets-lane-refuses checks-lane flat-top flat-top-refuses \
-        band-cuts band-cuts-refuses macros-top macros-top-refuses
+        band-cuts band-cuts-refuses macros-top macros-top-refuses feed-top feed-top-refuses
 
 CHECKS     ?= $(BUILD_DIR)/checks
 export PYTHONDONTWRITEBYTECODE := 1
@@ -309,3 +309,23 @@ macros-top-refuses:
 	    || { echo "macros-top-refuses: the check ended without a verdict"; tail -5 $(MACRO_BAD)/macros.log; exit 1; }
 	@grep '^MISS' $(MACRO_BAD)/macros.log
 	@echo "macros-top-refuses: the bad top refused"
+
+# ----------------------------------------------------------------------------
+# Feed points: the grid stage's against the sign-off configuration's
+# ----------------------------------------------------------------------------
+FEED_POINTS ?= $(BUILD_DIR)/vcp_top/power_sources.toml
+
+feed-top:
+	@test -f $(FEED_POINTS) || { echo "feed-top: no $(FEED_POINTS)"; exit 1; }
+	@scripts/check_feed_points.py $(FEED_POINTS) signoff/vcp_top.toml
+
+feed-top-refuses:
+	@test -f $(FEED_POINTS) || { echo "feed-top-refuses: no $(FEED_POINTS)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@awk '!done && /"M7"/ { sub(/\]/, "1]"); done = 1 } { print }' $(FEED_POINTS) > $(CHECKS)/feed_moved.toml
+	@if scripts/check_feed_points.py $(CHECKS)/feed_moved.toml signoff/vcp_top.toml > $(CHECKS)/feed_moved.log; then \
+	    echo "feed-top-refuses: a moved feed point passed"; exit 1; fi
+	@grep -q '^feed points: FAIL' $(CHECKS)/feed_moved.log \
+	    || { echo "feed-top-refuses: the check ended without a verdict"; cat $(CHECKS)/feed_moved.log; exit 1; }
+	@grep '^MISS' $(CHECKS)/feed_moved.log
+	@echo "feed-top-refuses: the moved point refused"

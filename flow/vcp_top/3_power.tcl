@@ -209,15 +209,9 @@ puts "grid: $trimmed strip shapes cut back at the die edge in [llength $pin_span
 # ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------
-# The supply enters at points on the M7 straps, about one bump pitch apart
-# in both directions. The chip grid comes down onto a strap where it crosses
-# the block's own grid, so each point sits on the centre of the M6 to M7 via
-# of its net that lies nearest the bump pitch. On the plain bump pitch
-# (first row at 21.6 um) every VSS point lay over the VDD strap of an M6
-# pair, 0.32 um from the nearest VSS via; the static drop of pass 5 was
-# 5.05% on VDD and 5.04% on VSS with those points and 5.05% and 5.01% with
-# these, so the band's straps, not the points, decide it. The points are
-# written for the sign-off configuration.
+# The chip's M8 straps of each net cross the block in rows, and each lands
+# on every M7 strap of its net at the M6 to M7 via nearest its row. The
+# points are written for the sign-off configuration.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set lines {}
@@ -240,13 +234,10 @@ foreach net {VDD VSS} {
     }
     set columns [lsort -integer -unique $columns]
     set points {}
-    set next_x 0
     foreach x $columns {
-        if {$x < $next_x} continue
         if {![dict exists $vias $x]} { error "power: no M6 to M7 via of $net under the M7 strap at [expr {double($x) / $dbu}] um" }
-        set next_x [expr {$x + round($feed_pitch_x * $dbu)}]
         set rows [lsort -integer -unique [dict get $vias $x]]
-        for {set y [expr {round($feed_pitch_y * $dbu / 2)}]} {$y < [$die yMax]} {incr y [expr {round($feed_pitch_y * $dbu)}]} {
+        for {set y [expr {round($feed_row_offset * $dbu)}]} {$y < [$die yMax]} {incr y [expr {round($feed_row_pitch * $dbu)}]} {
             set best [lindex $rows 0]
             foreach row $rows {
                 if {abs($row - $y) < abs($best - $y)} { set best $row }

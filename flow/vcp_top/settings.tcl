@@ -414,9 +414,10 @@ proc in_pin_column {box spans} {
     }
     return 0
 }
-# Supply feed points on the M7 straps, about one bump pitch apart
-set feed_pitch_x    43.0
-set feed_pitch_y    43.2
+# Rows of the chip's M8 straps over the block, two M6 pitches apart. Each
+# lands on every M7 strap of its net, and the block's supply enters there.
+set feed_row_offset 4.32
+set feed_row_pitch  17.28
 
 # ----------------------------------------------------------------------------
 # Scan
