@@ -496,11 +496,23 @@ The runs above leave these points open.
 * The mutant that holds the divider's release flag at 1 survives the bench,
   because a two-state run starts the divider at 0 anyway. The four-state
   reset check (make reset-top) fails on it, with six outputs unknown.
-* The whole sign-off of pass 5 lists three mutants that survive the bench
+* The whole sign-off of pass 5 lists four mutants that survive the bench
   (its mutant check passes): the one above; the remap's
-  'entry_valid[e] & ~vector_clear' stuck at 0; and lane 7's rst_sc_n stuck
-  at 1 in 'rst_sc_n | rst_core_n'. No test has yet been written that kills
-  the last two; each needs one.
+  'entry_valid[e] & ~vector_clear' stuck at 0 (survivor 15); lane 7's
+  rst_sc_n stuck at 1 in 'rst_sc_n | rst_core_n' (survivor 24); and lane 2's
+  'span_x <= 16'd1' inverted in the coverage test (survivor 102). The ids run
+  now writes all 512 table entries and hits each again some 80 triangles
+  later, which fails on survivor 15 (a fetch with no allocation due), and
+  the lanes run sends every lane six triangles at the limits of the exact
+  coverage test, which fails on survivor 102; both were applied by hand to
+  copies of the RTL and caught, and the mutant check on the RTL (--only
+  lock,design,bench,coverage,mutants) catches 28 of 30 and 20 of 20 in
+  control logic, with line and branch coverage unchanged (99.8% and 99.4%).
+  Survivor 24 still survives a new sequence that holds both of lane 7's
+  resets low with its handshake busy: the handshake's toggles recover from
+  any two-state value, so a lane that never sees that reset still works,
+  and only leaves reset a few cycles sooner, which the datasheet does not
+  fix. Only a four-state start shows it, as for the divider's release flag.
 * The sign-off tool's own gate-level check of pass 5 failed 11 of 22 runs,
   every run from the random start of seed 1: lite_phase was 0 at two
   clk_core edges in a row at cycle 3. The random start held the
