@@ -166,6 +166,42 @@ corner in both modes: setup +5.2 ps at SS (functional), hold +3.2 ps at FF
 which no longer fails and is removed. electrical, routing, lvs, equiv,
 parasitics and corners pass.
 
+2.3 Feed points and the gate-level runs
+---------------------------------------
+
+The static drop of pass 5 and 5e (5.05% on VDD) was taken with one feed
+point a net every 43 um, as if each bump came down straight onto one M7
+strap, so the band's M6 straps carried the current of each point sideways
+for up to 21 um. The chip's M8 straps cross the block and land on every M7
+strap of their net that they cross, so the configuration now places a feed
+point at each such landing. Sign-off's ir check on the layout of pass 5r
+(``--only ir``, flow 783ebfb) gives these figures for three row pitches of
+the chip's straps.
+
+======================================  ======  ========  ========  ======================================
+Feed points                             Points  VDD       VSS       Worst point
+======================================  ======  ========  ========  ======================================
+one a net every 43 um (pass 5r)         44      5.05%     5.01%     remap copy 2
+every M7 strap, rows 43.2 um apart      168     2.42%     2.46%     remap copy 0
+every M7 strap, rows 25.92 um apart     294     1.96%     2.21%     VSS: cell row at y = 70.74 um
+every M7 strap, rows 17.28 um apart     462     1.63%     2.19%     VSS: cell row at y = 70.74 um
+======================================  ======  ========  ========  ======================================
+
+With the rows 17.28 um apart (the configuration from commit 618dc92) the
+VSS figure comes from the row of cells along the lower edge of the vertex
+blocks: its rail lies 0.06 um below the macros, the grid's M5 straps end
+one row lower (y = 70.22 um), and the rail takes its supply along 69 um of
+M2 from x = 311 to 380 um (15.3 mV). Elsewhere the worst point is remap
+copy 0 with 11.4 mV on VDD and 11.6 mV on VSS. The grid stage writes the
+points, and make feed-top compares them with the configuration.
+
+The gate-level runs from random start seed 1 failed at cycle 3 because the
+bench judged lite_phase before the power-on reset had reached the divider.
+With the bench's rule taken from the interface datasheet (section 2.1),
+all 22 runs pass on both netlists of pass 5r (``--only bench,gatesim``,
+commit 01df679, 6 min), and again with the three tests that catch the
+surviving mutants 15 and 102 (commit 516ec60).
+
 3 Trials
 ========
 
@@ -331,23 +367,12 @@ On pass 5r (and earlier passes where they differ):
   and route checks ran (``--only``), and drc, ir, gatesim, power, the audit
   and the rest ran whole on pass 5e, whose layout differs from 5r by the
   setup ECO and 1 hold buffer.
-* Static IR drop: 5.05% and 5.01% at remap copy 2, where the band's M6
-  straps of 0.288 um at an 8.64 um pitch carry the current of feed points
-  43 um apart; more straps over the band took the tracks that the band's
-  buses need (trial 6a). The whole run's VDD voltages (ir/VDD.voltage.csv)
-  show the drop spread over the band, not at one macro: the three remap
-  copies read 24.8, 25.9 and 35.4 mV, and the worst standard cell of each
-  20 um column of the band 16 to 26 mV from x = 20 to 260 um (2.3% to
-  3.8%), against 5 to 6 mV near the east edge. The band's grid as a whole needs
-  more metal or more feed points. Open.
-* Gate-level runs: every run from the random start of seed 1 fails at the
-  second clk_core edge, lite_phase 0 twice. As reasoned from the RTL, not
-  traced in the run: the random start loads the divider at the first
-  clk_core edge, clk_cfg stretches by one cycle, and lite_phase follows it;
-  the bench allows a repeated low only after a reset release. Whether the
-  bench or the divider's power-on start changes is open.
-* Mutants: the check passes; three mutants survive the bench, listed in
-  the review's open points (doc/design_review.rst, section 3).
+* Static IR drop: with the chip's M8 rows 17.28 um apart, 1.63% on VDD
+  and 2.19% on VSS against 2%, set by the cell row along the vertex
+  blocks' lower edge (section 2.3). Open.
+* Mutants: the check passes; of the four mutants that survived the bench,
+  15 and 102 are now caught, and 24 and 28 need a four-state start (review,
+  open points).
 * The flat timing check times shift mode in the layout tool's timer, which
   gives the held inputs no reconvergence credit, so its shift-mode hold
   figures are pessimistic against sign-off's; it was not moved to OpenSTA.
