@@ -246,7 +246,29 @@ Trial  Change                                                          global ro
 5k     pass 5e with the late sink moved (section 2.2), no further      +0.8 ps, route clean    not taken: four ends
        repair                                                                                  under 0 at sign-off
                                                                                                (-2.4 ps at worst)
+6b     pass 5r's flow with the row below and above each SRAM cut       -135.1 ps, 10.2 ns      not taken: one M4 short
+       (section 2.3), so that no cell sits on a rail without vias                              at the second vertex
+                                                                                               block's pin face stayed
+                                                                                               through four repair rounds
+6c     6b with two more repair rounds that also reroute every net      -135.1 ps, 10.2 ns      not taken: 1 marker
+       with a pin within 2 um of a marker that stays                                           became 4, at the first
+                                                                                               block's pin face
+6d     6c with the rows kept 2.16 um from the vertex blocks' pin       -229.2 ps, 59.0 ns,     not taken: route clean,
+       faces                                                           first overflow 96,206   setup -153.6 ps at SS
+                                                                                               after the routed repair
+6e     6c with the cells within 2 um of a marker at a macro's edge     -135.1 ps, 10.2 ns      not taken: 4 markers on
+       moved 1.08 um further off, and the placement legalized                                  M6 over the first block's
+                                                                                               pin face
 =====  ==============================================================  ======================  ==========================
+
+Trials 6b to 6e (flow of commit 7717bd1 with the changes named, 7
+threads) follow the VSS drop of section 2.3 to its cause. Cutting the rows
+beside the SRAMs moved the placement, and the route then failed at the
+vertex blocks' pin faces, where a data pin stands on every M4 track; a
+keep-out in front of the faces cleared the route but cost 94 ps at global
+route. The next trial leaves the placement as it is and gives the rail
+under the vertex blocks a via stack of its own, which the grid stage left
+out that close to the macros.
 
 Trial 5d differs from pass 5 by three registers and their gates, and its
 global route came out 38 ps and 37 ns worse: the spread from run to run
