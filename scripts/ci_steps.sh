@@ -13,7 +13,8 @@ mkdir -p build/ci
 
 for target in "$@"; do
     start=$(date +%s)
-    if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
+    # -k, so that a step made of several checks runs them all
+    if make -k --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
         passed=$((passed + 1))
         verdict=PASS
     else
