@@ -9,7 +9,7 @@ Cheaha-VCP integration notes
 1 Design
 ========
 
-Cheaha-VCP is delivered as one hard block, ``vcp_top``, of about 420 x 168
+Cheaha-VCP is delivered as one hard block, ``vcp_top``, of 452.736 x 188.460
 um in ASAP7. It contains eight instances of the lane partition ``vcp_lane``,
 nine SRAM macros and the top logic, and it is routed on M1 to M7. The ports
 and registers are specified in the interface datasheet (Cheaha-VCP
@@ -17,8 +17,8 @@ interface datasheet), and the clocks, floorplan and power grid in the
 specification (Cheaha-VCP specification). This document lists what the
 chip needs to place, connect and start the block.
 
-The lane is signed off and the top is not. Section 10 gives the state of
-each level.
+This document describes release 1.0, in which the lane is signed off and
+the top is not. Section 10 gives the state of each level.
 
 2 Hand-off views
 ================
@@ -174,7 +174,7 @@ points).
 =====================================  ========  =========  =========
 Feed points                            Points    VDD drop   VSS drop
 =====================================  ========  =========  =========
-one a net every 43 um in both ways     44        5.05%      5.01%
+one a net every 43 um in both ways     44        5.05%      5.02%
 every M7 strap, rows 43.2 um apart     168       2.42%      2.46%
 every M7 strap, rows 25.92 um apart    294       1.96%      2.21%
 every M7 strap, rows 17.28 um apart    462       1.63%      2.19%
@@ -264,41 +264,34 @@ are stated in the interface datasheet, section 6.9.
 10 Status
 =========
 
-The lane is signed off on its own. The RTL is frozen at commit 8c932fe. The
-top reaches GDS on the frozen RTL in its fourth pass with 7 router
-violations left, and its sign-off fails. The table below gives the state of
-each level as the run records show it.
+Release 1.0 is commit 34d87f9. The lane is signed off, and the top is not:
+its whole sign-off leaves static IR drop open. The RTL is frozen at commit
+8c932fe. The table below gives the state of each level in the clean-clone
+run of the release (Run record: release 1.0).
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS in a whole run on the layout     FAIL without the bench and the timing
-                       of commit c2f8e09, 27 checks passed (lane     audit on pass 4, 13 checks passed, grid
-                       sign-off record)                              passing once rerun (top pass 4 record);
-                                                                     the timing audit not judged
-layout                 routed, GDS and views written                 routed with 7 router violations and 5 LVS
-                                                                     shorts at two remap copies, GDS written;
-                                                                     setup WNS -156.5 ps at SS in sign-off
-testbench              12 runs pass on the RTL, the synthesized      11 runs pass on the RTL and on the final
-                       and the final netlist                         netlist, both rate figures 1.000 against a
-                                                                     limit of 1.0
-flat timing            not run                                       fails on sign-off's parasitics of pass 4:
-                                                                     setup -156.3 ps at SS, shift hold -47.4
-                                                                     ps, clk_core skew 151.8 ps across levels
-scan shift simulation  passes in run r7 on the final netlist,        passes through all eight chains of the
-                       4,770 flip-flops in the chain                 final netlist of pass 4, lanes included
-reset simulation       four-state check passes on the RTL and the    four-state check passes on the RTL, 20
-                       synthesized netlist, reset runs pass on the   outputs known after reset
-                       final netlist from random and all-ones
-                       starts
-static IR drop         within 1% in its sign-off                     10.9% VDD and 11.1% VSS in the edge
-                                                                     strips' outer rows, 5.06% in the band
-                                                                     (pass 4), against 2%; rests on the SRAMs
-                                                                     counted at 3 mW each, an estimate
+sign-off               SIGNOFF PASS, 26 checks passed                SIGNOFF OPEN, 27 checks passed, ir open
+layout                 routed clean, GDS and views written           routed clean (pass 5r), GDS and views
+                                                                     written; setup +5.2 ps at SS, hold +2.7 ps
+                                                                     at worst (shift, FF)
+testbench              the runs pass on the RTL, the synthesized     11 runs pass on the RTL, the synthesized
+                       and the final netlist, from all ones and      and the final netlist, from all ones and
+                       three random starts                           three random starts; rates 1.000 and 1.000
+flat timing            not run                                       fails: setup -57.2 ps at SS on rst_core_n
+                                                                     into lane 4, clk_core skew 161.6 ps and
+                                                                     insertion 645.9 ps across the levels
+scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
+                                                                     final netlists, 50,509 flip-flops
+reset simulation       four-state check passes                       four-state check passes, 20 outputs known
+                                                                     after reset
+static IR drop         within 1% in its sign-off                     VDD 1.63%, VSS 2.19% against 2% (section
+                                                                     7); rests on the SRAMs counted at 3 mW
+                                                                     each, an estimate
 targets                met except the utilization after routing,     misses clk_core and clk_cfg insertion and
-                       69.25% against 62%                            skew and clk_scN skew at SS; hold buffers
-                                                                     7.98%, every target met at FF (top pass 4
-                                                                     record)
+                       69.25% against 62%                            clk_core and clk_scN skew at SS; hold
+                                                                     buffers 9.46%, every target met at FF
 =====================  ============================================  ============================================
 
 Timing figures on paths to and from the SRAMs rest on their typical-only

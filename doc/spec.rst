@@ -613,7 +613,7 @@ section 7). The M7 straps of one net lie 10.75 um apart, and the M6 straps
 8.64 um apart, so every M6 strap lies within about 9 um of M7 and 5 um of
 M6 of a feed point. Fed at one point a net every 43 um (pass 5), the
 band's M6 straps carried the current of each point to the remap copies over
-up to 21 um, and the static drop was 5.05% on VDD and 5.01% on VSS. On the
+up to 21 um, and the static drop was 5.05% on VDD and 5.02% on VSS. On the
 same layout (pass 5r) the rows give 1.63% on VDD and 2.19% on VSS, against
 the top's 2%. The VSS figure is set by the cell row along the lower edge of
 the vertex blocks (y = 70.74 um), whose rail the grid leaves without a via
@@ -987,8 +987,9 @@ skew, other clocks                     80 ps                                 lan
                                                                              derates; top clk_scN 73.6 to 101.6 ps, seven
                                                                              of eight a miss; clk_cfg 67.7 ps at SS with
                                                                              derates
-static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 5.05% on
-                                       2%), each SRAM at 3 mW                VDD and 5.01% on VSS at remap copy 2, a miss
+static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
+                                       2%), each SRAM at 3 mW                VDD and 2.19% on VSS, under the vertex
+                                                                             blocks, a miss (release 1.0)
 =====================================  ====================================  ==============================================
 
 The lane's clock and SLVT figures are those of the final layout in Run

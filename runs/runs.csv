@@ -58,3 +58,5 @@ top_trial6b,vcp_top,detail_route,-135.1,-10191,,,1,,flow 7717bd1 with the rows b
 top_trial6c,vcp_top,detail_route,-135.1,-10191,,,4,,6b with two repair rounds over the nets within 2 um of a marker; not taken
 top_trial6d,vcp_top,routed_repair,-153.6,-17522,24.2,,0,,6c with rows kept 2.16 um from the vertex blocks' pin faces; global route -229.2 ps; first overflow 96206; not taken
 top_trial6e,vcp_top,detail_route,-135.1,-10191,,,4,,6c with cells at a marker by a macro edge moved 1.08 um off; 4 markers on M6; not taken
+release_1.0_lane,vcp_lane,signoff,19.2,0,5.6,0,0,3725,commit 34d87f9; clean-clone make signoff; SIGNOFF PASS 26 passed
+release_1.0_top,vcp_top,signoff,5.2,0,2.7,0,0,11476,commit 34d87f9; clean-clone make signoff; pass 5r rebuilt exactly; SIGNOFF OPEN 27 passed; ir VSS 2.19% open

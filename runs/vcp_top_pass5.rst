@@ -181,7 +181,7 @@ the chip's straps.
 ======================================  ======  ========  ========  ======================================
 Feed points                             Points  VDD       VSS       Worst point
 ======================================  ======  ========  ========  ======================================
-one a net every 43 um (pass 5r)         44      5.05%     5.01%     remap copy 2
+one a net every 43 um (pass 5r)         44      5.05%     5.02%     remap copy 2
 every M7 strap, rows 43.2 um apart      168     2.42%     2.46%     remap copy 0
 every M7 strap, rows 25.92 um apart     294     1.96%     2.21%     VSS: cell row at y = 70.74 um
 every M7 strap, rows 17.28 um apart     462     1.63%     2.19%     VSS: cell row at y = 70.74 um
