@@ -60,3 +60,5 @@ top_trial6d,vcp_top,routed_repair,-153.6,-17522,24.2,,0,,6c with rows kept 2.16 
 top_trial6e,vcp_top,detail_route,-135.1,-10191,,,4,,6c with cells at a marker by a macro edge moved 1.08 um off; 4 markers on M6; not taken
 release_1.0_lane,vcp_lane,signoff,19.2,0,5.6,0,0,3725,commit 34d87f9; clean-clone make signoff; SIGNOFF PASS 26 passed
 release_1.0_top,vcp_top,signoff,5.2,0,2.7,0,0,11476,commit 34d87f9; clean-clone make signoff; pass 5r rebuilt exactly; SIGNOFF OPEN 27 passed; ir VSS 2.19% open
+top_trial6f,vcp_top,global_route,-185.6,-22176,,,,,flow a9387ae with 24 M3 rail jumpers in the grid stage; first overflow 97254; placement moved; stopped
+top_trial6g,vcp_top,detail_route,-155.8,-15473,,,341,,first overflow 124612; 6f with the jumpers added at global route on pass 5r's placement; 96 M3 rect-only markers; not taken

@@ -259,6 +259,13 @@ Trial  Change                                                          global ro
 6e     6c with the cells within 2 um of a marker at a macro's edge     -135.1 ps, 10.2 ns      not taken: 4 markers on
        moved 1.08 um further off, and the placement legalized                                  M6 over the first block's
                                                                                                pin face
+6f     pass 5r's flow with an M3 jumper from each via stack to the     -185.6 ps, 22.2 ns      stopped: the global placer
+       rail beside an SRAM that has none (24 jumpers), in the grid                             reads the grid, and the
+       stage                                                                                   whole placement moved
+6g     6f with the jumpers added at global route, on pass 5r's         -155.8 ps, 15.5 ns,     not taken: 282 markers
+       placement and trees (stages up to 11 unchanged)                 first overflow 124,612  after the first call, 96
+                                                                                               of them M3 shapes that
+                                                                                               are not rectangles
 =====  ==============================================================  ======================  ==========================
 
 Trials 6b to 6e (flow of commit 7717bd1 with the changes named, 7
@@ -266,9 +273,13 @@ threads) follow the VSS drop of section 2.3 to its cause. Cutting the rows
 beside the SRAMs moved the placement, and the route then failed at the
 vertex blocks' pin faces, where a data pin stands on every M4 track; a
 keep-out in front of the faces cleared the route but cost 94 ps at global
-route. The next trial leaves the placement as it is and gives the rail
-under the vertex blocks a via stack of its own, which the grid stage left
-out that close to the macros.
+route. Trials 6f and 6g instead join the rail to the via stack of its net
+two rows further from the macro by a short M3 jumper, which leaves the
+cells where they are. Added in the grid stage, the jumpers moved the whole
+placement (6f), since the global placer reads the grid's shapes; added at
+global route, on the placement of pass 5r, they left the global route
+within 8 ps of pass 5r's, but the jumper, narrower than the via's landing
+pad, made M3 shapes that are not rectangles, and the route did not close.
 
 Trial 5d differs from pass 5 by three registers and their gates, and its
 global route came out 38 ps and 37 ns worse: the spread from run to run
