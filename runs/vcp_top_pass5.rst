@@ -266,6 +266,10 @@ Trial  Change                                                          global ro
        placement and trees (stages up to 11 unchanged)                 first overflow 124,612  after the first call, 96
                                                                                                of them M3 shapes that
                                                                                                are not rectangles
+6h     6g with each jumper as wide as the via's landing pad            -181.1 ps, 16.8 ns      not taken: 4 markers left
+                                                                                               after four repair rounds
+                                                                                               (19, 12, 10, 4) at remap
+                                                                                               copy 2's pin face
 =====  ==============================================================  ======================  ==========================
 
 Trials 6b to 6e (flow of commit 7717bd1 with the changes named, 7
