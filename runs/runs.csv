@@ -63,3 +63,4 @@ release_1.0_top,vcp_top,signoff,5.2,0,2.7,0,0,11476,commit 34d87f9; clean-clone 
 top_trial6f,vcp_top,global_route,-185.6,-22176,,,,,flow a9387ae with 24 M3 rail jumpers in the grid stage; first overflow 97254; placement moved; stopped
 top_trial6g,vcp_top,detail_route,-155.8,-15473,,,341,,first overflow 124612; 6f with the jumpers added at global route on pass 5r's placement; 96 M3 rect-only markers; not taken
 top_trial6h,vcp_top,detail_route,-181.1,-16764,,,4,,6g with jumpers as wide as the via's landing pad; 19 12 10 4 markers after the repair rounds; not taken
+top_trial6i,vcp_top,final,-25.5,-533,8.6,0,0,,6h with six route repair rounds; route clean after round 5; setup SS -35.2 ps after routed repair and -25.4 ps after the setup ECO; not taken

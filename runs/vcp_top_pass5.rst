@@ -270,6 +270,13 @@ Trial  Change                                                          global ro
                                                                                                after four repair rounds
                                                                                                (19, 12, 10, 4) at remap
                                                                                                copy 2's pin face
+6i     6h with six repair rounds of the route                          -181.1 ps, 16.8 ns      not taken: route clean
+                                                                                               after the fifth round;
+                                                                                               setup at SS -35.2 ps
+                                                                                               after the routed repair,
+                                                                                               -25.4 ps after the setup
+                                                                                               ECO, -25.5 ps in the
+                                                                                               final report
 =====  ==============================================================  ======================  ==========================
 
 Trials 6b to 6e (flow of commit 7717bd1 with the changes named, 7
@@ -284,6 +291,16 @@ placement (6f), since the global placer reads the grid's shapes; added at
 global route, on the placement of pass 5r, they left the global route
 within 8 ps of pass 5r's, but the jumper, narrower than the via's landing
 pad, made M3 shapes that are not rectangles, and the route did not close.
+Trials 6h and 6i add the jumpers at the start of the global-route stage:
+for each SRAM, a rail of either net within one row of its lower or upper
+edge that has no M2-to-M3 via within the macro's width and halo gets, at
+each via stack of its net on the rail two rows further from the macro, an
+M3 rectangle as wide as the stack's landing pad from that pad to the rail,
+and a copy of the stack's M2-to-M3 via on the rail: 24 jumpers, 16 under
+the vertex blocks and 8 above them. With them the route closed in its
+fifth repair round (6i), but its global route came out 17 ps worse than
+pass 5r's, and the routed repair and the setup ECO left setup at SS
+25.5 ps short.
 
 Trial 5d differs from pass 5 by three registers and their gates, and its
 global route came out 38 ps and 37 ns worse: the spread from run to run
