@@ -54,7 +54,7 @@ top_pass5j,vcp_top,shift_eco,,,,0,0,,5i with full extraction in the ECO sessions
 top_pass5e,vcp_top,signoff,-11.9,-25.8,2.8,0,0,11369,flow 4a8c697; shift-hold ECO with targets from OpenSTA's worst path per end; 193 hold buffers; sign-off --only slack 41 of 42; hold buffers 9.55%
 top_pass5k,vcp_top,retap_eco,0.8,0,,0,0,,pass 5e with the late sink of pb_bvalid moved 81.4 um nearer; sign-off setup -2.4 ps at 4 ends; not taken
 top_pass5r,vcp_top,signoff,5.2,0,2.7,0,0,11476,flow 783ebfb; setup ECO (sink moved; two repair rounds at 8 ps) then shift-hold ECO (192 buffers); sign-off slack routing lvs equiv electrical pass; hold buffers 9.46%
-top_trial6b,vcp_top,detail_route,-135.1,-10191,,,1,,flow 7717bd1 with the rows beside each SRAM cut; TOP_THREADS=7; SS at global route; 1 M4 short at a vertex block's pin face; not taken
+top_trial6b,vcp_top,detail_route,-135.1,-10191,,,1,,flow 618dc92 with the rows beside each SRAM cut; TOP_THREADS=7; SS at global route; 1 M4 short at a vertex block's pin face; not taken
 top_trial6c,vcp_top,detail_route,-135.1,-10191,,,4,,6b with two repair rounds over the nets within 2 um of a marker; not taken
 top_trial6d,vcp_top,routed_repair,-153.6,-17522,24.2,,0,,6c with rows kept 2.16 um from the vertex blocks' pin faces; global route -229.2 ps; first overflow 96206; not taken
 top_trial6e,vcp_top,detail_route,-135.1,-10191,,,4,,6c with cells at a marker by a macro edge moved 1.08 um off; 4 markers on M6; not taken

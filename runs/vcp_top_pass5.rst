@@ -279,8 +279,9 @@ Trial  Change                                                          global ro
                                                                                                final report
 =====  ==============================================================  ======================  ==========================
 
-Trials 6b to 6e (flow of commit 7717bd1 with the changes named, 7
-threads) follow the VSS drop of section 2.3 to its cause. Cutting the rows
+Trials 6b to 6e (flow of commit 618dc92 with the changes named, 7
+threads; 6f to 6i on commit a9387ae, 8 threads) follow the VSS drop of
+section 2.3 to its cause. Cutting the rows
 beside the SRAMs moved the placement, and the route then failed at the
 vertex blocks' pin faces, where a data pin stands on every M4 track; a
 keep-out in front of the faces cleared the route but cost 94 ps at global
@@ -300,7 +301,11 @@ and a copy of the stack's M2-to-M3 via on the rail: 24 jumpers, 16 under
 the vertex blocks and 8 above them. With them the route closed in its
 fifth repair round (6i), but its global route came out 17 ps worse than
 pass 5r's, and the routed repair and the setup ECO left setup at SS
-25.5 ps short.
+25.5 ps short. Its static drop in sign-off (``--only ir``) passes: 1.66% on
+VSS and 1.63% on VDD, both at remap copy 0, and the row under the vertex
+blocks reads 2.0 mV where it read 15.3 mV. The jumpers cure the drop; what
+remains is to close setup on the route that they perturb. The change of
+trial 6i against commit a9387ae is given in section 7.
 
 Trial 5d differs from pass 5 by three registers and their gates, and its
 global route came out 38 ps and 37 ns worse: the spread from run to run
@@ -423,7 +428,8 @@ On pass 5r (and earlier passes where they differ):
   setup ECO and 1 hold buffer.
 * Static IR drop: with the chip's M8 rows 17.28 um apart, 1.63% on VDD
   and 2.19% on VSS against 2%, set by the cell row along the vertex
-  blocks' lower edge (section 2.3). Open.
+  blocks' lower edge (section 2.3). The rail jumpers of trial 6i bring it
+  to 1.66% on VSS, on a route whose setup at SS is 25.5 ps short. Open.
 * Mutants: the check passes; of the four mutants that survived the bench,
   15 and 102 are now caught, and 24 and 28 need a four-state start (review,
   open points).
@@ -433,3 +439,116 @@ On pass 5r (and earlier passes where they differ):
 * The divider path to the clk_cfg mux holds a buffer that the repair put
   there (load_slew43610), so clk_cfg starts later than the budget wants.
 * The clock targets (section 5) stay open.
+
+7 Change of trial 6i
+====================
+
+The trial's change to the global-route stage and the settings, against
+commit a9387ae, as ``git diff`` gives it.
+
+.. code-block:: diff
+
+    diff --git a/flow/vcp_top/12_global_route.tcl b/flow/vcp_top/12_global_route.tcl
+    index 2aeae6e..3bfd7eb 100644
+    --- a/flow/vcp_top/12_global_route.tcl
+    +++ b/flow/vcp_top/12_global_route.tcl
+    @@ -11,6 +11,86 @@ open_top_stage 11_shift_hold $timing_corners
+     set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+         -clock $clock_min_layer-$max_routing_layer
+
+    +# ----------------------------------------------------------------------------
+    +# Rails beside the SRAMs
+    +# ----------------------------------------------------------------------------
+    +# The M5 straps stop short of a rail that lies within a row of an SRAM's
+    +# edge, so that rail had no via along the macro, and the row of cells on it
+    +# drew its supply along up to 69 um of M2 (2.19% of VSS drop under the
+    +# vertex blocks, pass 5r). Each via stack of its net on the rail two rows
+    +# further from the macro gets an M3 jumper to it, with a via to the rail.
+    +# The jumper is as wide as the via's landing pad, which it takes in, since
+    +# M3 allows only rectangles (96 markers with a narrower one, trial 6g).
+    +# They are added here, once the cells are placed: the global placer reads
+    +# the grid's shapes, and with the jumpers in the grid stage the whole
+    +# placement came out otherwise (trial 6f).
+    +set block  [ord::get_db_block]
+    +set tech   [ord::get_db_tech]
+    +set dbu    [$block getDbUnitsPerMicron]
+    +set row    [expr {round($row_height * $dbu)}]
+    +set halo   [expr {round($macro_halo * $dbu)}]
+    +set jumpers 0
+    +foreach net {VDD VSS} {
+    +    set swire [lindex [[$block findNet $net] getSWires] 0]
+    +    set stacks {}
+    +    set rails {}
+    +    set pads [dict create]
+    +    foreach wire [[$block findNet $net] getSWires] {
+    +        foreach box [$wire getWires] {
+    +            if {[$box isVia]} {
+    +                set via [$box getBlockVia]
+    +                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+    +                    lappend stacks [list {*}[$box getViaXY] $via]
+    +                }
+    +            } elseif {[[$box getTechLayer] getName] eq "M3" && [$box getWireShapeType] eq "DRCFILL"} {
+    +                dict set pads "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]" \
+    +                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    +            } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+    +                lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+    +            }
+    +        }
+    +    }
+    +    set rails [lsort -integer -unique $rails]
+    +    foreach inst [$block getInsts] {
+    +        if {[[$inst getMaster] getName] ni $memories} continue
+    +        set box [$inst getBBox]
+    +        set x0 [expr {[$box xMin] - $halo}]
+    +        set x1 [expr {[$box xMax] + $halo}]
+    +        foreach rail $rails {
+    +            if {$rail > [$box yMin] - $row && $rail < [$box yMin]} {
+    +                set from [expr {$rail - 2 * $row}]
+    +            } elseif {$rail > [$box yMax] && $rail < [$box yMax] + $row} {
+    +                set from [expr {$rail + 2 * $row}]
+    +            } else {
+    +                continue
+    +            }
+    +            set fed 0
+    +            set sources {}
+    +            foreach stack $stacks {
+    +                lassign $stack x y via
+    +                if {$x < $x0 || $x > $x1} continue
+    +                if {$y == $rail} { set fed 1 }
+    +                if {$y == $from} { lappend sources $stack }
+    +            }
+    +            if {$fed} continue
+    +            foreach stack $sources {
+    +                lassign $stack x y via
+    +                if {![dict exists $pads "$x $y"]} continue
+    +                lassign [dict get $pads "$x $y"] pad_x0 pad_y0 pad_x1 pad_y1
+    +                set shift [expr {$rail - $y}]
+    +                odb::dbSBox_create $swire $via $x $rail STRIPE
+    +                odb::dbSBox_create $swire [$tech findLayer M3] $pad_x0 [expr {min($pad_y0, $pad_y0 + $shift)}] \
+    +                    $pad_x1 [expr {max($pad_y1, $pad_y1 + $shift)}] STRIPE
+    +                incr jumpers
+    +            }
+    +        }
+    +    }
+    +}
+    +puts "global route: $jumpers M3 supply jumpers to the rails beside the SRAMs"
+    +
+    +# ----------------------------------------------------------------------------
+    +# Global route
+    +# ----------------------------------------------------------------------------
+     # The route must end without overflow, so congestion is not allowed.
+     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+     global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
+    diff --git a/flow/vcp_top/settings.tcl b/flow/vcp_top/settings.tcl
+    index 6d29541..f79f88d 100644
+    --- a/flow/vcp_top/settings.tcl
+    +++ b/flow/vcp_top/settings.tcl
+    @@ -478,7 +478,7 @@ set hold_buffer_max_pct  10
+     set route_adjustment     0.0
+     set rail_via_cap_um      0.005
+     set rail_via_keepout_um  0.024
+    -set route_repair_rounds  4
+    +set route_repair_rounds  6
+     # Timing repair on the extracted route
+     set routed_repair_rounds   3
+     set routed_setup_margin_ps 10
