@@ -304,7 +304,12 @@ pass 5r's, and the routed repair and the setup ECO left setup at SS
 25.5 ps short. Its static drop in sign-off (``--only ir``) passes: 1.66% on
 VSS and 1.63% on VDD, both at remap copy 0, and the row under the vertex
 blocks reads 2.0 mV where it read 15.3 mV. The jumpers cure the drop; what
-remains is to close setup on the route that they perturb. The change of
+remains is to close setup on the route that they perturb. The four ends
+under 0 in 6i's final report are the vertex blocks' done count into
+lite_rdata[2] (-23.1 ps) and done entries into aw_held[0] (-25.1 ps), which
+trial 5k also showed (section 2.2), and the merge's triangle into the
+remap queue's look_hit[0] (-25.5 ps) and issue_id into the queue's entries
+(-23.0 ps). The change of
 trial 6i against commit a9387ae is given in section 7.
 
 Trial 5d differs from pass 5 by three registers and their gates, and its
