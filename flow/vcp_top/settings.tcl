@@ -478,7 +478,10 @@ set hold_buffer_max_pct  10
 set route_adjustment     0.0
 set rail_via_cap_um      0.005
 set rail_via_keepout_um  0.024
-set route_repair_rounds  4
+# Repair rounds of the detailed route. With the supply jumpers beside the
+# SRAMs the route closed in its fifth round (19, 12, 10 and 4 markers after
+# rounds one to four), where four had served before.
+set route_repair_rounds  6
 # Timing repair on the extracted route
 set routed_repair_rounds   3
 set routed_setup_margin_ps 10
