@@ -19,7 +19,7 @@
 # constraints choose the held inputs' reference register by the corners
 # loaded):
 #
-#   measure  On the routed layout after the setup ECO (14_retap_eco), adds OpenSTA's shortfall of each listed
+#   measure  On the routed layout after the setup ECOs (14_vt_eco), adds OpenSTA's shortfall of each listed
 #            end to the layout timer's own slack of the same path (the
 #            end's worst path in OpenSTA, from its startpoint), which gives
 #            the end's target in the layout timer, and writes the targets
@@ -54,7 +54,7 @@ set step    [need_env ECO_STEP]
 set corner  [need_env ECO_CORNER]
 set targets_file [need_env ECO_TARGETS]
 if {$step ni {measure repair}} { error "shift eco: no step $step" }
-set from [expr {$step eq "measure" ? "14_retap_eco" : [need_env ECO_FROM]}]
+set from [expr {$step eq "measure" ? "14_vt_eco" : [need_env ECO_FROM]}]
 
 # ----------------------------------------------------------------------------
 # Shift mode at one corner

@@ -85,48 +85,49 @@ image-top: runs/vcp_top_placed.png
 # Clock trees, routing and final layout
 # ----------------------------------------------------------------------------
 TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenna 14_detail_route 14_routed_repair \
-                    14_retap_eco
+                    14_retap_eco 14_vt_eco
 # Inputs of a stage beyond the functional constraints and the flow scripts
 TOP_STAGE_INPUTS_11_shift_hold := constraints/vcp_top_shift.sdc
 TOP_STAGE_INPUTS_14_routed_repair := tools/layout_hooks.tcl
 TOP_STAGE_INPUTS_14_retap_eco := tools/layout_hooks.tcl
+TOP_STAGE_INPUTS_14_vt_eco := tools/layout_hooks.tcl
 TOP_ECO        := $(TOP)/eco
 TOP_ECO_ENDS   := $(foreach corner,SS TT FF,$(TOP_ECO)/shift_hold_ends_$(corner).txt)
 
 $(eval $(call top_stage,10_cts,$(TOP)/8_detail_place.odb flow/common/reports.tcl))
-$(foreach index,2 3 4 5 6 7 8,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
+$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call top_stage,$(word $(index),$(TOP_ROUTE_STAGES)),\
     $(TOP)/$(word $(shell expr $(index) - 1),$(TOP_ROUTE_STAGES)).odb flow/common/reports.tcl flow/common/route.tcl)))
 
 # The ECO of shift-mode hold takes its ends from OpenSTA on OpenROAD's
-# extraction of the routed layout after the setup ECO, one corner a session, as sign-off reads
+# extraction of the routed layout after the setup ECOs, one corner a session, as sign-off reads
 # the layout, and repairs them one corner after another
 # (flow/vcp_top/14_shift_eco.tcl says why).
 # These steps are redone when the content of their inputs changes, as the
 # stages are: the stamp holds the hashes of the routed layout and the
 # scripts, constraints and views that the ends depend on.
-$(TOP)/14_retap_eco.def: $(TOP)/14_retap_eco.odb ;
-$(TOP_ECO)/ends.stamp: $(TOP)/14_retap_eco.odb FORCE
-	$(call stamp,$@,$(TOP)/14_retap_eco.odb scripts/eco_extract.tcl scripts/shift_hold_ends.tcl \
+$(TOP)/14_vt_eco.def: $(TOP)/14_vt_eco.odb ;
+$(TOP_ECO)/ends.stamp: $(TOP)/14_vt_eco.odb FORCE
+	$(call stamp,$@,$(TOP)/14_vt_eco.odb scripts/eco_extract.tcl scripts/shift_hold_ends.tcl \
 	    scripts/clock_gate_views.py constraints/vcp_top_shift.sdc constraints/vcp_top_common.sdc \
 	    $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF) flow/common/setup.tcl flow/vcp_top/settings.tcl)
-$(TOP_ECO)/routed.spef: $(TOP_ECO)/ends.stamp $(TOP)/14_retap_eco.def
+$(TOP_ECO)/routed.spef: $(TOP_ECO)/ends.stamp $(TOP)/14_vt_eco.def
 	@mkdir -p $(TOP_ECO)
-	$(TOP_ENV) ECO_DEF=$(TOP)/14_retap_eco.def ECO_SPEF=$@ $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit scripts/eco_extract.tcl \
+	$(TOP_ENV) ECO_DEF=$(TOP)/14_vt_eco.def ECO_SPEF=$@ $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit scripts/eco_extract.tcl \
 	    > $(TOP_ECO)/extract.log 2>&1 || { tail -20 $(TOP_ECO)/extract.log; exit 1; }
 TOP_ECO_SEQ := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(TOP_ECO)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 $(TOP_ECO)/liberty/%.lib: $(TOP_ECO)/ends.stamp
 	@mkdir -p $(dir $@)
 	python3 scripts/clock_gate_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
 $(TOP_ECO)/shift_hold_ends_%.txt: $(TOP_ECO)/routed.spef $(TOP_ECO_SEQ)
-	$(TOP_ENV) ECO_DEF=$(TOP)/14_retap_eco.def ECO_SPEF=$< ECO_CORNER=$* ECO_MARGIN_PS=3 ECO_OUT=$@ \
+	$(TOP_ENV) ECO_DEF=$(TOP)/14_vt_eco.def ECO_SPEF=$< ECO_CORNER=$* ECO_MARGIN_PS=3 ECO_OUT=$@ \
 	    ECO_LIB_DIR=$(TOP_ECO)/liberty \
 	    $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit scripts/shift_hold_ends.tcl \
 	    > $(TOP_ECO)/shift_hold_ends_$*.log 2>&1 || { tail -20 $(TOP_ECO)/shift_hold_ends_$*.log; exit 1; }
 	@tail -1 $@
 
-TOP_ECO_INPUTS := $(TOP)/14_retap_eco.odb $(TOP_ECO_ENDS) flow/vcp_top/14_shift_eco.tcl $(TOP_FLOW) \
+TOP_ECO_INPUTS := $(TOP)/14_vt_eco.odb $(TOP_ECO_ENDS) flow/vcp_top/14_shift_eco.tcl $(TOP_FLOW) \
                   flow/common/reports.tcl flow/common/route.tcl tools/layout_hooks.tcl constraints/vcp_top_shift.sdc
-$(TOP)/14_shift_eco.stamp: $(TOP)/14_retap_eco.odb $(TOP_ECO_ENDS) FORCE
+$(TOP)/14_shift_eco.stamp: $(TOP)/14_vt_eco.odb $(TOP_ECO_ENDS) FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS))
 $(TOP)/14_shift_eco.odb: TOP_ENV += ECO_ENDS="$(TOP_ECO_ENDS)"
 $(TOP)/14_shift_eco.odb: $(TOP)/14_shift_eco.stamp
@@ -134,7 +135,7 @@ $(TOP)/14_shift_eco.odb: $(TOP)/14_shift_eco.stamp
 	$(foreach corner,FF TT SS,$(call pnr_run,flow/vcp_top/14_shift_eco.tcl,$(TOP)/logs/14_shift_eco_measure_$(corner).log,\
 	    $(TOP_ENV) ECO_STEP=measure ECO_CORNER=$(corner) ECO_TARGETS=$(TOP_ECO)/targets_$(corner).txt) &&) true
 	$(call pnr_run,flow/vcp_top/14_shift_eco.tcl,$(TOP)/logs/14_shift_eco_FF.log,\
-	    $(TOP_ENV) ECO_STEP=repair ECO_CORNER=FF ECO_TARGETS=$(TOP_ECO)/targets_FF.txt ECO_FROM=14_retap_eco ECO_TO=14_shift_eco_ff)
+	    $(TOP_ENV) ECO_STEP=repair ECO_CORNER=FF ECO_TARGETS=$(TOP_ECO)/targets_FF.txt ECO_FROM=14_vt_eco ECO_TO=14_shift_eco_ff)
 	$(call pnr_run,flow/vcp_top/14_shift_eco.tcl,$(TOP)/logs/14_shift_eco_TT.log,\
 	    $(TOP_ENV) ECO_STEP=repair ECO_CORNER=TT ECO_TARGETS=$(TOP_ECO)/targets_TT.txt ECO_FROM=14_shift_eco_ff ECO_TO=14_shift_eco_tt)
 	$(call pnr_run,flow/vcp_top/14_shift_eco.tcl,$(TOP)/logs/14_shift_eco_SS.log,\
