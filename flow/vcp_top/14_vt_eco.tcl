@@ -18,8 +18,13 @@
 # whose clock to output is shorter, since that takes hold slack from the
 # scan flip-flop that follows in the chain. No clock cell is swapped.
 # A swap that leaves a functional end (not a scan input) under the hold
-# margin at any corner is taken back. Scan inputs that miss hold are left to
-# the shift-mode hold ECO that follows, which repairs them in shift mode.
+# margin at any corner is taken back. The margin is the flow's hold margin
+# before the route, not the route's: with a route margin of 3 ps a launching
+# register of clk_cfg (ring_size_value[0]) stayed swapped at 8.0 ps of hold
+# into clk_core at SS in the layout timer, which sign-off read as 0.3 ps
+# (its extraction gives the capturing tree 5.8 ps more). Scan inputs that
+# miss hold are left to the shift-mode hold ECO that follows, which repairs
+# them in shift mode.
 
 source flow/common/setup.tcl
 source flow/common/reports.tcl
@@ -97,11 +102,13 @@ proc path_insts {path} {
     return $insts
 }
 
-# Original master of every swapped instance, by name
+# Original master of every swapped instance, by name, and the instances
+# that a swap took back for hold, which stay as they are
 set swapped [dict create]
+set held [dict create]
 
 proc swap_step {step} {
-    global vt_margin_ps vt_rounds vt_path_count vt_end_paths swapped corners
+    global vt_margin_ps vt_rounds vt_path_count vt_end_paths swapped held corners
     set swaps 0
     for {set round 1} {$round <= $vt_rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -corner ss -slack_max $vt_margin_ps \
@@ -119,6 +126,7 @@ proc swap_step {step} {
                 if {[is_clock_cell $inst]} continue
                 if {$step eq "logic" && [is_register $inst]} continue
                 if {$step ne "logic" && ![is_register $inst]} continue
+                if {[dict exists $held [$inst getName]]} continue
                 set twin [slvt_twin $inst]
                 if {$twin eq ""} continue
                 dict set swapped [$inst getName] [[$inst getMaster] getName]
@@ -135,12 +143,16 @@ proc swap_step {step} {
 
 # A launching register swapped can put other logic on the worst path, so
 # the three steps are repeated while they swap.
-for {set pass 1} {$pass <= $vt_passes} {incr pass} {
-    set swaps 0
-    foreach step {logic capture launch} { incr swaps [swap_step $step] }
-    puts "vt eco: pass $pass, $swaps swaps"
-    if {$swaps == 0} break
+proc swap_passes {} {
+    global vt_passes
+    for {set pass 1} {$pass <= $vt_passes} {incr pass} {
+        set swaps 0
+        foreach step {logic capture launch} { incr swaps [swap_step $step] }
+        puts "vt eco: pass $pass, $swaps swaps"
+        if {$swaps == 0} break
+    }
 }
+swap_passes
 
 # Reset reach. The specification bounds each reset from its port to the
 # synchronizers that take it at 800 ps. The lane's timing view gives its
@@ -189,11 +201,11 @@ puts "vt eco: swapped [corner_slacks $corners]"
 # Hold guard: a functional end under the margin whose path passes a swapped
 # cell gets that cell back.
 proc hold_guard {} {
-    global corners route_hold_margin_ps swapped
+    global corners hold_margin_ps swapped held
     set block [ord::get_db_block]
     set restored 0
     foreach corner $corners {
-        set ends [find_timing_paths -path_delay min -corner $corner -slack_max $route_hold_margin_ps \
+        set ends [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin_ps \
                       -group_path_count 10000 -endpoint_path_count 1]
         foreach end $ends {
             set pin [get_full_name [get_property $end endpoint]]
@@ -203,6 +215,7 @@ proc hold_guard {} {
                 if {![dict exists $swapped $name]} continue
                 $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
                 dict unset swapped $name
+                dict set held $name 1
                 incr restored
                 puts "vt eco: $name back for hold at $pin ($corner)"
             }
@@ -210,7 +223,13 @@ proc hold_guard {} {
     }
     return $restored
 }
-while {[hold_guard] > 0} {}
+# A cell taken back leaves the ends that it served short again: the swaps
+# run anew around the cells held, until the guard takes nothing back.
+for {set turn 1} {$turn <= 4 && [hold_guard] > 0} {incr turn} {
+    puts "vt eco: turn $turn, [dict size $held] cells held for hold"
+    swap_passes
+}
+if {[hold_guard] > 0} { error "vt eco: the hold guard still takes swaps back after four turns" }
 
 set after [corner_slacks $corners]
 puts "vt eco: after $after"
