@@ -64,3 +64,9 @@ top_trial6f,vcp_top,global_route,-185.6,-22176,,,,,flow a9387ae with 24 M3 rail 
 top_trial6g,vcp_top,detail_route,-155.8,-15473,,,341,,first overflow 124612; 6f with the jumpers added at global route on pass 5r's placement; 96 M3 rect-only markers; not taken
 top_trial6h,vcp_top,detail_route,-181.1,-16764,,,4,,6g with jumpers as wide as the via's landing pad; 19 12 10 4 markers after the repair rounds; not taken
 top_trial6i,vcp_top,final,-25.5,-533,8.6,0,0,,6h with six route repair rounds; route clean after round 5; setup SS -35.2 ps after routed repair and -25.4 ps after the setup ECO; not taken
+top_trial6j,vcp_top,threshold_eco,-25.0,-358,16.9,,,,on 6i after the setup ECO: repair_timing -setup -sequence vt_swap -match_cell_footprint; 18 cells swapped; not taken
+top_trial6k,vcp_top,threshold_eco,-39.9,-250,-33.9,,,,every LVT and RVT cell of each worst path to SLVT; the script's walk took the clock path ahead of the startpoint too; not taken
+top_trial6l,vcp_top,threshold_eco,-25.0,-105,16.9,,,,logic between the registers only; the worst paths were SLVT already; not taken
+top_trial6m,vcp_top,threshold_eco,-1.6,-4,-20.3,,,,6l and the registers of those paths; hold at SS -20.3 ps on scan inputs behind launching registers; not taken
+top_trial6n,vcp_top,final,8.4,0,5.1,0,0,11297,threshold ECO with the route's 3 ps hold margin (848 cells); whole sign-off: setup SS +5.4 ps and hold SS +0.3 ps (ring_size_value[0] to size_shadow[0]); ir 1.66%; flat reset path 708.5 ps
+top_pass6,vcp_top,final,8.4,0,5.1,0,0,11297,flow 30d1f6a: rail jumpers and six route repair rounds (6i) and the threshold ECO with a 10 ps hold guard (857 cells); sign-off --only slack etc: setup SS +5.4 ps and hold +2.8 ps (shift FF)

@@ -19,9 +19,12 @@ pass, setup and hold among them at every corner in both modes, the
 gate-level runs, the mutants, routing, LVS, DRC and the timing audit, and
 static IR drop stays open at 2.19% on VSS against 2% (VDD 1.63%), set by one
 row of cells under the vertex blocks whose rail has no via to the M5 straps.
-After the release, trial 6i joined that rail to its net by M3 jumpers and
-passed static drop (1.66%), on a route whose setup at SS is 25.5 ps short,
-so it is not taken.
+After the release, pass 6 (flow 30d1f6a, [runs/vcp_top_pass6.rst](runs/vcp_top_pass6.rst))
+joins that rail to its net by M3 jumpers (static drop 1.66% in sign-off)
+and closes setup on the perturbed route by a threshold ECO on the routed
+layout (setup at SS +5.4 ps, hold +2.8 ps at worst in sign-off's timing
+checks), which also brings rst_core_n into lane 4 within its 800 ps bound
+in flat timing.
 The top's own checks miss the clock targets (insertion of clk_core and
 clk_cfg, skew of clk_core and of seven link slices) at SS, and the flat
 timing check across the levels fails on rst_core_n into lane 4's reset
