@@ -10,7 +10,7 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after routing, pass 5r](runs/vcp_top_layout.png)
+![Top level after routing, pass 6](runs/vcp_top_layout.png)
 
 **Release 1.0 (commit 34d87f9): the lane is signed off, the top is not.**
 In a clean-clone `make signoff` run of that commit ([runs/release_1.0.rst](runs/release_1.0.rst)),
