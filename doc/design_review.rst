@@ -458,6 +458,90 @@ listed below. Pass 5 is the layout of commit 0fcc584.
        derates, against 84.8 to 99.4 ps in pass 4; seven of eight still miss
        80 ps. Open.
 
+2.3 Supply jumpers, reset reach and threshold ECO
+--------------------------------------------------
+
+The changes of pass 6 (M3 jumpers to the rails beside the SRAMs, the
+reset budget split at the lane pins, and the threshold ECO with its hold
+guard) were reviewed in the same way, against the requirements and the
+changed text of sections 4, 10, 12 and 14 of the specification alone.
+Nineteen cases were worked through, and the nine that found a fault or a
+gap are listed below. Pass 6 is the layout of commit 30d1f6a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 680 ps share at a lane pin is held by a layout step alone. With
+       the lane's view, the top's own check accepts up to 835 ps at the
+       pin, 921 ps at the synchronizers.
+     - high
+     - None yet. The text says so and names the fix at the cause: a bound
+       at the lane pins in the constraints, with a lane view that has no
+       arc on its reset pins. Both levels must be built again for it.
+     - Flat timing check of pass 6: rst_core_n reaches lane 4's
+       synchronizers after 708.5 ps. Open.
+   * - E2
+     - The 34 ps margin is 5% of 680 ps. Without derates in both figures
+       the path is 804.3 ps.
+     - medium
+     - The text states both figures at SS with the 5% derates, which the
+       layout timer and flat timing both apply.
+     - Specification, section 4; flat timing check of pass 6.
+   * - E3
+     - The 155 ps credit cannot be derived from the lane's insertion
+       (239 - 86 = 153 ps).
+     - low
+     - The text gives it as the arc's value in the top's report at lane
+       4's pin, not as a derived figure.
+     - Specification, section 4.
+   * - E4
+     - The rst_sc_n pins of a lane get no share and no check.
+     - medium
+     - The threshold ECO holds both reset pins of every lane to 680 ps,
+       and the text says so, with 95 ps as the worst rst_scN_n arrival.
+     - Threshold ECO log of pass 6; flat timing check.
+   * - E5
+     - The lane's 86 ps was measured on lane 4 only.
+     - low
+     - The lanes are copies of one layout, and flat timing reads each copy
+       at the slew its pin gets.
+     - Flat timing check of pass 6, all eight copies.
+   * - E6
+     - The top's drop need not include the lanes' current, so the sum with
+       the lane's 1% is not shown to be a bound.
+     - medium
+     - The top's analysis draws each lane's 5.67 mW through the top grid;
+       the integration notes say so.
+     - Sign-off ir of trial 6n (lane instances in its power list).
+   * - E7
+     - The hold guard's wording either misses an end already under 10 ps or
+       takes back every swap, and names no timer.
+     - medium
+     - Reworded: in the layout timer at SS, TT and FF, every functional end
+       under 10 ps has each swapped cell on its worst path taken back.
+     - Sign-off slack of pass 6: functional hold +11.6 ps at SS, +8.5 ps
+       at TT, +5.0 ps at FF.
+   * - E8
+     - A swap taken back could be tried again, so the ECO need not end.
+     - low
+     - A cell taken back is held and never swapped again, the swaps run
+       again at most four times, and the stage stops with an error if the
+       guard still takes cells back.
+     - Threshold ECO log of pass 6: one turn, one register held.
+   * - E9
+     - The clk_core skew across the levels at FF (101.2 ps) reads as a
+       pass in the targets table.
+     - low
+     - Marked as a miss.
+     - Specification, section 14; flat timing check of pass 6.
+
 3 Open points
 =============
 

@@ -80,23 +80,23 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The layout of pass 5r
+pin, which the chip's clock tree must allow for. The layout of pass 6
 does not meet it for clk_core and clk_cfg yet. Its figures from each pin to
 the top's registers are given in this table, at SS with the 5% derates and
-at FF (Run record: clock root and repair on the route, pass 5, targets
-check of pass 5r).
+at FF (Run record: supply jumpers and threshold ECO on the route, pass 6,
+targets check of pass 6).
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     624.2 / 346.0 ps        119.6 / 79.1 ps         600 ps, 100 ps
-clk_cfg      521.5 / 269.5 ps        67.7 / 34.3 ps          420 ps, 80 ps
-clk_sc0..7   352.0 to 394.6 ps /     73.6 to 101.6 ps /      600 ps, 80 ps
-             187.1 to 207.3 ps       39.3 to 53.6 ps
+clk_core     625.2 / 346.2 ps        120.4 / 79.1 ps         600 ps, 100 ps
+clk_cfg      477.6 / 256.0 ps        62.5 / 32.7 ps          420 ps, 80 ps
+clk_sc0..7   352.0 to 394.1 ps /     73.6 to 101.5 ps /      600 ps, 80 ps
+             187.1 to 207.1 ps       39.3 to 53.6 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 161.6 ps at SS and 116.0 ps at FF
-(flat timing of pass 5r). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 146.2 ps at SS and 101.2 ps at FF
+(flat timing of pass 6). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
@@ -109,6 +109,15 @@ be asserted alone. A reset is released on the domain's own clock, so the
 clock of the domain must run for the reset to take effect and to end. The
 effect of each reset on the rest of the design is stated in the interface
 datasheet, section 2.1.
+
+Each reset reaches its synchronizers within 800 ps of the block's pin at
+SS. Into a lane the top takes up to 680 ps to the lane's pin and the lane
+86 ps to its synchronizers, both at SS with the 5% derates (specification,
+section 4). The lane's Liberty view gives each reset pin a setup arc
+against its clock that counts the lane's clock insertion (-155 ps at SS on
+rst_core_n): a chip that places the lane on its own must bound a reset to
+the lane's pins by delay, as the top does, and not read that arc as the
+budget.
 
 Each AXI interface of the block shares a reset with its partner, because
 AXI does not let one side of an interface reset alone. These rules apply.
@@ -180,12 +189,15 @@ every M7 strap, rows 25.92 um apart    294       1.96%      2.21%
 every M7 strap, rows 17.28 um apart    462       1.63%      2.19%
 =====================================  ========  =========  =========
 
-With rows 17.28 um apart the VSS figure (15.3 mV) is set by one cell row
-along the lower edge of the vertex blocks (y = 70.74 um, x = 311 to
-380 um), whose rail has no via to the M5 straps, which end one row lower.
-Elsewhere the worst point is remap copy 0, at 11.4 mV on VDD and 11.6 mV on
-VSS (1.7%). A chip grid coarser than 17.28 um adds drop at the remap
-copies, as the table shows.
+On pass 5r, with rows 17.28 um apart, the VSS figure (15.3 mV) was set by
+one cell row along the lower edge of the vertex blocks (y = 70.74 um, x =
+311 to 380 um), whose rail had no via to the M5 straps, which end one row
+lower. Pass 6 joins such rails to their net by M3 jumpers (specification,
+section 10): the row reads 2.0 mV, and the worst point is remap copy 0, at
+11.4 mV on VDD (1.63%) and 11.6 mV on VSS (1.66%). These figures count each
+lane's current at its own sign-off power (5.67 mW), drawn through the top's
+grid, so a lane's own drop (within 1%) adds to them. A chip grid coarser than
+17.28 um adds drop at the remap copies, as the table shows.
 
 8 Scan
 ======

@@ -231,6 +231,26 @@ the second stage are timed as ordinary paths in their own domain.
 
 The reset synchronizers and the staging registers are not scan flip-flops.
 
+Each reset port reaches the synchronizers that take it within 800 ps of the
+port at SS, the bound of the constraints. For a lane the budget splits at
+the lane's pins (rst_core_n and rst_sc_n): the top brings each reset to a
+lane's pins within 680 ps, and the lane takes 86 ps from its rst_core_n pin
+to its synchronizers, which leaves 34 ps for the difference between the
+layout timer and flat timing. Both figures are at SS with the 5% derates.
+The eight lanes are copies of one layout, and flat timing reads every copy
+with the slew that the top gives its pin. The rst_scN_n resets reach their
+lanes' pins within 95 ps.
+
+The lane's timing view gives each reset pin a setup arc against its
+clock that counts the lane's clock insertion (-155 ps at lane 4's
+rst_core_n pin in the top's report), so the top's constraint alone reads
+the bound that much later at a lane pin. The top's layout therefore holds
+the 680 ps in its threshold ECO on the route, and the flat timing check
+judges the whole path from port to synchronizer. A bound at the lane pins in
+the constraints, with a view that has no such arc, is the fix at the cause
+and stays open (Run record: supply jumpers and threshold ECO on the route,
+pass 6, section 2.2).
+
 A lane crossing (output queue pointers, configuration toggle, counter
 handshake) is reset from both domains. Each side holds its half in reset
 until it has seen the other side in reset and back out, so that a reset of
@@ -615,10 +635,17 @@ M6 of a feed point. Fed at one point a net every 43 um (pass 5), the
 band's M6 straps carried the current of each point to the remap copies over
 up to 21 um, and the static drop was 5.05% on VDD and 5.02% on VSS. On the
 same layout (pass 5r) the rows give 1.63% on VDD and 2.19% on VSS, against
-the top's 2%. The VSS figure is set by the cell row along the lower edge of
+the top's 2%. The VSS figure was set by the cell row along the lower edge of
 the vertex blocks (y = 70.74 um), whose rail the grid leaves without a via
 to the M5 straps for 69 um, and the remap copies read 11.4 mV and 11.6 mV
-(1.7%) (Run record: clock root and repair on the route, pass 5).
+(1.7%) (Run record: clock root and repair on the route, pass 5). The
+global-route stage now joins each rail within a row of an SRAM's edge that
+has no M2-to-M3 via along the macro to its net: at each via stack of the
+net two rows further from the macro, an M3 rectangle as wide as the stack's
+landing pad runs to the rail, with a via onto it (24 jumpers, 16 under the
+vertex blocks and 8 above them). That row then reads 2.0 mV, and pass 6
+gives 1.63% on VDD and 1.66% on VSS, both at remap copy 0 (Run record:
+supply jumpers and threshold ECO on the route, pass 6).
 
 In the edge strips over the lanes the strip's M5 straps join the strip
 rails to the strip's own M6 pair. Where a strap shares its M5 column with a
@@ -692,8 +719,17 @@ An ECO on the routed layout closes them: OpenSTA on OpenROAD's extraction,
 one corner a session as sign-off times them, lists the ends under 3 ps with
 their slack, and the layout tool repairs each to the target that this
 shortfall gives in its own reading, corner by corner, and routes the new
-cells as an ECO (192 hold buffers on pass 5r; shift-mode hold met at every
-corner at sign-off). The SI paths between copies of one link slice mux, on
+cells as an ECO (192 hold buffers on pass 5r and 163 on pass 6; shift-mode
+hold met at every corner at sign-off). The threshold ECO ahead of it swaps
+cells of the paths that miss setup to their SLVT twins. In the layout
+timer at SS, TT and FF, every functional end (not a scan input) with less
+than 10 ps of hold has each swapped cell on its worst path taken back, and
+a cell taken back is never swapped again. The swaps then run again around
+the cells held, at most four times, and the stage stops with an error if
+the guard still takes cells back. The margin is the functional one because
+sign-off read 8 ps less hold than the layout timer on a clk_cfg register
+swapped to launch faster (Run record: supply jumpers and threshold ECO on
+the route, pass 6, section 2.1). The SI paths between copies of one link slice mux, on
 which pass 4 missed shift hold by 17.7 ps, are repaired with the functional
 margin of 10 ps.
 
@@ -742,17 +778,17 @@ other       input ports with a minimum delay of 0,      registers next to their 
 ==========  ==========================================  ===========================================
 
 The hold buffers of the routed layouts split by cause as this table shows,
-as shares of each level's standard cell area (targets check, on the lane's
-final layout and on the top's of pass 5r).
+as shares of each level's standard cell area (targets check at SS, on the
+lane's final layout and on the top's of pass 6).
 
 ==========  =====================  ======================
-Cause       lane                   top (pass 5r)
+Cause       lane                   top (pass 6)
 ==========  =====================  ======================
-scan        2.83% (1,421 cells)    3.28% (4,587 cells)
-crossing    0% (0 cells)           0.53% (710 cells)
+scan        2.83% (1,421 cells)    3.10% (4,298 cells)
+crossing    0% (0 cells)           0.58% (751 cells)
 macro       0% (0 cells)           0% (0 cells)
-other       1.66% (763 cells)      5.65% (7,639 cells)
-total       4.49% (2,184 cells)    9.46% (12,936 cells)
+other       1.66% (763 cells)      5.35% (7,103 cells)
+total       4.49% (2,184 cells)    9.03% (12,152 cells)
 limit       8%                     10%
 ==========  =====================  ======================
 
@@ -944,8 +980,8 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: clock root and repair on the route, pass 5, on the
-routed top of pass 5r (pass 5 with the setup and shift-mode hold ECOs).
+figures from Run record: supply jumpers and threshold ECO on the route,
+pass 6, on the routed top of pass 6.
 A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
@@ -970,26 +1006,27 @@ top band                               macros and top logic in the center    as 
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 6.84%
+SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 7.70%
 hold buffers, lane                     under 8% of cell area                 4.49%
-hold buffers, top                      under 10% of cell area                9.55% (scan 3.31%, crossing 0.54%, macro 0%,
-                                                                             other 5.71%)
+hold buffers, top                      under 10% of cell area                9.03% (scan 3.10%, crossing 0.58%, macro 0%,
+                                                                             other 5.35%)
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 239 ps (clk_core) and 309 ps
                                                                              (clk_sc) at SS; clk_core from the top pin
-                                                                             624.2 ps at SS with derates, a miss; clk_scN
-                                                                             at most 394.6 ps
-insertion delay, clk_cfg               at most 420 ps from the top pin       521.5 ps at SS with derates, a miss
+                                                                             625.2 ps at SS with derates, a miss; clk_scN
+                                                                             at most 394.1 ps
+insertion delay, clk_cfg               at most 420 ps from the top pin       477.6 ps at SS with derates, a miss
 skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS; the top's own
-                                                                             registers 119.6 ps at SS with derates, and
-                                                                             161.5 ps across the levels on extracted wires
-                                                                             (flat check), misses; 115.7 ps at FF
+                                                                             registers 120.4 ps at SS with derates, and
+                                                                             146.2 ps across the levels on extracted wires
+                                                                             (flat check), misses; across the levels
+                                                                             101.2 ps at FF, also a miss
 skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 71.7 ps at SS with
-                                                                             derates; top clk_scN 73.6 to 101.6 ps, seven
-                                                                             of eight a miss; clk_cfg 67.7 ps at SS with
+                                                                             derates; top clk_scN 73.6 to 101.5 ps, seven
+                                                                             of eight a miss; clk_cfg 62.5 ps at SS with
                                                                              derates
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
-                                       2%), each SRAM at 3 mW                VDD and 2.19% on VSS, under the vertex
-                                                                             blocks, a miss (release 1.0)
+                                       2%), each SRAM at 3 mW                VDD and 1.66% on VSS, at remap copy 0
+                                                                             (pass 6)
 =====================================  ====================================  ==============================================
 
 The lane's clock and SLVT figures are those of the final layout in Run

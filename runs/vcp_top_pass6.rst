@@ -183,7 +183,7 @@ On trial 6n:
 * Targets at SS with derates: clk_core insertion 625.2 ps and skew 120.4 ps,
   clk_cfg insertion 477.6 ps (skew 62.5 ps passes), clk_scN skew 88.5 to
   101.5 ps in seven of eight link slices (73.6 ps in slice 6 passes); every
-  target passes at FF. SLVT 7.69% of cells (5r 6.84%). Hold buffers 9.03%
+  target passes at FF. SLVT 7.69% of cells on 6n and 7.70% on pass 6 (5r 6.84%). Hold buffers 9.03%
   of cell area: scan 3.10%, crossing 0.58%, macro 0%, other 5.35%.
 * Flat timing on the flow's extraction: setup passes at SS (func +12.0 ps,
   shift +122.4 ps) and FF; the reset path of section 2.2 is within its
@@ -205,7 +205,7 @@ On trial 6n:
 ======================
 
 848 cells change threshold (459 from LVT, 389 from RVT); the SLVT share of
-cells rises from 6.84% to 7.69% against a limit of 35%. Sign-off's power
+cells rises from 6.84% to 7.70% against a limit of 35%. Sign-off's power
 is in the table of section 3.
 
 6 Not run or open
