@@ -519,7 +519,8 @@ gap are listed below. Pass 6 is the layout of commit 30d1f6a.
      - medium
      - The top's analysis draws each lane's 5.67 mW through the top grid;
        the integration notes say so.
-     - Sign-off ir of trial 6n (lane instances in its power list).
+     - Sign-off ir of trial 6n and of release 1.1 (each lane's 5.67 mW in
+       its power list).
    * - E7
      - The hold guard's wording either misses an end already under 10 ps or
        takes back every swap, and names no timer.

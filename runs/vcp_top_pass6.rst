@@ -61,23 +61,23 @@ script on the database after the setup ECO:
 =====  ==========================================================  =================  ===================================
 Trial  Change                                                      Setup SS           Hold, remark
 =====  ==========================================================  =================  ===================================
-6j     threshold moves of the timing repair alone                 -25.0 ps           met; 18 cells swapped
+6j     threshold moves of the timing repair alone                  -25.0 ps           met; 18 cells swapped
        (repair_timing -setup -sequence vt_swap
        -match_cell_footprint)
-6k     every LVT and RVT cell of each worst path to SLVT            -39.9 ps           -33.9 ps at SS: the walk took the
-                                                                                       clock path ahead of the
-                                                                                       startpoint too (a fault of the
-                                                                                       trial's script)
+6k     every LVT and RVT cell of each worst path to SLVT           -39.9 ps           -33.9 ps at SS: the walk took the
+                                                                                      clock path ahead of the
+                                                                                      startpoint too (a fault of the
+                                                                                      trial's script)
 6l     the logic between the registers only, from the startpoint   -25.0 ps           met; the worst paths
-                                                                                       (aw_held[0], aw_out[1]) were
-                                                                                       SLVT already
-6m     6l and the registers of those paths                          -1.6 ps            -20.3 ps at SS on scan inputs
-                                                                                       behind launching registers
-6n     logic, then capturing, then launching registers, eight       +8.5 ps            scan inputs -0.4 ps at FF, left
+                                                                                      (aw_held[0], aw_out[1]) were
+                                                                                      SLVT already
+6m     6l and the registers of those paths                         -1.6 ps            -20.3 ps at SS on scan inputs
+                                                                                      behind launching registers
+6n     logic, then capturing, then launching registers, eight      +8.5 ps            scan inputs -0.4 ps at FF, left
        paths an end, repeated while it swaps; a swap taken back                       to the shift-mode hold ECO; whole
        for a functional hold end under 3 ps (the route's margin)                      sign-off: hold at SS +0.3 ps
-                                                                                       (below)
-6      the stage as committed: 6n with the hold guard at the        +8.5 ps            ring_size_value[0] held at RVT,
+                                                                                      (below)
+6      the stage as committed: 6n with the hold guard at the       +8.5 ps            ring_size_value[0] held at RVT,
        flow's hold margin of 10 ps, and the swaps run again                           10 more swaps; 857 cells in all
        around the cells that it takes back
 =====  ==========================================================  =================  ===================================
@@ -197,8 +197,11 @@ On trial 6n:
   report), where sign-off's OpenSTA does.
 * The same flat script run in OpenROAD's timer, as a stand-in for that
   reading, left 190 drivers a lane and 16 of the top unannotated and ended
-  with a segmentation fault in its first path report (ss_shift after 4 min,
-  ff_func after 5 min), so the layout timer's figures stand.
+  with a segmentation fault after its setup figures (ss_shift after 4 min,
+  ff_func after 5 min). Run in OpenSTA itself (ss_shift, the layout
+  commands left out), it gave the same setup figure (+122.4 ps) and also
+  ended with a segmentation fault before its hold figures. The layout
+  timer's figures stand.
 * The macro and feed-point checks pass, and their refusal tests refuse.
 
 5 What the stage costs
