@@ -70,3 +70,4 @@ top_trial6l,vcp_top,threshold_eco,-25.0,-105,16.9,,,,logic between the registers
 top_trial6m,vcp_top,threshold_eco,-1.6,-4,-20.3,,,,6l and the registers of those paths; hold at SS -20.3 ps on scan inputs behind launching registers; not taken
 top_trial6n,vcp_top,final,8.4,0,5.1,0,0,11297,threshold ECO with the route's 3 ps hold margin (848 cells); whole sign-off: setup SS +5.4 ps and hold SS +0.3 ps (ring_size_value[0] to size_shadow[0]); ir 1.66%; flat reset path 708.5 ps
 top_pass6,vcp_top,final,8.4,0,5.1,0,0,11297,flow 30d1f6a: rail jumpers and six route repair rounds (6i) and the threshold ECO with a 10 ps hold guard (857 cells); sign-off --only slack etc: setup SS +5.4 ps and hold +2.8 ps (shift FF)
+top_trial7a,vcp_top,global_route,-276.0,-24921,,,,10841,after release 1.1: lane view without reset arcs (false path for setup in the view constraints) and the top bounding the lane reset pins at 680 ps; lane layout unchanged; new top netlist; rst_core_n to lane 4 546 ps at global route; detailed route left 75 markers after six repair rounds; not taken

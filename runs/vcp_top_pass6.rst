@@ -218,7 +218,80 @@ is in the table of section 3.
   remains the cause of the closest setup paths.
 * The reset budget is held by the threshold ECO, not by the constraints
   (section 2.2): the lane's timing view keeps an arc on its reset pins
-  that counts the lane's clock insertion. Open.
+  that counts the lane's clock insertion. Open. Trial 7a, after release
+  1.1, made the fix at the cause: the lane's view constraints give the
+  resets a false path for setup, which leaves the view without an arc on
+  them (a bound, or none, both gave the arc), and the top bounds each
+  lane's reset pins at 680 ps in both modes. The lane's layout came out
+  byte-identical, and at global route rst_core_n reached lane 4 after
+  546 ps. But the top's synthesis read the new view and gave another
+  netlist, the placement moved, global route fell to -276.0 ps at SS
+  (worst lite_rdata[2], -209.4 ps; pass 6 -181.1 ps), and the detailed
+  route ended its six repair rounds with 75 markers (M5 corner spacing
+  among them, at x = 45 to 135 um). Not taken; a next pass keeps the
+  netlist of the frozen RTL's synthesis while it changes the constraints.
 * Flat timing fails on the clock figures and on hold read without
   reconvergence credit (section 4).
 * The lane's utilization after routing (69.25%) is unchanged.
+
+7 Change of trial 7a
+====================
+
+The trial's change to the constraints, against commit 7b6dcaf, as ``git
+diff`` gives it.
+
+.. code-block:: diff
+
+    diff --git a/constraints/vcp_lane_base.sdc b/constraints/vcp_lane_base.sdc
+    index c7e306e..269adfa 100644
+    --- a/constraints/vcp_lane_base.sdc
+    +++ b/constraints/vcp_lane_base.sdc
+    @@ -175,9 +175,18 @@ if {$func_clocks} {
+     # synchronizers, which release on their own clock. They keep a bound on the
+     # delay to those flops, and hold against a clock edge has no meaning.
+     set reset_inputs [get_ports {rst_sc_n rst_core_n}]
+    -set_max_delay 800.0 -ignore_clock_latency -from $reset_inputs
+     set_false_path -hold -from $reset_inputs
+     
+    +# The timing views give the resets no arc. With a bound, or with none, each
+    +# reset pin would get a setup arc that counts the lane's clock insertion,
+    +# which the top would read as its budget; the top bounds the lane's reset
+    +# pins itself.
+    +if {[info exists vcp_lane_views]} {
+    +    set_false_path -setup -from $reset_inputs
+    +} else {
+    +    set_max_delay 800.0 -ignore_clock_latency -from $reset_inputs
+    +}
+    +
+     # ----------------------------------------------------------------------------
+     # On-chip variation
+     # ----------------------------------------------------------------------------
+    diff --git a/constraints/vcp_top_func.sdc b/constraints/vcp_top_func.sdc
+    index a8fc2a6..2cd2e66 100644
+    --- a/constraints/vcp_top_func.sdc
+    +++ b/constraints/vcp_top_func.sdc
+    @@ -84,6 +84,10 @@ set resets [get_ports {rst_core_n rst_cfg_n rst_sc*_n}]
+     # The resets are asynchronous and synchronized where they are used: only
+     # their delay is bounded.
+     set_max_delay 800.0 -ignore_clock_latency -from $resets
+    +# A lane takes 86 ps at SS from its reset pins to its synchronizers, and
+    +# its timing view carries no bound on them, so the top's share ends at the
+    +# lane pins.
+    +set_max_delay 680.0 -ignore_clock_latency -from $resets -to [get_pins {u_lane*/rst_core_n u_lane*/rst_sc_n}]
+     # Asynchronous inputs have no hold relation to any clock
+     set_false_path -hold -from $resets
+     
+    diff --git a/constraints/vcp_top_shift.sdc b/constraints/vcp_top_shift.sdc
+    index 509f710..4e520e1 100644
+    --- a/constraints/vcp_top_shift.sdc
+    +++ b/constraints/vcp_top_shift.sdc
+    @@ -83,5 +83,9 @@ set resets [get_ports {rst_core_n rst_cfg_n rst_sc*_n}]
+     # The resets are asynchronous and synchronized where they are used: only
+     # their delay is bounded.
+     set_max_delay 800.0 -ignore_clock_latency -from $resets
+    +# A lane takes 86 ps at SS from its reset pins to its synchronizers, and
+    +# its timing view carries no bound on them, so the top's share ends at the
+    +# lane pins.
+    +set_max_delay 680.0 -ignore_clock_latency -from $resets -to [get_pins {u_lane*/rst_core_n u_lane*/rst_sc_n}]
+     # Asynchronous inputs have no hold relation to any clock
+     set_false_path -hold -from $resets
