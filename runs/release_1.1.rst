@@ -61,7 +61,11 @@ top     SIGNOFF PASS            29 passed; setup +5.4 ps at SS (done_entry into
                                 874 windows
 ======  ======================  ============================================================
 
-``make signoff`` does not run the release bars (``signoff run --release``).
+``make signoff`` does not run the release bars. ``signoff run --release -j
+6`` then ran on each level in the same clone, with its own output folder,
+from 03:14 to 04:30 UTC: SIGNOFF PASS vcp_lane (28 passed, the record check
+among them, 8 min 31 s) and SIGNOFF PASS vcp_top (30 passed, 67 min 49 s),
+with the same figures as the release run.
 
 The own checks of the top gave these results.
 

@@ -17,7 +17,8 @@ clean-clone `make signoff` run of that commit ([runs/release_1.1.rst](runs/relea
 the lane gives SIGNOFF PASS (27 checks) and the top SIGNOFF PASS (29
 checks): setup and hold at every corner in both modes, static IR drop,
 the gate-level runs, the mutants, routing, LVS, DRC, the timing audit and
-the locked limits. The top's layout is pass 6
+the locked limits. The release bars (`signoff run --release`) pass at both
+levels on the same clone. The top's layout is pass 6
 ([runs/vcp_top_pass6.rst](runs/vcp_top_pass6.rst)), which joins the rails
 beside the SRAMs to their net by M3 jumpers (static drop 1.66%, from 2.19%
 in release 1.0) and closes setup on that route by a threshold ECO on the
