@@ -20,3 +20,23 @@ proc repair_on_route {rounds setup_margin_ps hold_margin_ps extract_options rout
 proc wiring_fault_count {} {
     return [check_wiring]
 }
+
+# A step that may be taken back: layout_try_begin opens it, and
+# layout_try_end keeps it (1) or takes the design, its wiring and its
+# parasitics back to where it began (0).
+proc layout_try_begin {} {
+    begin_trial
+}
+
+proc layout_try_end {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
+
+# Options of detailed_route that draw the router's random choices anew.
+proc route_draw_options {draw} {
+    return [list -or_seed $draw]
+}
