@@ -101,12 +101,17 @@ abstract-lane: $(LANE)/vcp_lane.lef $(LANE)/vcp_lane_ss.lib
 LANE_ROUTE_STAGES := 11_cts 12_cts_repair 13_global_route 14_antenna 15_detail_route 16_fill 17_final
 # Inputs of a stage beyond its predecessor, the flow scripts and the reports
 LANE_STAGE_INPUTS_15_detail_route := tools/layout_hooks.tcl
+LANE_STAGE_INPUTS_11_cts := flow/common/clock_balance.tcl
 
 $(eval $(call lane_stage,11_cts,$(LANE)/8_detail_place.odb flow/common/reports.tcl))
 $(foreach index,2 3 4 5 6 7,$(eval $(call lane_stage,$(word $(index),$(LANE_ROUTE_STAGES)),\
     $(LANE)/$(word $(shell expr $(index) - 1),$(LANE_ROUTE_STAGES)).odb flow/common/reports.tcl)))
 
 $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/17_final.odb ;
+# The lane's clock latency at each corner, which the top's clk_core balancing
+# counts at the lane pins.
+LANE_CLOCK_FIGURES := $(LANE)/reports/clock_tree_final.txt
+$(LANE_CLOCK_FIGURES): $(LANE)/17_final.odb ;
 
 LANE_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

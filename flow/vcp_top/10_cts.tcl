@@ -5,6 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 source flow/vcp_top/settings.tcl
+source flow/common/clock_balance.tcl
 
 open_top_stage 8_detail_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -110,6 +111,17 @@ puts "cts: [llength $memory_pins] SRAM clock pins and the divider held out"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Threshold of the clock cells
+# ----------------------------------------------------------------------------
+# The root muxes, the divider and the clock gates take their SLVT twins, and
+# the tree builder SLVT buffers. On the routed pass 6 at SS the same swap
+# took the clk_core insertion delay from 656.9 to 442.5 ps with derates,
+# clk_cfg from 480.6 to 362.9 ps and the clk_sc3 skew among the link
+# registers from 102.0 to 67.5 ps.
+set swapped [clock_cells_to_vt $clock_vt $clock_root_cells $clock_gate_masters]
+puts "cts: $swapped root cells and clock gates to $clock_vt"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # clk_core is built from its port: the lanes' clk_core pins hang on the
@@ -188,10 +200,38 @@ foreach iterm $memory_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Latency balancing of clk_core across both levels
+# ----------------------------------------------------------------------------
+# The clk_core skew limit holds from the top pin to every register of both
+# levels. Each lane's clk_core pin counts as a register clocked the lane's
+# latest internal latency later (its final clock tree report at SS), the
+# top's registers as they are; the SRAMs keep their early branches and the
+# divider stays at the root. Early branches get delay buffers until each
+# lies within one buffer's delay of the latest register.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+free_scan_controls
+set_propagated_clock [all_clocks]
+foreach side {early late} {
+    set_timing_derate -$side 1.0 -cell_delay
+    set_timing_derate -$side 1.0 -net_delay
+}
+estimate_parasitics -placement
+set lane_latency [lane_clock_latency [need_env LANE_CLOCK_FIGURES] clk_core ss]
+set sinks [clock_balance_sinks clk_core [dict create vcp_lane/clk_core $lane_latency] {*divider_q*}]
+puts "cts: balancing [dict size $sinks] clk_core sinks, lane latency $lane_latency ps"
+set balance [clock_balance::run [list [[$block findBTerm clk_core] getNet]] $sinks \
+                 $clock_balance_buffers clock_balance $clock_balance_rounds \
+                 $clock_balance_step_ps $clock_balance_tolerance_ps]
+set channel [open $stage_dir/reports/clock_balance.txt w]
+puts $channel "clk_core at SS without derates, placement estimates; lane latency $lane_latency ps"
+foreach line [dict get $balance report] { puts $channel $line }
+close $channel
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean register arrival once the tree stands.
-set ::clock_tree_built 1
 read_sdc $flow_sdc
 free_scan_controls
 set_propagated_clock [all_clocks]

@@ -449,9 +449,22 @@ set clock_root_cells {
 set clock_root_x        205.0
 set clock_min_layer     M4
 set clock_wire_layer    M5
-set clock_root_buffer   BUFx12_ASAP7_75t_R
-set clock_buffers       {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Clock cells are SLVT: the roots, the clock gates and the tree's buffers
+# (flow/common/clock_balance.tcl).
+set clock_vt            SL
+set clock_gate_masters  {ICG*}
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew_ps   50
+# Latency balancing: delay buffers on early branches, in rounds
+# Delay buffers, the slower first
+set clock_balance_buffers {BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_balance_rounds 6
+# A branch is moved if it lies at least the step ahead of the latest
+# register, and a buffer that takes it more than the tolerance past it
+# is taken out again.
+set clock_balance_step_ps 20.0
+set clock_balance_tolerance_ps 3.0
 # Each SRAM clock pin gets a buffer of its own beside the macro, fed from the
 # register tree this many levels above the nearest leaf buffer.
 set memory_clock_levels 3

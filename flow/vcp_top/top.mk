@@ -39,7 +39,8 @@ TOP_FLOW   := flow/common/setup.tcl flow/common/scan.tcl flow/vcp_top/settings.t
               $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF)
 TOP_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(TOP) FLOW_SDC=constraints/vcp_top_func.sdc \
               NETLIST=$(TOP)/synth/netlist.v LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
-              LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF)
+              LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) \
+              LANE_CLOCK_FIGURES=$(LANE_CLOCK_FIGURES)
 
 # Pinned so that runs repeat exactly: pass 5 and every later pass were
 # built with 8.
@@ -87,7 +88,9 @@ image-top: runs/vcp_top_placed.png
 TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenna 14_detail_route 14_routed_repair \
                     14_retap_eco 14_vt_eco
 # Inputs of a stage beyond the functional constraints and the flow scripts
+TOP_STAGE_INPUTS_10_cts := flow/common/clock_balance.tcl $(LANE_CLOCK_FIGURES)
 TOP_STAGE_INPUTS_11_shift_hold := constraints/vcp_top_shift.sdc
+TOP_STAGE_INPUTS_14_detail_route := tools/layout_hooks.tcl
 TOP_STAGE_INPUTS_14_routed_repair := tools/layout_hooks.tcl
 TOP_STAGE_INPUTS_14_retap_eco := tools/layout_hooks.tcl
 TOP_STAGE_INPUTS_14_vt_eco := tools/layout_hooks.tcl
