@@ -202,7 +202,7 @@ foreach slot $slots {
     set x [expr {round($x * $dbu) / double($dbu)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
-    lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}] $orientation]
     puts [format "macro     %-36s %-20s %s at %.3f %.3f" $name [$master getName] $orientation $x $y]
 }
 
@@ -212,9 +212,24 @@ foreach slot $slots {
 # A hard keep-out beside each SRAM's vertical edges leaves its pins free
 # to reach. It matches the rows that the taps cut there; above and below,
 # cells may abut the macro.
+#
+# The pins at either end of a pin column leave round the macro's corner,
+# where the rows above and below run up to the macro. On the layout of
+# trial 8a, 53 of the 121 markers that the detailed route left lay at such
+# corners (remap copy 1 at both ends of its column, the second primitive
+# block at the south end of its column), and no repair round cleared them.
+# A keep-out at both ends of each pin column, on both sides of the pin
+# edge, leaves those corners to the wires. It is soft, since the row end
+# cells beside the macro lie in it; the placer keeps logic out, and only
+# repair buffers may come in later.
 foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
+    lassign $box x0 y0 x1 y1 orientation
     create_blockage -region [list [expr {$x0 - $halo}] $y0 [expr {$x1 + $halo}] $y1]
+    set edge [expr {$orientation in {R0 MX} ? $x0 : $x1}]
+    set cx0 [expr {$edge - $pin_corner_width}]
+    set cx1 [expr {$edge + $pin_corner_width}]
+    create_blockage -soft -region [list $cx0 [expr {$y0 - $pin_corner_depth}] $cx1 $y0]
+    create_blockage -soft -region [list $cx0 $y1 $cx1 [expr {$y1 + $pin_corner_depth}]]
 }
 
 # The channels between lanes are too narrow for logic: a soft blockage

@@ -88,6 +88,10 @@ set end_width       21.0
 set max_channel     10.0
 set target_aspect   2.5
 set macro_halo      1.08
+# Keep-out at both ends of each SRAM pin column: half-width either side of
+# the pin edge and depth beyond the macro's corner (eight rows)
+set pin_corner_width 2.16
+set pin_corner_depth 2.16
 # M5 tracks of the platform, and the width of the SRAMs' M4 pin column
 set m5_pitch        0.048
 set m5_offset       0.012
