@@ -75,7 +75,51 @@ proc input_net {inst} {
     return "NULL"
 }
 
+# The inverter that drives an odb net, or ""
+proc inverter_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^INV} [[$inst getMaster] getName]]} { return $inst }
+        return ""
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+# The net of a buffer chain, from NET upwards, whose driver lies nearest
+# to HERE: returns {net distance}.
+proc nearest_in_chain {net here depth} {
+    set best_net $net
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set best [distance $here [inst_xy [$iterm getInst]]] }
+    }
+    for {set step 0} {$step < $depth} {incr step} {
+        set driver [buffer_driver $net]
+        if {$driver eq ""} break
+        set net [input_net $driver]
+        if {$net eq "NULL"} break
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set gap [distance $here [inst_xy [$iterm getInst]]]
+            if {$gap < $best} {
+                set best $gap
+                set best_net $net
+            }
+        }
+    }
+    list $best_net $best
+}
+
 set moves {}
+set clones {}
 set seen [dict create]
 set ends [find_timing_paths -path_delay max -corner ss -slack_max $retap_margin_ps \
               -group_path_count 1000 -endpoint_path_count 1]
@@ -98,9 +142,29 @@ foreach end $ends {
         if {$iterm eq "NULL"} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set here [inst_xy $sink_inst]
+        # A sink behind an inverter far away whose input passes near the
+        # sink gets an inverter of its own beside it (section below).
+        set top_net $net
+        set driver [buffer_driver $net]
+        for {set depth 0} {$driver ne "" && $depth < $retap_chain_depth} {incr depth} {
+            set top_net [input_net $driver]
+            if {$top_net eq "NULL"} break
+            set driver [buffer_driver $top_net]
+        }
+        if {$top_net ne "NULL"} {
+            set inverter [inverter_driver $top_net]
+            if {$inverter ne ""} {
+                set now [distance $here [inst_xy $inverter]]
+                lassign [nearest_in_chain [input_net $inverter] $here $retap_chain_depth] source gap
+                if {($now - $gap) / $dbu > $retap_min_gain_um} {
+                    lappend clones [list $iterm $inverter $source $name [expr {($now - $gap) / $dbu}]]
+                    continue
+                }
+            }
+        }
         set driver [buffer_driver $net]
         if {$driver eq ""} continue
-        set here [inst_xy $sink_inst]
         set best_net $net
         set best [distance $here [inst_xy $driver]]
         set first $best
@@ -126,6 +190,47 @@ foreach end $ends {
     }
 }
 
+# A sink whose signal runs out to an inverter far away and back, as the
+# scoreboard's burst count did on the layout of trial 8c (pb_bvalid from
+# x = 409 um out to an inverter at 228 um and back, -42.4 ps at SS), gets
+# an inverter of the same cell beside it, fed from the point of the
+# inverter's input chain nearest to it. The new cells are legalized with
+# every other cell locked, so nothing else moves.
+# Sinks of one inverter that take it from the same point share one new
+# inverter, beside the first of them.
+set cloned {}
+set made [dict create]
+foreach clone $clones {
+    lassign $clone iterm inverter source name gain
+    set key "$inverter $source"
+    if {![dict exists $made $key]} {
+        set index [dict size $made]
+        set cell [odb::dbInst_create $block [$inverter getMaster] retap_inverter_$index]
+        set out [odb::dbNet_create $block retap_inverter_net_$index]
+        lassign [[$iterm getInst] getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal]} { $pin connect $source }
+            if {[$pin isOutputSignal]} { $pin connect $out }
+        }
+        dict set made $key [list $cell $out]
+    }
+    lassign [dict get $made $key] cell out
+    lappend cloned [list $cell $iterm $out $name $inverter $gain]
+}
+if {[llength $cloned]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match retap_inverter_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 global_route -start_incremental
 foreach move $moves {
     lassign $move iterm from to name gain
@@ -133,11 +238,18 @@ foreach move $moves {
     $iterm connect $to
     puts [format "retap eco: %s from %s to %s, %.1f um nearer" $name [$from getName] [$to getName] $gain]
 }
+foreach item $cloned {
+    lassign $item cell iterm out name inverter gain
+    $iterm disconnect
+    $iterm connect $out
+    puts [format "retap eco: %s from %s to its own inverter %s, %.1f um nearer" \
+              $name [$inverter getName] [$cell getName] $gain]
+}
 global_route -end_incremental
-puts "retap eco: [llength $moves] sinks moved"
+puts "retap eco: [llength $moves] sinks moved, [llength $cloned] behind [dict size $made] inverters of their own"
 
 set keepouts [cap_rail_vias $rail_via_cap_um $rail_via_keepout_um 0]
-if {[llength $moves]} {
+if {[llength $moves] || [llength $cloned]} {
     detailed_route -output_drc $stage_dir/reports/route_drc_retap_eco.rpt \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
     extract_parasitics -for_timing {*}$extract_options
