@@ -26,7 +26,9 @@ checks-top: scan-top reset-top targets-top flat-top flat-top-refuses macros-top 
 # The targets are judged on the final layouts, and the chains are shifted
 # through the final netlists, with every buffer that the repairs put on them.
 checks-lane: TARGET_LANE_LAYOUT = $(BUILD_DIR)/vcp_lane/17_final.odb
+checks-lane: TARGET_LANE_SPEF = $(BUILD_DIR)/vcp_lane/final.spef
 checks-top: TARGET_TOP_LAYOUT = $(BUILD_DIR)/vcp_top/16_final.odb
+checks-top: TARGET_TOP_SPEF = $(BUILD_DIR)/vcp_top/final.spef
 checks-top: SCAN_TOP_NETLIST = $(BUILD_DIR)/vcp_top/final.v
 checks-top: SCAN_LANE_NETLIST = $(BUILD_DIR)/vcp_lane/final.v
 checks-top: MACRO_TOP_LAYOUT = $(BUILD_DIR)/vcp_top/16_final.odb

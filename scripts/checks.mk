@@ -25,6 +25,10 @@ RESET_LANE_NETLIST ?= $(BUILD_DIR)/vcp_lane/synth/netlist.v
 TARGET_LANE_LAYOUT ?= $(BUILD_DIR)/vcp_lane/8_detail_place.odb
 TARGET_LANE_PLACED ?= $(BUILD_DIR)/vcp_lane/8_detail_place.odb
 TARGET_TOP_LAYOUT  ?= $(BUILD_DIR)/vcp_top/8_detail_place.odb
+# Parasitics of a routed layout; without them the wires are estimated from
+# the placement, as on a placed layout.
+TARGET_LANE_SPEF   ?=
+TARGET_TOP_SPEF    ?=
 
 checks-lane: scan-lane reset-lane targets-lane
 
@@ -120,18 +124,20 @@ TOP_LIBS_ss  := $(BUILD_DIR)/vcp_lane/views/vcp_lane_ss.lib \
 TOP_LIBS_ff  := $(BUILD_DIR)/vcp_lane/views/vcp_lane_ff.lib \
                 $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
-# $(call targets_run,LEVEL,LAYOUT,SDC,LIBS_SS,LIBS_FF,PLACED): both corners,
-# failing if either misses or ends without a verdict. A PLACED layout other
-# than LAYOUT adds a run on its outline and utilization alone.
+# $(call targets_run,LEVEL,LAYOUT,SDC,LIBS_SS,LIBS_FF,PLACED,SPEF): both
+# corners, failing if either misses or ends without a verdict. A PLACED
+# layout other than LAYOUT adds a run on its outline and utilization alone.
+# SPEF, where given, holds LAYOUT's extracted parasitics.
 define targets_run
 	@mkdir -p $(CHECKS)/targets
 	@status=0; for run in $(if $(filter-out $(2),$(6)),placed) ss ff; do \
 	    log=$(CHECKS)/targets/$(1)_$$run.log; \
-	    layout=$(2); corner=$$run; outline=0; hold=$(CHECKS)/targets/$(1)_$${run}_hold.txt; \
-	    [ $$run = placed ] && { layout=$(6); corner=ss; outline=1; hold=; }; \
+	    layout=$(2); corner=$$run; outline=0; hold=$(CHECKS)/targets/$(1)_$${run}_hold.txt; spef=$(7); \
+	    [ $$run = placed ] && { layout=$(6); corner=ss; outline=1; hold=; spef=; }; \
 	    libs="$(4)"; [ $$corner = ff ] && libs="$(5)"; \
 	    $(call check_pnr,scripts/check_targets.tcl,$$log,TARGET_LEVEL=$(1) TARGET_LAYOUT=$$layout TARGET_SDC=$(3) \
 	        TARGET_CORNER=$$corner TARGET_LIBS="$$libs" TARGET_OUTLINE_ONLY=$$outline TARGET_HOLD_LIST=$$hold \
+	        TARGET_SPEF=$$spef \
 	        PLATFORM_DIR=$(PLATFORM_DIR)) || status=1; \
 	    sed -n '/^targets:/,$$p' $$log | grep -v '^\['; \
 	    grep -q '^targets: PASS' $$log || { status=1; grep -q '^targets: FAIL' $$log || tail -5 $$log; }; \
@@ -139,10 +145,10 @@ define targets_run
 endef
 
 targets-lane:
-	$(call targets_run,vcp_lane,$(TARGET_LANE_LAYOUT),constraints/vcp_lane.sdc,,,$(TARGET_LANE_PLACED))
+	$(call targets_run,vcp_lane,$(TARGET_LANE_LAYOUT),constraints/vcp_lane.sdc,,,$(TARGET_LANE_PLACED),$(TARGET_LANE_SPEF))
 
 targets-top:
-	$(call targets_run,vcp_top,$(TARGET_TOP_LAYOUT),constraints/vcp_top_func.sdc,$(TOP_LIBS_ss),$(TOP_LIBS_ff))
+	$(call targets_run,vcp_top,$(TARGET_TOP_LAYOUT),constraints/vcp_top_func.sdc,$(TOP_LIBS_ss),$(TOP_LIBS_ff),,$(TARGET_TOP_SPEF))
 
 # $(call targets_refused,NAME,DEF,PATTERN,WHAT): the placed lane broken as
 # NAME must fail, and on the line that PATTERN finds.

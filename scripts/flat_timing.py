@@ -27,6 +27,7 @@ GRAMMAR = {
     "registers": r"^clock clk_core registers ([0-9]+) excluded ([0-9]+)$",
     "no_sinks": r"^clock clk_core (top|u_lane[0-7]) sinks 0$",
     "sinks": rf"^clock clk_core (top|u_lane[0-7]|all) sinks ([0-9]+) min {NUMBER} max {NUMBER}$",
+    "macros": rf"^clock clk_core macros ([0-9]+) min {NUMBER} max {NUMBER}$",
     "spread": rf"^clock clk_core spread {NUMBER} derated {NUMBER}$",
     "insertion": rf"^clock clk_core insertion {NUMBER} derated {NUMBER}$",
     "done": r"^flat done$",
@@ -102,6 +103,8 @@ def read_run(folder, run):
             figures["spread"] = (float(match.group(1)), float(match.group(2)))
         elif kind == "insertion":
             figures["insertion"] = (float(match.group(1)), float(match.group(2)))
+        elif kind == "macros":
+            figures["macros"] = (int(match.group(1)), float(match.group(2)), float(match.group(3)))
         elif kind == "done":
             figures["done"] = True
 
@@ -148,10 +151,12 @@ def read_run(folder, run):
         if "spread" not in figures or "insertion" not in figures:
             reasons.append("no clk_core section")
         else:
-            if figures["spread"][0] > SKEW_LIMIT_PS:
-                reasons.append(f"clk_core skew {figures['spread'][0]:.1f} ps over {SKEW_LIMIT_PS:.0f}")
-            if figures["insertion"][0] > INSERTION_LIMIT_PS:
-                reasons.append(f"clk_core insertion {figures['insertion'][0]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
+            # The limits count with the derates: the latest late arrival
+            # against the earliest early one.
+            if figures["spread"][1] > SKEW_LIMIT_PS:
+                reasons.append(f"clk_core skew {figures['spread'][1]:.1f} ps over {SKEW_LIMIT_PS:.0f}")
+            if figures["insertion"][1] > INSERTION_LIMIT_PS:
+                reasons.append(f"clk_core insertion {figures['insertion'][1]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
     return figures, reasons
 
 
@@ -162,7 +167,8 @@ def slack_columns(result):
 
 
 def clock_column(figures, key):
-    return f"{figures[key][0]:9.1f}" if key in figures else f"{'-':>9}"
+    """The derated figure, which the limits count."""
+    return f"{figures[key][1]:9.1f}" if key in figures else f"{'-':>9}"
 
 
 def main():

@@ -189,9 +189,12 @@ foreach {side delay} {setup max hold min} {
 # Macros are no sinks of the tree, and neither is the clk_cfg divider at the
 # root, which is found as the register ahead of a generated clock's source
 # through buffers and inverters alone (the repairs may put a buffer between
-# the divider and its mux).
-# Figures are taken without derates, as the specification counts them, and
-# the derated spread is listed beside them.
+# the divider and its mux). The netlists come without LEF, so a macro is
+# known by its master, which is no standard cell; the SRAMs' early branches
+# are listed on a line of their own.
+# The specification counts the figures at SS with the derates, the latest
+# late arrival against the earliest early one; the figures without derates
+# are listed beside them.
 proc clock_sources {} {
     set found {}
     foreach clock [all_clocks] {
@@ -200,9 +203,14 @@ proc clock_sources {} {
     return $found
 }
 
+proc is_macro_pin {pin} {
+    set cell [$pin instance]
+    expr {[get_property $cell is_macro] || ![string match *_ASAP7_75t_* [get_property $cell ref_name]]}
+}
+
 proc is_sink {pin roots} {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} { return 0 }
+    if {[is_macro_pin $pin]} { return 0 }
     if {[dict exists $roots [get_full_name $cell]]} { return 0 }
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[sta::is_clock $output]} { return 0 }
@@ -254,11 +262,13 @@ if {$mode eq "func"} {
     set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
     set sinks {}
     set excluded {}
+    set macros {}
     foreach pin $registers {
         if {[is_sink $pin $roots]} {
             lappend sinks $pin
         } else {
             lappend excluded [get_full_name $pin]
+            if {[is_macro_pin $pin]} { lappend macros $pin }
         }
     }
     record clock clk_core registers [llength $registers] excluded [llength $excluded]
@@ -266,6 +276,11 @@ if {$mode eq "func"} {
         puts "flat: not a sink of clk_core: $name"
     }
     if {[catch { set derated [arrivals $sinks] } message]} { fail $message }
+    if {[llength $macros]} {
+        if {[catch { set macro_arrivals [arrivals $macros] } message]} { fail $message }
+        lassign [extremes [concat {*}[dict values $macro_arrivals]]] earliest latest
+        record clock clk_core macros [llength $macros] min [format %.1f $earliest] max [format %.1f $latest]
+    }
 
     foreach side {early late} {
         set_timing_derate -$side 1.0 -cell_delay
