@@ -543,6 +543,139 @@ gap are listed below. Pass 6 is the layout of commit 30d1f6a.
      - Marked as a miss.
      - Specification, section 14; flat timing check of pass 6.
 
+2.4 SLVT clock cells, balancing and pin-column keep-outs
+--------------------------------------------------------
+
+The changes of pass 8 (SLVT clock cells at both levels, latency balancing
+of clk_core across the levels, soft keep-outs at the ends of the SRAM pin
+columns) were reviewed in the same way, against the requirements and the
+changed text of sections 3.1, 3.4, 9.4 and 12 of the specification alone.
+Twenty cases were worked through. Eighteen found a fault or a gap. They
+are listed below with the fix made to the text, the SLVT share and the
+power in one row (F14); the missing clk_scN insertion figure was added to
+the table of section 3.4 and is not listed. The clock table's arithmetic
+held, and the clk_cfg phase at the port could not be decided from the
+changed text alone (lite_phase, section 3.3, gives it). Pass 8 is the
+layout of commit 32499c0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The skew reason takes 10% of the derated insertion (466 ps), which
+       gives 97.8 ps, not the 95.6 ps measured.
+     - low
+     - The text gives skew as 0.10 L + 0.95 W with L and W without
+       derates.
+     - Specification, section 3.4; flat timing of pass 8.
+   * - F2
+     - The window budget of 40 ps is below the 53.9 ps measured, and leaves
+       out the lane's own spread of 21.8 ps and what routing adds.
+     - medium
+     - The window is budgeted from its parts (21.8, 20 and 13 ps, 55 ps)
+       and L at 450 ps, 97.3 ps of skew in all.
+     - Specification, section 3.4.
+   * - F3
+     - The skew limit caps the insertion delay far below 600 ps; the text
+       promised 100 ps of headroom for routing on a routed figure.
+     - medium
+     - The trade is stated: a picosecond of window costs about 9.5 ps of
+       insertion delay.
+     - Specification, section 3.4.
+   * - F4
+     - Balancing works on placement estimates once, and nothing balances
+       after routing; lanes 2 and 6 end 14 to 18 ps early.
+     - medium
+     - None in the flow yet; the text says so. A balancing step on the
+       extracted route would give those lanes a buffer each.
+     - Flat timing of pass 8 (window 53.9 ps). Open.
+   * - F5
+     - The 3 ps tolerance lets the insertion delay rise, which the text
+       denied.
+     - low
+     - The text gives the rise (at most 3 ps, 2.5 ps on pass 8) and that
+       the reference is taken once.
+     - Clock balance report of pass 8.
+   * - F6
+     - Leaving the SRAM clock pins out narrows the 100 ps limit; with them
+       the skew is over 100 ps.
+     - high
+     - The text states it as an exception with its reason (the designed
+       early branch of the architecture) and gives the figure with the
+       SRAMs, 108.1 ps. No bound on each branch's lead is set or checked.
+     - Flat timing of pass 8 lists the SRAM arrivals. Open.
+   * - F7
+     - No lead is given for each SRAM, and 65 hold buffers now sit at SRAM
+       inputs.
+     - medium
+     - The leads are given (21 to 67 ps at SS without derates); bounds are
+       open with F6.
+     - Targets check of pass 8 (macro cause 0.05%); sign-off hold. Open.
+   * - F8
+     - The clk_cfg budget does not say where it starts counting.
+     - low
+     - It counts from the top pin: 185 ps to the root mux output and
+       215 ps after it.
+     - Specification, section 3.4; targets check of pass 8 (338.5 ps).
+   * - F9
+     - The trunk budget of 150 ps has no figure.
+     - low
+     - Given: 151.9 ps with derates, 1.9 ps over its part, absorbed by
+       the others.
+     - Layout timer on the final layout of pass 8.
+   * - F10
+     - The hold plan names the longer clk_cfg latency at FF as the cause of
+       the 2:1 crossing hold, but clk_cfg is now 68 to 122 ps early at SS.
+     - medium
+     - The cause is restated; hold repair covers it.
+     - Sign-off hold of pass 8; crossing hold buffers 0.37%.
+   * - F11
+     - scan_clk has an 80 ps skew limit and no defined set or figure at the
+       top.
+     - medium
+     - The text says it is measured only in the lane (55.4 ps) and how
+       scan_clk enters each tree. A figure at the top is open.
+     - Targets check of the lane. Open at the top.
+   * - F12
+     - No figures at FF.
+     - low
+     - FF figures are given (298.3 ps, 66.9 ps).
+     - Targets and flat timing of pass 8 at FF.
+   * - F13
+     - The keep-out claim covers only the route before repair, and its
+       geometry is loose.
+     - medium
+     - The rectangles are given exactly, and the ECO stages' route checks
+       after them are named.
+     - Route checks of every ECO stage of pass 8; sign-off routing and DRC
+       of the release.
+   * - F14
+     - No SLVT share, power or static drop is given after every clock cell
+       became SLVT.
+     - medium
+     - The SLVT shares are given (8.07% and 2.52%); power and drop are
+       those of the release sign-off.
+     - Targets check of pass 8; sign-off power and ir of the release.
+   * - F15
+     - "Nearly halved" overstates the change, and the table gives no
+       areas to divide by.
+     - low
+     - The text gives 43% fewer cells and 40% less area, and each level's
+       cell area.
+     - Targets check of pass 8.
+   * - F16
+     - The lane's tree is said to be built the same way as the top's, on M4
+       to M7, while the lane routes on M1 to M5.
+     - low
+     - The text names the lane's clock layers, M4 and M5.
+     - Sign-off routing of the lane.
+
 3 Open points
 =============
 

@@ -128,65 +128,113 @@ time the AXI4-Lite port without a clock of its own.
 
 The clock limits hold from the top pin to every register at SS with the 5%
 derates: 600 ps for clk_core and clk_scN, 420 ps for clk_cfg, 100 ps of
-clk_core skew across both levels and 80 ps for the other clocks. The
-clk_core pin is on the east edge, and the root mux stands at x = 205 um,
-248 um from the pin and 21 um west of the middle of the 452.7 um die,
-where the remap, the largest logic, pulls the register mass; the tree
-below it then reaches both ends of the band over about the same distance.
-The budget of each part is derived in
-this table, with the figure measured on the layout of pass 4 (Run record:
-band wiring and closure, pass 4).
+clk_core skew across both levels and 80 ps for the other clocks. Insertion
+delay is the latest late arrival at a register; skew is the latest late
+arrival less the earliest early one among the registers of the clock, with
+the derates applied to the common part of the tree too, so no
+reconvergence credit is taken. For clk_core the registers are those of the
+top and of all eight lanes. The checks read the final layouts with the
+flow's extraction: the targets check at each level's own registers, flat
+timing across both levels (scripts/flat_timing.tcl). scan_clk has no skew
+figure at the top yet: it enters each tree at its mux, padded to the
+functional arrival there (section 11), and its skew is measured only in
+the lane (55.4 ps with derates).
 
-=============================  ==========  ======================================  =====================
-Part                           Budget      Reason                                  Pass 4
-=============================  ==========  ======================================  =====================
-clk_core pin to root mux       150 ps      250 um of trunk in large buffers        about 300 ps, the
-                                           on the clock layers                     tree builder's trunk
-root mux                       30 ps       AO22 at the tree's load
-top tree below the mux         370 ps      four levels and a clock gate over the   320 to 370 ps
-                                           band
-top registers                  550 ps      sum of the above, 50 ps under the       240 to 622 ps
-                                           limit for derates                       (estimate)
-lane clk_core pin              315 ps      top registers' mean less the lane's     321 to 352 ps
-                                           own 235 ps (its Liberty model)
-clk_cfg registers              400 ps      root mux 180 ps, divider flop and its   701 to 731 ps at the
-                                           inverter 100 ps, clk_cfg mux 30 ps,     tree (estimate), 766.2
-                                           tree 90 ps, so the clk_cfg registers    ps on the final layout
-                                           lie within about 20 um of the divider;  with derates
-                                           20 ps under the limit for derates
-=============================  ==========  ======================================  =====================
+The SRAMs' clock pins are no registers and are left out of the skew: each
+takes a designed early branch, so that its inputs, driven from registers
+beside it, gain hold margin (section 12). This is an exception to the skew
+limit with this written reason. On pass 8 the branches lead the latest
+register (444.0 ps without derates) by 21 to 67 ps at SS without derates
+(377 to 423 ps); counted with the registers, the skew would be 108.1 ps
+with derates. No lower or upper bound on the lead is set or checked yet.
 
-The divider's part is the one that the layout of pass 5 shows largest after
-the trunk: its RVT flip-flop takes 95 ps from clock to output and its
-inverter 48 ps, since the inverter also drives a data net 50 um long, and
-the clk_cfg mux 52 ps, 196 ps in all against 130 in the budget. An SLVT
-divider flip-flop and an inverter that drives the mux alone would bring it
-within the budget.
+Structure, in the order the clock passes:
 
-The tree of pass 4 misses the budget at its first part: the tree builder
-balances the root mux against the lanes' clk_core pins and reaches the mux
-through about 300 ps of buffers. A trunk built by hand from BUFx12 cells
-every 60 um on the M5 clock layer reached the mux at 319.5 ps, no faster,
-so the trunk needs wider wires on M6 and M7 and fewer, larger buffers. This
-part is open (signoff/pending).
+* The clk_core pin is on the east edge. The root mux, the clk_cfg divider
+  and the clk_cfg mux stand together at x = 205 um, in the middle of the
+  band's height, where the remap, the largest logic, pulls the register
+  mass; the tree below them then reaches both ends of the band over about
+  the same distance.
+* The tree builder builds the trunk from the pin to the root mux, with the
+  lanes' clk_core pins on the same port tree, and the register tree below
+  the mux, with clock gates, on the top's M4 to M7 clock layers (M4 and M5
+  in the lane).
+* Every clock cell is SLVT: the tree's buffers (BUFx4 to BUFx12), the root
+  muxes, the divider's flip-flop and the clock gates, at both levels. An
+  ASAP7 cell and its SLVT twin share one footprint. At SS each level of the
+  tree is then about a third faster. The SLVT share stays at 8.07% of the
+  top's cells and 2.52% of the lane's (limit 35%); the power and static
+  drop of pass 8 are those of its sign-off.
+* The lane's own tree, built the same way, takes clk_core from its pin to
+  its registers in 136.5 to 158.3 ps at SS without derates (lane's final
+  clock report).
+* Latency balancing (flow/common/clock_balance.tcl) after the tree builder,
+  on placement estimates: each lane's clk_core pin counts as a register
+  clocked the lane's latest internal latency later, and each branch whose
+  latest register lies at least 20 ps (one delay buffer) ahead of the
+  latest register of both levels, taken once before the first buffer, gets
+  a delay buffer at its root, from the root down, in rounds with fresh
+  timing. A buffer that takes its branch more than 3 ps past that latest
+  register is taken out again, so the insertion delay rises by 3 ps at
+  most (416.0 to 418.5 ps on pass 8). Nothing balances the trees again
+  after routing.
 
-In pass 4 the clk_cfg registers lay at the east end of the band with the
-AXI4-Lite logic, 200 um from the divider, so the clk_cfg tree spanned the
-band's east half (766 ps), and the configuration registers launched about
-250 ps after the clk_core registers that take their values (lane_dirty,
--156.5 ps at SS). From pass 5 the clk_cfg registers, with the rest of the
-configuration registers and the clk_cfg reset synchronizer, lie in a
-config box of 14 x 24 um round the clock
-root (section 9.2). The tree builder is also told that no tree waits for a
-later one. With the divider held out of the clk_core tree while it is
-built, the builder takes clk_cfg to start at its mux and delays that tree
-to the clk_core latency (by 197 ps in the first pass 5 trial), and the
-divider's own 200 ps then come on top: clk_cfg 717 to 742 ps against 520 to
-542 ps without the wait (placement estimates, no derates). The clk_cfg
-registers are then clocked about when the clk_core registers round them
-are, as the synchronous 2:1 paths between them want. The 420 ps limit
-needs the first part of the budget and the divider's part as well, so
-clk_cfg stays open with them.
+With derates of 0.95 and 1.05 on the whole tree, the skew is 0.10 L + 0.95
+W, where L is the latest arrival and W the window of arrivals, both without
+derates. The limit of 100 ps therefore trades insertion delay against the
+window: every picosecond of window costs about 9.5 ps of insertion delay.
+The budget takes L at 450 ps and W at 55 ps, which gives 97.3 ps. The
+window is made of the lane's own spread (21.8 ps), the balancing step
+(20 ps) and what routing adds to the estimate (13 ps).
+
+The budget of each part, with the figure of pass 8 at SS (Run record: clock
+cells, balancing and the band's pin corners, pass 8):
+
+=============================  ==========  ======================================  =========================
+Part                           Budget      Reason                                  Pass 8
+=============================  ==========  ======================================  =========================
+clk_core pin to root mux       150 ps      250 um of trunk, SLVT buffers on the    151.9 ps with derates,
+                                           clock layers                            144.7 ps without
+top and lane registers, L      450 ps      trunk, mux and four to six tree levels  444.0 ps without derates,
+                               without     with a clock gate; the skew limit       466.2 ps with them
+                               derates     caps it (above)
+window W without derates       55 ps       lane spread, balancing step, routing    53.9 ps (flat, extracted;
+                                                                                   28.9 ps at placement)
+clk_core skew, both levels     100 ps      0.10 L + 0.95 W = 97.3 ps               95.6 ps with derates
+                                                                                   (flat)
+clk_cfg registers              400 ps      counted from the top pin: trunk and     338.5 ps with derates
+                                           root mux 185 ps, SLVT divider and its
+                                           inverter, clk_cfg mux, short tree in
+                                           the config box 215 ps
+clk_scN registers              600 ps and  port buffer in the edge strip, short    244.8 to 272.2 ps and
+                               80 ps skew  tree to the link slice, SLVT            51.8 to 66.9 ps with
+                                                                                   derates
+=============================  ==========  ======================================  =========================
+
+The trunk misses its part by 1.9 ps with derates, which the other parts
+absorb. The skew across the levels has 4.4 ps in hand. Routing widened the
+window from 28.9 ps at placement to 53.9 ps, and lanes 2 and 6, the two
+nearest the root, come 14 to 18 ps ahead of the other lanes. At FF the
+figures are 298.3 ps of insertion and 66.9 ps of skew across the levels.
+
+Before pass 8 the tree used RVT cells and no balancing: on pass 6 the
+flow's extraction read clk_core 656.9 ps of insertion delay and 167.9 ps
+of skew across the levels with derates, clk_cfg 480.6 ps and clk_scN skew
+up to 102.5 ps (run record pass 8, section 2). Pass 4 had tried a trunk
+built by hand from BUFx12 cells every 60 um on M5, which reached the mux
+no faster than the tree builder's trunk (319.5 against about 300 ps).
+
+The clk_cfg registers, with the rest of the configuration registers and
+the clk_cfg reset synchronizer, lie in a config box of 14 x 24 um round
+the clock root (section 9.2). In pass 4 they lay at the east end of the
+band with the AXI4-Lite logic, 200 um from the divider, so the clk_cfg
+tree spanned the band's east half (766 ps), and the configuration
+registers launched about 250 ps after the clk_core registers that take
+their values (lane_dirty, -156.5 ps at SS). The tree builder is also told
+that no tree waits for a later one: with the divider held out of the
+clk_core tree while it is built, the builder would take clk_cfg to start
+at its mux and delay that tree to the clk_core latency, and the divider's
+own delay would come on top.
 
 3.5 Crossings
 -------------
@@ -621,6 +669,23 @@ lay there, and none at the MY copy, whose pins fall between tracks. With
 the shift they fell to 39 and 7 (Run record: band wiring and closure, pass
 4).
 
+Beside each macro's vertical edges a hard keep-out of 1.08 um, as tall as
+the macro, leaves its pins free to reach; above and below the macro the
+rows run up to it. The
+pins at either end of a pin column leave round the macro's corner, into
+those rows. On the layout of trial 8a, 53 of the 121 markers that the
+detailed route left lay at such corners (remap copy 1 at both ends of its
+column, the second primitive block at the south end of its column), and
+no repair round cleared them. At each end of each pin column a soft
+keep-out now spans from 2.16 um inside to 2.16 um outside the pin edge,
+and from the macro's edge to 2.16 um (eight rows) beyond it, so it meets
+the hard keep-out at the macro's corner without overlapping it. The placer
+puts no logic there, and only repair buffers may come in later. It is soft
+because the rows' end cells beside the macro lie in it. The route of pass
+8 ended without a marker before any repair round, and the ECO stages after
+it each end with a check that finds none (Run record: clock cells,
+balancing and the band's pin corners, pass 8).
+
 10 Power grid
 =============
 
@@ -761,9 +826,11 @@ Each cause has a designed remedy, as this table shows.
 ==========  ==========================================  ===========================================
 Cause       Where                                       Remedy
 ==========  ==========================================  ===========================================
-crossing    clk_core to clk_cfg and back (synchronous   divider at the clk_core root, clk_cfg
-            2:1), short paths against the longer        registers round it on a short tree, repair
-            clk_cfg latency at FF
+crossing    clk_cfg to clk_core (synchronous 2:1): the  divider at the clk_core root, clk_cfg
+            clk_cfg registers are clocked 68 to 122 ps  registers round it on a short tree, repair
+            ahead of the clk_core registers at SS
+            (pass 8), so paths into clk_core lose that
+            much hold margin
 crossing    clk_sc to clk_core in the lanes             held data and synchronizers, hold not
                                                         checked between asynchronous clocks
 macro       SRAM inputs (50 ps hold) and registered     inputs driven from registers placed beside
@@ -778,19 +845,28 @@ other       input ports with a minimum delay of 0,      registers next to their 
 ==========  ==========================================  ===========================================
 
 The hold buffers of the routed layouts split by cause as this table shows,
-as shares of each level's standard cell area (targets check at SS, on the
-lane's final layout and on the top's of pass 6).
+as shares of each level's standard cell area (targets check at SS on the
+extracted final layouts of pass 8, the lane with SLVT clock cells; pass 6,
+with RVT clock cells and no balancing, beside them).
 
-==========  =====================  ======================
-Cause       lane                   top (pass 6)
-==========  =====================  ======================
-scan        2.83% (1,421 cells)    3.10% (4,298 cells)
-crossing    0% (0 cells)           0.58% (751 cells)
-macro       0% (0 cells)           0% (0 cells)
-other       1.66% (763 cells)      5.35% (7,103 cells)
-total       4.49% (2,184 cells)    9.03% (12,152 cells)
-limit       8%                     10%
-==========  =====================  ======================
+==========  =====================  ======================  ======================
+Cause       lane                   top (pass 8)            top (pass 6)
+==========  =====================  ======================  ======================
+scan        1.16% (572 cells)      1.69% (2,270 cells)     3.10% (4,298 cells)
+crossing    0% (0 cells)           0.37% (530 cells)       0.58% (751 cells)
+macro       0% (0 cells)           0.05% (65 cells)        0% (0 cells)
+other       0.80% (365 cells)      3.28% (4,031 cells)     5.35% (7,103 cells)
+total       1.96% (937 cells)      5.38% (6,896 cells)     9.03% (12,152 cells)
+limit       8%                     10%                     10%
+==========  =====================  ======================  ======================
+
+The standard cell areas are 3,602.7 um2 in the lane and 10,985.4 um2 at
+the top (pass 8; 11,297.1 um2 on pass 6). With the faster, balanced trees
+of pass 8 the top has 43% fewer hold buffers than pass 6, and 40% less
+hold-buffer area. The SRAMs' early branches lead by less in a tree that is
+itself faster, and 65 buffers went to SRAM inputs, where pass 6 needed
+none; the lead of each branch is not yet held to a bound (section 3.4).
+The lane's figure before its SLVT clock cells was 4.49% (2,184 cells).
 
 13 Protocol models
 ==================
@@ -980,15 +1056,15 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: supply jumpers and threshold ECO on the route,
-pass 6, on the routed top of pass 6.
+figures from Run record: clock cells, balancing and the band's pin
+corners, pass 8, on the routed top of pass 8 with the flow's extraction.
 A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
 Target                                 Limit                                 Measured
 =====================================  ====================================  ==============================================
 lane outline                           rectangle of about 1.6:1              core 92.9 x 58.3 um, 1.59:1
-lane utilization                       62%                                   64.75% placed, 69.25% routed, a miss
+lane utilization                       62%                                   64.75% placed, 66.98% routed, a miss
 lane pins                              shader link on the outer long edge,   not recorded
                                        all others on the inner long edge
 lane routing layers                    M1 to M5                              M1 to M5, lane sign-off passes
@@ -999,45 +1075,40 @@ die area, lane                         at most 5,710 um2, the frozen         95.
 die area, top                          at most 85,323 um2, the frozen        452.736 x 188.460 um = 85,322.6 um2
                                        outline
 cells, lane                            at most 38,000 (twice about 19,000)   18,650 synthesized
-cells, top                             at most 86,000 (twice about 43,000)   43,120 synthesized at the frozen commit
+cells, top                             at most 86,000 (twice about 43,000)   43,788 synthesized (pass 8, against the lane
+                                                                             view with SLVT clock cells; 43,120 before)
 top band                               macros and top logic in the center    as required but the attribute input register
                                        band                                  (west end column); the vertex block cuts carry
                                                                              0.88 to 1.08 nets a free track
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 0.8%, top 7.70%
-hold buffers, lane                     under 8% of cell area                 4.49%
-hold buffers, top                      under 10% of cell area                9.03% (scan 3.10%, crossing 0.58%, macro 0%,
-                                                                             other 5.35%)
-insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 239 ps (clk_core) and 309 ps
-                                                                             (clk_sc) at SS; clk_core from the top pin
-                                                                             625.2 ps at SS with derates, a miss; clk_scN
-                                                                             at most 394.1 ps
-insertion delay, clk_cfg               at most 420 ps from the top pin       477.6 ps at SS with derates, a miss
-skew, clk_core                         100 ps across all levels              lane alone 39 ps at SS; the top's own
-                                                                             registers 120.4 ps at SS with derates, and
-                                                                             146.2 ps across the levels on extracted wires
-                                                                             (flat check), misses; across the levels
-                                                                             101.2 ps at FF, also a miss
-skew, other clocks                     80 ps                                 lane clk_sc 46 ps, scan_clk 71.7 ps at SS with
-                                                                             derates; top clk_scN 73.6 to 101.5 ps, seven
-                                                                             of eight a miss; clk_cfg 62.5 ps at SS with
-                                                                             derates
+SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 8.07%
+hold buffers, lane                     under 8% of cell area                 1.96%
+hold buffers, top                      under 10% of cell area                5.38% (scan 1.69%, crossing 0.37%, macro
+                                                                             0.05%, other 3.28%)
+insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 166.0 ps (clk_core) and 218.9 ps
+                                                                             (clk_sc); clk_core from the top pin 466.2 ps
+                                                                             across the levels; clk_scN 244.8 to 272.2 ps
+insertion delay, clk_cfg               at most 420 ps from the top pin       338.5 ps
+skew, clk_core                         100 ps across all levels              lane alone 36.1 ps; the top's own registers
+                                                                             95.7 ps, and 95.6 ps across the levels (flat
+                                                                             check); 66.9 ps at FF
+skew, other clocks                     80 ps                                 lane clk_sc 47.5 ps, scan_clk 55.4 ps; top
+                                                                             clk_scN 51.8 to 66.9 ps, clk_cfg 44.9 ps
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
                                        2%), each SRAM at 3 mW                VDD and 1.66% on VSS, at remap copy 0
                                                                              (pass 6)
 =====================================  ====================================  ==============================================
 
-The lane's clock and SLVT figures are those of the final layout in Run
-record: lane from placement to GDS, pass 1 (section 4), built from the RTL
-before commit c6faa5d, taken at the register clock pins without derates.
-The targets check reads the utilization, hold buffers and scan_clk skew on
-the lane's final layout that the tops of pass 4 and 5 were built on. It counts
+The clock figures are at SS with the derates on the flow's extraction of
+the final layouts (targets check and flat timing), the lane's with its
+SLVT clock cells, on which pass 8 was built. The targets check counts
 logic cells alone over the core (filler, decap and tap cells were counted
-before, which read 100%), and reads the scan_clk skew as 71.7 ps at SS with
-the derates (89.4 ps on the lane's layout of pass 1). The routed
-utilization misses and is listed in signoff/pending, not waived.
+before, which read 100%). The lane's routed utilization misses and is
+listed in signoff/pending, not waived; the static IR drop of pass 8 is
+read by its sign-off (Run record: clock cells, balancing and the band's
+pin corners, pass 8).
 
 15 Estimates
 ============
