@@ -71,3 +71,8 @@ top_trial6m,vcp_top,threshold_eco,-1.6,-4,-20.3,,,,6l and the registers of those
 top_trial6n,vcp_top,final,8.4,0,5.1,0,0,11297,threshold ECO with the route's 3 ps hold margin (848 cells); whole sign-off: setup SS +5.4 ps and hold SS +0.3 ps (ring_size_value[0] to size_shadow[0]); ir 1.66%; flat reset path 708.5 ps
 top_pass6,vcp_top,final,8.4,0,5.1,0,0,11297,flow 30d1f6a: rail jumpers and six route repair rounds (6i) and the threshold ECO with a 10 ps hold guard (857 cells); sign-off --only slack etc: setup SS +5.4 ps and hold +2.8 ps (shift FF)
 top_trial7a,vcp_top,global_route,-276.0,-24921,,,,10841,after release 1.1: lane view without reset arcs (false path for setup in the view constraints) and the top bounding the lane reset pins at 680 ps; lane layout unchanged; new top netlist; rst_core_n to lane 4 546 ps at global route; detailed route left 75 markers after six repair rounds; not taken
+lane_slvt_clocks,vcp_lane,final,21.5,0,7.9,0,0,3603,SLVT clock cells and balancing (no buffers needed); clk_core 136.5 to 158.3 ps at SS; hold buffers 1.96%; routed utilization 66.98%
+top_trial8a,vcp_top,detail_route,-193.4,-16118,,0,1027,10580,SLVT clock cells and balancing; new netlist (43788 cells) against the new lane view; GR setup shown; route left 121 markers and six repair rounds took them to 1027; not taken
+top_trial8b,vcp_top,detail_route,,,,0,121,,8a with repair rounds kept only when they lower the count; all six rounds taken back; not taken
+top_trial8c,vcp_top,final,-42.4,-212,23.5,0,0,10979,8b with soft keep-outs at the SRAM pin-column ends; route clean before repair; GR setup -164.8 ps; pb_bvalid to burst_count through an inverter 180 um away; not taken
+top_pass8,vcp_top,final,0.6,0,8.7,0,0,10985,8c with the retap ECO copying far inverters (42 sinks; 24 inverters); sign-off --only slack etc: setup +5.9 ps; hold +3.1 ps; clock targets met (clk_core 466.2/95.7 ps; clk_cfg 338.5 ps; clk_scN skew up to 66.9 ps)
