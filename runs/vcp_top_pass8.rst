@@ -198,10 +198,30 @@ against 62 +- 4% (69.25% before), listed in signoff/pending.
 * The clk_core skew across the levels has 4.4 ps in hand. Lanes 2 and 6,
   nearest the root, come 14 to 18 ps ahead of the others after routing;
   the balancing works on placement estimates and does not see that.
-* The lane's utilization misses by 0.98 points. The lane was not changed
-  further, since any new lane view gives the top a new netlist and
-  placement.
+* The lane's utilization misses by 0.98 points, about 53 um2 of cells.
+  Scan flip-flops take 49% of its cell area (4,437 SDFHx1 at 0.3645 um2),
+  and the outline was fixed at RTL freeze from a placement at 64.75%, which
+  leaves 1.25 points for the clock tree, hold and repair; they take 2.23.
+  A power recovery on the lane after its clock tree (``repair_timing
+  -recover_power 100 -setup_margin 15`` in a scratch session on its
+  12_cts_repair database, then hold repair) took 8.4 um2 off, 0.16 points,
+  with setup at SS +20.7 ps; not taken. This is the third attempt after
+  the lane of pass 1 (69.25%) and the SLVT clock cells (66.98%). The lane
+  was not changed further, since any new lane view gives the top a new
+  netlist and placement.
 * The flat check's shift-mode hold still fails in the layout timer (no
   reconvergence credit); no stand-in timer was found that reads it.
 * The reset budget at the lane pins is still held by the threshold ECO,
-  not by the constraints (review case E1).
+  not by the constraints (review case E1). Trial 9a put trial 7a's change
+  to the constraints (run record pass 6, section 7) on the flow of pass 8:
+  the lane views without reset arcs and the top bounding the lane reset
+  pins at 680 ps. The lane's layout was unchanged, but the top's synthesis
+  gave another netlist (43,335 cells). Global route read setup -131.5 ps
+  at SS (pass 8 -164.8 ps), and the detailed route left 78 markers, 17 at
+  remap copy 1's south corner and 17 along remap copy 2's pin column
+  (x = 117.07 um, M5 and M6 over the pins). Every repair round was taken
+  back (125 to 202 markers). In a scratch session on that route the
+  router's own finish left 77, and rerouting every net of the cells
+  within 2 or 4 um of each marker left 557 and 604. Not taken: every
+  change of the lane's view gives the top a new netlist, and two of the
+  last four did not route at the remap copies' pin faces.
