@@ -592,9 +592,12 @@ layout of commit 32499c0.
      - Balancing works on placement estimates once, and nothing balances
        after routing; lanes 2 and 6 end 14 to 18 ps early.
      - medium
-     - None in the flow yet; the text says so. A balancing step on the
-       extracted route would give those lanes a buffer each.
-     - Flat timing of pass 8 (window 53.9 ps). Open.
+     - None in the flow yet; the text says so. Balancing again on the
+       global routes (trial 9b) narrowed the window on the estimate but
+       not once extracted, and broke setup by 32.9 ps; a step on the
+       extracted route is the next candidate.
+     - Flat timing of pass 8 (window 53.9 ps); run record pass 8,
+       trial 9b. Open.
    * - F5
      - The 3 ps tolerance lets the insertion delay rise, which the text
        denied.

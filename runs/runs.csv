@@ -77,3 +77,4 @@ top_trial8b,vcp_top,detail_route,,,,0,121,,8a with repair rounds kept only when 
 top_trial8c,vcp_top,final,-42.4,-212,23.5,0,0,10979,8b with soft keep-outs at the SRAM pin-column ends; route clean before repair; GR setup -164.8 ps; pb_bvalid to burst_count through an inverter 180 um away; not taken
 top_pass8,vcp_top,final,0.6,0,8.7,0,0,10985,8c with the retap ECO copying far inverters (42 sinks; 24 inverters); sign-off --only slack etc: setup +5.9 ps; hold +3.1 ps; clock targets met (clk_core 466.2/95.7 ps; clk_cfg 338.5 ps; clk_scN skew up to 66.9 ps)
 top_trial9a,vcp_top,detail_route,-131.5,-4766,,0,78,10733,after pass 8: trial 7a's constraints (lane view without reset arcs; top bounds lane reset pins at 680 ps); new netlist (43335 cells); GR setup shown; route left 78 markers at remap copies 1 and 2; repair rounds all taken back; not taken
+top_trial9b,vcp_top,final,-32.9,-243,11.3,0,0,,after pass 8: clk_core balanced again on the global routes (195 buffers; window 62.4 to 32.5 ps on the estimate); route clean after one repair round; extracted: top skew 90.4 ps and insertion 486.4 ps; setup SS -32.9 ps (done_read to done_count_entries; scan_out[5] -29.0 ps); not taken

@@ -16,10 +16,10 @@ specification (section 3.4): clk_core insertion delay and skew, clk_cfg
 insertion delay and the clk_scN skew in seven link slices. Four trials led
 to pass 8:
 
-=====  ===========================================================  ==========================================
+=====  ===========================================================  ============================================
 Trial  Change                                                       Result
-=====  ===========================================================  ==========================================
-8a     SLVT clock cells at both levels, latency balancing            detailed route left 121 markers; six repair
+=====  ===========================================================  ============================================
+8a     SLVT clock cells at both levels, latency balancing           detailed route left 121 markers; six repair
        (section 2); new top netlist, synthesized against the        rounds took them to 1,027
        new lane view
 8b     8a with repair rounds kept only if they lower the count      all six rounds taken back, 121 stay
@@ -27,7 +27,7 @@ Trial  Change                                                       Result
        (section 3)                                                  at SS -42.4 ps after the ECO stages
 8d     8c with the retap ECO giving far inverters' sinks their      setup at SS +0.6 ps in the layout timer;
        own copy (section 4); pass 8                                 every clock target met
-=====  ===========================================================  ==========================================
+=====  ===========================================================  ============================================
 
 The layouts were built with ``make gds-lane views-lane gds-top views-top``
 (8 threads), each trial from the first stage whose inputs changed. On
@@ -197,7 +197,18 @@ against 62 +- 4% (69.25% before), listed in signoff/pending.
 
 * The clk_core skew across the levels has 4.4 ps in hand. Lanes 2 and 6,
   nearest the root, come 14 to 18 ps ahead of the others after routing;
-  the balancing works on placement estimates and does not see that.
+  the balancing works on placement estimates and does not see that, and
+  two of its own buffers ended among the latest registers (444.0 ps).
+  Trial 9b ran the same balancing again on the global routes of pass 8,
+  with each round's buffers legalized alone and routed incrementally
+  (section 7). On the global-route estimate it took the window from 62.4
+  to 32.5 ps with 195 buffers, and the route closed after one repair
+  round. But the estimate did not hold once extracted: the top's own skew
+  fell only to 90.4 ps (95.7), insertion rose to 486.4 ps, and setup at SS
+  ended at -32.9 ps after the ECO stages, on the vertex blocks' done_read
+  into done_count_entries (launch clocked at 479.5 ps, capture at 406.4
+  ps) and on scan_out[5] (-29.0 ps, lane 5's pin now 353.4 ps against
+  308.7). Not taken; review case F4 stays open.
 * The lane's utilization misses by 0.98 points, about 53 um2 of cells.
   Scan flip-flops take 49% of its cell area (4,437 SDFHx1 at 0.3645 um2),
   and the outline was fixed at RTL freeze from a placement at 64.75%, which
@@ -225,3 +236,159 @@ against 62 +- 4% (69.25% before), listed in signoff/pending.
   within 2 or 4 um of each marker left 557 and 604. Not taken: every
   change of the lane's view gives the top a new netlist, and two of the
   last four did not route at the remap copies' pin faces.
+
+7 Change of trial 9b
+====================
+
+The trial's change to the flow, against commit 80ad40d, as ``git diff``
+gives it.
+
+.. code-block:: diff
+
+    diff --git a/flow/common/clock_balance.tcl b/flow/common/clock_balance.tcl
+    index 723b402..4b7b2ff 100644
+    --- a/flow/common/clock_balance.tcl
+    +++ b/flow/common/clock_balance.tcl
+    @@ -107,7 +107,8 @@ proc clock_balance::measure {net sinks latest_var children_var {depth 0}} {
+         return $worst
+     }
+
+    -# A buffer between NET's driver and its loads, beside the driver.
+    +# A buffer between NET's driver and its loads, beside the driver, or none
+    +# ("") if a load may not be touched.
+     proc clock_balance::insert {net master prefix index} {
+         set block [ord::get_db_block]
+         set driver ""
+    @@ -116,6 +117,9 @@ proc clock_balance::insert {net master prefix index} {
+         }
+         if {$driver eq ""} { error "clock balance: [$net getName] has no driving cell" }
+         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    +    foreach iterm $loads {
+    +        if {[[$iterm getInst] isDoNotTouch]} { return "" }
+    +    }
+         set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+         set branch [odb::dbNet_create $block ${prefix}_net_$index]
+         $branch setSigType CLOCK
+    @@ -156,8 +160,10 @@ proc clock_balance::remove {buffer} {
+     # MASTERS; a buffer that takes its branch more than TOLERANCE past the
+     # target is taken out again, and the next round tries the next master there
+     # and, with none left, the branch one level further down.
+    +# UPDATE is the command that legalizes and times the design after each
+    +# round's edits (the placement estimate by default).
+     # Returns a dict with the buffers added and a line a round.
+    -proc clock_balance::run {roots sinks masters prefix rounds step tolerance} {
+    +proc clock_balance::run {roots sinks masters prefix rounds step tolerance {update {estimate_parasitics -placement}}} {
+         set db [ord::get_db]
+         set cells {}
+         foreach master $masters {
+    @@ -199,14 +205,17 @@ proc clock_balance::run {roots sinks masters prefix rounds step tolerance} {
+                 if {$late < -1e8} continue
+                 set tried [expr {[dict exists $blocked $net] ? [dict get $blocked $net] : 0}]
+                 if {$target - $late >= $step && $tried < [llength $cells] && ![$net isDoNotTouch]} {
+    -                lappend placed [insert $net [lindex $cells $tried] $prefix $index]
+    -                incr index
+    -                continue
+    +                set buffer [insert $net [lindex $cells $tried] $prefix $index]
+    +                if {$buffer ne ""} {
+    +                    lappend placed $buffer
+    +                    incr index
+    +                    continue
+    +                }
+                 }
+                 lappend pending {*}[dict get $children $net]
+             }
+             if {![llength $placed]} break
+    -        estimate_parasitics -placement
+    +        {*}$update
+             set removed 0
+             foreach buffer $placed {
+                 set input [[$buffer findITerm A] getNet]
+    @@ -221,7 +230,7 @@ proc clock_balance::run {roots sinks masters prefix rounds step tolerance} {
+                     incr added
+                 }
+             }
+    -        if {$removed} { estimate_parasitics -placement }
+    +        if {$removed} { {*}$update }
+             puts "clock balance: round [expr {$round + 1}] kept [expr {[llength $placed] - $removed}] of [llength $placed] buffers"
+         }
+         foreach inst [[ord::get_db_block] getInsts] {
+    diff --git a/flow/vcp_top/12_global_route.tcl b/flow/vcp_top/12_global_route.tcl
+    index 3bfd7eb..feff067 100644
+    --- a/flow/vcp_top/12_global_route.tcl
+    +++ b/flow/vcp_top/12_global_route.tcl
+    @@ -5,6 +5,7 @@
+     source flow/common/setup.tcl
+     source flow/common/reports.tcl
+     source flow/vcp_top/settings.tcl
+    +source flow/common/clock_balance.tcl
+
+     set ::clock_tree_built 1
+     open_top_stage 11_shift_hold $timing_corners
+    @@ -95,6 +96,55 @@ puts "global route: $jumpers M3 supply jumpers to the rails beside the SRAMs"
+     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+     global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
+
+    +# ----------------------------------------------------------------------------
+    +# clk_core balancing on the global routes
+    +# ----------------------------------------------------------------------------
+    +# The tree stage balances on placement estimates. On the extracted route of
+    +# pass 8 the window of clk_core arrivals across both levels had grown from
+    +# 28.9 to 53.9 ps, with lanes 2 and 6 14 to 18 ps ahead of the others and
+    +# two of that stage's own delay buffers among the latest registers. The
+    +# same balancing runs again here on the global routes, with the routes of
+    +# each round's buffers added incrementally; only the new cells are
+    +# legalized.
+    +proc legalize_new {prefix} {
+    +    set locked {}
+    +    foreach inst [[ord::get_db_block] getInsts] {
+    +        if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
+    +            $inst setPlacementStatus LOCKED
+    +            lappend locked $inst
+    +        }
+    +    }
+    +    detailed_placement
+    +    foreach inst $locked { $inst setPlacementStatus PLACED }
+    +}
+    +
+    +proc update_routed {prefix} {
+    +    legalize_new $prefix
+    +    global_route -end_incremental
+    +    estimate_parasitics -global_routing
+    +    global_route -start_incremental
+    +}
+    +
+    +foreach side {early late} {
+    +    set_timing_derate -$side 1.0 -cell_delay
+    +    set_timing_derate -$side 1.0 -net_delay
+    +}
+    +estimate_parasitics -global_routing
+    +set lane_latency [lane_clock_latency [need_env LANE_CLOCK_FIGURES] clk_core ss]
+    +set sinks [clock_balance_sinks clk_core [dict create vcp_lane/clk_core $lane_latency] {*divider_q*}]
+    +global_route -start_incremental
+    +set balance [clock_balance::run [list [[$block findBTerm clk_core] getNet]] $sinks \
+    +                 $clock_balance_buffers clock_route_balance $clock_balance_rounds \
+    +                 $clock_balance_step_ps $clock_balance_tolerance_ps [list update_routed clock_route_balance]]
+    +global_route -end_incremental
+    +set channel [open $stage_dir/reports/clock_balance_route.txt w]
+    +puts $channel "clk_core without derates on the global routes, the slowest corner; lane latency $lane_latency ps"
+    +foreach line [dict get $balance report] { puts $channel $line }
+    +close $channel
+    +read_sdc $flow_sdc
+    +free_scan_controls
+    +set_propagated_clock [all_clocks]
+    +
+     # ----------------------------------------------------------------------------
+     # Repair on the routes
+     # ----------------------------------------------------------------------------
+    diff --git a/flow/vcp_top/top.mk b/flow/vcp_top/top.mk
+    index 37d5c95..ab7b8c0 100644
+    --- a/flow/vcp_top/top.mk
+    +++ b/flow/vcp_top/top.mk
+    @@ -90,6 +90,7 @@ TOP_ROUTE_STAGES := 10_cts 11_cts_repair 11_shift_hold 12_global_route 13_antenn
+     # Inputs of a stage beyond the functional constraints and the flow scripts
+     TOP_STAGE_INPUTS_10_cts := flow/common/clock_balance.tcl $(LANE_CLOCK_FIGURES)
+     TOP_STAGE_INPUTS_11_shift_hold := constraints/vcp_top_shift.sdc
+    +TOP_STAGE_INPUTS_12_global_route := flow/common/clock_balance.tcl $(LANE_CLOCK_FIGURES)
+     TOP_STAGE_INPUTS_14_detail_route := tools/layout_hooks.tcl
+     TOP_STAGE_INPUTS_14_routed_repair := tools/layout_hooks.tcl
+     TOP_STAGE_INPUTS_14_retap_eco := tools/layout_hooks.tcl
