@@ -80,23 +80,24 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The layout of pass 6
-does not meet it for clk_core and clk_cfg yet. Its figures from each pin to
-the top's registers are given in this table, at SS with the 5% derates and
-at FF (Run record: supply jumpers and threshold ECO on the route, pass 6,
-targets check of pass 6).
+pin, which the chip's clock tree must allow for. The figures of pass 8 from
+each pin to the top's registers are given in this table, at SS with the 5%
+derates and at FF, on the flow's extraction of the final layout (Run
+record: clock cells, balancing and the band's pin corners, pass 8). Every
+clock cell is SLVT, in the lanes too.
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     625.2 / 346.2 ps        120.4 / 79.1 ps         600 ps, 100 ps
-clk_cfg      477.6 / 256.0 ps        62.5 / 32.7 ps          420 ps, 80 ps
-clk_sc0..7   352.0 to 394.1 ps /     73.6 to 101.5 ps /      600 ps, 80 ps
-             187.1 to 207.1 ps       39.3 to 53.6 ps
+clk_core     466.2 / 298.3 ps        95.7 / 66.9 ps          600 ps, 100 ps
+clk_cfg      338.5 / 212.7 ps        44.9 / 27.6 ps          420 ps, 80 ps
+clk_sc0..7   244.8 to 272.2 ps /     51.8 to 66.9 ps /       600 ps, 80 ps
+             153.3 to 169.2 ps       29.4 to 43.3 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 146.2 ps at SS and 101.2 ps at FF
-(flat timing of pass 6). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 95.6 ps at SS and 66.9 ps at FF,
+with derates, and the latest register is reached 466.2 ps after the pin
+(flat timing of pass 8). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
