@@ -17,7 +17,7 @@ interface datasheet), and the clocks, floorplan and power grid in the
 specification (Cheaha-VCP specification). This document lists what the
 chip needs to place, connect and start the block.
 
-This document describes release 1.1, in which both levels are signed off.
+This document describes release 1.2, in which both levels are signed off.
 Section 10 gives the state of each level.
 
 2 Hand-off views
@@ -277,35 +277,35 @@ are stated in the interface datasheet, section 6.9.
 10 Status
 =========
 
-Release 1.1 is commit 883606a. Both levels are signed off. The RTL is
+Release 1.2 is commit 134099a. Both levels are signed off. The RTL is
 frozen at commit 8c932fe. The table below gives the state of each level in
-the clean-clone run of the release (Run record: release 1.1).
+the clean-clone run of the release (Run record: release 1.2).
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
 sign-off               SIGNOFF PASS, 27 checks passed                SIGNOFF PASS, 29 checks passed
-layout                 routed clean, GDS and views written; setup    routed clean (pass 6), GDS and views
-                       +19.2 ps, hold +5.6 ps                        written; setup +5.4 ps at SS, hold +2.8 ps
+layout                 routed clean, GDS and views written; setup    routed clean (pass 8), GDS and views
+                       +25.2 ps, hold +5.8 ps                        written; setup +5.9 ps at SS, hold +3.1 ps
                                                                      at worst (shift, FF)
 testbench              the runs pass on the RTL, the synthesized     11 runs pass on the RTL, the synthesized
                        and the final netlist, from all ones and      and the final netlist, from all ones and
                        three random starts                           three random starts; rates 1.000 and 1.000
-flat timing            not run                                       fails: clk_core skew 146.2 ps and insertion
-                                                                     625.6 ps across the levels at SS, hold in
-                                                                     the layout timer (shift, and 4 ends at FF
-                                                                     by 0.6 ps); setup passes, rst_core_n into
-                                                                     lane 4 within its bound
+flat timing            not run                                       functional mode passes at SS and FF
+                                                                     (setup +10.2 ps, clk_core skew across the
+                                                                     levels 95.6 ps, insertion 466.2 ps at SS);
+                                                                     shift-mode hold fails in the layout timer,
+                                                                     which gives no reconvergence credit
+                                                                     (-43.8 ps SS, -29.4 ps FF); sign-off passes
 scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
                                                                      final netlists, 50,509 flip-flops
 reset simulation       four-state check passes                       four-state check passes, 20 outputs known
                                                                      after reset
-static IR drop         0.52% in its sign-off                         VDD 1.63%, VSS 1.66% against 2%, with the
+static IR drop         0.49% in its sign-off                         VDD 1.63%, VSS 1.66% against 2%, with the
                                                                      lanes' current (section 7); rests on the
                                                                      SRAMs counted at 3 mW each, an estimate
-targets                met except the utilization after routing,     misses clk_core and clk_cfg insertion and
-                       69.25% against 62%                            clk_core and clk_scN skew at SS; hold
-                                                                     buffers 9.03%, every target met at FF
+targets                met except the utilization after routing,     every target met at SS with derates and at
+                       66.98% against 62%                            FF; hold buffers 5.38%, SLVT 8.07%
 =====================  ============================================  ============================================
 
 Timing figures on paths to and from the SRAMs rest on their typical-only

@@ -163,8 +163,9 @@ Structure, in the order the clock passes:
   muxes, the divider's flip-flop and the clock gates, at both levels. An
   ASAP7 cell and its SLVT twin share one footprint. At SS each level of the
   tree is then about a third faster. The SLVT share stays at 8.07% of the
-  top's cells and 2.52% of the lane's (limit 35%); the power and static
-  drop of pass 8 are those of its sign-off.
+  top's cells and 2.52% of the lane's (limit 35%). Pass 8's sign-off gives
+  131.1 mW at the top with the lanes and 5.58 mW a lane (132.0 and 5.67 mW
+  on pass 6), and the same static drop as pass 6 (Run record: release 1.2).
 * The lane's own tree, built the same way, takes clk_core from its pin to
   its registers in 136.5 to 158.3 ps at SS without derates (lane's final
   clock report).
@@ -710,7 +711,8 @@ net two rows further from the macro, an M3 rectangle as wide as the stack's
 landing pad runs to the rail, with a via onto it (24 jumpers, 16 under the
 vertex blocks and 8 above them). That row then reads 2.0 mV, and pass 6
 gives 1.63% on VDD and 1.66% on VSS, both at remap copy 0 (Run record:
-supply jumpers and threshold ECO on the route, pass 6).
+supply jumpers and threshold ECO on the route, pass 6), and pass 8 the same
+figures (Run record: release 1.2).
 
 In the edge strips over the lanes the strip's M5 straps join the strip
 rails to the strip's own M6 pair. Where a strap shares its M5 column with a

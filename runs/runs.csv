@@ -78,3 +78,5 @@ top_trial8c,vcp_top,final,-42.4,-212,23.5,0,0,10979,8b with soft keep-outs at th
 top_pass8,vcp_top,final,0.6,0,8.7,0,0,10985,8c with the retap ECO copying far inverters (42 sinks; 24 inverters); sign-off --only slack etc: setup +5.9 ps; hold +3.1 ps; clock targets met (clk_core 466.2/95.7 ps; clk_cfg 338.5 ps; clk_scN skew up to 66.9 ps)
 top_trial9a,vcp_top,detail_route,-131.5,-4766,,0,78,10733,after pass 8: trial 7a's constraints (lane view without reset arcs; top bounds lane reset pins at 680 ps); new netlist (43335 cells); GR setup shown; route left 78 markers at remap copies 1 and 2; repair rounds all taken back; not taken
 top_trial9b,vcp_top,final,-32.9,-243,11.3,0,0,,after pass 8: clk_core balanced again on the global routes (195 buffers; window 62.4 to 32.5 ps on the estimate); route clean after one repair round; extracted: top skew 90.4 ps and insertion 486.4 ps; setup SS -32.9 ps (done_read to done_count_entries; scan_out[5] -29.0 ps); not taken
+release_1.2_lane,vcp_lane,signoff,25.2,0,5.8,0,0,3603,commit 134099a; clean-clone make signoff; lane of pass 8 with SLVT clock cells; SIGNOFF PASS 27 passed; power 5.58 mW; ir 0.49%; utilization routed 66.98% listed miss
+release_1.2_top,vcp_top,signoff,5.9,0,3.1,0,0,10985,commit 134099a; clean-clone make signoff (91 min 52 s); pass 8 rebuilt exactly; SIGNOFF PASS 29 passed; power 131.1 mW; ir VDD 1.63% VSS 1.66%; targets-top pass; flat shift hold -43.8 ps in the layout timer listed miss

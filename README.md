@@ -10,54 +10,55 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after routing, pass 6](runs/vcp_top_layout.png)
+![Top level after routing, pass 8](runs/vcp_top_layout.png)
 
-**Release 1.1 (commit 883606a): both levels are signed off.** In a
-clean-clone `make signoff` run of that commit ([runs/release_1.1.rst](runs/release_1.1.rst)),
+**Release 1.2 (commit 134099a): both levels are signed off.** In a
+clean-clone `make signoff` run of that commit ([runs/release_1.2.rst](runs/release_1.2.rst)),
 the lane gives SIGNOFF PASS (27 checks) and the top SIGNOFF PASS (29
 checks): setup and hold at every corner in both modes, static IR drop,
 the gate-level runs, the mutants, routing, LVS, DRC, the timing audit and
-the locked limits. The release bars (`signoff run --release`) pass at both
-levels on the same clone. The top's layout is pass 6
-([runs/vcp_top_pass6.rst](runs/vcp_top_pass6.rst)), which joins the rails
-beside the SRAMs to their net by M3 jumpers (static drop 1.66%, from 2.19%
-in release 1.0) and closes setup on that route by a threshold ECO on the
-routed layout (setup +5.4 ps at SS, hold +2.8 ps at worst).
-The project's own checks still miss the clock targets at SS (insertion of
-clk_core and clk_cfg, skew of clk_core and of seven link slices), flat
-timing across the levels (clk_core skew 146.2 ps, and hold read without
-reconvergence credit in the layout timer), and the lane's utilization after
-routing. The reset bound into the lanes is held by the layout, not yet by
-the constraints. Every open item is listed in [signoff/pending](signoff/pending)
-with its figure and cause. The RTL is frozen at commit 8c932fe, and the
-outline with it (specification, section 16); later RTL changes need a
-reason from a run report, a review or a failing test.
+the locked limits. The top's layout is pass 8
+([runs/vcp_top_pass8.rst](runs/vcp_top_pass8.rst)): SLVT clock cells at
+both levels, clk_core balanced across the levels at placement, keep-outs at
+the band's pin corners and inverter copies in the retap ECO (setup +5.9 ps
+at SS, hold +3.1 ps at worst). Every clock target of the top passes at SS
+with derates and at FF, and the clk_core skew across both levels is 95.6
+ps. The release bars (`signoff run --release`) were not run on this
+release (release 1.1 passed them). The project's own checks still miss the
+lane's utilization after routing (66.98%, three attempts) and, in the
+layout timer, the flat shift-mode hold, which that timer reads without
+clock reconvergence credit (sign-off passes it). The reset bound into the
+lanes is held by the layout, not yet by the constraints. Every open item
+is listed in [signoff/pending](signoff/pending) with its figure and cause.
+The RTL is frozen at commit 8c932fe, and the outline with it
+(specification, section 16); later RTL changes need a reason from a run
+report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/) and the commit it comes
 from. SRAM figures rest on the kit's typical-only views and are estimates.
-Top figures come from the frozen RTL (8c932fe). Pass 6 is the layout of
-the flow of commit 30d1f6a, with the rail jumpers and the threshold ECO,
-and the release run (release_1.1, commit 883606a) rebuilt it exactly.
+Top figures come from the frozen RTL (8c932fe). Pass 8 is the layout of
+the flow of commit b268b88, and the release run (release_1.2, commit
+134099a) rebuilt it exactly.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (release_1.1, 883606a) | PASS, whole run, 29 checks (release_1.1, 883606a) |
-| clk_core setup at SS | 0 ps slack | +19.2 ps (release_1.1) | +5.4 ps (release_1.1, pass 6) |
-| Hold at SS, TT, FF | 0 ps slack | +5.6 ps (release_1.1) | met in both modes at every corner, +2.8 ps at worst (shift, FF; release_1.1) |
-| Lane aspect, utilization | about 1.6:1, 62% | 1.59:1; 64.75% placed, 69.25% routed, a miss (targets check, release_1.1) | |
+| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (release_1.2, 134099a) | PASS, whole run, 29 checks (release_1.2, 134099a) |
+| clk_core setup at SS | 0 ps slack | +25.2 ps (release_1.2) | +5.9 ps (release_1.2, pass 8) |
+| Hold at SS, TT, FF | 0 ps slack | +5.8 ps (release_1.2) | met in both modes at every corner, +3.1 ps at worst (shift, FF; release_1.2) |
+| Lane aspect, utilization | about 1.6:1, 62% | 1.61:1; 64.75% placed, 66.98% routed, a miss after three attempts (targets check, release_1.2) | |
 | Top aspect, channels | about 2.5:1, at most 10 um | | 452.7 x 188.5 um (2.402:1), the frozen outline; 9.72 um (vcp_top_pass4) |
-| SLVT share | at most 35% of cells | 0.8% (vcp_lane_pass1) | 7.70% routed (targets check, release_1.1) |
-| Hold buffers | 8% lane, 10% top of cell area | 4.49%: scan 2.83%, other 1.66% (targets check, release_1.1) | 9.03% routed: scan 3.10%, crossing 0.58%, macro 0%, other 5.35% (targets check, release_1.1) |
-| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 309 ps, clk_core 239 ps at SS (vcp_lane_pass1) | clk_core 625.2 ps, clk_cfg 477.6 ps, clk_scN at most 394.1 ps at SS with derates, misses; all met at FF (targets check, release_1.1) |
-| Skew | 100 ps clk_core, 80 ps others | clk_sc 46, clk_core 39 ps (vcp_lane_pass1); scan_clk 71.7 ps with derates (targets check) | clk_core 120.4 ps among the top's registers and 146.2 ps across the levels at SS (101.2 ps at FF), misses; clk_scN 73.6 to 101.5 ps, seven of eight over; clk_cfg 62.5 ps (targets and flat checks, release_1.1) |
-| Static IR drop | 1% lane, 2% top | 0.52% (release_1.1) | 1.63% VDD, 1.66% VSS at remap copy 0, with the lanes' current; fed where the chip's M8 straps, in rows 17.28 um apart, land on the M7 straps (release_1.1); 2.19% on VSS in release 1.0, before the rail jumpers (vcp_top_pass6) |
-| Routing, LVS | no violation | clean (release_1.1) | clean (release_1.1, pass 6) |
-| Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized (signoff_vcp_lane) | 43,120 synthesized (8c932fe) |
+| SLVT share | at most 35% of cells | 2.52%, the clock cells (targets check, release_1.2) | 8.07% routed (targets check, release_1.2) |
+| Hold buffers | 8% lane, 10% top of cell area | 1.96%: scan 1.16%, other 0.80% (targets check, release_1.2) | 5.38% routed: scan 1.69%, crossing 0.37%, macro 0.05%, other 3.28% (targets check, release_1.2) |
+| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 218.9 ps, clk_core 166.0 ps at SS with derates (targets check, release_1.2) | clk_core 466.2 ps, clk_cfg 338.5 ps, clk_scN 244.8 to 272.2 ps at SS with derates; 298.3, 212.7 and at most 169.2 ps at FF (targets check, release_1.2) |
+| Skew | 100 ps clk_core, 80 ps others | clk_sc 47.5, clk_core 36.1, scan_clk 55.4 ps at SS with derates (targets check, release_1.2) | clk_core 95.7 ps among the top's registers and 95.6 ps across the levels at SS (66.9 ps at FF); clk_scN 51.8 to 66.9 ps; clk_cfg 44.9 ps (targets and flat checks, release_1.2); scan_clk not measured at the top |
+| Static IR drop | 1% lane, 2% top | 0.49% (release_1.2) | 1.63% VDD, 1.66% VSS at remap copy 0, with the lanes' current; fed where the chip's M8 straps, in rows 17.28 um apart, land on the M7 straps (release_1.2) |
+| Routing, LVS | no violation | clean (release_1.2) | clean (release_1.2, pass 8) |
+| Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized (release_1.2) | 43,771 synthesized, 43,788 cells in the netlist of pass 8 (release_1.2) |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
 | Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 and 1.000 (top bench workload, 8c932fe) |
-| DRC | no marker beyond a stock block's | 0 markers (release_1.1) | no marker in the 175 of 874 windows that the deck ran on (release_1.1) |
+| DRC | no marker beyond a stock block's | 0 markers (release_1.2) | no marker in the 175 of 874 windows that the deck ran on (release_1.2) |
 
 ## Use
 
@@ -77,7 +78,7 @@ with their versions and the step each runs, OpenROAD, KLayout and Verilator.
 | `make feed-top`, `make feed-top-refuses` | the grid stage's supply feed points against those of the top's sign-off configuration, and a list with one point moved, which must fail |
 | `make macros-top`, `make macros-top-refuses` | every SRAM of the top R0 or MY with its pin column midway between M5 tracks, and a top with one SRAM turned and one moved onto a track, which must fail |
 | `make band-cuts`, `make band-cuts-refuses` | nets against free horizontal tracks at cut lines across the top's band, from the placed top or the layout that `BAND_CUTS_LAYOUT` names, with the router's congestion by layer, and the same run on layouts without the band, which must fail |
-| `make signoff` | both levels from a clean checkout to GDS and views, sign-off and the own checks; `SIGNOFF_FLAGS="--record -j 6"` passes options to both sign-off runs (release_1.1, 105 min on 15 cores) |
+| `make signoff` | both levels from a clean checkout to GDS and views, sign-off and the own checks; `SIGNOFF_FLAGS="--record -j 6"` passes options to both sign-off runs (release_1.2, 92 min on 15 cores) |
 
 The build folder `build/` is made afresh from the committed files.
 
