@@ -71,10 +71,11 @@ and its power from 5.67 to 5.58 mW (SLVT clock cells, fewer hold buffers);
 the top's power fell from 132.0 to 131.1 mW. ``--record`` wrote the new
 figures to runs/signoff.csv.
 
-The release bars (``signoff run --release``) were not run on the top for
-this release: the session's time did not hold the 68 minutes that the top
-takes. The lane's release run was started in the same clone; its result is
-not recorded here.
+``signoff run --release -j 6`` then ran on the lane in the same clone,
+with its own output folder: SIGNOFF PASS vcp_lane, 28 passed, the record
+check among them, with the same figures. The release bars were not run on
+the top for this release: the session's time did not hold the 68 minutes
+that the top takes (release 1.1 passed them on pass 6).
 
 The own checks of the top gave these results.
 

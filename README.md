@@ -23,8 +23,8 @@ both levels, clk_core balanced across the levels at placement, keep-outs at
 the band's pin corners and inverter copies in the retap ECO (setup +5.9 ps
 at SS, hold +3.1 ps at worst). Every clock target of the top passes at SS
 with derates and at FF, and the clk_core skew across both levels is 95.6
-ps. The release bars (`signoff run --release`) were not run on this
-release (release 1.1 passed them). The project's own checks still miss the
+ps. The release bars (`signoff run --release`) pass on the lane; they were
+not run on the top for this release (release 1.1 passed them). The project's own checks still miss the
 lane's utilization after routing (66.98%, three attempts) and, in the
 layout timer, the flat shift-mode hold, which that timer reads without
 clock reconvergence credit (sign-off passes it). The reset bound into the
