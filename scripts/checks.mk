@@ -180,8 +180,11 @@ targets-lane-refuses:
 # Flat timing of the top
 # ----------------------------------------------------------------------------
 # The routed top and the routed lane, read flat with every lane copy under
-# its instance. An empty FLAT_TOP_SPEF estimates the top's wires from the
-# placed layout, and the check then fails.
+# its instance, in OpenSTA (scripts/flat_timing.tcl says why). An empty
+# FLAT_TOP_SPEF estimates the top's wires from the placed layout, and the
+# check then fails. The four sessions run side by side, about 4.6 GB and
+# 11 minutes each on the release 1.2 layout.
+STA               ?= sta
 FLAT_DIR          ?= $(BUILD_DIR)/flat
 FLAT_TOP_NETLIST  ?= $(BUILD_DIR)/vcp_top/final.v
 FLAT_TOP_SPEF     ?= $(BUILD_DIR)/vcp_top/final.spef
@@ -192,8 +195,19 @@ FLAT_SDC_func     := constraints/vcp_top_func.sdc constraints/vcp_top_flat.sdc
 FLAT_SDC_shift    := constraints/vcp_top_shift.sdc
 FLAT_RUNS         := ss_func ss_shift ff_func ff_shift
 FLAT_BAD_SDC      := tests/cases/flat_timing_bad/vcp_top_func.sdc constraints/vcp_top_flat.sdc
+FLAT_SLOW_LANE    := $(FLAT_SDC_func) tests/cases/flat_timing_bad/slow_lane3.sdc
+FLAT_SEQ          := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-flat-top flat-top-refuses: CHECK_TIMEOUT = 600
+flat-top flat-top-refuses: CHECK_TIMEOUT = 1500
+
+# $(call check_sta,SCRIPT,LOG,ENVIRONMENT)
+check_sta = $(3) timeout $(CHECK_TIMEOUT) $(STA) -no_init -exit $(1) > $(2) 2>&1
+
+# Run-time copies of the kit's sequential views with the clock gates' open
+# arcs unconditional (scripts/clock_gate_views.py).
+$(FLAT_DIR)/liberty/%.lib: scripts/clock_gate_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/clock_gate_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
 
 # $(call flat_estimate,DIR): sets top_spef and estimate for the sessions.
 flat_estimate = top_spef="$(FLAT_TOP_SPEF)"; estimate=0; \
@@ -206,28 +220,35 @@ flat_estimate = top_spef="$(FLAT_TOP_SPEF)"; estimate=0; \
 
 # $(call flat_session,DIR,SDC,LANES): the corner and mode that the shell's
 # $run names (such as ss_func); the exit status is kept for the verdict.
-flat_session = $(call check_pnr,scripts/flat_timing.tcl,$(1)/$$run.log,PLATFORM_DIR=$(PLATFORM_DIR) \
+flat_session = $(call check_sta,scripts/flat_timing.tcl,$(1)/$$run.log,PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_SEQ_DIR=$(FLAT_DIR)/liberty \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef FLAT_TOP_ESTIMATE=$$estimate \
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_LANES="$(3)" \
 	    FLAT_SDC="$(2)" FLAT_CORNER=$${run%_*} FLAT_MODE=$${run#*_} FLAT_REPORT=$(1)/$$run.txt); \
 	echo $$? > $(1)/$$run.rc
 
-flat-top:
+flat-top: $(FLAT_SEQ)
 	@rm -rf $(FLAT_DIR)/runs && mkdir -p $(FLAT_DIR)/runs
 	@$(call flat_estimate,$(FLAT_DIR)/runs); \
 	for run in $(FLAT_RUNS); do \
 	    sdc="$(FLAT_SDC_func)"; [ $${run#*_} = shift ] && sdc="$(FLAT_SDC_shift)"; \
-	    $(call flat_session,$(FLAT_DIR)/runs,$$sdc,); \
-	done; \
+	    ( $(call flat_session,$(FLAT_DIR)/runs,$$sdc,) ) & \
+	done; wait; \
 	python3 scripts/flat_timing.py --dir $(FLAT_DIR)/runs $(FLAT_RUNS) | tee $(FLAT_DIR)/runs/summary.txt
 
 # At SS in the functional mode, clk_core at 400 ps must fail on setup, and
-# the lane parasitics left out of u_lane5 must fail on its annotation.
-flat-top-refuses:
-	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/period $(FLAT_DIR)/bad/lane5
+# the lane parasitics left out of u_lane5 must fail on its annotation, and
+# lane 3's clock cells 50% slower must fail on clk_core's skew across the
+# levels. The first run's report without its timer line must fail as one
+# that OpenSTA did not write.
+flat-top-refuses: $(FLAT_SEQ)
+	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/period $(FLAT_DIR)/bad/lane5 $(FLAT_DIR)/bad/slow \
+	    $(FLAT_DIR)/bad/timer
 	@$(call flat_estimate,$(FLAT_DIR)/bad); run=ss_func; \
-	$(call flat_session,$(FLAT_DIR)/bad/period,$(FLAT_BAD_SDC),); \
-	$(call flat_session,$(FLAT_DIR)/bad/lane5,$(FLAT_SDC_func),0 1 2 3 4 6 7); \
+	( $(call flat_session,$(FLAT_DIR)/bad/period,$(FLAT_BAD_SDC),) ) & \
+	( $(call flat_session,$(FLAT_DIR)/bad/lane5,$(FLAT_SDC_func),0 1 2 3 4 6 7) ) & \
+	( $(call flat_session,$(FLAT_DIR)/bad/slow,$(FLAT_SLOW_LANE),) ) & \
+	wait; \
 	if python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/period ss_func > $(FLAT_DIR)/bad/period.txt; then \
 	    echo "flat-top-refuses: clk_core at 400 ps passed"; exit 1; fi; \
 	grep -E '^ +setup -' $(FLAT_DIR)/bad/period.txt \
@@ -236,7 +257,16 @@ flat-top-refuses:
 	    echo "flat-top-refuses: u_lane5 without parasitics passed"; exit 1; fi; \
 	grep -E 'not read for u_lane5|u_lane5 has [1-9]' $(FLAT_DIR)/bad/lane5.txt \
 	    || { echo "flat-top-refuses: u_lane5 without parasitics failed, but not on them"; tail -3 $(FLAT_DIR)/bad/lane5.txt; exit 1; }; \
-	echo "flat-top-refuses: clk_core at 400 ps and u_lane5 without parasitics refused"
+	if python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/slow ss_func > $(FLAT_DIR)/bad/slow.txt; then \
+	    echo "flat-top-refuses: lane 3's slow clock passed"; exit 1; fi; \
+	grep -E '^ +clk_core skew [0-9.]+ ps over 100' $(FLAT_DIR)/bad/slow.txt \
+	    || { echo "flat-top-refuses: lane 3's slow clock failed, but not on clk_core skew"; tail -3 $(FLAT_DIR)/bad/slow.txt; exit 1; }; \
+	cp $(FLAT_DIR)/bad/period/ss_func.log $(FLAT_DIR)/bad/period/ss_func.rc $(FLAT_DIR)/bad/timer/; \
+	grep -v '^timer ' $(FLAT_DIR)/bad/period/ss_func.txt > $(FLAT_DIR)/bad/timer/ss_func.txt; \
+	python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/timer ss_func > $(FLAT_DIR)/bad/timer.txt; \
+	grep -E 'names no timer' $(FLAT_DIR)/bad/timer.txt \
+	    || { echo "flat-top-refuses: a report without its timer line was not refused for it"; tail -3 $(FLAT_DIR)/bad/timer.txt; exit 1; }; \
+	echo "flat-top-refuses: clk_core at 400 ps, u_lane5 without parasitics, lane 3's slow clock and a report of no named timer refused"
 
 # ----------------------------------------------------------------------------
 # Band cut lines

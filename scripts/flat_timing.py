@@ -8,14 +8,19 @@ import re
 import sys
 from pathlib import Path
 
+# Requirements, clock limits at SS with derates: clk_core skew across both
+# levels and insertion delay; skew of the other clocks, scan_clk among them.
 SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 600.0
+OTHER_SKEW_LIMIT_PS = 80.0
 OWNERS = ["top"] + [f"u_lane{lane}" for lane in range(8)]
 
 NUMBER = r"(-?[0-9]+\.[0-9])"
 NAME = r"(\S+)"
+CLOCK = r"(clk_core|scan_clk\w*)"
 GRAMMAR = {
     "head": rf"^flat vcp_top (ss|ff) (func|shift)$",
+    "timer": r"^timer opensta (\S+)$",
     "input": rf"^input (top_netlist|lane_netlist|lane_spef|sdc) {NAME}$",
     "top_spef": rf"^input top_spef {NAME} (extracted|estimate)$",
     "cells": r"^cells total ([0-9]+) lanes ([0-9]+)$",
@@ -24,12 +29,12 @@ GRAMMAR = {
     "wns": rf"^(setup|hold) wns (?:{NUMBER}|(none))$",
     "violations": r"^(setup|hold) violations ([0-9]+)$",
     "path": rf"^(setup|hold) path ([1-5]) {NUMBER} {NAME} {NAME}$",
-    "registers": r"^clock clk_core registers ([0-9]+) excluded ([0-9]+)$",
-    "no_sinks": r"^clock clk_core (top|u_lane[0-7]) sinks 0$",
-    "sinks": rf"^clock clk_core (top|u_lane[0-7]|all) sinks ([0-9]+) min {NUMBER} max {NUMBER}$",
-    "macros": rf"^clock clk_core macros ([0-9]+) min {NUMBER} max {NUMBER}$",
-    "spread": rf"^clock clk_core spread {NUMBER} derated {NUMBER}$",
-    "insertion": rf"^clock clk_core insertion {NUMBER} derated {NUMBER}$",
+    "registers": rf"^clock {CLOCK} registers ([0-9]+) excluded ([0-9]+)$",
+    "no_sinks": rf"^clock {CLOCK} (top|u_lane[0-7]) sinks 0$",
+    "sinks": rf"^clock {CLOCK} (top|u_lane[0-7]|all) sinks ([0-9]+) min {NUMBER} max {NUMBER}$",
+    "macros": rf"^clock {CLOCK} macros ([0-9]+) min {NUMBER} max {NUMBER}$",
+    "spread": rf"^clock {CLOCK} spread {NUMBER} derated {NUMBER}$",
+    "insertion": rf"^clock {CLOCK} insertion {NUMBER} derated {NUMBER}$",
     "done": r"^flat done$",
 }
 
@@ -39,7 +44,7 @@ def read_run(folder, run):
     corner, mode = run.split("_")
     reasons = []
     figures = {"corner": corner, "mode": mode, "lanes_read": set(), "annotation": {},
-               "setup": {}, "hold": {}, "sinks": {}}
+               "setup": {}, "hold": {}, "clocks": {}}
 
     log = folder / f"{run}.log"
     log_text = log.read_text(errors="replace") if log.exists() else ""
@@ -81,6 +86,8 @@ def read_run(folder, run):
             continue
         if kind == "head":
             figures["head"] = (match.group(1), match.group(2))
+        elif kind == "timer":
+            figures["timer"] = match.group(1)
         elif kind == "top_spef":
             figures["top_parasitics"] = match.group(2)
         elif kind == "cells":
@@ -95,21 +102,25 @@ def read_run(folder, run):
             figures[match.group(1)]["wns"] = None if match.group(3) else float(match.group(2))
         elif kind == "violations":
             figures[match.group(1)]["violations"] = int(match.group(2))
-        elif kind == "no_sinks":
-            figures["sinks"][match.group(1)] = 0
-        elif kind == "sinks":
-            figures["sinks"][match.group(1)] = int(match.group(2))
-        elif kind == "spread":
-            figures["spread"] = (float(match.group(1)), float(match.group(2)))
-        elif kind == "insertion":
-            figures["insertion"] = (float(match.group(1)), float(match.group(2)))
-        elif kind == "macros":
-            figures["macros"] = (int(match.group(1)), float(match.group(2)), float(match.group(3)))
+        elif kind in ("registers", "no_sinks", "sinks", "spread", "insertion", "macros"):
+            clock = figures["clocks"].setdefault(match.group(1), {"sinks": {}})
+            if kind == "no_sinks":
+                clock["sinks"][match.group(2)] = 0
+            elif kind == "sinks":
+                clock["sinks"][match.group(2)] = int(match.group(3))
+            elif kind == "spread":
+                clock["spread"] = (float(match.group(2)), float(match.group(3)))
+            elif kind == "insertion":
+                clock["insertion"] = (float(match.group(2)), float(match.group(3)))
+            elif kind == "macros":
+                clock["macros"] = (int(match.group(2)), float(match.group(3)), float(match.group(4)))
         elif kind == "done":
             figures["done"] = True
 
     if figures.get("head") != (corner, mode):
         reasons.append(f"report is not of {corner} {mode}")
+    if "timer" not in figures:
+        reasons.append("report names no timer: it is not from OpenSTA")
     if not figures.get("done"):
         reasons.append("report ends early")
         return figures, reasons
@@ -143,20 +154,30 @@ def read_run(folder, run):
         elif result["wns"] < 0 or result["violations"]:
             reasons.append(f"{side} {result['wns']:+.1f} ps at {result['violations']} endpoints")
 
-    # clk_core across levels
-    if mode == "func":
-        for owner in OWNERS:
-            if not figures["sinks"].get(owner):
-                reasons.append(f"no clk_core sinks in {owner}")
-        if "spread" not in figures or "insertion" not in figures:
-            reasons.append("no clk_core section")
-        else:
-            # The limits count with the derates: the latest late arrival
-            # against the earliest early one.
-            if figures["spread"][1] > SKEW_LIMIT_PS:
-                reasons.append(f"clk_core skew {figures['spread'][1]:.1f} ps over {SKEW_LIMIT_PS:.0f}")
-            if figures["insertion"][1] > INSERTION_LIMIT_PS:
-                reasons.append(f"clk_core insertion {figures['insertion'][1]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
+    # Clock trees across levels
+    clocks = figures["clocks"]
+    required = ["clk_core"] if mode == "func" else ["scan_clk"]
+    for name in required:
+        if name not in clocks:
+            reasons.append(f"no {name} section")
+            continue
+        # Every lane's registers take clk_core, and scan_clk through the
+        # lane's own mux; clk_core has registers in the top as well.
+        owners = OWNERS if name == "clk_core" else OWNERS[1:]
+        for owner in owners:
+            if not clocks[name]["sinks"].get(owner):
+                reasons.append(f"no {name} sinks in {owner}")
+    for name, clock in sorted(clocks.items()):
+        if "spread" not in clock or "insertion" not in clock:
+            reasons.append(f"no skew or insertion figure of {name}")
+            continue
+        # The limits count with the derates: the latest late arrival
+        # against the earliest early one.
+        limit = SKEW_LIMIT_PS if name == "clk_core" else OTHER_SKEW_LIMIT_PS
+        if clock["spread"][1] > limit:
+            reasons.append(f"{name} skew {clock['spread'][1]:.1f} ps over {limit:.0f}")
+        if name == "clk_core" and clock["insertion"][1] > INSERTION_LIMIT_PS:
+            reasons.append(f"{name} insertion {clock['insertion'][1]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
     return figures, reasons
 
 
@@ -167,8 +188,9 @@ def slack_columns(result):
 
 
 def clock_column(figures, key):
-    """The derated figure, which the limits count."""
-    return f"{figures[key][1]:9.1f}" if key in figures else f"{'-':>9}"
+    """The worst derated figure among the run's clocks, which the limits count."""
+    values = [clock[key][1] for clock in figures["clocks"].values() if key in clock]
+    return f"{max(values):9.1f}" if values else f"{'-':>9}"
 
 
 def main():
@@ -185,6 +207,11 @@ def main():
         print(f"{figures['corner']:6} {figures['mode']:5} {slack_columns(figures['setup'])} "
               f"{slack_columns(figures['hold'])} {clock_column(figures, 'spread')} "
               f"{clock_column(figures, 'insertion')}  {'FAIL' if reasons else 'PASS'}")
+        for name, clock in sorted(figures["clocks"].items()):
+            if "spread" in clock and "insertion" in clock:
+                print(f"    {name:16} skew {clock['spread'][1]:6.1f} ps, insertion {clock['insertion'][1]:6.1f} ps "
+                      f"with derates ({clock['spread'][0]:.1f} and {clock['insertion'][0]:.1f} without), "
+                      f"{clock['sinks'].get('all', 0)} sinks")
         for reason in reasons:
             print(f"    {reason}")
         failures += [f"{run}: {reason}" for reason in reasons]

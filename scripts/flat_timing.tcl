@@ -1,6 +1,15 @@
 # ============================================================================
 # flat_timing.tcl  Top and lanes timed flat, one corner and mode
 # ============================================================================
+# Run in OpenSTA (sta -no_init -exit), one corner and mode a session, as
+# sign-off reads the layout. The layout tool's timer gives a path from an
+# input delay with a reference pin no clock reconvergence credit, and so read
+# the held inputs into the link slices in shift mode 30 to 50 ps worse than
+# sign-off did (record of pass 8); OpenSTA gives that credit as sign-off
+# does. FLAT_SEQ_DIR holds the copies of the kit's sequential views whose
+# clock gates pass the clock unconditionally (scripts/clock_gate_views.py):
+# with the kit's own, OpenSTA passes no clock through a gate whose SE is
+# held at 1, and the gated registers of shift mode would go untimed.
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -10,7 +19,7 @@ proc fail {reason} {
     exit 1
 }
 
-foreach name {PLATFORM_DIR FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF
+foreach name {PLATFORM_DIR FLAT_SEQ_DIR FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF
               FLAT_SDC FLAT_CORNER FLAT_MODE FLAT_REPORT} {
     if {![info exists env($name)] || $env($name) eq ""} { fail "$name is not set" }
 }
@@ -31,6 +40,8 @@ if {[info exists env(FLAT_TOP_ESTIMATE)] && $env(FLAT_TOP_ESTIMATE) eq "1"} {
 }
 
 set report [open $env(FLAT_REPORT) w]
+fconfigure $report -buffering line
+fconfigure stdout -buffering line
 proc record {args} {
     global report
     set line [join $args " "]
@@ -38,6 +49,7 @@ proc record {args} {
     puts $line
 }
 record flat vcp_top $corner $mode
+record timer opensta [sta::version]
 record input top_netlist  $env(FLAT_TOP_NETLIST)
 record input top_spef     $env(FLAT_TOP_SPEF) $top_parasitics
 record input lane_netlist $env(FLAT_LANE_NETLIST)
@@ -50,20 +62,14 @@ record input sdc          [join $env(FLAT_SDC) ,]
 set platform $env(PLATFORM_DIR)
 set memories {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach memory $memories {
-    read_lef $platform/lef/$memory.lef
-}
-
 # The kit's cells go first, because the first library read sets the units
 # and the SRAM views are in ns and pF. The SRAMs have a typical view only.
 set library [string toupper $corner]
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${library}_nldm_220123.lib
+    set seq $env(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${library}_nldm_220123.lib
+    if {![file exists $seq]} { fail "no file $seq" }
+    read_liberty $seq
     foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${library}_nldm_${release}.lib.gz
     }
@@ -75,11 +81,12 @@ foreach memory $memories {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-# The hierarchy is kept, so that each lane's own parasitics can be read
-# under its instance and the nets that cross a lane's edge join up there.
+# OpenSTA keeps the hierarchy, so that each lane's own parasitics can be
+# read under its instance and the nets that cross a lane's edge join up
+# there.
 read_verilog $env(FLAT_LANE_NETLIST)
 read_verilog $env(FLAT_TOP_NETLIST)
-link_design -hier vcp_top
+link_design vcp_top
 
 record cells total [llength [get_cells -quiet *]] lanes [llength [get_cells -quiet u_lane*/*]]
 
@@ -108,13 +115,16 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # A driver without a load (an unused output, or a port whose lane input is
 # unused) has no wire in any SPEF and is left out of the count.
+# The loads are counted over the whole net, across the lanes' edges and
+# output ports included; the net found at a pin is its local part only. A
+# pin that the netlist leaves unconnected has the null net.
 proc load_count {name} {
     set object [get_pins -quiet $name]
     if {![llength $object]} { set object [get_ports -quiet $name] }
     if {![llength $object]} { return -1 }
-    if {![llength [get_nets -quiet -of_objects $object]]} { return 0 }
-    if {[catch { with_output_to_variable text { report_net $name } }]} { return -1 }
-    if {![regexp {Number of loads: *([0-9]+)} $text -> loads]} { return -1 }
+    set net [get_nets -quiet -of_objects $object]
+    if {![llength $net] || $net eq "NULL"} { return 0 }
+    if {[catch { set loads [llength [sta::net_load_pins $net]] }]} { return -1 }
     return $loads
 }
 
@@ -162,9 +172,15 @@ dict for {owner count} $counts {
 set paths_file [file rootname $env(FLAT_REPORT)]_paths.txt
 close [open $paths_file w]
 
+# A path end lives only until the next timing query, which may free it, so
+# each end's figures are read at once, before any other command.
 foreach {side delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-    set ranked [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]]
+    set ranked {}
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ranked [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                            [get_full_name [get_property $end endpoint]]]
+    }
+    set ranked [lsort -real -index 0 $ranked]
     if {![llength $ranked]} {
         record $side wns none
         continue
@@ -173,25 +189,27 @@ foreach {side delay} {setup max hold min} {
     record $side violations [sta::endpoint_violation_count $delay]
     set rank 0
     foreach item [lrange $ranked 0 4] {
-        lassign $item slack end
-        set start [get_full_name [get_property $end startpoint]]
-        set finish [get_full_name [get_property $end endpoint]]
+        lassign $item slack start finish
         record $side path [incr rank] [format %.1f $slack] $start $finish
-        report_checks -path_delay $delay -from [get_property $end startpoint] \
-            -to [get_property $end endpoint] -digits 1 >> $paths_file
     }
+    report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $paths_file
 }
 
 # ----------------------------------------------------------------------------
-# clk_core across levels
+# Clock trees across levels
 # ----------------------------------------------------------------------------
-# The sinks are the rising-edge flops of clk_core in the top and the lanes.
-# Macros are no sinks of the tree, and neither is the clk_cfg divider at the
-# root, which is found as the register ahead of a generated clock's source
-# through buffers and inverters alone (the repairs may put a buffer between
-# the divider and its mux). The netlists come without LEF, so a macro is
-# known by its master, which is no standard cell; the SRAMs' early branches
-# are listed on a line of their own.
+# In the functional mode the clock is clk_core; in shift mode it is each
+# clock that the shift constraints name (scan_clk, which reaches the lanes
+# through their own muxes, and its generated clocks at the top's roots:
+# scan_clk_core, scan_clk_cfg and scan_clk_link0 to 7). The sinks of a clock
+# are its rising-edge flops in the top and the lanes. Macros are no sinks of
+# a tree, and neither is the clk_cfg divider at the root, which is found as
+# the register ahead of a generated clock's source through buffers and
+# inverters alone (the repairs may put a buffer between the divider and its
+# mux). The netlists come without LEF, so a macro is known by its master,
+# which is no standard cell; the SRAMs' early branches are listed on a line
+# of their own. Latches (the chains' lockup latches) are no edge-triggered
+# sinks.
 # The specification counts the figures at SS with the derates, the latest
 # late arrival against the earliest early one; the figures without derates
 # are listed beside them.
@@ -237,76 +255,93 @@ proc extremes {pairs} {
     list $earliest $latest
 }
 
-if {$mode eq "func"} {
-    set clock [get_clocks -quiet clk_core]
-    if {![llength $clock]} { fail "no clock clk_core in the functional mode" }
-    set roots [dict create]
-    foreach source [clock_sources] {
-        set inputs [get_pins -of_objects [$source instance] -filter "direction == input"]
-        for {set step 0} {$step < 16 && [llength $inputs]} {incr step} {
-            set next {}
-            foreach input $inputs {
-                foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
-                    set cell [$driver instance]
-                    set master [get_property $cell ref_name]
-                    if {[regexp {^(DFF|SDF)} $master]} {
-                        dict set roots [get_full_name $cell] 1
-                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                        lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
-                    }
+# The registers ahead of the generated clocks' sources.
+set roots [dict create]
+foreach source [clock_sources] {
+    set inputs [get_pins -of_objects [$source instance] -filter "direction == input"]
+    for {set step 0} {$step < 16 && [llength $inputs]} {incr step} {
+        set next {}
+        foreach input $inputs {
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                set cell [$driver instance]
+                set master [get_property $cell ref_name]
+                if {[regexp {^(DFF|SDF)} $master]} {
+                    dict set roots [get_full_name $cell] 1
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
                 }
             }
-            set inputs $next
         }
+        set inputs $next
     }
+}
+
+if {$mode eq "func"} {
+    set clock_names {clk_core}
+} else {
+    set clock_names [lsort [lmap clock [get_clocks -quiet scan_clk*] { get_full_name $clock }]]
+    if {"scan_clk" ni $clock_names} { fail "no clock scan_clk in shift mode" }
+}
+
+# Sinks and derated arrivals of every clock first, then the arrivals
+# without derates.
+set sinks [dict create]
+set derated [dict create]
+foreach name $clock_names {
+    set clock [get_clocks -quiet $name]
+    if {![llength $clock]} { fail "no clock $name in the $mode mode" }
     set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
-    set sinks {}
+    set found {}
     set excluded {}
     set macros {}
     foreach pin $registers {
         if {[is_sink $pin $roots]} {
-            lappend sinks $pin
+            lappend found $pin
         } else {
             lappend excluded [get_full_name $pin]
             if {[is_macro_pin $pin]} { lappend macros $pin }
         }
     }
-    record clock clk_core registers [llength $registers] excluded [llength $excluded]
-    foreach name $excluded {
-        puts "flat: not a sink of clk_core: $name"
+    if {![llength $found]} { fail "no sinks of $name" }
+    record clock $name registers [llength $registers] excluded [llength $excluded]
+    foreach pin $excluded {
+        puts "flat: not a sink of $name: $pin"
     }
-    if {[catch { set derated [arrivals $sinks] } message]} { fail $message }
+    dict set sinks $name $found
+    if {[catch { dict set derated $name [arrivals $found] } message]} { fail $message }
     if {[llength $macros]} {
         if {[catch { set macro_arrivals [arrivals $macros] } message]} { fail $message }
         lassign [extremes [concat {*}[dict values $macro_arrivals]]] earliest latest
-        record clock clk_core macros [llength $macros] min [format %.1f $earliest] max [format %.1f $latest]
+        record clock $name macros [llength $macros] min [format %.1f $earliest] max [format %.1f $latest]
     }
+}
 
-    foreach side {early late} {
-        set_timing_derate -$side 1.0 -cell_delay
-        set_timing_derate -$side 1.0 -net_delay
-    }
-    if {[catch { set nominal [arrivals $sinks] } message]} { fail $message }
+foreach side {early late} {
+    set_timing_derate -$side 1.0 -cell_delay
+    set_timing_derate -$side 1.0 -net_delay
+}
 
+foreach name $clock_names {
+    if {[catch { set nominal [arrivals [dict get $sinks $name]] } message]} { fail $message }
     set all_nominal {}
     set all_derated {}
     foreach owner [concat top [lmap lane {0 1 2 3 4 5 6 7} { string cat u_lane $lane }]] {
         if {![dict exists $nominal $owner]} {
-            record clock clk_core $owner sinks 0
+            record clock $name $owner sinks 0
             continue
         }
         lassign [extremes [dict get $nominal $owner]] earliest latest
-        record clock clk_core $owner sinks [llength [dict get $nominal $owner]] \
+        record clock $name $owner sinks [llength [dict get $nominal $owner]] \
             min [format %.1f $earliest] max [format %.1f $latest]
         lappend all_nominal {*}[dict get $nominal $owner]
-        lappend all_derated {*}[dict get $derated $owner]
+        lappend all_derated {*}[dict get $derated $name $owner]
     }
     lassign [extremes $all_nominal] earliest latest
     lassign [extremes $all_derated] derated_earliest derated_latest
-    record clock clk_core all sinks [llength $all_nominal] min [format %.1f $earliest] max [format %.1f $latest]
-    record clock clk_core spread [format %.1f [expr {$latest - $earliest}]] \
+    record clock $name all sinks [llength $all_nominal] min [format %.1f $earliest] max [format %.1f $latest]
+    record clock $name spread [format %.1f [expr {$latest - $earliest}]] \
         derated [format %.1f [expr {$derated_latest - $derated_earliest}]]
-    record clock clk_core insertion [format %.1f $latest] derated [format %.1f $derated_latest]
+    record clock $name insertion [format %.1f $latest] derated [format %.1f $derated_latest]
 }
 
 record flat done
