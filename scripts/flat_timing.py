@@ -13,6 +13,10 @@ from pathlib import Path
 SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 600.0
 OTHER_SKEW_LIMIT_PS = 80.0
+# Specification, section 3.4: each SRAM clock pin on its early branch of
+# clk_core leads the latest register by 0 to 100 ps without derates.
+MACRO_LEAD_MIN_PS = 0.0
+MACRO_LEAD_MAX_PS = 100.0
 OWNERS = ["top"] + [f"u_lane{lane}" for lane in range(8)]
 
 NUMBER = r"(-?[0-9]+\.[0-9])"
@@ -33,6 +37,7 @@ GRAMMAR = {
     "no_sinks": rf"^clock {CLOCK} (top|u_lane[0-7]) sinks 0$",
     "sinks": rf"^clock {CLOCK} (top|u_lane[0-7]|all) sinks ([0-9]+) min {NUMBER} max {NUMBER}$",
     "macros": rf"^clock {CLOCK} macros ([0-9]+) min {NUMBER} max {NUMBER}$",
+    "macro_lead": rf"^clock {CLOCK} macro {NAME} lead {NUMBER} {NUMBER}$",
     "spread": rf"^clock {CLOCK} spread {NUMBER} derated {NUMBER}$",
     "insertion": rf"^clock {CLOCK} insertion {NUMBER} derated {NUMBER}$",
     "done": r"^flat done$",
@@ -102,8 +107,8 @@ def read_run(folder, run):
             figures[match.group(1)]["wns"] = None if match.group(3) else float(match.group(2))
         elif kind == "violations":
             figures[match.group(1)]["violations"] = int(match.group(2))
-        elif kind in ("registers", "no_sinks", "sinks", "spread", "insertion", "macros"):
-            clock = figures["clocks"].setdefault(match.group(1), {"sinks": {}})
+        elif kind in ("registers", "no_sinks", "sinks", "spread", "insertion", "macros", "macro_lead"):
+            clock = figures["clocks"].setdefault(match.group(1), {"sinks": {}, "leads": {}})
             if kind == "no_sinks":
                 clock["sinks"][match.group(2)] = 0
             elif kind == "sinks":
@@ -114,6 +119,8 @@ def read_run(folder, run):
                 clock["insertion"] = (float(match.group(2)), float(match.group(3)))
             elif kind == "macros":
                 clock["macros"] = (int(match.group(2)), float(match.group(3)), float(match.group(4)))
+            elif kind == "macro_lead":
+                clock["leads"][match.group(2)] = (float(match.group(3)), float(match.group(4)))
         elif kind == "done":
             figures["done"] = True
 
@@ -178,6 +185,21 @@ def read_run(folder, run):
             reasons.append(f"{name} skew {clock['spread'][1]:.1f} ps over {limit:.0f}")
         if name == "clk_core" and clock["insertion"][1] > INSERTION_LIMIT_PS:
             reasons.append(f"{name} insertion {clock['insertion'][1]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
+
+    # SRAM branches of clk_core in the functional mode: one lead for each
+    # macro clock pin that the run counted, each within the bounds.
+    if mode == "func" and "clk_core" in clocks:
+        clock = clocks["clk_core"]
+        counted = clock.get("macros", (0, 0.0, 0.0))[0]
+        if not counted:
+            reasons.append("no SRAM clock pins on clk_core")
+        elif len(clock["leads"]) != counted:
+            reasons.append(f"{len(clock['leads'])} SRAM leads for {counted} SRAM clock pins")
+        for pin, (least, most) in sorted(clock["leads"].items()):
+            if least < MACRO_LEAD_MIN_PS:
+                reasons.append(f"SRAM clock {pin} lags the latest register by {-least:.1f} ps")
+            if most > MACRO_LEAD_MAX_PS:
+                reasons.append(f"SRAM clock {pin} leads the latest register by {most:.1f} ps, over {MACRO_LEAD_MAX_PS:.0f}")
     return figures, reasons
 
 
@@ -208,6 +230,11 @@ def main():
               f"{slack_columns(figures['hold'])} {clock_column(figures, 'spread')} "
               f"{clock_column(figures, 'insertion')}  {'FAIL' if reasons else 'PASS'}")
         for name, clock in sorted(figures["clocks"].items()):
+            if clock.get("leads"):
+                least = min(lead[0] for lead in clock["leads"].values())
+                most = max(lead[1] for lead in clock["leads"].values())
+                print(f"    {name:16} SRAM clock pins lead the latest register by {least:.1f} to {most:.1f} ps "
+                      f"without derates ({len(clock['leads'])} pins)")
             if "spread" in clock and "insertion" in clock:
                 print(f"    {name:16} skew {clock['spread'][1]:6.1f} ps, insertion {clock['insertion'][1]:6.1f} ps "
                       f"with derates ({clock['spread'][0]:.1f} and {clock['insertion'][0]:.1f} without), "

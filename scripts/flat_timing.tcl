@@ -287,6 +287,7 @@ if {$mode eq "func"} {
 # without derates.
 set sinks [dict create]
 set derated [dict create]
+set macro_pins [dict create]
 foreach name $clock_names {
     set clock [get_clocks -quiet $name]
     if {![llength $clock]} { fail "no clock $name in the $mode mode" }
@@ -314,6 +315,7 @@ foreach name $clock_names {
         lassign [extremes [concat {*}[dict values $macro_arrivals]]] earliest latest
         record clock $name macros [llength $macros] min [format %.1f $earliest] max [format %.1f $latest]
     }
+    dict set macro_pins $name $macros
 }
 
 foreach side {early late} {
@@ -342,6 +344,20 @@ foreach name $clock_names {
     record clock $name spread [format %.1f [expr {$latest - $earliest}]] \
         derated [format %.1f [expr {$derated_latest - $derated_earliest}]]
     record clock $name insertion [format %.1f $latest] derated [format %.1f $derated_latest]
+
+    # The SRAM branches of clk_core: each macro clock pin's lead on the
+    # latest register, both without derates, the least lead from the pin's
+    # late arrival and the most from its early one. The specification bounds
+    # it (section 3.4).
+    if {$mode eq "func"} {
+        foreach pin [dict get $macro_pins $name] {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {$early eq "" || $late eq ""} { fail "no clock arrival at [get_full_name $pin]" }
+            record clock $name macro [get_full_name $pin] lead [format %.1f [expr {$latest - $late}]] \
+                [format %.1f [expr {$latest - $early}]]
+        }
+    }
 }
 
 record flat done
