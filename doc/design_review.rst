@@ -611,15 +611,20 @@ layout of commit 32499c0.
      - high
      - The text states it as an exception with its reason (the designed
        early branch of the architecture) and gives the figure with the
-       SRAMs, 108.1 ps. No bound on each branch's lead is set or checked.
-     - Flat timing of pass 8 lists the SRAM arrivals. Open.
+       SRAMs, 108.1 ps. Each branch's lead on the latest register is
+       bounded to 0 to 100 ps without derates, with the reason, and the
+       flat check holds every SRAM clock pin to it at SS and FF (21.1 to
+       66.9 ps at SS); a late branch to one SRAM is refused.
+     - Flat timing in OpenSTA on release 1.2 and its refusal run;
+       specification, section 3.4.
    * - F7
      - No lead is given for each SRAM, and 65 hold buffers now sit at SRAM
        inputs.
      - medium
-     - The leads are given (21 to 67 ps at SS without derates); bounds are
-       open with F6.
-     - Targets check of pass 8 (macro cause 0.05%); sign-off hold. Open.
+     - The leads are given (21.1 to 66.9 ps at SS and 23.5 to 57.9 ps at
+       FF without derates) and held to the bounds of F6.
+     - Flat timing in OpenSTA on release 1.2; targets check of pass 8
+       (macro cause 0.05%); sign-off hold.
    * - F8
      - The clk_cfg budget does not say where it starts counting.
      - low
@@ -642,9 +647,15 @@ layout of commit 32499c0.
      - scan_clk has an 80 ps skew limit and no defined set or figure at the
        top.
      - medium
-     - The text says it is measured only in the lane (55.4 ps) and how
-       scan_clk enters each tree. A figure at the top is open.
-     - Targets check of the lane. Open at the top.
+     - The set is defined: all scan_clk registers of both levels, and the
+       registers of each root's tree (scan_clk_core, scan_clk_cfg,
+       scan_clk_link0 to 7). The flat check measures them in shift mode and
+       holds each to 80 ps with derates. At SS they miss: 235.6 ps over all
+       registers, 105.5 to 148.7 ps a tree, since 770 to 920 ps of
+       insertion delay behind the padded scan trunk gives 77 to 92 ps from
+       the derates alone. A shorter scan_clk distribution is not built.
+     - Flat timing in OpenSTA on release 1.2 (the figures); the text,
+       section 3.4. Open: a listed miss.
    * - F12
      - No figures at FF.
      - low

@@ -291,12 +291,17 @@ layout                 routed clean, GDS and views written; setup    routed clea
 testbench              the runs pass on the RTL, the synthesized     11 runs pass on the RTL, the synthesized
                        and the final netlist, from all ones and      and the final netlist, from all ones and
                        three random starts                           three random starts; rates 1.000 and 1.000
-flat timing            not run                                       functional mode passes at SS and FF
-                                                                     (setup +10.2 ps, clk_core skew across the
-                                                                     levels 95.6 ps, insertion 466.2 ps at SS);
-                                                                     shift-mode hold fails in the layout timer,
-                                                                     which gives no reconvergence credit
-                                                                     (-43.8 ps SS, -29.4 ps FF); sign-off passes
+flat timing            not run                                       in OpenSTA, setup and hold pass in both
+                                                                     modes at SS and FF (functional setup +9.7
+                                                                     ps, hold +1.5 ps at FF; shift hold +5.6 ps
+                                                                     SS, +2.3 ps FF); clk_core skew across the
+                                                                     levels 95.8 ps, insertion 466.0 ps at SS;
+                                                                     SRAM clock leads 21.1 to 66.9 ps, within
+                                                                     0 to 100 ps; scan_clk skew misses 80 ps
+                                                                     (235.6 ps over
+                                                                     all registers, 105.5 to 148.7 ps a root's
+                                                                     tree, at SS with derates); Run record:
+                                                                     flat timing in OpenSTA on release 1.2
 scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
                                                                      final netlists, 50,509 flip-flops
 reset simulation       four-state check passes                       four-state check passes, 20 outputs known

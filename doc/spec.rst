@@ -135,18 +135,43 @@ the derates applied to the common part of the tree too, so no
 reconvergence credit is taken. For clk_core the registers are those of the
 top and of all eight lanes. The checks read the final layouts with the
 flow's extraction: the targets check at each level's own registers, flat
-timing across both levels (scripts/flat_timing.tcl). scan_clk has no skew
-figure at the top yet: it enters each tree at its mux, padded to the
-functional arrival there (section 11), and its skew is measured only in
-the lane (55.4 ps with derates).
+timing across both levels (scripts/flat_timing.tcl, in OpenSTA).
+
+scan_clk is measured in the lane by the targets check (55.4 ps with
+derates) and at the top by the flat check in shift mode, over all its
+registers and within the tree of each root that the shift constraints name
+(scan_clk_core, scan_clk_cfg, scan_clk_link0 to 7). At the top it misses
+the 80 ps limit (Run record: flat timing in OpenSTA on release 1.2): at SS
+with derates 235.6 ps over all 50,681 registers (150.7 ps without derates,
+latest arrival 923.8 ps), and 105.5 to 148.7 ps within each root's tree
+(26.8 to 67.0 ps without); at FF 131.2 ps and 53.1 to 90.1 ps. scan_clk
+enters each root through its mux, padded to the functional arrival there
+plus one common offset (section 11), so every tree lies behind about 400 ps
+of scan trunk and its registers see 770 to 920 ps of insertion delay. With
+the derates on the whole tree (0.10 L + 0.95 W, below), the insertion delay
+alone gives 77 to 92 ps, so no window meets 80 ps at these delays. In
+shift mode scan_clk_core runs through the clk_core tree, which takes 95.8
+ps with derates in the functional mode against its own limit of 100 ps, so
+meeting 80 ps needs both a scan entry without the offset and a clk_core
+tree whose window is about 35 ps at 450 ps of insertion delay. Neither is
+built; this is a listed miss. The chains cross from tree to tree
+through lockup latches (section 11), and shift-mode setup and hold pass at
+every corner in sign-off and in the flat check.
 
 The SRAMs' clock pins are no registers and are left out of the skew: each
 takes a designed early branch, so that its inputs, driven from registers
 beside it, gain hold margin (section 12). This is an exception to the skew
-limit with this written reason. On pass 8 the branches lead the latest
-register (444.0 ps without derates) by 21 to 67 ps at SS without derates
-(377 to 423 ps); counted with the registers, the skew would be 108.1 ps
-with derates. No lower or upper bound on the lead is set or checked yet.
+limit with this written reason, and it is bounded: each SRAM clock pin
+leads the latest clk_core register by 0 to 100 ps without derates, at SS
+and at FF. It must not lag, since the branch is there to give the macro's
+inputs hold margin, and it leads by no more than the 100 ps that the skew
+limit allows between registers, so that a path into the SRAM loses no more
+of the cycle than a register pair at the limit would. The flat check
+measures each pin's lead (the least from its late arrival, the most from
+its early one) and holds it to these bounds. On the layout of release 1.2
+the nine pins lead by 21.1 to 66.9 ps at SS and 23.5 to 57.9 ps at FF
+(Run record: flat timing in OpenSTA on release 1.2); counted with the
+registers, the skew would be 108.1 ps with derates.
 
 Structure, in the order the clock passes:
 
@@ -787,7 +812,11 @@ one corner a session as sign-off times them, lists the ends under 3 ps with
 their slack, and the layout tool repairs each to the target that this
 shortfall gives in its own reading, corner by corner, and routes the new
 cells as an ECO (192 hold buffers on pass 5r and 163 on pass 6; shift-mode
-hold met at every corner at sign-off). The threshold ECO ahead of it swaps
+hold met at every corner at sign-off). The flat check of both
+levels times shift mode in OpenSTA for the same reason: on the layout of
+release 1.2 it reads shift-mode hold +5.6 ps at SS and +2.3 ps at FF, where
+the layout timer read -43.8 and -29.4 ps (Run record: flat timing in
+OpenSTA on release 1.2). The threshold ECO ahead of it swaps
 cells of the paths that miss setup to their SLVT twins. In the layout
 timer at SS, TT and FF, every functional end (not a scan input) with less
 than 10 ps of hold has each swapped cell on its worst path taken back, and
@@ -867,7 +896,8 @@ the top (pass 8; 11,297.1 um2 on pass 6). With the faster, balanced trees
 of pass 8 the top has 43% fewer hold buffers than pass 6, and 40% less
 hold-buffer area. The SRAMs' early branches lead by less in a tree that is
 itself faster, and 65 buffers went to SRAM inputs, where pass 6 needed
-none; the lead of each branch is not yet held to a bound (section 3.4).
+none; each branch's lead is held to 0 to 100 ps by the flat check
+(section 3.4).
 The lane's figure before its SLVT clock cells was 4.49% (2,184 cells).
 
 13 Protocol models
@@ -1097,7 +1127,10 @@ skew, clk_core                         100 ps across all levels              lan
                                                                              95.7 ps, and 95.6 ps across the levels (flat
                                                                              check); 66.9 ps at FF
 skew, other clocks                     80 ps                                 lane clk_sc 47.5 ps, scan_clk 55.4 ps; top
-                                                                             clk_scN 51.8 to 66.9 ps, clk_cfg 44.9 ps
+                                                                             clk_scN 51.8 to 66.9 ps, clk_cfg 44.9 ps;
+                                                                             top scan_clk 235.6 ps over all registers,
+                                                                             105.5 to 148.7 ps a root's tree: a miss
+                                                                             (flat check, section 3.4)
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
                                        2%), each SRAM at 3 mW                VDD and 1.66% on VSS, at remap copy 0
                                                                              (pass 6)

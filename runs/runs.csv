@@ -80,3 +80,5 @@ top_trial9a,vcp_top,detail_route,-131.5,-4766,,0,78,10733,after pass 8: trial 7a
 top_trial9b,vcp_top,final,-32.9,-243,11.3,0,0,,after pass 8: clk_core balanced again on the global routes (195 buffers; window 62.4 to 32.5 ps on the estimate); route clean after one repair round; extracted: top skew 90.4 ps and insertion 486.4 ps; setup SS -32.9 ps (done_read to done_count_entries; scan_out[5] -29.0 ps); not taken
 release_1.2_lane,vcp_lane,signoff,25.2,0,5.8,0,0,3603,commit 134099a; clean-clone make signoff; lane of pass 8 with SLVT clock cells; SIGNOFF PASS 27 passed; power 5.58 mW; ir 0.49%; utilization routed 66.98% listed miss
 release_1.2_top,vcp_top,signoff,5.9,0,3.1,0,0,10985,commit 134099a; clean-clone make signoff (91 min 52 s); pass 8 rebuilt exactly; SIGNOFF PASS 29 passed; power 131.1 mW; ir VDD 1.63% VSS 1.66%; targets-top pass; flat shift hold -43.8 ps in the layout timer listed miss
+flat_opensta_top,vcp_top,flat,9.7,0,1.5,,,,release 1.2 layout rebuilt from becc75b; flat timing in OpenSTA (both netlists and extractions); setup SS +9.7 ps; hold FF func +1.5 ps; shift hold SS +5.6 ps FF +2.3 ps; clk_core skew 95.8 ps insertion 466.0 ps; SRAM leads 21.1 to 66.9 ps SS; scan_clk skew 235.6 ps all registers and 105.5 to 148.7 ps a root's tree at SS with derates (miss against 80)
+release_1.2_top_bars,vcp_top,signoff,5.9,0,3.1,0,0,10985,rebuild of release 1.2 from a clean clone of becc75b; signoff run --release -j 6; SIGNOFF PASS 30 passed incl. record; 104 min 47 s
