@@ -171,7 +171,17 @@ not run on the top for release 1.2 itself; this run applies them to a
 rebuild of the same commit's design files.
 
 
-5 Open
+5 The top's own checks
+======================
+
+``make checks-top`` then ran in the same build with the scripts of commit
+9fcc8bf (19:01 to 19:24 UTC, 1,395 s): it fails on flat-top alone, for
+scan_clk's skew as above. Scan shift through the eight chains (6,514
+cycles), the four-state reset check, the targets at SS and FF, the macro
+and feed-point checks and every refusal pass. In ``make signoff`` the step
+now takes about 23 minutes, against 151 s in release 1.2.
+
+6 Open
 ======
 
 * flat-top stays in signoff/pending, now for scan_clk's skew alone.
