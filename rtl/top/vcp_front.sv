@@ -17,6 +17,7 @@ module vcp_front (
     input  logic [7:0]            ctl_lane_mask,
     input  logic [15:0]           ctl_idle_limit,
     input  logic [1:0]            ctl_beats_m1,
+    input  logic                  port_moved,
 
     output logic                  front_halted,
     output logic                  front_window_open,
@@ -55,7 +56,7 @@ module vcp_front (
     logic [2:0]         inflight;
     logic               merge_valid;
     logic [132:0]       merge_triangle;
-    logic               merge_busy;
+    logic               merge_held;
     logic               merge_empty;
     logic               accepted;
     logic               taken_triangle;
@@ -109,7 +110,7 @@ module vcp_front (
         .room_ahead      (queue_room_ahead & alloc_room_ahead & prim_room_ahead),
         .merge_valid     (merge_valid),
         .merge_triangle  (merge_triangle),
-        .merge_busy      (merge_busy),
+        .merge_held      (merge_held),
         .merge_empty     (merge_empty),
         .accepted        (accepted),
         .taken_triangle  (taken_triangle),
@@ -127,7 +128,8 @@ module vcp_front (
         .merge_valid       (merge_valid),
         .merge_triangle    (merge_triangle),
         .accepted          (accepted),
-        .merge_busy        (merge_busy),
+        .merge_held        (merge_held),
+        .port_moved        (port_moved),
         .idle_limit        (ctl_idle_limit),
         .stream_open       (front_window_open),
         .stream_window     (front_window),

@@ -23,7 +23,7 @@ module vcp_merge (
 
     output logic                  merge_valid,
     output logic [132:0]          merge_triangle,
-    output logic                  merge_busy,
+    output logic                  merge_held,
     output logic                  merge_empty,
     output logic                  accepted,
     output logic                  taken_triangle,
@@ -162,7 +162,10 @@ module vcp_merge (
 
     assign single_lane = (next_lane == current);
     assign mask_next = restart_q ? lane_mask_q : mask;
-    assign halted_next = (|lane_reset) | (halted & ~restart_q);
+    // A lane whose crossings stay in reset, such as one whose shader clock
+    // is stopped, must not hold HALTED against RESTART, so only the rise
+    // of its tri_reset sets it.
+    assign halted_next = (|(lane_reset & ~reset_seen)) | (halted & ~restart_q);
 
     always_comb begin
         if (restart_q) begin
@@ -250,7 +253,7 @@ module vcp_merge (
     // and the check stage, and the one taken now
     assign inflight = 3'(merge_valid) + 3'(lookup_valid) + 3'(check_valid) + 3'd1;
 
-    assign merge_busy = hold_valid[current] | merge_valid;
+    assign merge_held = hold_valid[current] & ~room & ~flush;
     assign merge_empty = (hold_valid == 8'h00) & ~merge_valid;
 
     // ------------------------------------------------------------------------

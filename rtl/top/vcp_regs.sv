@@ -221,6 +221,30 @@ module vcp_regs (
         end
     end
 
+    // Copies kept by the clk_core datapath
+    // ------------------------------------------------------------------------
+    // After rst_cfg_n the datapath keeps its copies of these registers until
+    // software writes them again, so a configuration reset alone does not
+    // send the reset values to the lanes or to the open window.
+    logic kept_lane_mask;
+    logic kept_cull;
+    logic kept_attr;
+    logic kept_idle_limit;
+
+    always_ff @(posedge clk_cfg) begin
+        if (!cfg_rst_n) begin
+            kept_lane_mask <= 1'b1;
+            kept_cull <= 1'b1;
+            kept_attr <= 1'b1;
+            kept_idle_limit <= 1'b1;
+        end else if (write_commit) begin
+            if (write_word == ADDR_LANE_MASK) kept_lane_mask <= 1'b0;
+            if ((write_word == ADDR_CULL_CONFIG) || (write_word == ADDR_SAMPLE_PATTERN)) kept_cull <= 1'b0;
+            if (write_word == ADDR_ATTR_CONFIG) kept_attr <= 1'b0;
+            if (write_word == ADDR_IDLE_LIMIT) kept_idle_limit <= 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Read channels
     // ------------------------------------------------------------------------
@@ -305,9 +329,9 @@ module vcp_regs (
             ctl_restart <= 1'b0;
         end else begin
             ctl_enable <= control_enable;
-            ctl_lane_mask <= lane_mask;
-            ctl_idle_limit <= idle_limit;
-            ctl_beats_m1 <= beats_m1;
+            if (!kept_lane_mask) ctl_lane_mask <= lane_mask;
+            if (!kept_idle_limit) ctl_idle_limit <= idle_limit;
+            if (!kept_attr) ctl_beats_m1 <= beats_m1;
             restart_seen <= restart_pulse;
             ctl_restart <= restart_pulse & ~restart_seen;
         end
@@ -335,8 +359,8 @@ module vcp_regs (
             lane_cfg_data <= {SAMPLE_PATTERN_RESET, CULL_CONFIG_RESET};
             lane_dirty <= 8'd0;
         end else begin
-            lane_cfg_data <= {sample_pattern, cull_config};
-            if (lane_cfg_data != {sample_pattern, cull_config}) begin
+            if (!kept_cull) lane_cfg_data <= {sample_pattern, cull_config};
+            if (!kept_cull && (lane_cfg_data != {sample_pattern, cull_config})) begin
                 lane_dirty <= 8'hFF;
             end else begin
                 lane_dirty <= lane_dirty & ~lane_cfg_load;

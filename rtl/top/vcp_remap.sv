@@ -9,7 +9,8 @@ module vcp_remap (
     input  logic                  merge_valid,
     input  logic [132:0]          merge_triangle,
     input  logic                  accepted,
-    input  logic                  merge_busy,
+    input  logic                  merge_held,
+    input  logic                  port_moved,
     input  logic [15:0]           idle_limit,
     input  logic                  stream_open,
     input  logic [3:0]            stream_window,
@@ -104,6 +105,10 @@ module vcp_remap (
     logic [15:0]        idle_count;
     logic [15:0]        idle_limit_q;
     logic               window_live;
+    logic [9:0]         stall_count;
+    logic               held_seen;
+    logic               idle_close;
+    logic               stall_close;
 
     // Check and issue
     logic [2:0][8:0]    seen_index;
@@ -482,12 +487,15 @@ module vcp_remap (
 
     assign window_change = check_triangle_valid & new_window;
 
-    // Idle flush, once the pipeline ahead of the window holds nothing
+    // Idle flush and stall close, once the pipeline ahead of the window
+    // holds nothing
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             idle_limit_q <= 16'h0100;
+            held_seen <= 1'b0;
         end else begin
             idle_limit_q <= idle_limit;
+            held_seen <= merge_held;
         end
     end
 
@@ -499,8 +507,18 @@ module vcp_remap (
     // of a record that arrives in the next.
     assign window_live = window_open & stream_open & (stream_window == window_number);
 
-    assign flush = ~check_triangle_valid & ~lookup_triangle_valid & ~merge_busy
-                 & window_live & (idle_limit_q != 16'd0) & (idle_count >= idle_limit_q - 16'd1);
+    assign idle_close = (idle_limit_q != 16'd0) & (idle_count >= idle_limit_q - 16'd1);
+
+    // Stall close: a window whose primitive blocks all wait for its open
+    // vertex block, with the buffers, the descriptor queue and the ring full
+    // of them, would never close otherwise. Nothing then moves on the ports
+    // while the merge holds a record, so 1024 such cycles close it.
+    assign stall_close = held_seen & ~port_moved & (stall_count == 10'h3FF);
+
+    // A record taken in this cycle or still ahead of the lookup belongs to
+    // the window being closed, so either holds the close back a cycle.
+    assign flush = ~accepted & ~merge_valid & ~lookup_triangle_valid & ~check_triangle_valid
+                 & window_live & (idle_close | stall_close);
 
     // ------------------------------------------------------------------------
     // Window state
@@ -512,6 +530,7 @@ module vcp_remap (
             window_number <= 4'hF;
             window_settled <= 4'hF;
             idle_count <= 16'd0;
+            stall_count <= 10'd0;
         end else begin
             if (check_triangle_valid) begin
                 window_open <= ~close_last;
@@ -534,6 +553,11 @@ module vcp_remap (
                 idle_count <= 16'd0;
             end else if (idle_count != 16'hFFFF) begin
                 idle_count <= idle_count + 16'd1;
+            end
+            if (!held_seen || port_moved || !window_live || flush) begin
+                stall_count <= 10'd0;
+            end else if (stall_count != 10'h3FF) begin
+                stall_count <= stall_count + 10'd1;
             end
         end
     end

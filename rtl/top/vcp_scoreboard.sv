@@ -36,7 +36,8 @@ module vcp_scoreboard (
 );
 
     localparam int BURST_DEPTH      = 32;
-    localparam int DESCRIPTOR_DEPTH = 4;
+    localparam int VERTEX_DEPTH     = 4;
+    localparam int PRIMITIVE_DEPTH  = 16;
 
     // ------------------------------------------------------------------------
     // Outstanding bursts
@@ -79,24 +80,26 @@ module vcp_scoreboard (
     // ------------------------------------------------------------------------
     // Descriptor queues
     // ------------------------------------------------------------------------
-    logic [40:0] vertex_entry [DESCRIPTOR_DEPTH];
+    // Primitive blocks that start early wait here for their vertex block,
+    // so that queue is the deeper one.
+    logic [40:0] vertex_entry [VERTEX_DEPTH];
     logic [1:0]  vertex_read;
     logic [1:0]  vertex_write;
     logic [2:0]  vertex_entries;
     logic [2:0]  vertex_landed;
-    logic [57:0] primitive_entry [DESCRIPTOR_DEPTH];
-    logic [1:0]  primitive_read;
-    logic [1:0]  primitive_write;
-    logic [2:0]  primitive_entries;
-    logic [2:0]  primitive_landed;
+    logic [57:0] primitive_entry [PRIMITIVE_DEPTH];
+    logic [3:0]  primitive_read;
+    logic [3:0]  primitive_write;
+    logic [4:0]  primitive_entries;
+    logic [4:0]  primitive_landed;
 
     logic        vertex_written;
     logic        primitive_written;
     logic        vertex_release;
     logic        primitive_release;
 
-    assign vertex_room = vertex_entries != 3'(DESCRIPTOR_DEPTH);
-    assign primitive_room = primitive_entries != 3'(DESCRIPTOR_DEPTH);
+    assign vertex_room = vertex_entries != 3'(VERTEX_DEPTH);
+    assign primitive_room = primitive_entries != 5'(PRIMITIVE_DEPTH);
     assign vertex_written = response & response_block_end & response_vertex;
     assign primitive_written = response & response_block_end & ~response_vertex;
 
@@ -106,19 +109,19 @@ module vcp_scoreboard (
             vertex_write <= 2'd0;
             vertex_entries <= 3'd0;
             vertex_landed <= 3'd0;
-            primitive_read <= 2'd0;
-            primitive_write <= 2'd0;
-            primitive_entries <= 3'd0;
-            primitive_landed <= 3'd0;
+            primitive_read <= 4'd0;
+            primitive_write <= 4'd0;
+            primitive_entries <= 5'd0;
+            primitive_landed <= 5'd0;
         end else begin
             vertex_read <= vertex_read + {1'b0, vertex_release};
             vertex_write <= vertex_write + {1'b0, vertex_start};
             vertex_entries <= vertex_entries + {2'd0, vertex_start} - {2'd0, vertex_release};
             vertex_landed <= vertex_landed + {2'd0, vertex_written} - {2'd0, vertex_release};
-            primitive_read <= primitive_read + {1'b0, primitive_release};
-            primitive_write <= primitive_write + {1'b0, primitive_start};
-            primitive_entries <= primitive_entries + {2'd0, primitive_start} - {2'd0, primitive_release};
-            primitive_landed <= primitive_landed + {2'd0, primitive_written} - {2'd0, primitive_release};
+            primitive_read <= primitive_read + {3'd0, primitive_release};
+            primitive_write <= primitive_write + {3'd0, primitive_start};
+            primitive_entries <= primitive_entries + {4'd0, primitive_start} - {4'd0, primitive_release};
+            primitive_landed <= primitive_landed + {4'd0, primitive_written} - {4'd0, primitive_release};
         end
     end
 
@@ -152,7 +155,7 @@ module vcp_scoreboard (
 
     assign output_free = ~tdesc_valid | tdesc_ready;
     assign vertex_release = output_free & (vertex_landed != 3'd0);
-    assign primitive_release = output_free & ~vertex_release & (primitive_landed != 3'd0) & needed_released;
+    assign primitive_release = output_free & ~vertex_release & (primitive_landed != 5'd0) & needed_released;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -177,7 +180,7 @@ module vcp_scoreboard (
         end
     end
 
-    assign scoreboard_idle = (burst_count == 6'd0) & (vertex_entries == 3'd0) & (primitive_entries == 3'd0) & ~tdesc_valid;
+    assign scoreboard_idle = (burst_count == 6'd0) & (vertex_entries == 3'd0) & (primitive_entries == 5'd0) & ~tdesc_valid;
 
     // ------------------------------------------------------------------------
     // Checks

@@ -549,6 +549,8 @@ module vcp_top (
         .cnt_value  (lane_cnt_value[32*7 +: 32])
     );
 
+    logic               port_moved;
+
     // ------------------------------------------------------------------------
     // Merge, remap and primitive blocks
     // ------------------------------------------------------------------------
@@ -565,6 +567,7 @@ module vcp_top (
         .ctl_lane_mask     (ctl_lane_mask),
         .ctl_idle_limit    (ctl_idle_limit),
         .ctl_beats_m1      (ctl_beats_m1),
+        .port_moved        (port_moved),
         .front_halted      (front_halted),
         .front_window_open (front_window_open),
         .front_window      (front_window),
@@ -682,6 +685,7 @@ module vcp_top (
         .pbeat_valid       (pbeat_valid),
         .pbeat_credit      (pbeat_credit),
         .pbeat_data        (pbeat_data),
-        .pbeat_last        (pbeat_last)
+        .pbeat_last        (pbeat_last),
+        .port_moved        (port_moved)
     );
 endmodule

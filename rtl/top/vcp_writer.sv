@@ -96,7 +96,9 @@ module vcp_writer (
     input  logic         pbeat_valid,
     output logic         pbeat_credit,
     input  logic [255:0] pbeat_data,
-    input  logic         pbeat_last
+    input  logic         pbeat_last,
+
+    output logic         port_moved
 );
 
     // ------------------------------------------------------------------------
@@ -414,5 +416,18 @@ module vcp_writer (
         .ring_size         (ring_size),
         .ring_tail_copy    (ring_tail_copy)
     );
+
+    // ------------------------------------------------------------------------
+    // Port activity, for the front's stall close
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            port_moved <= 1'b0;
+        end else begin
+            port_moved <= (vfetch_valid & vfetch_ready) | (attr_valid & attr_ready)
+                        | (pb_awvalid & pb_awready) | (pb_wvalid & pb_wready)
+                        | (pb_bvalid & pb_bready) | (tdesc_valid & tdesc_ready);
+        end
+    end
 
 endmodule
