@@ -103,8 +103,10 @@ lane and discards it. A lane's input side drops link beats after its own
 reset until a batch-start beat arrives (section 4.1). Software restarts the
 batch sequence as follows:
 
-1. stop the shader cores' batch streams and wait until they are idle,
-2. write CONTROL with RESTART set (and ENABLE set),
+1. stop the shader cores' batch streams at the end of a batch and wait until
+   they are idle,
+2. after rst_core_n, write RING_TAIL with 0 first, then write CONTROL with
+   RESTART set (and ENABLE set),
 3. restart the shader cores, giving batch 0 to the first lane that
    LANE_MASK enables, batch 1 to the next enabled lane, and so on.
 
@@ -231,9 +233,10 @@ cnt_sel    Counter              Counts
 
 The clk_core copies are refreshed by a request and acknowledge handshake
 that runs continuously. Each handshake copies all six counters as they stood
-at one clk_sc edge. A count is seen on cnt_value at most 12 clk_core cycles
-plus 6 clk_sc cycles after it changes. rst_sc_n clears the counters and
-rst_core_n the copies.
+at one clk_sc edge. The delay from a triangle's last beat to its count is
+free. A count is seen on cnt_value at most 12 clk_core cycles plus 6 clk_sc
+cycles after it changes. rst_sc_n clears the counters and rst_core_n the
+copies.
 
 4 Lane function
 ===============
@@ -257,6 +260,7 @@ a triangle, in link order, and tracks whether a batch is open.
   under the rule before and the batch stays open.
 * After rst_sc_n, or while the lane waits for its crossings to leave reset,
   beats are dropped without being counted until a batch-start beat arrives.
+  A batch that was open is then forgotten, with no record and no link error.
 
 4.2 Cull
 --------
@@ -474,15 +478,16 @@ of the following steps.
    it takes index n, T[e] becomes (ID[15:9], n), V[e] is set and n grows by 1.
 4. If n is 512 after the triangle, the window closes.
 
-A window also closes when no record has been accepted for IDLE_LIMIT
-clk_core cycles while it is open (an idle flush). The flush takes effect
-after every record that the merge accepted before it, in merge order. Closing a window clears V,
-sets n to 0, writes out the open primitive block and the open vertex block,
-and moves to the other vertex-ID bank. A new window opens only while
-CONTROL.ENABLE is set and after the fetch has read every ID of the bank that
-it will use. Windows are numbered from 0 after rst_core_n, modulo 16. The
-beats per vertex B (ATTR_CONFIG) and the ring's base and size are taken at
-the opening of each window.
+A window also closes when the merge has taken no record from its current
+lane for IDLE_LIMIT clk_core cycles while it is open (an idle flush). The
+flush takes effect after every record that the merge accepted before it, in
+merge order. Closing a window clears V, sets n to 0, writes out the open
+primitive block and the open vertex block, and moves to the other vertex-ID
+bank. A new window opens only while CONTROL.ENABLE is set and after the
+fetch has read every ID of the bank that it will use. The delay from ENABLE
+to the opening is free. Windows are numbered from 0 after rst_core_n,
+modulo 16. The beats per vertex B (ATTR_CONFIG) and the ring's base and
+size are taken at the opening of each window.
 
 A vertex that another one has evicted gets a new index when it comes again,
 and its varyings are fetched twice. No legal triangle is dropped.
@@ -542,8 +547,10 @@ moves on, modulo RING_SIZE. A block may start only when
 ``(RING_HEAD + 1) mod RING_SIZE`` differs from the master's copy of
 RING_TAIL, so the ring holds RING_SIZE - 1 blocks. The copy follows RING_TAIL
 within 8 clk_core cycles while CONTROL.ENABLE is set and is frozen otherwise.
-With RING_SIZE below 2 no block starts. The base and size taken at a window's
-opening apply to every block that starts after it. A primitive block starts
+The delay from the copy allowing a block to its start is free. With
+RING_SIZE below 2 no block starts. The base and size taken at a window's
+opening apply to every block that starts after it. A new RING_SIZE must be
+above RING_HEAD. A primitive block starts
 after the vertex block that it needs has taken its slot, or earlier while the
 primitive buffer holds more than 128 records and the ring keeps a free slot
 for every vertex block up to the one that it needs. The order of slots is
@@ -564,7 +571,8 @@ its window, and every vertex block before it. A vertex block's descriptor is
 released once every write response of that block has returned, in running
 number order. A primitive block's descriptor is released once every write
 response of that block has returned and the descriptor of the vertex block
-that it needs has been released, in primitive block order. When both kinds
+that it needs has been released, in primitive block order. A block is ready
+from the clk_core cycle after its last write response. When both kinds
 are ready in one cycle the vertex block goes first. A response other than
 OKAY counts in ERROR_COUNT.AXI and releases the same way.
 
@@ -618,8 +626,9 @@ table word, and one in three cycles for the unrelated list.
 The registers are on AXI4-Lite at clk_cfg. Byte strobes are honoured. Bits
 outside the listed fields read 0. RING_HEAD, STATUS and ERROR_COUNT are
 clk_core state, so rst_cfg_n leaves them as they are. ERROR_COUNT.LANE_RESETS
-grows by one for each reset of a lane's crossings. An
-access to an address not listed returns SLVERR, reads 0 and writes nothing. A
+grows by one for each reset of a lane's crossings. The crossing resets that
+rst_core_n causes are not counted. Address bits 1:0 are ignored. An access
+to an address not listed returns SLVERR, reads 0 and writes nothing. A
 write to a read-only register returns OKAY and changes nothing. The slave
 takes at most one write in two clk_cfg cycles.
 When a read and a write are taken in the same clk_cfg cycle, the read returns
@@ -629,8 +638,12 @@ the old value.
 Offset      Register           Type  Reset         Fields
 ==========  =================  ====  ============  =============================================
 0x000       CONTROL            RW    0x0           [0] ENABLE, [1] RESTART (reads 0, acts once)
-0x004       STATUS             RO                  [0] HALTED, [1] WINDOW_OPEN, [2] RING_FULL,
-                                                   [3] IDLE, [11:4] LANE_RESET, [15:12] WINDOW
+0x004       STATUS             RO                  [0] HALTED, [1] WINDOW_OPEN, [2] RING_FULL
+                                                   (a block waits for a free slot, section
+                                                   6.6), [3] IDLE, [11:4] LANE_RESET,
+                                                   [15:12] WINDOW (the open window, or the
+                                                   last one while none is open, 0 after
+                                                   rst_core_n)
 0x008       LANE_MASK          RW    0xFF          [7:0] lanes that receive batches
 0x00C       CULL_CONFIG        RW    0x059         [1:0] CULL_MODE, [2] FRONT_CW, [3] CLIP_EN,
                                                    [4] COVER_EN, [6:5] TILE_SIZE (8 << code pixels),
@@ -652,7 +665,10 @@ STATUS.IDLE is set when no record is in the top, every allocated index has
 its beats written and every written block's descriptor has been released.
 A change to CULL_CONFIG or SAMPLE_PATTERN is sent to every lane within 16
 clk_core cycles once its cfg_ready allows, and the lanes apply it as section
-4.3 states. LANE_COUNT reads return the lane's clk_core copy (section 3.4).
+4.3 states. Each write sends both registers as they then stand, so a batch
+that starts between two writes uses the first with the other register as it
+stood. After rst_core_n the top sends both registers to every lane again.
+LANE_COUNT reads return the lane's clk_core copy (section 3.4).
 
 8 Requests that meet
 ====================

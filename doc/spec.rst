@@ -528,9 +528,9 @@ unrelated list                    1 / 3 triangle a cycle, set by the one write p
 
 The two input rates are measured separately by the top testbench's
 sustained workload, each while the other leaves the write channel room.
-The lanes deliver at most 1.25 triangles a clk_core cycle in total (8 lanes
-at one triangle per 3 x 0.8 ns), so the merge rate of one triangle a cycle
-is reached only while the current lane has records queued.
+A lane delivers at most 0.39 triangles a clk_core cycle (one per 3 x 0.8
+ns), so the merge, which takes one lane at a time, reaches one triangle a
+cycle only while the current lane has records queued.
 
 9 Floorplan
 ===========
