@@ -85,9 +85,12 @@ rst_core_n        top datapath, every lane's output     every lane holds vtx_rea
                   side and both sides of every lane's   crossings are out of reset, so the shader links stall and
                   crossings                             lose nothing; the merge starts halted
 rst_cfg_n         AXI4-Lite registers                   registers return to their reset values; the clk_core
-                                                        datapath keeps its shadow copies, freezes its copy of
-                                                        RING_TAIL, finishes the open window and opens no new one
-                                                        until CONTROL.ENABLE is set again
+                                                        datapath keeps its copies of LANE_MASK, CULL_CONFIG,
+                                                        SAMPLE_PATTERN, ATTR_CONFIG and IDLE_LIMIT until software
+                                                        writes that register again (CULL_CONFIG and
+                                                        SAMPLE_PATTERN together), freezes its copy of RING_TAIL,
+                                                        finishes the open window and opens no new one until
+                                                        CONTROL.ENABLE is set again
 ================  ====================================  ==========================================================
 
 rst_core_n is also the reset of the pb\_, vfetch\_, attr\_ and tdesc\_
@@ -97,7 +100,7 @@ of these interfaces must be reset with them, as AXI requires.
 2.2 Restart after a reset
 -------------------------
 
-After rst_core_n, or after any lane's tri_reset has been high, the merge is
+After rst_core_n, and whenever any lane's tri_reset rises, the merge is
 halted (STATUS.HALTED is 1). While halted it accepts every record of every
 lane and discards it. A lane's input side drops link beats after its own
 reset until a batch-start beat arrives (section 4.1). Software restarts the
@@ -110,8 +113,11 @@ batch sequence as follows:
 3. restart the shader cores, giving batch 0 to the first lane that
    LANE_MASK enables, batch 1 to the next enabled lane, and so on.
 
-RESTART clears HALTED and points the merge at the first enabled lane. The
-shader cores must not send a batch-start beat between step 1 and step 3.
+RESTART clears HALTED and points the merge at the first enabled lane. Only
+RESTART clears HALTED, and a lane whose tri_reset is still high at RESTART
+does not hold it, so a lane whose shader clock is stopped does not block a
+restart of the others. The shader cores must not send a batch-start beat
+between step 1 and step 3.
 
 3 Lane ports
 ============
@@ -479,9 +485,16 @@ of the following steps.
 4. If n is 512 after the triangle, the window closes.
 
 A window also closes when the merge has taken no record from its current
-lane for IDLE_LIMIT clk_core cycles while it is open (an idle flush). The
-flush takes effect after every record that the merge accepted before it, in
-merge order. Closing a window clears V, sets n to 0, writes out the open
+lane for IDLE_LIMIT clk_core cycles while it is open (an idle flush),
+whether or not a record of that lane waits for room. A window also closes
+when the merge has held a record of its current lane for 1024 clk_core
+cycles without room to take it while no transfer took place on vfetch\_,
+attr\_, pb\_ or tdesc\_ (a stall close), whatever IDLE_LIMIT is. The stall
+close ends the one state that no other rule leaves: the window's primitive
+blocks all wait for its open vertex block, and the primitive buffer, the
+descriptor queue and the ring keep no more of them. Either close takes
+effect after every record that the merge took from the current lane before
+it, in merge order. Closing a window clears V, sets n to 0, writes out the open
 primitive block and the open vertex block, and moves to the other vertex-ID
 bank. A new window opens only while CONTROL.ENABLE is set and after the
 fetch has read every ID of the bank that it will use. The delay from ENABLE
@@ -553,7 +566,8 @@ opening apply to every block that starts after it. A new RING_SIZE must be
 above RING_HEAD. A primitive block starts
 after the vertex block that it needs has taken its slot, or earlier while the
 primitive buffer holds more than 128 records and the ring keeps a free slot
-for every vertex block up to the one that it needs. The order of slots is
+for every vertex block up to the one that it needs. Up to 16 primitive
+blocks can have started and wait for their descriptors. The order of slots is
 otherwise free, and the descriptors keep the order of section 6.7.
 
 Slot s begins at ``{RING_BASE_HI, RING_BASE_LO} + 2048 * s``. Beat j of a
