@@ -57,6 +57,9 @@ module vcp_top_tb;
                     repeat (ctrl.sc_div[i]) @(posedge clk_core);
                     #0.2 clk_sc[i] = 1'b1;
                     #(core_ns / 2.0) clk_sc[i] = 1'b0;
+                end else if (ctrl.sc_join && i > 0) begin
+                    @(clk_sc[0]);
+                    clk_sc[i] = clk_sc[0];
                 end else begin
                     if (ctrl.sc_run[i]) clk_sc[i] = ~clk_sc[i];
                     #(ctrl.sc_ns[i] / 2.0);

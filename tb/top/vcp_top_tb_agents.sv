@@ -38,6 +38,9 @@ package vcp_top_tb_agents_pkg;
         int          sc_release;
         longint      last_stall = -1000;
         longint      end_cycles[$];
+        bit          watch;
+        int unsigned dry;
+        int unsigned held;
 
         function new(virtual vcp_link_if vif, int lane, top_model top);
             this.vif  = vif;
@@ -99,6 +102,7 @@ package vcp_top_tb_agents_pkg;
                 if (vif.ready !== 1'b1) last_stall = cycle;
 
                 // transfer
+                if (watch && driving && vif.ready !== 1'b1) held++;
                 if (driving) begin
                     if (vif.ready === 1'b1) begin
                         driving = 0;
@@ -129,6 +133,7 @@ package vcp_top_tb_agents_pkg;
                         driving = 1;
                     end
                 end
+                if (watch && !driving) dry++;
                 #DRIVE_NS;
                 vif.valid = driving;
                 vif.data  = driving ? 112'(cur) : 112'({$urandom, $urandom, $urandom, $urandom});
@@ -179,9 +184,10 @@ package vcp_top_tb_agents_pkg;
         bit          complained;
         int unsigned hold_by[$];
         int unsigned holds;
-        bit          measuring;
-        longint      offered;
-        longint      taken;
+        longint      win_from = -1;
+        longint      win_to = -1;
+        int unsigned win_taken;
+        int unsigned win_refused;
         int unsigned fetches;
         int unsigned returns;
 
@@ -337,11 +343,11 @@ package vcp_top_tb_agents_pkg;
                 ready_seen = vif.attr_ready;
                 took       = 0;
                 if (showing) begin
-                    if (measuring) offered++;
+                    if (cycle >= win_from && cycle < win_to && vif.attr_ready !== 1'b1) win_refused++;
                     if (vif.attr_ready === 1'b1) begin
                         showing = 0;
                         returns++;
-                        if (measuring) taken++;
+                        if (cycle >= win_from && cycle < win_to) win_taken++;
                         took       = 1;
                         took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
                         took_beat  = vb;
@@ -387,6 +393,7 @@ package vcp_top_tb_agents_pkg;
         burst_t       bursts[$];
         logic [255:0] data[64];
         int           wcount[64];
+        longint       wcycle[64];
         int           outstanding;
         bit           released;
         longint       start_cycle;
@@ -419,6 +426,7 @@ package vcp_top_tb_agents_pkg;
         burst_t       awq[$];
         logic [255:0] wbuf[$];
         bit           wlast_buf[$];
+        longint       wcyc_buf[$];
         burst_t       respq[$];
         longint       resp_due[$];
         logic [1:0]   resp_code[$];
@@ -449,8 +457,15 @@ package vcp_top_tb_agents_pkg;
         longint       err_cyc[$];
         int unsigned  blocks_started;
         int unsigned  beats_written;
-        int unsigned  prim_bursts;
         longint       last_aw_cycle;
+
+        // rate window
+        longint       win_from = -1;
+        longint       win_to = -1;
+        int unsigned  win_records;
+        int unsigned  win_vertex_beats;
+        int unsigned  win_prim_beats;
+        int unsigned  win_wvalid;
 
         // histories for the ring checks
         int           head_val[$];
@@ -559,6 +574,7 @@ package vcp_top_tb_agents_pkg;
             awq.delete();
             wbuf.delete();
             wlast_buf.delete();
+            wcyc_buf.delete();
             respq.delete();
             resp_due.delete();
             resp_code.delete();
@@ -578,15 +594,31 @@ package vcp_top_tb_agents_pkg;
             return awq.size() == 0 && wbuf.size() == 0 && respq.size() == 0 && !b_vld;
         endfunction
 
-        function void w_apply(logic [255:0] data, bit last);
+        function bit in_window(longint c);
+            return c >= win_from && c < win_to;
+        endfunction
+
+        // records of a primitive block counted where their beat was written
+        // inside the window
+        function void count_records(slot_t sl, int count);
+            for (int j = 0; j < (count + 3) / 4; j++)
+                if (sl.wcount[j] > 0 && in_window(sl.wcycle[j])) win_records += count - 4 * j < 4 ? count - 4 * j : 4;
+        endfunction
+
+        function void w_apply(logic [255:0] data, bit last, longint at);
             burst_t b;
             int     i;
             b = awq[0];
             i = b.first + b.got;
             b.sl.data[i] = data;
             b.sl.wcount[i]++;
+            b.sl.wcycle[i] = at;
             b.got++;
             beats_written++;
+            if (in_window(at)) begin
+                if (top.vbeat_of.exists(data)) win_vertex_beats++;
+                else win_prim_beats++;
+            end
             top.beat_written(data);
             if (b.got == b.len) begin
                 if (!last) fail($sformatf("pb_wlast low on the last beat of a %0d-beat burst", b.len));
@@ -630,7 +662,6 @@ package vcp_top_tb_agents_pkg;
             end else if (slots[s].released) begin
                 fail($sformatf("burst to slot %0d after its descriptor was released", s));
             end
-            if (len == 1 && first % 16 != 0) prim_bursts++;
             if (!(len == 1 || (first % 16 == 0 && len <= 16)))
                 fail($sformatf("burst of %0d beats at slot offset %0d", len, 32 * first));
             if (first + len > 64) fail($sformatf("burst at %h runs past its slot", addr));
@@ -641,7 +672,7 @@ package vcp_top_tb_agents_pkg;
             slots[s].bursts.push_back(b);
             slots[s].outstanding++;
             awq.push_back(b);
-            while (wbuf.size() > 0 && awq.size() > 0) w_apply(wbuf.pop_front(), wlast_buf.pop_front());
+            while (wbuf.size() > 0 && awq.size() > 0) w_apply(wbuf.pop_front(), wlast_buf.pop_front(), wcyc_buf.pop_front());
         endfunction
 
         task run();
@@ -696,11 +727,13 @@ package vcp_top_tb_agents_pkg;
 
                 // transfers
                 if (vif.pb_awvalid === 1'b1 && aw_rdy) aw_take(vif.pb_awaddr, vif.pb_awlen);
+                if (vif.pb_wvalid === 1'b1 && in_window(cycle)) win_wvalid++;
                 if (vif.pb_wvalid === 1'b1 && w_rdy) begin
-                    if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast);
+                    if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast, cycle);
                     else if (wbuf.size() < 256) begin
                         wbuf.push_back(vif.pb_wdata);
                         wlast_buf.push_back(vif.pb_wlast);
+                        wcyc_buf.push_back(cycle);
                     end else fail("more than 256 write beats ahead of their addresses");
                 end
                 if (b_vld && vif.pb_bready === 1'b1) begin
@@ -920,6 +953,8 @@ package vcp_top_tb_agents_pkg;
                 vdone.push_back(k);
                 if (vdone.size() > 64) void'(vdone.pop_front());
             end else begin
+                if (sl != null) mem.count_records(sl, k.count);
+
                 // order against the vertex block it needs
                 need = k.need_k < k.win.vblocks.size() ? k.win.vblocks[k.need_k] : null;
                 if (need == null || !need.released)

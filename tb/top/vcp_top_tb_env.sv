@@ -878,76 +878,149 @@ package vcp_top_tb_env_pkg;
         endtask
 
         // --------------------------------------------------------------------
-        // workload run, sustained rates at the real clocks
+        // workload run, sustained rates of the datasheet's streams
         // --------------------------------------------------------------------
-        task test_workload();
-            tri_t        list[$];
-            logic [31:0] pool[$];
-            real         per_tri, per_beat;
-            int          rounds;
-            int unsigned first_beat, prim_writes;
-            watchdog = 9000;
-            cull_mix = 0;
-            for (int l = 0; l < 8; l++) ctrl.sc_ns[l] = 0.8;
-            boot(1, 64);
+        typedef enum int {R_MESH, R_STRIP, R_LIST} stream_t;
 
-            // triangle rate, lanes filled while ENABLE is 0 and then released
-            lite.write(CONTROL, 32'h0);
-            for (int k = 0; k < 40; k++) pool.push_back(32'h0042_0000 + 37 * k);
-            rounds = 12;
-            clear_rate();
-            for (int r = 0; r < rounds; r++)
-                for (int l = 0; l < 8; l++) begin
-                    list.delete();
-                    reuse(list, pool, 8);
-                    send(list);
+        stream_t     stream_kind;
+        logic [31:0] stream_base;
+        int          stream_next;
+        longint      warmup = 1000;
+        longint      window = 4000;
+
+        // next triangle of the stream: a mesh 48 vertices wide, row by row,
+        // a strip, or a sequential list
+        function tri_t stream_tri();
+            logic [31:0] v;
+            int          quad;
+            tri_t        t;
+            case (stream_kind)
+                R_MESH: begin
+                    quad = stream_next / 2;
+                    v    = stream_base + 48 * (quad / 47) + quad % 47;
+                    if (stream_next % 2 == 0) t = make_tri(v, v + 1, v + 48, S_FRONT);
+                    else t = make_tri(v + 1, v + 49, v + 48, S_FRONT);
                 end
-            wait_cycles(150);
-            lite.write(CONTROL, 32'h1);
+                R_STRIP: t = make_tri(stream_base + stream_next, stream_base + stream_next + 1,
+                                      stream_base + stream_next + 2, S_FRONT);
+                default: t = make_tri(stream_base + 3 * stream_next, stream_base + 3 * stream_next + 1,
+                                      stream_base + 3 * stream_next + 2, S_FRONT);
+            endcase
+            stream_next++;
+            return t;
+        endfunction
+
+        // Batches of 16 go to the lanes in order, each one as soon as the
+        // next lane's link holds less than one, so that every link is
+        // valid in every cycle until the window ends.
+        task feed(longint stop);
+            tri_t batch[$];
+            while (cycle < stop) begin
+                while (link[sw_next].q.size() < 48) begin
+                    batch.delete();
+                    for (int k = 0; k < 16; k++) batch.push_back(stream_tri());
+                    send(batch);
+                end
+                @(posedge ctrl.clk);
+            end
+        endtask
+
+        // One stream at full speed: warm-up, then the window in which every
+        // cycle counts. Triangles are the records of primitive beats written
+        // in the window, beats those taken at attr_*.
+        task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, real limit, bit by_beats,
+                         output real rate);
+            longint      from, upto;
+            int unsigned dry, held;
+            real         wuse;
+            string       unit;
+            lite.write(ATTR_CONFIG, beats - 1);
+            stream_kind = kind;
+            stream_base = base;
+            stream_next = 0;
+            from        = cycle + warmup;
+            upto        = from + window;
+            mem.win_from     = from;
+            mem.win_to       = upto;
+            mem.win_records  = 0;
+            mem.win_vertex_beats = 0;
+            mem.win_prim_beats   = 0;
+            mem.win_wvalid   = 0;
+            partner.win_from    = from;
+            partner.win_to      = upto;
+            partner.win_taken   = 0;
+            partner.win_refused = 0;
             fork
+                feed(upto);
                 begin
-                    wait_cycles(300);
-                    sample_counter(2, 4);
-                    sample_counter(5, 0);
+                    wait_cycles(int'(warmup));
+                    for (int l = 0; l < 8; l++) begin
+                        link[l].dry   = 0;
+                        link[l].held  = 0;
+                        link[l].watch = 1;
+                    end
+                    wait_cycles(int'(window));
+                    for (int l = 0; l < 8; l++) link[l].watch = 0;
                 end
-            join_none
+                sampler(int'((warmup + window) / 8), 6);
+            join
             wait_links();
-            per_tri = lane_rate(3, rounds - 2, 8);
-
-            // Attribute rate, new vertices with four beats each. The blocks
-            // of the first part are written first, and the 96 triangles stay
-            // in one primitive block that leaves at the close, so the write
-            // channel carries vertex blocks alone while the rate is measured.
             flush_window();
             wait_drain();
-            lite.write(ATTR_CONFIG, 3);
+
+            dry  = 0;
+            held = 0;
+            for (int l = 0; l < 8; l++) begin
+                dry  += link[l].dry;
+                held += link[l].held;
+            end
+            if (dry > 0) fail($sformatf("%s: a link ran dry in %0d link cycles of the window", name, dry));
+            rate = by_beats ? real'(partner.win_taken) / real'(window) : real'(mem.win_records) / real'(window);
+            wuse = real'(mem.win_wvalid) / real'(window);
+            info($sformatf("%s: %0d triangles and %0d attribute beats in %0d cycles; pb_wvalid high in %0.1f%% of cycles, %0d primitive and %0d vertex beats; attribute beats refused %0d times; links held back in %0.1f%% of link cycles",
+                           name, mem.win_records, partner.win_taken, window, 100.0 * wuse, mem.win_prim_beats,
+                           mem.win_vertex_beats, partner.win_refused,
+                           100.0 * real'(held) / (8.0 * real'(window) * ctrl.core_ns / 0.8)));
+            unit = by_beats ? "attribute beats" : "triangles";
+            $display("RATE %s %0.4f %s a cycle, limit %0.4f: %s", name, rate, unit, limit, rate >= limit ? "met" : "missed");
+            if (rate < limit) fail($sformatf("%s: %0.4f %s a cycle, below the limit of %0.4f", name, rate, unit, limit));
+        endtask
+
+        task test_workload();
+            string  only;
+            real    rate;
+            longint length;
+            if (!$value$plusargs("stream=%s", only)) only = "all";
+            void'($value$plusargs("warmup=%d", warmup));
+            void'($value$plusargs("window=%d", window));
+            length   = only == "all" ? 5 : 1;
+            watchdog = 2000 + length * (warmup + window) + 20000;
+            cull_mix = 0;
+            for (int l = 0; l < 8; l++) ctrl.sc_ns[l] = 0.8;
+            ctrl.sc_join = 1;
+            boot(1, 4096);
+            mem.b_lat_min   = 1;
+            mem.b_lat_max   = 1;
             partner.lat_min  = 16;
-            partner.lat_max  = 24;
-            list.delete();
-            seq_list(list, 32'h0100_0000, 96);
-            first_beat = partner.returns;
-            fork
-                begin
-                    while (partner.returns < first_beat + 128) @(posedge ctrl.clk);
-                    partner.offered   = 0;
-                    partner.taken     = 0;
-                    prim_writes       = mem.prim_bursts;
-                    partner.measuring = 1;
-                    while (partner.returns < first_beat + 1024) @(posedge ctrl.clk);
-                    partner.measuring = 0;
-                    if (mem.prim_bursts != prim_writes)
-                        fail("primitive data was written while the attribute rate was measured");
-                end
-            join_none
-            send_list(list, 4, 4);
-            wait_links();
-            while (!partner.idle() || top.fq.size() > 0) @(posedge ctrl.clk);
-            per_beat = partner.taken > 0 ? real'(partner.offered) / real'(partner.taken) : 99.0;
-            info($sformatf("triangle rate over rounds 3 to %0d, attribute rate over %0d beats", rounds - 2, partner.taken));
-            $display("FIGURE core_cycles_per_triangle %0.3f", per_tri);
-            $display("FIGURE core_cycles_per_attribute_beat %0.3f", per_beat);
-            if (per_tri > 1.0) fail($sformatf("%0.3f clk_core cycles per triangle, above 1", per_tri));
-            if (per_beat > 1.0) fail($sformatf("%0.3f clk_core cycles per attribute beat, above 1", per_beat));
+            partner.lat_max  = 16;
+            partner.in_order = 1;
+
+            if (only == "all" || only == "mesh") begin
+                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, 1.0, 0, rate);
+                $display("FIGURE core_cycles_per_triangle %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
+            end
+            if (only == "all" || only == "strip_b1")
+                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, 4.0 / 5.0, 0, rate);
+            if (only == "all" || only == "strip_b2")
+                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, 4.0 / 9.0, 0, rate);
+            if (only == "all" || only == "list_b1")
+                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, 1.0 / 3.25, 0, rate);
+            if (only == "all" || only == "beats_b4") begin
+                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, 48.0 / 49.0, 1, rate);
+                $display("FIGURE core_cycles_per_attribute_beat %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
+            end
+            if (!(only inside {"all", "mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"}))
+                fail($sformatf("unknown stream %s", only));
             finish_run();
         endtask
 

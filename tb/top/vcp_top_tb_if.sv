@@ -70,6 +70,7 @@ interface vcp_ctrl_if (input logic clk);
     bit         sc_run[8] = '{default: 1'b1};
     real        sc_ns[8] = '{default: 0.8};
     int         sc_div[8] = '{default: 0};
+    bit         sc_join;
     bit         scan_run;
     real        core_ns = 0.9375;
     event       rst_change;
