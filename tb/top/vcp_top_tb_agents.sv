@@ -62,6 +62,22 @@ package vcp_top_tb_agents_pkg;
             pushed++;
         endfunction
 
+        // Takes back the batches that have not started, which the top has
+        // not seen. Returns how many beats it took back.
+        function int take_back();
+            int keep, dropped;
+            keep = q.size();
+            foreach (q[i])
+                if (q[i].first && q[i].last) begin
+                    keep = i;
+                    break;
+                end
+            dropped = q.size() - keep;
+            while (q.size() > keep) void'(q.pop_back());
+            pushed -= dropped;
+            return dropped;
+        endfunction
+
         task run();
             vif.valid = 1'b0;
             vif.data  = '0;
@@ -184,10 +200,9 @@ package vcp_top_tb_agents_pkg;
         bit          complained;
         int unsigned hold_by[$];
         int unsigned holds;
-        longint      win_from = -1;
-        longint      win_to = -1;
-        int unsigned win_taken;
-        int unsigned win_refused;
+        longint      log_from = -1;
+        longint      taken_at[$];
+        longint      refused_at[$];
         int unsigned fetches;
         int unsigned returns;
 
@@ -343,11 +358,13 @@ package vcp_top_tb_agents_pkg;
                 ready_seen = vif.attr_ready;
                 took       = 0;
                 if (showing) begin
-                    if (cycle >= win_from && cycle < win_to && vif.attr_ready !== 1'b1) win_refused++;
+                    if (log_from >= 0 && cycle >= log_from) begin
+                        if (vif.attr_ready === 1'b1) taken_at.push_back(cycle);
+                        else refused_at.push_back(cycle);
+                    end
                     if (vif.attr_ready === 1'b1) begin
                         showing = 0;
                         returns++;
-                        if (cycle >= win_from && cycle < win_to) win_taken++;
                         took       = 1;
                         took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
                         took_beat  = vb;
@@ -459,13 +476,16 @@ package vcp_top_tb_agents_pkg;
         int unsigned  beats_written;
         longint       last_aw_cycle;
 
-        // rate window
-        longint       win_from = -1;
-        longint       win_to = -1;
-        int unsigned  win_records;
-        int unsigned  win_vertex_beats;
-        int unsigned  win_prim_beats;
-        int unsigned  win_wvalid;
+        // write log of a rate measurement, kept from log_from on
+        longint       log_from = -1;
+        longint       records_at[$];
+        int           records[$];
+        longint       vertex_at[$];
+        longint       wvalid_at[$];
+        longint       window_first[int];
+        int           window_records[int];
+        int           window_prim_beats[int];
+        int           window_vertex_beats[int];
 
         // histories for the ring checks
         int           head_val[$];
@@ -594,15 +614,37 @@ package vcp_top_tb_agents_pkg;
             return awq.size() == 0 && wbuf.size() == 0 && respq.size() == 0 && !b_vld;
         endfunction
 
-        function bit in_window(longint c);
-            return c >= win_from && c < win_to;
+        function void clear_log(longint from);
+            log_from = from;
+            records_at.delete();
+            records.delete();
+            vertex_at.delete();
+            wvalid_at.delete();
+            window_first.delete();
+            window_records.delete();
+            window_prim_beats.delete();
+            window_vertex_beats.delete();
         endfunction
 
-        // records of a primitive block counted where their beat was written
-        // inside the window
-        function void count_records(slot_t sl, int count);
-            for (int j = 0; j < (count + 3) / 4; j++)
-                if (sl.wcount[j] > 0 && in_window(sl.wcycle[j])) win_records += count - 4 * j < 4 ? count - 4 * j : 4;
+        // The records of a primitive block by the cycle their beat was
+        // written. Each remap window keeps its first such cycle and the
+        // records, primitive beats and vertex beats that it holds.
+        function void log_block(slot_t sl, blk_t k);
+            int count, window_seq;
+            if (log_from < 0) return;
+            count      = k.count;
+            window_seq = k.win.seq;
+            window_records[window_seq]      = (window_records.exists(window_seq) ? window_records[window_seq] : 0) + count;
+            window_prim_beats[window_seq]   = (window_prim_beats.exists(window_seq) ? window_prim_beats[window_seq] : 0) + (count + 3) / 4;
+            window_vertex_beats[window_seq] = k.win.ids.size() * k.win.b;
+            for (int j = 0; j < (count + 3) / 4; j++) begin
+                if (!window_first.exists(window_seq) || sl.wcycle[j] < window_first[window_seq])
+                    window_first[window_seq] = sl.wcycle[j];
+                if (sl.wcycle[j] >= log_from) begin
+                    records_at.push_back(sl.wcycle[j]);
+                    records.push_back(count - 4 * j < 4 ? count - 4 * j : 4);
+                end
+            end
         endfunction
 
         function void w_apply(logic [255:0] data, bit last, longint at);
@@ -615,10 +657,7 @@ package vcp_top_tb_agents_pkg;
             b.sl.wcycle[i] = at;
             b.got++;
             beats_written++;
-            if (in_window(at)) begin
-                if (top.vbeat_of.exists(data)) win_vertex_beats++;
-                else win_prim_beats++;
-            end
+            if (log_from >= 0 && at >= log_from && top.vbeat_of.exists(data)) vertex_at.push_back(at);
             top.beat_written(data);
             if (b.got == b.len) begin
                 if (!last) fail($sformatf("pb_wlast low on the last beat of a %0d-beat burst", b.len));
@@ -727,7 +766,7 @@ package vcp_top_tb_agents_pkg;
 
                 // transfers
                 if (vif.pb_awvalid === 1'b1 && aw_rdy) aw_take(vif.pb_awaddr, vif.pb_awlen);
-                if (vif.pb_wvalid === 1'b1 && in_window(cycle)) win_wvalid++;
+                if (vif.pb_wvalid === 1'b1 && log_from >= 0 && cycle >= log_from) wvalid_at.push_back(cycle);
                 if (vif.pb_wvalid === 1'b1 && w_rdy) begin
                     if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast, cycle);
                     else if (wbuf.size() < 256) begin
@@ -953,7 +992,7 @@ package vcp_top_tb_agents_pkg;
                 vdone.push_back(k);
                 if (vdone.size() > 64) void'(vdone.pop_front());
             end else begin
-                if (sl != null) mem.count_records(sl, k.count);
+                if (sl != null) mem.log_block(sl, k);
 
                 // order against the vertex block it needs
                 need = k.need_k < k.win.vblocks.size() ? k.win.vblocks[k.need_k] : null;
