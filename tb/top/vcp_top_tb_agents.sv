@@ -38,6 +38,9 @@ package vcp_top_tb_agents_pkg;
         int          sc_release;
         longint      last_stall = -1000;
         longint      end_cycles[$];
+        bit          watch;
+        int unsigned dry;
+        int unsigned held;
 
         function new(virtual vcp_link_if vif, int lane, top_model top);
             this.vif  = vif;
@@ -57,6 +60,22 @@ package vcp_top_tb_agents_pkg;
             if (flush) flush_at[pushed] = 1;
             q.push_back(b);
             pushed++;
+        endfunction
+
+        // Takes back the batches that have not started, which the top has
+        // not seen. Returns how many beats it took back.
+        function int take_back();
+            int keep, dropped;
+            keep = q.size();
+            foreach (q[i])
+                if (q[i].first && q[i].last) begin
+                    keep = i;
+                    break;
+                end
+            dropped = q.size() - keep;
+            while (q.size() > keep) void'(q.pop_back());
+            pushed -= dropped;
+            return dropped;
         endfunction
 
         task run();
@@ -99,6 +118,7 @@ package vcp_top_tb_agents_pkg;
                 if (vif.ready !== 1'b1) last_stall = cycle;
 
                 // transfer
+                if (watch && driving && vif.ready !== 1'b1) held++;
                 if (driving) begin
                     if (vif.ready === 1'b1) begin
                         driving = 0;
@@ -129,6 +149,7 @@ package vcp_top_tb_agents_pkg;
                         driving = 1;
                     end
                 end
+                if (watch && !driving) dry++;
                 #DRIVE_NS;
                 vif.valid = driving;
                 vif.data  = driving ? 112'(cur) : 112'({$urandom, $urandom, $urandom, $urandom});
@@ -179,9 +200,9 @@ package vcp_top_tb_agents_pkg;
         bit          complained;
         int unsigned hold_by[$];
         int unsigned holds;
-        bit          measuring;
-        longint      offered;
-        longint      taken;
+        longint      log_from = -1;
+        longint      taken_at[$];
+        longint      refused_at[$];
         int unsigned fetches;
         int unsigned returns;
 
@@ -337,11 +358,13 @@ package vcp_top_tb_agents_pkg;
                 ready_seen = vif.attr_ready;
                 took       = 0;
                 if (showing) begin
-                    if (measuring) offered++;
+                    if (log_from >= 0 && cycle >= log_from) begin
+                        if (vif.attr_ready === 1'b1) taken_at.push_back(cycle);
+                        else refused_at.push_back(cycle);
+                    end
                     if (vif.attr_ready === 1'b1) begin
                         showing = 0;
                         returns++;
-                        if (measuring) taken++;
                         took       = 1;
                         took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
                         took_beat  = vb;
@@ -387,6 +410,7 @@ package vcp_top_tb_agents_pkg;
         burst_t       bursts[$];
         logic [255:0] data[64];
         int           wcount[64];
+        longint       wcycle[64];
         int           outstanding;
         bit           released;
         longint       start_cycle;
@@ -419,6 +443,7 @@ package vcp_top_tb_agents_pkg;
         burst_t       awq[$];
         logic [255:0] wbuf[$];
         bit           wlast_buf[$];
+        longint       wcyc_buf[$];
         burst_t       respq[$];
         longint       resp_due[$];
         logic [1:0]   resp_code[$];
@@ -449,8 +474,18 @@ package vcp_top_tb_agents_pkg;
         longint       err_cyc[$];
         int unsigned  blocks_started;
         int unsigned  beats_written;
-        int unsigned  prim_bursts;
         longint       last_aw_cycle;
+
+        // write log of a rate measurement, kept from log_from on
+        longint       log_from = -1;
+        longint       records_at[$];
+        int           records[$];
+        longint       vertex_at[$];
+        longint       wvalid_at[$];
+        longint       window_first[int];
+        int           window_records[int];
+        int           window_prim_beats[int];
+        int           window_vertex_beats[int];
 
         // histories for the ring checks
         int           head_val[$];
@@ -559,6 +594,7 @@ package vcp_top_tb_agents_pkg;
             awq.delete();
             wbuf.delete();
             wlast_buf.delete();
+            wcyc_buf.delete();
             respq.delete();
             resp_due.delete();
             resp_code.delete();
@@ -578,15 +614,50 @@ package vcp_top_tb_agents_pkg;
             return awq.size() == 0 && wbuf.size() == 0 && respq.size() == 0 && !b_vld;
         endfunction
 
-        function void w_apply(logic [255:0] data, bit last);
+        function void clear_log(longint from);
+            log_from = from;
+            records_at.delete();
+            records.delete();
+            vertex_at.delete();
+            wvalid_at.delete();
+            window_first.delete();
+            window_records.delete();
+            window_prim_beats.delete();
+            window_vertex_beats.delete();
+        endfunction
+
+        // The records of a primitive block by the cycle their beat was
+        // written. Each remap window keeps its first such cycle and the
+        // records, primitive beats and vertex beats that it holds.
+        function void log_block(slot_t sl, blk_t k);
+            int count, window_seq;
+            if (log_from < 0) return;
+            count      = k.count;
+            window_seq = k.win.seq;
+            window_records[window_seq]      = (window_records.exists(window_seq) ? window_records[window_seq] : 0) + count;
+            window_prim_beats[window_seq]   = (window_prim_beats.exists(window_seq) ? window_prim_beats[window_seq] : 0) + (count + 3) / 4;
+            window_vertex_beats[window_seq] = k.win.ids.size() * k.win.b;
+            for (int j = 0; j < (count + 3) / 4; j++) begin
+                if (!window_first.exists(window_seq) || sl.wcycle[j] < window_first[window_seq])
+                    window_first[window_seq] = sl.wcycle[j];
+                if (sl.wcycle[j] >= log_from) begin
+                    records_at.push_back(sl.wcycle[j]);
+                    records.push_back(count - 4 * j < 4 ? count - 4 * j : 4);
+                end
+            end
+        endfunction
+
+        function void w_apply(logic [255:0] data, bit last, longint at);
             burst_t b;
             int     i;
             b = awq[0];
             i = b.first + b.got;
             b.sl.data[i] = data;
             b.sl.wcount[i]++;
+            b.sl.wcycle[i] = at;
             b.got++;
             beats_written++;
+            if (log_from >= 0 && at >= log_from && top.vbeat_of.exists(data)) vertex_at.push_back(at);
             top.beat_written(data);
             if (b.got == b.len) begin
                 if (!last) fail($sformatf("pb_wlast low on the last beat of a %0d-beat burst", b.len));
@@ -630,7 +701,6 @@ package vcp_top_tb_agents_pkg;
             end else if (slots[s].released) begin
                 fail($sformatf("burst to slot %0d after its descriptor was released", s));
             end
-            if (len == 1 && first % 16 != 0) prim_bursts++;
             if (!(len == 1 || (first % 16 == 0 && len <= 16)))
                 fail($sformatf("burst of %0d beats at slot offset %0d", len, 32 * first));
             if (first + len > 64) fail($sformatf("burst at %h runs past its slot", addr));
@@ -641,7 +711,7 @@ package vcp_top_tb_agents_pkg;
             slots[s].bursts.push_back(b);
             slots[s].outstanding++;
             awq.push_back(b);
-            while (wbuf.size() > 0 && awq.size() > 0) w_apply(wbuf.pop_front(), wlast_buf.pop_front());
+            while (wbuf.size() > 0 && awq.size() > 0) w_apply(wbuf.pop_front(), wlast_buf.pop_front(), wcyc_buf.pop_front());
         endfunction
 
         task run();
@@ -696,11 +766,13 @@ package vcp_top_tb_agents_pkg;
 
                 // transfers
                 if (vif.pb_awvalid === 1'b1 && aw_rdy) aw_take(vif.pb_awaddr, vif.pb_awlen);
+                if (vif.pb_wvalid === 1'b1 && log_from >= 0 && cycle >= log_from) wvalid_at.push_back(cycle);
                 if (vif.pb_wvalid === 1'b1 && w_rdy) begin
-                    if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast);
+                    if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast, cycle);
                     else if (wbuf.size() < 256) begin
                         wbuf.push_back(vif.pb_wdata);
                         wlast_buf.push_back(vif.pb_wlast);
+                        wcyc_buf.push_back(cycle);
                     end else fail("more than 256 write beats ahead of their addresses");
                 end
                 if (b_vld && vif.pb_bready === 1'b1) begin
@@ -920,6 +992,8 @@ package vcp_top_tb_agents_pkg;
                 vdone.push_back(k);
                 if (vdone.size() > 64) void'(vdone.pop_front());
             end else begin
+                if (sl != null) mem.log_block(sl, k);
+
                 // order against the vertex block it needs
                 need = k.need_k < k.win.vblocks.size() ? k.win.vblocks[k.need_k] : null;
                 if (need == null || !need.released)
