@@ -167,7 +167,14 @@
       "+test=lanes",
       "+test=protocol",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=idleflush",
+      "+test=idleflush +ring=2",
+      "+test=stallclose",
+      "+test=stallclose +ring=2",
+      "+test=stallclose +ring=3",
+      "+test=cfgkeep",
+      "+test=clockstop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -177,6 +177,7 @@ package vcp_top_tb_agents_pkg;
         int unsigned clash_by[$];
         bit          holding;
         bit          complained;
+        bit          unjudged;
         int unsigned hold_by[$];
         int unsigned holds;
         bit          measuring;
@@ -201,8 +202,25 @@ package vcp_top_tb_agents_pkg;
         function void fetched(logic [31:0] id, logic [12:0] tag);
             fetch_t e;
             ret_t   r;
-            int     lat, fixed;
+            int     lat, fixed, beats;
             fetches++;
+
+            // a trailing model matches the request later, B is the current one
+            if (top.trailing) begin
+                top.fetch_log.push_back('{id: id, tag: tag, at: cycle});
+                beats = top.attr_b;
+                fixed = lat_plan.size() > 0 ? lat_plan.pop_front() : -1;
+                for (int b = 0; b < beats; b++) begin
+                    lat    = fixed >= 0 ? fixed : $urandom_range(lat_max, lat_min);
+                    if (last_first) lat += 2 * (beats - 1 - b);
+                    r.id   = id;
+                    r.tag  = tag;
+                    r.beat = b;
+                    r.due  = cycle + lat;
+                    pend.push_back(r);
+                end
+                return;
+            end
             if (top.fq.size() == 0) begin
                 fail($sformatf("vfetch id %h tag %h with no allocation due", id, tag));
                 return;
@@ -248,6 +266,15 @@ package vcp_top_tb_agents_pkg;
                 fail($sformatf("attr_ready is %b", vif.attr_ready));
                 return;
             end
+
+            // A trailing model cannot tell which slots are held, so a hold
+            // that starts then is not judged until attr_ready rises.
+            if (top.trailing || (unjudged && vif.attr_ready === 1'b0)) begin
+                unjudged = vif.attr_ready === 1'b0;
+                holding  = 0;
+                return;
+            end
+            unjudged = 0;
             if (vif.attr_ready === 1'b1) begin
                 holding    = 0;
                 complained = 0;
@@ -451,6 +478,9 @@ package vcp_top_tb_agents_pkg;
         int unsigned  beats_written;
         int unsigned  prim_bursts;
         longint       last_aw_cycle;
+        int unsigned  aw_taken;
+        int unsigned  w_taken;
+        int unsigned  b_taken;
 
         // histories for the ring checks
         int           head_val[$];
@@ -695,8 +725,12 @@ package vcp_top_tb_agents_pkg;
                 w_seen  = {vif.pb_wlast, vif.pb_wdata};
 
                 // transfers
-                if (vif.pb_awvalid === 1'b1 && aw_rdy) aw_take(vif.pb_awaddr, vif.pb_awlen);
+                if (vif.pb_awvalid === 1'b1 && aw_rdy) begin
+                    aw_taken++;
+                    aw_take(vif.pb_awaddr, vif.pb_awlen);
+                end
                 if (vif.pb_wvalid === 1'b1 && w_rdy) begin
+                    w_taken++;
                     if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast);
                     else if (wbuf.size() < 256) begin
                         wbuf.push_back(vif.pb_wdata);
@@ -705,6 +739,7 @@ package vcp_top_tb_agents_pkg;
                 end
                 if (b_vld && vif.pb_bready === 1'b1) begin
                     burst_t b;
+                    b_taken++;
                     b = respq.pop_front();
                     void'(resp_due.pop_front());
                     void'(resp_code.pop_front());
@@ -738,6 +773,15 @@ package vcp_top_tb_agents_pkg;
     // ------------------------------------------------------------------------
     // Tiler with descriptor sink, block check and free pointer
     // ------------------------------------------------------------------------
+    // a descriptor seen while the model trails, with its slot as written
+    class desc_rec;
+        logic [58:0] d;
+        slot_t       snap;
+        longint      seen;
+        longint      taken = -1;
+        blk_t        blk;
+    endclass
+
     class desc_sink;
         virtual vcp_core_if vif;
         virtual vcp_ctrl_if ctrl;
@@ -760,6 +804,16 @@ package vcp_top_tb_agents_pkg;
         int unsigned ties;
         int unsigned early;
         int unsigned answered_first;
+        int unsigned taken;
+        desc_rec     log[$];
+        desc_rec     shown_rec;
+
+        // Primitive records of each window by its number since rst_core_n,
+        // known once its last primitive descriptor is seen, and that cycle.
+        int          p_window;
+        int          p_sum;
+        int          window_total[int];
+        longint      window_total_at[int];
 
         function new(virtual vcp_core_if vif, top_model top, axi_mem mem);
             this.vif = vif;
@@ -849,6 +903,8 @@ package vcp_top_tb_agents_pkg;
                 if (later < 0 || k.start_cycle <= later)
                     fail_kind("full", $sformatf("%s: full block started at cycle %0d, before a beat of a later block landed (%0d)",
                                                 what, k.start_cycle, later));
+            end else if (k.win.close_told) begin
+                return;
             end else if (k.win.close_cycle < 0 || k.start_cycle <= k.win.close_cycle) begin
                 fail_kind("full", $sformatf("%s: last full block started at cycle %0d, before its window closed", what, k.start_cycle));
             end
@@ -867,7 +923,40 @@ package vcp_top_tb_agents_pkg;
                                what, k.start_cycle, pending));
         endfunction
 
-        function void check(logic [58:0] d);
+        // the record count of each window, from its primitive descriptors
+        function void count_window(logic [58:0] d);
+            if (d[57]) return;
+            p_sum += int'(d[52:45]);
+            if (d[58]) begin
+                window_total[p_window]    = p_sum;
+                window_total_at[p_window] = cycle;
+                p_window++;
+                p_sum = 0;
+            end
+        endfunction
+
+        // The next descriptor seen while trailing is checked once the model
+        // holds a block of its kind whose last flag is known.
+        function bit replay_next();
+            desc_rec e;
+            blk_t    k;
+            longint  now;
+            if (log.size() == 0) return 0;
+            e = log[0];
+            if (e.d[57]) k = top.vq.size() > 0 ? top.vq[0] : null;
+            else         k = top.pq.size() > 0 ? top.pq[0] : null;
+            if (k == null || k.last == 3) return 0;
+            void'(log.pop_front());
+            now   = cycle;
+            cycle = e.seen;
+            check(e.d, e.snap);
+            cycle = now;
+            e.blk = shown_blk;
+            if (e.blk != null && e.taken >= 0) e.blk.taken_cycle = e.taken;
+            return 1;
+        endfunction
+
+        function void check(logic [58:0] d, slot_t snap = null);
             blk_t        k;
             blk_t        need;
             slot_t       sl;
@@ -906,9 +995,10 @@ package vcp_top_tb_agents_pkg;
                 fail($sformatf("%s names a slot outside the ring", what));
             end else begin
                 s = int'(off / 2048);
-                if (!mem.slots.exists(s)) fail($sformatf("%s names slot %0d, which holds no block", what, s));
+                if (snap != null) sl = snap;
+                else if (mem.slots.exists(s)) sl = mem.slots[s];
+                if (sl == null) fail($sformatf("%s names slot %0d, which holds no block", what, s));
                 else begin
-                    sl = mem.slots[s];
                     check_slot(sl, k, what);
                     k.start_cycle = sl.start_cycle;
                     k.slot        = s;
@@ -932,6 +1022,17 @@ package vcp_top_tb_agents_pkg;
             end
             k.released = 1;
             received++;
+        endfunction
+
+        // the slot as it stands when its descriptor is first seen
+        function slot_t slot_copy(logic [58:0] d);
+            longint off;
+            slot_t  sl;
+            off = longint'({d[28:0], 11'h0}) - longint'(mem.base);
+            if (off < 0 || off >= longint'(mem.size) * 2048 || off % 2048 != 0) return null;
+            if (!mem.slots.exists(int'(off / 2048))) return null;
+            sl = new mem.slots[int'(off / 2048)];
+            return sl;
         endfunction
 
         // the tiler is done with a block as soon as its descriptor is taken
@@ -961,6 +1062,11 @@ package vcp_top_tb_agents_pkg;
                     rdy        = 0;
                     tail       = 0;
                     tail_dirty = 0;
+                    p_window   = 0;
+                    p_sum      = 0;
+                    window_total.delete();
+                    window_total_at.delete();
+                    log.delete();
                     vdone.delete();
                     if (reset_cycles > 3) begin
                         armed = 1;
@@ -977,7 +1083,18 @@ package vcp_top_tb_agents_pkg;
                     fail($sformatf("tdesc_valid is %b at edge %0d after rst_core_n rose", vif.tdesc_valid, release_cycles));
                 if (vif.tdesc_valid === 1'b1) begin
                     if (!showing) begin
-                        check(vif.tdesc_data);
+                        count_window(vif.tdesc_data);
+                        if (top.trailing) begin
+                            shown_rec      = new();
+                            shown_rec.d    = vif.tdesc_data;
+                            shown_rec.seen = cycle;
+                            shown_rec.snap = slot_copy(vif.tdesc_data);
+                            log.push_back(shown_rec);
+                            shown_blk = null;
+                        end else begin
+                            shown_rec = null;
+                            check(vif.tdesc_data);
+                        end
                         showing = 1;
                         shown   = vif.tdesc_data;
                     end else if (vif.tdesc_data !== shown) begin
@@ -985,7 +1102,13 @@ package vcp_top_tb_agents_pkg;
                     end
                     if (rdy) begin
                         showing = 0;
-                        if (shown_blk != null) shown_blk.taken_cycle = cycle;
+                        taken++;
+                        if (shown_rec != null) begin
+                            shown_rec.taken = cycle;
+                            if (shown_rec.blk != null) shown_rec.blk.taken_cycle = cycle;
+                        end else if (shown_blk != null) begin
+                            shown_blk.taken_cycle = cycle;
+                        end
                         take(shown);
                     end
                 end else begin
@@ -1047,6 +1170,10 @@ package vcp_top_tb_agents_pkg;
         int unsigned transfers;
         longint      cur_start;
 
+        // clk_core copies that rst_cfg_n leaves as they are
+        logic [7:0]  mask_copy = 8'hFF;
+        logic [15:0] idle_copy = 16'h100;
+
         function new(virtual vcp_core_if vif, reg_model regs, top_model top, axi_mem mem);
             this.vif  = vif;
             this.regs = regs;
@@ -1061,22 +1188,24 @@ package vcp_top_tb_agents_pkg;
                 12'h000: begin
                     mem.note_enable(regs.value[0][0]);
                     top.set_enable(regs.value[0][0]);
-                    if (strb[0] && d[1]) top.restart(regs.value[12'h008][7:0]);
+                    if (strb[0] && d[1]) top.restart(mask_copy);
                 end
+                12'h008: mask_copy = regs.value[12'h008][7:0];
                 12'h00C, 12'h010: top.set_cfg(regs.cull_cfg());
                 12'h014: top.attr_b = int'(regs.value[12'h014][1:0]) + 1;
+                12'h018: idle_copy = regs.value[12'h018][15:0];
                 12'h02C: mem.note_tail(int'(regs.value[12'h02C][15:0]));
                 default: ;
             endcase
         endfunction
 
-        // rst_cfg_n acts on the registers at once
+        // rst_cfg_n acts on the registers at once and clears ENABLE. The
+        // datapath keeps its copies of LANE_MASK, the cull configuration,
+        // ATTR_CONFIG and IDLE_LIMIT until each is written again.
         function void cfg_reset();
             regs.reset();
             mem.note_enable(0);
             mem.note_tail(0);
-            top.attr_b = 1;
-            top.set_cfg(regs.cull_cfg());
             top.set_enable(0);
         endfunction
 

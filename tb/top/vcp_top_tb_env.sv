@@ -56,6 +56,20 @@ package vcp_top_tb_env_pkg;
         int          lane_resets;
         int          cull_mix = 15;
 
+        // lanes whose tri_reset stays high because their clock stopped
+        // through rst_core_n
+        bit [7:0]    stopped_lanes;
+
+        // hang watch and the stretches without a transfer
+        int          hang_limit;
+        string       hang_rule;
+        longint      quiet_from;
+        longint      still_from;
+        longint      gap_end[$];
+        longint      gap_len[$];
+        int          told_closes;
+        int          stall_closes;
+
         // --------------------------------------------------------------------
         // Stimulus
         // --------------------------------------------------------------------
@@ -355,7 +369,7 @@ package vcp_top_tb_env_pkg;
             logic [31:0] old;
             logic [31:0] v;
             longint      start;
-            old = regs.value[IDLE_LIMIT];
+            old = lite.idle_copy;
             wait_links();
             start = cycle;
             while ((top.fq.size() > 0 || !partner.idle()) && cycle - start < 20000) @(posedge ctrl.clk);
@@ -383,7 +397,7 @@ package vcp_top_tb_env_pkg;
             if (ring_full >= 0 && v[2] != ring_full[0]) fail($sformatf("%s: STATUS.RING_FULL %0d, expected %0d", when, v[2], ring_full));
             if (idle >= 0 && v[3] != idle[0]) fail($sformatf("%s: STATUS.IDLE %0d, expected %0d", when, v[3], idle));
             // LANE_RESET is checked where a live and a sticky reading agree
-            if ((!top.halted || ctrl.rst_sc_n != 8'hFF) && (v[11:4] & ctrl.rst_sc_n) != 0)
+            if ((!top.halted || ctrl.rst_sc_n != 8'hFF) && (v[11:4] & ctrl.rst_sc_n & ~stopped_lanes) != 0)
                 fail($sformatf("%s: STATUS.LANE_RESET %b with lane resets %b", when, v[11:4], ~ctrl.rst_sc_n));
             if ((v[11:4] | ctrl.rst_sc_n) != 8'hFF)
                 fail($sformatf("%s: STATUS.LANE_RESET %b while lane resets %b are held", when, v[11:4], ~ctrl.rst_sc_n));
@@ -478,7 +492,7 @@ package vcp_top_tb_env_pkg;
             busy = 0;
             foreach (mem.slots[s]) if (mem.slots[s].start_cycle < taken - 4 && !mem.slots[s].released) busy = 1;
             if (!top.halted && v[0]) fail($sformatf("STATUS.HALTED read 1 at cycle %0d", taken));
-            if (v[11:4] != 0 && ctrl.rst_sc_n == 8'hFF && !top.halted)
+            if ((v[11:4] & ~stopped_lanes) != 0 && ctrl.rst_sc_n == 8'hFF && !top.halted)
                 fail($sformatf("STATUS.LANE_RESET read %b at cycle %0d with no lane in reset", v[11:4], taken));
             if (busy && v[3]) fail($sformatf("STATUS.IDLE read 1 at cycle %0d while a written block awaits its descriptor", taken));
             if (v[31:16] != 0) fail($sformatf("STATUS reserved bits %h", v[31:16]));
@@ -510,7 +524,7 @@ package vcp_top_tb_env_pkg;
         endtask
 
         task restart(bit [7:0] mask);
-            if (regs.value[LANE_MASK][7:0] != mask) lite.write(LANE_MASK, mask);
+            if (regs.value[LANE_MASK][7:0] != mask || lite.mask_copy != mask) lite.write(LANE_MASK, mask);
             lite.write(CONTROL, 32'h3);
             sw_mask = mask;
             sw_next = first_lane(mask);
@@ -563,9 +577,10 @@ package vcp_top_tb_env_pkg;
 
         task finish_run();
             wait_links();
-            balance();
+            if (!top.trailing) balance();
             wait_cycles(60);
             flush_window(24, 0);
+            if (top.trailing) end_trailing();
             wait_drain();
             while (sink.tail_dirty && tail_auto) @(posedge ctrl.clk);
             wait_cycles(60);
@@ -603,12 +618,200 @@ package vcp_top_tb_env_pkg;
         endfunction
 
         // --------------------------------------------------------------------
+        // Model trailing the design
+        // --------------------------------------------------------------------
+        // Where the datasheet lets the design choose when a window closes
+        // (an idle flush while a record waits, or a stall close), the model
+        // trails. It takes a record only when a fetch or a descriptor of the
+        // design shows that the record was merged into the open window, and
+        // closes the window once its primitive descriptors have counted all
+        // of its records. Fetches and descriptors seen before the model can
+        // predict them wait in order and are checked then.
+        function void start_trailing(int limit, string rule);
+            top.trailing = 1;
+            hang_limit   = limit;
+            hang_rule    = rule;
+            quiet_from   = cycle;
+            still_from   = cycle;
+            gap_end.delete();
+            gap_len.delete();
+            told_closes  = 0;
+            stall_closes = 0;
+        endfunction
+
+        function bit match_fetch();
+            fetch_seen_t f;
+            fetch_t      e;
+            if (top.fetch_log.size() == 0 || top.fq.size() == 0) return 0;
+            f = top.fetch_log.pop_front();
+            e = top.fq.pop_front();
+            if (f.id !== e.id || f.tag !== e.tag)
+                fail($sformatf("vfetch id %h tag %h (window %0d index %0d) at cycle %0d, expected id %h tag %h (window %0d index %0d)",
+                               f.id, f.tag, f.tag[12:9], f.tag[8:0], f.at, e.id, e.tag, e.tag[12:9], e.tag[8:0]));
+            return 1;
+        endfunction
+
+        // A close with IDLE_LIMIT 0 is a stall close, which needs 1024 cycles
+        // without a transfer on vfetch_, attr_, pb_ or tdesc_ before the
+        // window's last primitive descriptor was seen.
+        function void close_told();
+            longint shown;
+            shown = sink.window_total_at[top.win.seq];
+            if (lite.idle_copy == 0) begin
+                stall_closes++;
+                if (gap_end.size() < stall_closes || gap_end[stall_closes - 1] > shown)
+                    fail($sformatf("window %0d closed with IDLE_LIMIT 0 after %0d records, with no stretch of 1024 cycles free of transfers before it",
+                                   top.win.num, top.win_prims));
+            end
+            if (verbose) info($sformatf("model: window %0d closed by the design after %0d records", top.win.num, top.win_prims));
+            told_closes++;
+            top.told_close();
+        endfunction
+
+        // One step of the trailing model, or a close. A step is safe while a
+        // fetch of the open window or a descriptor of it that is not its
+        // last asks for it. Anything of a later window, or the last block of
+        // the open one, waits for the window's record count.
+        function bit trail_step();
+            desc_rec   e;
+            blk_t      k;
+            int        demand;
+            int        total;
+            lane_rec_t r;
+            demand = 0;
+            if (top.fetch_log.size() > 0 && top.fq.size() == 0)
+                demand = top.open && int'(top.fetch_log[0].tag[12:9]) == top.win.num ? 1 : 2;
+            if (sink.log.size() > 0) begin
+                e = sink.log[0];
+                if (e.d[57]) k = top.vq.size() > 0 ? top.vq[0] : null;
+                else         k = top.pq.size() > 0 ? top.pq[0] : null;
+                if (k == null || k.last == 3) begin
+                    if (top.open && int'(e.d[56:53]) == top.win.num && !e.d[58]) demand = 1;
+                    else if (demand == 0) demand = 2;
+                end
+            end
+
+            // batch ends between windows produce nothing
+            if (demand == 0) begin
+                if (top.open || top.lanes[top.cur].recs.size() == 0) return 0;
+                r = top.lanes[top.cur].recs[0];
+                return r.kind >= 2'd2 ? top.step() : 0;
+            end
+
+            if (!top.open) return top.step();
+            if (sink.window_total.exists(top.win.seq)) begin
+                total = sink.window_total[top.win.seq];
+                if (top.win_prims < total) return top.step();
+                if (top.win_prims > total)
+                    fail($sformatf("window %0d holds %0d records in its primitive descriptors, the model had merged %0d into it",
+                                   top.win.num, total, top.win_prims));
+                close_told();
+                return 1;
+            end
+            return demand == 1 ? top.step() : 0;
+        endfunction
+
+        function void catch_up();
+            for (int guard = 0; guard < 100000; guard++)
+                if (!match_fetch() && !sink.replay_next() && !trail_step()) return;
+        endfunction
+
+        task trail_loop();
+            forever begin
+                @(negedge ctrl.clk);
+                if (top.trailing) catch_up();
+            end
+        endtask
+
+        // every record must end in a window that the design closed
+        task end_trailing(int limit = 4000);
+            longint start;
+            string  stretches;
+            start = cycle;
+            while (top.open || top.pending_records() > 0 || top.fetch_log.size() > 0 || sink.log.size() > 0) begin
+                @(posedge ctrl.clk);
+                if (cycle - start > limit) begin
+                    fail($sformatf("trailing model stuck: window %0d %s with %0d records, %0d records not merged, %0d fetches and %0d descriptors unmatched",
+                                   top.win == null ? -1 : top.win.num, top.open ? "open" : "closed", top.win_prims,
+                                   top.pending_records(), top.fetch_log.size(), sink.log.size()));
+                    break;
+                end
+            end
+            stretches = "";
+            foreach (gap_len[i]) stretches = {stretches, $sformatf(" %0d", gap_len[i])};
+            info($sformatf("%0d windows closed where the design chose, %0d of them stall closes; stretches of over 1024 cycles without a transfer:%s",
+                           told_closes, stall_closes, gap_len.size() > 0 ? stretches : " none"));
+            hang_limit   = 0;
+            top.trailing = 0;
+            if (top.early_land.size() > 0)
+                fail($sformatf("%0d attribute beats landed for no index the model allocated", top.early_land.size()));
+            top.early_land.delete();
+            top.early_write.delete();
+            top.fetch_log.delete();
+            top.advance();
+        endtask
+
+        function bit work_left();
+            return !links_idle() || top.pending_records() > 0 || top.fetch_log.size() > 0 || sink.log.size() > 0 ||
+                   top.fq.size() > 0 || top.pq.size() > 0 || top.vq.size() > 0 || !partner.idle() || !mem.idle();
+        endfunction
+
+        // A hang ends the run here, with the rule that should have moved it.
+        task hang();
+            logic [31:0] v;
+            int          unsent;
+            unsent = 0;
+            for (int l = 0; l < 8; l++) unsent += link[l].q.size() + (link[l].driving ? 1 : 0);
+            v = 'x;
+            fork
+                lite.read(STATUS, v);
+                wait_cycles(300);
+            join_any
+            fail($sformatf("no %s: nothing moved for %0d clk_core cycles (no link beat, no transfer on vfetch_, attr_, pb_ or tdesc_) with %0d link beats unsent, STATUS %h",
+                           hang_rule, hang_limit, unsent, v));
+            state();
+            $display("BENCH FAIL");
+            $finish;
+        endtask
+
+        // transfers on vfetch_, attr_, pb_ and tdesc_, and link beats
+        task activity();
+            longint moved, beats, last_moved, last_beats;
+            forever begin
+                @(negedge ctrl.clk);
+                moved = partner.fetches + partner.returns + mem.aw_taken + mem.w_taken + mem.b_taken + sink.taken;
+                beats = 0;
+                for (int l = 0; l < 8; l++) beats += link[l].accepted;
+                if (moved != last_moved) begin
+                    if (top.trailing && cycle - quiet_from > 1024) begin
+                        gap_end.push_back(cycle);
+                        gap_len.push_back(cycle - quiet_from - 1);
+                    end
+                    quiet_from = cycle;
+                end
+                if (moved != last_moved || beats != last_beats) still_from = cycle;
+                last_moved = moved;
+                last_beats = beats;
+                if (hang_limit > 0 && cycle - still_from > hang_limit && work_left()) hang();
+            end
+        endtask
+
+        // a run of checks cannot go on once the model has lost the design
+        task abandon_on_errors(string where);
+            if (errors == 0) return;
+            info($sformatf("run abandoned %s", where));
+            state();
+            $display("BENCH FAIL (%0d errors)", errors);
+            $finish;
+        endtask
+
+        // --------------------------------------------------------------------
         // Directed cases of the protocol models
         // --------------------------------------------------------------------
         // a batch on the next lane, which the model follows with an idle
         // flush, sent while IDLE_LIMIT is limit and the merge has no other work
         task send_flushed(tri_t tris[$], int limit);
-            if (regs.value[IDLE_LIMIT] != limit) lite.write(IDLE_LIMIT, limit);
+            if (lite.idle_copy != limit) lite.write(IDLE_LIMIT, limit);
             push_beats(sw_lane(), tris, 0, tris.size(), 1, 0, 32'h1 << (tris.size() - 1));
             wait_links();
             wait_cycles(limit + 40);
@@ -1770,6 +1973,290 @@ package vcp_top_tb_env_pkg;
             finish_run();
         endtask
 
+        // --------------------------------------------------------------------
+        // idleflush run, an idle flush while the merge holds a record
+        // --------------------------------------------------------------------
+        // One batch of 1000 triangles on three vertices, triangle i on IDs
+        // 0x01000000 + ((i + k) mod 3), with IDLE_LIMIT 16. The window closes
+        // only by idle flushes, wherever the merge runs out of room.
+        task test_idleflush();
+            tri_t list[$];
+            int   ring;
+            if (!$value$plusargs("ring=%d", ring)) ring = 64;
+            watchdog = 12000;
+            cull_mix = 0;
+            mem.b_lat_max = 8;
+            boot(1, ring, 16);
+            restart(8'h01);
+            for (int i = 0; i < 1000; i++)
+                list.push_back(make_tri(32'h0100_0000 + 32'(i % 3), 32'h0100_0000 + 32'((i + 1) % 3),
+                                        32'h0100_0000 + 32'((i + 2) % 3), S_FRONT));
+            start_trailing(400, "idle flush (IDLE_LIMIT 16)");
+            send_to(0, list);
+            wait_links();
+            finish_run();
+
+            // With 64 slots every primitive block can start early, so the
+            // merge never waits and the window closes after the batch.
+            if (ring >= 64 && top.windows_opened != 1)
+                fail($sformatf("%0d windows with RING_SIZE 64, expected the batch in one", top.windows_opened));
+        endtask
+
+        // --------------------------------------------------------------------
+        // stallclose run, windows held open by their first vertex block
+        // --------------------------------------------------------------------
+        // IDLE_LIMIT 0. Triangle i uses IDs 0x01000000 + j + k with j =
+        // i / 20 (1500 triangles, RING_SIZE 64) or i / 7 (600 triangles,
+        // RING_SIZE 2 or 3), so the first vertex block of a window fills
+        // late. Primitive blocks start early while the ring has room, and a
+        // stall close ends a window that can keep no more of them.
+        task test_stallclose();
+            tri_t list[$];
+            int   ring, every, count, j;
+            if (!$value$plusargs("ring=%d", ring)) ring = 64;
+            every = ring > 3 ? 20 : 7;
+            count = ring > 3 ? 1500 : 600;
+            watchdog = 14000;
+            cull_mix = 0;
+            mem.b_lat_max = 8;
+            boot(1, ring, 0);
+            restart(8'h01);
+            for (int i = 0; i < count; i++) begin
+                j = i / every;
+                list.push_back(make_tri(32'h0100_0000 + 32'(j), 32'h0100_0000 + 32'(j + 1),
+                                        32'h0100_0000 + 32'(j + 2), S_FRONT));
+            end
+            start_trailing(1500, "stall close (due after 1024 cycles without a transfer)");
+            send_to(0, list);
+            wait_links();
+            finish_run();
+
+            // At most 11 primitive blocks wait with RING_SIZE 64, so no
+            // stall close may come
+            if (ring >= 64 && (stall_closes != 0 || top.windows_opened != 1))
+                fail($sformatf("%0d windows and %0d stall closes with RING_SIZE 64, expected the batch in one window",
+                               top.windows_opened, stall_closes));
+        endtask
+
+        // --------------------------------------------------------------------
+        // cfgkeep run, the datapath's copies kept through rst_cfg_n
+        // --------------------------------------------------------------------
+        task pulse_cfg_reset();
+            @(posedge ctrl.clk);
+            #0.07 ctrl.rst_cfg_n = 1'b0;
+            -> ctrl.rst_change;
+            lite.cfg_reset();
+            wait_cycles(16);
+            #0.05 ctrl.rst_cfg_n = 1'b1;
+            -> ctrl.rst_change;
+        endtask
+
+        // Batches for the enabled lanes with one triangle that holds only
+        // the pixel centre (sample offset 8/16) and one that holds only the
+        // offset 15/16 at one sample, so that the outcome shows which
+        // SAMPLE_PATTERN the lane culls with. The rest are small triangles.
+        task sample_batches(logic [15:0] upper, int batches);
+            tri_t      list[$];
+            tri_t      t, u;
+            longint    x, y;
+            lane_rec_t rec;
+            for (int k = 0; k < batches; k++) begin
+                list.delete();
+                x = 256 * (300 + 7 * k);
+                y = 256 * (200 + 5 * k);
+                list.push_back(make_tri({upper, 16'(24 * k)}, {upper, 16'(24 * k + 1)}, {upper, 16'(24 * k + 2)}, S_FRONT));
+                t.v0 = vertex({upper, 16'(24 * k + 3)}, x + 100, y + 100, 6'b0);
+                t.v1 = vertex({upper, 16'(24 * k + 4)}, x + 160, y + 100, 6'b0);
+                t.v2 = vertex({upper, 16'(24 * k + 5)}, x + 100, y + 160, 6'b0);
+                list.push_back(t);
+                u.v0 = vertex({upper, 16'(24 * k + 6)}, x + 220, y + 220, 6'b0);
+                u.v1 = vertex({upper, 16'(24 * k + 7)}, x + 260, y + 220, 6'b0);
+                u.v2 = vertex({upper, 16'(24 * k + 8)}, x + 220, y + 260, 6'b0);
+                list.push_back(u);
+
+                // the model must tell the two patterns apart, or the pair tests nothing
+                if (cull_triangle(t.v0, t.v1, t.v2, {32'h88, 9'h010}, rec) != 0 ||
+                    cull_triangle(t.v0, t.v1, t.v2, {32'hFF, 9'h010}, rec) != 3 ||
+                    cull_triangle(u.v0, u.v1, u.v2, {32'h88, 9'h010}, rec) != 3 ||
+                    cull_triangle(u.v0, u.v1, u.v2, {32'hFF, 9'h010}, rec) != 0)
+                    fail("sample pair: the model gives the same outcome under SAMPLE_PATTERN 0x88 and 0xFF");
+                for (int i = 3; i < 6; i++)
+                    list.push_back(make_tri({upper, 16'(24 * k + 3 * i)}, {upper, 16'(24 * k + 3 * i + 1)},
+                                            {upper, 16'(24 * k + 3 * i + 2)}, S_SMALL));
+                send(list);
+            end
+        endtask
+
+        task test_cfgkeep();
+            tri_t        list[$];
+            logic [31:0] v;
+            int unsigned facing, survivors;
+            longint      start;
+            watchdog = 12000;
+            cull_mix = 0;
+            boot(1, 64, 0);
+
+            // LANE_MASK 0x01, CULL_CONFIG 0x000, traffic in window 0x0300
+            // with back faces, which 0x000 keeps
+            restart(8'h01);
+            lite.write(CULL_CONFIG, 0);
+            lite.write(SAMPLE_PATTERN, PATTERN_RESET);
+            wait_cycles(100);
+            for (int k = 0; k < 4; k++) begin
+                list.delete();
+                for (int t = 0; t < 10; t++)
+                    list.push_back(make_tri(32'h0300_0000 + 32'(12 * k + t), 32'h0300_0000 + 32'(12 * k + t + 1),
+                                            32'h0300_0000 + 32'(12 * k + t + 2), t % 2 ? S_BACK : S_FRONT));
+                send(list);
+            end
+            wait_links();
+            wait_cycles(100);
+            facing    = top.lanes[0].count[2];
+            survivors = top.lanes[0].count[4];
+
+            // rst_cfg_n alone; IDLE_LIMIT 0 is kept, so the window stays open
+            pulse_cfg_reset();
+            wait_cycles(600);
+            check_status(0, 1, -1, "600 cycles after rst_cfg_n with IDLE_LIMIT 0 kept");
+
+            // eight clockwise triangles in the open window, before any write
+            list.delete();
+            for (int t = 0; t < 8; t++)
+                list.push_back(make_tri(32'h0300_0100 + 32'(3 * t), 32'h0300_0101 + 32'(3 * t),
+                                        32'h0300_0102 + 32'(3 * t), S_BACK));
+            send_to(0, list);
+            wait_links();
+            start = cycle;
+            while ((top.fq.size() > 0 || !partner.idle()) && cycle - start < 1000) @(posedge ctrl.clk);
+            if (top.fq.size() > 0)
+                fail($sformatf("%0d of the 24 fetches of the clockwise batch after rst_cfg_n not seen", top.fq.size()));
+            wait_cycles(60);
+            lite.read(12'h100 + 12'd8, v);
+            if (v != facing)
+                fail($sformatf("lane 0 culled_facing %0d after the clockwise batch, expected %0d (none culled)", v, facing));
+            lite.read(12'h100 + 12'd16, v);
+            if (v != survivors + 8)
+                fail($sformatf("lane 0 survivors %0d after the clockwise batch, expected %0d (all eight)", v, survivors + 8));
+            check_status(0, 1, -1, "after the clockwise batch");
+            abandon_on_errors("after the first rst_cfg_n");
+
+            // the ring and ENABLE again, the other registers left at reset
+            program_ring(40'h3A_5C12_3000, 64, 0);
+            lite.write(RING_TAIL, sink.tail);
+            lite.write(CONTROL, 32'h1);
+            flush_window();
+            wait_drain();
+
+            // B = 2, LANE_MASK 0x05, coverage with sample offset (15, 15)
+            lite.write(ATTR_CONFIG, 1);
+            lite.write(CULL_CONFIG, 9'h010);
+            lite.write(SAMPLE_PATTERN, 32'h0000_00FF);
+            restart(8'h05);
+            wait_cycles(160);
+            sample_batches(16'h0310, 4);
+            wait_links();
+            flush_window();
+            wait_drain();
+
+            // A RESTART after rst_cfg_n takes the kept LANE_MASK, a new window
+            // the kept B, and the lanes cull with the kept configuration
+            pulse_cfg_reset();
+            program_ring(40'h3A_5C12_3000, 64, 0);
+            lite.write(RING_TAIL, sink.tail);
+            lite.write(CONTROL, 32'h3);
+            sw_mask = 8'h05;
+            sw_next = 0;
+            wait_cycles(40);
+            sample_batches(16'h0320, 6);
+            wait_links();
+
+            // a write of CULL_CONFIG alone sends SAMPLE_PATTERN's reset value too
+            lite.write(CULL_CONFIG, 9'h010);
+            wait_cycles(200);
+            sample_batches(16'h0330, 6);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // clockstop run, RESTART while a lane with a stopped clock is in reset
+        // --------------------------------------------------------------------
+        task test_clockstop();
+            tri_t        list[$];
+            logic [31:0] v;
+            longint      start;
+            int          seen;
+            watchdog = 9000;
+            cull_mix = 10;
+            boot(1, 32, 0);
+            for (int k = 0; k < 8; k++) begin
+                list.delete();
+                strip(list, 32'h0400_0000 + 64 * k, 5);
+                send(list);
+            end
+            wait_links();
+            flush_window();
+            wait_drain();
+
+            // clk_sc7 stops low, rst_core_n is pulsed with the other clocks running
+            @(negedge link_vif[7].clk);
+            ctrl.sc_run[7] = 0;
+            stopped_lanes  = 8'h80;
+            wait_cycles(4);
+            @(posedge ctrl.clk);
+            #0.11 ctrl.rst_core_n = 1'b0;
+            -> ctrl.rst_change;
+            top.reset_core();
+            wait_cycles(12);
+            #0.2 ctrl.rst_core_n = 1'b1;
+            -> ctrl.rst_change;
+            wait_cycles(60);
+            check_status(1, 0, -1, "after rst_core_n with clk_sc7 stopped");
+            after_core_reset("after rst_core_n with clk_sc7 stopped");
+            sink.tail = 0;
+            lite.write(RING_TAIL, 0);
+
+            // RESTART clears HALTED, lane 7 is masked out and still in reset
+            restart(8'h7F);
+            lite.read(STATUS, v);
+            if (v[0]) fail($sformatf("STATUS %h after RESTART with clk_sc7 stopped: HALTED still 1", v));
+            if (v[11:4] != 8'h80)
+                fail($sformatf("STATUS %h after RESTART with clk_sc7 stopped: LANE_RESET %b, expected 10000000", v, v[11:4]));
+
+            // batches 0 to 6 on lanes 0 to 6 must be merged in order
+            for (int k = 0; k < 7; k++) begin
+                list.delete();
+                grid(list, 32'h0410_0000 + 256 * k, 16, 1, 4);
+                send(list);
+            end
+            wait_links();
+            seen  = partner.fetches;
+            start = cycle;
+            while ((top.fq.size() > 0 || !partner.idle()) && cycle - start < 2000) @(posedge ctrl.clk);
+            if (top.fq.size() > 0)
+                fail($sformatf("batches of lanes 0 to 6 not merged after RESTART: %0d fetches seen, %0d more due",
+                               partner.fetches - seen, top.fq.size()));
+            abandon_on_errors("with the records of lanes 0 to 6 not merged");
+            flush_window();
+            wait_drain();
+
+            // clk_sc7 runs again and lane 7's tri_reset falls, which leaves
+            // HALTED clear
+            ctrl.sc_run[7] = 1;
+            wait_cycles(100);
+            stopped_lanes = 0;
+            lite.read(STATUS, v);
+            if (v[0]) fail($sformatf("STATUS %h after clk_sc7 ran again: HALTED 1, expected 0", v));
+
+            // every lane after a restart
+            restart(8'hFF);
+            for (int k = 0; k < 16; k++) begin
+                list.delete();
+                strip(list, 32'h0420_0000 + 64 * k, 4);
+                send(list);
+            end
+            finish_run();
+        endtask
+
 
         // --------------------------------------------------------------------
         // Run
@@ -1854,6 +2341,8 @@ package vcp_top_tb_env_pkg;
                 link[7].run();
                 tail_writer();
                 reset_order();
+                trail_loop();
+                activity();
                 begin
                     while (cycle <= watchdog) @(posedge ctrl.clk);
                     fail($sformatf("watchdog: run %s did not finish in %0d clk_core cycles", test, watchdog));
@@ -1875,6 +2364,10 @@ package vcp_top_tb_env_pkg;
                 "lanes":        test_lanes();
                 "protocol":     test_protocol();
                 "random":       test_random();
+                "idleflush":    test_idleflush();
+                "stallclose":   test_stallclose();
+                "cfgkeep":      test_cfgkeep();
+                "clockstop":    test_clockstop();
                 default:        fail($sformatf("unknown run %s", test));
             endcase
 

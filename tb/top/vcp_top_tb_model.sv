@@ -86,6 +86,12 @@ package vcp_top_tb_model_pkg;
         int unsigned count[6];
     } count_snap_t;
 
+    typedef struct {
+        logic [31:0] id;
+        logic [12:0] tag;
+        longint      at;
+    } fetch_seen_t;
+
     // ------------------------------------------------------------------------
     // Attribute data that the partner returns
     // ------------------------------------------------------------------------
@@ -402,11 +408,12 @@ package vcp_top_tb_model_pkg;
         logic [31:0] ids[$];
         blk_t        vblocks[$];
         longint      close_cycle = -1;
+        bit          close_told;
         longint      land_first[int];
 
         // first landing of a beat in each vertex block of the window
         function void landed(int k);
-            if (!land_first.exists(k)) land_first[k] = cycle;
+            if (!land_first.exists(k) || cycle < land_first[k]) land_first[k] = cycle;
         endfunction
 
         // first landing in any block after block k, or -1
@@ -493,6 +500,15 @@ package vcp_top_tb_model_pkg;
         int          windows_opened;
         bit          waiting_enable;
 
+        // While trailing, the merge steps only when a fetch or a descriptor
+        // of the design asks for it, and beats seen before their allocation
+        // wait here by their data.
+        bit          trailing;
+        int          win_prims;
+        fetch_seen_t fetch_log[$];
+        longint      early_land[logic [255:0]];
+        longint      early_write[logic [255:0]];
+
         function new();
             for (int l = 0; l < 8; l++) lanes[l] = new(l);
             reset_core();
@@ -525,6 +541,9 @@ package vcp_top_tb_model_pkg;
             vb_written.delete();
             vb_last_write.delete();
             foreach (slot_freed_at[s]) slot_freed_at[s] = -100;
+            fetch_log.delete();
+            early_land.delete();
+            early_write.delete();
             for (int l = 0; l < 8; l++) lanes[l].reset_crossing();
         endfunction
 
@@ -534,6 +553,7 @@ package vcp_top_tb_model_pkg;
             bit clash = 0;
             held_by.delete();
             if (!vbeat_of.exists(data)) begin
+                if (trailing && !early_land.exists(data)) early_land[data] = cycle;
                 vb = null;
                 return 0;
             end
@@ -557,7 +577,10 @@ package vcp_top_tb_model_pkg;
         // a beat seen on pb_wdata
         function void beat_written(logic [255:0] data);
             vbeat_t vb;
-            if (!vbeat_of.exists(data)) return;
+            if (!vbeat_of.exists(data)) begin
+                if (trailing && !early_write.exists(data)) early_write[data] = cycle;
+                return;
+            end
             vb = vbeat_of[data];
             vbeat_of.delete(data);
             vb.written = cycle;
@@ -687,6 +710,7 @@ package vcp_top_tb_model_pkg;
             win.num = seq % 16;
             win.b   = attr_b;
             win.r0  = running;
+            win_prims = 0;
             seq++;
             windows_opened++;
         endfunction
@@ -710,9 +734,37 @@ package vcp_top_tb_model_pkg;
             clear_table();
         endfunction
 
-        // idle flush, called where the bench has left the merge idle
+        // idle flush, called where the bench has left the merge idle. While
+        // trailing, the design's descriptors tell where each window closed.
         function void flush();
+            if (!trailing) close_window();
+        endfunction
+
+        // a close told by the design's descriptors, not timed by the bench
+        function void told_close();
+            if (!open) return;
+            win.close_told = 1;
             close_window();
+        endfunction
+
+        // landing and write of a beat that the design handled before the
+        // trailing model allocated it, at the cycles they were seen
+        function void catch_beat(logic [255:0] data);
+            longint      now;
+            vbeat_t      vb;
+            int unsigned held_by[$];
+            now = cycle;
+            if (early_land.exists(data)) begin
+                cycle = early_land[data];
+                early_land.delete(data);
+                void'(beat_landed(data, vb, held_by));
+            end
+            if (early_write.exists(data)) begin
+                cycle = early_write[data];
+                early_write.delete(data);
+                beat_written(data);
+            end
+            cycle = now;
         endfunction
 
         function void new_index(int d, logic [31:0] id);
@@ -729,6 +781,7 @@ package vcp_top_tb_model_pkg;
                 vb.slot    = vb.g % 64;
                 vbeat_of[attr_word(id, tag, b)] = vb;
                 vb_made[vb.running] = vb_made.exists(vb.running) ? vb_made[vb.running] + 1 : 1;
+                if (trailing) catch_beat(attr_word(id, tag, b));
             end
             while ((win.vblocks.size() + 1) * 64 <= n * win.b) make_vblock(64, 3);
 
@@ -807,6 +860,7 @@ package vcp_top_tb_model_pkg;
             end
             prim.push_back({r.depth, r.y_max, r.y_min, r.x_max, r.x_min, r.front,
                             d[2][8:0], d[1][8:0], d[0][8:0]});
+            win_prims++;
             for (int v = 0; v < 3; v++) if (d[v] > prim_dmax) prim_dmax = d[v];
             triangles++;
             if (prim.size() == 128) finish_prim(3);
@@ -814,26 +868,35 @@ package vcp_top_tb_model_pkg;
             return 1;
         endfunction
 
-        function void advance();
+        // one record in merge order, 0 when none could be taken
+        function bit step();
             lane_rec_t r;
-            forever begin
+            for (int l = 0; l < 8; l++)
+                if (halted || !mask[l]) lanes[l].recs.delete();
+            if (halted) return 0;
+            if (lanes[cur].recs.size() == 0) return 0;
+            r = lanes[cur].recs[0];
+            waiting_enable = 0;
+            if (r.kind <= 2'd1) begin
+                if (!triangle(r)) begin
+                    waiting_enable = 1;
+                    return 0;
+                end
+            end else if (r.kind == 2'd3 && aborted < 255) begin
+                aborted++;
+            end
+            void'(lanes[cur].recs.pop_front());
+            if (r.kind != 2'd0) cur = next_lane(cur);
+            return 1;
+        endfunction
+
+        function void advance();
+            if (trailing) begin
                 for (int l = 0; l < 8; l++)
                     if (halted || !mask[l]) lanes[l].recs.delete();
-                if (halted) return;
-                if (lanes[cur].recs.size() == 0) return;
-                r = lanes[cur].recs[0];
-                waiting_enable = 0;
-                if (r.kind <= 2'd1) begin
-                    if (!triangle(r)) begin
-                        waiting_enable = 1;
-                        return;
-                    end
-                end else if (r.kind == 2'd3 && aborted < 255) begin
-                    aborted++;
-                end
-                void'(lanes[cur].recs.pop_front());
-                if (r.kind != 2'd0) cur = next_lane(cur);
+                return;
             end
+            while (step()) ;
         endfunction
     endclass
 
