@@ -180,22 +180,22 @@ module vcp_axi_writer (
     // The primitive blocks push a beat for every credit they hold, so the
     // queue is never full. A credit goes back once the beat's data has been
     // copied into the W queue, the cycle after its burst decision.
-    localparam int BEAT_DEPTH = 4;
+    localparam int BEAT_DEPTH = 8;
 
     logic [255:0] beat_data [BEAT_DEPTH];
-    logic [3:0]   beat_last;
-    logic [1:0]   beat_read;
-    logic [1:0]   beat_write;
-    logic [2:0]   beat_count;
+    logic [7:0]   beat_last;
+    logic [2:0]   beat_read;
+    logic [2:0]   beat_write;
+    logic [3:0]   beat_count;
     logic         beat_head_last;
-    logic [1:0]   w_pending_beat;
+    logic [2:0]   w_pending_beat;
 
     for (genvar entry = 0; entry < BEAT_DEPTH; entry++) begin : g_beat_entry
         logic         load;
         logic         entry_clk;
         logic [255:0] data;
 
-        assign load = pbeat_valid & (beat_write == 2'(entry));
+        assign load = pbeat_valid & (beat_write == 3'(entry));
 
         vcp_icg u_icg (
             .clk         (clk),
@@ -279,7 +279,7 @@ module vcp_axi_writer (
     // Primitive beats go first, as one-beat bursts, and the queue lets
     // several of them follow one vertex burst. Their rate is set by the
     // primitive buffers, so vertex bursts take the cycles between them.
-    assign primitive_go = common_room & primitive_valid & (beat_count != 3'd0)
+    assign primitive_go = common_room & primitive_valid & (beat_count != 4'd0)
                         & (primitive_started | (ring_ok & primitive_room & (needed_started | slots_kept)));
     assign vertex_go = common_room & ~primitive_go & done_valid & drain_port_free
                      & (vertex_started | (ring_ok & vertex_room));
@@ -309,9 +309,9 @@ module vcp_axi_writer (
             primitive_valid <= 1'b0;
             primitive_started <= 1'b0;
             primitive_beat <= 5'd0;
-            beat_read <= 2'd0;
-            beat_write <= 2'd0;
-            beat_count <= 3'd0;
+            beat_read <= 3'd0;
+            beat_write <= 3'd0;
+            beat_count <= 4'd0;
             pbeat_credit <= 1'b0;
         end else begin
             if (vertex_block_start) begin
@@ -349,16 +349,16 @@ module vcp_axi_writer (
 
             if (primitive_go) begin
                 primitive_beat <= primitive_beat + 5'd1;
-                beat_read <= beat_read + 2'd1;
+                beat_read <= beat_read + 3'd1;
             end
             if (primitive_go && beat_head_last) begin
                 primitive_valid <= 1'b0;
                 primitive_started <= 1'b0;
             end
             if (pbeat_valid) begin
-                beat_write <= beat_write + 2'd1;
+                beat_write <= beat_write + 3'd1;
             end
-            beat_count <= beat_count + 3'(pbeat_valid) - 3'(primitive_go);
+            beat_count <= beat_count + 4'(pbeat_valid) - 4'(primitive_go);
             pbeat_credit <= w_pending & w_pending_primitive;
         end
     end
@@ -576,7 +576,7 @@ module vcp_axi_writer (
     // Status
     // ------------------------------------------------------------------------
     assign ring_full = ~ring_room & ((done_valid & ~vertex_started) | (primitive_valid & ~primitive_started));
-    assign writer_idle = ~done_valid & ~primitive_valid & (beat_count == 3'd0) & ~w_pending
+    assign writer_idle = ~done_valid & ~primitive_valid & (beat_count == 4'd0) & ~w_pending
                        & (w_count == 2'd0) & (aw_count == 2'd0);
 
     // ------------------------------------------------------------------------
@@ -584,7 +584,7 @@ module vcp_axi_writer (
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (rst_n === 1'b1) begin
-            beat_queue_overflow: assert (!(pbeat_valid && (beat_count == 3'(BEAT_DEPTH))));
+            beat_queue_overflow: assert (!(pbeat_valid && (beat_count == 4'(BEAT_DEPTH))));
             w_no_overflow: assert (!(w_to_held && (w_held_count == 2'd2) && !(w_head_free && (w_held_count != 2'd0))));
             aw_no_overflow: assert (!(burst_push && (aw_count == 2'd2)));
             primitive_beats_in_block: assert (!(primitive_go && (primitive_beat == 5'd31) && !beat_head_last));

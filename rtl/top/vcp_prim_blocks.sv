@@ -43,7 +43,7 @@ module vcp_prim_blocks (
     // in any order, each from the macro that the issue stage leaves free.
     localparam int RING = 256;
     localparam int DESC_DEPTH = 16;
-    localparam int BEAT_CREDITS = 4;
+    localparam int BEAT_CREDITS = 8;
 
     typedef struct packed {
         logic [7:0] count;
@@ -77,12 +77,12 @@ module vcp_prim_blocks (
     desc_t                desc_top;
     logic                 header_load;
     logic                 header_valid;
-    logic                 beats_owed;
+    logic [1:0]           blocks_taken;
+    logic [1:0]           blocks_read;
     logic [5:0]           header_block;
 
     // Reader
     logic                 reading;
-    logic                 header_taken;
     logic [7:0]           read_left;
     logic [8:0]           beat_pointer;
     logic [3:0]           beat_lanes;
@@ -90,18 +90,15 @@ module vcp_prim_blocks (
     logic [8:0]           free_pointer;
     logic [3:0]           read_free;
     logic [3:0]           read_pick;
-    logic [1:0]           read_lane;
     logic                 read_last_of_beat;
     logic                 read_issue;
     logic [2:0]           beat_records;
     logic                 pending;
-    logic [1:0]           pending_lane;
-    logic                 pending_macro;
+    logic [3:0]           pending_pick;
     logic [3:0]           pending_lanes;
     logic                 pending_beat_last;
     logic                 pending_block_last;
     logic [3:0][63:0]     assembly;
-    logic [63:0]          read_data;
     logic [1:0][63:0]     macro_rdata;
     logic [1:0]           macro_ce;
     logic [1:0]           macro_we;
@@ -116,7 +113,7 @@ module vcp_prim_blocks (
     logic                 record_valid;
     logic [7:0]           record_address;
     logic [63:0]          record;
-    logic [2:0]           beat_credits;
+    logic [3:0]           beat_credits;
 
     // ------------------------------------------------------------------------
     // Block boundaries
@@ -202,7 +199,8 @@ module vcp_prim_blocks (
             desc_tail <= 4'd0;
             desc_count <= 5'd0;
             header_valid <= 1'b0;
-            beats_owed <= 1'b0;
+            blocks_taken <= 2'd0;
+            blocks_read <= 2'd0;
         end else begin
             if (close_now) begin
                 desc_tail <= desc_tail + 4'd1;
@@ -217,9 +215,10 @@ module vcp_prim_blocks (
                 header_valid <= 1'b0;
             end
             if (pblk_valid && pblk_ready) begin
-                beats_owed <= 1'b1;
-            end else if (pbeat_valid && pbeat_last) begin
-                beats_owed <= 1'b0;
+                blocks_taken <= blocks_taken + 2'd1;
+            end
+            if (pbeat_valid && pbeat_last) begin
+                blocks_read <= blocks_read + 2'd1;
             end
         end
     end
@@ -244,8 +243,10 @@ module vcp_prim_blocks (
         end
     end
 
-    // A header is offered once the beats of the block before have all gone
-    assign pblk_valid = header_valid & ~beats_owed;
+    // A header is offered once the beats of the block before have all gone.
+    // The reader may finish a block before its header is taken, so the
+    // blocks read can be one ahead of the headers taken.
+    assign pblk_valid = header_valid & ((blocks_taken - blocks_read) != 2'd1);
     assign info_pop = pblk_valid & pblk_ready & pblk_last;
 
     // ------------------------------------------------------------------------
@@ -272,36 +273,48 @@ module vcp_prim_blocks (
     assign record_write = record_valid;
 
     // ------------------------------------------------------------------------
-    // Reader: four single-record reads a beat
+    // Reader: up to two records a cycle, one from each macro
     // ------------------------------------------------------------------------
-    // The issue stage writes with priority. The reader reads ahead into the
-    // next block once its header is loaded, but the read that completes a
-    // beat waits for the header to be taken and for a credit, a free entry
-    // in the writer's beat queue. A credit comes back as a beat leaves it.
+    // The issue stage writes with priority, so a macro is read only in a
+    // cycle without a record write to it. The reader reads ahead into the
+    // next block once its header is loaded. The read that completes a beat
+    // waits for a credit, a free entry in the writer's beat queue, which
+    // comes back as a beat leaves it.
+    logic [3:0] pick_even;
+    logic [3:0] pick_odd;
+    logic [3:0] pick_both;
+    logic       both_complete;
+    logic       can_complete;
+
     always_comb begin
-        for (int r = 0; r < 4; r++) begin
-            read_free[r] = beat_need[r] & ~(record_valid & (record_address[0] == 1'(r)));
-        end
-        read_pick = read_free & ~(read_free - 4'd1);
-        read_lane = 2'd0;
-        for (int r = 3; r >= 0; r--) begin
-            if (read_pick[r]) begin
-                read_lane = 2'(r);
-            end
+        read_free = beat_need & ~{record_valid & record_address[0], record_valid & ~record_address[0],
+                                  record_valid & record_address[0], record_valid & ~record_address[0]};
+        pick_even = read_free[0] ? 4'b0001 : {1'b0, read_free[2], 2'b00};
+        pick_odd = read_free[1] ? 4'b0010 : {read_free[3], 3'b000};
+        pick_both = pick_even | pick_odd;
+        both_complete = (beat_need & ~pick_both) == 4'b0000;
+        can_complete = beat_credits != 4'd0;
+
+        // Without a credit, read only what leaves the beat open
+        if (!both_complete || can_complete) begin
+            read_pick = pick_both;
+        end else if ((pick_even != 4'b0000) && (pick_odd != 4'b0000)) begin
+            read_pick = pick_even;
+        end else begin
+            read_pick = 4'b0000;
         end
     end
 
     assign read_last_of_beat = (beat_need & ~read_pick) == 4'b0000;
-    assign read_issue = reading & (read_free != 4'b0000)
-                      & (~read_last_of_beat
-                         | (header_taken & (beat_credits != 3'd0)));
+    assign read_issue = reading & (read_pick != 4'b0000);
 
     always_comb begin
-        for (int m = 0; m < 2; m++) begin
-            macro_we[m] = record_valid & (record_address[0] == 1'(m));
-            macro_ce[m] = macro_we[m] | (read_issue & (read_lane[0] == 1'(m)));
-            macro_addr[m] = macro_we[m] ? record_address[7:1] : {beat_pointer[7:2], read_lane[1]};
-        end
+        macro_we[0] = record_valid & ~record_address[0];
+        macro_we[1] = record_valid & record_address[0];
+        macro_ce[0] = macro_we[0] | (read_issue & (read_pick[0] | read_pick[2]));
+        macro_ce[1] = macro_we[1] | (read_issue & (read_pick[1] | read_pick[3]));
+        macro_addr[0] = macro_we[0] ? record_address[7:1] : {beat_pointer[7:2], read_pick[2]};
+        macro_addr[1] = macro_we[1] ? record_address[7:1] : {beat_pointer[7:2], read_pick[3]};
     end
 
     for (genvar m = 0; m < 2; m++) begin : g_buffer
@@ -318,17 +331,15 @@ module vcp_prim_blocks (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             reading <= 1'b0;
-            header_taken <= 1'b0;
             beat_pointer <= 9'd0;
             beat_need <= 4'b0000;
             free_pointer <= 9'd0;
             pending <= 1'b0;
             pbeat_valid <= 1'b0;
-            beat_credits <= 3'(BEAT_CREDITS);
+            beat_credits <= 4'(BEAT_CREDITS);
         end else begin
             if (header_load) begin
                 reading <= 1'b1;
-                header_taken <= 1'b0;
                 beat_need <= 4'((5'd1 << beat_records) - 5'd1);
             end else if (read_issue && read_last_of_beat) begin
                 beat_pointer <= beat_pointer + 9'd4;
@@ -341,13 +352,10 @@ module vcp_prim_blocks (
             end else if (read_issue) begin
                 beat_need <= beat_need & ~read_pick;
             end
-            if (pblk_valid && pblk_ready) begin
-                header_taken <= 1'b1;
-            end
             free_pointer <= free_pointer_next;
             pending <= read_issue;
             pbeat_valid <= pending & pending_beat_last;
-            beat_credits <= beat_credits - 3'(read_issue & read_last_of_beat) + 3'(pbeat_credit);
+            beat_credits <= beat_credits - 4'(read_issue & read_last_of_beat) + 4'(pbeat_credit);
         end
     end
 
@@ -361,8 +369,7 @@ module vcp_prim_blocks (
     end
 
     always_ff @(posedge clk) begin
-        pending_lane <= read_lane;
-        pending_macro <= read_lane[0];
+        pending_pick <= read_pick;
         pending_lanes <= beat_lanes;
         pending_beat_last <= read_last_of_beat;
         pending_block_last <= read_left == 8'd0;
@@ -377,11 +384,11 @@ module vcp_prim_blocks (
         end
     end
 
-    assign read_data = macro_rdata[pending_macro];
-
     always_ff @(posedge clk) begin
-        if (pending && !pending_beat_last) begin
-            assembly[pending_lane] <= read_data;
+        for (int r = 0; r < 4; r++) begin
+            if (pending && !pending_beat_last && pending_pick[r]) begin
+                assembly[r] <= macro_rdata[r % 2];
+            end
         end
     end
 
@@ -389,8 +396,8 @@ module vcp_prim_blocks (
     always_ff @(posedge clk) begin
         if (pending && pending_beat_last) begin
             for (int r = 0; r < 4; r++) begin
-                if (2'(r) == pending_lane) begin
-                    pbeat_data[64*r +: 64] <= read_data;
+                if (pending_pick[r]) begin
+                    pbeat_data[64*r +: 64] <= macro_rdata[r % 2];
                 end else if (pending_lanes[r]) begin
                     pbeat_data[64*r +: 64] <= assembly[r];
                 end else begin
@@ -468,7 +475,7 @@ module vcp_prim_blocks (
         !(close_now && (desc_count == 5'(DESC_DEPTH)) && !header_load));
 
     a_beat_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        beat_credits <= 3'(BEAT_CREDITS));
+        beat_credits <= 4'(BEAT_CREDITS));
 
     a_flush_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(issue_flush && !block_open));
