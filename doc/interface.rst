@@ -539,14 +539,17 @@ latency).
 
 Within a window, beat b of index d is beat g = d * B + b of the window's
 vertex data, and lands in slot g mod 64 of the window's vertex block
-floor(g / 64). A beat whose slot still holds a beat of an earlier block that
-has not been written out is taken into a holding register, and attr_ready
-stays low from the next cycle until that slot has drained and the beat has
-landed. attr_ready is driven from a register. A vertex block whose 64 slots
-have landed is written out when the window's next beat lands or when the
-window closes, so that its descriptor can tell whether it is the window's
-last. At the window's close
-the last block is written out once every beat of the window has landed (a
+floor(g / 64). Beats land in the order taken. A beat whose slot still
+holds a beat of an earlier block that has not been written out is taken
+into a holding register, and attr_ready stays low from the next cycle until
+that slot has drained and the beat has landed. A beat also waits while the
+write channel reads the block buffer that it lands in, and attr_ready is
+low in each cycle that begins with three beats taken and not landed.
+attr_ready is driven from a register. A vertex block whose 64 slots have
+landed is written out once the varying fetch has requested a beat of its
+window beyond it, or when the window closes, so that its descriptor can
+tell whether it is the window's last. At the window's close the last block
+is written out once every beat of the window has landed (a
 partial block of n beats writes beats 0 to n - 1). A vertex block that no
 index reaches is not written. Vertex blocks carry a 16-bit running number
 that starts at 0 after rst_core_n and grows by one for each block written.

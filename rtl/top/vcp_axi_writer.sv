@@ -19,10 +19,9 @@ module vcp_axi_writer (
     input  logic [3:0]   done_window,
     input  logic         done_last,
     output logic         done_pop,
-    input  logic [1:0]   land_port,
     output logic [15:0]  drain_number,
     output logic [6:0]   drain_position,
-    output logic         drain_near,
+    output logic         drain_open,
     output logic         drain_read,
     output logic         drain_buffer,
     output logic [5:0]   drain_slot,
@@ -270,25 +269,22 @@ module vcp_axi_writer (
     logic primitive_block_start;
     logic stream_beat;
     logic vertex_block_done;
-    logic drain_port_free;
 
-    // A landing beat has the buffer's port, and the drain waits for it
     assign common_room = w_room & aw_room & burst_room & ~stream_active;
-    assign drain_port_free = ~land_port[vertex_number[0]];
 
     // Primitive beats go first, as one-beat bursts, and the queue lets
     // several of them follow one vertex burst. Their rate is set by the
     // primitive buffers, so vertex bursts take the cycles between them.
     assign primitive_go = common_room & primitive_valid & (beat_count != 4'd0)
                         & (primitive_started | (ring_ok & primitive_room & (needed_started | slots_kept)));
-    assign vertex_go = common_room & ~primitive_go & done_valid & drain_port_free
+    assign vertex_go = common_room & ~primitive_go & done_valid
                      & (vertex_started | (ring_ok & vertex_room));
 
     assign primitive_block_start = primitive_go & ~primitive_started;
     assign vertex_block_start = vertex_go & ~vertex_started;
     assign block_start = primitive_block_start | vertex_block_start;
 
-    assign stream_beat = stream_active & w_room & drain_port_free;
+    assign stream_beat = stream_active & w_room;
     assign vertex_block_done = (stream_beat & (stream_left == 4'd1) & stream_block_end)
                              | (vertex_go & burst_is_end & (burst_length_m1 == 4'd0));
 
@@ -367,15 +363,10 @@ module vcp_axi_writer (
     // Drain progress
     // ------------------------------------------------------------------------
     // Vertex blocks before drain_number have been read out, and the first
-    // drain_position slots of block drain_number. drain_near marks the last
-    // DRAIN_NEAR beats of that block, during which the fetch may request
-    // into its slots already read. DRAIN_NEAR is below the least time from
-    // an issue to its first beat landing (about 22 cycles with the minimum
-    // return latency), so these beats land after the drain has ended unless
-    // the write channel stalls it. A landing beat takes the port first, so
-    // more overlap would hold the drain up.
-    localparam logic [6:0] DRAIN_NEAR = 7'd20;
-
+    // drain_position slots of block drain_number. While that block is
+    // landed (drain_open), the fetch may request into its slots already
+    // read. Their beats can land before the drain ends, and then wait for
+    // the buffer's port, which the drain has first.
     logic [6:0] drain_beats;
 
     always_ff @(posedge clk) begin
@@ -390,7 +381,7 @@ module vcp_axi_writer (
 
     assign drain_number = vertex_number;
     assign drain_position = drain_beats;
-    assign drain_near = done_valid & ((done_count - drain_beats) <= DRAIN_NEAR);
+    assign drain_open = done_valid;
 
     // ------------------------------------------------------------------------
     // Scoreboard notices

@@ -22,7 +22,7 @@ module vcp_fetch (
 
     input  logic [15:0]  drain_number,
     input  logic [6:0]   drain_position,
-    input  logic         drain_near,
+    input  logic         drain_open,
     output logic         table_write,
     output logic         table_window,
     output logic         table_base_parity,
@@ -97,16 +97,16 @@ module vcp_fetch (
     assign fourth_end_beat = third_end_beat + {8'd0, beats};
 
     // A request may reach into a vertex block once the block two before it
-    // in the same buffer has been read out, and within the last DRAIN_NEAR
-    // beats of that block's drain into the slots already read. So a beat
-    // never returns to an occupied slot, and at most two blocks are open.
+    // in the same buffer has been read out, or, while that block drains,
+    // into its slots already read. So a beat never returns to an occupied
+    // slot, and at most two blocks are open.
     // The block tests are registered for the block_number of the next
     // cycle, and the drain state comes from the east end of the band
     // through a register. Both lags only delay an issue.
     logic        block_step;
     logic [3:0]  drain_number_seen;
     logic [6:0]  drain_position_seen;
-    logic        drain_near_seen;
+    logic        drain_open_seen;
     logic        block_full;
     logic        block_partial;
     logic        next_full;
@@ -118,11 +118,11 @@ module vcp_fetch (
         if (!rst_n) begin
             drain_number_seen <= 4'd0;
             drain_position_seen <= 7'd0;
-            drain_near_seen <= 1'b0;
+            drain_open_seen <= 1'b0;
         end else begin
             drain_number_seen <= drain_number[3:0];
             drain_position_seen <= drain_position;
-            drain_near_seen <= drain_near;
+            drain_open_seen <= drain_open;
         end
     end
 
@@ -150,8 +150,8 @@ module vcp_fetch (
         end
     end
 
-    assign first_read = drain_near_seen & ({1'b0, end_beat[5:0]} < drain_position_seen);
-    assign second_read = drain_near_seen & ({1'b0, next_end_beat[5:0]} < drain_position_seen);
+    assign first_read = drain_open_seen & ({1'b0, end_beat[5:0]} < drain_position_seen);
+    assign second_read = drain_open_seen & ({1'b0, next_end_beat[5:0]} < drain_position_seen);
 
     assign first_ok = (end_beat[10:6] == info_block) ? (block_full | (block_partial & first_read))
                                                      : (next_full | (next_partial & first_read));

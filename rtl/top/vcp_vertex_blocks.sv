@@ -29,7 +29,6 @@ module vcp_vertex_blocks (
     output logic         done_last,
     input  logic         done_pop,
 
-    output logic [1:0]   land_port,
     input  logic         drain_read,
     input  logic         drain_buffer,
     input  logic [5:0]   drain_slot,
@@ -113,46 +112,83 @@ module vcp_vertex_blocks (
     assign input_slot = beat_position[5:0];
 
     // ------------------------------------------------------------------------
-    // Landing register
+    // Landing queue
     // ------------------------------------------------------------------------
     // The fetch requests a beat only into a slot that the drain has already
-    // read, so every beat lands in the cycle after its input register and
-    // attr_ready stays high out of reset. The landing beat has its buffer's
-    // port, and the drain keeps off it.
-    logic         main_valid;
-    logic         buffer;
-    logic [5:0]   slot;
-    logic [255:0] main_data;
+    // read, but the drain has its buffer's port first, so a beat for the
+    // buffer being read waits in a queue of two behind the input register.
+    // attr_ready falls while these three places hold three beats.
+    logic         head_valid;
+    logic         head_buffer;
+    logic [5:0]   head_slot;
+    logic [255:0] head_data;
+    logic         spare_valid;
+    logic         spare_buffer;
+    logic [5:0]   spare_slot;
+    logic [255:0] spare_data;
     logic         land;
-    logic         main_clk;
+    logic         head_free;
+    logic         head_load;
+    logic         spare_load;
+    logic         input_moves;
+    logic         input_held;
+    logic [1:0]   held_count;
+    logic         head_clk;
+    logic         spare_clk;
+
+    assign land = head_valid & ~(drain_read & (drain_buffer == head_buffer));
+    assign head_free = ~head_valid | land;
+    assign head_load = head_free & (spare_valid | input_valid);
+    assign input_moves = input_valid & (head_free | ~spare_valid);
+    assign spare_load = input_moves & ~(head_free & ~spare_valid);
+    assign input_held = input_valid & ~input_moves;
+    assign held_count = 2'((head_valid & ~land) | head_load) + 2'(spare_load | (spare_valid & ~head_free));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
-            main_valid <= 1'b0;
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
             attr_ready <= 1'b0;
         end else begin
-            input_valid <= accept;
-            main_valid <= input_valid;
-            attr_ready <= 1'b1;
+            input_valid <= accept | input_held;
+            head_valid <= head_load | (head_valid & ~land);
+            spare_valid <= spare_load | (spare_valid & ~head_free);
+            attr_ready <= ({1'b0, held_count} + 3'(accept | input_held)) <= 3'd2;
         end
     end
 
-    vcp_icg u_icg_main (
+    vcp_icg u_icg_head (
         .clk         (clk),
-        .enable      (input_valid),
+        .enable      (head_load),
         .test_enable (scan_en),
-        .gated_clk   (main_clk)
+        .gated_clk   (head_clk)
     );
 
-    always_ff @(posedge main_clk) begin
-        buffer <= input_buffer;
-        slot <= input_slot;
-        main_data <= input_data;
+    vcp_icg u_icg_spare (
+        .clk         (clk),
+        .enable      (spare_load),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        if (spare_valid) begin
+            head_buffer <= spare_buffer;
+            head_slot <= spare_slot;
+            head_data <= spare_data;
+        end else begin
+            head_buffer <= input_buffer;
+            head_slot <= input_slot;
+            head_data <= input_data;
+        end
     end
 
-    assign land = main_valid;
-    assign land_port = {land & buffer, land & ~buffer};
+    always_ff @(posedge spare_clk) begin
+        spare_buffer <= input_buffer;
+        spare_slot <= input_slot;
+        spare_data <= input_data;
+    end
 
     // ------------------------------------------------------------------------
     // Buffers
@@ -164,15 +200,15 @@ module vcp_vertex_blocks (
         logic write_here;
         logic read_here;
 
-        assign write_here = land & (buffer == side[0]);
+        assign write_here = land & (head_buffer == side[0]);
         assign read_here = drain_read & (drain_buffer == side[0]);
 
         vcp_sram_64x256 u_buffer (
             .clk   (clk),
             .ce    (write_here | read_here),
             .we    (write_here),
-            .addr  (write_here ? slot : drain_slot),
-            .wdata (main_data),
+            .addr  (read_here ? drain_slot : head_slot),
+            .wdata (head_data),
             .rdata (buffer_rdata[side])
         );
     end
@@ -199,12 +235,10 @@ module vcp_vertex_blocks (
     logic        complete;
     logic [2:0]  done_count_entries;
 
-    // A full block that is not its window's last completes only once a beat
-    // of the next block has landed, so that its descriptor knows it is not
-    // the last.
+    // The fetch gives a block's information once a request reaches past it
+    // or its window ends, so its descriptor knows whether it is the last.
     assign complete = info_known[complete_side]
                     & (land_count[complete_side] == info_target_entry[complete_side])
-                    & (info_last_entry[complete_side] | (land_count[~complete_side] != 7'd0))
                     & (done_count_entries != 3'd4);
 
     always_ff @(posedge clk) begin
@@ -227,7 +261,7 @@ module vcp_vertex_blocks (
                     land_count[side] <= 7'd0;
                     info_known[side] <= 1'b0;
                 end else begin
-                    if (land && (buffer == side[0])) begin
+                    if (land && (head_buffer == side[0])) begin
                         land_count[side] <= land_count[side] + 7'd1;
                     end
                     if (info_valid && (info_number == side[0])) begin
@@ -269,7 +303,7 @@ module vcp_vertex_blocks (
     assign done_valid = done_count_entries != 3'd0;
     assign {done_count, done_window, done_last} = done_entry[done_read];
 
-    assign vertex_idle = ~input_valid & ~main_valid & (info_known == 2'b00)
+    assign vertex_idle = ~input_valid & ~head_valid & ~spare_valid & (info_known == 2'b00)
                        & (land_count[0] == 7'd0) & (land_count[1] == 7'd0)
                        & (done_count_entries == 3'd0);
 
@@ -286,7 +320,7 @@ module vcp_vertex_blocks (
             slot_full[1] <= 64'd0;
         end else begin
             if (land) begin
-                slot_full[buffer][slot] <= 1'b1;
+                slot_full[head_buffer][head_slot] <= 1'b1;
             end
             if (drain_read) begin
                 slot_full[drain_buffer][drain_slot] <= 1'b0;
@@ -296,9 +330,9 @@ module vcp_vertex_blocks (
 
     always_ff @(posedge clk) begin
         if (rst_n === 1'b1) begin
-            no_land_on_full_slot: assert (!(land && slot_full[buffer][slot]));
+            no_land_on_full_slot: assert (!(land && slot_full[head_buffer][head_slot]));
             drain_reads_full_slot: assert (!(drain_read && !slot_full[drain_buffer][drain_slot]));
-            drain_off_landing: assert (!(drain_read && land_port[drain_buffer]));
+            landing_fits: assert (!(accept && input_held));
             info_slot_free: assert (!(info_valid && info_known[info_number]));
             landing_within_target: assert (!(info_known[0] && (land_count[0] > info_target_entry[0])));
             done_pop_has_entry: assert (!(done_pop && !done_valid));

@@ -120,7 +120,7 @@ module vcp_writer (
 
     logic [15:0]  drain_number;
     logic [6:0]   drain_position;
-    logic         drain_near;
+    logic         drain_open;
     logic         table_write;
     logic         table_window;
     logic         table_base_parity;
@@ -136,7 +136,6 @@ module vcp_writer (
     logic [3:0]   done_window;
     logic         done_last;
     logic         done_pop;
-    logic [1:0]   land_port;
     logic         drain_read;
     logic         drain_buffer;
     logic [5:0]   drain_slot;
@@ -221,7 +220,7 @@ module vcp_writer (
         .done_bank         (done_bank),
         .drain_number      (drain_number),
         .drain_position    (drain_position),
-        .drain_near        (drain_near),
+        .drain_open        (drain_open),
         .table_write       (table_write),
         .table_window      (table_window),
         .table_base_parity (table_base_parity),
@@ -264,7 +263,6 @@ module vcp_writer (
         .done_window       (done_window),
         .done_last         (done_last),
         .done_pop          (done_pop),
-        .land_port         (land_port),
         .drain_read        (drain_read),
         .drain_buffer      (drain_buffer),
         .drain_slot        (drain_slot),
@@ -290,10 +288,9 @@ module vcp_writer (
         .done_window      (done_window),
         .done_last        (done_last),
         .done_pop         (done_pop),
-        .land_port        (land_port),
         .drain_number     (drain_number),
         .drain_position   (drain_position),
-        .drain_near       (drain_near),
+        .drain_open       (drain_open),
         .drain_read       (drain_read),
         .drain_buffer     (drain_buffer),
         .drain_slot       (drain_slot),
