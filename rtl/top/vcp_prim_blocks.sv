@@ -76,6 +76,7 @@ module vcp_prim_blocks (
     desc_t                desc_push;
     desc_t                desc_top;
     logic                 header_load;
+    logic                 reading_ends;
     logic                 header_valid;
     logic [1:0]           blocks_taken;
     logic [1:0]           blocks_read;
@@ -179,7 +180,9 @@ module vcp_prim_blocks (
     end
 
     assign desc_top = desc[desc_head];
-    assign header_load = (desc_count != 5'd0) & info_valid & ~header_valid & ~reading;
+    // The next header loads in the cycle that reads the last beat of a block
+    assign reading_ends = read_issue & read_last_of_beat & (read_left == 8'd0);
+    assign header_load = (desc_count != 5'd0) & info_valid & ~header_valid & (~reading | reading_ends);
     assign beat_records = (desc_top.count > 8'd3) ? 3'd4 : desc_top.count[2:0];
     assign desc_count_next = desc_count + 5'(close_now) - 5'(header_load);
 
@@ -341,6 +344,9 @@ module vcp_prim_blocks (
             if (header_load) begin
                 reading <= 1'b1;
                 beat_need <= 4'((5'd1 << beat_records) - 5'd1);
+                if (reading_ends) begin
+                    beat_pointer <= beat_pointer + 9'd4;
+                end
             end else if (read_issue && read_last_of_beat) begin
                 beat_pointer <= beat_pointer + 9'd4;
                 if (read_left == 8'd0) begin
