@@ -376,8 +376,9 @@ split into partial products in stage 2 and summed in stage 3, because a full
 
 The top takes one record and one attribute beat a clk_core cycle. No stage
 after the merge stalls, because the merge takes a record only when the
-pending-write queue, the allocation queue and the record buffer have room
-for every triangle already taken. The stages are listed in this table.
+pending-write queue (20 words), the allocation queue (16 triangles) and the
+record buffer (256 records) have room for every triangle already taken. The
+stages are listed in this table.
 
 =====================  ======  ==============================================================
 Stage                  Cycles  Work
@@ -424,7 +425,7 @@ the band, should the route from the center of the band to the primitive
 block buffers in its east region need it. The latency is fixed, because
 nothing after the transfer stalls. An RTL assertion requires every record
 to be written exactly 5 cycles after the merge takes its triangle, and it
-holds in all eleven runs of the top testbench.
+holds in every run of the top testbench.
 
 6.3 Remap table and windows
 ---------------------------
@@ -455,13 +456,25 @@ IDs of a window are written to its vertex-ID bank in pairs, one word every
 two allocations, which leaves every other port cycle to the varying fetch.
 The fetch reads two IDs an access and sends requests in allocation order.
 It issues a request only when the vertex block buffer that the request's
-last beat will use has landed every beat of the block before it. The fetch
-may therefore issue into a block that is still being written out, and
-attr_ready is held low for a beat whose slot still holds an earlier block's
-beat. A primitive beat is assembled from four 64-bit reads and written as a
-burst of one beat between vertex bursts. The scoreboard keeps the running
-number of the vertex block that each primitive block needs and releases the
-descriptors in the order of the interface datasheet, section 6.7.
+last beat will use has landed every beat of the block before it, and while
+that block is being written out, only into its slots already read. A beat
+therefore never lands in an occupied slot. The write channel's reads of a
+vertex block buffer have its single port first, so a beat for that buffer
+waits behind the input register in a landing queue of two, and attr_ready
+falls while three beats wait. The two buffers then alternate at the write
+channel's rate, one landing while the other is written out. A full vertex
+block is written once the fetch has issued a request beyond it, which
+tells that it is not its window's last.
+
+A primitive beat is assembled from 64-bit reads of the two primitive block
+buffers, one from each buffer in a cycle in which the record stage does not
+write it, and the reader moves on to the next block in the cycle of the
+last read. The writer queues eight primitive beats, enough to cover a
+16-beat vertex burst, and writes each as a burst of one beat between vertex
+bursts. Up to 16 primitive blocks can have started and wait for their
+descriptors. The scoreboard keeps the running number of the vertex block
+that each primitive block needs and releases the descriptors in the order
+of the interface datasheet, section 6.7.
 
 7 Memories
 ==========
@@ -604,7 +617,7 @@ cells over the RTL revisions so far (44,307 cells with 10,598 flip-flops in
 Run record: top placement on the real RTL, section 1), nearly three times
 the plan. Most of the difference lies in four structures that the plan's
 estimate undersized. The 512-bit valid vector is built of flip-flops, the
-16-entry pending-write queue is searched three ways in every cycle, once
+20-entry pending-write queue is searched three ways in every cycle, once
 for each vertex of a triangle, the allocation queue carries every issued
 vertex to the writer side, and the attribute and write paths are 256 bits
 wide. The corrected plan sizes the top's own logic at about 43,000 cells

@@ -115,9 +115,11 @@ module vcp_vertex_blocks (
     // Landing queue
     // ------------------------------------------------------------------------
     // The fetch requests a beat only into a slot that the drain has already
-    // read, but the drain has its buffer's port first, so a beat for the
-    // buffer being read waits in a queue of two behind the input register.
-    // attr_ready falls while these three places hold three beats.
+    // read, but the buffer's port belongs to the drain until the block has
+    // been written out, so a beat for that buffer waits in a queue of two
+    // behind the input register. attr_ready falls while these three places
+    // hold three beats. The test uses registers alone, which keeps the
+    // write channel's decision off the macro pins.
     logic         head_valid;
     logic         head_buffer;
     logic [5:0]   head_slot;
@@ -136,7 +138,7 @@ module vcp_vertex_blocks (
     logic         head_clk;
     logic         spare_clk;
 
-    assign land = head_valid & ~(drain_read & (drain_buffer == head_buffer));
+    assign land = head_valid & ~(done_valid & (drain_buffer == head_buffer));
     assign head_free = ~head_valid | land;
     assign head_load = head_free & (spare_valid | input_valid);
     assign input_moves = input_valid & (head_free | ~spare_valid);
@@ -207,7 +209,7 @@ module vcp_vertex_blocks (
             .clk   (clk),
             .ce    (write_here | read_here),
             .we    (write_here),
-            .addr  (read_here ? drain_slot : head_slot),
+            .addr  (write_here ? head_slot : drain_slot),
             .wdata (head_data),
             .rdata (buffer_rdata[side])
         );

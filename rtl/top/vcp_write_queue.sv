@@ -29,20 +29,15 @@ module vcp_write_queue (
     output logic                  empty
 );
 
-    localparam int DEPTH = 20;
-
-    // Queue positions wrap at DEPTH, which is not a power of two
-    function automatic logic [4:0] wrap(input logic [4:0] position);
-        wrap = (position >= 5'(DEPTH)) ? position - 5'(DEPTH) : position;
-    endfunction
+    localparam int DEPTH = 16;
 
     logic [DEPTH-1:0]             entry_valid;
     logic [DEPTH-1:0]             entry_live;
     logic [DEPTH-1:0][6:0]        entry_word;
     logic [DEPTH-1:0][3:0]        entry_mask;
     logic [DEPTH-1:0][3:0][15:0]  entry_data;
-    logic [4:0]                   head;
-    logic [4:0]                   tail;
+    logic [3:0]                   head;
+    logic [3:0]                   tail;
     logic [4:0]                   count;
 
     logic [DEPTH-1:0]             next_valid;
@@ -114,7 +109,7 @@ module vcp_write_queue (
 
         for (int m = 0; m < 3; m++) begin
             for (int i = 0; i < DEPTH; i++) begin
-                tail_slot[m][i] = (5'(i) == wrap(tail + 5'(m)));
+                tail_slot[m][i] = (4'(i) == tail + 4'(m));
             end
         end
 
@@ -148,7 +143,7 @@ module vcp_write_queue (
                     next_data[i][push_entry[k][1:0]] = push_value[k];
                 end
             end
-            next_valid[i] = (entry_valid[i] & ~(pop & (5'(i) == head)))
+            next_valid[i] = (entry_valid[i] & ~(pop & (4'(i) == head)))
                           | (~entry_valid[i] & (push_target[0][i] | push_target[1][i] | push_target[2][i]));
             next_live[i] = (entry_valid[i] ? entry_live[i] : 1'b1) & ~window_change;
         end
@@ -158,14 +153,14 @@ module vcp_write_queue (
         if (!rst_n) begin
             entry_valid <= '0;
             entry_live <= '0;
-            head <= 5'd0;
-            tail <= 5'd0;
+            head <= 4'd0;
+            tail <= 4'd0;
             count <= 5'd0;
         end else begin
             entry_valid <= next_valid;
             entry_live <= next_live;
-            head <= wrap(head + 5'(pop));
-            tail <= wrap(tail + 5'(new_count));
+            head <= head + 4'(pop);
+            tail <= tail + 4'(new_count);
             count <= count_next;
         end
     end
