@@ -197,6 +197,7 @@ FLAT_RUNS         := ss_func ss_shift ff_func ff_shift
 FLAT_BAD_SDC      := tests/cases/flat_timing_bad/vcp_top_func.sdc constraints/vcp_top_flat.sdc
 FLAT_SLOW_LANE    := $(FLAT_SDC_func) tests/cases/flat_timing_bad/slow_lane3.sdc
 FLAT_LATE_SRAM    := $(FLAT_SDC_func) tests/cases/flat_timing_bad/late_sram.sdc
+FLAT_LANE_ENTRIES := $(FLAT_SDC_func) tests/cases/flat_timing_bad/late_sc3.sdc tests/cases/flat_timing_bad/lost_sc5.sdc
 FLAT_SEQ          := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 flat-top flat-top-refuses: CHECK_TIMEOUT = 1500
@@ -240,18 +241,21 @@ flat-top: $(FLAT_SEQ)
 # At SS in the functional mode, clk_core at 400 ps must fail on setup, and
 # the lane parasitics left out of u_lane5 must fail on its annotation, and
 # lane 3's clock cells 50% slower must fail on clk_core's skew across the
-# levels, and a late branch to one SRAM must fail on that SRAM's lead. The
+# levels, and a late branch to one SRAM must fail on that SRAM's lead. In
+# one more session, lane 3's clk_sc mux made late must fail on clk_sc3, and
+# lane 5's clk_sc entry cut must fail for want of lane 5's registers. The
 # first run's report without its timer line must fail as one that OpenSTA
-# did not write.
+# did not write. At most four sessions run at once, for memory.
 flat-top-refuses: $(FLAT_SEQ)
 	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/period $(FLAT_DIR)/bad/lane5 $(FLAT_DIR)/bad/slow \
-	    $(FLAT_DIR)/bad/sram $(FLAT_DIR)/bad/timer
+	    $(FLAT_DIR)/bad/sram $(FLAT_DIR)/bad/entries $(FLAT_DIR)/bad/timer
 	@$(call flat_estimate,$(FLAT_DIR)/bad); run=ss_func; \
 	( $(call flat_session,$(FLAT_DIR)/bad/period,$(FLAT_BAD_SDC),) ) & \
 	( $(call flat_session,$(FLAT_DIR)/bad/lane5,$(FLAT_SDC_func),0 1 2 3 4 6 7) ) & \
 	( $(call flat_session,$(FLAT_DIR)/bad/slow,$(FLAT_SLOW_LANE),) ) & \
 	( $(call flat_session,$(FLAT_DIR)/bad/sram,$(FLAT_LATE_SRAM),) ) & \
 	wait; \
+	( $(call flat_session,$(FLAT_DIR)/bad/entries,$(FLAT_LANE_ENTRIES),) ); \
 	if python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/period ss_func > $(FLAT_DIR)/bad/period.txt; then \
 	    echo "flat-top-refuses: clk_core at 400 ps passed"; exit 1; fi; \
 	grep -E '^ +setup -' $(FLAT_DIR)/bad/period.txt \
@@ -268,12 +272,18 @@ flat-top-refuses: $(FLAT_SEQ)
 	    echo "flat-top-refuses: the late SRAM branch passed"; exit 1; fi; \
 	grep -E 'SRAM clock \S+u_vid_banks.g_bank.1..u_bank.u_macro/clk lags' $(FLAT_DIR)/bad/sram.txt \
 	    || { echo "flat-top-refuses: the late SRAM branch failed, but not on its lead"; tail -3 $(FLAT_DIR)/bad/sram.txt; exit 1; }; \
+	if python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/entries ss_func > $(FLAT_DIR)/bad/entries.txt; then \
+	    echo "flat-top-refuses: the late and the cut lane clk_sc entries passed"; exit 1; fi; \
+	grep -E '^ +clk_sc3 skew [0-9.]+ ps over 80' $(FLAT_DIR)/bad/entries.txt \
+	    || { echo "flat-top-refuses: lane 3's late clk_sc entry failed, but not on clk_sc3"; tail -3 $(FLAT_DIR)/bad/entries.txt; exit 1; }; \
+	grep -E '^ +no clk_sc5 sinks in u_lane5' $(FLAT_DIR)/bad/entries.txt \
+	    || { echo "flat-top-refuses: lane 5's cut clk_sc entry failed, but not on its registers"; tail -3 $(FLAT_DIR)/bad/entries.txt; exit 1; }; \
 	cp $(FLAT_DIR)/bad/period/ss_func.log $(FLAT_DIR)/bad/period/ss_func.rc $(FLAT_DIR)/bad/timer/; \
 	grep -v '^timer ' $(FLAT_DIR)/bad/period/ss_func.txt > $(FLAT_DIR)/bad/timer/ss_func.txt; \
 	python3 scripts/flat_timing.py --dir $(FLAT_DIR)/bad/timer ss_func > $(FLAT_DIR)/bad/timer.txt; \
 	grep -E 'names no timer' $(FLAT_DIR)/bad/timer.txt \
 	    || { echo "flat-top-refuses: a report without its timer line was not refused for it"; tail -3 $(FLAT_DIR)/bad/timer.txt; exit 1; }; \
-	echo "flat-top-refuses: clk_core at 400 ps, u_lane5 without parasitics, lane 3's slow clock, a late SRAM branch and a report of no named timer refused"
+	echo "flat-top-refuses: clk_core at 400 ps, u_lane5 without parasitics, lane 3's slow clock, a late SRAM branch, lane clk_sc entries late and cut, and a report of no named timer refused"
 
 # ----------------------------------------------------------------------------
 # Band cut lines

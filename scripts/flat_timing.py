@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 # Requirements, clock limits at SS with derates: clk_core skew across both
-# levels and insertion delay; skew of the other clocks, scan_clk among them.
+# levels, insertion delay of clk_core and clk_scN from the top pin, and skew
+# of the other clocks, clk_scN and scan_clk among them.
 SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 600.0
 OTHER_SKEW_LIMIT_PS = 80.0
@@ -18,10 +19,11 @@ OTHER_SKEW_LIMIT_PS = 80.0
 MACRO_LEAD_MIN_PS = 0.0
 MACRO_LEAD_MAX_PS = 100.0
 OWNERS = ["top"] + [f"u_lane{lane}" for lane in range(8)]
+SHADER_CLOCKS = [f"clk_sc{lane}" for lane in range(8)]
 
 NUMBER = r"(-?[0-9]+\.[0-9])"
 NAME = r"(\S+)"
-CLOCK = r"(clk_core|scan_clk\w*)"
+CLOCK = r"(clk_core|clk_sc[0-7]|scan_clk\w*)"
 GRAMMAR = {
     "head": rf"^flat vcp_top (ss|ff) (func|shift)$",
     "timer": r"^timer opensta (\S+)$",
@@ -36,6 +38,7 @@ GRAMMAR = {
     "registers": rf"^clock {CLOCK} registers ([0-9]+) excluded ([0-9]+)$",
     "no_sinks": rf"^clock {CLOCK} (top|u_lane[0-7]) sinks 0$",
     "sinks": rf"^clock {CLOCK} (top|u_lane[0-7]|all) sinks ([0-9]+) min {NUMBER} max {NUMBER}$",
+    "part": rf"^clock {CLOCK} (top|u_lane[0-7]) spread {NUMBER} derated {NUMBER} insertion {NUMBER} derated {NUMBER}$",
     "macros": rf"^clock {CLOCK} macros ([0-9]+) min {NUMBER} max {NUMBER}$",
     "macro_lead": rf"^clock {CLOCK} macro {NAME} lead {NUMBER} {NUMBER}$",
     "spread": rf"^clock {CLOCK} spread {NUMBER} derated {NUMBER}$",
@@ -107,12 +110,14 @@ def read_run(folder, run):
             figures[match.group(1)]["wns"] = None if match.group(3) else float(match.group(2))
         elif kind == "violations":
             figures[match.group(1)]["violations"] = int(match.group(2))
-        elif kind in ("registers", "no_sinks", "sinks", "spread", "insertion", "macros", "macro_lead"):
-            clock = figures["clocks"].setdefault(match.group(1), {"sinks": {}, "leads": {}})
+        elif kind in ("registers", "no_sinks", "sinks", "part", "spread", "insertion", "macros", "macro_lead"):
+            clock = figures["clocks"].setdefault(match.group(1), {"sinks": {}, "parts": {}, "leads": {}})
             if kind == "no_sinks":
                 clock["sinks"][match.group(2)] = 0
             elif kind == "sinks":
                 clock["sinks"][match.group(2)] = int(match.group(3))
+            elif kind == "part":
+                clock["parts"][match.group(2)] = tuple(float(match.group(group)) for group in range(3, 7))
             elif kind == "spread":
                 clock["spread"] = (float(match.group(2)), float(match.group(3)))
             elif kind == "insertion":
@@ -163,17 +168,27 @@ def read_run(folder, run):
 
     # Clock trees across levels
     clocks = figures["clocks"]
-    required = ["clk_core"] if mode == "func" else ["scan_clk"]
+    required = ["clk_core"] + SHADER_CLOCKS if mode == "func" else ["scan_clk"]
     for name in required:
         if name not in clocks:
             reasons.append(f"no {name} section")
             continue
         # Every lane's registers take clk_core, and scan_clk through the
-        # lane's own mux; clk_core has registers in the top as well.
-        owners = OWNERS if name == "clk_core" else OWNERS[1:]
+        # lane's own mux; clk_core has registers in the top as well. clk_scN
+        # clocks link slice N at the top and lane N, and no other lane.
+        if name == "clk_core":
+            owners = OWNERS
+        elif name in SHADER_CLOCKS:
+            owners = ["top", f"u_lane{name[-1]}"]
+        else:
+            owners = OWNERS[1:]
         for owner in owners:
             if not clocks[name]["sinks"].get(owner):
                 reasons.append(f"no {name} sinks in {owner}")
+        if name in SHADER_CLOCKS:
+            for owner in OWNERS:
+                if owner not in owners and clocks[name]["sinks"].get(owner):
+                    reasons.append(f"{name} reaches {clocks[name]['sinks'][owner]} registers in {owner}")
     for name, clock in sorted(clocks.items()):
         if "spread" not in clock or "insertion" not in clock:
             reasons.append(f"no skew or insertion figure of {name}")
@@ -183,7 +198,7 @@ def read_run(folder, run):
         limit = SKEW_LIMIT_PS if name == "clk_core" else OTHER_SKEW_LIMIT_PS
         if clock["spread"][1] > limit:
             reasons.append(f"{name} skew {clock['spread'][1]:.1f} ps over {limit:.0f}")
-        if name == "clk_core" and clock["insertion"][1] > INSERTION_LIMIT_PS:
+        if (name == "clk_core" or name in SHADER_CLOCKS) and clock["insertion"][1] > INSERTION_LIMIT_PS:
             reasons.append(f"{name} insertion {clock['insertion'][1]:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
 
     # SRAM branches of clk_core in the functional mode: one lead for each
@@ -239,6 +254,10 @@ def main():
                 print(f"    {name:16} skew {clock['spread'][1]:6.1f} ps, insertion {clock['insertion'][1]:6.1f} ps "
                       f"with derates ({clock['spread'][0]:.1f} and {clock['insertion'][0]:.1f} without), "
                       f"{clock['sinks'].get('all', 0)} sinks")
+            if name in SHADER_CLOCKS and clock["parts"]:
+                parts = [f"{owner} {clock['sinks'].get(owner, 0)} sinks skew {part[1]:.1f} insertion {part[3]:.1f}"
+                         for owner, part in sorted(clock["parts"].items())]
+                print(f"    {name:16} {', '.join(parts)} ps with derates")
         for reason in reasons:
             print(f"    {reason}")
         failures += [f"{run}: {reason}" for reason in reasons]

@@ -198,15 +198,17 @@ foreach {side delay} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # Clock trees across levels
 # ----------------------------------------------------------------------------
-# In the functional mode the clock is clk_core; in shift mode it is each
-# clock that the shift constraints name (scan_clk, which reaches the lanes
-# through their own muxes, and its generated clocks at the top's roots:
-# scan_clk_core, scan_clk_cfg and scan_clk_link0 to 7). The sinks of a clock
-# are its rising-edge flops in the top and the lanes. Macros are no sinks of
-# a tree, and neither is the clk_cfg divider at the root, which is found as
-# the register ahead of a generated clock's source through buffers and
-# inverters alone (the repairs may put a buffer between the divider and its
-# mux). The netlists come without LEF, so a macro is known by its master,
+# In the functional mode the clocks are clk_core and clk_sc0 to 7, each
+# clk_scN from its top pin through link slice N's mux and through lane N's
+# own mux; in shift mode they are each clock that the shift constraints name
+# (scan_clk, which reaches the lanes through their own muxes, and its
+# generated clocks at the top's roots: scan_clk_core, scan_clk_cfg and
+# scan_clk_link0 to 7). The sinks of a clock are its rising-edge flops in
+# the top and the lanes, and the part in each is listed too. Macros are no
+# sinks of a tree, and neither is the clk_cfg divider at the root, which is
+# found as the register ahead of a generated clock's source through buffers
+# and inverters alone (the repairs may put a buffer between the divider and
+# its mux). The netlists come without LEF, so a macro is known by its master,
 # which is no standard cell; the SRAMs' early branches are listed on a line
 # of their own. Latches (the chains' lockup latches) are no edge-triggered
 # sinks.
@@ -277,7 +279,7 @@ foreach source [clock_sources] {
 }
 
 if {$mode eq "func"} {
-    set clock_names {clk_core}
+    set clock_names [concat clk_core [lmap lane {0 1 2 3 4 5 6 7} { string cat clk_sc $lane }]]
 } else {
     set clock_names [lsort [lmap clock [get_clocks -quiet scan_clk*] { get_full_name $clock }]]
     if {"scan_clk" ni $clock_names} { fail "no clock scan_clk in shift mode" }
@@ -308,6 +310,15 @@ foreach name $clock_names {
     foreach pin $excluded {
         puts "flat: not a sink of $name: $pin"
     }
+    # clk_scN registers elsewhere than link slice N and lane N, named in the log
+    if {[regexp {^clk_sc([0-7])$} $name -> lane]} {
+        foreach pin $found {
+            set pin_name [get_full_name $pin]
+            if {![string match u_lane$lane/* $pin_name] && ![string match u_link$lane.* $pin_name]} {
+                puts "flat: $name clocks $pin_name outside link slice $lane and lane $lane"
+            }
+        }
+    }
     dict set sinks $name $found
     if {[catch { dict set derated $name [arrivals $found] } message]} { fail $message }
     if {[llength $macros]} {
@@ -333,8 +344,12 @@ foreach name $clock_names {
             continue
         }
         lassign [extremes [dict get $nominal $owner]] earliest latest
+        lassign [extremes [dict get $derated $name $owner]] derated_earliest derated_latest
         record clock $name $owner sinks [llength [dict get $nominal $owner]] \
             min [format %.1f $earliest] max [format %.1f $latest]
+        record clock $name $owner spread [format %.1f [expr {$latest - $earliest}]] \
+            derated [format %.1f [expr {$derated_latest - $derated_earliest}]] \
+            insertion [format %.1f $latest] derated [format %.1f $derated_latest]
         lappend all_nominal {*}[dict get $nominal $owner]
         lappend all_derated {*}[dict get $derated $name $owner]
     }
@@ -349,7 +364,7 @@ foreach name $clock_names {
     # latest register, both without derates, the least lead from the pin's
     # late arrival and the most from its early one. The specification bounds
     # it (section 3.4).
-    if {$mode eq "func"} {
+    if {$name eq "clk_core"} {
         foreach pin [dict get $macro_pins $name] {
             set early [get_property $pin arrival_min_rise]
             set late [get_property $pin arrival_max_rise]
