@@ -47,7 +47,7 @@ module vcp_alloc_queue (
     output logic                  empty
 );
 
-    localparam int DEPTH = 16;
+    localparam int DEPTH = 12;
     localparam int INFO_DEPTH = 4;
 
     localparam logic [1:0] KIND_ALLOCATE = 2'd0;
@@ -71,7 +71,7 @@ module vcp_alloc_queue (
     entry_t [DEPTH-1:0]   entry;
     logic [3:0]           head;
     logic [3:0]           tail;
-    logic [4:0]           count;
+    logic [3:0]           count;
     logic [5:0]           done;
 
     logic                 push;
@@ -86,7 +86,7 @@ module vcp_alloc_queue (
     logic                 load;
     logic                 last_item;
     logic                 pop;
-    logic [4:0]           count_next;
+    logic [3:0]           count_next;
     logic [1:0]           rank;
     logic [1:0]           slot;
 
@@ -102,7 +102,7 @@ module vcp_alloc_queue (
     logic                 enable_q;
     logic [1:0]           beats_m1_q;
     logic [1:0]           bank_free_q;
-    logic [4:0]           count_bound;
+    logic [3:0]           count_bound;
 
     // ------------------------------------------------------------------------
     // Entries, one per triangle or idle flush that has items
@@ -148,7 +148,7 @@ module vcp_alloc_queue (
         end
     end
 
-    assign head_present = (count != 5'd0);
+    assign head_present = (count != 4'd0);
     assign remaining = head_entry.items & ~done;
 
     always_comb begin
@@ -187,7 +187,7 @@ module vcp_alloc_queue (
         if (!rst_n) begin
             head <= 4'd0;
             tail <= 4'd0;
-            count <= 5'd0;
+            count <= 4'd0;
             done <= 6'd0;
             staged <= 1'b0;
         end else begin
@@ -259,31 +259,31 @@ module vcp_alloc_queue (
     // Room counts the entry pushed now but not the one popped now, which
     // keeps the writer's side out of the merge's credit path. Each triangle
     // in flight may push one entry.
-    assign count_next = count + 5'(push) - 5'(pop);
-    assign count_bound = count + 5'(push);
+    assign count_next = count + 4'(push) - 4'(pop);
+    assign count_bound = count + 4'(push);
 
     always_comb begin
         case (inflight)
             3'd1: begin
-                room = count_bound <= 5'(DEPTH - 2);
-                room_ahead = count_bound <= 5'(DEPTH - 5);
+                room = count_bound <= 4'(DEPTH - 2);
+                room_ahead = count_bound <= 4'(DEPTH - 5);
             end
             3'd2: begin
-                room = count_bound <= 5'(DEPTH - 3);
-                room_ahead = count_bound <= 5'(DEPTH - 6);
+                room = count_bound <= 4'(DEPTH - 3);
+                room_ahead = count_bound <= 4'(DEPTH - 6);
             end
             3'd3: begin
-                room = count_bound <= 5'(DEPTH - 4);
-                room_ahead = count_bound <= 5'(DEPTH - 7);
+                room = count_bound <= 4'(DEPTH - 4);
+                room_ahead = count_bound <= 4'(DEPTH - 7);
             end
             default: begin
-                room = count_bound <= 5'(DEPTH - 5);
-                room_ahead = count_bound <= 5'(DEPTH - 8);
+                room = count_bound <= 4'(DEPTH - 5);
+                room_ahead = count_bound <= 4'(DEPTH - 8);
             end
         endcase
     end
 
-    assign empty = (count == 5'd0) & ~staged;
+    assign empty = (count == 4'd0) & ~staged;
 
     // ------------------------------------------------------------------------
     // Window status and vertex-block numbering
@@ -334,7 +334,7 @@ module vcp_alloc_queue (
     // Checks
     // ------------------------------------------------------------------------
     a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(push && (count == 5'(DEPTH)) && !pop));
+        !(push && (count == 4'(DEPTH)) && !pop));
 
     a_info_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(info_pop && (info_count == 3'd0)));
