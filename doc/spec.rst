@@ -376,7 +376,7 @@ split into partial products in stage 2 and summed in stage 3, because a full
 
 The top takes one record and one attribute beat a clk_core cycle. No stage
 after the merge stalls, because the merge takes a record only when the
-pending-write queue (20 words), the allocation queue (16 triangles) and the
+pending-write queue (20 words), the allocation queue (12 triangles) and the
 record buffer (256 records) have room for every triangle already taken. The
 stages are listed in this table.
 
@@ -540,7 +540,17 @@ unrelated list                    1 / 3 triangle a cycle, set by the one write p
 ================================  ======================================================
 
 The two input rates are measured separately by the top testbench's
-sustained workload, each while the other leaves the write channel room.
+sustained workload, each while the other leaves the write channel room:
+the triangle rate on an indexed mesh at B = 1, whose varyings take 0.53
+beats a triangle, and the attribute rate on a sequential list at B = 4 as
+the write channel's cycles that the primitive beats leave, per attribute
+beat taken. Two limits of the design fall just short of the bounds. The
+pending-write queue's reserve for the triangles in flight (two words a
+triangle) holds the merge's credit back in about 0.5% of the
+mesh's cycles. The vertex block buffers have one port each, so a block
+lands while the other is written out, and at the change from one block to
+the next, with both at the write channel's rate, the next block has often
+just finished landing and the channel loses about a cycle a block.
 A lane delivers at most 0.39 triangles a clk_core cycle (one per 3 x 0.8
 ns), so the merge, which takes one lane at a time, reaches one triangle a
 cycle only while the current lane has records queued.
@@ -945,6 +955,14 @@ was written. Two models stand in the project, and ``make model`` runs both.
   empty, that the queue never overflows, and that the merge can always take
   a triangle again.
 
+Neither model bounds the primitive descriptor queue or the ring, so
+neither had the state in which every primitive block of a window waits for
+its open vertex block with the buffers, the queue and the ring full of them.
+The RTL deadlocked there (idle flush held off by a waiting record, IDLE_LIMIT
+0, rings of 2 and 3), and the stall close of the interface datasheet,
+section 6.3, is the way out. The top testbench's runs idleflush and
+stallclose test it; the models have not been extended to it.
+
 Both are sized at the smallest size at which requests collide, as this
 table shows.
 
@@ -1196,6 +1214,20 @@ clock gates on the link slice       without them the link slices took synthesis 
 entries, the merge's input          to 47,960 cells, 40 below the sign-off size   without the gates and 43,120 at the
 registers and the allocation        bar of 48,000                                 frozen commit
 queue's entries
+idle flush with a record waiting,   a reuse-heavy window hung with the merge      top testbench runs idleflush and
+stall close, 16 waiting primitive   held (idle flush, IDLE_LIMIT 0, rings of 2    stallclose (rings 64, 2 and 3),
+blocks (interface datasheet,        and 3), and four descriptor entries stopped   which fail on commit 8c932fe
+sections 6.3 and 6.6)               early starts that section 6.6 allows
+copies kept after rst_cfg_n alone   the lanes took CULL_CONFIG's reset value,     top testbench run cfgkeep
+(interface datasheet, section 2.1)  and IDLE_LIMIT's reset closed a window
+HALTED set on a tri_reset rise      a lane whose shader clock stopped in reset    top testbench run clockstop
+(interface datasheet, section 2.2)  held HALTED against RESTART
+primitive reader of two records a   the sustained rates fell short of section 8   top testbench run workload, whose
+cycle, eight beat credits, landing  (mesh 0.84 triangles a cycle, strip 0.59,     sustained streams read these
+queue with the drain first, full    list 0.23, attribute beats 0.87), with the    figures on commit 8c932fe
+vertex blocks written once the      write channel idle while landing beats took
+fetch reaches past them,            the drained buffer's port
+allocation queue of 16
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the
