@@ -376,7 +376,7 @@ split into partial products in stage 2 and summed in stage 3, because a full
 
 The top takes one record and one attribute beat a clk_core cycle. No stage
 after the merge stalls, because the merge takes a record only when the
-pending-write queue (20 words), the allocation queue (12 triangles) and the
+pending-write queue (16 words), the allocation queue (12 triangles) and the
 record buffer (256 records) have room for every triangle already taken. The
 stages are listed in this table.
 
@@ -627,7 +627,7 @@ cells over the RTL revisions so far (44,307 cells with 10,598 flip-flops in
 Run record: top placement on the real RTL, section 1), nearly three times
 the plan. Most of the difference lies in four structures that the plan's
 estimate undersized. The 512-bit valid vector is built of flip-flops, the
-20-entry pending-write queue is searched three ways in every cycle, once
+16-entry pending-write queue is searched three ways in every cycle, once
 for each vertex of a triangle, the allocation queue carries every issued
 vertex to the writer side, and the attribute and write paths are 256 bits
 wide. The corrected plan sizes the top's own logic at about 43,000 cells
@@ -1227,7 +1227,7 @@ cycle, eight beat credits, landing  (mesh 0.84 triangles a cycle, strip 0.59,   
 queue with the drain first, full    list 0.23, attribute beats 0.87), with the    figures on commit 8c932fe
 vertex blocks written once the      write channel idle while landing beats took
 fetch reaches past them,            the drained buffer's port
-allocation queue of 16
+allocation queue of 12
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the
