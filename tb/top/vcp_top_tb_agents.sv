@@ -168,6 +168,13 @@ package vcp_top_tb_agents_pkg;
         longint      due;
     } ret_t;
 
+    // a beat taken at attr_* that may not have landed yet, with the
+    // running number of its vertex block (-1 while the model cannot tell)
+    class wait_beat;
+        int          running;
+        int unsigned held_by[$];
+    endclass
+
     class attr_partner;
         virtual vcp_core_if vif;
         virtual vcp_ctrl_if ctrl;
@@ -201,6 +208,10 @@ package vcp_top_tb_agents_pkg;
         bit          unjudged;
         int unsigned hold_by[$];
         int unsigned holds;
+        int unsigned queue_holds;
+        wait_beat    landing[$];
+        logic        ready_mid;
+        bit          mid_valid;
         longint      log_from = -1;
         longint      taken_at[$];
         longint      refused_at[$];
@@ -250,6 +261,7 @@ package vcp_top_tb_agents_pkg;
             if (id !== e.id || tag !== e.tag)
                 fail($sformatf("vfetch id %h tag %h (window %0d index %0d), expected id %h tag %h (window %0d index %0d)",
                                id, tag, tag[12:9], tag[8:0], e.id, e.tag, e.tag[12:9], e.tag[8:0]));
+            if (tag === e.tag) e.win.fetch_at[int'(tag[8:0])] = cycle;
             if (stall_armed && stall_at < 0 && top.earlier_busy(e.win.r0 + (int'(tag[8:0]) * e.b + e.b - 1) / 64))
                 stall_at = cycle;
             fixed = lat_plan.size() > 0 ? lat_plan.pop_front() : -1;
@@ -278,15 +290,29 @@ package vcp_top_tb_agents_pkg;
             pend.delete(k);
         endfunction
 
-        // attr_ready falls only in the cycle after a beat is taken whose
-        // slot still holds a beat of an earlier vertex block, and stays low
-        // only while such a block is still being written out
+        // The oldest beat that may still wait to land stays while a beat
+        // of an earlier block holds its slot, or while an earlier vertex
+        // block may be in its drain. Beats land in order, at most one a
+        // cycle and at the earliest in the cycle after they were taken.
+        function bit may_wait(wait_beat w);
+            foreach (w.held_by[i]) if (top.block_busy(w.held_by[i], 12)) return 1;
+            return top.drain_before(w.running, w.running < 0 ? 12 : 0);
+        endfunction
+
+        // attr_ready is low only in a cycle that begins with three beats
+        // that may not have landed, or after a beat whose slot an earlier
+        // block held, until that block has been written out
         function void check_ready();
             bit busy;
             if (vif.attr_ready !== 1'b0 && vif.attr_ready !== 1'b1) begin
                 fail($sformatf("attr_ready is %b", vif.attr_ready));
                 return;
             end
+
+            // A cycle with attr_ready high began with at most two beats
+            // not landed, so the older ones have landed.
+            if (vif.attr_ready === 1'b1)
+                while (landing.size() > 2) void'(landing.pop_front());
 
             // A trailing model cannot tell which slots are held, so a hold
             // that starts then is not judged until attr_ready rises.
@@ -303,19 +329,20 @@ package vcp_top_tb_agents_pkg;
             end
             if (ready_seen === 1'b1) begin
                 if (!took) fail("attr_ready fell with no beat taken in the cycle before");
-                else if (!took_clash)
-                    fail($sformatf("attr_ready fell after a beat for slot %0d of vertex block %0d, which no earlier block held",
-                                   took_beat == null ? -1 : took_beat.slot, took_beat == null ? -1 : took_beat.running));
-                else begin
+                else if (took_clash) begin
                     holding = 1;
                     hold_by = clash_by;
                     holds++;
-                end
+                end else if (landing.size() >= 3) begin
+                    queue_holds++;
+                end else
+                    fail($sformatf("attr_ready fell after a beat for slot %0d of vertex block %0d, which no earlier block held, with %0d beats that could be waiting to land",
+                                   took_beat == null ? -1 : took_beat.slot, took_beat == null ? -1 : took_beat.running, landing.size()));
                 return;
             end
-            if (release_cycles > 0 || complained) return;
+            if (release_cycles > 0 || complained || landing.size() >= 3) return;
             if (!holding) begin
-                fail("attr_ready low with no beat held");
+                fail($sformatf("attr_ready low with no beat held and %0d beats that could be waiting to land", landing.size()));
                 complained = 1;
                 return;
             end
@@ -329,7 +356,8 @@ package vcp_top_tb_agents_pkg;
         endfunction
 
         task run();
-            vbeat_t vb;
+            vbeat_t   vb;
+            wait_beat waiting;
             vif.vfetch_ready = 1'b0;
             vif.attr_valid   = 1'b0;
             forever begin
@@ -344,6 +372,8 @@ package vcp_top_tb_agents_pkg;
                     ready_seen  = 1'bx;
                     holding     = 0;
                     took        = 0;
+                    mid_valid   = 0;
+                    landing.delete();
                     if (reset_cycles > 3) begin
                         armed = 1;
                         if (vif.vfetch_valid !== 1'b0) fail($sformatf("vfetch_valid is %b in reset", vif.vfetch_valid));
@@ -381,9 +411,12 @@ package vcp_top_tb_agents_pkg;
                 end
 
                 // attribute channel
+                if (mid_valid && vif.attr_ready !== ready_mid)
+                    fail($sformatf("attr_ready went from %b to %b within a cycle, after the inputs changed", ready_mid, vif.attr_ready));
                 if (armed) check_ready();
                 ready_seen = vif.attr_ready;
                 took       = 0;
+                if (landing.size() > 0 && !may_wait(landing[0])) void'(landing.pop_front());
                 if (showing) begin
                     if (log_from >= 0 && cycle >= log_from) begin
                         if (vif.attr_ready === 1'b1) taken_at.push_back(cycle);
@@ -395,6 +428,10 @@ package vcp_top_tb_agents_pkg;
                         took       = 1;
                         took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
                         took_beat  = vb;
+                        waiting         = new();
+                        waiting.running = vb == null ? -1 : vb.running;
+                        waiting.held_by = clash_by;
+                        landing.push_back(waiting);
                     end
                 end
                 if (!showing && !hold && pend.size() > 0 && $urandom_range(99) >= gap_pct) pick();
@@ -413,6 +450,11 @@ package vcp_top_tb_agents_pkg;
                 fetch_ready = $urandom_range(99) < fetch_pct;
                 vif.vfetch_ready = fetch_ready;
                 -> vif.drive;
+
+                // a register output holds from here to the next edge
+                #DRIVE_NS;
+                ready_mid = vif.attr_ready;
+                mid_valid = ctrl.rst_core_n === 1'b1;
             end
         endtask
     endclass
@@ -962,19 +1004,21 @@ package vcp_top_tb_agents_pkg;
         endfunction
 
         // The last full vertex block of a window waits for the close, any
-        // other full block for a beat of a later block of its window.
+        // other full block for the fetch of the first index of its window
+        // with a beat beyond it.
         function void check_full_start(blk_t k, string what);
-            int     idx;
-            longint later;
+            int     idx, beyond;
+            longint fetch;
             if (k.count != 64) return;
             idx = k.seq - k.win.vblocks[0].seq;
             if (k.last == 3) begin
-                fail_kind("full", $sformatf("%s: full block written before a later beat of its window landed or the window closed", what));
+                fail_kind("full", $sformatf("%s: full block written before a fetch beyond it or the window's close", what));
             end else if (k.last == 0) begin
-                later = k.win.landed_after(idx);
-                if (later < 0 || k.start_cycle <= later)
-                    fail_kind("full", $sformatf("%s: full block started at cycle %0d, before a beat of a later block landed (%0d)",
-                                                what, k.start_cycle, later));
+                beyond = 64 * (idx + 1) / k.win.b;
+                fetch  = k.win.fetched_at(beyond);
+                if (fetch < 0 || k.start_cycle < fetch)
+                    fail_kind("full", $sformatf("%s: full block started at cycle %0d, before the fetch of index %0d, the first with a beat beyond it (%0d)",
+                                                what, k.start_cycle, beyond, fetch));
             end else if (k.win.close_told) begin
                 return;
             end else if (k.win.close_cycle < 0 || k.start_cycle <= k.win.close_cycle) begin

@@ -590,8 +590,8 @@ package vcp_top_tb_env_pkg;
             info($sformatf("%0d triangles, %0d windows, %0d descriptors, %0d fetches, %0d attribute beats, %0d blocks",
                            top.triangles, top.windows_opened, sink.received, partner.fetches, partner.returns,
                            mem.blocks_started));
-            info($sformatf("%0d attribute holds, %0d primitive blocks started early, %0d answered before their vertex block started, %0d descriptor ties checked",
-                           partner.holds, sink.early, sink.answered_first, sink.ties));
+            info($sformatf("%0d attribute holds, %0d falls of attr_ready with three beats that could wait, %0d primitive blocks started early, %0d answered before their vertex block started, %0d descriptor ties checked",
+                           partner.holds, partner.queue_holds, sink.early, sink.answered_first, sink.ties));
         endtask
 
         // a run of batches of a fixed size on every enabled lane, for rates
@@ -645,6 +645,7 @@ package vcp_top_tb_env_pkg;
             if (top.fetch_log.size() == 0 || top.fq.size() == 0) return 0;
             f = top.fetch_log.pop_front();
             e = top.fq.pop_front();
+            if (f.tag === e.tag) e.win.fetch_at[int'(f.tag[8:0])] = f.at;
             if (f.id !== e.id || f.tag !== e.tag)
                 fail($sformatf("vfetch id %h tag %h (window %0d index %0d) at cycle %0d, expected id %h tag %h (window %0d index %0d)",
                                f.id, f.tag, f.tag[12:9], f.tag[8:0], f.at, e.id, e.tag, e.tag[12:9], e.tag[8:0]));

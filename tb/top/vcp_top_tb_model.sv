@@ -409,19 +409,11 @@ package vcp_top_tb_model_pkg;
         blk_t        vblocks[$];
         longint      close_cycle = -1;
         bit          close_told;
-        longint      land_first[int];
+        longint      fetch_at[int];
 
-        // first landing of a beat in each vertex block of the window
-        function void landed(int k);
-            if (!land_first.exists(k) || cycle < land_first[k]) land_first[k] = cycle;
-        endfunction
-
-        // first landing in any block after block k, or -1
-        function longint landed_after(int k);
-            longint first = -1;
-            foreach (land_first[j])
-                if (j > k && (first < 0 || land_first[j] < first)) first = land_first[j];
-            return first;
+        // cycle of the fetch of index d, or -1 while it has not been seen
+        function longint fetched_at(int d);
+            return fetch_at.exists(d) ? fetch_at[d] : -1;
         endfunction
     endclass
 
@@ -491,7 +483,9 @@ package vcp_top_tb_model_pkg;
         vbeat_t      vbeat_of[logic [255:0]];
         vbeat_t      slot_wait[64][$];
         int          vb_made[int];
+        int          vb_taken[int];
         int          vb_written[int];
+        bit          vb_live[int];
         longint      vb_last_write[int];
         longint      slot_freed_at[64];
         int unsigned slot_freed_run[64];
@@ -538,7 +532,9 @@ package vcp_top_tb_model_pkg;
             vbeat_of.delete();
             foreach (slot_wait[s]) slot_wait[s].delete();
             vb_made.delete();
+            vb_taken.delete();
             vb_written.delete();
+            vb_live.delete();
             vb_last_write.delete();
             foreach (slot_freed_at[s]) slot_freed_at[s] = -100;
             fetch_log.delete();
@@ -548,7 +544,7 @@ package vcp_top_tb_model_pkg;
         endfunction
 
         // A beat taken at attr_* returns 1 when an earlier block still holds
-        // a beat in its slot, which is the only reason to hold it.
+        // a beat in its slot, which sends it to the holding register.
         function bit beat_landed(logic [255:0] data, output vbeat_t vb, ref int unsigned held_by[$]);
             bit clash = 0;
             held_by.delete();
@@ -559,7 +555,7 @@ package vcp_top_tb_model_pkg;
             end
             vb = vbeat_of[data];
             vb.landed = cycle;
-            vb.win.landed(vb.g / 64);
+            vb_taken[vb.running] = vb_taken.exists(vb.running) ? vb_taken[vb.running] + 1 : 1;
             for (int i = 0; i < slot_wait[vb.slot].size(); i++)
                 if (slot_wait[vb.slot][i].running < vb.running) begin
                     clash = 1;
@@ -608,6 +604,29 @@ package vcp_top_tb_model_pkg;
             done = vb_written.exists(r) ? vb_written[r] : 0;
             if (vb_made.exists(r) && done < vb_made[r]) return 1;
             return vb_last_write.exists(r) && vb_last_write[r] >= cycle - span;
+        endfunction
+
+        // Block r may be in its drain: every beat allocated to it has been
+        // taken, and it still has beats to write or wrote its last one at
+        // most span cycles ago.
+        function bit drain_open(int unsigned r, longint span);
+            int taken;
+            taken = vb_taken.exists(r) ? vb_taken[r] : 0;
+            return vb_made.exists(r) && taken >= vb_made[r] && block_busy(r, span);
+        endfunction
+
+        // Some vertex block before block r, or any block when r is
+        // negative, may be in its drain. The number of block buffers is not
+        // stated, so any earlier block may share the buffer of block r.
+        function bit drain_before(int r, longint span);
+            int unsigned done[$];
+            bit          found = 0;
+            foreach (vb_live[k]) begin
+                if (!block_busy(k, span + 16)) done.push_back(k);
+                else if ((r < 0 || k < r) && drain_open(k, span)) found = 1;
+            end
+            foreach (done[i]) vb_live.delete(done[i]);
+            return found;
         endfunction
 
         function int first_lane(bit [7:0] m);
@@ -781,6 +800,7 @@ package vcp_top_tb_model_pkg;
                 vb.slot    = vb.g % 64;
                 vbeat_of[attr_word(id, tag, b)] = vb;
                 vb_made[vb.running] = vb_made.exists(vb.running) ? vb_made[vb.running] + 1 : 1;
+                vb_live[vb.running] = 1;
                 if (trailing) catch_beat(attr_word(id, tag, b));
             end
             while ((win.vblocks.size() + 1) * 64 <= n * win.b) make_vblock(64, 3);
