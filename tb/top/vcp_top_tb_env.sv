@@ -1141,15 +1141,17 @@ package vcp_top_tb_env_pkg;
         // primitive beats written in that span, beats those taken at attr_*.
         // The limit is the lower of cap and the write channel's one beat a
         // cycle for the vertex and primitive beats of the remap windows in
-        // the span.
+        // the span. per_beat gives the cycles that the primitive beats leave
+        // free, per attribute beat.
         task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, longint warm, longint fed,
-                         real cap, real nominal, bit by_beats, output real rate);
+                         real cap, real nominal, bit by_beats, output real rate, output real per_beat);
             longint      from, upto, first, last, span;
             longint      starts[$];
-            int          triangles, taken, dry, held, count;
+            int          triangles, taken, dry, held, count, prim_beats;
             int          window_records, window_beats, vertex_beats;
             real         limit;
             string       unit;
+            per_beat = 99.0;
             lite.write(ATTR_CONFIG, beats - 1);
             stream_kind = kind;
             stream_base = base;
@@ -1216,11 +1218,17 @@ package vcp_top_tb_env_pkg;
             first     = starts[0];
             last      = starts[starts.size() - 1];
             span      = last - first;
-            triangles = 0;
-            foreach (mem.records_at[i]) if (mem.records_at[i] >= first && mem.records_at[i] < last) triangles += mem.records[i];
+            triangles  = 0;
+            prim_beats = 0;
+            foreach (mem.records_at[i])
+                if (mem.records_at[i] >= first && mem.records_at[i] < last) begin
+                    triangles += mem.records[i];
+                    prim_beats++;
+                end
             taken = count_in(partner.taken_at, first, last);
             count = by_beats ? taken : triangles;
             rate  = real'(count) / real'(span);
+            if (taken > 0) per_beat = real'(span - prim_beats) / real'(taken);
 
             // limit of the remap windows measured
             window_records = 0;
@@ -1234,8 +1242,8 @@ package vcp_top_tb_env_pkg;
                 end
             limit = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
             if (limit > cap) limit = cap;
-            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d attribute beats taken and %0d refused, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
-                           name, starts.size() - 1, first, last, triangles, taken, count_in(partner.refused_at, first, last),
+            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
+                           name, starts.size() - 1, first, last, triangles, prim_beats, taken, count_in(partner.refused_at, first, last),
                            100.0 * real'(count_in(mem.wvalid_at, first, last)) / real'(span),
                            count_in(mem.vertex_at, first, last),
                            100.0 * real'(held) / (8.0 * real'(fed) * ctrl.core_ns / 0.8)));
@@ -1251,7 +1259,7 @@ package vcp_top_tb_env_pkg;
 
         task test_workload();
             string  only;
-            real    rate;
+            real    rate, per_beat;
             longint warm, fed;
             string  names[5];
             longint warm_of[5];
@@ -1280,18 +1288,18 @@ package vcp_top_tb_env_pkg;
             partner.in_order = 1;
 
             if (only == "all" || only == "mesh") begin
-                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], fed_of[0], 1.0, 1.0, 0, rate);
+                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], fed_of[0], 1.0, 1.0, 0, rate, per_beat);
                 $display("FIGURE core_cycles_per_triangle %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
             end
             if (only == "all" || only == "strip_b1")
-                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], fed_of[1], 1.0, 4.0 / 5.0, 0, rate);
+                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], fed_of[1], 1.0, 4.0 / 5.0, 0, rate, per_beat);
             if (only == "all" || only == "strip_b2")
-                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], fed_of[2], 1.0, 4.0 / 9.0, 0, rate);
+                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], fed_of[2], 1.0, 4.0 / 9.0, 0, rate, per_beat);
             if (only == "all" || only == "list_b1")
-                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], fed_of[3], 1.0 / 3.0, 1.0 / 3.25, 0, rate);
+                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], fed_of[3], 1.0 / 3.0, 1.0 / 3.25, 0, rate, per_beat);
             if (only == "all" || only == "beats_b4") begin
-                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], fed_of[4], 1.0, 48.0 / 49.0, 1, rate);
-                $display("FIGURE core_cycles_per_attribute_beat %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
+                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], fed_of[4], 1.0, 48.0 / 49.0, 1, rate, per_beat);
+                $display("FIGURE core_cycles_per_attribute_beat %0.3f", per_beat);
             end
             finish_run();
         endtask
