@@ -1139,17 +1139,17 @@ package vcp_top_tb_env_pkg;
         // window to start inside the fed window, so that both ends fall at
         // the same point of the stream. Triangles are the records of the
         // primitive beats written in that span, beats those taken at attr_*.
-        // The limit is the lower of cap and the write channel's one beat a
-        // cycle for the vertex and primitive beats of the remap windows in
-        // the span. per_beat gives the cycles that the primitive beats leave
-        // free, per attribute beat.
+        // The write bound is the write channel's one beat a cycle for the
+        // vertex and primitive beats of the remap windows in the span, and
+        // the limit the lower of it and cap. per_beat gives the cycles that
+        // the primitive beats leave free, per attribute beat.
         task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, longint warm, longint fed,
                          real cap, real nominal, bit by_beats, output real rate, output real per_beat);
             longint      from, upto, first, last, span;
             longint      starts[$];
             int          triangles, taken, dry, held, count, prim_beats;
             int          window_records, window_beats, vertex_beats;
-            real         limit;
+            real         bound, limit;
             string       unit;
             per_beat = 99.0;
             lite.write(ATTR_CONFIG, beats - 1);
@@ -1240,10 +1240,10 @@ package vcp_top_tb_env_pkg;
                     window_beats   += mem.window_prim_beats[w] + mem.window_vertex_beats[w];
                     vertex_beats   += mem.window_vertex_beats[w];
                 end
-            limit = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
-            if (limit > cap) limit = cap;
-            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
-                           name, starts.size() - 1, first, last, triangles, prim_beats, taken, count_in(partner.refused_at, first, last),
+            bound = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
+            limit = bound > cap ? cap : bound;
+            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, write bound %0.4f, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
+                           name, starts.size() - 1, first, last, triangles, prim_beats, taken, count_in(partner.refused_at, first, last), bound,
                            100.0 * real'(count_in(mem.wvalid_at, first, last)) / real'(span),
                            count_in(mem.vertex_at, first, last),
                            100.0 * real'(held) / (8.0 * real'(fed) * ctrl.core_ns / 0.8)));
@@ -1253,6 +1253,13 @@ package vcp_top_tb_env_pkg;
                      nominal, real'(count) >= limit * real'(span - 1) ? "met" : "missed");
             if (real'(count) < limit * real'(span - 1))
                 fail($sformatf("%s: %0.4f %s a cycle, below the limit of %0.4f", name, rate, unit, limit));
+
+            // A rate above the write bound means that the top's buffers
+            // held more of the stream at one end of the span than at the
+            // other, so the measurement is void.
+            if (real'(count) > bound * real'(span + 1))
+                fail($sformatf("%s: %0.4f %s a cycle, above the write bound of %0.4f of its remap windows, which no span in steady state can read",
+                               name, rate, unit, bound));
             mem.clear_log(-1);
             partner.log_from = -1;
         endtask
@@ -1267,8 +1274,8 @@ package vcp_top_tb_env_pkg;
 
             // lengths that reach the steady state of each stream
             names   = '{"mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"};
-            warm_of = '{1500, 2000, 3000, 4000, 1500};
-            fed_of  = '{4500, 5000, 4000, 3500, 5000};
+            warm_of = '{1500, 4000, 3000, 9000, 1500};
+            fed_of  = '{4500, 4000, 5000, 4000, 6500};
             if (!$value$plusargs("stream=%s", only)) only = "all";
             if ($value$plusargs("warmup=%d", warm)) foreach (warm_of[k]) warm_of[k] = warm;
             if ($value$plusargs("window=%d", fed)) foreach (fed_of[k]) fed_of[k] = fed;
