@@ -590,8 +590,8 @@ package vcp_top_tb_env_pkg;
             info($sformatf("%0d triangles, %0d windows, %0d descriptors, %0d fetches, %0d attribute beats, %0d blocks",
                            top.triangles, top.windows_opened, sink.received, partner.fetches, partner.returns,
                            mem.blocks_started));
-            info($sformatf("%0d attribute holds, %0d primitive blocks started early, %0d answered before their vertex block started, %0d descriptor ties checked",
-                           partner.holds, sink.early, sink.answered_first, sink.ties));
+            info($sformatf("%0d attribute holds, %0d falls of attr_ready with three beats that could wait, %0d primitive blocks started early, %0d answered before their vertex block started, %0d descriptor ties checked",
+                           partner.holds, partner.queue_holds, sink.early, sink.answered_first, sink.ties));
         endtask
 
         // a run of batches of a fixed size on every enabled lane, for rates
@@ -645,6 +645,7 @@ package vcp_top_tb_env_pkg;
             if (top.fetch_log.size() == 0 || top.fq.size() == 0) return 0;
             f = top.fetch_log.pop_front();
             e = top.fq.pop_front();
+            if (f.tag === e.tag) e.win.fetch_at[int'(f.tag[8:0])] = f.at;
             if (f.id !== e.id || f.tag !== e.tag)
                 fail($sformatf("vfetch id %h tag %h (window %0d index %0d) at cycle %0d, expected id %h tag %h (window %0d index %0d)",
                                f.id, f.tag, f.tag[12:9], f.tag[8:0], f.at, e.id, e.tag, e.tag[12:9], e.tag[8:0]));
@@ -1138,17 +1139,19 @@ package vcp_top_tb_env_pkg;
         // window to start inside the fed window, so that both ends fall at
         // the same point of the stream. Triangles are the records of the
         // primitive beats written in that span, beats those taken at attr_*.
-        // The limit is the lower of cap and the write channel's one beat a
-        // cycle for the vertex and primitive beats of the remap windows in
-        // the span.
+        // The write bound is the write channel's one beat a cycle for the
+        // vertex and primitive beats of the remap windows in the span, and
+        // the limit the lower of it and cap. per_beat gives the cycles that
+        // the primitive beats leave free, per attribute beat.
         task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, longint warm, longint fed,
-                         real cap, real nominal, bit by_beats, output real rate);
+                         real cap, real nominal, bit by_beats, output real rate, output real per_beat);
             longint      from, upto, first, last, span;
             longint      starts[$];
-            int          triangles, taken, dry, held, count;
+            int          triangles, taken, dry, held, count, prim_beats;
             int          window_records, window_beats, vertex_beats;
-            real         limit;
+            real         bound, limit;
             string       unit;
+            per_beat = 99.0;
             lite.write(ATTR_CONFIG, beats - 1);
             stream_kind = kind;
             stream_base = base;
@@ -1215,11 +1218,17 @@ package vcp_top_tb_env_pkg;
             first     = starts[0];
             last      = starts[starts.size() - 1];
             span      = last - first;
-            triangles = 0;
-            foreach (mem.records_at[i]) if (mem.records_at[i] >= first && mem.records_at[i] < last) triangles += mem.records[i];
+            triangles  = 0;
+            prim_beats = 0;
+            foreach (mem.records_at[i])
+                if (mem.records_at[i] >= first && mem.records_at[i] < last) begin
+                    triangles += mem.records[i];
+                    prim_beats++;
+                end
             taken = count_in(partner.taken_at, first, last);
             count = by_beats ? taken : triangles;
             rate  = real'(count) / real'(span);
+            if (taken > 0) per_beat = real'(span - prim_beats) / real'(taken);
 
             // limit of the remap windows measured
             window_records = 0;
@@ -1231,10 +1240,10 @@ package vcp_top_tb_env_pkg;
                     window_beats   += mem.window_prim_beats[w] + mem.window_vertex_beats[w];
                     vertex_beats   += mem.window_vertex_beats[w];
                 end
-            limit = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
-            if (limit > cap) limit = cap;
-            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d attribute beats taken and %0d refused, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
-                           name, starts.size() - 1, first, last, triangles, taken, count_in(partner.refused_at, first, last),
+            bound = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
+            limit = bound > cap ? cap : bound;
+            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, write bound %0.4f, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
+                           name, starts.size() - 1, first, last, triangles, prim_beats, taken, count_in(partner.refused_at, first, last), bound,
                            100.0 * real'(count_in(mem.wvalid_at, first, last)) / real'(span),
                            count_in(mem.vertex_at, first, last),
                            100.0 * real'(held) / (8.0 * real'(fed) * ctrl.core_ns / 0.8)));
@@ -1244,13 +1253,20 @@ package vcp_top_tb_env_pkg;
                      nominal, real'(count) >= limit * real'(span - 1) ? "met" : "missed");
             if (real'(count) < limit * real'(span - 1))
                 fail($sformatf("%s: %0.4f %s a cycle, below the limit of %0.4f", name, rate, unit, limit));
+
+            // A rate above the write bound means that the top's buffers
+            // held more of the stream at one end of the span than at the
+            // other, so the measurement is void.
+            if (real'(count) > bound * real'(span + 1))
+                fail($sformatf("%s: %0.4f %s a cycle, above the write bound of %0.4f of its remap windows, which no span in steady state can read",
+                               name, rate, unit, bound));
             mem.clear_log(-1);
             partner.log_from = -1;
         endtask
 
         task test_workload();
             string  only;
-            real    rate;
+            real    rate, per_beat;
             longint warm, fed;
             string  names[5];
             longint warm_of[5];
@@ -1258,8 +1274,8 @@ package vcp_top_tb_env_pkg;
 
             // lengths that reach the steady state of each stream
             names   = '{"mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"};
-            warm_of = '{1500, 2000, 3000, 4000, 1500};
-            fed_of  = '{4500, 5000, 4000, 3500, 5000};
+            warm_of = '{1500, 4000, 3000, 9000, 1500};
+            fed_of  = '{4500, 4000, 5000, 4000, 6500};
             if (!$value$plusargs("stream=%s", only)) only = "all";
             if ($value$plusargs("warmup=%d", warm)) foreach (warm_of[k]) warm_of[k] = warm;
             if ($value$plusargs("window=%d", fed)) foreach (fed_of[k]) fed_of[k] = fed;
@@ -1279,18 +1295,18 @@ package vcp_top_tb_env_pkg;
             partner.in_order = 1;
 
             if (only == "all" || only == "mesh") begin
-                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], fed_of[0], 1.0, 1.0, 0, rate);
+                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], fed_of[0], 1.0, 1.0, 0, rate, per_beat);
                 $display("FIGURE core_cycles_per_triangle %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
             end
             if (only == "all" || only == "strip_b1")
-                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], fed_of[1], 1.0, 4.0 / 5.0, 0, rate);
+                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], fed_of[1], 1.0, 4.0 / 5.0, 0, rate, per_beat);
             if (only == "all" || only == "strip_b2")
-                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], fed_of[2], 1.0, 4.0 / 9.0, 0, rate);
+                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], fed_of[2], 1.0, 4.0 / 9.0, 0, rate, per_beat);
             if (only == "all" || only == "list_b1")
-                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], fed_of[3], 1.0 / 3.0, 1.0 / 3.25, 0, rate);
+                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], fed_of[3], 1.0 / 3.0, 1.0 / 3.25, 0, rate, per_beat);
             if (only == "all" || only == "beats_b4") begin
-                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], fed_of[4], 1.0, 48.0 / 49.0, 1, rate);
-                $display("FIGURE core_cycles_per_attribute_beat %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
+                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], fed_of[4], 1.0, 48.0 / 49.0, 1, rate, per_beat);
+                $display("FIGURE core_cycles_per_attribute_beat %0.3f", per_beat);
             end
             finish_run();
         endtask
