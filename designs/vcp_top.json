@@ -168,13 +168,7 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=idleflush",
-      "+test=idleflush +ring=2",
-      "+test=stallclose",
-      "+test=stallclose +ring=2",
-      "+test=stallclose +ring=3",
-      "+test=cfgkeep",
-      "+test=clockstop"
+      "+test=closes"
     ]
   },
   "spec": "doc/interface.rst",

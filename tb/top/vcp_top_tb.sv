@@ -236,6 +236,24 @@ module vcp_top_tb;
     // ------------------------------------------------------------------------
     tb_env env;
 
+    // The agents and watchers step at the clock edges from here. A wait
+    // inside a class costs the simulator an evaluation in every time step,
+    // so only the runs themselves wait there.
+    always @(posedge clk_core) if (env != null && env.started) env.mem.step();
+    always @(posedge clk_core) if (env != null && env.started) env.partner.step();
+    always @(posedge clk_core) if (env != null && env.started) env.sink.step();
+    always @(posedge clk_core) if (env != null && env.started) env.lite.step();
+
+    for (genvar i = 0; i < 8; i++) begin : g_step
+        always @(posedge clk_sc[i]) if (env != null && env.started) env.link[i].step();
+    end
+
+    always @(posedge clk_core) if (env != null && env.started) env.tail_edge();
+    always @(posedge clk_core) if (env != null && env.started) env.watchdog_edge();
+    always @(negedge clk_core) if (env != null && env.started) env.trail_edge();
+    always @(negedge clk_core) if (env != null && env.started) env.activity_edge();
+    always @(ctrl.rst_change) if (env != null && env.started) env.reset_changed();
+
     initial begin
         for (int l = 0; l < 8; l++) ctrl.sc_ns[l] = 0.8 + 0.0006 * l;
         env = new(ctrl, core_if);

@@ -46,10 +46,25 @@ package vcp_top_tb_agents_pkg;
             this.vif  = vif;
             this.lane = lane;
             this.top  = top;
+            defaults();
+        endfunction
+
+        function void defaults();
+            gap_pct = 0;
+            paused  = 0;
         endfunction
 
         function bit idle();
             return q.size() == 0 && !driving;
+        endfunction
+
+        // beats not yet offered are forgotten, before a reset of the lane
+        function void drop();
+            q.delete();
+            gap_at.delete();
+            flush_at.delete();
+            gap_left = 0;
+            pushed   = popped;
         endfunction
 
         // A beat may wait gap idle link cycles. With flush set, the model
@@ -78,83 +93,84 @@ package vcp_top_tb_agents_pkg;
             return dropped;
         endfunction
 
-        task run();
+        // idle values before the first edge
+        function void start();
             vif.valid = 1'b0;
             vif.data  = '0;
-            forever begin
-                @(posedge vif.clk);
+        endfunction
 
-                // reset behaviour of the port
-                if (ctrl.rst_sc_n[lane] !== 1'b1 || ctrl.rst_core_n !== 1'b1) reset_cycles++;
-                else reset_cycles = 0;
-                if (ctrl.rst_sc_n[lane] !== 1'b1) begin
-                    sc_reset_cycles++;
-                    sc_release = 0;
-                end else begin
-                    sc_release      = sc_reset_cycles > 0 ? 1 : (sc_release > 0 && sc_release < 6) ? sc_release + 1 : 0;
-                    sc_reset_cycles = 0;
-                end
-
-                // The lane's own reset reaches its registers at the third clk_sc
-                // edge and its ports after the fourth; it holds to the fifth
-                // edge after release. rst_core_n acts through the crossings.
-                if (vif.ready !== 1'b0 && sc_reset_cycles > 4)
-                    fail_kind("vtx_reset", $sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_sc%0d_n", lane, vif.ready, sc_reset_cycles, lane));
-                if (vif.ready !== 1'b0 && sc_release > 0 && sc_release <= 5)
-                    fail($sformatf("vtx%0d_ready is %b at clk_sc edge %0d after rst_sc%0d_n rose", lane, vif.ready, sc_release, lane));
-                if (vif.ready !== 1'b0 && ctrl.rst_sc_n[lane] === 1'b1 && reset_cycles > 16)
-                    fail($sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_core_n", lane, vif.ready, reset_cycles));
-
-                if (ctrl.rst_sc_n[lane] !== 1'b1) begin
-                    driving = 0;
-                    #DRIVE_NS;
-                    vif.valid = 1'b0;
-                    vif.data  = '0;
-                    -> vif.drive;
-                    continue;
-                end
-
-                // a full queue may hold triangles ahead of the cull
-                if (vif.ready !== 1'b1) last_stall = cycle;
-
-                // transfer
-                if (watch && driving && vif.ready !== 1'b1) held++;
-                if (driving) begin
-                    if (vif.ready === 1'b1) begin
-                        driving = 0;
-                        accepted++;
-                        if (cur.last && !cur.first) end_cycles.push_back(cycle);
-                        top.lanes[lane].beat(cur);
-                        top.advance();
-                        if (flush_at.exists(cur_n)) begin
-                            flush_at.delete(cur_n);
-                            top.flush();
-                            top.advance();
-                        end
-                    end else if (vif.ready !== 1'b0 && reset_cycles == 0) begin
-                        fail($sformatf("vtx%0d_ready is %b", lane, vif.ready));
-                    end
-                end
-
-                // next beat
-                if (!driving && !paused && q.size() > 0) begin
-                    if (gap_at.exists(popped)) begin
-                        gap_left = gap_at[popped];
-                        gap_at.delete(popped);
-                    end
-                    if (gap_left > 0) gap_left--;
-                    else if ($urandom_range(99) >= gap_pct) begin
-                        cur     = q.pop_front();
-                        cur_n   = popped++;
-                        driving = 1;
-                    end
-                end
-                if (watch && !driving) dry++;
-                #DRIVE_NS;
-                vif.valid = driving;
-                vif.data  = driving ? 112'(cur) : 112'({$urandom, $urandom, $urandom, $urandom});
-                -> vif.drive;
+        // one rising edge of the clock
+        task step();
+            // reset behaviour of the port
+            if (ctrl.rst_sc_n[lane] !== 1'b1 || ctrl.rst_core_n !== 1'b1) reset_cycles++;
+            else reset_cycles = 0;
+            if (ctrl.rst_sc_n[lane] !== 1'b1) begin
+                sc_reset_cycles++;
+                sc_release = 0;
+            end else begin
+                sc_release      = sc_reset_cycles > 0 ? 1 : (sc_release > 0 && sc_release < 6) ? sc_release + 1 : 0;
+                sc_reset_cycles = 0;
             end
+
+            // The lane's own reset reaches its registers at the third clk_sc
+            // edge and its ports after the fourth; it holds to the fifth
+            // edge after release. rst_core_n acts through the crossings.
+            if (vif.ready !== 1'b0 && sc_reset_cycles > 4)
+                fail_kind("vtx_reset", $sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_sc%0d_n", lane, vif.ready, sc_reset_cycles, lane));
+            if (vif.ready !== 1'b0 && sc_release > 0 && sc_release <= 5)
+                fail($sformatf("vtx%0d_ready is %b at clk_sc edge %0d after rst_sc%0d_n rose", lane, vif.ready, sc_release, lane));
+            if (vif.ready !== 1'b0 && ctrl.rst_sc_n[lane] === 1'b1 && reset_cycles > 16)
+                fail($sformatf("vtx%0d_ready is %b %0d clk_sc edges into rst_core_n", lane, vif.ready, reset_cycles));
+
+            if (ctrl.rst_sc_n[lane] !== 1'b1) begin
+                driving = 0;
+                #DRIVE_NS;
+                vif.valid = 1'b0;
+                vif.data  = '0;
+                -> vif.drive;
+                return;
+            end
+
+            // a full queue may hold triangles ahead of the cull
+            if (vif.ready !== 1'b1) last_stall = cycle;
+
+            // transfer
+            if (watch && driving && vif.ready !== 1'b1) held++;
+            if (driving) begin
+                if (vif.ready === 1'b1) begin
+                    driving = 0;
+                    accepted++;
+                    if (cur.last && !cur.first) end_cycles.push_back(cycle);
+                    top.lanes[lane].beat(cur);
+                    top.advance();
+                    if (flush_at.exists(cur_n)) begin
+                        flush_at.delete(cur_n);
+                        top.flush();
+                        top.advance();
+                    end
+                end else if (vif.ready !== 1'b0 && reset_cycles == 0) begin
+                    fail($sformatf("vtx%0d_ready is %b", lane, vif.ready));
+                end
+            end
+
+            // next beat
+            if (!driving && !paused && q.size() > 0) begin
+                if (gap_at.exists(popped)) begin
+                    gap_left = gap_at[popped];
+                    gap_at.delete(popped);
+                end
+                if (gap_left > 0) gap_left--;
+                else if ($urandom_range(99) >= gap_pct) begin
+                    cur     = q.pop_front();
+                    cur_n   = popped++;
+                    driving = 1;
+                end
+            end
+            if (watch && !driving) dry++;
+            #DRIVE_NS;
+            vif.valid = driving;
+            vif.data  = driving ? 112'(cur) : 112'({$urandom, $urandom, $urandom, $urandom});
+            -> vif.drive;
         endtask
     endclass
 
@@ -179,14 +195,14 @@ package vcp_top_tb_agents_pkg;
         virtual vcp_core_if vif;
         virtual vcp_ctrl_if ctrl;
         top_model    top;
-        int          lat_min = 16;
-        int          lat_max = 40;
+        int          lat_min;
+        int          lat_max;
         int          lat_plan[$];
         bit          last_first;
         bit          stall_armed;
-        longint      stall_at = -1;
+        longint      stall_at;
         int          gap_pct;
-        int          fetch_pct = 100;
+        int          fetch_pct;
         bit          in_order;
         bit          hold;
         ret_t        pend[$];
@@ -221,6 +237,19 @@ package vcp_top_tb_agents_pkg;
         function new(virtual vcp_core_if vif, top_model top);
             this.vif = vif;
             this.top = top;
+            defaults();
+        endfunction
+
+        function void defaults();
+            lat_min     = 16;
+            lat_max     = 40;
+            lat_plan.delete();
+            last_first  = 0;
+            stall_armed = 0;
+            stall_at    = -1;
+            gap_pct     = 0;
+            fetch_pct   = 100;
+            in_order    = 0;
         endfunction
 
         function bit idle();
@@ -355,107 +384,109 @@ package vcp_top_tb_agents_pkg;
             end
         endfunction
 
-        task run();
-            vbeat_t   vb;
-            wait_beat waiting;
+        // idle values before the first edge
+        function void start();
             vif.vfetch_ready = 1'b0;
             vif.attr_valid   = 1'b0;
-            forever begin
-                @(posedge vif.clk);
-                if (ctrl.rst_core_n !== 1'b1) begin
-                    reset_cycles++;
-                    release_cycles = 0;
-                    pend.delete();
-                    showing     = 0;
-                    fetch_ready = 0;
-                    fetch_wait  = 0;
-                    ready_seen  = 1'bx;
-                    holding     = 0;
-                    took        = 0;
-                    mid_valid   = 0;
-                    landing.delete();
-                    if (reset_cycles > 3) begin
-                        armed = 1;
-                        if (vif.vfetch_valid !== 1'b0) fail($sformatf("vfetch_valid is %b in reset", vif.vfetch_valid));
-                        if (vif.attr_ready !== 1'b0) fail($sformatf("attr_ready is %b in reset", vif.attr_ready));
-                    end
-                    #DRIVE_NS;
-                    vif.vfetch_ready = 1'b0;
-                    vif.attr_valid   = 1'b0;
-                    -> vif.drive;
-                    continue;
+        endfunction
+
+        // one rising edge of the clock
+        task step();
+            vbeat_t   vb;
+            wait_beat waiting;
+            if (ctrl.rst_core_n !== 1'b1) begin
+                reset_cycles++;
+                release_cycles = 0;
+                pend.delete();
+                showing     = 0;
+                fetch_ready = 0;
+                fetch_wait  = 0;
+                ready_seen  = 1'bx;
+                holding     = 0;
+                took        = 0;
+                mid_valid   = 0;
+                landing.delete();
+                if (reset_cycles > 3) begin
+                    armed = 1;
+                    if (vif.vfetch_valid !== 1'b0) fail($sformatf("vfetch_valid is %b in reset", vif.vfetch_valid));
+                    if (vif.attr_ready !== 1'b0) fail($sformatf("attr_ready is %b in reset", vif.attr_ready));
                 end
-                release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 8) ? release_cycles + 1 : 0;
-                reset_cycles   = 0;
-
-                // the port stays in reset up to the fifth edge after release
-                if (armed && release_cycles > 0 && release_cycles <= 5 &&
-                    (vif.vfetch_valid !== 1'b0 || vif.attr_ready !== 1'b0))
-                    fail($sformatf("vfetch_valid %b attr_ready %b at edge %0d after rst_core_n rose",
-                                   vif.vfetch_valid, vif.attr_ready, release_cycles));
-
-                // fetch channel
-                if (vif.vfetch_valid !== 1'b0 && vif.vfetch_valid !== 1'b1)
-                    fail($sformatf("vfetch_valid is %b", vif.vfetch_valid));
-                if (vif.vfetch_valid === 1'b1 && $isunknown({vif.vfetch_id, vif.vfetch_tag}))
-                    fail($sformatf("vfetch request %h %h has unknown bits", vif.vfetch_id, vif.vfetch_tag));
-                if (fetch_wait && (vif.vfetch_valid !== 1'b1 || {vif.vfetch_id, vif.vfetch_tag} !== fetch_seen))
-                    fail("vfetch request changed or withdrawn before vfetch_ready");
-                fetch_wait = 0;
-                if (vif.vfetch_valid === 1'b1) begin
-                    if (fetch_ready) fetched(vif.vfetch_id, vif.vfetch_tag);
-                    else begin
-                        fetch_wait = 1;
-                        fetch_seen = {vif.vfetch_id, vif.vfetch_tag};
-                    end
-                end
-
-                // attribute channel
-                if (mid_valid && vif.attr_ready !== ready_mid)
-                    fail($sformatf("attr_ready went from %b to %b within a cycle, after the inputs changed", ready_mid, vif.attr_ready));
-                if (armed) check_ready();
-                ready_seen = vif.attr_ready;
-                took       = 0;
-                if (landing.size() > 0 && !may_wait(landing[0])) void'(landing.pop_front());
-                if (showing) begin
-                    if (log_from >= 0 && cycle >= log_from) begin
-                        if (vif.attr_ready === 1'b1) taken_at.push_back(cycle);
-                        else refused_at.push_back(cycle);
-                    end
-                    if (vif.attr_ready === 1'b1) begin
-                        showing = 0;
-                        returns++;
-                        took       = 1;
-                        took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
-                        took_beat  = vb;
-                        waiting         = new();
-                        waiting.running = vb == null ? -1 : vb.running;
-                        waiting.held_by = clash_by;
-                        landing.push_back(waiting);
-                    end
-                end
-                if (!showing && !hold && pend.size() > 0 && $urandom_range(99) >= gap_pct) pick();
-
                 #DRIVE_NS;
-                vif.attr_valid = showing;
-                if (showing) begin
-                    vif.attr_tag  = cur.tag;
-                    vif.attr_beat = 2'(cur.beat);
-                    vif.attr_data = attr_word(cur.id, cur.tag, cur.beat);
-                end else begin
-                    vif.attr_tag  = 13'($urandom);
-                    vif.attr_beat = 2'($urandom);
-                    vif.attr_data = {8{$urandom}};
-                end
-                fetch_ready = $urandom_range(99) < fetch_pct;
-                vif.vfetch_ready = fetch_ready;
+                vif.vfetch_ready = 1'b0;
+                vif.attr_valid   = 1'b0;
                 -> vif.drive;
-
-                // a register output holds from here to the next edge
-                #DRIVE_NS;
-                ready_mid = vif.attr_ready;
-                mid_valid = ctrl.rst_core_n === 1'b1;
+                return;
             end
+            release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 8) ? release_cycles + 1 : 0;
+            reset_cycles   = 0;
+
+            // the port stays in reset up to the fifth edge after release
+            if (armed && release_cycles > 0 && release_cycles <= 5 &&
+                (vif.vfetch_valid !== 1'b0 || vif.attr_ready !== 1'b0))
+                fail($sformatf("vfetch_valid %b attr_ready %b at edge %0d after rst_core_n rose",
+                               vif.vfetch_valid, vif.attr_ready, release_cycles));
+
+            // fetch channel
+            if (vif.vfetch_valid !== 1'b0 && vif.vfetch_valid !== 1'b1)
+                fail($sformatf("vfetch_valid is %b", vif.vfetch_valid));
+            if (vif.vfetch_valid === 1'b1 && $isunknown({vif.vfetch_id, vif.vfetch_tag}))
+                fail($sformatf("vfetch request %h %h has unknown bits", vif.vfetch_id, vif.vfetch_tag));
+            if (fetch_wait && (vif.vfetch_valid !== 1'b1 || {vif.vfetch_id, vif.vfetch_tag} !== fetch_seen))
+                fail("vfetch request changed or withdrawn before vfetch_ready");
+            fetch_wait = 0;
+            if (vif.vfetch_valid === 1'b1) begin
+                if (fetch_ready) fetched(vif.vfetch_id, vif.vfetch_tag);
+                else begin
+                    fetch_wait = 1;
+                    fetch_seen = {vif.vfetch_id, vif.vfetch_tag};
+                end
+            end
+
+            // attribute channel
+            if (mid_valid && vif.attr_ready !== ready_mid)
+                fail($sformatf("attr_ready went from %b to %b within a cycle, after the inputs changed", ready_mid, vif.attr_ready));
+            if (armed) check_ready();
+            ready_seen = vif.attr_ready;
+            took       = 0;
+            if (landing.size() > 0 && !may_wait(landing[0])) void'(landing.pop_front());
+            if (showing) begin
+                if (log_from >= 0 && cycle >= log_from) begin
+                    if (vif.attr_ready === 1'b1) taken_at.push_back(cycle);
+                    else refused_at.push_back(cycle);
+                end
+                if (vif.attr_ready === 1'b1) begin
+                    showing = 0;
+                    returns++;
+                    took       = 1;
+                    took_clash = top.beat_landed(attr_word(cur.id, cur.tag, cur.beat), vb, clash_by);
+                    took_beat  = vb;
+                    waiting         = new();
+                    waiting.running = vb == null ? -1 : vb.running;
+                    waiting.held_by = clash_by;
+                    landing.push_back(waiting);
+                end
+            end
+            if (!showing && !hold && pend.size() > 0 && $urandom_range(99) >= gap_pct) pick();
+
+            #DRIVE_NS;
+            vif.attr_valid = showing;
+            if (showing) begin
+                vif.attr_tag  = cur.tag;
+                vif.attr_beat = 2'(cur.beat);
+                vif.attr_data = attr_word(cur.id, cur.tag, cur.beat);
+            end else begin
+                vif.attr_tag  = 13'($urandom);
+                vif.attr_beat = 2'($urandom);
+                vif.attr_data = {8{$urandom}};
+            end
+            fetch_ready = $urandom_range(99) < fetch_pct;
+            vif.vfetch_ready = fetch_ready;
+            -> vif.drive;
+
+            // a register output holds from here to the next edge
+            #DRIVE_NS;
+            ready_mid = vif.attr_ready;
+            mid_valid = ctrl.rst_core_n === 1'b1;
         endtask
     endclass
 
@@ -517,11 +548,11 @@ package vcp_top_tb_agents_pkg;
         longint       resp_due[$];
         logic [1:0]   resp_code[$];
 
-        int           aw_pct = 100;
-        int           w_pct = 100;
-        int           b_pct = 100;
-        int           b_lat_min = 1;
-        int           b_lat_max = 6;
+        int           aw_pct;
+        int           w_pct;
+        int           b_pct;
+        int           b_lat_min;
+        int           b_lat_max;
         int           err_pct;
         longint       w_stall_until;
         longint       aw_stall_until;
@@ -574,6 +605,18 @@ package vcp_top_tb_agents_pkg;
             note_enable(0);
             head_val.push_back(0);
             head_cyc.push_back(0);
+            defaults();
+        endfunction
+
+        function void defaults();
+            aw_pct         = 100;
+            w_pct          = 100;
+            b_pct          = 100;
+            b_lat_min      = 1;
+            b_lat_max      = 6;
+            err_pct        = 0;
+            w_stall_until  = 0;
+            aw_stall_until = 0;
         endfunction
 
         function void note_tail(int v);
@@ -786,101 +829,103 @@ package vcp_top_tb_agents_pkg;
             while (wbuf.size() > 0 && awq.size() > 0) w_apply(wbuf.pop_front(), wlast_buf.pop_front(), wcyc_buf.pop_front());
         endfunction
 
-        task run();
+        // idle values before the first edge
+        function void start();
             vif.pb_awready = 1'b0;
             vif.pb_wready  = 1'b0;
             vif.pb_bvalid  = 1'b0;
             vif.pb_bresp   = 2'b00;
-            forever begin
-                @(posedge vif.clk);
-                if (ctrl.rst_core_n !== 1'b1) begin
-                    reset_cycles++;
-                    release_cycles = 0;
-                    if (reset_cycles == 1) reset();
-                    if (reset_cycles > 3) begin
-                        armed = 1;
-                        if (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0)
-                            fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b in reset",
-                                           vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready));
-                    end
-                    #DRIVE_NS;
-                    vif.pb_awready = 1'b0;
-                    vif.pb_wready  = 1'b0;
-                    vif.pb_bvalid  = 1'b0;
-                    -> vif.drive;
-                    continue;
-                end
-                release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 6) ? release_cycles + 1 : 0;
-                reset_cycles   = 0;
+        endfunction
 
-                // protocol
-                if (armed && release_cycles > 0 && release_cycles <= 5 &&
-                    (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0))
-                    fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b at edge %0d after rst_core_n rose",
-                                   vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready, release_cycles));
-                if (armed && vif.pb_awaddr[4:0] !== 5'b0) fail($sformatf("pb_awaddr[4:0] is %b", vif.pb_awaddr[4:0]));
-                if (vif.pb_awvalid !== 1'b0 && vif.pb_awvalid !== 1'b1) fail($sformatf("pb_awvalid is %b", vif.pb_awvalid));
-                if (vif.pb_wvalid !== 1'b0 && vif.pb_wvalid !== 1'b1) fail($sformatf("pb_wvalid is %b", vif.pb_wvalid));
-                if (vif.pb_bready !== 1'b0 && vif.pb_bready !== 1'b1) fail($sformatf("pb_bready is %b", vif.pb_bready));
-                if (vif.pb_awvalid === 1'b1 && $isunknown({vif.pb_awaddr, vif.pb_awlen}))
-                    fail($sformatf("pb_awaddr %h pb_awlen %h have unknown bits", vif.pb_awaddr, vif.pb_awlen));
-                if (vif.pb_wvalid === 1'b1 && $isunknown({vif.pb_wlast, vif.pb_wdata}))
-                    fail("pb_wdata or pb_wlast has unknown bits");
-                if (aw_wait && (vif.pb_awvalid !== 1'b1 || {vif.pb_awaddr, vif.pb_awlen} !== aw_seen))
-                    fail("write address changed or withdrawn before pb_awready");
-                if (w_wait && (vif.pb_wvalid !== 1'b1 || {vif.pb_wlast, vif.pb_wdata} !== w_seen))
-                    fail("write data changed or withdrawn before pb_wready");
-                if (vif.pb_awvalid === 1'b1 && !aw_wait) aw_since = cycle;
-                aw_wait = vif.pb_awvalid === 1'b1 && !aw_rdy;
-                aw_seen = {vif.pb_awaddr, vif.pb_awlen};
-                w_wait  = vif.pb_wvalid === 1'b1 && !w_rdy;
-                w_seen  = {vif.pb_wlast, vif.pb_wdata};
-
-                // transfers
-                if (vif.pb_awvalid === 1'b1 && aw_rdy) begin
-                    aw_taken++;
-                    aw_take(vif.pb_awaddr, vif.pb_awlen);
+        // one rising edge of the clock
+        task step();
+            if (ctrl.rst_core_n !== 1'b1) begin
+                reset_cycles++;
+                release_cycles = 0;
+                if (reset_cycles == 1) reset();
+                if (reset_cycles > 3) begin
+                    armed = 1;
+                    if (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0)
+                        fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b in reset",
+                                       vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready));
                 end
-                if (vif.pb_wvalid === 1'b1 && log_from >= 0 && cycle >= log_from) wvalid_at.push_back(cycle);
-                if (vif.pb_wvalid === 1'b1 && w_rdy) begin
-                    w_taken++;
-                    if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast, cycle);
-                    else if (wbuf.size() < 256) begin
-                        wbuf.push_back(vif.pb_wdata);
-                        wlast_buf.push_back(vif.pb_wlast);
-                        wcyc_buf.push_back(cycle);
-                    end else fail("more than 256 write beats ahead of their addresses");
-                end
-                if (b_vld && vif.pb_bready === 1'b1) begin
-                    burst_t b;
-                    b_taken++;
-                    b = respq.pop_front();
-                    void'(resp_due.pop_front());
-                    void'(resp_code.pop_front());
-                    b.responded  = 1;
-                    b.resp_cycle = cycle;
-                    b.sl.outstanding--;
-                    if (b_code != 2'b00) begin
-                        axi_errors++;
-                        err_cyc.push_back(cycle);
-                    end
-                    b_vld = 0;
-                end
-
-                // next cycle
-                if (!b_vld && respq.size() > 0 && resp_due[0] <= cycle && $urandom_range(99) < b_pct) begin
-                    b_vld  = 1;
-                    b_code = resp_code[0];
-                end
-                aw_rdy = cycle >= aw_stall_until && $urandom_range(99) < aw_pct;
-                w_rdy  = cycle >= w_stall_until && $urandom_range(99) < w_pct;
                 #DRIVE_NS;
-                vif.pb_awready = aw_rdy;
-                vif.pb_wready  = w_rdy;
-                vif.pb_bvalid  = b_vld;
-                vif.pb_bresp   = b_vld ? b_code : 2'($urandom);
+                vif.pb_awready = 1'b0;
+                vif.pb_wready  = 1'b0;
+                vif.pb_bvalid  = 1'b0;
                 -> vif.drive;
+                return;
             end
+            release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 6) ? release_cycles + 1 : 0;
+            reset_cycles   = 0;
+
+            // protocol
+            if (armed && release_cycles > 0 && release_cycles <= 5 &&
+                (vif.pb_awvalid !== 1'b0 || vif.pb_wvalid !== 1'b0 || vif.pb_bready !== 1'b0))
+                fail($sformatf("pb_awvalid %b pb_wvalid %b pb_bready %b at edge %0d after rst_core_n rose",
+                               vif.pb_awvalid, vif.pb_wvalid, vif.pb_bready, release_cycles));
+            if (armed && vif.pb_awaddr[4:0] !== 5'b0) fail($sformatf("pb_awaddr[4:0] is %b", vif.pb_awaddr[4:0]));
+            if (vif.pb_awvalid !== 1'b0 && vif.pb_awvalid !== 1'b1) fail($sformatf("pb_awvalid is %b", vif.pb_awvalid));
+            if (vif.pb_wvalid !== 1'b0 && vif.pb_wvalid !== 1'b1) fail($sformatf("pb_wvalid is %b", vif.pb_wvalid));
+            if (vif.pb_bready !== 1'b0 && vif.pb_bready !== 1'b1) fail($sformatf("pb_bready is %b", vif.pb_bready));
+            if (vif.pb_awvalid === 1'b1 && $isunknown({vif.pb_awaddr, vif.pb_awlen}))
+                fail($sformatf("pb_awaddr %h pb_awlen %h have unknown bits", vif.pb_awaddr, vif.pb_awlen));
+            if (vif.pb_wvalid === 1'b1 && $isunknown({vif.pb_wlast, vif.pb_wdata}))
+                fail("pb_wdata or pb_wlast has unknown bits");
+            if (aw_wait && (vif.pb_awvalid !== 1'b1 || {vif.pb_awaddr, vif.pb_awlen} !== aw_seen))
+                fail("write address changed or withdrawn before pb_awready");
+            if (w_wait && (vif.pb_wvalid !== 1'b1 || {vif.pb_wlast, vif.pb_wdata} !== w_seen))
+                fail("write data changed or withdrawn before pb_wready");
+            if (vif.pb_awvalid === 1'b1 && !aw_wait) aw_since = cycle;
+            aw_wait = vif.pb_awvalid === 1'b1 && !aw_rdy;
+            aw_seen = {vif.pb_awaddr, vif.pb_awlen};
+            w_wait  = vif.pb_wvalid === 1'b1 && !w_rdy;
+            w_seen  = {vif.pb_wlast, vif.pb_wdata};
+
+            // transfers
+            if (vif.pb_awvalid === 1'b1 && aw_rdy) begin
+                aw_taken++;
+                aw_take(vif.pb_awaddr, vif.pb_awlen);
+            end
+            if (vif.pb_wvalid === 1'b1 && log_from >= 0 && cycle >= log_from) wvalid_at.push_back(cycle);
+            if (vif.pb_wvalid === 1'b1 && w_rdy) begin
+                w_taken++;
+                if (awq.size() > 0) w_apply(vif.pb_wdata, vif.pb_wlast, cycle);
+                else if (wbuf.size() < 256) begin
+                    wbuf.push_back(vif.pb_wdata);
+                    wlast_buf.push_back(vif.pb_wlast);
+                    wcyc_buf.push_back(cycle);
+                end else fail("more than 256 write beats ahead of their addresses");
+            end
+            if (b_vld && vif.pb_bready === 1'b1) begin
+                burst_t b;
+                b_taken++;
+                b = respq.pop_front();
+                void'(resp_due.pop_front());
+                void'(resp_code.pop_front());
+                b.responded  = 1;
+                b.resp_cycle = cycle;
+                b.sl.outstanding--;
+                if (b_code != 2'b00) begin
+                    axi_errors++;
+                    err_cyc.push_back(cycle);
+                end
+                b_vld = 0;
+            end
+
+            // next cycle
+            if (!b_vld && respq.size() > 0 && resp_due[0] <= cycle && $urandom_range(99) < b_pct) begin
+                b_vld  = 1;
+                b_code = resp_code[0];
+            end
+            aw_rdy = cycle >= aw_stall_until && $urandom_range(99) < aw_pct;
+            w_rdy  = cycle >= w_stall_until && $urandom_range(99) < w_pct;
+            #DRIVE_NS;
+            vif.pb_awready = aw_rdy;
+            vif.pb_wready  = w_rdy;
+            vif.pb_bvalid  = b_vld;
+            vif.pb_bresp   = b_vld ? b_code : 2'($urandom);
+            -> vif.drive;
         endtask
     endclass
 
@@ -901,7 +946,7 @@ package vcp_top_tb_agents_pkg;
         virtual vcp_ctrl_if ctrl;
         top_model    top;
         axi_mem      mem;
-        int          ready_pct = 100;
+        int          ready_pct;
         longint      stall_until;
         bit          rdy;
         bit          showing;
@@ -933,6 +978,12 @@ package vcp_top_tb_agents_pkg;
             this.vif = vif;
             this.top = top;
             this.mem = mem;
+            defaults();
+        endfunction
+
+        function void defaults();
+            ready_pct   = 100;
+            stall_until = 0;
         endfunction
 
         function void check_slot(slot_t sl, blk_t k, string what);
@@ -1169,76 +1220,78 @@ package vcp_top_tb_agents_pkg;
             end
         endfunction
 
-        task run();
+        // idle values before the first edge
+        function void start();
             vif.tdesc_ready = 1'b0;
-            forever begin
-                @(posedge vif.clk);
-                if (ctrl.rst_core_n !== 1'b1) begin
-                    reset_cycles++;
-                    release_cycles = 0;
-                    showing    = 0;
-                    rdy        = 0;
-                    tail       = 0;
-                    tail_dirty = 0;
-                    p_window   = 0;
-                    p_sum      = 0;
-                    window_total.delete();
-                    window_total_at.delete();
-                    log.delete();
-                    vdone.delete();
-                    if (reset_cycles > 3) begin
-                        armed = 1;
-                        if (vif.tdesc_valid !== 1'b0) fail($sformatf("tdesc_valid is %b in reset", vif.tdesc_valid));
-                    end
-                    #DRIVE_NS;
-                    vif.tdesc_ready = 1'b0;
-                    -> vif.drive;
-                    continue;
+        endfunction
+
+        // one rising edge of the clock
+        task step();
+            if (ctrl.rst_core_n !== 1'b1) begin
+                reset_cycles++;
+                release_cycles = 0;
+                showing    = 0;
+                rdy        = 0;
+                tail       = 0;
+                tail_dirty = 0;
+                p_window   = 0;
+                p_sum      = 0;
+                window_total.delete();
+                window_total_at.delete();
+                log.delete();
+                vdone.delete();
+                if (reset_cycles > 3) begin
+                    armed = 1;
+                    if (vif.tdesc_valid !== 1'b0) fail($sformatf("tdesc_valid is %b in reset", vif.tdesc_valid));
                 end
-                release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 6) ? release_cycles + 1 : 0;
-                reset_cycles   = 0;
-                if (armed && release_cycles > 0 && release_cycles <= 5 && vif.tdesc_valid !== 1'b0)
-                    fail($sformatf("tdesc_valid is %b at edge %0d after rst_core_n rose", vif.tdesc_valid, release_cycles));
-                if (vif.tdesc_valid === 1'b1) begin
-                    if (!showing) begin
-                        count_window(vif.tdesc_data);
-                        if (top.trailing) begin
-                            shown_rec      = new();
-                            shown_rec.d    = vif.tdesc_data;
-                            shown_rec.seen = cycle;
-                            shown_rec.snap = slot_copy(vif.tdesc_data);
-                            log.push_back(shown_rec);
-                            shown_blk = null;
-                        end else begin
-                            shown_rec = null;
-                            check(vif.tdesc_data);
-                        end
-                        showing = 1;
-                        shown   = vif.tdesc_data;
-                    end else if (vif.tdesc_data !== shown) begin
-                        fail("tdesc_data changed before tdesc_ready");
-                    end
-                    if (rdy) begin
-                        showing = 0;
-                        taken++;
-                        if (shown_rec != null) begin
-                            shown_rec.taken = cycle;
-                            if (shown_rec.blk != null) shown_rec.blk.taken_cycle = cycle;
-                        end else if (shown_blk != null) begin
-                            shown_blk.taken_cycle = cycle;
-                        end
-                        take(shown);
-                    end
-                end else begin
-                    if (vif.tdesc_valid !== 1'b0) fail($sformatf("tdesc_valid is %b", vif.tdesc_valid));
-                    if (showing) fail("tdesc_valid fell before tdesc_ready");
-                    showing = 0;
-                end
-                rdy = cycle >= stall_until && $urandom_range(99) < ready_pct;
                 #DRIVE_NS;
-                vif.tdesc_ready = rdy;
+                vif.tdesc_ready = 1'b0;
                 -> vif.drive;
+                return;
             end
+            release_cycles = reset_cycles > 0 ? 1 : (release_cycles > 0 && release_cycles < 6) ? release_cycles + 1 : 0;
+            reset_cycles   = 0;
+            if (armed && release_cycles > 0 && release_cycles <= 5 && vif.tdesc_valid !== 1'b0)
+                fail($sformatf("tdesc_valid is %b at edge %0d after rst_core_n rose", vif.tdesc_valid, release_cycles));
+            if (vif.tdesc_valid === 1'b1) begin
+                if (!showing) begin
+                    count_window(vif.tdesc_data);
+                    if (top.trailing) begin
+                        shown_rec      = new();
+                        shown_rec.d    = vif.tdesc_data;
+                        shown_rec.seen = cycle;
+                        shown_rec.snap = slot_copy(vif.tdesc_data);
+                        log.push_back(shown_rec);
+                        shown_blk = null;
+                    end else begin
+                        shown_rec = null;
+                        check(vif.tdesc_data);
+                    end
+                    showing = 1;
+                    shown   = vif.tdesc_data;
+                end else if (vif.tdesc_data !== shown) begin
+                    fail("tdesc_data changed before tdesc_ready");
+                end
+                if (rdy) begin
+                    showing = 0;
+                    taken++;
+                    if (shown_rec != null) begin
+                        shown_rec.taken = cycle;
+                        if (shown_rec.blk != null) shown_rec.blk.taken_cycle = cycle;
+                    end else if (shown_blk != null) begin
+                        shown_blk.taken_cycle = cycle;
+                    end
+                    take(shown);
+                end
+            end else begin
+                if (vif.tdesc_valid !== 1'b0) fail($sformatf("tdesc_valid is %b", vif.tdesc_valid));
+                if (showing) fail("tdesc_valid fell before tdesc_ready");
+                showing = 0;
+            end
+            rdy = cycle >= stall_until && $urandom_range(99) < ready_pct;
+            #DRIVE_NS;
+            vif.tdesc_ready = rdy;
+            -> vif.drive;
         endtask
     endclass
 
@@ -1272,7 +1325,7 @@ package vcp_top_tb_agents_pkg;
         lite_req     cur;
         bit          aw_done, w_done, ar_done, b_done, r_done;
         bit          bready_d, rready_d;
-        int          ready_pct = 100;
+        int          ready_pct;
         logic        prev_phase;
         longint      phase_edges;
         int          power_on_edges;
@@ -1297,6 +1350,21 @@ package vcp_top_tb_agents_pkg;
             this.regs = regs;
             this.top  = top;
             this.mem  = mem;
+            defaults();
+        endfunction
+
+        function void defaults();
+            ready_pct = 100;
+        endfunction
+
+        // Requests still queued are given up, before a reset of the port.
+        // Their callers see them done and dropped.
+        function void drop();
+            foreach (q[i]) begin
+                q[i].dropped = 1;
+                q[i].done    = 1;
+            end
+            q.delete();
         endfunction
 
         // side effects of a register write on the models
@@ -1566,20 +1634,22 @@ package vcp_top_tb_agents_pkg;
             prev_phase = ph;
         endfunction
 
-        task run();
-            logic ph;
+        // idle values before the first edge
+        function void start();
             vif.lite_awvalid = 1'b0;
             vif.lite_wvalid  = 1'b0;
             vif.lite_arvalid = 1'b0;
             vif.lite_bready  = 1'b0;
             vif.lite_rready  = 1'b0;
-            forever begin
-                @(posedge vif.clk);
-                ph = vif.lite_phase;
-                check_phase(ph);
-                if (ph === 1'b1) rise();
-                else if (ph === 1'b0) mid();
-            end
+        endfunction
+
+        // one rising edge of the clock
+        task step();
+            logic ph;
+            ph = vif.lite_phase;
+            check_phase(ph);
+            if (ph === 1'b1) rise();
+            else if (ph === 1'b0) mid();
         endtask
     endclass
 

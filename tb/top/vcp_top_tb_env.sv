@@ -49,6 +49,7 @@ package vcp_top_tb_env_pkg;
 
         string       test;
         int unsigned seed;
+        bit          started;
         longint      watchdog = 40000;
         bit          tail_auto = 1;
         bit [7:0]    sw_mask = 8'hFF;
@@ -67,8 +68,19 @@ package vcp_top_tb_env_pkg;
         longint      still_from;
         longint      gap_end[$];
         longint      gap_len[$];
+        longint      last_moved;
+        longint      last_beats;
         int          told_closes;
         int          stall_closes;
+
+        // cases that start from reset within one run
+        bit          booted;
+        bit          case_guard;
+        event        case_hung;
+
+        // reset order
+        bit          both_low;
+        longint      core_rose = -1;
 
         // --------------------------------------------------------------------
         // Stimulus
@@ -550,6 +562,14 @@ package vcp_top_tb_env_pkg;
 
         task boot(int beats = 1, int slots = 32, logic [15:0] idle = 0,
                             logic [39:0] base = 40'h3A_5C12_3000);
+            // A later boot starts the next case of a run from reset. Beats
+            // and register requests that an earlier case left are given up.
+            if (booted) begin
+                for (int l = 0; l < 8; l++) link[l].drop();
+                lite.drop();
+                @(posedge ctrl.clk);
+            end
+
             // rst_cfg_n is held for 16 more clk_core cycles (8 clk_cfg
             // cycles), so that the clk_core side leaves reset first
             #0.1;
@@ -557,6 +577,8 @@ package vcp_top_tb_env_pkg;
             ctrl.rst_cfg_n  = 1'b0;
             ctrl.rst_sc_n   = '0;
             -> ctrl.rst_change;
+            if (booted) reset_models();
+            booted = 1;
             wait_cycles(20);
             #0.21 ctrl.rst_sc_n = 8'hFF;
             -> ctrl.rst_change;
@@ -574,6 +596,42 @@ package vcp_top_tb_env_pkg;
             restart(8'hFF);
             check_status(0, 0, 1, "after RESTART");
         endtask
+
+        // models and bench settings as at power-on, for a case that starts
+        // from reset
+        function void reset_models();
+            for (int l = 0; l < 8; l++) begin
+                link[l].defaults();
+                top.lanes[l].reset_input();
+                top.lanes[l].cfg_next = {PATTERN_RESET, CULL_RESET};
+            end
+            top.reset_core();
+            top.trailing = 0;
+            top.attr_b   = 1;
+            lite.cfg_reset();
+            lite.defaults();
+            lite.mask_copy = 8'hFF;
+            lite.idle_copy = 16'h100;
+            mem.defaults();
+            partner.defaults();
+            sink.defaults();
+            hang_limit    = 0;
+            stopped_lanes = 0;
+            tail_auto     = 1;
+
+            // counts that the case prints at its end
+            top.triangles        = 0;
+            top.windows_opened   = 0;
+            sink.received        = 0;
+            sink.early           = 0;
+            sink.answered_first  = 0;
+            sink.ties            = 0;
+            partner.fetches      = 0;
+            partner.returns      = 0;
+            partner.holds        = 0;
+            partner.queue_holds  = 0;
+            mem.blocks_started   = 0;
+        endfunction
 
         task finish_run();
             wait_links();
@@ -717,12 +775,9 @@ package vcp_top_tb_env_pkg;
                 if (!match_fetch() && !sink.replay_next() && !trail_step()) return;
         endfunction
 
-        task trail_loop();
-            forever begin
-                @(negedge ctrl.clk);
-                if (top.trailing) catch_up();
-            end
-        endtask
+        function void trail_edge();
+            if (top.trailing) catch_up();
+        endfunction
 
         // every record must end in a window that the design closed
         task end_trailing(int limit = 4000);
@@ -757,7 +812,8 @@ package vcp_top_tb_env_pkg;
                    top.fq.size() > 0 || top.pq.size() > 0 || top.vq.size() > 0 || !partner.idle() || !mem.idle();
         endfunction
 
-        // A hang ends the run here, with the rule that should have moved it.
+        // A hang ends the case here, with the rule that should have moved
+        // it. The run goes on with its next case, which starts from reset.
         task hang();
             logic [31:0] v;
             int          unsent;
@@ -771,30 +827,32 @@ package vcp_top_tb_env_pkg;
             fail($sformatf("no %s: nothing moved for %0d clk_core cycles (no link beat, no transfer on vfetch_, attr_, pb_ or tdesc_) with %0d link beats unsent, STATUS %h",
                            hang_rule, hang_limit, unsent, v));
             state();
+            hang_limit = 0;
+            if (case_guard) begin
+                -> case_hung;
+                return;
+            end
             $display("BENCH FAIL");
             $finish;
         endtask
 
         // transfers on vfetch_, attr_, pb_ and tdesc_, and link beats
-        task activity();
-            longint moved, beats, last_moved, last_beats;
-            forever begin
-                @(negedge ctrl.clk);
-                moved = partner.fetches + partner.returns + mem.aw_taken + mem.w_taken + mem.b_taken + sink.taken;
-                beats = 0;
-                for (int l = 0; l < 8; l++) beats += link[l].accepted;
-                if (moved != last_moved) begin
-                    if (top.trailing && cycle - quiet_from > 1024) begin
-                        gap_end.push_back(cycle);
-                        gap_len.push_back(cycle - quiet_from - 1);
-                    end
-                    quiet_from = cycle;
+        task activity_edge();
+            longint moved, beats;
+            moved = partner.fetches + partner.returns + mem.aw_taken + mem.w_taken + mem.b_taken + sink.taken;
+            beats = 0;
+            for (int l = 0; l < 8; l++) beats += link[l].accepted;
+            if (moved != last_moved) begin
+                if (top.trailing && cycle - quiet_from > 1024) begin
+                    gap_end.push_back(cycle);
+                    gap_len.push_back(cycle - quiet_from - 1);
                 end
-                if (moved != last_moved || beats != last_beats) still_from = cycle;
-                last_moved = moved;
-                last_beats = beats;
-                if (hang_limit > 0 && cycle - still_from > hang_limit && work_left()) hang();
+                quiet_from = cycle;
             end
+            if (moved != last_moved || beats != last_beats) still_from = cycle;
+            last_moved = moved;
+            last_beats = beats;
+            if (hang_limit > 0 && cycle - still_from > hang_limit && work_left()) hang();
         endtask
 
         // a run of checks cannot go on once the model has lost the design
@@ -1089,6 +1147,7 @@ package vcp_top_tb_env_pkg;
         stream_t     stream_kind;
         logic [31:0] stream_base;
         int          stream_next;
+        bit          feeding;
 
         // next triangle of the stream: a mesh 48 vertices wide, row by row,
         // a strip, or a sequential list
@@ -1115,9 +1174,9 @@ package vcp_top_tb_env_pkg;
         // Batches of 16 go to the lanes in order, each one as soon as the
         // next lane's link holds less than one, so that every link is
         // valid in every cycle until the window ends.
-        task feed(longint stop);
+        task feed();
             tri_t batch[$];
-            while (cycle < stop) begin
+            while (feeding) begin
                 while (link[sw_next].q.size() < 48) begin
                     batch.delete();
                     for (int k = 0; k < 16; k++) batch.push_back(stream_tri());
@@ -1127,6 +1186,14 @@ package vcp_top_tb_env_pkg;
             end
         endtask
 
+        // remap windows whose first record was written from cycle from on,
+        // as far as their primitive descriptors have shown them
+        function int starts_from(longint from);
+            int total = 0;
+            foreach (mem.window_first[w]) if (mem.window_first[w] >= from) total++;
+            return total;
+        endfunction
+
         function int count_in(ref longint at[$], input longint from, input longint upto);
             int total = 0;
             foreach (at[i]) if (at[i] >= from && at[i] < upto) total++;
@@ -1134,18 +1201,18 @@ package vcp_top_tb_env_pkg;
         endfunction
 
         // One stream at full speed: a warm-up, then a window fed in every
-        // cycle. The rate is taken from the first cycle in which a record
-        // of a remap window was written to the same cycle of the last remap
-        // window to start inside the fed window, so that both ends fall at
-        // the same point of the stream. Triangles are the records of the
-        // primitive beats written in that span, beats those taken at attr_*.
-        // The write bound is the write channel's one beat a cycle for the
-        // vertex and primitive beats of the remap windows in the span, and
-        // the limit the lower of it and cap. per_beat gives the cycles that
-        // the primitive beats leave free, per attribute beat.
-        task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, longint warm, longint fed,
+        // cycle until windows + 1 remap windows have started in it. The
+        // rate is taken from the first cycle in which a record of the first
+        // of them was written to the same cycle of the last, so that both
+        // ends fall at the same point of the stream. Triangles are the
+        // records of the primitive beats written in that span, beats those
+        // taken at attr_*. The write bound is the write channel's one beat a
+        // cycle for the vertex and primitive beats of the remap windows in
+        // the span, and the limit the lower of it and cap. per_beat gives
+        // the cycles that the primitive beats leave free, per attribute beat.
+        task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, longint warm, int windows,
                          real cap, real nominal, bit by_beats, output real rate, output real per_beat);
-            longint      from, upto, first, last, span;
+            longint      from, upto, fed, first, last, span;
             longint      starts[$];
             int          triangles, taken, dry, held, count, prim_beats;
             int          window_records, window_beats, vertex_beats;
@@ -1157,13 +1224,17 @@ package vcp_top_tb_env_pkg;
             stream_base = base;
             stream_next = 0;
             from        = cycle + warm;
-            upto        = from + fed;
             mem.clear_log(from);
             partner.log_from = from;
             partner.taken_at.delete();
             partner.refused_at.delete();
+
+            // The window ends once the start of the remap window after the
+            // last one measured is known, or after 3,000 cycles for each
+            // window, well above the longest of them.
+            feeding = 1;
             fork
-                feed(upto);
+                feed();
                 begin
                     wait_cycles(int'(warm));
                     for (int l = 0; l < 8; l++) begin
@@ -1171,11 +1242,14 @@ package vcp_top_tb_env_pkg;
                         link[l].held  = 0;
                         link[l].watch = 1;
                     end
-                    wait_cycles(int'(fed));
+                    while (starts_from(from) <= windows && cycle - from < 3000 * (windows + 1)) @(posedge ctrl.clk);
+                    feeding = 0;
                     for (int l = 0; l < 8; l++) link[l].watch = 0;
                 end
-                sampler(int'((warm + fed) / 8), 6);
+                sampler(int'(warm / 7), 6);
             join
+            upto = cycle;
+            fed  = upto - from;
 
             // Batches not started yet are taken back, and balance() ends
             // the merge round, so that only the top's own backlog drains.
@@ -1185,10 +1259,11 @@ package vcp_top_tb_env_pkg;
             flush_window();
             wait_drain();
 
-            // span of whole remap windows
+            // span of whole remap windows, the first windows + 1 of them
             foreach (mem.window_first[w])
                 if (mem.window_first[w] >= from && mem.window_first[w] < upto) starts.push_back(mem.window_first[w]);
             starts.sort();
+            while (starts.size() > windows + 1) void'(starts.pop_back());
             dry  = 0;
             held = 0;
             for (int l = 0; l < 8; l++) begin
@@ -1197,8 +1272,9 @@ package vcp_top_tb_env_pkg;
             end
             if (dry > 0) fail($sformatf("%s: a link was not valid in %0d link cycles of the window", name, dry));
             unit = by_beats ? "attribute beats" : "triangles";
-            if (starts.size() < 2) begin
-                fail($sformatf("%s: fewer than two remap windows start in %0d cycles, no rate", name, fed));
+            if (starts.size() < windows + 1) begin
+                fail($sformatf("%s: %0d remap windows started in %0d cycles, %0d needed, no rate", name, starts.size(), fed,
+                               windows + 1));
                 mem.clear_log(-1);
                 partner.log_from = -1;
                 rate = 0.0;
@@ -1242,8 +1318,8 @@ package vcp_top_tb_env_pkg;
                 end
             bound = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
             limit = bound > cap ? cap : bound;
-            info($sformatf("%s: %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, write bound %0.4f, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
-                           name, starts.size() - 1, first, last, triangles, prim_beats, taken, count_in(partner.refused_at, first, last), bound,
+            info($sformatf("%s: fed in cycles %0d to %0d, %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, write bound %0.4f, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
+                           name, from, upto, starts.size() - 1, first, last, triangles, prim_beats, taken, count_in(partner.refused_at, first, last), bound,
                            100.0 * real'(count_in(mem.wvalid_at, first, last)) / real'(span),
                            count_in(mem.vertex_at, first, last),
                            100.0 * real'(held) / (8.0 * real'(fed) * ctrl.core_ns / 0.8)));
@@ -1267,21 +1343,21 @@ package vcp_top_tb_env_pkg;
         task test_workload();
             string  only;
             real    rate, per_beat;
-            longint warm, fed;
+            longint warm;
+            int     windows;
             string  names[5];
             longint warm_of[5];
-            longint fed_of[5];
 
-            // lengths that reach the steady state of each stream
+            // warm-ups that reach the steady state of each stream
             names   = '{"mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"};
-            warm_of = '{1500, 4000, 3000, 9000, 1500};
-            fed_of  = '{4500, 4000, 5000, 4000, 6500};
+            warm_of = '{1500, 4000, 3000, 7700, 1500};
             if (!$value$plusargs("stream=%s", only)) only = "all";
             if ($value$plusargs("warmup=%d", warm)) foreach (warm_of[k]) warm_of[k] = warm;
-            if ($value$plusargs("window=%d", fed)) foreach (fed_of[k]) fed_of[k] = fed;
+            if (!$value$plusargs("windows=%d", windows)) windows = 2;
+            if (windows < 1) fail($sformatf("+windows=%0d, at least one remap window is needed", windows));
             watchdog = 4000;
             for (int k = 0; k < 5; k++)
-                if (only == "all" || only == names[k]) watchdog += warm_of[k] + fed_of[k] + 8000;
+                if (only == "all" || only == names[k]) watchdog += warm_of[k] + 3000 * (windows + 1) + 8000;
             if (!(only inside {"all", "mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"}))
                 fail($sformatf("unknown stream %s", only));
             cull_mix = 0;
@@ -1295,17 +1371,17 @@ package vcp_top_tb_env_pkg;
             partner.in_order = 1;
 
             if (only == "all" || only == "mesh") begin
-                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], fed_of[0], 1.0, 1.0, 0, rate, per_beat);
+                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], windows, 1.0, 1.0, 0, rate, per_beat);
                 $display("FIGURE core_cycles_per_triangle %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
             end
             if (only == "all" || only == "strip_b1")
-                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], fed_of[1], 1.0, 4.0 / 5.0, 0, rate, per_beat);
+                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], windows, 1.0, 4.0 / 5.0, 0, rate, per_beat);
             if (only == "all" || only == "strip_b2")
-                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], fed_of[2], 1.0, 4.0 / 9.0, 0, rate, per_beat);
+                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], windows, 1.0, 4.0 / 9.0, 0, rate, per_beat);
             if (only == "all" || only == "list_b1")
-                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], fed_of[3], 1.0 / 3.0, 1.0 / 3.25, 0, rate, per_beat);
+                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], windows, 1.0 / 3.0, 1.0 / 3.25, 0, rate, per_beat);
             if (only == "all" || only == "beats_b4") begin
-                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], fed_of[4], 1.0, 48.0 / 49.0, 1, rate, per_beat);
+                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], windows, 1.0, 48.0 / 49.0, 1, rate, per_beat);
                 $display("FIGURE core_cycles_per_attribute_beat %0.3f", per_beat);
             end
             finish_run();
@@ -1637,6 +1713,9 @@ package vcp_top_tb_env_pkg;
             grid(list, 32'h0025_0000, 40, 2, 20);
             send_list(list, 2, 10);
             finish_run();
+
+            // clk_sc7 stopped through rst_core_n, from reset
+            case_stopped_clock();
         endtask
 
         // rst_sc7_n alone starts the crossing handshake of lane 7, and
@@ -1772,6 +1851,9 @@ package vcp_top_tb_env_pkg;
             strip(list, 32'h0009_0004, 40);
             send_list(list, 4, 8);
             finish_run();
+
+            // the datapath's copies through rst_cfg_n, from reset
+            case_kept_copies();
         endtask
 
         // --------------------------------------------------------------------
@@ -2131,19 +2213,45 @@ package vcp_top_tb_env_pkg;
         endtask
 
         // --------------------------------------------------------------------
-        // idleflush run, an idle flush while the merge holds a record
+        // closes run, window closes that the design places
         // --------------------------------------------------------------------
+        // Idle flushes with RING_SIZE 64 and 2, then stall closes with 64, 2
+        // and 3, each case from reset
+        task test_closes();
+            guarded(0, 64);
+            guarded(0, 2);
+            guarded(1, 64);
+            guarded(1, 2);
+            guarded(1, 3);
+        endtask
+
+        // A case that the hang watch ends is left here, so that the next
+        // one still runs.
+        task guarded(bit stall, int ring);
+            case_guard = 1;
+            fork
+                begin
+                    fork
+                        if (stall) case_stall_close(ring);
+                        else case_idle_flush(ring);
+                        @(case_hung);
+                    join_any
+                    disable fork;
+                end
+            join
+            case_guard = 0;
+        endtask
+
         // One batch of 1000 triangles on three vertices, triangle i on IDs
         // 0x01000000 + ((i + k) mod 3), with IDLE_LIMIT 16. The window closes
         // only by idle flushes, wherever the merge runs out of room.
-        task test_idleflush();
+        task case_idle_flush(int ring);
             tri_t list[$];
-            int   ring;
-            if (!$value$plusargs("ring=%d", ring)) ring = 64;
-            watchdog = 12000;
+            info($sformatf("case idle flush, RING_SIZE %0d", ring));
+            watchdog = cycle + 12000;
             cull_mix = 0;
-            mem.b_lat_max = 8;
             boot(1, ring, 16);
+            mem.b_lat_max = 8;
             restart(8'h01);
             for (int i = 0; i < 1000; i++)
                 list.push_back(make_tri(32'h0100_0000 + 32'(i % 3), 32'h0100_0000 + 32'((i + 1) % 3),
@@ -2159,24 +2267,21 @@ package vcp_top_tb_env_pkg;
                 fail($sformatf("%0d windows with RING_SIZE 64, expected the batch in one", top.windows_opened));
         endtask
 
-        // --------------------------------------------------------------------
-        // stallclose run, windows held open by their first vertex block
-        // --------------------------------------------------------------------
         // IDLE_LIMIT 0. Triangle i uses IDs 0x01000000 + j + k with j =
         // i / 20 (1500 triangles, RING_SIZE 64) or i / 7 (600 triangles,
         // RING_SIZE 2 or 3), so the first vertex block of a window fills
         // late. Primitive blocks start early while the ring has room, and a
         // stall close ends a window that can keep no more of them.
-        task test_stallclose();
+        task case_stall_close(int ring);
             tri_t list[$];
-            int   ring, every, count, j;
-            if (!$value$plusargs("ring=%d", ring)) ring = 64;
+            int   every, count, j;
+            info($sformatf("case stall close, RING_SIZE %0d", ring));
             every = ring > 3 ? 20 : 7;
             count = ring > 3 ? 1500 : 600;
-            watchdog = 14000;
+            watchdog = cycle + 14000;
             cull_mix = 0;
-            mem.b_lat_max = 8;
             boot(1, ring, 0);
+            mem.b_lat_max = 8;
             restart(8'h01);
             for (int i = 0; i < count; i++) begin
                 j = i / every;
@@ -2196,7 +2301,7 @@ package vcp_top_tb_env_pkg;
         endtask
 
         // --------------------------------------------------------------------
-        // cfgkeep run, the datapath's copies kept through rst_cfg_n
+        // Kept copies case of the cfgreset run, copies kept through rst_cfg_n
         // --------------------------------------------------------------------
         task pulse_cfg_reset();
             @(posedge ctrl.clk);
@@ -2244,12 +2349,13 @@ package vcp_top_tb_env_pkg;
             end
         endtask
 
-        task test_cfgkeep();
+        task case_kept_copies();
             tri_t        list[$];
             logic [31:0] v;
             int unsigned facing, survivors;
             longint      start;
-            watchdog = 12000;
+            info("case kept copies");
+            watchdog = cycle + 12000;
             cull_mix = 0;
             boot(1, 64, 0);
 
@@ -2335,14 +2441,16 @@ package vcp_top_tb_env_pkg;
         endtask
 
         // --------------------------------------------------------------------
-        // clockstop run, RESTART while a lane with a stopped clock is in reset
+        // Stopped clock case of the resets run, RESTART while a lane with a
+        // stopped clock is in reset
         // --------------------------------------------------------------------
-        task test_clockstop();
+        task case_stopped_clock();
             tri_t        list[$];
             logic [31:0] v;
             longint      start;
             int          seen;
-            watchdog = 9000;
+            info("case stopped clock");
+            watchdog = cycle + 9000;
             cull_mix = 10;
             boot(1, 32, 0);
             for (int k = 0; k < 8; k++) begin
@@ -2435,31 +2543,32 @@ package vcp_top_tb_env_pkg;
 
         // rst_cfg_n stays low for 16 clk_core cycles after rst_core_n rises
         // whenever both were low together
-        task reset_order();
-            bit     both;
-            longint rose = -1;
-            forever begin
-                @(ctrl.rst_change);
-                if (ctrl.rst_core_n !== 1'b1 && ctrl.rst_cfg_n !== 1'b1) both = 1;
-                if (both && ctrl.rst_core_n === 1'b1 && rose < 0) rose = cycle;
-                if (both && ctrl.rst_cfg_n === 1'b1) begin
-                    if (rose < 0 || cycle - rose < 16)
-                        fail("the bench released rst_cfg_n less than 16 clk_core cycles after rst_core_n");
-                    both = 0;
-                    rose = -1;
-                end
+        function void reset_changed();
+            if (ctrl.rst_core_n !== 1'b1 && ctrl.rst_cfg_n !== 1'b1) both_low = 1;
+            if (both_low && ctrl.rst_core_n === 1'b1 && core_rose < 0) core_rose = cycle;
+            if (both_low && ctrl.rst_cfg_n === 1'b1) begin
+                if (core_rose < 0 || cycle - core_rose < 16)
+                    fail("the bench released rst_cfg_n less than 16 clk_core cycles after rst_core_n");
+                both_low  = 0;
+                core_rose = -1;
+            end
+        endfunction
+
+        // the tiler's free pointer, written as slots are released
+        task tail_edge();
+            if (tail_auto && sink.tail_dirty && ctrl.rst_core_n && ctrl.rst_cfg_n) begin
+                sink.tail_dirty = 0;
+                lite.write(RING_TAIL, sink.tail);
             end
         endtask
 
-        task tail_writer();
-            forever begin
-                @(posedge ctrl.clk);
-                if (tail_auto && sink.tail_dirty && ctrl.rst_core_n && ctrl.rst_cfg_n) begin
-                    sink.tail_dirty = 0;
-                    lite.write(RING_TAIL, sink.tail);
-                end
-            end
-        endtask
+        function void watchdog_edge();
+            if (cycle <= watchdog) return;
+            fail($sformatf("watchdog: run %s did not finish by clk_core cycle %0d", test, watchdog));
+            state();
+            $display("BENCH FAIL");
+            $finish;
+        endfunction
 
         task run();
             if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -2483,31 +2592,13 @@ package vcp_top_tb_env_pkg;
             sink.ctrl    = ctrl;
             lite.ctrl    = ctrl;
 
-            fork
-                mem.run();
-                partner.run();
-                sink.run();
-                lite.run();
-                link[0].run();
-                link[1].run();
-                link[2].run();
-                link[3].run();
-                link[4].run();
-                link[5].run();
-                link[6].run();
-                link[7].run();
-                tail_writer();
-                reset_order();
-                trail_loop();
-                activity();
-                begin
-                    while (cycle <= watchdog) @(posedge ctrl.clk);
-                    fail($sformatf("watchdog: run %s did not finish in %0d clk_core cycles", test, watchdog));
-                    state();
-                    $display("BENCH FAIL");
-                    $finish;
-                end
-            join_none
+            // the module steps the agents and watchers from here on
+            mem.start();
+            partner.start();
+            sink.start();
+            lite.start();
+            for (int l = 0; l < 8; l++) link[l].start();
+            started = 1;
 
             info($sformatf("run %s seed %0d", test, seed));
             case (test)
@@ -2521,10 +2612,7 @@ package vcp_top_tb_env_pkg;
                 "lanes":        test_lanes();
                 "protocol":     test_protocol();
                 "random":       test_random();
-                "idleflush":    test_idleflush();
-                "stallclose":   test_stallclose();
-                "cfgkeep":      test_cfgkeep();
-                "clockstop":    test_clockstop();
+                "closes":       test_closes();
                 default:        fail($sformatf("unknown run %s", test));
             endcase
 
