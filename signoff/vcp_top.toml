@@ -390,3 +390,23 @@ reason = "every burst starts on a 32-byte beat, so pb_awaddr[4:0] is 0, and burs
 what   = "unread_input"
 names  = ["attr_tag[7]", "attr_tag[8]", "attr_tag[10]", "attr_tag[11]", "attr_tag[12]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
 reason = "a returned beat's slot and buffer follow from the dense index bits 6:0 and the window's lowest bit, so the other tag bits come back unread; the AXI4-Lite registers are 32-bit words, so the byte address bits 1:0 are not decoded"
+
+# Sustained rates of the streams of the interface datasheet, section 6.9,
+# as the top bench's workload run prints them. The mesh and the attribute
+# beats are also judged as cycles a triangle and a beat by the locked
+# goals; these hold each stream to its write bound for the stream as sent.
+[[goal]]
+figure = "bench_rate_strip_b1"
+min    = 0.7969
+
+[[goal]]
+figure = "bench_rate_strip_b2"
+min    = 0.4427
+
+[[goal]]
+figure = "bench_rate_list_b1"
+min    = 0.3074
+
+[[goal]]
+figure = "bench_rate_beats_b4"
+min    = 0.9794
