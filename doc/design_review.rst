@@ -95,9 +95,11 @@ and the test or run that covers it.
      - IDs are written in pairs, one word every two allocations, which
        leaves every other port cycle to the fetch. The fetch reads two IDs
        an access and can take a waiting ID from the pairing register.
-     - Top testbench run workload passes with
-       core_cycles_per_attribute_beat 1.000 (limit 1.0), measured on a
-       sequential list at one allocation a cycle.
+     - Top testbench run workload: the sustained sequential list at
+       B = 4 takes 0.969 attribute beats a cycle against the write bound's
+       0.979, and core_cycles_per_attribute_beat is 1.011 (limit 1.0), a
+       listed miss (signoff/pending) whose cause is the single-port vertex
+       block buffers, not the vertex-ID bank.
    * - R5
      - Fed straight from a primitive block macro (64 bits a read), a
        32-beat burst holds the W channel for 128 cycles, and AXI4 cannot
@@ -110,10 +112,12 @@ and the test or run that covers it.
        attribute beats <= 1 a cycle, is stated, and each input rate is
        measured while the other leaves the channel room. No requirement is
        relaxed.
-     - Top testbench run workload passes with core_cycles_per_triangle
-       and core_cycles_per_attribute_beat both 1.000 (limit 1.0). The list
-       rates of run ids are taken at the write bound, and run
-       backpressure passes.
+     - Top testbench run workload measures the sustained rate of each
+       stream of the interface datasheet, section 6.9, over every cycle of
+       steady traffic: all five fall 0.2 to 1.1% short of their bounds
+       (core_cycles_per_triangle 1.006, core_cycles_per_attribute_beat
+       1.011, limit 1.0), listed in signoff/pending. Run backpressure
+       passes.
    * - R6
      - A list with IDs 3t, 3t+1 and 3t+2 makes three allocations a
        triangle. With one write a cycle into each 1R1W copy, check and
@@ -343,10 +347,12 @@ a risk are listed below.
      - Moving the input register could change the fill level at which
        attr_ready stops.
      - low
-     - None needed: attr_ready is 1 from reset on, and the fetch issues into
-       a slot only once the drain has read it (section 6.4). Only the
-       register's place changed, not the RTL.
-     - Top testbench rates 1.000 and 1.000 on the frozen RTL.
+     - None needed for the register's place. The fetch issues into a slot
+       only once the drain has read it (section 6.4), and attr_ready falls
+       only while three beats wait for a buffer whose block has not been
+       written out.
+     - Top testbench run workload, attribute beats at B = 4: 0.969 a
+       cycle.
 
 2.2 Clock root, configuration box, edge strips and shift-mode hold
 ------------------------------------------------------------------

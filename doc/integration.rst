@@ -80,24 +80,27 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The figures of pass 8 from
-each pin to the top's registers are given in this table, at SS with the 5%
+pin, which the chip's clock tree must allow for. The figures of pass 9 from
+each pin to the registers are given in this table, at SS with the 5%
 derates and at FF, on the flow's extraction of the final layout (Run
-record: clock cells, balancing and the band's pin corners, pass 8). Every
-clock cell is SLVT, in the lanes too.
+record: the repaired RTL to GDS and sign-off, pass 9). clk_core and clk_cfg
+are counted to the top's registers, clk_scN across both levels, over link
+slice N and lane N. Every clock cell is SLVT, in the lanes too.
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     466.2 / 298.3 ps        95.7 / 66.9 ps          600 ps, 100 ps
-clk_cfg      338.5 / 212.7 ps        44.9 / 27.6 ps          420 ps, 80 ps
-clk_sc0..7   244.8 to 272.2 ps /     51.8 to 66.9 ps /       600 ps, 80 ps
-             153.3 to 169.2 ps       29.4 to 43.3 ps
+clk_core     488.1 / 314.9 ps        100.6 / 72.7 ps, a      600 ps, 100 ps
+                                     miss at SS
+clk_cfg      394.0 / 236.6 ps        51.4 / 30.6 ps          420 ps, 80 ps
+clk_sc0..7   256.4 to 272.8 ps /     47.4 to 57.1 ps /       600 ps, 80 ps
+             161.4 to 170.2 ps       29.0 to 34.7 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 95.6 ps at SS and 66.9 ps at FF,
-with derates, and the latest register is reached 466.2 ps after the pin
-(flat timing of pass 8). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 112.8 ps at SS and 78.0 ps at FF,
+with derates, a miss at SS, and the latest register is reached 488.1 ps
+after the pin
+(flat timing of pass 9). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
@@ -269,10 +272,12 @@ muxes pass one or the other.
 9 Known limits
 ==============
 
-The block reaches one triangle and one attribute beat each clk_core cycle at
-its inputs, but the AXI4 write channel bounds the sustained rates to
-triangles / 4 + attribute beats <= 1 a cycle. The rates by kind of stream
-are stated in the interface datasheet, section 6.9.
+The AXI4 write channel bounds the sustained rates to triangles / 4 +
+attribute beats <= 1 a cycle, and the interface datasheet, section 6.9,
+states the rate of each kind of stream at that bound. The block reaches
+98.9 to 99.8% of those rates: 0.9945 triangles a cycle on an indexed mesh
+and 0.9691 attribute beats a cycle on a sequential list at B = 4 (Run
+record: the repaired RTL to GDS and sign-off, pass 9, section 4).
 
 10 Status
 =========

@@ -141,16 +141,16 @@ scan_clk is measured in the lane by the targets check (55.4 ps with
 derates) and at the top by the flat check in shift mode, over all its
 registers and within the tree of each root that the shift constraints name
 (scan_clk_core, scan_clk_cfg, scan_clk_link0 to 7). At the top it misses
-the 80 ps limit (Run record: flat timing in OpenSTA on release 1.2): at SS
-with derates 235.6 ps over all 50,681 registers (150.7 ps without derates,
-latest arrival 923.8 ps), and 105.5 to 148.7 ps within each root's tree
-(26.8 to 67.0 ps without); at FF 131.2 ps and 53.1 to 90.1 ps. scan_clk
+the 80 ps limit (Run record: the repaired RTL to GDS and sign-off, pass
+9): at SS with derates 189.2 ps over all 52,959 registers (104.3 ps without
+derates, latest arrival 946.7 ps), and 109.1 to 155.2 ps within each root's
+tree (27.9 to 71.7 ps without); at FF 110.4 ps and 55.0 to 95.7 ps. scan_clk
 enters each root through its mux, padded to the functional arrival there
 plus one common offset (section 11), so every tree lies behind about 400 ps
-of scan trunk and its registers see 770 to 920 ps of insertion delay. With
+of scan trunk and its registers see 830 to 950 ps of insertion delay. With
 the derates on the whole tree (0.10 L + 0.95 W, below), the insertion delay
-alone gives 77 to 92 ps, so no window meets 80 ps at these delays. In
-shift mode scan_clk_core runs through the clk_core tree, which takes 95.8
+alone gives 83 to 95 ps, so no window meets 80 ps at these delays. In
+shift mode scan_clk_core runs through the clk_core tree, which takes 112.8
 ps with derates in the functional mode against its own limit of 100 ps, so
 meeting 80 ps needs both a scan entry without the offset and a clk_core
 tree whose window is about 35 ps at 450 ps of insertion delay. Neither is
@@ -213,8 +213,9 @@ The budget takes L at 450 ps and W at 55 ps, which gives 97.3 ps. The
 window is made of the lane's own spread (21.8 ps), the balancing step
 (20 ps) and what routing adds to the estimate (13 ps).
 
-The budget of each part, with the figure of pass 8 at SS (Run record: clock
-cells, balancing and the band's pin corners, pass 8):
+The budget of each part, with the figure of pass 8 at SS, the last layout
+that met it (Run record: clock cells, balancing and the band's pin corners,
+pass 8):
 
 =============================  ==========  ======================================  =========================
 Part                           Budget      Reason                                  Pass 8
@@ -242,6 +243,15 @@ absorb. The skew across the levels has 4.4 ps in hand. Routing widened the
 window from 28.9 ps at placement to 53.9 ps, and lanes 2 and 6, the two
 nearest the root, come 14 to 18 ps ahead of the other lanes. At FF the
 figures are 298.3 ps of insertion and 66.9 ps of skew across the levels.
+
+Pass 9, the layout of the repaired RTL, misses the clk_core skew (Run
+record: the repaired RTL to GDS and sign-off, pass 9): L is 464.9 ps without
+derates (488.1 ps with them), W is 69.8 ps, and the skew across the levels
+is 112.8 ps with derates (78.0 ps at FF). The top's own 12,555 registers,
+2,274 more than on pass 8, spread over 57.1 ps without derates and the
+lanes' over about 19 ps each, so the window has grown in the top's tree.
+clk_cfg takes 394.0 ps, and each clk_scN 256.4 to 272.8 ps with 47.4 to
+57.1 ps of skew across link slice N and lane N, within their limits.
 
 Before pass 8 the tree used RVT cells and no balancing: on pass 6 the
 flow's extraction read clk_core 656.9 ps of insertion delay and 167.9 ps
@@ -1119,9 +1129,9 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: clock cells, balancing and the band's pin
-corners, pass 8, on the routed top of pass 8 with the flow's extraction.
-A target that no run has measured says so.
+figures from Run record: the repaired RTL to GDS and sign-off, pass 9, on
+the routed top of pass 9 with the flow's extraction. A target that no run
+has measured says so.
 
 =====================================  ====================================  ==============================================
 Target                                 Limit                                 Measured
@@ -1138,30 +1148,34 @@ die area, lane                         at most 5,710 um2, the frozen         95.
 die area, top                          at most 85,323 um2, the frozen        452.736 x 188.460 um = 85,322.6 um2
                                        outline
 cells, lane                            at most 38,000 (twice about 19,000)   18,650 synthesized
-cells, top                             at most 86,000 (twice about 43,000)   43,788 synthesized (pass 8, against the lane
-                                                                             view with SLVT clock cells; 43,120 before)
+cells, top                             at most 86,000 (twice about 43,000)   47,580 synthesized (pass 9; 43,788 on the
+                                                                             frozen RTL)
 top band                               macros and top logic in the center    as required but the attribute input register
                                        band                                  (west end column); the vertex block cuts carry
                                                                              0.88 to 1.08 nets a free track
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 8.07%
+SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 7.13%
 hold buffers, lane                     under 8% of cell area                 1.96%
-hold buffers, top                      under 10% of cell area                5.38% (scan 1.69%, crossing 0.37%, macro
-                                                                             0.05%, other 3.28%)
+hold buffers, top                      under 10% of cell area                6.16%
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 166.0 ps (clk_core) and 218.9 ps
-                                                                             (clk_sc); clk_core from the top pin 466.2 ps
-                                                                             across the levels; clk_scN 244.8 to 272.2 ps
-insertion delay, clk_cfg               at most 420 ps from the top pin       338.5 ps
+                                                                             (clk_sc); clk_core from the top pin 488.1 ps
+                                                                             across the levels; clk_scN 256.4 to 272.8
+                                                                             ps across the levels (flat check)
+insertion delay, clk_cfg               at most 420 ps from the top pin       394.0 ps
 skew, clk_core                         100 ps across all levels              lane alone 36.1 ps; the top's own registers
-                                                                             95.7 ps, and 95.6 ps across the levels (flat
-                                                                             check); 66.9 ps at FF
+                                                                             100.6 ps, and 112.8 ps across the levels
+                                                                             (flat check), a miss; 78.0 ps at FF
 skew, other clocks                     80 ps                                 lane clk_sc 47.5 ps, scan_clk 55.4 ps; top
-                                                                             clk_scN 51.8 to 66.9 ps, clk_cfg 44.9 ps;
-                                                                             top scan_clk 235.6 ps over all registers,
-                                                                             105.5 to 148.7 ps a root's tree: a miss
-                                                                             (flat check, section 3.4)
+                                                                             clk_scN 47.4 to 57.1 ps across the levels,
+                                                                             clk_cfg 51.4 ps; top scan_clk 189.2 ps over
+                                                                             all registers, 109.1 to 155.2 ps a root's
+                                                                             tree: a miss (flat check, section 3.4)
+top rates                              one triangle and one attribute beat   mesh 0.9945 triangles a cycle, attribute
+                                       a clk_core cycle, at the bounds of    beats at B = 4 0.9691 a cycle, the five
+                                       the interface datasheet, section 6.9  streams at 98.9 to 99.8% of their bounds:
+                                                                             a miss (section 8)
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
                                        2%), each SRAM at 3 mW                VDD and 1.66% on VSS, at remap copy 0
                                                                              (pass 6)
