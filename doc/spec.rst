@@ -970,8 +970,8 @@ neither had the state in which every primitive block of a window waits for
 its open vertex block with the buffers, the queue and the ring full of them.
 The RTL deadlocked there (idle flush held off by a waiting record, IDLE_LIMIT
 0, rings of 2 and 3), and the stall close of the interface datasheet,
-section 6.3, is the way out. The top testbench's runs idleflush and
-stallclose test it; the models have not been extended to it.
+section 6.3, is the way out. The top testbench's run closes tests it; the
+models have not been extended to it.
 
 Both are sized at the smallest size at which requests collide, as this
 table shows.
@@ -1228,14 +1228,14 @@ clock gates on the link slice       without them the link slices took synthesis 
 entries, the merge's input          to 47,960 cells, 40 below the sign-off size   without the gates and 43,120 at the
 registers and the allocation        bar of 48,000                                 frozen commit
 queue's entries
-idle flush with a record waiting,   a reuse-heavy window hung with the merge      top testbench runs idleflush and
-stall close, 16 waiting primitive   held (idle flush, IDLE_LIMIT 0, rings of 2    stallclose (rings 64, 2 and 3),
-blocks (interface datasheet,        and 3), and four descriptor entries stopped   which fail on commit 8c932fe
-sections 6.3 and 6.6)               early starts that section 6.6 allows
-copies kept after rst_cfg_n alone   the lanes took CULL_CONFIG's reset value,     top testbench run cfgkeep
-(interface datasheet, section 2.1)  and IDLE_LIMIT's reset closed a window
-HALTED set on a tri_reset rise      a lane whose shader clock stopped in reset    top testbench run clockstop
-(interface datasheet, section 2.2)  held HALTED against RESTART
+idle flush with a record waiting,   a reuse-heavy window hung with the merge      top testbench run closes (idle
+stall close, 16 waiting primitive   held (idle flush, IDLE_LIMIT 0, rings of 2    flush and stall close at rings of
+blocks (interface datasheet,        and 3), and four descriptor entries stopped   64, 2 and 3), whose cases fail on
+sections 6.3 and 6.6)               early starts that section 6.6 allows          commit 8c932fe
+copies kept after rst_cfg_n alone   the lanes took CULL_CONFIG's reset value,     top testbench run cfgreset, its
+(interface datasheet, section 2.1)  and IDLE_LIMIT's reset closed a window        last case
+HALTED set on a tri_reset rise      a lane whose shader clock stopped in reset    top testbench run resets, its
+(interface datasheet, section 2.2)  held HALTED against RESTART                   last case
 primitive reader of two records a   the sustained rates fell short of section 8   top testbench run workload, whose
 cycle, eight beat credits, landing  (mesh 0.84 triangles a cycle, strip 0.59,     sustained streams read these
 queue with the drain first, full    list 0.23, attribute beats 0.87), with the    figures on commit 8c932fe
