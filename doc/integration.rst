@@ -282,40 +282,40 @@ record: the repaired RTL to GDS and sign-off, pass 9, section 4).
 10 Status
 =========
 
-Release 1.2 is commit 134099a. Both levels are signed off. The RTL is
-frozen at commit 8c932fe. The table below gives the state of each level in
-the clean-clone run of the release (Run record: release 1.2).
+Release 1.2 is commit 134099a, the last state in which both levels are
+signed off. The top's RTL has since been repaired (specification, section
+16) and laid out again as pass 9, which is not signed off. The table below
+gives the state of each level: the lane rebuilt from the committed files,
+and the top's pass 9 (Run record: the repaired RTL to GDS and sign-off,
+pass 9).
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS, 27 checks passed                SIGNOFF PASS, 29 checks passed
-layout                 routed clean, GDS and views written; setup    routed clean (pass 8), GDS and views
-                       +25.2 ps, hold +5.8 ps                        written; setup +5.9 ps at SS, hold +3.1 ps
-                                                                     at worst (shift, FF)
-testbench              the runs pass on the RTL, the synthesized     11 runs pass on the RTL, the synthesized
+sign-off               SIGNOFF PASS, 28 checks passed                not signed off: setup -0.6 ps at one end and
+                                                                     the rate goals miss; the other checks pass
+                                                                     (run record, section 5)
+layout                 routed clean, GDS and views written; setup    routed clean (pass 9), GDS and views
+                       +25.2 ps, hold +5.8 ps                        written; hold +3.0 ps at worst (shift, FF)
+testbench              the runs pass on the RTL, the synthesized     12 runs pass on the RTL, the synthesized
                        and the final netlist, from all ones and      and the final netlist, from all ones and
-                       three random starts                           three random starts; rates 1.000 and 1.000
+                       three random starts                           three random starts; sustained rates at
+                                                                     98.9 to 99.8% of their bounds
 flat timing            not run                                       in OpenSTA, setup and hold pass in both
-                                                                     modes at SS and FF (functional setup +9.7
-                                                                     ps, hold +1.5 ps at FF; shift hold +5.6 ps
-                                                                     SS, +2.3 ps FF); clk_core skew across the
-                                                                     levels 95.8 ps, insertion 466.0 ps at SS;
-                                                                     SRAM clock leads 21.1 to 66.9 ps, within
-                                                                     0 to 100 ps; scan_clk skew misses 80 ps
-                                                                     (235.6 ps over
-                                                                     all registers, 105.5 to 148.7 ps a root's
-                                                                     tree, at SS with derates); Run record:
-                                                                     flat timing in OpenSTA on release 1.2
+                                                                     modes at SS and FF; clk_scN meets from the
+                                                                     top pin to the lanes' registers; clk_core
+                                                                     skew across the levels 112.8 ps and
+                                                                     scan_clk 189.2 ps miss at SS with derates
 scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
-                                                                     final netlists, 50,509 flip-flops
+                                                                     final netlists, 52,787 flip-flops
 reset simulation       four-state check passes                       four-state check passes, 20 outputs known
                                                                      after reset
-static IR drop         0.49% in its sign-off                         VDD 1.63%, VSS 1.66% against 2%, with the
+static IR drop         0.49% in its sign-off                         VDD 1.64%, VSS 1.67% against 2%, with the
                                                                      lanes' current (section 7); rests on the
                                                                      SRAMs counted at 3 mW each, an estimate
-targets                met except the utilization after routing,     every target met at SS with derates and at
-                       66.98% against 62%                            FF; hold buffers 5.38%, SLVT 8.07%
+targets                met except the utilization after routing,     met except the clk_core skew among the
+                       66.98% against 62%                            top's registers, 100.6 ps at SS; hold
+                                                                     buffers 6.16%, SLVT 7.13%
 =====================  ============================================  ============================================
 
 Timing figures on paths to and from the SRAMs rest on their typical-only

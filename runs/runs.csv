@@ -82,3 +82,8 @@ release_1.2_lane,vcp_lane,signoff,25.2,0,5.8,0,0,3603,commit 134099a; clean-clon
 release_1.2_top,vcp_top,signoff,5.9,0,3.1,0,0,10985,commit 134099a; clean-clone make signoff (91 min 52 s); pass 8 rebuilt exactly; SIGNOFF PASS 29 passed; power 131.1 mW; ir VDD 1.63% VSS 1.66%; targets-top pass; flat shift hold -43.8 ps in the layout timer listed miss
 flat_opensta_top,vcp_top,flat,9.7,0,1.5,,,,release 1.2 layout rebuilt from becc75b; flat timing in OpenSTA (both netlists and extractions); setup SS +9.7 ps; hold FF func +1.5 ps; shift hold SS +5.6 ps FF +2.3 ps; clk_core skew 95.8 ps insertion 466.0 ps; SRAM leads 21.1 to 66.9 ps SS; scan_clk skew 235.6 ps all registers and 105.5 to 148.7 ps a root's tree at SS with derates (miss against 80)
 release_1.2_top_bars,vcp_top,signoff,5.9,0,3.1,0,0,10985,rebuild of release 1.2 from a clean clone of becc75b; signoff run --release -j 6; SIGNOFF PASS 30 passed incl. record; 104 min 47 s
+top_pass9_global_route,vcp_top,global_route,-177.0,-11821,35.1,,,,RTL b2da584; allocation queue 12 pending-write queue 16; landing from registers; 47580 cells synthesized; first route overflow 126016 tracks
+top_pass9_final,vcp_top,final,12.0,0,8.4,,0,12237,RTL b2da584; detailed route 31 markers handed to the routed repair (0 after it); layout timer SS setup and FF hold
+flat_pass9_top,vcp_top,flat,11.9,0,3.3,,,,pass 9 in OpenSTA; clk_core skew 112.8 ps across the levels (miss) insertion 488.1 ps; clk_scN 256.4 to 272.8 ps skew 47.4 to 57.1 ps across the levels at SS with derates; scan_clk 189.2 ps (miss)
+rates_b2da584,vcp_top,bench,,,,,,,top bench workload (bench 01a00a4): mesh 0.9945 strip_b1 0.7956 strip_b2 0.4408 list_b1 0.3052 beats_b4 0.9691; core_cycles_per_triangle 1.006 core_cycles_per_attribute_beat 1.011; 8c932fe gave 0.840 0.586 0.302 0.232 0.867
+lane_rebuilt_pass9,vcp_lane,signoff,25.2,0,5.8,0,0,3603,lane rebuilt from the committed files; signoff run -j 4 whole: SIGNOFF PASS 28 passed

@@ -10,62 +10,74 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after routing, pass 8](runs/vcp_top_layout.png)
+![Top level after routing, pass 9](runs/vcp_top_layout.png)
 
-**Release 1.2 (commit 134099a): both levels are signed off.** In a
-clean-clone `make signoff` run of that commit ([runs/release_1.2.rst](runs/release_1.2.rst)),
-the lane gives SIGNOFF PASS (27 checks) and the top SIGNOFF PASS (29
-checks): setup and hold at every corner in both modes, static IR drop,
-the gate-level runs, the mutants, routing, LVS, DRC, the timing audit and
-the locked limits. The top's layout is pass 8
-([runs/vcp_top_pass8.rst](runs/vcp_top_pass8.rst)): SLVT clock cells at
-both levels, clk_core balanced across the levels at placement, keep-outs at
-the band's pin corners and inverter copies in the retap ECO (setup +5.9 ps
-at SS, hold +3.1 ps at worst). Every clock target of the top's targets
-check passes at SS with derates and at FF, and the clk_core skew across
-both levels is 95.6 ps. The release bars (`signoff run --release`) pass on the lane; on the top
-they were run after the release on a rebuild of it and pass (30 checks,
-[runs/flat_opensta.rst](runs/flat_opensta.rst), section 4).
-The flat timing of both levels now runs in OpenSTA
-([runs/flat_opensta.rst](runs/flat_opensta.rst)): setup and hold pass in
-both modes at SS and FF (shift-mode hold +5.6 ps at SS, +2.3 ps at FF,
-where the layout timer read -43.8 and -29.4 ps), and each SRAM's early
-clock branch is held to a lead of 0 to 100 ps. The project's own checks
-still miss the lane's utilization after routing (66.98%, three attempts)
-and the scan_clk skew at the top, now measured: 235.6 ps over all
-registers and 105.5 to 148.7 ps within each root's tree at SS with
-derates, against 80 ps. The reset bound into the lanes is held by the
-layout, not yet by the constraints. Every open item
-is listed in [signoff/pending](signoff/pending) with its figure and cause.
-The RTL is frozen at commit 8c932fe, and the outline with it
-(specification, section 16); later RTL changes need a reason from a run
-report, a review or a failing test.
+**Release 1.2 (commit 134099a) is the last state of both levels that is
+signed off** ([runs/release_1.2.rst](runs/release_1.2.rst): the lane
+SIGNOFF PASS with 27 checks, the top SIGNOFF PASS with 29, on the RTL of
+commit 8c932fe). The top's RTL has since been repaired and laid out again,
+and that layout is not signed off.
+
+The repairs come from failing runs of the top testbench (specification,
+section 16). A window whose primitive blocks all waited for its open vertex
+block hung, so the idle flush no longer waits for a record that has no
+room, a stall close ends the window after 1024 cycles in which nothing
+moved, and 16 primitive blocks may start early (interface datasheet,
+sections 6.3 and 6.6). rst_cfg_n alone keeps the datapath's copies of the
+configuration (section 2.1), and a lane whose shader clock stopped in reset
+no longer holds HALTED against RESTART (section 2.2). The workload run now
+measures the sustained rate of each stream of section 6.9 over every cycle
+of steady traffic, which showed the old figures of 1.000 to rest on too
+little. The primitive reader, the landing of attribute beats and the
+allocation queue were reworked, which took the rates from 0.840 to 0.995
+triangles a cycle on the indexed mesh and from 0.867 to 0.969 attribute
+beats a cycle at B = 4. Every stream still falls 0.2 to 1.1% short of its
+bound, and both rate goals miss (1.006 and 1.011 against 1.0).
+
+The lane's RTL did not change; its layout was rebuilt and passes its whole
+sign-off again (28 checks). The top's new layout is pass 9
+([runs/vcp_top_pass9.rst](runs/vcp_top_pass9.rst)) on the RTL of commit
+b2da584. Its sign-off ([runs/signoff_vcp_top_pass9.txt](runs/signoff_vcp_top_pass9.txt))
+passes routing, LVS, DRC, equivalence, the timing audit, electrical rules,
+static IR drop (1.64% and 1.67%) and, with the final bench, the bench,
+coverage, mutant and gate-level checks; it misses setup by 0.6 ps at one
+input path at SS and the rate goals, and its figure record is that of
+release 1.2. The whole run was made with an earlier bench whose workload
+run failed on the rates, which stopped its power, IR, coverage and mutant
+checks; those ran again with the final bench and pass.
+From the top pin across both levels, every clk_scN reaches its registers
+in 256.4 to 272.8 ps with 47.4 to 57.1 ps of skew at SS with derates
+(limits 600 and 80 ps). The clk_core skew across both levels is 112.8 ps
+(100.6 ps among the top's own registers) against 100 ps, a miss of the new
+layout, and scan_clk still misses its 80 ps. Every open item is listed in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/) and the commit it comes
 from. SRAM figures rest on the kit's typical-only views and are estimates.
-Top figures come from the frozen RTL (8c932fe). Pass 8 is the layout of
-the flow of commit b268b88, and the release run (release_1.2, commit
-134099a) rebuilt it exactly.
+Lane figures are those of release 1.2, whose layout the lane's rebuild
+repeated (its sign-off this time gave the same slacks). Top figures are
+those of pass 9, the layout of the repaired RTL (commit b2da584), except
+the sign-off row's second part.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (release_1.2, 134099a) | PASS, whole run, 29 checks (release_1.2, 134099a) |
-| clk_core setup at SS | 0 ps slack | +25.2 ps (release_1.2) | +5.9 ps (release_1.2, pass 8) |
-| Hold at SS, TT, FF | 0 ps slack | +5.8 ps (release_1.2) | met in both modes at every corner, +3.1 ps at worst (shift, FF; release_1.2) |
+| Sign-off | SIGNOFF PASS | PASS, whole run, 28 checks (rebuilt layout of release 1.2, vcp_top_pass9) | not signed off: setup -0.6 ps at one end, the rate goals and the stale figure record fail, every other check passes (vcp_top_pass9, section 5); release 1.2 (RTL 8c932fe) PASS, 29 checks |
+| clk_core setup at SS | 0 ps slack | +25.2 ps (release_1.2) | -0.6 ps at one end, pb_bvalid into ERROR_COUNT.AXI, in sign-off; +12.0 ps in the layout timer, +11.9 ps flat (vcp_top_pass9) |
+| Hold at SS, TT, FF | 0 ps slack | +5.8 ps (release_1.2) | met in both modes at every corner, +3.0 ps at worst (shift, FF; sign-off of pass 9) |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.61:1; 64.75% placed, 66.98% routed, a miss after three attempts (targets check, release_1.2) | |
 | Top aspect, channels | about 2.5:1, at most 10 um | | 452.7 x 188.5 um (2.402:1), the frozen outline; 9.72 um (vcp_top_pass4) |
-| SLVT share | at most 35% of cells | 2.52%, the clock cells (targets check, release_1.2) | 8.07% routed (targets check, release_1.2) |
-| Hold buffers | 8% lane, 10% top of cell area | 1.96%: scan 1.16%, other 0.80% (targets check, release_1.2) | 5.38% routed: scan 1.69%, crossing 0.37%, macro 0.05%, other 3.28% (targets check, release_1.2) |
-| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 218.9 ps, clk_core 166.0 ps at SS with derates (targets check, release_1.2) | clk_core 466.2 ps, clk_cfg 338.5 ps, clk_scN 244.8 to 272.2 ps at SS with derates; 298.3, 212.7 and at most 169.2 ps at FF (targets check, release_1.2) |
-| Skew | 100 ps clk_core, 80 ps others | clk_sc 47.5, clk_core 36.1, scan_clk 55.4 ps at SS with derates (targets check, release_1.2) | clk_core 95.7 ps among the top's registers and 95.6 ps across the levels at SS (66.9 ps at FF); clk_scN 51.8 to 66.9 ps; clk_cfg 44.9 ps (targets and flat checks, release_1.2); scan_clk 235.6 ps over all registers, 105.5 to 148.7 ps a root's tree, a miss (flat check in OpenSTA, flat_opensta) |
-| Static IR drop | 1% lane, 2% top | 0.49% (release_1.2) | 1.63% VDD, 1.66% VSS at remap copy 0, with the lanes' current; fed where the chip's M8 straps, in rows 17.28 um apart, land on the M7 straps (release_1.2) |
-| Routing, LVS | no violation | clean (release_1.2) | clean (release_1.2, pass 8) |
-| Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized (release_1.2) | 43,771 synthesized, 43,788 cells in the netlist of pass 8 (release_1.2) |
+| SLVT share | at most 35% of cells | 2.52%, the clock cells (targets check, release_1.2) | 7.13% (targets check, vcp_top_pass9) |
+| Hold buffers | 8% lane, 10% top of cell area | 1.96%: scan 1.16%, other 0.80% (targets check, release_1.2) | 6.16% (targets check, vcp_top_pass9) |
+| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 218.9 ps, clk_core 166.0 ps at SS with derates (targets check, release_1.2) | clk_core 488.1 ps, clk_cfg 394.0 ps; clk_scN 256.4 to 272.8 ps across both levels; at SS with derates; 314.9, 236.6 and at most 170.2 ps at FF (targets and flat checks, vcp_top_pass9) |
+| Skew | 100 ps clk_core, 80 ps others | clk_sc 47.5, clk_core 36.1, scan_clk 55.4 ps at SS with derates (targets check, release_1.2) | clk_core 100.6 ps among the top's registers and 112.8 ps across the levels at SS, misses (72.7 and 78.0 ps at FF); clk_scN 47.4 to 57.1 ps across both levels; clk_cfg 51.4 ps; scan_clk 189.2 ps over all registers, a miss (targets and flat checks, vcp_top_pass9) |
+| Static IR drop | 1% lane, 2% top | 0.49% (release_1.2) | 1.64% VDD, 1.67% VSS, with the lanes' current, fed as on release 1.2 (sign-off of pass 9, vcp_top_pass9) |
+| Routing, LVS | no violation | clean (release_1.2) | clean (sign-off of pass 9) |
+| Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized (release_1.2) | 47,580 synthesized (vcp_top_pass9) |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
-| Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 and 1.000 (top bench workload, 8c932fe) |
-| DRC | no marker beyond a stock block's | 0 markers (release_1.2) | no marker in the 175 of 874 windows that the deck ran on (release_1.2) |
+| Top rates | 1 core cycle a triangle and an attribute beat | | 1.006 cycles a triangle on a sustained indexed mesh, 1.011 write-channel cycles a beat on a sustained list at B = 4, both misses; the five streams of the datasheet's section 6.9 at 98.9 to 99.8% of their bounds (top bench workload, b2da584; vcp_top_pass9, section 4) |
+| DRC | no marker beyond a stock block's | 0 markers (release_1.2) | no marker in the 175 of 874 windows that the deck ran on (sign-off of pass 9) |
 
 ## Use
 
@@ -82,7 +94,7 @@ the flat timing check), KLayout and Verilator.
 | `make place-top`, `make gds-top`, `make views-top` | the top through detailed placement, to GDS (`TOP_ROUTE_SOURCE=14_detail_route_failed` takes a failed detailed route on, for a first sign-off), and its hand-off views |
 | `make views` | the hand-off views of both levels, listed in [doc/integration.rst](doc/integration.rst), section 11 |
 | `make model`, `make model-faults` | the two protocol models, and their broken variants, which must fail |
-| `make checks-lane`, `make checks-top` | scan shift through every chain, four-state reset, the layout targets that signoff does not measure, and at the top the flat timing of both levels in OpenSTA with its refusal test (about 22 minutes and 19 GB, four sessions side by side; flat_opensta) |
+| `make checks-lane`, `make checks-top` | scan shift through every chain, four-state reset, the layout targets that signoff does not measure, and at the top the flat timing of both levels in OpenSTA, clk_core and every clk_scN from the top pin to the lanes' registers, with its refusal test (about 33 minutes and 19 GB, four sessions side by side; flat_opensta, vcp_top_pass9) |
 | `make feed-top`, `make feed-top-refuses` | the grid stage's supply feed points against those of the top's sign-off configuration, and a list with one point moved, which must fail |
 | `make macros-top`, `make macros-top-refuses` | every SRAM of the top R0 or MY with its pin column midway between M5 tracks, and a top with one SRAM turned and one moved onto a track, which must fail |
 | `make band-cuts`, `make band-cuts-refuses` | nets against free horizontal tracks at cut lines across the top's band, from the placed top or the layout that `BAND_CUTS_LAYOUT` names, with the router's congestion by layer, and the same run on layouts without the band, which must fail |
