@@ -542,10 +542,11 @@ vertex data, and lands in slot g mod 64 of the window's vertex block
 floor(g / 64). Beats land in the order taken. A beat whose slot still
 holds a beat of an earlier block that has not been written out is taken
 into a holding register, and attr_ready stays low from the next cycle until
-that slot has drained and the beat has landed. A beat also waits while the
-block buffer that it lands in holds a landed block that has not been
-written out, and attr_ready is low in each cycle that begins with three
-beats taken and not landed.
+that slot has drained and the beat has landed. A beat also waits in a
+cycle in which the write channel may read the memory that holds its slot
+(each block buffer is spread over two memories by slot parity), and
+attr_ready is low in each cycle that begins with three beats taken and not
+landed.
 attr_ready is driven from a register. A vertex block whose 64 slots have
 landed is written out once the varying fetch has requested a beat of its
 window beyond it, or when the window closes, so that its descriptor can

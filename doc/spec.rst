@@ -468,13 +468,21 @@ The fetch reads two IDs an access and sends requests in allocation order.
 It issues a request only when the vertex block buffer that the request's
 last beat will use has landed every beat of the block before it, and while
 that block is being written out, only into its slots already read. A beat
-therefore never lands in an occupied slot. The write channel's reads of a
-vertex block buffer have its single port first, so a beat for that buffer
-waits behind the input register in a landing queue of two, and attr_ready
-falls while three beats wait. The two buffers then alternate at the write
-channel's rate, one landing while the other is written out. A full vertex
-block is written once the fetch has issued a request beyond it, which
-tells that it is not its window's last.
+therefore never lands in an occupied slot. The two vertex block buffers
+(even and odd running numbers) are spread over the two macros by slot
+parity: slot s of buffer b is word {b, s[5:1]} of macro s[0] xor b. A
+drain therefore reads the two macros in turn, and the same slot of the two
+buffers lies in different macros, so a block lands at the write channel's
+rate while the block before it is written out, and a block's landing can
+follow the drain of the block two before it in the same buffer. The write
+channel's reads have the macro's single port first: a beat lands in a
+cycle in which the drain cannot read its macro, judged from the write
+channel's registers (the next beat of a burst, or slot 0 of a burst that
+may start), and otherwise waits behind the input register in a landing
+queue of two; attr_ready falls while three beats wait. A block is complete
+in the cycle in which its last beat lands. A full vertex block is written
+once the fetch has issued a request beyond it, which tells that it is not
+its window's last.
 
 A primitive beat is assembled from 64-bit reads of the two primitive block
 buffers, one from each buffer in a cycle in which the record stage does not
@@ -501,8 +509,10 @@ vertex-ID banks        fakeram_256x64       2      256 x 64      1 read or write
                                                                  mask                  2 a word
 primitive blocks       fakeram7_128x64      2      128 x 64      1 read or write       128 triangle records of 64
                                                                                        bits
-vertex blocks          fakeram7_64x256      2      64 x 256      1 read or write       64 attribute beats of 256
-                                                                                       bits
+vertex blocks          fakeram7_64x256      2      64 x 256      1 read or write       half the slots of each vertex
+                                                                                       block buffer (slot parity xor
+                                                                                       buffer), 32 attribute beats of
+                                                                                       256 bits from each
 =====================  ===================  =====  ============  ====================  ==============================
 
 Each macro sits behind a wrapper in which it is the instance ``u_macro``.
@@ -556,11 +566,14 @@ beats a triangle, and the attribute rate on a sequential list at B = 4 as
 the write channel's cycles that the primitive beats leave, per attribute
 beat taken. Two limits of the design fall just short of the bounds. The
 pending-write queue's reserve for the triangles in flight (two words a
-triangle) holds the merge's credit back in about 0.5% of the
-mesh's cycles. The vertex block buffers have one port each, so a block
-lands while the other is written out, and at the change from one block to
-the next, with both at the write channel's rate, the next block has often
-just finished landing and the channel loses about a cycle a block.
+triangle) holds the merge's credit back in about 0.5% of the mesh's
+cycles. Landing keeps pace with the write channel, one beat a cycle
+alongside the drain of the block before, but gains little lead on it, so
+when a window's last, partial block has been written out the next
+window's first block still has about two beats to land, and the channel
+loses about two cycles at each change of window (about 0.3% of the cycles
+of a sequential list at B = 1, 0.1% at B = 4). The other streams meet
+their bounds.
 A lane delivers at most 0.39 triangles a clk_core cycle (one per 3 x 0.8
 ns), so the merge, which takes one lane at a time, reaches one triangle a
 cycle only while the current lane has records queued.
@@ -1242,6 +1255,11 @@ queue with the drain first, full    list 0.23, attribute beats 0.87), with the  
 vertex blocks written once the      write channel idle while landing beats took
 fetch reaches past them,            the drained buffer's port
 allocation queue of 12
+vertex block buffers spread over    the write channel idled a cycle at every      top testbench run workload, whose
+the two macros by slot parity, a    other change of vertex block and up to        streams read strip 0.7956 and
+block complete in the cycle of its  64 - n cycles after a window's partial last   0.4408, list 0.3052 and attribute
+last beat's landing (section 6.4)   block of n beats, as a block landed only      beats 0.9691 on commit b2da584
+                                    while the other buffer was written out
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the

@@ -25,6 +25,7 @@ module vcp_axi_writer (
     output logic         drain_read,
     output logic         drain_buffer,
     output logic [5:0]   drain_slot,
+    output logic [1:0]   drain_may_read,
     input  logic [255:0] drain_data,
 
     input  logic         pblk_valid,
@@ -289,6 +290,11 @@ module vcp_axi_writer (
                              | (vertex_go & burst_is_end & (burst_length_m1 == 4'd0));
 
     assign drain_read = stream_beat | vertex_go;
+    // Macros that the drain may read in this cycle, from registers alone:
+    // a burst's next beat, or the first beat of a burst, an even slot. Slot
+    // s of buffer b lies in macro s[0] ^ b.
+    assign drain_may_read[0] = stream_active ? ~(stream_slot[0] ^ vertex_number[0]) : (done_valid & ~vertex_number[0]);
+    assign drain_may_read[1] = stream_active ? (stream_slot[0] ^ vertex_number[0]) : (done_valid & vertex_number[0]);
     assign drain_buffer = vertex_number[0];
     assign drain_slot = stream_active ? stream_slot : {vertex_burst, 4'd0};
     assign done_pop = vertex_block_done;

@@ -32,6 +32,7 @@ module vcp_vertex_blocks (
     input  logic         drain_read,
     input  logic         drain_buffer,
     input  logic [5:0]   drain_slot,
+    input  logic [1:0]   drain_may_read,
     output logic [255:0] drain_data,
 
     output logic         vertex_idle
@@ -114,12 +115,17 @@ module vcp_vertex_blocks (
     // ------------------------------------------------------------------------
     // Landing queue
     // ------------------------------------------------------------------------
-    // The fetch requests a beat only into a slot that the drain has already
-    // read, but the buffer's port belongs to the drain until the block has
-    // been written out, so a beat for that buffer waits in a queue of two
-    // behind the input register. attr_ready falls while these three places
-    // hold three beats. The test uses registers alone, which keeps the
-    // write channel's decision off the macro pins.
+    // Each of the two buffers holds one block and is spread over the two
+    // macros by slot parity: slot s of buffer b is word {b, s[5:1]} of
+    // macro s[0] ^ b. A drain reads the two macros in turn, and a beat lands
+    // in a cycle in which the drain cannot read its macro. The same slot of
+    // the two buffers lies in different macros, so a block can land at the
+    // drain's rate while the block before it is written out. The fetch
+    // requests a beat only into a slot that the drain has already read.
+    // Beats wait for their macro in a queue of two behind the input
+    // register. attr_ready falls while these three places hold three beats.
+    // drain_may_read comes from the write channel's registers, which keeps
+    // its decision off the macro pins.
     logic         head_valid;
     logic         head_buffer;
     logic [5:0]   head_slot;
@@ -138,7 +144,7 @@ module vcp_vertex_blocks (
     logic         head_clk;
     logic         spare_clk;
 
-    assign land = head_valid & ~(done_valid & (drain_buffer == head_buffer));
+    assign land = head_valid & ~drain_may_read[head_slot[0] ^ head_buffer];
     assign head_free = ~head_valid | land;
     assign head_load = head_free & (spare_valid | input_valid);
     assign input_moves = input_valid & (head_free | ~spare_valid);
@@ -195,33 +201,32 @@ module vcp_vertex_blocks (
     // ------------------------------------------------------------------------
     // Buffers
     // ------------------------------------------------------------------------
-    logic [255:0] buffer_rdata [2];
-    logic         drain_buffer_q;
+    logic [255:0] macro_rdata [2];
+    logic [1:0]   macro_write;
+    logic [1:0]   macro_read;
+    logic         drain_macro_q;
 
-    for (genvar side = 0; side < 2; side++) begin : g_buffer
-        logic write_here;
-        logic read_here;
-
-        assign write_here = land & (head_buffer == side[0]);
-        assign read_here = drain_read & (drain_buffer == side[0]);
+    for (genvar bank = 0; bank < 2; bank++) begin : g_buffer
+        assign macro_write[bank] = land & ((head_slot[0] ^ head_buffer) == bank[0]);
+        assign macro_read[bank] = drain_read & ((drain_slot[0] ^ drain_buffer) == bank[0]);
 
         vcp_sram_64x256 u_buffer (
             .clk   (clk),
-            .ce    (write_here | read_here),
-            .we    (write_here),
-            .addr  (write_here ? head_slot : drain_slot),
+            .ce    (macro_write[bank] | macro_read[bank]),
+            .we    (macro_write[bank]),
+            .addr  (macro_write[bank] ? {head_buffer, head_slot[5:1]} : {drain_buffer, drain_slot[5:1]}),
             .wdata (head_data),
-            .rdata (buffer_rdata[side])
+            .rdata (macro_rdata[bank])
         );
     end
 
     always_ff @(posedge clk) begin
         if (drain_read) begin
-            drain_buffer_q <= drain_buffer;
+            drain_macro_q <= drain_slot[0] ^ drain_buffer;
         end
     end
 
-    assign drain_data = buffer_rdata[drain_buffer_q];
+    assign drain_data = macro_rdata[drain_macro_q];
 
     // ------------------------------------------------------------------------
     // Landing counts
@@ -239,8 +244,13 @@ module vcp_vertex_blocks (
 
     // The fetch gives a block's information once a request reaches past it
     // or its window ends, so its descriptor knows whether it is the last.
+    // The count taken is the one after this cycle's landing, so a block
+    // completes in the cycle of its last beat's landing.
+    logic [6:0]  land_next;
+
+    assign land_next = land_count[complete_side] + 7'(land & (head_buffer == complete_side));
     assign complete = info_known[complete_side]
-                    & (land_count[complete_side] == info_target_entry[complete_side])
+                    & (land_next == info_target_entry[complete_side])
                     & (done_count_entries != 3'd4);
 
     always_ff @(posedge clk) begin
@@ -333,6 +343,7 @@ module vcp_vertex_blocks (
     always_ff @(posedge clk) begin
         if (rst_n === 1'b1) begin
             no_land_on_full_slot: assert (!(land && slot_full[head_buffer][head_slot]));
+            one_access_a_macro: assert ((macro_write & macro_read) == 2'b00);
             drain_reads_full_slot: assert (!(drain_read && !slot_full[drain_buffer][drain_slot]));
             landing_fits: assert (!(accept && input_held));
             info_slot_free: assert (!(info_valid && info_known[info_number]));

@@ -139,6 +139,7 @@ module vcp_writer (
     logic         drain_read;
     logic         drain_buffer;
     logic [5:0]   drain_slot;
+    logic [1:0]   drain_may_read;
     logic [255:0] drain_data;
 
     logic         vertex_start;
@@ -266,6 +267,7 @@ module vcp_writer (
         .drain_read        (drain_read),
         .drain_buffer      (drain_buffer),
         .drain_slot        (drain_slot),
+        .drain_may_read    (drain_may_read),
         .drain_data        (drain_data),
         .vertex_idle       (vertex_idle)
     );
@@ -294,6 +296,7 @@ module vcp_writer (
         .drain_read       (drain_read),
         .drain_buffer     (drain_buffer),
         .drain_slot       (drain_slot),
+        .drain_may_read   (drain_may_read),
         .drain_data       (drain_data),
         .pblk_valid       (pblk_valid),
         .pblk_ready       (pblk_ready),
