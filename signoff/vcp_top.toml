@@ -394,19 +394,21 @@ reason = "a returned beat's slot and buffer follow from the dense index bits 6:0
 # Sustained rates of the streams of the interface datasheet, section 6.9,
 # as the top bench's workload run prints them. The mesh and the attribute
 # beats are also judged as cycles a triangle and a beat by the locked
-# goals; these hold each stream to its write bound for the stream as sent.
+# goals; these hold each stream to the write bound of the remap windows
+# that the run measured (the stream as sent), whose value moves with the
+# window sizes, so each figure is the rate over that bound.
 [[goal]]
-figure = "bench_rate_strip_b1"
-min    = 0.7969
+figure = "bench_rate_strip_b1_of_limit"
+min    = 1.0
 
 [[goal]]
-figure = "bench_rate_strip_b2"
-min    = 0.4427
+figure = "bench_rate_strip_b2_of_limit"
+min    = 1.0
 
 [[goal]]
-figure = "bench_rate_list_b1"
-min    = 0.3074
+figure = "bench_rate_list_b1_of_limit"
+min    = 1.0
 
 [[goal]]
-figure = "bench_rate_beats_b4"
-min    = 0.9794
+figure = "bench_rate_beats_b4_of_limit"
+min    = 1.0

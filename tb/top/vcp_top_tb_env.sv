@@ -1329,6 +1329,10 @@ package vcp_top_tb_env_pkg;
             $display("RATE %s %0.4f %s a cycle, limit %0.4f (%0.4f as 6.9 states it): %s", name, rate, unit, limit,
                      nominal, real'(count) >= limit * real'(span - 1) ? "met" : "missed");
             $display("FIGURE rate_%s %0.4f", name, rate);
+            // The same rate against the limit of the windows measured, one
+            // cycle of the span given, as the line above judges it: the
+            // limit moves with the window sizes of the run.
+            $display("FIGURE rate_%s_of_limit %0.4f", name, real'(count) / (limit * real'(span - 1)));
 
             // A rate above the write bound means that the top's buffers
             // held more of the stream at one end of the span than at the
