@@ -165,6 +165,7 @@ module vcp_writer (
     logic [15:0]  ring_head;
     logic         ring_full;
     logic         axi_error;
+    logic         axi_error_q;
 
     logic         fetch_idle;
     logic         vertex_idle;
@@ -411,15 +412,25 @@ module vcp_writer (
         .ring_full         (ring_full),
         .ring_head         (ring_head),
         .front_aborted     (front_aborted),
-        .axi_error         (axi_error),
+        .axi_error         (axi_error_q),
         .ring_base         (ring_base),
         .ring_size         (ring_size),
         .ring_tail_copy    (ring_tail_copy)
     );
 
     // ------------------------------------------------------------------------
-    // Port activity, for the front's stall close
+    // Port activity, for the front's stall close, and write errors
     // ------------------------------------------------------------------------
+    // A response's error reaches ERROR_COUNT.AXI through a register, which
+    // keeps the counter's increment off the pb_bvalid input path.
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            axi_error_q <= 1'b0;
+        end else begin
+            axi_error_q <= axi_error;
+        end
+    end
+
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
             port_moved <= 1'b0;
