@@ -95,11 +95,12 @@ and the test or run that covers it.
      - IDs are written in pairs, one word every two allocations, which
        leaves every other port cycle to the fetch. The fetch reads two IDs
        an access and can take a waiting ID from the pairing register.
-     - Top testbench run workload: the sustained sequential list at
-       B = 4 takes 0.969 attribute beats a cycle against the write bound's
-       0.979, and core_cycles_per_attribute_beat is 1.011 (limit 1.0), a
-       listed miss (signoff/pending) whose cause is the single-port vertex
-       block buffers, not the vertex-ID bank.
+     - Top testbench run workload (commit 5d90570): the sustained
+       sequential list at B = 4 takes 0.9784 attribute beats a cycle
+       against the write bound's 0.9794 for the windows measured, and
+       core_cycles_per_attribute_beat is 1.001 (limit 1.0), a listed miss
+       (signoff/pending) whose cause is the change of window after a
+       partial vertex block, not the vertex-ID bank.
    * - R5
      - Fed straight from a primitive block macro (64 bits a read), a
        32-beat burst holds the W channel for 128 cycles, and AXI4 cannot
@@ -114,10 +115,12 @@ and the test or run that covers it.
        relaxed.
      - Top testbench run workload measures the sustained rate of each
        stream of the interface datasheet, section 6.9, over every cycle of
-       steady traffic: all five fall 0.2 to 1.1% short of their bounds
-       (core_cycles_per_triangle 1.006, core_cycles_per_attribute_beat
-       1.011, limit 1.0), listed in signoff/pending. Run backpressure
-       passes.
+       steady traffic (commit 5d90570): both strips meet the write bound
+       of the windows measured; the indexed mesh (0.9945 triangles a
+       cycle, core_cycles_per_triangle 1.006), the list at B = 1 (0.3063
+       against 0.3074) and the attribute beats at B = 4
+       (core_cycles_per_attribute_beat 1.001) fall short, listed in
+       signoff/pending. Run backpressure passes.
    * - R6
      - A list with IDs 3t, 3t+1 and 3t+2 makes three allocations a
        triangle. With one write a cycle into each 1R1W copy, check and

@@ -275,9 +275,12 @@ muxes pass one or the other.
 The AXI4 write channel bounds the sustained rates to triangles / 4 +
 attribute beats <= 1 a cycle, and the interface datasheet, section 6.9,
 states the rate of each kind of stream at that bound. The block reaches
-98.9 to 99.8% of those rates: 0.9945 triangles a cycle on an indexed mesh
-and 0.9691 attribute beats a cycle on a sequential list at B = 4 (Run
-record: the repaired RTL to GDS and sign-off, pass 9, section 4).
+99.7 to 100% of those rates on the RTL of commit 650b44b: 0.9945
+triangles a cycle on an indexed mesh and 0.9784 attribute beats a cycle on
+a sequential list at B = 4, against 0.9794 (Run record: the top's landing
+rework, passes 10 and 10b, section 3). That RTL has no routed layout yet;
+the layout described here, pass 9, is of commit b2da584, which read 0.9945
+and 0.9691.
 
 10 Status
 =========

@@ -1186,9 +1186,10 @@ skew, other clocks                     80 ps                                 lan
                                                                              all registers, 109.1 to 155.2 ps a root's
                                                                              tree: a miss (flat check, section 3.4)
 top rates                              one triangle and one attribute beat   mesh 0.9945 triangles a cycle, attribute
-                                       a clk_core cycle, at the bounds of    beats at B = 4 0.9691 a cycle, the five
-                                       the interface datasheet, section 6.9  streams at 98.9 to 99.8% of their bounds:
-                                                                             a miss (section 8)
+                                       a clk_core cycle, at the bounds of    beats at B = 4 0.9784 a cycle against
+                                       the interface datasheet, section 6.9  0.9794, list at B = 1 at 99.7% of its
+                                                                             bound, strips at their bounds (top bench,
+                                                                             commit 650b44b): a miss (section 8)
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
                                        2%), each SRAM at 3 mW                VDD and 1.66% on VSS, at remap copy 0
                                                                              (pass 6)

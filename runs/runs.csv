@@ -87,3 +87,6 @@ top_pass9_final,vcp_top,final,12.0,0,8.4,,0,12237,RTL b2da584; detailed route 31
 flat_pass9_top,vcp_top,flat,11.9,0,3.3,,,,pass 9 in OpenSTA; clk_core skew 112.8 ps across the levels (miss) insertion 488.1 ps; clk_scN 256.4 to 272.8 ps skew 47.4 to 57.1 ps across the levels at SS with derates; scan_clk 189.2 ps (miss)
 rates_b2da584,vcp_top,bench,,,,,,,top bench workload (bench 01a00a4): mesh 0.9945 strip_b1 0.7956 strip_b2 0.4408 list_b1 0.3052 beats_b4 0.9691; core_cycles_per_triangle 1.006 core_cycles_per_attribute_beat 1.011; 8c932fe gave 0.840 0.586 0.302 0.232 0.867
 lane_rebuilt_pass9,vcp_lane,signoff,25.2,0,5.8,0,0,3603,lane rebuilt from the committed files; signoff run -j 4 whole: SIGNOFF PASS 28 passed
+top_pass10,vcp_top,detail_route,,,,212,300,,RTL 91baac6; 47591 cells; detailed route 472 markers then 300 after six rounds; routed repair (hand-off raised by hand) began at -146.2 ps TNS -3885 ps and left 183; stopped
+top_pass10b,vcp_top,global_route,-224.1,-20708,34.2,,298,,RTL 650b44b; 47332 cells; worst ends the remap pending-write queue; detailed route 298 markers after six rounds; stopped at the hand-off limit
+rates_650b44b,vcp_top,bench,,,,,,,top bench workload through signoff --only: mesh 0.9945 strip_b1 0.7969 strip_b2 0.4396 list_b1 0.3063 beats_b4 0.9784; of limit 0.9951 1.0008 1.0004 0.9973 0.9993; core_cycles_per_triangle 1.006 core_cycles_per_attribute_beat 1.001

@@ -34,6 +34,19 @@ triangles a cycle on the indexed mesh and from 0.867 to 0.969 attribute
 beats a cycle at B = 4. Every stream still falls 0.2 to 1.1% short of its
 bound, and both rate goals miss (1.006 and 1.011 against 1.0).
 
+Two later top RTL changes are not laid out yet. The vertex block buffers
+are spread over both macros by slot parity, so a block lands alongside the
+drain of the block before it (specification, section 6.4): both strips now
+meet their write bounds, the list at B = 1 reads 0.3063 against 0.3074,
+and core_cycles_per_attribute_beat 1.001 (1.011 before); the mesh is
+unchanged at 1.006 cycles a triangle (commit 5d90570). A write response's
+error now reaches ERROR_COUNT.AXI through a register, off the pb_bvalid
+input path that missed setup (commit 650b44b). Two layouts of that RTL
+(passes 10 and 10b, [runs/vcp_top_pass10.rst](runs/vcp_top_pass10.rst))
+stopped at the detailed route with about 300 markers at the remap copies
+and the vertex block macros' pin faces, so pass 9 below remains the top's
+latest layout and describes commit b2da584, not the RTL on main.
+
 The lane's RTL did not change; its layout was rebuilt and passes its whole
 sign-off again (28 checks). The top's new layout is pass 9
 ([runs/vcp_top_pass9.rst](runs/vcp_top_pass9.rst)) on the RTL of commit
@@ -76,7 +89,7 @@ the sign-off row's second part.
 | Routing, LVS | no violation | clean (release_1.2) | clean (sign-off of pass 9) |
 | Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized (release_1.2) | 47,580 synthesized (vcp_top_pass9) |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
-| Top rates | 1 core cycle a triangle and an attribute beat | | 1.006 cycles a triangle on a sustained indexed mesh, 1.011 write-channel cycles a beat on a sustained list at B = 4, both misses; the five streams of the datasheet's section 6.9 at 98.9 to 99.8% of their bounds (top bench workload, b2da584; vcp_top_pass9, section 4) |
+| Top rates | 1 core cycle a triangle and an attribute beat | | 1.006 cycles a triangle on a sustained indexed mesh and 1.001 write-channel cycles a beat on a sustained list at B = 4, both misses; both strips at their write bounds, the list at B = 1 at 99.7% of its bound (top bench workload through signoff --only, commit 650b44b, not laid out; vcp_top_pass10, section 3); on pass 9's RTL b2da584, 1.006 and 1.011 |
 | DRC | no marker beyond a stock block's | 0 markers (release_1.2) | no marker in the 175 of 874 windows that the deck ran on (sign-off of pass 9) |
 
 ## Use
