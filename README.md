@@ -31,8 +31,8 @@ of steady traffic, which showed the old figures of 1.000 to rest on too
 little. The primitive reader, the landing of attribute beats and the
 allocation queue were reworked, which took the rates from 0.840 to 0.995
 triangles a cycle on the indexed mesh and from 0.867 to 0.969 attribute
-beats a cycle at B = 4. Every stream still falls 0.2 to 1.1% short of its
-bound, and both rate goals miss (1.006 and 1.011 against 1.0).
+beats a cycle at B = 4. On that RTL (commit b2da584) every stream fell
+0.2 to 1.1% short of its bound.
 
 Two later top RTL changes are not laid out yet. The vertex block buffers
 are spread over both macros by slot parity, so a block lands alongside the
