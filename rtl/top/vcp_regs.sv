@@ -230,6 +230,10 @@ module vcp_regs (
     logic kept_cull;
     logic kept_attr;
     logic kept_idle_limit;
+    logic kept_base_lo;
+    logic kept_base_hi;
+    logic kept_size;
+    logic kept_tail;
 
     always_ff @(posedge clk_cfg) begin
         if (!cfg_rst_n) begin
@@ -237,11 +241,19 @@ module vcp_regs (
             kept_cull <= 1'b1;
             kept_attr <= 1'b1;
             kept_idle_limit <= 1'b1;
+            kept_base_lo <= 1'b1;
+            kept_base_hi <= 1'b1;
+            kept_size <= 1'b1;
+            kept_tail <= 1'b1;
         end else if (write_commit) begin
             if (write_word == ADDR_LANE_MASK) kept_lane_mask <= 1'b0;
             if ((write_word == ADDR_CULL_CONFIG) || (write_word == ADDR_SAMPLE_PATTERN)) kept_cull <= 1'b0;
             if (write_word == ADDR_ATTR_CONFIG) kept_attr <= 1'b0;
             if (write_word == ADDR_IDLE_LIMIT) kept_idle_limit <= 1'b0;
+            if (write_word == ADDR_RING_BASE_LO) kept_base_lo <= 1'b0;
+            if (write_word == ADDR_RING_BASE_HI) kept_base_hi <= 1'b0;
+            if (write_word == ADDR_RING_SIZE) kept_size <= 1'b0;
+            if (write_word == ADDR_RING_TAIL) kept_tail <= 1'b0;
         end
     end
 
@@ -337,14 +349,25 @@ module vcp_regs (
         end
     end
 
-    // Ring base and size are loaded into the writer's shadows at window open
-    assign ring_base = {ring_base_hi, ring_base_lo};
-    assign ring_size = ring_size_value;
+    // Ring base and size are loaded into the writer's shadows at window
+    // open, from these copies. A window can open in the cycles in which the
+    // clearing of ENABLE by rst_cfg_n crosses to clk_core, and it then
+    // takes the base and size of before the reset.
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            ring_base <= 29'd0;
+            ring_size <= 16'd0;
+        end else begin
+            if (!kept_base_lo) ring_base[20:0] <= ring_base_lo;
+            if (!kept_base_hi) ring_base[28:21] <= ring_base_hi;
+            if (!kept_size) ring_size <= ring_size_value;
+        end
+    end
 
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
             ring_tail_copy <= 16'd0;
-        end else if (control_enable) begin
+        end else if (control_enable && !kept_tail) begin
             ring_tail_copy <= ring_tail;
         end
     end
