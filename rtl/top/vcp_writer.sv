@@ -166,6 +166,8 @@ module vcp_writer (
     logic         ring_full;
     logic         axi_error;
     logic         axi_error_q;
+    logic         west_moved;
+    logic         east_moved;
 
     logic         fetch_idle;
     logic         vertex_idle;
@@ -431,14 +433,20 @@ module vcp_writer (
         end
     end
 
+    // The west ports' handshakes and the east ports' are registered apart,
+    // each beside its own pins, so that no input crosses the band into the
+    // register. Their OR feeds the front's stall close.
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
-            port_moved <= 1'b0;
+            west_moved <= 1'b0;
+            east_moved <= 1'b0;
         end else begin
-            port_moved <= (vfetch_valid & vfetch_ready) | (attr_valid & attr_ready)
-                        | (pb_awvalid & pb_awready) | (pb_wvalid & pb_wready)
+            west_moved <= (vfetch_valid & vfetch_ready) | (attr_valid & attr_ready);
+            east_moved <= (pb_awvalid & pb_awready) | (pb_wvalid & pb_wready)
                         | (pb_bvalid & pb_bready) | (tdesc_valid & tdesc_ready);
         end
     end
+
+    assign port_moved = west_moved | east_moved;
 
 endmodule
