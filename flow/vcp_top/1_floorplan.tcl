@@ -155,19 +155,26 @@ set merge_east $x
 # edge rows and face the primitive writer between them. Stacked, they left
 # 18.9 um of rows at their cut for 2,086 crossing nets, the worst cut of the
 # band, and their pin face drew the most router violations once the remap
-# copies' pins were mended. The write master faces the first vertex block,
-# and the second vertex block faces the east end logic and the port
-# registers.
+# copies' pins were mended.
+#
+# The two vertex blocks face each other across the write column, which
+# holds the landing registers and the write master. Every beat is written
+# to either macro and read from either, so with both pin faces in one
+# column the 256-bit write and read buses stay in it. With the second
+# block turned east, both buses crossed the two macros on M6, the only
+# free horizontal layer over them, and the global route asked for up to
+# 142% of the tracks there (pass 11).
 lappend slots [list [lindex $prim_blocks 0] $x MY north]
 set prim_west [expr {$x + $prim_width}]
 set x [snap_up [expr {$prim_west + $prim_column}] $x_grid]
 lappend slots [list [lindex $prim_blocks 1] $x R0 north]
-set write_west [expr {$x + $prim_width}]
+set prim_east [expr {$x + $prim_width}]
+set x [snap_up [expr {$prim_east + 2 * $halo}] $x_grid]
+lappend slots [list [lindex $vert_blocks 0] $x MY]
+set write_west [expr {$x + $block_width}]
 set x [snap_up [expr {$write_west + $write_column}] $x_grid]
 set write_east $x
-lappend slots [list [lindex $vert_blocks 0] $x R0]
-set x [snap_up [expr {$x + $block_width + 2 * $halo}] $x_grid]
-lappend slots [list [lindex $vert_blocks 1] $x MY]
+lappend slots [list [lindex $vert_blocks 1] $x R0]
 set east_west [expr {$x + $block_width}]
 
 if {$east_west > $die_width - $end_width} {
@@ -309,7 +316,7 @@ dict set region_boxes merge   [list [list $merge_west $inner_south $config_west 
                                     [list $config_west $inner_south $config_east $config_south] \
                                     [list $config_west $config_north $config_east $inner_north]]
 dict set region_boxes remap   [list [list $issue_west $inner_south $remap_east $inner_north]]
-dict set region_boxes prim    [list [list $merge_east $inner_south $write_west $inner_north]]
+dict set region_boxes prim    [list [list $merge_east $inner_south $prim_east $inner_north]]
 dict set region_boxes write   [list [list $write_west $inner_south $write_east $inner_north] \
                                     [list $east_west $inner_south $east_split $inner_north]]
 dict set region_boxes control [list [list $east_split $inner_south $east_limit $inner_north]]

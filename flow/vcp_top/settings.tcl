@@ -102,8 +102,7 @@ set fetch_column    14.688
 set merge_column    40.0
 set remap_column    40.0
 set issue_column    44.0
-# The write column puts the first vertex block where pass 3c had it, off
-# lane 2's tri_data pins.
+# The write column lies between the two vertex blocks.
 set prim_column     10.0
 set write_column    43.0
 set control_column  25.0
@@ -133,8 +132,8 @@ set region_cells {
     lane5   {}
     lane6   {}
     lane7   {}
-    west    {u_writer.u_vertex_blocks.input_* u_writer.u_vertex_blocks.u_icg_input.*}
-    east    {}
+    west    {u_writer.u_vertex_blocks.input_* u_writer.u_vertex_blocks.u_icg_input.* u_writer.west_moved*}
+    east    {u_writer.east_moved*}
     fetch   {u_writer.u_fetch.* u_writer.u_vid_banks.*}
     merge   {u_front.u_merge.* u_front.u_alloc.* u_writer.u_regs.lane_cfg_data* u_writer.u_regs.lane_cnt_sel*}
     config  {u_writer.u_regs.* u_clocks.u_reset_cfg.*}
@@ -160,6 +159,9 @@ set lane_record_bits 135
 # attr_ready stays out of the west region: its register is fed from the
 # vertex blocks in the east, so at the edge its input would cross the die.
 set west_ports {vfetch_*}
+# Each end column also takes the register of its own ports' handshakes,
+# which the stall close ORs. As one register it took inputs from both
+# edges, and at global route attr_valid missed it by 444 ps (pass 12).
 # The AXI4-Lite registers stay in the config region: only lite_phase, a
 # clk_core register, lies at the east edge.
 set east_ports {pb_* tdesc_* lite_phase}
