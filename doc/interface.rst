@@ -86,11 +86,14 @@ rst_core_n        top datapath, every lane's output     every lane holds vtx_rea
                   crossings                             lose nothing; the merge starts halted
 rst_cfg_n         AXI4-Lite registers                   registers return to their reset values; the clk_core
                                                         datapath keeps its copies of LANE_MASK, CULL_CONFIG,
-                                                        SAMPLE_PATTERN, ATTR_CONFIG and IDLE_LIMIT until software
+                                                        SAMPLE_PATTERN, ATTR_CONFIG, IDLE_LIMIT, RING_BASE_LO,
+                                                        RING_BASE_HI, RING_SIZE and RING_TAIL until software
                                                         writes that register again (CULL_CONFIG and
-                                                        SAMPLE_PATTERN together), freezes its copy of RING_TAIL,
-                                                        finishes the open window and opens no new one until
-                                                        CONTROL.ENABLE is set again
+                                                        SAMPLE_PATTERN together), finishes the open window and
+                                                        opens no new one until CONTROL.ENABLE is set again; a
+                                                        window that opens in the two clk_core cycles in which
+                                                        the cleared ENABLE reaches the datapath takes the kept
+                                                        RING_BASE and RING_SIZE
 ================  ====================================  ==========================================================
 
 rst_core_n is also the reset of the pb\_, vfetch\_, attr\_ and tdesc\_
