@@ -1387,11 +1387,15 @@ package vcp_top_tb_agents_pkg;
 
         // rst_cfg_n acts on the registers at once and clears ENABLE. The
         // datapath keeps its copies of LANE_MASK, the cull configuration,
-        // ATTR_CONFIG and IDLE_LIMIT until each is written again.
+        // ATTR_CONFIG, IDLE_LIMIT, RING_BASE, RING_SIZE and RING_TAIL until
+        // each is written again. The master's RING_TAIL copy therefore never
+        // takes the register's reset value, and the ring of mem (base and
+        // size, set by program_ring) is left as it is. The design's copy of
+        // ENABLE falls some cycles after the model's, and a window that it
+        // opens in between is accepted (see case_crossing_window).
         function void cfg_reset();
             regs.reset();
             mem.note_enable(0);
-            mem.note_tail(0);
             top.set_enable(0);
         endfunction
 

@@ -1858,6 +1858,9 @@ package vcp_top_tb_env_pkg;
 
             // the datapath's copies through rst_cfg_n, from reset
             case_kept_copies();
+
+            // a window that opens while the clearing of ENABLE crosses
+            case_crossing_window();
         endtask
 
         // --------------------------------------------------------------------
@@ -2441,6 +2444,153 @@ package vcp_top_tb_env_pkg;
             lite.write(CULL_CONFIG, 9'h010);
             wait_cycles(200);
             sample_batches(16'h0330, 6);
+            finish_run();
+        endtask
+
+        // --------------------------------------------------------------------
+        // Crossing case of the cfgreset run, rst_cfg_n at each cycle around
+        // the opening of a window
+        // --------------------------------------------------------------------
+        // From reset: LANE_MASK 0x01, CULL_CONFIG 0x000, B = 1, IDLE_LIMIT
+        // 20 and RING_SIZE 8, then three batches of two triangles, each in
+        // a window of its own, written and released.
+        task crossing_boot();
+            tri_t        two[$];
+            int unsigned errors_in;
+            errors_in = errors;
+            watchdog  = cycle + 6000;
+            cull_mix  = 0;
+
+            // Every boot of the case starts in an even cycle, so that clk_cfg
+            // has the same phase to the cycles after a boot that follows a
+            // failed offset.
+            while (cycle % 2 != 0) @(posedge ctrl.clk);
+            boot(1, 8, 20);
+            restart(8'h01);
+            lite.write(CULL_CONFIG, 0);
+            wait_cycles(100);
+            for (int b = 0; b < 3; b++) begin
+                two.delete();
+                for (int t = 0; t < 2; t++)
+                    two.push_back(single({16'h0500 + 16'(b), 16'(3 * t)}, {16'h0500 + 16'(b), 16'(3 * t + 1)},
+                                         {16'h0500 + 16'(b), 16'(3 * t + 2)}));
+                send_flushed(two, 20);
+                wait_drain(2000);
+            end
+            while (sink.tail_dirty || lite.q.size() > 0 || lite.cur != null) @(posedge ctrl.clk);
+            if (errors != errors_in) abandon_on_errors("before the crossing sweep");
+        endtask
+
+        // One offset of the sweep. Lane 0 is offered three triangles under a
+        // new ID[31:16], whose first opens a window when it reaches the
+        // remap. rst_cfg_n falls 0.07 ns after the k-th clk_core edge from
+        // the first edge that sees the batch's first beat offered, stays low
+        // for six clk_cfg cycles, and software then writes every register
+        // again with the value it held, CONTROL with ENABLE alone. The
+        // window's blocks and descriptors must come out at the ring written,
+        // as the model predicts. ok is 0 when they did not.
+        //
+        // The model clears ENABLE when rst_cfg_n falls and takes the
+        // triangles in merge order as their beats are taken, so it accepts
+        // a window that the design opens in the cycles in which the clearing
+        // of ENABLE crosses to clk_core, and cannot tell it from one that
+        // opened before the fall or waited for ENABLE: no port shows when a
+        // window opens. Its blocks then use the design's kept copies of
+        // RING_BASE, RING_SIZE and RING_TAIL, which equal the bench's ring.
+        task crossing_offset(int k, ref int kinds[3], output bit ok);
+            tri_t        three[$];
+            logic [15:0] upper;
+            logic [31:0] v;
+            int unsigned f0, f_fall, f_enable;
+            longint      start;
+            ok       = 1;
+            watchdog = cycle + 5000;
+            upper    = 16'h0600 + 16'(k);
+            for (int t = 0; t < 3; t++)
+                three.push_back(single({upper, 16'(3 * t)}, {upper, 16'(3 * t + 1)}, {upper, 16'(3 * t + 2)}));
+
+            // every offset starts at the same phase of clk_sc0 to clk_core
+            // (they repeat every 64 clk_core cycles)
+            while (cycle % 64 != 0) @(posedge ctrl.clk);
+            f0        = partner.fetches;
+            tail_auto = 0;
+            push_beats(0, three, 0, 3, 1, 0, 32'h4);
+            do @(posedge ctrl.clk); while (link[0].vif.valid !== 1'b1);
+            repeat (k) @(posedge ctrl.clk);
+            #0.07 ctrl.rst_cfg_n = 1'b0;
+            -> ctrl.rst_change;
+            lite.cfg_reset();
+            f_fall = partner.fetches;
+            wait_cycles(12);
+            #0.05 ctrl.rst_cfg_n = 1'b1;
+            -> ctrl.rst_change;
+
+            // every register again, with the value it held
+            wait_links();
+            program_ring(40'h3A_5C12_3000, 8, 0);
+            lite.write(RING_TAIL, sink.tail);
+            lite.write(ATTR_CONFIG, 0);
+            lite.write(IDLE_LIMIT, 20);
+            lite.write(LANE_MASK, 8'h01);
+            lite.write(CONTROL, 32'h1);
+            f_enable = partner.fetches;
+
+            // A window that waited for ENABLE takes the batch now, and the
+            // idle flush closes it 20 cycles after its last record.
+            top.flush();
+            lite.write(SAMPLE_PATTERN, PATTERN_RESET);
+            lite.write(CULL_CONFIG, 0);
+            tail_auto = 1;
+
+            start = cycle;
+            while ((top.vq.size() > 0 || top.pq.size() > 0 || top.fq.size() > 0 || !partner.idle() || !mem.idle() ||
+                    sink.tail_dirty || lite.q.size() > 0 || lite.cur != null) && cycle - start < 1500)
+                @(posedge ctrl.clk);
+            kinds[f_fall != f0 ? 0 : f_enable != f0 ? 1 : 2]++;
+            if (verbose)
+                info($sformatf("crossing offset %0d: %0d fetches before the fall, %0d more before ENABLE was set again",
+                               k, f_fall - f0, f_enable - f_fall));
+            if (top.vq.size() > 0 || top.pq.size() > 0 || top.fq.size() > 0) begin
+                lite.read(STATUS, v);
+                fail($sformatf("rst_cfg_n %0d clk_core cycles after the first beat: %0d vertex and %0d primitive descriptors and %0d fetches of window %0d not seen 1500 cycles after the registers were written again, STATUS %h, RING_HEAD %0d",
+                               k, top.vq.size(), top.pq.size(), top.fq.size(), top.seq > 0 ? (top.seq - 1) % 16 : 0,
+                               v, mem.head));
+                state();
+                ok = 0;
+                return;
+            end
+            check_status(0, 0, 1, $sformatf("rst_cfg_n %0d clk_core cycles after the first beat, at the end", k));
+            lite.read(RING_HEAD, v);
+            if (v !== 32'(mem.head))
+                fail($sformatf("rst_cfg_n %0d clk_core cycles after the first beat: RING_HEAD %0d, expected %0d", k, v, mem.head));
+        endtask
+
+        // The sweep, rst_cfg_n at 0 to 50 clk_core cycles after the first
+        // beat (+cross_from and +cross_to narrow it). An offset whose blocks
+        // did not come out leaves the design stuck, so the next starts from
+        // reset again.
+        task case_crossing_window();
+            int from, upto;
+            int kinds[3];
+            bit ok;
+            info("case window in the crossing");
+            if (!$value$plusargs("cross_from=%d", from)) from = 0;
+            if (!$value$plusargs("cross_to=%d", upto)) upto = 50;
+            kinds = '{0, 0, 0};
+
+            // The idle lanes 1 to 7 take clk_sc0 from here on, which makes
+            // the sweep about twice as fast to simulate. The lanes are reset
+            // after the change, and clk_sc0 keeps its period and phase.
+            for (int l = 0; l < 8; l++) ctrl.sc_ns[l] = 0.8;
+            ctrl.sc_join = 1;
+            crossing_boot();
+            for (int k = from; k <= upto; k++) begin
+                crossing_offset(k, kinds, ok);
+                if (!ok && k < upto) crossing_boot();
+            end
+            if (!ok) abandon_on_errors("after the last offset of the crossing sweep");
+            info($sformatf("rst_cfg_n at %0d to %0d cycles: the batch fetched before the fall at %0d offsets, between the fall and ENABLE at %0d, after ENABLE at %0d",
+                           from, upto, kinds[0], kinds[1], kinds[2]));
             finish_run();
         endtask
 
