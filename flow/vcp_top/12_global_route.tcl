@@ -93,6 +93,24 @@ puts "global route: $jumpers M3 supply jumpers to the rails beside the SRAMs"
 # ----------------------------------------------------------------------------
 # The route must end without overflow, so congestion is not allowed.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# Over an SRAM only M6 runs east and west, and there the global route let
+# the demand reach 121 to 127% of what the detailed route can fill, which
+# left M6 shorts across the macros (passes 11 to 13). M6 is derated over
+# each SRAM, so that the surplus goes through the edge rows or over the
+# lanes.
+set sram_m6_adjustment 0.20
+set sram_boxes 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "vcp_lane"} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+        -layer M6 -adjustment $sram_m6_adjustment
+    incr sram_boxes
+}
+puts "global route: M6 derated by $sram_m6_adjustment over $sram_boxes SRAMs"
 global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
