@@ -388,6 +388,11 @@ The top takes one record and one attribute beat a clk_core cycle. No stage
 after the merge stalls, because the merge takes a record only when the
 pending-write queue (16 words), the allocation queue (12 triangles) and the
 record buffer (256 records) have room for every triangle already taken. The
+allocation queue keeps one entry more for an idle flush. A lane's credit
+leads its transfer by two cycles, so the current lane is given credit only
+while each of the three will still have that room two cycles later,
+whatever the merge takes in between, and a record that has been given
+credit is therefore always taken in time to free its input register. The
 stages are listed in this table.
 
 =====================  ======  ==============================================================
@@ -564,10 +569,11 @@ sustained workload, each while the other leaves the write channel room:
 the triangle rate on an indexed mesh at B = 1, whose varyings take 0.53
 beats a triangle, and the attribute rate on a sequential list at B = 4 as
 the write channel's cycles that the primitive beats leave, per attribute
-beat taken. Two limits of the design fall just short of the bounds. The
-pending-write queue's reserve for the triangles in flight (two words a
-triangle) holds the merge's credit back in about 0.5% of the mesh's
-cycles. Landing keeps pace with the write channel, one beat a cycle
+beat taken. Two limits of the design fall just short of the bounds. At
+each change of window the first triangles of the mesh allocate more than
+one vertex a cycle, and the allocation queue then fills until it holds the
+merge's credit back, in about 0.4% of the mesh's cycles (top bench run
+``+test=workload``, mesh 0.9962 triangles a cycle). Landing keeps pace with the write channel, one beat a cycle
 alongside the drain of the block before, but gains little lead on it, so
 when a window's last, partial block has been written out the next
 window's first block still has about two beats to land, and the channel

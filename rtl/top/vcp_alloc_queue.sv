@@ -258,7 +258,10 @@ module vcp_alloc_queue (
 
     // Room counts the entry pushed now but not the one popped now, which
     // keeps the writer's side out of the merge's credit path. Each triangle
-    // in flight may push one entry.
+    // in flight may push one entry, and room keeps one more for an idle
+    // flush. room_ahead holds only when room must still hold two cycles on,
+    // as a credit given now needs, with the check and lookup stages pushing
+    // meanwhile.
     assign count_next = count + 4'(push) - 4'(pop);
     assign count_bound = count + 4'(push);
 
@@ -266,19 +269,19 @@ module vcp_alloc_queue (
         case (inflight)
             3'd1: begin
                 room = count_bound <= 4'(DEPTH - 2);
-                room_ahead = count_bound <= 4'(DEPTH - 5);
+                room_ahead = count_bound <= 4'(DEPTH - 4);
             end
             3'd2: begin
                 room = count_bound <= 4'(DEPTH - 3);
-                room_ahead = count_bound <= 4'(DEPTH - 6);
+                room_ahead = count_bound <= 4'(DEPTH - 5);
             end
             3'd3: begin
                 room = count_bound <= 4'(DEPTH - 4);
-                room_ahead = count_bound <= 4'(DEPTH - 7);
+                room_ahead = count_bound <= 4'(DEPTH - 6);
             end
             default: begin
                 room = count_bound <= 4'(DEPTH - 5);
-                room_ahead = count_bound <= 4'(DEPTH - 8);
+                room_ahead = count_bound <= 4'(DEPTH - 7);
             end
         endcase
     end
@@ -335,6 +338,9 @@ module vcp_alloc_queue (
     // ------------------------------------------------------------------------
     a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(push && (count == 4'(DEPTH)) && !pop));
+
+    a_room_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !($past(room_ahead, 2) && !room));
 
     a_info_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(info_pop && (info_count == 3'd0)));

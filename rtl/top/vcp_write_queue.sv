@@ -273,8 +273,9 @@ module vcp_write_queue (
     // max(count, 1) + 2n entries. The count after this edge is bounded by
     // the writes of the issue register, without waiting for their merge,
     // and without the word that drains now, so that only registers feed
-    // the merge's credit. room_ahead also reserves the three triangles that
-    // the merge's credit may bring in behind the one taken now.
+    // the merge's credit. room_ahead holds only when room must still hold
+    // two cycles on, as a credit given now needs, with the check and lookup
+    // stages pushing three words each meanwhile and two words drained.
     assign count_next = count + 5'(new_count) - 5'(pop);
     assign count_bound = count + 5'(push_write[0]) + 5'(push_write[1]) + 5'(push_write[2]);
 
@@ -282,19 +283,19 @@ module vcp_write_queue (
         case (inflight)
             3'd1: begin
                 room = count_bound <= 5'(DEPTH - 2);
-                room_ahead = count_bound <= 5'(DEPTH - 8);
+                room_ahead = count_bound <= 5'(DEPTH - 4);
             end
             3'd2: begin
                 room = count_bound <= 5'(DEPTH - 4);
-                room_ahead = count_bound <= 5'(DEPTH - 10);
+                room_ahead = count_bound <= 5'(DEPTH - 7);
             end
             3'd3: begin
                 room = count_bound <= 5'(DEPTH - 6);
-                room_ahead = count_bound <= 5'(DEPTH - 12);
+                room_ahead = count_bound <= 5'(DEPTH - 10);
             end
             default: begin
                 room = count_bound <= 5'(DEPTH - 8);
-                room_ahead = count_bound <= 5'(DEPTH - 14);
+                room_ahead = count_bound <= 5'(DEPTH - 12);
             end
         endcase
     end
@@ -306,6 +307,9 @@ module vcp_write_queue (
     // ------------------------------------------------------------------------
     a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         {1'b0, count} + 6'(new_count) <= 6'(DEPTH));
+
+    a_room_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !($past(room_ahead, 2) && !room));
 
     for (genvar k = 0; k < 3; k++) begin : g_check
         a_unique_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
