@@ -274,8 +274,11 @@ module vcp_write_queue (
     // the writes of the issue register, without waiting for their merge,
     // and without the word that drains now, so that only registers feed
     // the merge's credit. room_ahead holds only when room must still hold
-    // two cycles on, as a credit given now needs, with the check and lookup
-    // stages pushing three words each meanwhile and two words drained.
+    // two cycles on, as a credit given now needs. With four triangles in
+    // flight, the steady state, its bound is exact for the check and lookup
+    // stages pushing three words each meanwhile and two words drained. The
+    // bounds for fewer triangles keep their earlier margins, which cost no
+    // rate and gave a faster comparison in synthesis than the exact ones.
     assign count_next = count + 5'(new_count) - 5'(pop);
     assign count_bound = count + 5'(push_write[0]) + 5'(push_write[1]) + 5'(push_write[2]);
 
@@ -283,15 +286,15 @@ module vcp_write_queue (
         case (inflight)
             3'd1: begin
                 room = count_bound <= 5'(DEPTH - 2);
-                room_ahead = count_bound <= 5'(DEPTH - 4);
+                room_ahead = count_bound <= 5'(DEPTH - 8);
             end
             3'd2: begin
                 room = count_bound <= 5'(DEPTH - 4);
-                room_ahead = count_bound <= 5'(DEPTH - 7);
+                room_ahead = count_bound <= 5'(DEPTH - 10);
             end
             3'd3: begin
                 room = count_bound <= 5'(DEPTH - 6);
-                room_ahead = count_bound <= 5'(DEPTH - 10);
+                room_ahead = count_bound <= 5'(DEPTH - 12);
             end
             default: begin
                 room = count_bound <= 5'(DEPTH - 8);
