@@ -386,7 +386,7 @@ split into partial products in stage 2 and summed in stage 3, because a full
 
 The top takes one record and one attribute beat a clk_core cycle. No stage
 after the merge stalls, because the merge takes a record only when the
-pending-write queue (16 words), the allocation queue (12 triangles) and the
+pending-write queue (16 words), the allocation queue (15 triangles) and the
 record buffer (256 records) have room for every triangle already taken. The
 allocation queue keeps one entry more for an idle flush. A lane's credit
 leads its transfer by two cycles, so the current lane is given credit only
@@ -569,12 +569,13 @@ sustained workload, each while the other leaves the write channel room:
 the triangle rate on an indexed mesh at B = 1, whose varyings take 0.53
 beats a triangle, and the attribute rate on a sequential list at B = 4 as
 the write channel's cycles that the primitive beats leave, per attribute
-beat taken. Two limits of the design fall just short of the bounds. At
-each change of window the first triangles of the mesh allocate more than
-one vertex a cycle, and the allocation queue then fills until it holds the
-merge's credit back, in about 0.4% of the mesh's cycles (top bench run
-``+test=workload``, mesh 0.9962 triangles a cycle). Landing keeps pace with the write channel, one beat a cycle
-alongside the drain of the block before, but gains little lead on it, so
+beat taken. At each change of window the first triangles of the mesh
+allocate more than one vertex a cycle, and the allocation queue of 15
+triangles takes that burst without holding the merge's credit back (top
+bench run ``+test=workload``, mesh 1.0000 triangles a cycle). One limit of
+the design falls just short of the bounds. Landing keeps pace with the
+write channel, one beat a cycle alongside the drain of the block before,
+but gains little lead on it, so
 when a window's last, partial block has been written out the next
 window's first block still has about two beats to land, and the channel
 loses about two cycles at each change of window (about 0.3% of the cycles

@@ -47,7 +47,7 @@ module vcp_alloc_queue (
     output logic                  empty
 );
 
-    localparam int DEPTH = 12;
+    localparam int DEPTH = 15;
     localparam int INFO_DEPTH = 4;
 
     localparam logic [1:0] KIND_ALLOCATE = 2'd0;
