@@ -182,11 +182,19 @@ foreach iterm $memory_pins {
             set nearest $inst
         }
     }
+    # The walk stops below the root buffer. Where the builder put the clock
+    # gates at the top of the tree, the ungated leaves lay three levels
+    # below the mux, and twelve SRAM branches on the mux's own net took the
+    # clk_core tree's latest register from 451 to 676 ps (pass 13).
     set tap [[$nearest findITerm A] getNet]
     for {set level 1} {$level < $memory_clock_levels} {incr level} {
         set parent [driver_of $tap]
         if {$parent eq "" || ![is_buffer $parent]} break
-        set tap [[$parent findITerm A] getNet]
+        set above [[$parent findITerm A] getNet]
+        set grandparent [driver_of $above]
+        if {$grandparent eq "" || $grandparent eq $core_mux} break
+        if {[driver_of [[$grandparent findITerm A] getNet]] eq $core_mux} break
+        set tap $above
     }
     set buffer [odb::dbInst_create $block $master memory_clock_buffer_$index]
     set branch [odb::dbNet_create $block memory_clock_$index]
