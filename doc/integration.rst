@@ -17,7 +17,6 @@ interface datasheet), and the clocks, floorplan and power grid in the
 specification (Cheaha-VCP specification). This document lists what the
 chip needs to place, connect and start the block.
 
-This document describes release 1.2, in which both levels are signed off.
 Section 10 gives the state of each level.
 
 2 Hand-off views

@@ -1268,6 +1268,14 @@ the two macros by slot parity, a    other change of vertex block and up to      
 block complete in the cycle of its  64 - n cycles after a window's partial last   0.4408, list 0.3052 and attribute
 last beat's landing (section 6.4)   block of n beats, as a block landed only      beats 0.9691 on commit b2da584
                                     while the other buffer was written out
+ring base, size and tail copies     a window that opened while the cleared        top testbench run cfgreset, its
+kept after rst_cfg_n alone          ENABLE crossed to clk_core took ring size 0   crossing case, whose offsets 10 and
+(interface datasheet, section 2.1)  and base 0, and its blocks never started      11 fail on commit c7084f7
+port activity registered at each    the one register took the handshakes of       Run record: the top from pass 11 to
+end of the band                     both edges and missed setup by 444 ps         the routed pass 15, section 2
+merge credit reserve of the next    the mesh read 0.9945 triangles a cycle,       top testbench run workload, mesh
+two cycles, allocation queue of 15  held by the reserves and by the burst of      1.0000 on commit 8a2808a
+(section 6.1)                       new vertices at each change of window
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the
