@@ -31,6 +31,9 @@ package vcp_top_tb_env_pkg;
         localparam logic [11:0] RING_HEAD      = 12'h030;
         localparam logic [11:0] ERROR_COUNT    = 12'h034;
 
+        // lowest rate over its limit that a workload stream may read
+        localparam real RATE_FLOOR = 0.98;
+
         typedef struct packed {
             beat_t v2;
             beat_t v1;
@@ -1324,8 +1327,8 @@ package vcp_top_tb_env_pkg;
                            count_in(mem.vertex_at, first, last),
                            100.0 * real'(held) / (8.0 * real'(fed) * ctrl.core_ns / 0.8)));
 
-            // A rate below its limit is reported, not failed, because the
-            // sign-off judges the figure against the datasheet's limit.
+            // A rate just below its limit is reported, not failed, because
+            // the sign-off judges the figure against the datasheet's limit.
             $display("RATE %s %0.4f %s a cycle, limit %0.4f (%0.4f as 6.9 states it): %s", name, rate, unit, limit,
                      nominal, real'(count) >= limit * real'(span - 1) ? "met" : "missed");
             $display("FIGURE rate_%s %0.4f", name, rate);
@@ -1333,6 +1336,12 @@ package vcp_top_tb_env_pkg;
             // cycle of the span given, as the line above judges it: the
             // limit moves with the window sizes of the run.
             $display("FIGURE rate_%s_of_limit %0.4f", name, real'(count) / (limit * real'(span - 1)));
+
+            // A stream far below its limit has lost cycles that no window
+            // size explains, so it fails the run.
+            if (real'(count) < RATE_FLOOR * limit * real'(span - 1))
+                fail($sformatf("%s: %0.4f %s a cycle, %0.4f of the limit of %0.4f, below the floor of %0.2f",
+                               name, rate, unit, real'(count) / (limit * real'(span - 1)), limit, RATE_FLOOR));
 
             // A rate above the write bound means that the top's buffers
             // held more of the stream at one end of the span than at the
