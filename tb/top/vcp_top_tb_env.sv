@@ -34,6 +34,11 @@ package vcp_top_tb_env_pkg;
         // lowest rate over its limit that a workload stream may read
         localparam real RATE_FLOOR = 0.98;
 
+        // write address hold of the closes run and the cycles it allows
+        // the links to stop before a stall close must have come
+        localparam int HELD_CYCLES = 2000;
+        localparam int HELD_SLACK  = 32;
+
         typedef struct packed {
             beat_t v2;
             beat_t v1;
@@ -2239,16 +2244,18 @@ package vcp_top_tb_env_pkg;
             guarded(1, 64);
             guarded(1, 2);
             guarded(1, 3);
+            guarded(1, 64, 1);
         endtask
 
         // A case that the hang watch ends is left here, so that the next
         // one still runs.
-        task guarded(bit stall, int ring);
+        task guarded(bit stall, int ring, bit held = 0);
             case_guard = 1;
             fork
                 begin
                     fork
-                        if (stall) case_stall_close(ring);
+                        if (held) case_held_address();
+                        else if (stall) case_stall_close(ring);
                         else case_idle_flush(ring);
                         @(case_hung);
                     join_any
@@ -2314,6 +2321,61 @@ package vcp_top_tb_env_pkg;
             if (ring >= 64 && (stall_closes != 0 || top.windows_opened != 1))
                 fail($sformatf("%0d windows and %0d stall closes with RING_SIZE 64, expected the batch in one window",
                                top.windows_opened, stall_closes));
+        endtask
+
+        // The batch of the idle flush case with IDLE_LIMIT 0 and RING_SIZE
+        // 64, where every primitive block may start early and no stall close
+        // comes, but with pb_awready held low from its first beat. A held
+        // address is no transfer, so once the links stop for more than
+        // 1024 cycles a stall close must end the window within the hold.
+        task case_held_address();
+            tri_t   list[$];
+            longint held_until, stopped_at;
+            int     beats_from, held_triangles;
+            bit     offered;
+            info("case stall close behind a held write address, RING_SIZE 64");
+            watchdog = cycle + 9000;
+            cull_mix = 0;
+            boot(1, 64, 0);
+            mem.b_lat_max = 8;
+            restart(8'h01);
+            for (int i = 0; i < 1000; i++)
+                list.push_back(make_tri(32'h0100_0000 + 32'(i % 3), 32'h0100_0000 + 32'((i + 1) % 3),
+                                        32'h0100_0000 + 32'((i + 2) % 3), S_FRONT));
+            start_trailing(HELD_CYCLES + 1500, "stall close (due after 1024 cycles without a transfer)");
+            held_until         = cycle + HELD_CYCLES;
+            mem.aw_stall_until = held_until;
+            beats_from         = link[0].accepted;
+            send_to(0, list);
+
+            // The link stands with beats left only while the merge holds a
+            // record, so the stall close is due 1024 cycles after the last
+            // link beat or transfer before it.
+            stopped_at = -1;
+            offered    = 0;
+            while (cycle < held_until - 1) begin
+                @(posedge ctrl.clk);
+                if (mem.aw_wait) offered = 1;
+                if (stopped_at < 0 && !link[0].idle() && cycle - still_from > HELD_SLACK) stopped_at = still_from;
+            end
+            held_triangles = (link[0].accepted - beats_from) / 3;
+            info($sformatf("pb_awready held low to cycle %0d, %s, the link stood from cycle %0d after %0d triangles",
+                           held_until, offered ? "an address offered" : "no address offered", stopped_at,
+                           held_triangles));
+            wait_links();
+            finish_run();
+
+            if (!offered || stopped_at < 0 || stopped_at + 1024 + HELD_SLACK >= held_until)
+                fail("the held write address left no stall close due in the hold");
+            else if (stall_closes == 0)
+                fail($sformatf("no stall close while pb_awready was held low to cycle %0d with an address offered and the link standing from cycle %0d (%0d windows)",
+                               held_until, stopped_at, top.windows_opened));
+
+            // A window closed within the hold holds only triangles that the
+            // link took before the hold ended.
+            if (stall_closes > 0 && (!sink.window_total.exists(0) || sink.window_total[0] > held_triangles))
+                fail($sformatf("the stall close came after the hold: its window holds %0d records, the link had taken %0d triangles by the end of the hold",
+                               sink.window_total.exists(0) ? sink.window_total[0] : -1, held_triangles));
         endtask
 
         // --------------------------------------------------------------------
