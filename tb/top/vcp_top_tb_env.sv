@@ -1342,9 +1342,14 @@ package vcp_top_tb_env_pkg;
             // limit moves with the window sizes of the run.
             $display("FIGURE rate_%s_of_limit %0.4f", name, real'(count) / (limit * real'(span - 1)));
 
-            // A stream far below its limit has lost cycles that no window
-            // size explains, so it fails the run.
-            if (real'(count) < RATE_FLOOR * limit * real'(span - 1))
+            // A stream that the write channel leaves room for, the mesh,
+            // has no cycle to lose and must meet its limit. A stream far
+            // below its write bound has lost cycles that no window size
+            // explains. Either fails the run.
+            if (bound > cap && real'(count) < limit * real'(span - 1))
+                fail($sformatf("%s: %0.4f %s a cycle, %0.4f of the limit of %0.4f, missed with the write bound at %0.4f",
+                               name, rate, unit, real'(count) / (limit * real'(span - 1)), limit, bound));
+            else if (real'(count) < RATE_FLOOR * limit * real'(span - 1))
                 fail($sformatf("%s: %0.4f %s a cycle, %0.4f of the limit of %0.4f, below the floor of %0.2f",
                                name, rate, unit, real'(count) / (limit * real'(span - 1)), limit, RATE_FLOOR));
 
