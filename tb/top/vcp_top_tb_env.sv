@@ -34,8 +34,9 @@ package vcp_top_tb_env_pkg;
         // lowest rate over its limit that a workload stream may read
         localparam real RATE_FLOOR = 0.98;
 
-        // write address hold of the closes run and the cycles it allows
-        // the links to stop before a stall close must have come
+        // Held-address case of the closes run: the length of the hold, and
+        // the cycles allowed beyond the 1024 of a stall close for the link
+        // to count as standing and for the close to come
         localparam int HELD_CYCLES = 2000;
         localparam int HELD_SLACK  = 32;
 
