@@ -90,3 +90,11 @@ lane_rebuilt_pass9,vcp_lane,signoff,25.2,0,5.8,0,0,3603,lane rebuilt from the co
 top_pass10,vcp_top,detail_route,,,,212,300,,RTL 91baac6; 47591 cells; detailed route 472 markers then 300 after six rounds; routed repair (hand-off raised by hand) began at -146.2 ps TNS -3885 ps and left 183; stopped
 top_pass10b,vcp_top,global_route,-224.1,-20708,34.2,,298,,RTL 650b44b; 47332 cells; worst ends the remap pending-write queue; detailed route 298 markers after six rounds; stopped at the hand-off limit
 rates_650b44b,vcp_top,bench,,,,,,,top bench workload through signoff --only: mesh 0.9945 strip_b1 0.7969 strip_b2 0.4396 list_b1 0.3063 beats_b4 0.9784; of limit 0.9951 1.0008 1.0004 0.9973 0.9993; core_cycles_per_triangle 1.006 core_cycles_per_attribute_beat 1.001
+top_pass11,vcp_top,detail_route,-126.3,-9244,26.6,,307,,RTL ba4df86; floorplan of pass 9; 47781 cells; markers at the vertex block pin faces and over both vertex block macros (M6); stopped
+top_pass12,vcp_top,detail_route,-446.2,-17110,37.9,,144,,vertex blocks face each other across the write column; attr_valid into the port-activity register -444 ps; markers at remap copies 1 and 2; stopped
+top_pass13,vcp_top,detail_route,-125.6,-9727,3.6,,488,,RTL a2ff740 (port activity at both ends); 48658 cells; M6 shorts across the first vertex block; stopped
+top_pass13b,vcp_top,detail_route,-232.2,,,,464,,trial: soft keep-out doubling the halo on each pin face; 464 markers after two rounds; stopped
+top_pass13_derate,vcp_top,final,15.0,0,7.5,,0,12653,pass 13 from stage 12 with M6 derated 20% over the SRAMs; detailed route 16 then 0 markers; hold buffers 9.91%; clk_core tree 347.9 to 659.8 ps SS; not signed off
+top_pass14,vcp_top,detail_route,-145.7,-22179,34.5,,0,,SRAM clock branches below the root buffer; detailed route clean; stopped before the ECOs
+top_pass15,vcp_top,signoff,7.4,0,2.9,,0,12636,RTL 8a2808a commit c301e37; 48524 cells; signoff run -j 6 --record whole: SIGNOFF FAIL 23 passed; real misses electrical slew at two SRAM clock buffers and clocks slew at the divider (TT) and the list and B=4 rate goals
+rates_8a2808a,vcp_top,bench,,,,,,,top bench workload in the whole sign-off of pass 15: mesh 1.0000 strip_b1 0.7969 strip_b2 0.4427 list_b1 0.3063 beats_b4 0.9784; of limit 1.0006 1.0008 1.0004 0.9973 0.9993; core_cycles_per_triangle 1.000 core_cycles_per_attribute_beat 1.001
