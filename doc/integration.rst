@@ -79,27 +79,28 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The figures of pass 9 from
+pin, which the chip's clock tree must allow for. The figures of pass 15 from
 each pin to the registers are given in this table, at SS with the 5%
 derates and at FF, on the flow's extraction of the final layout (Run
-record: the repaired RTL to GDS and sign-off, pass 9). clk_core and clk_cfg
-are counted to the top's registers, clk_scN across both levels, over link
-slice N and lane N. Every clock cell is SLVT, in the lanes too.
+record: the top from pass 11 to the routed pass 15, targets and flat
+checks). clk_core and clk_cfg are counted to the top's registers, clk_scN
+across both levels, over link slice N and lane N. Every clock cell is SLVT,
+in the lanes too.
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     488.1 / 314.9 ps        100.6 / 72.7 ps, a      600 ps, 100 ps
+clk_core     555.9 / 354.3 ps        117.5 / 78.1 ps, a      600 ps, 100 ps
                                      miss at SS
-clk_cfg      394.0 / 236.6 ps        51.4 / 30.6 ps          420 ps, 80 ps
-clk_sc0..7   256.4 to 272.8 ps /     47.4 to 57.1 ps /       600 ps, 80 ps
-             161.4 to 170.2 ps       29.0 to 34.7 ps
+clk_cfg      594.4 / 368.3 ps, a     69.8 / 42.7 ps          420 ps, 80 ps
+             miss at SS
+clk_sc0..7   249.9 to 272.0 ps /     45.8 to 61.2 ps /       600 ps, 80 ps
+             155.3 to 167.7 ps       33.4 to 40.8 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 112.8 ps at SS and 78.0 ps at FF,
-with derates, a miss at SS, and the latest register is reached 488.1 ps
-after the pin
-(flat timing of pass 9). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 132.3 ps at SS and 77.3 ps at FF,
+with derates, a miss at SS, and the latest register is reached 555.7 ps
+after the pin (flat timing of pass 15). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
@@ -274,50 +275,48 @@ muxes pass one or the other.
 The AXI4 write channel bounds the sustained rates to triangles / 4 +
 attribute beats <= 1 a cycle, and the interface datasheet, section 6.9,
 states the rate of each kind of stream at that bound. The block reaches
-99.7 to 100% of those rates on the RTL of commit 650b44b: 0.9945
-triangles a cycle on an indexed mesh and 0.9784 attribute beats a cycle on
-a sequential list at B = 4, against 0.9794 (Run record: the top's landing
-rework, passes 10 and 10b, section 3). That RTL has no routed layout yet;
-the layout described here, pass 9, is of commit b2da584, which read 0.9945
-and 0.9691.
+99.7 to 100% of those rates: 1.0000 triangles a cycle on an indexed mesh
+and 0.9784 attribute beats a cycle on a sequential list at B = 4, against
+0.9794 (top bench workload in the whole sign-off of pass 15).
 
 10 Status
 =========
 
 Release 1.2 is commit 134099a, the last state in which both levels are
-signed off. The top's RTL has since been repaired (specification, section
-16) and laid out again as pass 9, which is not signed off. The table below
-gives the state of each level: the lane rebuilt from the committed files,
-and the top's pass 9 (Run record: the repaired RTL to GDS and sign-off,
-pass 9).
+signed off. The table below gives the state of each level on the RTL and
+flow of main: the lane rebuilt from the committed files, and the top's
+pass 15 (Run record: the top from pass 11 to the routed pass 15).
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS, 28 checks passed                not signed off: setup -0.6 ps at one end and
-                                                                     the rate goals miss; the other checks pass
-                                                                     (run record, section 5)
-layout                 routed clean, GDS and views written; setup    routed clean (pass 9), GDS and views
-                       +25.2 ps, hold +5.8 ps                        written; hold +3.0 ps at worst (shift, FF)
-testbench              the runs pass on the RTL, the synthesized     12 runs pass on the RTL, the synthesized
-                       and the final netlist, from all ones and      and the final netlist, from all ones and
-                       three random starts                           three random starts; sustained rates at
-                                                                     98.9 to 99.8% of their bounds
+sign-off               SIGNOFF PASS, 27 checks passed                not signed off: 23 checks pass; the slews at
+                                                                     the vertex block clock buffers and at the
+                                                                     clk_cfg divider, and the list and B = 4
+                                                                     rate goals miss
+layout                 routed clean, GDS and views written; setup    routed clean, GDS and views written; setup
+                       +25.2 ps, hold +5.8 ps                        +7.4 ps, hold +2.9 ps at worst (shift, FF)
+testbench              the runs pass on the RTL, the synthesized     12 runs pass on the RTL and the final
+                       and the final netlist, from all ones and      netlist (gate-level check of the sign-off);
+                       three random starts                           sustained rates at 99.7 to 100% of their
+                                                                     bounds
 flat timing            not run                                       in OpenSTA, setup and hold pass in both
                                                                      modes at SS and FF; clk_scN meets from the
                                                                      top pin to the lanes' registers; clk_core
-                                                                     skew across the levels 112.8 ps and
-                                                                     scan_clk 189.2 ps miss at SS with derates
+                                                                     skew across the levels 132.3 ps, the SRAM
+                                                                     clocks lagging the registers, and scan_clk
+                                                                     294.1 ps miss at SS with derates
 scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
-                                                                     final netlists, 52,787 flip-flops
+                                                                     final netlists
 reset simulation       four-state check passes                       four-state check passes, 20 outputs known
                                                                      after reset
 static IR drop         0.49% in its sign-off                         VDD 1.64%, VSS 1.67% against 2%, with the
                                                                      lanes' current (section 7); rests on the
                                                                      SRAMs counted at 3 mW each, an estimate
 targets                met except the utilization after routing,     met except the clk_core skew among the
-                       66.98% against 62%                            top's registers, 100.6 ps at SS; hold
-                                                                     buffers 6.16%, SLVT 7.13%
+                       66.98% against 62%                            top's registers, 117.5 ps, and the clk_cfg
+                                                                     insertion delay, 594.4 ps, at SS; hold
+                                                                     buffers 9.25%, SLVT 11.88%
 =====================  ============================================  ============================================
 
 Timing figures on paths to and from the SRAMs rest on their typical-only

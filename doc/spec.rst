@@ -1149,8 +1149,8 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: the repaired RTL to GDS and sign-off, pass 9, on
-the routed top of pass 9 with the flow's extraction. A target that no run
+figures from Run record: the top from pass 11 to the routed pass 15, on the
+routed top of pass 15 with the flow's extraction. A target that no run
 has measured says so.
 
 =====================================  ====================================  ==============================================
@@ -1168,7 +1168,7 @@ die area, lane                         at most 5,710 um2, the frozen         95.
 die area, top                          at most 85,323 um2, the frozen        452.736 x 188.460 um = 85,322.6 um2
                                        outline
 cells, lane                            at most 38,000 (twice about 19,000)   18,650 synthesized
-cells, top                             at most 86,000 (twice about 43,000)   47,580 synthesized (pass 9; 43,788 on the
+cells, top                             at most 86,000 (twice about 43,000)   48,524 synthesized (pass 15; 43,788 on the
                                                                              frozen RTL)
 top band                               macros and top logic in the center    as required but the attribute input register
                                        band                                  (west end column); the vertex block cuts carry
@@ -1176,30 +1176,30 @@ top band                               macros and top logic in the center    as 
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 7.13%
+SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 11.88%
 hold buffers, lane                     under 8% of cell area                 1.96%
-hold buffers, top                      under 10% of cell area                6.16%
+hold buffers, top                      under 10% of cell area                9.25%
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 166.0 ps (clk_core) and 218.9 ps
-                                                                             (clk_sc); clk_core from the top pin 488.1 ps
-                                                                             across the levels; clk_scN 256.4 to 272.8
+                                                                             (clk_sc); clk_core from the top pin 555.7 ps
+                                                                             across the levels; clk_scN 249.9 to 272.0
                                                                              ps across the levels (flat check)
-insertion delay, clk_cfg               at most 420 ps from the top pin       394.0 ps
+insertion delay, clk_cfg               at most 420 ps from the top pin       594.4 ps, a miss
 skew, clk_core                         100 ps across all levels              lane alone 36.1 ps; the top's own registers
-                                                                             100.6 ps, and 112.8 ps across the levels
-                                                                             (flat check), a miss; 78.0 ps at FF
+                                                                             117.5 ps, and 132.3 ps across the levels
+                                                                             (flat check), a miss; 77.3 ps at FF
 skew, other clocks                     80 ps                                 lane clk_sc 47.5 ps, scan_clk 55.4 ps; top
-                                                                             clk_scN 47.4 to 57.1 ps across the levels,
-                                                                             clk_cfg 51.4 ps; top scan_clk 189.2 ps over
-                                                                             all registers, 109.1 to 155.2 ps a root's
+                                                                             clk_scN 45.8 to 61.2 ps across the levels,
+                                                                             clk_cfg 69.8 ps; top scan_clk 294.1 ps over
+                                                                             all registers, 116.1 to 168.8 ps a root's
                                                                              tree: a miss (flat check, section 3.4)
-top rates                              one triangle and one attribute beat   mesh 0.9945 triangles a cycle, attribute
+top rates                              one triangle and one attribute beat   mesh 1.0000 triangles a cycle, attribute
                                        a clk_core cycle, at the bounds of    beats at B = 4 0.9784 a cycle against
                                        the interface datasheet, section 6.9  0.9794, list at B = 1 at 99.7% of its
-                                                                             bound, strips at their bounds (top bench,
-                                                                             commit 650b44b): a miss (section 8)
-static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.63% on
-                                       2%), each SRAM at 3 mW                VDD and 1.66% on VSS, at remap copy 0
-                                                                             (pass 6)
+                                                                             bound, strips at their bounds (top bench
+                                                                             in the pass 15 sign-off): a miss (section 8)
+static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.64% on
+                                       2%), each SRAM at 3 mW                VDD and 1.67% on VSS, at remap copy 0
+                                                                             (pass 15)
 =====================================  ====================================  ==============================================
 
 The clock figures are at SS with the derates on the flow's extraction of

@@ -143,13 +143,51 @@ core_cycles_per_triangle reads 1.000 and core_cycles_per_attribute_beat
 1.001 (limit 1.0). The list and the attribute beats still lose two cycles
 at each change of window (specification, section 8).
 
-5 Sign-off
-==========
+5 Sign-off and own checks
+=========================
 
-The whole sign-off of pass 15 is given in runs/signoff_vcp_top.txt.
+``make views-top`` and ``signoff run -j 6 --record signoff/vcp_top.toml``
+ran on pass 15 from 19:49 to 21:04 UTC (excerpts in
+runs/signoff_vcp_top_pass15.txt). SIGNOFF FAIL, with 23 checks passed:
+
+=============  ==============================================================
+Check          Result
+=============  ==============================================================
+slack          setup +7.4 ps at SS (vertex block landing), hold +2.9 ps at
+               worst (shift, FF); fails only on the pass 9 setup row of
+               signoff/pending, which nothing fails under any more
+electrical     input slew of memory_clock_buffer_9 and _8, the vertex block
+               macros' clock buffers, 0.3365 and 0.330 ns against 0.32 ns
+clocks         slew at the clk_cfg divider's clock pin 137.8 ps at TT
+               against 60 ps, 1 of 15,114 clock pins
+goals          list at B = 1 0.9973 and attribute beats at B = 4 0.9993 of
+               their bounds, 1.001 cycles a beat
+levels         the lane's own run lay in another build folder; with that
+               run, of the same GDS, beside the top, ``--only lock,levels``
+               passes
+routing, record  only pending rows of pass 9 that nothing fails under
+ir             1.64% VDD, 1.67% VSS at remap copy 0
+lvs, drc,      pass
+gatesim, rtl,
+equiv, bench,
+mutants
+=============  ==============================================================
+
+``make -k checks-top`` then ran in about 25 minutes. The scan chains, the
+shift of all eight chains, the four-state reset, the macro and feed checks
+and every refusal test pass. The targets check misses at SS on the clk_core
+skew among the top's registers (117.5 ps against 100 ps) and the clk_cfg
+insertion delay (594.4 ps against 420 ps); hold buffers take 9.25% of the
+cell area and SLVT cells 11.88% of the cells. Flat timing in OpenSTA passes
+setup and hold in both modes at SS and FF (functional +8.3 ps setup and
++24.2 ps hold at SS) and misses the clk_core skew across the levels
+(132.3 ps at SS), the SRAM clocks, which lag the latest register by up to
+146.1 ps where they must lead, and the scan_clk skew (294.1 ps).
 
 6 Not run
 =========
+
+* No ECO was tried for the two slews or the clock figures above.
 
 * Pass 14 was stopped before its ECOs, and pass 13 with the derate was
   carried to GDS but not signed off, because both hold RTL older than
