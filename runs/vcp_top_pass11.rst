@@ -150,28 +150,28 @@ at each change of window (specification, section 8).
 ran on pass 15 from 19:49 to 21:04 UTC (excerpts in
 runs/signoff_vcp_top_pass15.txt). SIGNOFF FAIL, with 23 checks passed:
 
-=============  ==============================================================
-Check          Result
-=============  ==============================================================
-slack          setup +7.4 ps at SS (vertex block landing), hold +2.9 ps at
-               worst (shift, FF); fails only on the pass 9 setup row of
-               signoff/pending, which nothing fails under any more
-electrical     input slew of memory_clock_buffer_9 and _8, the vertex block
-               macros' clock buffers, 0.3365 and 0.330 ns against 0.32 ns
-clocks         slew at the clk_cfg divider's clock pin 137.8 ps at TT
-               against 60 ps, 1 of 15,114 clock pins
-goals          list at B = 1 0.9973 and attribute beats at B = 4 0.9993 of
-               their bounds, 1.001 cycles a beat
-levels         the lane's own run lay in another build folder; with that
-               run, of the same GDS, beside the top, ``--only lock,levels``
-               passes
-routing, record  only pending rows of pass 9 that nothing fails under
-ir             1.64% VDD, 1.67% VSS at remap copy 0
-lvs, drc,      pass
+================  ==============================================================
+Check             Result
+================  ==============================================================
+slack             setup +7.4 ps at SS (vertex block landing), hold +2.9 ps at
+                  worst (shift, FF); fails only on the pass 9 setup row of
+                  signoff/pending, which nothing fails under any more
+electrical        input slew of memory_clock_buffer_9 and _8, the vertex block
+                  macros' clock buffers, 0.3365 and 0.330 ns against 0.32 ns
+clocks            slew at the clk_cfg divider's clock pin 137.8 ps at TT
+                  against 60 ps, 1 of 15,114 clock pins
+goals             list at B = 1 0.9973 and attribute beats at B = 4 0.9993 of
+                  their bounds, 1.001 cycles a beat
+levels            the lane's own run lay in another build folder; with that
+                  run, of the same GDS, beside the top, ``--only lock,levels``
+                  passes
+routing, record   only pending rows of pass 9 that nothing fails under
+ir                1.64% VDD, 1.67% VSS at remap copy 0
+lvs, drc,         pass
 gatesim, rtl,
 equiv, bench,
 mutants
-=============  ==============================================================
+================  ==============================================================
 
 ``make -k checks-top`` then ran in about 25 minutes. The scan chains, the
 shift of all eight chains, the four-state reset, the macro and feed checks
