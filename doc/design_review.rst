@@ -754,6 +754,17 @@ The runs above leave these points open.
   any two-state value, so a lane that never sees that reset still works,
   and only leaves reset a few cycles sooner, which the datasheet does not
   fix. Only a four-state start shows it, as for the divider's release flag.
+* The mutant check on the RTL of pass 15 listed two more survivors, now
+  caught. Holding the merge's current_done at 0 in the credit of one lane
+  leaves every run passing with the mesh at 0.9929 of its limit: the
+  workload run now fails a mesh below its limit and any other stream below
+  0.98 of its write bound. Inverting pb_awready in the east port-activity
+  register counts a held write address as movement: a case of the closes
+  run holds pb_awready low for 2,000 cycles under a standing link, and a
+  stall close must come within it. Both were applied by hand to copies of
+  the RTL and fail their runs. The other half of the second mutant, a
+  write address handshake that fails to count, is not tested, because the
+  bench cannot place a handshake in the 1024th cycle of a stall.
 * The sign-off tool's own gate-level check of pass 5 failed 11 of 22 runs,
   every run from the random start of seed 1: lite_phase was 0 at two
   clk_core edges in a row at cycle 3. The random start held the
