@@ -40,6 +40,11 @@ package vcp_top_tb_env_pkg;
         localparam int HELD_CYCLES = 2000;
         localparam int HELD_SLACK  = 32;
 
+        // Four-sample cases of the lanes run: the reset configuration with
+        // SAMPLES 2, and samples at (12, 12), (11, 12), (12, 11) and (10, 10)
+        localparam logic [8:0]  FOUR_SAMPLE_CULL    = 9'h159;
+        localparam logic [31:0] FOUR_SAMPLE_PATTERN = 32'hAABC_CBCC;
+
         typedef struct packed {
             beat_t v2;
             beat_t v1;
@@ -314,6 +319,47 @@ package vcp_top_tb_env_pkg;
             for (int i = 0; i < 6; i++) begin
                 if (cull_triangle(t[i].v0, t[i].v1, t[i].v2, cfg, rec) != outcome[i])
                     fail($sformatf("coverage edge case %0d: the model does not give outcome %0d", i, outcome[i]));
+                list.push_back(t[i]);
+            end
+        endfunction
+
+        // Triangles in one or two pixels at four samples, under
+        // FOUR_SAMPLE_CULL and FOUR_SAMPLE_PATTERN. Each pair of box test and
+        // exact test outcomes differs, so a lane that takes the wrong test on
+        // either case fails. Outcome 3 is culled on coverage and 0 survives.
+        function void coverage_samples(ref tri_t list[$], input logic [31:0] first, input longint px,
+                                       input longint py);
+            longint      x, y;
+            tri_t        t[3];
+            int          outcome[3];
+            logic [40:0] cfg;
+            lane_rec_t   rec;
+            x = 256 * px;
+            y = 256 * py;
+
+            // one pixel, every sample in the box and beyond the long edge
+            t[0].v0 = vertex(first, x + 100, y + 100, 6'b0);
+            t[0].v1 = vertex(first + 1, x + 200, y + 100, 6'b0);
+            t[0].v2 = vertex(first + 2, x + 100, y + 200, 6'b0);
+            outcome[0] = 3;
+
+            // one pixel, only sample 3 inside
+            t[1].v0 = vertex(first + 3, x + 100, y + 100, 6'b0);
+            t[1].v1 = vertex(first + 4, x + 240, y + 100, 6'b0);
+            t[1].v2 = vertex(first + 5, x + 100, y + 240, 6'b0);
+            outcome[1] = 0;
+
+            // two pixels in x, no sample of the first pixel in the box
+            t[2].v0 = vertex(first + 6, x + 200, y + 100, 6'b0);
+            t[2].v1 = vertex(first + 7, x + 460, y + 100, 6'b0);
+            t[2].v2 = vertex(first + 8, x + 200, y + 200, 6'b0);
+            outcome[2] = 0;
+
+            // The model must agree, or the cases test nothing.
+            cfg = {FOUR_SAMPLE_PATTERN, FOUR_SAMPLE_CULL};
+            for (int i = 0; i < 3; i++) begin
+                if (cull_triangle(t[i].v0, t[i].v1, t[i].v2, cfg, rec) != outcome[i])
+                    fail($sformatf("four-sample case %0d: the model does not give outcome %0d", i, outcome[i]));
                 list.push_back(t[i]);
             end
         endfunction
@@ -2074,6 +2120,18 @@ package vcp_top_tb_env_pkg;
                 for (int i = 0; i < 24; i++)
                     list.push_back(make_tri(32'h0047_0000 + 64 * k + 3 * i, 32'h0047_0001 + 64 * k + 3 * i,
                                             32'h0047_0002 + 64 * k + 3 * i, S_SMALL));
+                send(list);
+            end
+
+            // four samples, where one pixel takes the exact test and two the box test
+            wait_links();
+            wait_cycles(100);
+            lite.write(CULL_CONFIG, FOUR_SAMPLE_CULL);
+            lite.write(SAMPLE_PATTERN, FOUR_SAMPLE_PATTERN);
+            wait_cycles(200);
+            for (int k = 0; k < 8; k++) begin
+                list.delete();
+                coverage_samples(list, 32'h0048_0000 + 16 * k, 800 + 7 * k, 1100 + 3 * k);
                 send(list);
             end
             finish_run();
