@@ -764,7 +764,13 @@ The runs above leave these points open.
   stall close must come within it. Both were applied by hand to copies of
   the RTL and fail their runs. The other half of the second mutant, a
   write address handshake that fails to count, is not tested, because the
-  bench cannot place a handshake in the 1024th cycle of a stall.
+  bench cannot place a handshake in the 1024th cycle of a stall. A third,
+  lane 0's 'span_x == 16'd0' inverted in the exact coverage test (control
+  draw), picks the exact test for boxes wider than one pixel and the box
+  test for one pixel; the lanes run now sends every lane three fixed
+  triangles at four samples that the two tests decide apart, which fails
+  on a hand-mutated copy. Lane 7's both-reset OR and the divider's release
+  flag still survive, as above.
 * The sign-off tool's own gate-level check of pass 5 failed 11 of 22 runs,
   every run from the random start of seed 1: lite_phase was 0 at two
   clk_core edges in a row at cycle 3. The random start held the
