@@ -270,6 +270,7 @@ module vcp_axi_writer (
     logic primitive_block_start;
     logic stream_beat;
     logic vertex_block_done;
+    logic drain_held;
 
     assign common_room = w_room & aw_room & burst_room & ~stream_active;
 
@@ -290,11 +291,25 @@ module vcp_axi_writer (
                              | (vertex_go & burst_is_end & (burst_length_m1 == 4'd0));
 
     assign drain_read = stream_beat | vertex_go;
+
+    // A started primitive block with a beat queued wins every cycle that has
+    // room, so no vertex burst starts while drain_held is set and beats may
+    // land in either macro during a run of primitive beats. It is registered
+    // from two queued beats and a head that is not the block's last, which
+    // keeps it off the burst decision.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drain_held <= 1'b0;
+        end else begin
+            drain_held <= primitive_valid & primitive_started & ~beat_head_last & (beat_count >= 4'd2);
+        end
+    end
+
     // Macros that the drain may read in this cycle, from registers alone:
     // a burst's next beat, or the first beat of a burst, an even slot. Slot
     // s of buffer b lies in macro s[0] ^ b.
-    assign drain_may_read[0] = stream_active ? ~(stream_slot[0] ^ vertex_number[0]) : (done_valid & ~vertex_number[0]);
-    assign drain_may_read[1] = stream_active ? (stream_slot[0] ^ vertex_number[0]) : (done_valid & vertex_number[0]);
+    assign drain_may_read[0] = stream_active ? ~(stream_slot[0] ^ vertex_number[0]) : (done_valid & ~drain_held & ~vertex_number[0]);
+    assign drain_may_read[1] = stream_active ? (stream_slot[0] ^ vertex_number[0]) : (done_valid & ~drain_held & vertex_number[0]);
     assign drain_buffer = vertex_number[0];
     assign drain_slot = stream_active ? stream_slot : {vertex_burst, 4'd0};
     assign done_pop = vertex_block_done;
@@ -586,6 +601,7 @@ module vcp_axi_writer (
             aw_no_overflow: assert (!(burst_push && (aw_count == 2'd2)));
             primitive_beats_in_block: assert (!(primitive_go && (primitive_beat == 5'd31) && !beat_head_last));
             w_waits_for_aw: assert (!(pb_wvalid && (aw_ahead == 6'd0)));
+            held_drain_no_burst: assert (!(drain_held && vertex_go));
         end
     end
 
