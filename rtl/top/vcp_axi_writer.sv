@@ -307,9 +307,9 @@ module vcp_axi_writer (
 
     // Macros that the drain may read in this cycle, from registers alone:
     // a burst's next beat, or the first beat of a burst, an even slot. Slot
-    // s of buffer b lies in macro s[0] ^ b.
-    assign drain_may_read[0] = stream_active ? ~(stream_slot[0] ^ vertex_number[0]) : (done_valid & ~drain_held & ~vertex_number[0]);
-    assign drain_may_read[1] = stream_active ? (stream_slot[0] ^ vertex_number[0]) : (done_valid & ~drain_held & vertex_number[0]);
+    // s of either buffer lies in macro s[0].
+    assign drain_may_read[0] = stream_active ? ~stream_slot[0] : (done_valid & ~drain_held);
+    assign drain_may_read[1] = stream_active & stream_slot[0];
     assign drain_buffer = vertex_number[0];
     assign drain_slot = stream_active ? stream_slot : {vertex_burst, 4'd0};
     assign done_pop = vertex_block_done;

@@ -117,11 +117,13 @@ module vcp_vertex_blocks (
     // ------------------------------------------------------------------------
     // Each of the two buffers holds one block and is spread over the two
     // macros by slot parity: slot s of buffer b is word {b, s[5:1]} of
-    // macro s[0] ^ b. A drain reads the two macros in turn, and a beat lands
-    // in a cycle in which the drain cannot read its macro. The same slot of
-    // the two buffers lies in different macros, so a block can land at the
-    // drain's rate while the block before it is written out. The fetch
-    // requests a beat only into a slot that the drain has already read.
+    // macro s[0]. A beat lands in a cycle in which the drain cannot read its
+    // macro. The drain and the landing each take the two macros in turn,
+    // also across a change of block, so once they are out of step a block
+    // lands at the drain's rate while the block before it is written out.
+    // The macro is not taken from the buffer as well, because it would then
+    // repeat at every change of block and cost a landing cycle there. The
+    // fetch requests a beat only into a slot that the drain has already read.
     // Beats wait for their macro in a queue of two behind the input
     // register. attr_ready falls while these three places hold three beats.
     // drain_may_read comes from the write channel's registers, which keeps
@@ -144,7 +146,7 @@ module vcp_vertex_blocks (
     logic         head_clk;
     logic         spare_clk;
 
-    assign land = head_valid & ~drain_may_read[head_slot[0] ^ head_buffer];
+    assign land = head_valid & ~drain_may_read[head_slot[0]];
     assign head_free = ~head_valid | land;
     assign head_load = head_free & (spare_valid | input_valid);
     assign input_moves = input_valid & (head_free | ~spare_valid);
@@ -207,8 +209,8 @@ module vcp_vertex_blocks (
     logic         drain_macro_q;
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_buffer
-        assign macro_write[bank] = land & ((head_slot[0] ^ head_buffer) == bank[0]);
-        assign macro_read[bank] = drain_read & ((drain_slot[0] ^ drain_buffer) == bank[0]);
+        assign macro_write[bank] = land & (head_slot[0] == bank[0]);
+        assign macro_read[bank] = drain_read & (drain_slot[0] == bank[0]);
 
         vcp_sram_64x256 u_buffer (
             .clk   (clk),
@@ -222,7 +224,7 @@ module vcp_vertex_blocks (
 
     always_ff @(posedge clk) begin
         if (drain_read) begin
-            drain_macro_q <= drain_slot[0] ^ drain_buffer;
+            drain_macro_q <= drain_slot[0];
         end
     end
 
