@@ -475,16 +475,18 @@ last beat will use has landed every beat of the block before it, and while
 that block is being written out, only into its slots already read. A beat
 therefore never lands in an occupied slot. The two vertex block buffers
 (even and odd running numbers) are spread over the two macros by slot
-parity: slot s of buffer b is word {b, s[5:1]} of macro s[0] xor b. A
-drain therefore reads the two macros in turn, and the same slot of the two
-buffers lies in different macros, so a block lands at the write channel's
-rate while the block before it is written out, and a block's landing can
-follow the drain of the block two before it in the same buffer. The write
-channel's reads have the macro's single port first: a beat lands in a
-cycle in which the drain cannot read its macro, judged from the write
-channel's registers (the next beat of a burst, or slot 0 of a burst that
-may start), and otherwise waits behind the input register in a landing
-queue of two; attr_ready falls while three beats wait. A block is complete
+parity: slot s of buffer b is word {b, s[5:1]} of macro s[0]. The drain
+and the landing therefore each take the two macros in turn, also from one
+block to the next, so a block lands at the write channel's rate while the
+block before it is written out, and a block's landing can follow the drain
+of the block two before it in the same buffer. The write channel's reads
+have the macro's single port first. A beat lands in a cycle in which the
+drain cannot read its macro, judged from the write channel's registers
+(the next beat of a burst, or slot 0 of a burst that may start), and
+otherwise waits behind the input register in a landing queue of two.
+attr_ready falls while three beats wait. No vertex burst can start while
+a started primitive block has a beat queued, so beats land in either
+macro through a run of primitive beats. A block is complete
 in the cycle in which its last beat lands. A full vertex block is written
 once the fetch has issued a request beyond it, which tells that it is not
 its window's last.
@@ -515,9 +517,9 @@ vertex-ID banks        fakeram_256x64       2      256 x 64      1 read or write
 primitive blocks       fakeram7_128x64      2      128 x 64      1 read or write       128 triangle records of 64
                                                                                        bits
 vertex blocks          fakeram7_64x256      2      64 x 256      1 read or write       half the slots of each vertex
-                                                                                       block buffer (slot parity xor
-                                                                                       buffer), 32 attribute beats of
-                                                                                       256 bits from each
+                                                                                       block buffer (by slot parity),
+                                                                                       32 attribute beats of 256 bits
+                                                                                       from each
 =====================  ===================  =====  ============  ====================  ==============================
 
 Each macro sits behind a wrapper in which it is the instance ``u_macro``.
@@ -572,15 +574,22 @@ the write channel's cycles that the primitive beats leave, per attribute
 beat taken. At each change of window the first triangles of the mesh
 allocate more than one vertex a cycle, and the allocation queue of 15
 triangles takes that burst without holding the merge's credit back (top
-bench run ``+test=workload``, mesh 1.0000 triangles a cycle). One limit of
-the design falls just short of the bounds. Landing keeps pace with the
-write channel, one beat a cycle alongside the drain of the block before,
-but gains little lead on it, so
-when a window's last, partial block has been written out the next
-window's first block still has about two beats to land, and the channel
-loses about two cycles at each change of window (about 0.3% of the cycles
-of a sequential list at B = 1, 0.1% at B = 4). The other streams meet
-their bounds.
+bench run ``+test=workload``, mesh 1.0000 triangles a cycle).
+
+On a sequential list the attribute beats wait at the input in every
+cycle, so the landing keeps its lead on the drain only if it loses fewer
+cycles than the primitive beats leave it (43 a window of 170 triangles).
+A landing beat waits for its macro only in a cycle in which the drain may
+read it. The macro follows the slot alone and repeats at no change of
+block, and a run of primitive beats leaves both macros to the landing
+(section 6.4). In the measured windows every block is then complete
+before the drain reaches it, also the first block of a window after the
+last, partial block of the one before, and the write channel carries a
+beat in every cycle. The
+sequential list reads 0.3074 triangles a cycle at B = 1 and 0.9794
+attribute beats a cycle at B = 4, each at the write bound of its windows,
+and every other stream meets its bound (top bench run ``+test=workload``
+on commit ba17578).
 A lane delivers at most 0.39 triangles a clk_core cycle (one per 3 x 0.8
 ns), so the merge, which takes one lane at a time, reaches one triangle a
 cycle only while the current lane has records queued.
@@ -1276,6 +1285,11 @@ end of the band                     both edges and missed setup by 444 ps       
 merge credit reserve of the next    the mesh read 0.9945 triangles a cycle,       top testbench run workload, mesh
 two cycles, allocation queue of 15  held by the reserves and by the burst of      1.0000 on commit 8a2808a
 (section 6.1)                       new vertices at each change of window
+vertex block macro by slot parity   the landing lost a cycle at each change of    top testbench run workload, list at
+alone, landing in either macro      block and through each run of primitive       B = 1 0.3063 and attribute beats at
+through a run of primitive beats    beats, and the write channel idled two        B = 4 0.9784 on commit fd9d70f,
+(section 6.4)                       cycles at each change of window on the        0.3074 and 0.9794 on commit ba17578
+                                    sequential lists
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the
