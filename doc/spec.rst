@@ -589,7 +589,7 @@ beat in every cycle. The
 sequential list reads 0.3074 triangles a cycle at B = 1 and 0.9794
 attribute beats a cycle at B = 4, each at the write bound of its windows,
 and every other stream meets its bound (top bench run ``+test=workload``
-on commit ba17578).
+on commit ddba61b).
 A lane delivers at most 0.39 triangles a clk_core cycle (one per 3 x 0.8
 ns), so the merge, which takes one lane at a time, reaches one triangle a
 cycle only while the current lane has records queued.
@@ -711,7 +711,7 @@ the pin faces of the R0 remap copies, whose pins sat under M5 tracks
 (section 9.4).
 
 The routed lane (95.256 x 59.940 um) and the measured wiring of the top
-set the outline that is fixed at RTL freeze (section 16): 452.736 x 188.460
+set the outline that was fixed with the RTL of release 1.2 (section 16): 452.736 x 188.460
 um (2.402:1) with channels of 9.72 um. The band takes 30 rows of 0.27 um
 along each edge, since with 22 the detailed route ended with 8,005
 violations, and 30 left 1,261, and 917 in the frozen outline (Run record: top to GDS on
@@ -1232,64 +1232,62 @@ the top. Figures of the top that rest on the lane's abstract and timing
 model rather than its full layout are estimates until the flat timing run
 across both levels confirms them.
 
-16 RTL freeze
-=============
+16 RTL changes
+==============
 
-The RTL is frozen at commit 8c932fe. The outline is fixed with it at
+The outline was fixed with the RTL of release 1.2 (commit 8c932fe) at
 452.736 x 188.460 um (2.402:1), from the routed lane of 95.256 x 59.940 um,
 with channels of 9.720 um, end columns of 21.168 um, edge strips of 2.70 um
 and a band of 63.18 um. The last lane's slot is rounded up to the 0.432 um
 grid (95.472 um), which gives 452.736 um rather than the 452.520 um of the
 sum. The third pass to GDS reached it in its last run,
 pass 3c (Run record: top to GDS on the frozen RTL, pass 3). The RTL changes made after the first full pass of
-both levels to GDS, and their reasons, are listed in this table.
+both levels to GDS are listed in this table, each with its reason and the
+test or run that holds it. The runs in which each fault was found are in
+the run records and in the commit messages.
 
 ==================================  ============================================  ====================================
-Change                              Reason                                        Run or test
+Change                              Reason                                        Test or run
 ==================================  ============================================  ====================================
-link slice on clk_scN at each       vtxN_ready missed its output budget by        Run record: top to GDS and sign-off,
-shader link (interface datasheet,   148 ps, the link inputs took about 370 ps     pass 2, sections 4 and 5; flat
-section 5.1)                        of hold buffers that broke setup into the     timing of that pass
-                                    lane's link clock gate by 333.6 ps
-clk_cfg divider running through     AXI4-Lite bvalid and rvalid at 1 in reset     gate-level runs from an all-ones
-every reset, power-on reset of the  from an all-ones start, since the divider     start (review, open points)
-AXI4-Lite registers from clk_core   stopped before the reset was clocked in
-clock gates on the link slice       without them the link slices took synthesis   synthesis of the top, 47,960 cells
-entries, the merge's input          to 47,960 cells, 40 below the sign-off size   without the gates and 43,120 at the
-registers and the allocation        bar of 48,000                                 frozen commit
+link slice on clk_scN at each       vtxN_ready missed its output budget, and the  Run record: top to GDS and sign-off,
+shader link (interface datasheet,   link inputs' hold buffers broke setup into    pass 2, sections 4 and 5; flat
+section 5.1)                        the lane's link clock gate                    timing
+clk_cfg divider running through     AXI4-Lite bvalid and rvalid must be 0 in      gate-level runs from an all-ones
+every reset, power-on reset of the  reset from any start state                    start (review, open points)
+AXI4-Lite registers from clk_core
+clock gates on the link slice       the gated registers keep synthesis above      synthesis of the top
+entries, the merge's input          the size bar of the time (below)
+registers and the allocation
 queue's entries
-idle flush with a record waiting,   a reuse-heavy window hung with the merge      top testbench run closes (idle
-stall close, 16 waiting primitive   held (idle flush, IDLE_LIMIT 0, rings of 2    flush and stall close at rings of
-blocks (interface datasheet,        and 3), and four descriptor entries stopped   64, 2 and 3), whose cases fail on
-sections 6.3 and 6.6)               early starts that section 6.6 allows          commit 8c932fe
-copies kept after rst_cfg_n alone   the lanes took CULL_CONFIG's reset value,     top testbench run cfgreset, its
-(interface datasheet, section 2.1)  and IDLE_LIMIT's reset closed a window        last case
-HALTED set on a tri_reset rise      a lane whose shader clock stopped in reset    top testbench run resets, its
-(interface datasheet, section 2.2)  held HALTED against RESTART                   last case
-primitive reader of two records a   the sustained rates fell short of section 8   top testbench run workload, whose
-cycle, eight beat credits, landing  (mesh 0.84 triangles a cycle, strip 0.59,     sustained streams read these
-queue with the drain first, full    list 0.23, attribute beats 0.87), with the    figures on commit 8c932fe
-vertex blocks written once the      write channel idle while landing beats took
-fetch reaches past them,            the drained buffer's port
-allocation queue of 12
-vertex block buffers spread over    the write channel idled a cycle at every      top testbench run workload, whose
-the two macros by slot parity, a    other change of vertex block and up to        streams read strip 0.7956 and
-block complete in the cycle of its  64 - n cycles after a window's partial last   0.4408, list 0.3052 and attribute
-last beat's landing (section 6.4)   block of n beats, as a block landed only      beats 0.9691 on commit b2da584
-                                    while the other buffer was written out
-ring base, size and tail copies     a window that opened while the cleared        top testbench run cfgreset, its
-kept after rst_cfg_n alone          ENABLE crossed to clk_core took ring size 0   crossing case, whose offsets 10 and
-(interface datasheet, section 2.1)  and base 0, and its blocks never started      11 fail on commit c7084f7
-port activity registered at each    the one register took the handshakes of       Run record: the top from pass 11 to
-end of the band                     both edges and missed setup by 444 ps         the routed pass 15, section 2
-merge credit reserve of the next    the mesh read 0.9945 triangles a cycle,       top testbench run workload, mesh
-two cycles, allocation queue of 15  held by the reserves and by the burst of      1.0000 on commit 8a2808a
-(section 6.1)                       new vertices at each change of window
-vertex block macro by slot parity   the landing lost a cycle at each change of    top testbench run workload, list at
-alone, landing in either macro      block and through each run of primitive       B = 1 0.3063 and attribute beats at
-through a run of primitive beats    beats, and the write channel idled two        B = 4 0.9784 on commit fd9d70f,
-(section 6.4)                       cycles at each change of window on the        0.3074 and 0.9794 on commit ba17578
-                                    sequential lists
+idle flush with a record waiting,   a reuse-heavy window must close with the      top testbench run closes (idle
+stall close, 16 waiting primitive   merge held, with or without the idle flush    flush and stall close at rings of
+blocks (interface datasheet,        and at every ring size, and section 6.6's     64, 2 and 3)
+sections 6.3 and 6.6)               early starts must not stop at four
+copies kept after rst_cfg_n alone   the lanes must keep CULL_CONFIG and the       top testbench run cfgreset, its
+(interface datasheet, section 2.1)  merge IDLE_LIMIT through rst_cfg_n            last case
+HALTED set on a tri_reset rise      a lane whose shader clock stops in reset      top testbench run resets, its
+(interface datasheet, section 2.2)  must not hold HALTED against RESTART          last case
+primitive reader of two records a   the sustained rates of section 8 need the     top testbench run workload, its
+cycle, eight beat credits, landing  write channel busy while landing beats wait   mesh and strip streams
+queue with the drain first, full    for the drained buffer's port
+vertex blocks written once the
+fetch reaches past them
+vertex block buffers spread over    a block must land while the other buffer is   top testbench run workload, its
+the two macros by slot parity, a    written out, with no idle cycle at a change   strip and list streams
+block complete in the cycle of its  of vertex block
+last beat's landing (section 6.4)
+ring base, size and tail copies     a window that opens while a cleared ENABLE    top testbench run cfgreset, its
+kept after rst_cfg_n alone          crosses to clk_core must keep the ring's      crossing case
+(interface datasheet, section 2.1)  size and base
+port activity registered at each    one register for the handshakes of both       Run record: the top from pass 11 to
+end of the band                     edges of the band cannot meet setup           the routed pass 15, section 2
+merge credit reserve of the next    the mesh must reach one triangle a cycle      top testbench run workload, its
+two cycles, allocation queue of 15  through each change of window                 mesh stream
+(section 6.1)
+vertex block macro by slot parity   the sequential lists must keep the write      top testbench run workload, its
+alone, landing in either macro      channel busy through each change of block     list and attribute-beat streams
+through a run of primitive beats    and of window
+(section 6.4)
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the
@@ -1297,7 +1295,7 @@ time. The corrected limits follow the measured sizes (section 9.2).
 
 A distributed merge, in which each lane column first selects between its two
 lanes and registers the record, was tried twice and is not part of the
-frozen RTL. It cut the band's first global-route overflow (193,848 to
+RTL. It cut the band's first global-route overflow (193,848 to
 138,589 tracks on the RTL before the freeze) but not its setup loss (-443 to
 -406 ps), it needs room for five triangles in flight in three credit tables,
 and with the link slices its top bench fails the windows run (the vertex
