@@ -79,6 +79,29 @@ while {1} {
     }
 }
 
+# The divider's output reaches the clk_cfg mux through an inverter that
+# also drives the divider's next state and lite_phase, whose logic the
+# placer left 40 um away. On pass 16's placement that INVx1 took 116 ps
+# and 255 ps of slew into clk_cfg. The mux gets an inverter of its own.
+set clock_cfg_inverter INVx3_ASAP7_75t_SL
+set phase_net [[$cfg_mux findITerm A1] getNet]
+set phase_cell [driver_of $phase_net]
+if {$phase_cell ne "" && [string match INV* [[$phase_cell getMaster] getName]] &&
+    [driver_of [[$phase_cell findITerm A] getNet]] eq $divider &&
+    [llength [$phase_net getITerms]] > 2} {
+    set data_loads [expr {[llength [$phase_net getITerms]] - 2}]
+    set inverter [odb::dbInst_create $block [$db findMaster $clock_cfg_inverter] clock_cfg_invert]
+    set branch [odb::dbNet_create $block clock_cfg_phase]
+    [$inverter findITerm A] connect [[$phase_cell findITerm A] getNet]
+    [$inverter findITerm Y] connect $branch
+    [$cfg_mux findITerm A1] disconnect
+    [$cfg_mux findITerm A1] connect $branch
+    lappend root_cells $inverter
+    puts "cts: clk_cfg mux takes its own inverter, [[$phase_cell getMaster] getName] [$phase_cell getName] keeps $data_loads data loads"
+} else {
+    error "cts: the clk_cfg mux is not fed by an inverter of the divider with data loads"
+}
+
 set die [$block getDieArea]
 set root_x [expr {round($clock_root_x * $dbu)}]
 set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -132,8 +155,21 @@ puts "cts: $swapped root cells and clock gates to $clock_vt"
 # No tree waits for another: with the divider held out, the builder takes
 # clk_cfg to start at the mux and delayed its tree by 197 ps against
 # clk_core, which the divider's own 200 ps then made later still.
+# The clk_core mux is not copied. Copies placed at the port tree's leaves
+# put the latest registers behind a leaf at 337 ps, moved the mux itself
+# 133 um from the divider and left the SRAMs only the leaves of one copy
+# to tap (pass 15).
+# The root cells are held where they stand, so that the divider stays on
+# a short net beside the mux.
+foreach inst $root_cells { $inst setPlacementStatus FIRM }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew_ps -apply_ndr root_only -no_tree_balance
+    -max_skew $clock_max_skew_ps -apply_ndr root_only -no_tree_balance \
+    -no_gate_clones
+foreach inst $root_cells {
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    puts "cts: [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+}
 report_cts -out_file $stage_dir/reports/cts.txt
 
 # The divider takes the root net beside the clk_core mux, so clk_cfg starts
