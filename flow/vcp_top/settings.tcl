@@ -136,7 +136,7 @@ set region_cells {
     east    {u_writer.east_moved*}
     fetch   {u_writer.u_fetch.* u_writer.u_vid_banks.*}
     merge   {u_front.u_merge.* u_front.u_alloc.* u_writer.u_regs.lane_cfg_data* u_writer.u_regs.lane_cnt_sel*}
-    config  {u_writer.u_regs.* u_clocks.u_reset_cfg.*}
+    config  {u_writer.u_regs.* u_clocks.u_reset_cfg.* u_clocks.divider_* u_clocks.u_reset_divider.*}
     remap   {u_front.u_remap.*}
     prim    {u_front.u_prim.*}
     write   {u_writer.u_axi_writer.* u_writer.u_vertex_blocks.*}
@@ -147,7 +147,10 @@ set region_cells {
 # beside them and meets the clk_core tree there. At the east end of the
 # band, 200 um from the divider, the clk_cfg tree reached 766 ps and launched
 # the configuration 250 ps after the clk_core registers that take it (pass
-# 4).
+# 4). The divider's own registers and reset synchronizer lie there too: the
+# divider moves to the root before the tree is built, and with its load
+# register left where the placer had put it, 370 ps of repair buffers
+# separated them (pass 17 at the tree, -145.9 ps at SS).
 set config_width    14.0
 set config_height   24.0
 set lane_record_bits 135
