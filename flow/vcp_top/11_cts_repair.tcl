@@ -78,12 +78,22 @@ while {$changed} {
     }
 }
 
+# The clk_cfg registers sit about 110 ps ahead of the clk_core registers in
+# the functional tree, which alone took the scan_clk window over all
+# registers to 208 ps (pass 16). Their entry takes scan_clk 65 ps later.
+# This costs only the clk_core to clk_cfg paths, which kept 85 ps of
+# shift-mode hold at FF, and gives the 139 clk_cfg to clk_core ends under
+# 120 ps the same 65 ps.
+set scan_clock_cfg_lag_ps 65.0
 set targets [dict create]
 foreach iterm [$scan_net getITerms] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set target [pin_arrival [partner_of $name]]
     if {[regexp {u_link([0-7])[._]} $name -> lane]} {
         set target [expr {$target + [pin_arrival u_lane$lane/clk_core] - [pin_arrival u_lane$lane/clk_sc]}]
+    }
+    if {[string match *u_mux_cfg* $name]} {
+        set target [expr {$target + $scan_clock_cfg_lag_ps}]
     }
     dict set targets $name [list $iterm $target]
 }
@@ -97,10 +107,11 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set step [expr {round($scan_clock_step_um * $dbu)}]
 set scan_buffers {}
-proc scan_buffer {x y input} {
+proc scan_buffer {x y input {master ""}} {
     global block buffer_master scan_buffers
+    if {$master eq ""} { set master $buffer_master }
     set index [llength $scan_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master scan_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block $master scan_clock_buffer_$index]
     set output [odb::dbNet_create $block scan_clock_$index]
     $output setSigType CLOCK
     $buffer setLocation $x $y
@@ -109,6 +120,20 @@ proc scan_buffer {x y input} {
     [$buffer findITerm Y] connect $output
     lappend scan_buffers $buffer
     return $output
+}
+
+# A padding buffer that overshoots its target is taken out again, and the
+# faster SLVT twin is tried in its place.
+set fine_master [$db findMaster [string map {_75t_R _75t_SL} $scan_clock_buffer]]
+proc take_back_scan_buffer {iterm previous net} {
+    global scan_buffers
+    set buffer [lindex $scan_buffers end]
+    $iterm disconnect
+    $iterm connect $previous
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set scan_buffers [lrange $scan_buffers 0 end-1]
+    estimate_parasitics -placement
 }
 
 # The chains are clock nets, so that the router and the estimate take them
@@ -175,7 +200,10 @@ detailed_placement
 
 # The common offset is what the slowest entry lacks. Every other chain is
 # padded with buffers beside its entry, in two rounds with legalization
-# between them.
+# between them. A buffer that takes its entry further past the target than
+# the entry lacked before is taken out again: one BUFx4 step had put the
+# clk_core mux 17.6 ps past its target and the clk_cfg mux on it, which
+# cost the clk_cfg to clk_core paths 17.5 ps of shift-mode hold (pass 16).
 # scan_clk is timed here as data from its port. The estimate follows the
 # case analysis, so it runs again once the port is free.
 unset_case_analysis [get_ports scan_clk]
@@ -193,12 +221,29 @@ for {set round 0} {$round < 2} {incr round} {
         set target [expr {[lindex [dict get $targets $name] 1] + $offset}]
         lassign [term_center $iterm] x y
         for {set added 0} {$added < 40} {incr added} {
-            if {[pin_arrival $name] >= $target - $scan_clock_tolerance_ps} break
+            set short [expr {$target - [pin_arrival $name]}]
+            if {$short <= $scan_clock_tolerance_ps} break
+            set previous $net
             $iterm disconnect
             set net [scan_buffer $x $y $net]
             $iterm connect $net
-            incr padded
             estimate_parasitics -placement
+            if {[pin_arrival $name] - $target > $short} {
+                take_back_scan_buffer $iterm $previous $net
+                set net $previous
+                $iterm disconnect
+                set net [scan_buffer $x $y $net $fine_master]
+                $iterm connect $net
+                estimate_parasitics -placement
+                if {[pin_arrival $name] - $target > $short} {
+                    take_back_scan_buffer $iterm $previous $net
+                    set net $previous
+                    break
+                }
+                incr padded
+                break
+            }
+            incr padded
         }
         dict set chains $name [list $iterm $net]
     }
