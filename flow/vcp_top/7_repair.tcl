@@ -28,4 +28,90 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 repair_timing -setup
 
+# ----------------------------------------------------------------------------
+# Input acceptance at the west edge
+# ----------------------------------------------------------------------------
+# The vertex block input register and its clock gate take attr_data at the
+# west edge, and their enable is attr_valid with attr_ready. The gate that
+# joins the two lies by the attr_ready register in the east, so attr_valid
+# crossed the band to it and the acceptance crossed back: -47.7 ps at SS
+# into the clock gate after the threshold ECO of pass 17. The west loads
+# get a copy of the gate beside them, fed from the port's own buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc single_input {inst} {
+    set inputs [lmap iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+    }]
+    expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+
+proc is_buffer {inst} { regexp {^BUF} [[$inst getMaster] getName] }
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "repair: [$inst getName] has no output"
+}
+
+set enable_pin [[$block findInst u_writer.u_vertex_blocks.u_icg_input.u_gate] findITerm ENA]
+set last [[driver_of [$enable_pin getNet]] getInst]
+if {![string match INV* [[$last getMaster] getName]]} {
+    error "repair: the input clock gate's enable is not driven by an inverter"
+}
+set chain {}
+set source [driver_of [[single_input $last] getNet]]
+while {[is_buffer [$source getInst]]} {
+    lappend chain [$source getInst]
+    set source [driver_of [[single_input [$source getInst]] getNet]]
+}
+set joint [$source getInst]
+lassign [$joint getLocation] joint_x joint_y
+lassign [$last getLocation] last_x last_y
+set span [expr {(abs($joint_x - $last_x) + abs($joint_y - $last_y)) / double($dbu)}]
+if {$span > 50.0} {
+    set copy [odb::dbInst_create $block [$joint getMaster] [$joint getName]_west]
+    set accepted [odb::dbNet_create $block [$joint getName]_west]
+    foreach iterm [$joint getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        # Each input is taken from the far end of its buffers, the port's
+        # own buffer for attr_valid.
+        set net [$iterm getNet]
+        set cell [[driver_of $net] getInst]
+        while {[is_buffer $cell] && ![string match input* [$cell getName]]} {
+            set net [[single_input $cell] getNet]
+            set cell [[driver_of $net] getInst]
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    [$copy findITerm [[[output_of $joint] getMTerm] getName]] connect $accepted
+    set input [single_input $last]
+    $input disconnect
+    $input connect $accepted
+    $copy setLocation $last_x $last_y
+    $copy setPlacementStatus PLACED
+    set removed 0
+    foreach cell $chain {
+        set output [[output_of $cell] getNet]
+        if {[llength [$output getITerms]] > 1} break
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts [format "repair: %s copied %.1f um west to the input clock gate, %d buffers taken out" \
+              [$joint getName] $span $removed]
+    repair_design
+} else {
+    puts [format "repair: the input acceptance gate lies %.1f um from the clock gate" $span]
+}
+
 save_stage 7_repair
