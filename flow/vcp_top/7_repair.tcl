@@ -80,7 +80,7 @@ lassign [$last getLocation] last_x last_y
 set span [expr {(abs($joint_x - $last_x) + abs($joint_y - $last_y)) / double($dbu)}]
 if {$span > 50.0} {
     set copy [odb::dbInst_create $block [$joint getMaster] [$joint getName]_west]
-    set accepted [odb::dbNet_create $block [$joint getName]_west]
+    set accepted [odb::dbNet_create $block input_accepted_west]
     foreach iterm [$joint getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         # Each input is taken from the far end of its buffers, the port's
