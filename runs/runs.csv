@@ -98,3 +98,9 @@ top_pass13_derate,vcp_top,final,15.0,0,7.5,,0,12653,pass 13 from stage 12 with M
 top_pass14,vcp_top,detail_route,-145.7,-22179,34.5,,0,,SRAM clock branches below the root buffer; detailed route clean; stopped before the ECOs
 top_pass15,vcp_top,signoff,7.4,0,2.9,,0,12636,RTL 8a2808a commit c301e37; 48524 cells; signoff run -j 6 --record whole: SIGNOFF FAIL 23 passed; real misses electrical slew at two SRAM clock buffers and clocks slew at the divider (TT) and the list and B=4 rate goals
 rates_8a2808a,vcp_top,bench,,,,,,,top bench workload in the whole sign-off of pass 15: mesh 1.0000 strip_b1 0.7969 strip_b2 0.4427 list_b1 0.3063 beats_b4 0.9784; of limit 1.0006 1.0008 1.0004 0.9973 0.9993; core_cycles_per_triangle 1.000 core_cycles_per_attribute_beat 1.001
+top_pass16,vcp_top,final,-36.4,,33.0,,0,11911,RTL 8a2808a; tree without mux copies and root cells held (f3bc774); GR -193.4 ps; threshold ECO +9.2 ps; shift ECO 16 hold buffers at FF on configuration copies; targets clk_core skew 91.3 ps clk_cfg 363.6 ps; flat clk_core 91.4 ps across levels scan_clk 287.8 ps; not signed off
+top_pass16b,vcp_top,vt_eco,,,,,,,pass 16 with overshooting scan padding taken back; stopped at the threshold ECO for the RTL change
+top_pass17,vcp_top,final,-30.2,-30.2,26.4,,1,12077,RTL ddba61b; divider registers in the config box; clk_cfg scan entry 65 ps later; GR -230.2 ps; input clock gate enable -47.7 ps after the threshold ECO; flat clk_core 106.8 ps across levels scan_clk 225.2 ps; not signed off
+top_pass18,vcp_top,final,12.2,0,35.0,,0,12091,RTL ddba61b commit 39aed3a; input acceptance gate copied west; GR -218.8 ps; routed repair +11.2 ps; threshold ECO 29 cells; targets clk_core skew 87.3 ps clk_cfg 335.6 ps hold buffers 4.90%; flat clk_core 94.6 ps across levels SRAM lead 20.8 to 66.5 ps scan_clk 208.3 ps
+rates_ddba61b,vcp_top,bench,,,,,,,top bench workload in Verilator on ddba61b: mesh 1.0000 strip_b1 0.7969 strip_b2 0.4427 list_b1 0.3074 beats_b4 0.9794; of limit 1.0006 1.0008 1.0004 1.0009 1.0002; core_cycles_per_triangle 1.000 core_cycles_per_attribute_beat 1.000
+top_pass19,vcp_top,signoff,12.9,0,2.7,,0,12091,RTL ddba61b commit 9a3f913; pass 18 with the copied gate's net named apart; signoff run --record -j 6 whole: SIGNOFF PASS 29 passed; IR 1.64% VDD 1.67% VSS; power 137.34 mW; lane whole run SIGNOFF PASS 27 beside it
