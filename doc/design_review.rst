@@ -95,12 +95,10 @@ and the test or run that covers it.
      - IDs are written in pairs, one word every two allocations, which
        leaves every other port cycle to the fetch. The fetch reads two IDs
        an access and can take a waiting ID from the pairing register.
-     - Top testbench run workload (commit 5d90570): the sustained
-       sequential list at B = 4 takes 0.9784 attribute beats a cycle
-       against the write bound's 0.9794 for the windows measured, and
-       core_cycles_per_attribute_beat is 1.001 (limit 1.0), a listed miss
-       (signoff/pending) whose cause is the change of window after a
-       partial vertex block, not the vertex-ID bank.
+     - Top testbench run workload (commit ddba61b): the sustained
+       sequential list at B = 4 takes 0.9794 attribute beats a cycle, the
+       write bound of the windows measured, and
+       core_cycles_per_attribute_beat is 1.000.
    * - R5
      - Fed straight from a primitive block macro (64 bits a read), a
        32-beat burst holds the W channel for 128 cycles, and AXI4 cannot
@@ -115,12 +113,11 @@ and the test or run that covers it.
        relaxed.
      - Top testbench run workload measures the sustained rate of each
        stream of the interface datasheet, section 6.9, over every cycle of
-       steady traffic (commit 5d90570): both strips meet the write bound
-       of the windows measured; the indexed mesh (0.9945 triangles a
-       cycle, core_cycles_per_triangle 1.006), the list at B = 1 (0.3063
-       against 0.3074) and the attribute beats at B = 4
-       (core_cycles_per_attribute_beat 1.001) fall short, listed in
-       signoff/pending. Run backpressure passes.
+       steady traffic (commit ddba61b): the indexed mesh takes 1.0000
+       triangles a cycle (core_cycles_per_triangle 1.000), and both
+       strips, the list at B = 1 (0.3074) and the attribute beats at
+       B = 4 (core_cycles_per_attribute_beat 1.000) meet the write bound
+       of the windows measured. Run backpressure passes.
    * - R6
      - A list with IDs 3t, 3t+1 and 3t+2 makes three allocations a
        triangle. With one write a cycle into each 1R1W copy, check and
@@ -605,8 +602,8 @@ layout of commit 32499c0.
        global routes (trial 9b) narrowed the window on the estimate but
        not once extracted, and broke setup by 32.9 ps; a step on the
        extracted route is the next candidate.
-     - Flat timing of pass 8 (window 53.9 ps); run record pass 8,
-       trial 9b. Open.
+     - Flat timing of pass 19 (window 54.5 ps without derates, 24.2 ps
+       at placement); run record pass 8, trial 9b. Open.
    * - F5
      - The 3 ps tolerance lets the insertion delay rise, which the text
        denied.
@@ -620,32 +617,33 @@ layout of commit 32499c0.
      - high
      - The text states it as an exception with its reason (the designed
        early branch of the architecture) and gives the figure with the
-       SRAMs, 108.1 ps. Each branch's lead on the latest register is
-       bounded to 0 to 100 ps without derates, with the reason, and the
-       flat check holds every SRAM clock pin to it at SS and FF (21.1 to
-       66.9 ps at SS); a late branch to one SRAM is refused.
-     - Flat timing in OpenSTA on release 1.2 and its refusal run;
+       SRAMs, 108.1 ps on release 1.2. Each branch's lead on the latest
+       register is bounded to 0 to 100 ps without derates, with the
+       reason, and the flat check holds every SRAM clock pin to it at SS
+       and FF (20.8 to 66.5 ps at SS on pass 19); a late branch to one
+       SRAM is refused.
+     - Flat timing in OpenSTA on pass 19 and its refusal run;
        specification, section 3.4.
    * - F7
      - No lead is given for each SRAM, and 65 hold buffers now sit at SRAM
        inputs.
      - medium
-     - The leads are given (21.1 to 66.9 ps at SS and 23.5 to 57.9 ps at
-       FF without derates) and held to the bounds of F6.
-     - Flat timing in OpenSTA on release 1.2; targets check of pass 8
-       (macro cause 0.05%); sign-off hold.
+     - The leads are given (20.8 to 66.5 ps at SS and 27.9 to 56.3 ps at
+       FF without derates on pass 19) and held to the bounds of F6.
+     - Flat timing in OpenSTA on pass 19; targets check of pass 19 (macro
+       cause 0.07%); sign-off hold.
    * - F8
      - The clk_cfg budget does not say where it starts counting.
      - low
      - It counts from the top pin: 185 ps to the root mux output and
        215 ps after it.
-     - Specification, section 3.4; targets check of pass 8 (338.5 ps).
+     - Specification, section 3.4; targets check of pass 19 (335.6 ps).
    * - F9
      - The trunk budget of 150 ps has no figure.
      - low
-     - Given: 151.9 ps with derates, 1.9 ps over its part, absorbed by
-       the others.
-     - Layout timer on the final layout of pass 8.
+     - Given: 150.3 ps with derates on pass 19, 0.3 ps over its part,
+       absorbed by the others.
+     - Layout timer on the final layout of pass 19.
    * - F10
      - The hold plan names the longer clk_cfg latency at FF as the cause of
        the 2:1 crossing hold, but clk_cfg is now 68 to 122 ps early at SS.
@@ -659,12 +657,13 @@ layout of commit 32499c0.
      - The set is defined: all scan_clk registers of both levels, and the
        registers of each root's tree (scan_clk_core, scan_clk_cfg,
        scan_clk_link0 to 7). The flat check measures them in shift mode and
-       holds each to 80 ps with derates. At SS they miss: 235.6 ps over all
-       registers, 105.5 to 148.7 ps a tree, since 770 to 920 ps of
-       insertion delay behind the padded scan trunk gives 77 to 92 ps from
-       the derates alone. A shorter scan_clk distribution is not built.
-     - Flat timing in OpenSTA on release 1.2 (the figures); the text,
-       section 3.4. Open: a listed miss.
+       holds each to 80 ps with derates. At SS they miss: 208.3 ps over all
+       registers, 103.6 to 140.4 ps a tree on pass 19, since 750 to 880 ps
+       of insertion delay behind the padded scan trunk gives 75 to 88 ps
+       from the derates alone. A shorter scan_clk distribution is not
+       built.
+     - Flat timing in OpenSTA on pass 19 (the figures); the text, section
+       3.4. Open: a listed miss.
    * - F12
      - No figures at FF.
      - low

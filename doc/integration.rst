@@ -79,28 +79,26 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The figures of pass 15 from
+pin, which the chip's clock tree must allow for. The figures of pass 19 from
 each pin to the registers are given in this table, at SS with the 5%
 derates and at FF, on the flow's extraction of the final layout (Run
-record: the top from pass 11 to the routed pass 15, targets and flat
-checks). clk_core and clk_cfg are counted to the top's registers, clk_scN
-across both levels, over link slice N and lane N. Every clock cell is SLVT,
-in the lanes too.
+record: clock roots, scan entries and the input gate, passes 16 to 19,
+targets and flat checks). clk_core and clk_cfg are counted to the top's
+registers, clk_scN across both levels, over link slice N and lane N. Every
+clock cell is SLVT, in the lanes too.
 
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     555.9 / 354.3 ps        117.5 / 78.1 ps, a      600 ps, 100 ps
-                                     miss at SS
-clk_cfg      594.4 / 368.3 ps, a     69.8 / 42.7 ps          420 ps, 80 ps
-             miss at SS
-clk_sc0..7   249.9 to 272.0 ps /     45.8 to 61.2 ps /       600 ps, 80 ps
-             155.3 to 167.7 ps       33.4 to 40.8 ps
+clk_core     449.5 / 294.5 ps        87.3 / 57.7 ps          600 ps, 100 ps
+clk_cfg      335.6 / 213.9 ps        46.2 / 28.3 ps          420 ps, 80 ps
+clk_sc0..7   260.0 to 267.8 ps /     49.3 to 56.9 ps /       600 ps, 80 ps
+             161.2 to 165.8 ps       28.9 to 33.3 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 132.3 ps at SS and 77.3 ps at FF,
-with derates, a miss at SS, and the latest register is reached 555.7 ps
-after the pin (flat timing of pass 15). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 94.6 ps at SS and 62.5 ps at FF,
+with derates, and the latest register is reached 449.4 ps after the pin
+(flat timing of pass 19). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
@@ -275,37 +273,34 @@ muxes pass one or the other.
 The AXI4 write channel bounds the sustained rates to triangles / 4 +
 attribute beats <= 1 a cycle, and the interface datasheet, section 6.9,
 states the rate of each kind of stream at that bound. The block reaches
-99.7 to 100% of those rates: 1.0000 triangles a cycle on an indexed mesh
-and 0.9784 attribute beats a cycle on a sequential list at B = 4, against
-0.9794 (top bench workload in the whole sign-off of pass 15).
+those rates: 1.0000 triangles a cycle on an indexed mesh and 0.9794
+attribute beats a cycle on a sequential list at B = 4, the bound of the
+windows measured (top bench workload in the whole sign-off of pass 19).
 
 10 Status
 =========
 
-Release 1.2 is commit 134099a, the last state in which both levels are
-signed off. The table below gives the state of each level on the RTL and
-flow of main: the lane rebuilt from the committed files, and the top's
-pass 15 (Run record: the top from pass 11 to the routed pass 15).
+Both levels are signed off on the RTL and flow of main: the lane rebuilt
+from the committed files, and the top's pass 19 (Run record: clock roots,
+scan entries and the input gate, passes 16 to 19). The table below gives
+the state of each level.
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
-sign-off               SIGNOFF PASS, 27 checks passed                not signed off: 23 checks pass; the slews at
-                                                                     the vertex block clock buffers and at the
-                                                                     clk_cfg divider, and the list and B = 4
-                                                                     rate goals miss
+sign-off               SIGNOFF PASS, 27 checks passed                SIGNOFF PASS, 29 checks passed
 layout                 routed clean, GDS and views written; setup    routed clean, GDS and views written; setup
-                       +25.2 ps, hold +5.8 ps                        +7.4 ps, hold +2.9 ps at worst (shift, FF)
+                       +25.2 ps, hold +5.8 ps                        +12.9 ps, hold +2.7 ps at worst
 testbench              the runs pass on the RTL, the synthesized     12 runs pass on the RTL and the final
                        and the final netlist, from all ones and      netlist (gate-level check of the sign-off);
-                       three random starts                           sustained rates at 99.7 to 100% of their
-                                                                     bounds
+                       three random starts                           sustained rates at the bounds of the
+                                                                     interface datasheet, section 6.9
 flat timing            not run                                       in OpenSTA, setup and hold pass in both
-                                                                     modes at SS and FF; clk_scN meets from the
-                                                                     top pin to the lanes' registers; clk_core
-                                                                     skew across the levels 132.3 ps, the SRAM
-                                                                     clocks lagging the registers, and scan_clk
-                                                                     294.1 ps miss at SS with derates
+                                                                     modes at SS and FF; clk_core skew across
+                                                                     the levels 94.6 ps, clk_scN from the top
+                                                                     pin to the lanes' registers within their
+                                                                     limits; scan_clk 208.3 ps over all
+                                                                     registers, a listed miss
 scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
                                                                      final netlists
 reset simulation       four-state check passes                       four-state check passes, 20 outputs known
@@ -313,10 +308,8 @@ reset simulation       four-state check passes                       four-state 
 static IR drop         0.49% in its sign-off                         VDD 1.64%, VSS 1.67% against 2%, with the
                                                                      lanes' current (section 7); rests on the
                                                                      SRAMs counted at 3 mW each, an estimate
-targets                met except the utilization after routing,     met except the clk_core skew among the
-                       66.98% against 62%                            top's registers, 117.5 ps, and the clk_cfg
-                                                                     insertion delay, 594.4 ps, at SS; hold
-                                                                     buffers 9.25%, SLVT 11.88%
+targets                met except the utilization after routing,     met at SS and FF; hold buffers 4.90%, SLVT
+                       66.98% against 62%                            9.56%
 =====================  ============================================  ============================================
 
 Timing figures on paths to and from the SRAMs rest on their typical-only

@@ -141,20 +141,25 @@ scan_clk is measured in the lane by the targets check (55.4 ps with
 derates) and at the top by the flat check in shift mode, over all its
 registers and within the tree of each root that the shift constraints name
 (scan_clk_core, scan_clk_cfg, scan_clk_link0 to 7). At the top it misses
-the 80 ps limit (Run record: the repaired RTL to GDS and sign-off, pass
-9): at SS with derates 189.2 ps over all 52,959 registers (104.3 ps without
-derates, latest arrival 946.7 ps), and 109.1 to 155.2 ps within each root's
-tree (27.9 to 71.7 ps without); at FF 110.4 ps and 55.0 to 95.7 ps. scan_clk
-enters each root through its mux, padded to the functional arrival there
-plus one common offset (section 11), so every tree lies behind about 400 ps
-of scan trunk and its registers see 830 to 950 ps of insertion delay. With
+the 80 ps limit (Run record: clock roots, scan entries and the input gate,
+passes 16 to 19): at SS with derates 208.3 ps over all 53,386 registers
+(126.7 ps without derates, latest arrival 878.9 ps), and 103.6 to 140.4 ps
+within each root's tree (27.0 to 61.9 ps without); at FF 115.6 ps and 51.8
+to 79.1 ps. scan_clk enters each root through its mux, padded to the
+functional arrival there plus one common offset (section 11), so every
+tree lies behind about 400 ps of scan trunk and its registers see 750 to
+880 ps of insertion delay. The clk_cfg mux takes scan_clk 65 ps later than
+that, because the clk_cfg registers sit about 110 ps ahead of the clk_core
+registers in the functional tree; at the functional balance they alone
+widened the window over all registers to 208.5 ps without derates (pass 16). With
 the derates on the whole tree (0.10 L + 0.95 W, below), the insertion delay
-alone gives 83 to 95 ps, so no window meets 80 ps at these delays. In
-shift mode scan_clk_core runs through the clk_core tree, which takes 112.8
-ps with derates in the functional mode against its own limit of 100 ps, so
+alone gives 75 to 88 ps, so no window meets 80 ps at these delays. In
+shift mode scan_clk_core runs through the clk_core tree, whose window
+across both levels takes 94.6 ps with derates in the functional mode, so
 meeting 80 ps needs both a scan entry without the offset and a clk_core
 tree whose window is about 35 ps at 450 ps of insertion delay. Neither is
-built; this is a listed miss. The chains cross from tree to tree
+built; this is a listed miss, held at no more than the 235.6 ps of release
+1.2. The chains cross from tree to tree
 through lockup latches (section 11), and shift-mode setup and hold pass at
 every corner in sign-off and in the flat check.
 
@@ -168,10 +173,10 @@ inputs hold margin, and it leads by no more than the 100 ps that the skew
 limit allows between registers, so that a path into the SRAM loses no more
 of the cycle than a register pair at the limit would. The flat check
 measures each pin's lead (the least from its late arrival, the most from
-its early one) and holds it to these bounds. On the layout of release 1.2
-the nine pins lead by 21.1 to 66.9 ps at SS and 23.5 to 57.9 ps at FF
-(Run record: flat timing in OpenSTA on release 1.2); counted with the
-registers, the skew would be 108.1 ps with derates.
+its early one) and holds it to these bounds. On the layout of pass 19
+the nine pins lead by 20.8 to 66.5 ps at SS and 27.9 to 56.3 ps at FF
+(Run record: clock roots, scan entries and the input gate, passes 16 to
+18).
 
 Structure, in the order the clock passes:
 
@@ -183,14 +188,16 @@ Structure, in the order the clock passes:
 * The tree builder builds the trunk from the pin to the root mux, with the
   lanes' clk_core pins on the same port tree, and the register tree below
   the mux, with clock gates, on the top's M4 to M7 clock layers (M4 and M5
-  in the lane).
+  in the lane). It makes no copies of the mux, and the root cells are held
+  in place while it runs, so the divider's clock pin stays on the mux's
+  short output net (20.6 ps of slew at SS on pass 19). The clk_cfg mux
+  takes the divider's output through an SLVT inverter of its own.
 * Every clock cell is SLVT: the tree's buffers (BUFx4 to BUFx12), the root
   muxes, the divider's flip-flop and the clock gates, at both levels. An
   ASAP7 cell and its SLVT twin share one footprint. At SS each level of the
-  tree is then about a third faster. The SLVT share stays at 8.07% of the
-  top's cells and 2.52% of the lane's (limit 35%). Pass 8's sign-off gives
-  131.1 mW at the top with the lanes and 5.58 mW a lane (132.0 and 5.67 mW
-  on pass 6), and the same static drop as pass 6 (Run record: release 1.2).
+  tree is then about a third faster. The SLVT share is 9.56% of the top's
+  cells on pass 19, with the threshold ECO's swaps (section 11), and 2.52%
+  of the lane's (limit 35%), as the targets check counts them.
 * The lane's own tree, built the same way, takes clk_core from its pin to
   its registers in 136.5 to 158.3 ps at SS without derates (lane's final
   clock report).
@@ -202,8 +209,8 @@ Structure, in the order the clock passes:
   a delay buffer at its root, from the root down, in rounds with fresh
   timing. A buffer that takes its branch more than 3 ps past that latest
   register is taken out again, so the insertion delay rises by 3 ps at
-  most (416.0 to 418.5 ps on pass 8). Nothing balances the trees again
-  after routing.
+  most (402.1 to 405.1 ps on pass 19, with the spread at placement going
+  from 51.6 to 24.2 ps). Nothing balances the trees again after routing.
 
 With derates of 0.95 and 1.05 on the whole tree, the skew is 0.10 L + 0.95
 W, where L is the latest arrival and W the window of arrivals, both without
@@ -213,45 +220,35 @@ The budget takes L at 450 ps and W at 55 ps, which gives 97.3 ps. The
 window is made of the lane's own spread (21.8 ps), the balancing step
 (20 ps) and what routing adds to the estimate (13 ps).
 
-The budget of each part, with the figure of pass 8 at SS, the last layout
-that met it (Run record: clock cells, balancing and the band's pin corners,
-pass 8):
+The budget of each part, with the figure of pass 19 at SS, the layout of
+the present RTL (Run record: clock roots, scan entries and the input gate,
+passes 16 to 19):
 
 =============================  ==========  ======================================  =========================
-Part                           Budget      Reason                                  Pass 8
+Part                           Budget      Reason                                  Pass 19
 =============================  ==========  ======================================  =========================
-clk_core pin to root mux       150 ps      250 um of trunk, SLVT buffers on the    151.9 ps with derates,
-                                           clock layers                            144.7 ps without
-top and lane registers, L      450 ps      trunk, mux and four to six tree levels  444.0 ps without derates,
-                               without     with a clock gate; the skew limit       466.2 ps with them
+clk_core pin to root mux       150 ps      250 um of trunk, SLVT buffers on the    150.3 ps with derates,
+                                           clock layers                            143.1 ps without
+top and lane registers, L      450 ps      trunk, mux and four to six tree levels  428.0 ps without derates,
+                               without     with a clock gate; the skew limit       449.4 ps with them
                                derates     caps it (above)
-window W without derates       55 ps       lane spread, balancing step, routing    53.9 ps (flat, extracted;
-                                                                                   28.9 ps at placement)
-clk_core skew, both levels     100 ps      0.10 L + 0.95 W = 97.3 ps               95.6 ps with derates
+window W without derates       55 ps       lane spread, balancing step, routing    54.5 ps (flat, extracted;
+                                                                                   24.2 ps at placement)
+clk_core skew, both levels     100 ps      0.10 L + 0.95 W = 97.3 ps               94.6 ps with derates
                                                                                    (flat)
-clk_cfg registers              400 ps      counted from the top pin: trunk and     338.5 ps with derates
+clk_cfg registers              400 ps      counted from the top pin: trunk and     335.6 ps with derates
                                            root mux 185 ps, SLVT divider and its
                                            inverter, clk_cfg mux, short tree in
                                            the config box 215 ps
-clk_scN registers              600 ps and  port buffer in the edge strip, short    244.8 to 272.2 ps and
-                               80 ps skew  tree to the link slice, SLVT            51.8 to 66.9 ps with
-                                                                                   derates
+clk_scN registers              600 ps and  port buffer in the edge strip, short    260.0 to 267.8 ps and
+                               80 ps skew  tree to the link slice, SLVT            49.3 to 56.9 ps with
+                                                                                   derates (flat)
 =============================  ==========  ======================================  =========================
 
-The trunk misses its part by 1.9 ps with derates, which the other parts
-absorb. The skew across the levels has 4.4 ps in hand. Routing widened the
-window from 28.9 ps at placement to 53.9 ps, and lanes 2 and 6, the two
-nearest the root, come 14 to 18 ps ahead of the other lanes. At FF the
-figures are 298.3 ps of insertion and 66.9 ps of skew across the levels.
-
-Pass 9, the layout of the repaired RTL, misses the clk_core skew (Run
-record: the repaired RTL to GDS and sign-off, pass 9): L is 464.9 ps without
-derates (488.1 ps with them), W is 69.8 ps, and the skew across the levels
-is 112.8 ps with derates (78.0 ps at FF). The top's own 12,555 registers,
-2,274 more than on pass 8, spread over 57.1 ps without derates and the
-lanes' over about 19 ps each, so the window has grown in the top's tree.
-clk_cfg takes 394.0 ps, and each clk_scN 256.4 to 272.8 ps with 47.4 to
-57.1 ps of skew across link slice N and lane N, within their limits.
+The trunk takes 0.3 ps more than its part with derates, which the other
+parts absorb. The skew across the levels has 5.4 ps in hand. Routing widened the window from 24.2 ps at
+placement to 54.5 ps. At FF the figures are 294.0 ps of insertion and 62.5
+ps of skew across the levels.
 
 Before pass 8 the tree used RVT cells and no balancing: on pass 6 the
 flow's extraction read clk_core 656.9 ps of insertion delay and 167.9 ps
@@ -260,9 +257,10 @@ up to 102.5 ps (run record pass 8, section 2). Pass 4 had tried a trunk
 built by hand from BUFx12 cells every 60 um on M5, which reached the mux
 no faster than the tree builder's trunk (319.5 against about 300 ps).
 
-The clk_cfg registers, with the rest of the configuration registers and
-the clk_cfg reset synchronizer, lie in a config box of 14 x 24 um round
-the clock root (section 9.2). In pass 4 they lay at the east end of the
+The clk_cfg registers, with the rest of the configuration registers, the
+clk_cfg reset synchronizer and the divider's own registers and reset
+synchronizer, lie in a config box of 14 x 24 um round the clock root
+(section 9.2). In pass 4 they lay at the east end of the
 band with the AXI4-Lite logic, 200 um from the divider, so the clk_cfg
 tree spanned the band's east half (766 ps), and the configuration
 registers launched about 250 ps after the clk_core registers that take
@@ -1158,8 +1156,8 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: the top from pass 11 to the routed pass 15, on the
-routed top of pass 15 with the flow's extraction. A target that no run
+figures from Run record: clock roots, scan entries and the input gate,
+passes 16 to 19, on the routed top of pass 19 with the flow's extraction. A target that no run
 has measured says so.
 
 =====================================  ====================================  ==============================================
@@ -1177,48 +1175,46 @@ die area, lane                         at most 5,710 um2, the frozen         95.
 die area, top                          at most 85,323 um2, the frozen        452.736 x 188.460 um = 85,322.6 um2
                                        outline
 cells, lane                            at most 38,000 (twice about 19,000)   18,650 synthesized
-cells, top                             at most 86,000 (twice about 43,000)   48,524 synthesized (pass 15; 43,788 on the
-                                                                             frozen RTL)
+cells, top                             at most 86,000 (twice about 43,000)   48,638 synthesized (pass 19; 43,788 on the
+                                                                             RTL of release 1.2)
 top band                               macros and top logic in the center    as required but the attribute input register
                                        band                                  (west end column); the vertex block cuts carry
                                                                              0.88 to 1.08 nets a free track
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 11.88%
+SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 9.56%
 hold buffers, lane                     under 8% of cell area                 1.96%
-hold buffers, top                      under 10% of cell area                9.25%
+hold buffers, top                      under 10% of cell area                4.90%
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 166.0 ps (clk_core) and 218.9 ps
-                                                                             (clk_sc); clk_core from the top pin 555.7 ps
-                                                                             across the levels; clk_scN 249.9 to 272.0
+                                                                             (clk_sc); clk_core from the top pin 449.4 ps
+                                                                             across the levels; clk_scN 260.0 to 267.8
                                                                              ps across the levels (flat check)
-insertion delay, clk_cfg               at most 420 ps from the top pin       594.4 ps, a miss
+insertion delay, clk_cfg               at most 420 ps from the top pin       335.6 ps
 skew, clk_core                         100 ps across all levels              lane alone 36.1 ps; the top's own registers
-                                                                             117.5 ps, and 132.3 ps across the levels
-                                                                             (flat check), a miss; 77.3 ps at FF
+                                                                             87.3 ps, and 94.6 ps across the levels
+                                                                             (flat check); 62.5 ps at FF
 skew, other clocks                     80 ps                                 lane clk_sc 47.5 ps, scan_clk 55.4 ps; top
-                                                                             clk_scN 45.8 to 61.2 ps across the levels,
-                                                                             clk_cfg 69.8 ps; top scan_clk 294.1 ps over
-                                                                             all registers, 116.1 to 168.8 ps a root's
+                                                                             clk_scN 49.3 to 56.9 ps across the levels,
+                                                                             clk_cfg 46.2 ps; top scan_clk 208.3 ps over
+                                                                             all registers, 103.6 to 140.4 ps a root's
                                                                              tree: a miss (flat check, section 3.4)
 top rates                              one triangle and one attribute beat   mesh 1.0000 triangles a cycle, attribute
-                                       a clk_core cycle, at the bounds of    beats at B = 4 0.9784 a cycle against
-                                       the interface datasheet, section 6.9  0.9794, list at B = 1 at 99.7% of its
-                                                                             bound, strips at their bounds (top bench
-                                                                             in the pass 15 sign-off): a miss (section 8)
+                                       a clk_core cycle, at the bounds of    beats at B = 4 0.9794 a cycle, the list at
+                                       the interface datasheet, section 6.9  B = 1 and both strips at their bounds (top
+                                                                             bench in the pass 19 sign-off, section 8)
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.64% on
-                                       2%), each SRAM at 3 mW                VDD and 1.67% on VSS, at remap copy 0
-                                                                             (pass 15)
+                                       2%), each SRAM at 3 mW                VDD and 1.67% on VSS (pass 19 sign-off)
 =====================================  ====================================  ==============================================
 
 The clock figures are at SS with the derates on the flow's extraction of
 the final layouts (targets check and flat timing), the lane's with its
-SLVT clock cells, on which pass 8 was built. The targets check counts
+SLVT clock cells. The targets check counts
 logic cells alone over the core (filler, decap and tap cells were counted
 before, which read 100%). The lane's routed utilization misses and is
-listed in signoff/pending, not waived; the static IR drop of pass 8 is
-read by its sign-off (Run record: clock cells, balancing and the band's
-pin corners, pass 8).
+listed in signoff/pending, not waived; the static IR drop of pass 19 is
+read by its sign-off (Run record: clock roots, scan entries and the input
+gate, passes 16 to 19).
 
 15 Estimates
 ============
