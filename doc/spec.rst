@@ -176,7 +176,7 @@ measures each pin's lead (the least from its late arrival, the most from
 its early one) and holds it to these bounds. On the layout of pass 19
 the nine pins lead by 20.8 to 66.5 ps at SS and 27.9 to 56.3 ps at FF
 (Run record: clock roots, scan entries and the input gate, passes 16 to
-18).
+19).
 
 Structure, in the order the clock passes:
 

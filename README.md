@@ -17,7 +17,7 @@ clock gated.
 Each figure names the run record in [runs/](runs/) that gives it. Lane
 figures come from the lane rebuilt in an empty build folder, whose whole
 sign-off passes with the slacks of release 1.2. Top figures come from pass
-18 ([runs/vcp_top_pass16.rst](runs/vcp_top_pass16.rst)), the layout of the
+19 ([runs/vcp_top_pass16.rst](runs/vcp_top_pass16.rst)), the layout of the
 RTL on main, and its whole sign-off
 ([runs/signoff_vcp_top_pass19.txt](runs/signoff_vcp_top_pass19.txt)). SRAM
 figures rest on the kit's typical-only views and are estimates.
