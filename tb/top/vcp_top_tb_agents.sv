@@ -1311,9 +1311,17 @@ package vcp_top_tb_agents_pkg;
         logic [31:0] expect_rw;
         bit          done;
         bit          dropped;
+        bit          aw_early;
+        bit          w_early;
+        bit          ar_early;
         longint      w_taken;
         longint      r_taken;
     endclass
+
+    localparam int AHEAD_NONE = 0;
+    localparam int AHEAD_W    = 1;
+    localparam int AHEAD_AW   = 2;
+    localparam int AHEAD_AR   = 3;
 
     class lite_master;
         virtual vcp_core_if vif;
@@ -1341,6 +1349,24 @@ package vcp_top_tb_agents_pkg;
         int unsigned transfers;
         longint      cur_start;
 
+        // One channel ahead of the other. With ahead set to AHEAD_W
+        // (AHEAD_AW), a write's address (data) is offered lag clk_cfg cycles
+        // after its data (address), and the data (address) of the queued
+        // write is offered as soon as the port has taken that of the current
+        // write, while the current write waits for its other half or its
+        // response. With AHEAD_AR the address of the queued read is offered
+        // as soon as the port has taken that of the current read, while the
+        // current read waits for its data. nxt is the queued request so
+        // offered. early counts its transfers taken while the current
+        // request was open, refused the clk_cfg cycles in which the port did
+        // not take it.
+        int          ahead;
+        int          lag;
+        int          cur_age;
+        lite_req     nxt;
+        int unsigned early;
+        int unsigned refused;
+
         // clk_core copies that rst_cfg_n leaves as they are
         logic [7:0]  mask_copy = 8'hFF;
         logic [15:0] idle_copy = 16'h100;
@@ -1355,6 +1381,8 @@ package vcp_top_tb_agents_pkg;
 
         function void defaults();
             ready_pct = 100;
+            ahead     = AHEAD_NONE;
+            lag       = 0;
         endfunction
 
         // Requests still queued are given up, before a reset of the port.
@@ -1365,6 +1393,7 @@ package vcp_top_tb_agents_pkg;
                 q[i].done    = 1;
             end
             q.delete();
+            nxt = null;
         endfunction
 
         // side effects of a register write on the models
@@ -1401,14 +1430,31 @@ package vcp_top_tb_agents_pkg;
 
         task write(logic [11:0] a, logic [31:0] d, logic [3:0] strb = 4'hF);
             lite_req r;
+            r = post_write(a, d, strb);
+            while (!r.done) @(posedge vif.clk);
+        endtask
+
+        // a write queued without waiting for it
+        function lite_req post_write(logic [11:0] a, logic [31:0] d, logic [3:0] strb = 4'hF);
+            lite_req r;
             r = new();
             r.is_write = 1;
             r.waddr    = a;
             r.wdata    = d;
             r.wstrb    = strb;
             q.push_back(r);
-            while (!r.done) @(posedge vif.clk);
-        endtask
+            return r;
+        endfunction
+
+        // a read queued without waiting for it
+        function lite_req post_read(logic [11:0] a);
+            lite_req r;
+            r = new();
+            r.is_read = 1;
+            r.raddr   = a;
+            q.push_back(r);
+            return r;
+        endfunction
 
         task read(logic [11:0] a, output logic [31:0] d);
             longint taken;
@@ -1485,6 +1531,7 @@ package vcp_top_tb_agents_pkg;
                     cur.done    = 1;
                     cur         = null;
                 end
+                nxt    = null;
                 b_wait = 0;
                 r_wait = 0;
                 return;
@@ -1506,6 +1553,34 @@ package vcp_top_tb_agents_pkg;
             b_wait = 0;
             r_wait = 0;
 
+            // the queued write's half, taken while the current write is open
+            if (nxt != null && ahead == AHEAD_W) begin
+                if (vif.lite_wvalid === 1'b1 && vif.lite_wready === 1'b1) begin
+                    nxt.w_early = 1;
+                    early++;
+                end else begin
+                    refused++;
+                end
+            end
+            if (nxt != null && ahead == AHEAD_AW) begin
+                if (vif.lite_awvalid === 1'b1 && vif.lite_awready === 1'b1) begin
+                    nxt.aw_early = 1;
+                    early++;
+                end else begin
+                    refused++;
+                end
+            end
+            if (nxt != null && ahead == AHEAD_AR) begin
+                if (vif.lite_arvalid === 1'b1 && vif.lite_arready === 1'b1) begin
+                    nxt.ar_early  = 1;
+                    nxt.r_taken   = cycle;
+                    nxt.expect_rw = regs.is_rw(int'(nxt.raddr)) ? regs.value[int'(nxt.raddr)] : 32'h0;
+                    early++;
+                end else begin
+                    refused++;
+                end
+            end
+
             if (cur == null) begin
                 if (vif.lite_bvalid === 1'b1 || vif.lite_rvalid === 1'b1) fail("AXI4-Lite response with no request");
                 return;
@@ -1521,9 +1596,9 @@ package vcp_top_tb_agents_pkg;
             if (vif.lite_bvalid === 1'b1 && !(aw_done && w_done && !b_done)) fail("lite_bvalid before the write was taken");
             if (vif.lite_rvalid === 1'b1 && !(ar_done && !r_done)) fail("lite_rvalid before the read was taken");
 
-            aw_hs = !aw_done && vif.lite_awready === 1'b1;
-            w_hs  = !w_done && vif.lite_wready === 1'b1;
-            ar_hs = !ar_done && vif.lite_arready === 1'b1;
+            aw_hs = !aw_done && vif.lite_awvalid === 1'b1 && vif.lite_awready === 1'b1;
+            w_hs  = !w_done && vif.lite_wvalid === 1'b1 && vif.lite_wready === 1'b1;
+            ar_hs = !ar_done && vif.lite_arvalid === 1'b1 && vif.lite_arready === 1'b1;
             b_hs  = aw_done && w_done && !b_done && vif.lite_bvalid === 1'b1 && bready_d;
             r_hs  = ar_done && !r_done && vif.lite_rvalid === 1'b1 && rready_d;
 
@@ -1559,6 +1634,7 @@ package vcp_top_tb_agents_pkg;
 
         // drive at a clk_cfg falling edge
         task mid();
+            bit aw_cur, w_cur, ar_cur, aw_nxt, w_nxt, ar_nxt;
             #DRIVE_NS;
             if (ctrl.rst_cfg_n !== 1'b1) begin
                 vif.lite_awvalid = 1'b0;
@@ -1572,21 +1648,42 @@ package vcp_top_tb_agents_pkg;
             if (cur == null && q.size() > 0) begin
                 cur       = q.pop_front();
                 cur_start = cycle;
-                aw_done = !cur.is_write;
-                w_done  = !cur.is_write;
+                cur_age   = 0;
+                aw_done = !cur.is_write || cur.aw_early;
+                w_done  = !cur.is_write || cur.w_early;
                 b_done  = !cur.is_write;
-                ar_done = !cur.is_read;
+                ar_done = !cur.is_read || cur.ar_early;
                 r_done  = !cur.is_read;
+            end else if (cur != null) begin
+                cur_age++;
             end
+            // Once offered, the queued request's half stays offered until it
+            // is taken: the request stays at q[0] while cur is open and
+            // becomes cur next.
+            nxt = null;
+            if (ahead != AHEAD_NONE && cur != null && cur.is_write && !cur.is_read &&
+                q.size() > 0 && q[0].is_write && !q[0].is_read) begin
+                if (ahead == AHEAD_W && w_done && !q[0].w_early) nxt = q[0];
+                if (ahead == AHEAD_AW && aw_done && !q[0].aw_early) nxt = q[0];
+            end
+            if (ahead == AHEAD_AR && cur != null && cur.is_read && !cur.is_write && ar_done &&
+                q.size() > 0 && q[0].is_read && !q[0].is_write && !q[0].ar_early)
+                nxt = q[0];
             bready_d = $urandom_range(99) < ready_pct;
             rready_d = $urandom_range(99) < ready_pct;
-            vif.lite_awvalid = cur != null && !aw_done;
-            vif.lite_wvalid  = cur != null && !w_done;
-            vif.lite_arvalid = cur != null && !ar_done;
-            vif.lite_awaddr  = (cur != null && !aw_done) ? cur.waddr : 12'($urandom);
-            vif.lite_wdata   = (cur != null && !w_done) ? cur.wdata : $urandom;
-            vif.lite_wstrb   = (cur != null && !w_done) ? cur.wstrb : 4'($urandom);
-            vif.lite_araddr  = (cur != null && !ar_done) ? cur.raddr : 12'($urandom);
+            aw_cur = cur != null && !aw_done && (ahead != AHEAD_W || cur_age >= lag);
+            w_cur  = cur != null && !w_done && (ahead != AHEAD_AW || cur_age >= lag);
+            aw_nxt = nxt != null && ahead == AHEAD_AW;
+            w_nxt  = nxt != null && ahead == AHEAD_W;
+            vif.lite_awvalid = aw_cur || aw_nxt;
+            vif.lite_wvalid  = w_cur || w_nxt;
+            ar_cur = cur != null && !ar_done;
+            ar_nxt = nxt != null && ahead == AHEAD_AR;
+            vif.lite_arvalid = ar_cur || ar_nxt;
+            vif.lite_awaddr  = aw_cur ? cur.waddr : aw_nxt ? nxt.waddr : 12'($urandom);
+            vif.lite_wdata   = w_cur ? cur.wdata : w_nxt ? nxt.wdata : $urandom;
+            vif.lite_wstrb   = w_cur ? cur.wstrb : w_nxt ? nxt.wstrb : 4'($urandom);
+            vif.lite_araddr  = ar_cur ? cur.raddr : ar_nxt ? nxt.raddr : 12'($urandom);
             vif.lite_bready  = bready_d;
             vif.lite_rready  = rready_d;
             -> vif.drive;

@@ -2137,6 +2137,70 @@ package vcp_top_tb_env_pkg;
             finish_run();
         endtask
 
+        // Five writes with one channel ahead of the other (lite_master), then
+        // every read-write register read back. The case fails unless a
+        // queued write's half was taken while the write before it was open,
+        // and another refused while that write held its own.
+        task write_ahead(int mode, logic [11:0] addr[5], logic [31:0] data[5], logic [3:0] strb[5]);
+            lite_req     last;
+            logic [31:0] v;
+            string       name;
+            name           = mode == AHEAD_W ? "data" : "address";
+            lite.ahead     = mode;
+            lite.lag       = 3;
+            lite.ready_pct = 50;
+            lite.early     = 0;
+            lite.refused   = 0;
+            foreach (addr[i]) last = lite.post_write(addr[i], data[i], strb[i]);
+            while (!last.done) wait_cycles(1);
+            lite.ahead     = AHEAD_NONE;
+            lite.ready_pct = 100;
+            info($sformatf("write %s offered ahead: %0d of 4 taken while the write before it was open, %0d clk_cfg cycles refused",
+                           name, lite.early, lite.refused));
+            if (lite.early == 0) fail($sformatf("no write's %s was taken while the write before it was open", name));
+            if (lite.refused == 0) fail($sformatf("no write's %s waited at the port while the write before it held its own", name));
+            for (int a = 0; a <= 12'h02C; a += 4) if (regs.is_rw(a)) lite.read(12'(a), v);
+        endtask
+
+        // Every LANE_COUNT word, RING_HEAD and ERROR_COUNT read with the next
+        // read's address offered while the read before it is open, where the
+        // top is quiet. The case fails unless a queued read's address was
+        // refused in some clk_cfg cycle.
+        task read_ahead();
+            lite_req     r[$];
+            logic [11:0] a;
+            logic [31:0] v;
+            lite.ahead     = AHEAD_AR;
+            lite.ready_pct = 50;
+            lite.early     = 0;
+            lite.refused   = 0;
+            for (int l = 0; l < 8; l++)
+                for (int c = 0; c < 6; c++) r.push_back(lite.post_read(12'h100 + 12'(32 * l + 4 * c)));
+            r.push_back(lite.post_read(RING_HEAD));
+            r.push_back(lite.post_read(ERROR_COUNT));
+            while (!r[$].done) wait_cycles(1);
+            lite.ahead     = AHEAD_NONE;
+            lite.ready_pct = 100;
+            info($sformatf("read addresses offered ahead: %0d of %0d taken while the read before it was open, %0d clk_cfg cycles refused",
+                           lite.early, r.size() - 1, lite.refused));
+            if (lite.refused == 0) fail("no read's address waited at the port while the read before it was open");
+            foreach (r[i]) begin
+                a = r[i].raddr;
+                v = r[i].rdata;
+                if (a >= 12'h100 && a < 12'h200) begin
+                    if (v !== 32'(top.lanes[(a - 12'h100) / 32].count[(a % 32) / 4]))
+                        fail($sformatf("read ahead: LANE_COUNT lane %0d counter %0d is %0d, expected %0d",
+                                       (a - 12'h100) / 32, (a % 32) / 4, v, top.lanes[(a - 12'h100) / 32].count[(a % 32) / 4]));
+                end else if (a == RING_HEAD) begin
+                    if (v !== 32'(mem.head)) fail($sformatf("read ahead: RING_HEAD %0d, expected %0d", v, mem.head));
+                end else if (v !== {8'd0, 8'(lane_resets > 255 ? 255 : lane_resets),
+                                    8'(mem.axi_errors > 255 ? 255 : mem.axi_errors), 8'(top.aborted)}) begin
+                    fail($sformatf("read ahead: ERROR_COUNT %h, expected LANE_RESETS %0d, AXI %0d and ABORTED %0d",
+                                   v, lane_resets, mem.axi_errors, top.aborted));
+                end
+            end
+        endtask
+
         // --------------------------------------------------------------------
         // protocol run, link flag errors, AXI error responses, register map
         // --------------------------------------------------------------------
@@ -2177,6 +2241,21 @@ package vcp_top_tb_env_pkg;
             lite.write_read(IDLE_LIMIT, 32'h0000_1234, IDLE_LIMIT, v, w_taken, r_taken);
             info($sformatf("read and write of IDLE_LIMIT taken at cycles %0d and %0d", r_taken, w_taken));
             lite.write_read(SAMPLE_PATTERN, 32'h0000_0088, SAMPLE_PATTERN, v, w_taken, r_taken);
+
+            // One write channel ahead of the other. In the first group each
+            // write's data is offered three clk_cfg cycles before its address,
+            // and the next write's data as soon as the port has taken the
+            // current write's data, so that it waits at the port while the
+            // current write is held for its address and, with lite_bready low
+            // half the time, for its response. The second group does the same
+            // with the addresses ahead of the data. Every read-write register
+            // is read back after each group.
+            write_ahead(AHEAD_W, '{SAMPLE_PATTERN, IDLE_LIMIT, SAMPLE_PATTERN, RING_SIZE, RING_BASE_HI},
+                        '{32'h1357_9BDF, 32'h0000_2468, 32'hFEDC_BA98, 32'h0000_0135, 32'h0000_00A5},
+                        '{4'hF, 4'hF, 4'b0110, 4'hF, 4'hF});
+            write_ahead(AHEAD_AW, '{RING_SIZE, SAMPLE_PATTERN, RING_BASE_HI, IDLE_LIMIT, SAMPLE_PATTERN},
+                        '{32'h0000_0246, 32'h2468_ACE0, 32'h0000_005A, 32'h0000_1357, 32'h0000_0088},
+                        '{4'hF, 4'hF, 4'hF, 4'b0001, 4'hF});
             lite.write(CULL_CONFIG, 32'h059);
             lite.write(ATTR_CONFIG, 0);
             lite.write(IDLE_LIMIT, 0);
@@ -2230,6 +2309,7 @@ package vcp_top_tb_env_pkg;
             wait_links();
             mem.err_pct = 0;
             finish_run();
+            read_ahead();
         endtask
 
         // --------------------------------------------------------------------
