@@ -104,3 +104,4 @@ top_pass17,vcp_top,final,-30.2,-30.2,26.4,,1,12077,RTL ddba61b; divider register
 top_pass18,vcp_top,final,12.2,0,35.0,,0,12091,RTL ddba61b commit 39aed3a; input acceptance gate copied west; GR -218.8 ps; routed repair +11.2 ps; threshold ECO 29 cells; targets clk_core skew 87.3 ps clk_cfg 335.6 ps hold buffers 4.90%; flat clk_core 94.6 ps across levels SRAM lead 20.8 to 66.5 ps scan_clk 208.3 ps
 rates_ddba61b,vcp_top,bench,,,,,,,top bench workload in Verilator on ddba61b: mesh 1.0000 strip_b1 0.7969 strip_b2 0.4427 list_b1 0.3074 beats_b4 0.9794; of limit 1.0006 1.0008 1.0004 1.0009 1.0002; core_cycles_per_triangle 1.000 core_cycles_per_attribute_beat 1.000
 top_pass19,vcp_top,signoff,12.9,0,2.7,,0,12091,RTL ddba61b commit 9a3f913; pass 18 with the copied gate's net named apart; signoff run --record -j 6 whole: SIGNOFF PASS 29 passed; IR 1.64% VDD 1.67% VSS; power 137.34 mW; lane whole run SIGNOFF PASS 27 beside it
+top_pass19_repeat,vcp_top,signoff,12.9,0,2.7,,0,12091,commit 5a5663c (bench with the protocol run's AXI4-Lite requests ahead; RTL constraints and flow of 9a3f913); both levels rebuilt from an empty build folder; final layout timer +12.2/+35.0 ps; signoff run --record -j 6 whole: SIGNOFF PASS 29 passed; every recorded figure equal to top_pass19; lane whole run SIGNOFF PASS 27 with the same GDS

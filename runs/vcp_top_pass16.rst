@@ -195,6 +195,18 @@ refuses a top clocked at 400 ps, a lane without parasitics, a slow lane
 clock, a late SRAM branch, late and cut lane clk_sc entries and a report
 that names no timer (make flat-top-refuses, 16 min with the flat run).
 
+The whole sign-off of both levels was repeated on commit 5a5663c, whose top
+bench adds the protocol run's cases that offer one AXI4-Lite request ahead,
+with no change to the RTL, the constraints or the flow. Both levels were
+rebuilt from an empty build folder (make gds-lane views-lane gds-top
+views-top; the final layout timer again reads setup +12.2 ps and
+hold +35.0 ps at SS). The lane's run gives SIGNOFF PASS with 27 checks and the
+top's SIGNOFF PASS with 29, in 70 min at -j 6, with every figure written
+to runs/signoff.csv equal to the figures above (excerpts in
+runs/signoff_vcp_top_pass19_repeat.txt). The bench and gate-level checks
+ran the new cases and pass 24 of 24 items each. The own checks (make
+checks-lane, make checks-top) were not run again on this build.
+
 5 Not run
 =========
 

@@ -19,12 +19,15 @@ figures come from the lane rebuilt in an empty build folder, whose whole
 sign-off passes with the slacks of release 1.2. Top figures come from pass
 19 ([runs/vcp_top_pass16.rst](runs/vcp_top_pass16.rst)), the layout of the
 RTL on main, and its whole sign-off
-([runs/signoff_vcp_top_pass19.txt](runs/signoff_vcp_top_pass19.txt)). SRAM
+([runs/signoff_vcp_top_pass19.txt](runs/signoff_vcp_top_pass19.txt)),
+repeated with equal figures on both levels rebuilt from an empty build
+folder with the present bench
+([runs/signoff_vcp_top_pass19_repeat.txt](runs/signoff_vcp_top_pass19_repeat.txt)). SRAM
 figures rest on the kit's typical-only views and are estimates.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (signoff_vcp_lane) | PASS, whole run, 29 checks, the lane's run beside it (signoff_vcp_top_pass19) |
+| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (signoff_vcp_lane) | PASS, whole run, 29 checks, the lane's run beside it (signoff_vcp_top_pass19, again with the present bench in signoff_vcp_top_pass19_repeat) |
 | clk_core setup at SS | 0 ps slack | +25.2 ps (release_1.2) | +12.9 ps in sign-off, +12.3 ps flat across both levels (vcp_top_pass16, flat check) |
 | Hold at SS, TT, FF | 0 ps slack | +5.8 ps (release_1.2) | met in both modes at every corner, +2.7 ps at worst (sign-off) |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.61:1; 64.75% placed, 66.98% routed, a miss after three attempts (targets check, release_1.2) | |
