@@ -550,14 +550,20 @@ cycle in which the write channel may read the memory that holds its slot
 (each block buffer is spread over two memories by slot parity), and
 attr_ready is low in each cycle that begins with three beats taken and not
 landed.
-attr_ready is driven from a register. A vertex block whose 64 slots have
-landed is written out once the varying fetch has requested a beat of its
-window beyond it, or when the window closes, so that its descriptor can
-tell whether it is the window's last. At the window's close the last block
-is written out once every beat of the window has landed (a
-partial block of n beats writes beats 0 to n - 1). A vertex block that no
-index reaches is not written. Vertex blocks carry a 16-bit running number
-that starts at 0 after rst_core_n and grows by one for each block written.
+attr_ready is driven from a register.
+
+A vertex block is written out burst by burst: burst k holds slots 16k to
+16k + 15, or up to the block's last beat. A burst is written only after
+every beat of it has landed and the block is known to be full or its
+window's last, so that the block's descriptor can tell whether it is the
+window's last. A block is known to be full (64 beats) once its window has
+allocated an index with a beat beyond it, and known to be the window's last
+once the window has closed and the varying fetch has requested every index
+of it. A last block of n beats writes beats 0 to n - 1. The bursts of a
+block are written in order, and the blocks in running number order. A
+vertex block that no index reaches is not written. Vertex blocks carry a
+16-bit running number that starts at 0 after rst_core_n and grows by one
+for each block written.
 
 6.6 AXI4 write master and ring
 ------------------------------

@@ -469,9 +469,12 @@ IDs of a window are written to its vertex-ID bank in pairs, one word every
 two allocations, which leaves every other port cycle to the varying fetch.
 The fetch reads two IDs an access and sends requests in allocation order.
 It issues a request only when the vertex block buffer that the request's
-last beat will use has landed every beat of the block before it, and while
+last beat will use has written out the block two before it, and while
 that block is being written out, only into its slots already read. A beat
-therefore never lands in an occupied slot. The two vertex block buffers
+therefore never lands in an occupied slot, and the beats in flight belong
+to the drain's block and the two after it, of at most three windows. The
+slot of a returned beat follows from its index and a table of the window's
+first buffer and B, kept for the four window numbers modulo 4. The two vertex block buffers
 (even and odd running numbers) are spread over the two macros by slot
 parity: slot s of buffer b is word {b, s[5:1]} of macro s[0]. The drain
 and the landing therefore each take the two macros in turn, also from one
@@ -484,10 +487,24 @@ drain cannot read its macro, judged from the write channel's registers
 otherwise waits behind the input register in a landing queue of two.
 attr_ready falls while three beats wait. No vertex burst can start while
 a started primitive block has a beat queued, so beats land in either
-macro through a run of primitive beats. A block is complete
-in the cycle in which its last beat lands. A full vertex block is written
-once the fetch has issued a request beyond it, which tells that it is not
-its window's last.
+macro through a run of primitive beats.
+
+A vertex block is written in bursts of 16 slots, and each burst starts
+once its own beats have landed, so the drain of a block can begin while
+its later bursts still land. For each buffer and burst a count of the
+beats landed and not read gives a registered flag, which the drain
+selects by its buffer and burst. The drain also needs the block's size and
+whether it is its window's last. The fetch tells it a block is full as
+soon as the window's allocations reach past it (a registered product of
+the count and B), or with the request that reaches past it, and tells it
+the size of the last block when the window has been fetched to the end.
+These notices queue in running number order, four deep. A burst that the
+drain had to wait for starts one cycle later when the landing's next beat
+is for macro 0. Otherwise the drain's first read would take that macro,
+the landing would fall one beat behind, and every later burst would wait
+one cycle with the two in the same phase. A window that opens with the
+ring's base and size unchanged does not hold a block start back, where a
+new base or size holds it for the two cycles that the ring state takes.
 
 A primitive beat is assembled from 64-bit reads of the two primitive block
 buffers, one from each buffer in a cycle in which the record stage does not
@@ -1284,6 +1301,13 @@ vertex block macro by slot parity   the sequential lists must keep the write    
 alone, landing in either macro      channel busy through each change of block     list and attribute-beat streams
 through a run of primitive beats    and of window
 (section 6.4)
+vertex blocks written burst by      with IDLE_LIMIT at its reset value the list   top testbench run workload, every
+burst, full once the allocations    at B = 4 idled the write channel at each      stream at IDLE_LIMIT 0 and 0x100
+pass them, a waited burst held a    window that an idle flush closed, and for
+cycle against the landing's phase,  seven block changes after it; at B = 3 each
+window table of four, no ring hold  window opening held a block start
+on an unchanged ring (section 6.4,
+interface datasheet, section 6.5)
 ==================================  ============================================  ====================================
 
 The size bar of 48,000 cells in this table was the sign-off limit of the

@@ -388,8 +388,8 @@ reason = "every burst starts on a 32-byte beat, so pb_awaddr[4:0] is 0, and burs
 
 [[allow]]
 what   = "unread_input"
-names  = ["attr_tag[7]", "attr_tag[8]", "attr_tag[10]", "attr_tag[11]", "attr_tag[12]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
-reason = "a returned beat's slot and buffer follow from the dense index bits 6:0 and the window's lowest bit, so the other tag bits come back unread; the AXI4-Lite registers are 32-bit words, so the byte address bits 1:0 are not decoded"
+names  = ["attr_tag[7]", "attr_tag[8]", "attr_tag[11]", "attr_tag[12]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
+reason = "a returned beat's slot and buffer follow from the dense index bits 6:0 and the window's two lowest bits, so the other tag bits come back unread; the AXI4-Lite registers are 32-bit words, so the byte address bits 1:0 are not decoded"
 
 # Sustained rates of the streams of the interface datasheet, section 6.9,
 # as the top bench's workload run prints them. The mesh and the attribute

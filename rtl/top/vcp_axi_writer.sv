@@ -21,10 +21,10 @@ module vcp_axi_writer (
     output logic         done_pop,
     output logic [15:0]  drain_number,
     output logic [6:0]   drain_position,
-    output logic         drain_open,
     output logic         drain_read,
     output logic         drain_buffer,
     output logic [5:0]   drain_slot,
+    output logic [1:0]   drain_burst,
     output logic [1:0]   drain_may_read,
     input  logic [255:0] drain_data,
 
@@ -82,6 +82,7 @@ module vcp_axi_writer (
     logic [15:0] head_lead;
     logic [15:0] ring_spare;
     logic [1:0]  ring_stale;
+    logic        ring_change;
     logic        ring_ok;
     logic        block_start;
 
@@ -92,7 +93,8 @@ module vcp_axi_writer (
     // With the head below the tail the count is tail - head - 2, which is
     // the complement of the distance less one. The ring state is registered
     // too, so no block starts for two cycles after a block start or a
-    // shadow load.
+    // shadow load that changes the base or the size. A window that opens
+    // with the same ring holds no block back.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             base_shadow <= 29'd0;
@@ -118,10 +120,11 @@ module vcp_axi_writer (
             ring_room <= (size_shadow >= 16'd2) & (next_head != ring_tail_copy);
             {head_below_tail, head_lead} <= {1'b0, ring_head} - {1'b0, ring_tail_copy};
             ring_spare <= head_below_tail ? ~head_lead - 16'd1 : size_spare - head_lead;
-            ring_stale <= {ring_stale[0], block_start | win_open};
+            ring_stale <= {ring_stale[0], block_start | (win_open & ring_change)};
         end
     end
 
+    assign ring_change = (ring_base != base_shadow) | (ring_size != size_shadow);
     assign ring_ok = ring_room & (ring_stale == 2'b00);
 
     // ------------------------------------------------------------------------
@@ -312,6 +315,7 @@ module vcp_axi_writer (
     assign drain_may_read[1] = stream_active & stream_slot[0];
     assign drain_buffer = vertex_number[0];
     assign drain_slot = stream_active ? stream_slot : {vertex_burst, 4'd0};
+    assign drain_burst = vertex_burst;
     assign done_pop = vertex_block_done;
 
     always_ff @(posedge clk) begin
@@ -384,10 +388,9 @@ module vcp_axi_writer (
     // Drain progress
     // ------------------------------------------------------------------------
     // Vertex blocks before drain_number have been read out, and the first
-    // drain_position slots of block drain_number. While that block is
-    // landed (drain_open), the fetch may request into its slots already
-    // read. Their beats can land before the drain ends, and then wait for
-    // the buffer's port, which the drain has first.
+    // drain_position slots of block drain_number. The fetch may request
+    // into the slots already read. Their beats can land before the drain
+    // ends, and then wait for the buffer's port, which the drain has first.
     logic [6:0] drain_beats;
 
     always_ff @(posedge clk) begin
@@ -402,7 +405,6 @@ module vcp_axi_writer (
 
     assign drain_number = vertex_number;
     assign drain_position = drain_beats;
-    assign drain_open = done_valid;
 
     // ------------------------------------------------------------------------
     // Scoreboard notices

@@ -22,13 +22,11 @@ module vcp_fetch (
 
     input  logic [15:0]  drain_number,
     input  logic [6:0]   drain_position,
-    input  logic         drain_open,
     output logic         table_write,
-    output logic         table_window,
+    output logic [1:0]   table_window,
     output logic         table_base_parity,
     output logic [1:0]   table_beats_m1,
     output logic         info_valid,
-    output logic         info_number,
     output logic [6:0]   info_target,
     output logic         info_last,
     output logic [3:0]   info_window,
@@ -106,7 +104,6 @@ module vcp_fetch (
     logic        block_step;
     logic [3:0]  drain_number_seen;
     logic [6:0]  drain_position_seen;
-    logic        drain_open_seen;
     logic        block_full;
     logic        block_partial;
     logic        next_full;
@@ -118,11 +115,9 @@ module vcp_fetch (
         if (!rst_n) begin
             drain_number_seen <= 4'd0;
             drain_position_seen <= 7'd0;
-            drain_open_seen <= 1'b0;
         end else begin
             drain_number_seen <= drain_number[3:0];
             drain_position_seen <= drain_position;
-            drain_open_seen <= drain_open;
         end
     end
 
@@ -150,8 +145,8 @@ module vcp_fetch (
         end
     end
 
-    assign first_read = drain_open_seen & ({1'b0, end_beat[5:0]} < drain_position_seen);
-    assign second_read = drain_open_seen & ({1'b0, next_end_beat[5:0]} < drain_position_seen);
+    assign first_read = {1'b0, end_beat[5:0]} < drain_position_seen;
+    assign second_read = {1'b0, next_end_beat[5:0]} < drain_position_seen;
 
     assign first_ok = (end_beat[10:6] == info_block) ? (block_full | (block_partial & first_read))
                                                      : (next_full | (next_partial & first_read));
@@ -216,16 +211,40 @@ module vcp_fetch (
     // ------------------------------------------------------------------------
     // Block information for the vertex blocks
     // ------------------------------------------------------------------------
-    // A block is complete once a request reaches past it (64 beats) or its
-    // window has been fetched to the end (its last beat).
-    assign info_valid = (issue & crosses_block) | finish;
-    assign info_number = block_number[0];
+    // A block holds 64 beats once the window's allocations reach past it,
+    // and otherwise ends with its window's last beat when the window has
+    // been fetched to the end. The allocations are compared as they stood
+    // a cycle before, and the count is held at zero for the first cycle of
+    // a window, so a count of the bank's previous window never counts.
+    // Without allocations beyond it a block's information goes with the
+    // request that reaches past it.
+    logic [11:0] count_beats;
+    logic        info_sent;
+    logic        early_info;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count_beats <= 12'd0;
+            info_sent <= 1'b0;
+        end else begin
+            count_beats <= window_active ? {2'd0, count} * {9'd0, beats} : 12'd0;
+            if (!window_active || (issue && crosses_block)) begin
+                info_sent <= 1'b0;
+            end else if (early_info) begin
+                info_sent <= 1'b1;
+            end
+        end
+    end
+
+    assign early_info = window_active & ~info_sent & ~(issue & crosses_block)
+                      & (count_beats > {{1'b0, info_block} + 6'd1, 6'd0});
+    assign info_valid = (issue & crosses_block & ~info_sent) | finish | early_info;
     assign info_target = finish ? {1'b0, last_beat} + 7'd1 : 7'd64;
     assign info_last = finish;
     assign info_window = window;
 
     assign table_write = issue;
-    assign table_window = window[0];
+    assign table_window = window[1:0];
     assign table_base_parity = base_parity;
     assign table_beats_m1 = beats_m1;
 
@@ -322,6 +341,7 @@ module vcp_fetch (
             queue_no_overflow: assert ({1'b0, queue_count} + {2'd0, push_count} <= 4'd4);
             window_in_range: assert (!(window_active && (fetch_index > count)));
             drain_within_reach: assert ((block_number - drain_number) <= 16'd3);
+            early_info_not_last: assert (!(finish && info_sent));
         end
     end
 

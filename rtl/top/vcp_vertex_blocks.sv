@@ -14,11 +14,10 @@ module vcp_vertex_blocks (
     input  logic [255:0] attr_data,
 
     input  logic         table_write,
-    input  logic         table_window,
+    input  logic [1:0]   table_window,
     input  logic         table_base_parity,
     input  logic [1:0]   table_beats_m1,
     input  logic         info_valid,
-    input  logic         info_number,
     input  logic [6:0]   info_target,
     input  logic         info_last,
     input  logic [3:0]   info_window,
@@ -32,6 +31,7 @@ module vcp_vertex_blocks (
     input  logic         drain_read,
     input  logic         drain_buffer,
     input  logic [5:0]   drain_slot,
+    input  logic [1:0]   drain_burst,
     input  logic [1:0]   drain_may_read,
     output logic [255:0] drain_data,
 
@@ -41,17 +41,21 @@ module vcp_vertex_blocks (
     // ------------------------------------------------------------------------
     // Window table
     // ------------------------------------------------------------------------
-    // Beats in flight belong to at most two consecutive windows, so the
-    // table is indexed by the window number's low bit. A beat needs only
-    // the buffer of its window's first block (base running number mod 2).
-    logic [1:0] table_parity_entry;
-    logic [1:0] table_beats_entry [2];
+    // Beats in flight belong to the blocks from the drain's block to the
+    // one two after it, since a request reaches into a block only where
+    // the block two before it has been read. These are of at most three
+    // consecutive windows, so the table is indexed by the window number's
+    // two low bits. A beat needs only the buffer of its window's first
+    // block (base running number mod 2).
+    logic [3:0] table_parity_entry;
+    logic [1:0] table_beats_entry [4];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            table_parity_entry <= 2'b00;
-            table_beats_entry[0] <= 2'd0;
-            table_beats_entry[1] <= 2'd0;
+            table_parity_entry <= 4'b0000;
+            for (int w = 0; w < 4; w++) begin
+                table_beats_entry[w] <= 2'd0;
+            end
         end else if (table_write) begin
             table_parity_entry[table_window] <= table_base_parity;
             table_beats_entry[table_window] <= table_beats_m1;
@@ -61,10 +65,11 @@ module vcp_vertex_blocks (
     // ------------------------------------------------------------------------
     // West-edge input register
     // ------------------------------------------------------------------------
-    // Only the window's low bit and the index's low seven bits place a beat
+    // Only the window's two low bits and the index's low seven bits place a
+    // beat
     logic         accept;
     logic         input_valid;
-    logic         input_window;
+    logic [1:0]   input_window;
     logic [6:0]   input_index;
     logic [1:0]   input_beat;
     logic [255:0] input_data;
@@ -80,7 +85,7 @@ module vcp_vertex_blocks (
     );
 
     always_ff @(posedge input_clk) begin
-        input_window <= attr_tag[9];
+        input_window <= attr_tag[10:9];
         input_index <= attr_tag[6:0];
         input_beat <= attr_beat;
         input_data <= attr_data;
@@ -231,95 +236,116 @@ module vcp_vertex_blocks (
     assign drain_data = macro_rdata[drain_macro_q];
 
     // ------------------------------------------------------------------------
-    // Landing counts
+    // Block information, in running number order
     // ------------------------------------------------------------------------
-    // Each buffer lands one block at a time. Blocks complete in running
-    // number order, so complete_side alternates.
-    logic [6:0]  land_count [2];
-    logic [1:0]  info_known;
-    logic [6:0]  info_target_entry [2];
-    logic [1:0]  info_last_entry;
-    logic [3:0]  info_window_entry [2];
-    logic        complete_side;
-    logic        complete;
-    logic [2:0]  done_count_entries;
-
-    // The fetch gives a block's information once a request reaches past it
-    // or its window ends, so its descriptor knows whether it is the last.
-    // The count taken is the one after this cycle's landing, so a block
-    // completes in the cycle of its last beat's landing.
-    logic [6:0]  land_next;
-
-    assign land_next = land_count[complete_side] + 7'(land & (head_buffer == complete_side));
-    assign complete = info_known[complete_side]
-                    & (land_next == info_target_entry[complete_side])
-                    & (done_count_entries != 3'd4);
+    // The fetch gives a block's information once the window's allocations
+    // or a request reach past it, or its window has been fetched to the end
+    // (its last beat). The drain's block is entry 0 and the block in the
+    // other buffer entry 1. The drain is at most three blocks behind the
+    // fetch, so four entries hold every block that has information.
+    logic [11:0] info_entry [4];
+    logic [1:0]  info_read;
+    logic [1:0]  info_write;
+    logic [2:0]  info_entries;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            complete_side <= 1'b0;
-            land_count[0] <= 7'd0;
-            land_count[1] <= 7'd0;
-            info_known <= 2'b00;
-            info_target_entry[0] <= 7'd0;
-            info_target_entry[1] <= 7'd0;
-            info_last_entry <= 2'b00;
-            info_window_entry[0] <= 4'd0;
-            info_window_entry[1] <= 4'd0;
+            info_read <= 2'd0;
+            info_write <= 2'd0;
+            info_entries <= 3'd0;
         end else begin
-            if (complete) begin
-                complete_side <= ~complete_side;
-            end
+            info_read <= info_read + {1'b0, done_pop};
+            info_write <= info_write + {1'b0, info_valid};
+            info_entries <= info_entries + {2'd0, info_valid} - {2'd0, done_pop};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (info_valid) begin
+            info_entry[info_write] <= {info_target, info_window, info_last};
+        end
+    end
+
+    assign {done_count, done_window, done_last} = info_entry[info_read];
+
+    // ------------------------------------------------------------------------
+    // Landed beats by burst
+    // ------------------------------------------------------------------------
+    // Slots 16k to 16k + 15 of a buffer hold burst k of its block. Each
+    // buffer keeps a count of landed and unread beats for each burst. A
+    // beat of the block two later lands only in a slot already read, and
+    // the drain starts a burst only when all its beats have landed, so the
+    // count of a burst that the drain has not begun holds that block's
+    // beats alone.
+    // burst_ready is registered from the count after this cycle's landing
+    // and the information of the block that the buffer holds next (entry 0
+    // for the drain's buffer, entry 1 for the other). The drain's reads of
+    // this cycle are left out, since they are of a burst whose flag the
+    // drain no longer selects. A burst can therefore start in the cycle
+    // after its last beat lands, before the rest of its block has.
+    logic [4:0]  land_count [2][4];
+    logic [1:0][3:0] burst_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             for (int side = 0; side < 2; side++) begin
-                if (complete && (complete_side == side[0])) begin
-                    land_count[side] <= 7'd0;
-                    info_known[side] <= 1'b0;
-                end else begin
-                    if (land && (head_buffer == side[0])) begin
-                        land_count[side] <= land_count[side] + 7'd1;
-                    end
-                    if (info_valid && (info_number == side[0])) begin
-                        info_known[side] <= 1'b1;
-                        info_target_entry[side] <= info_target;
-                        info_last_entry[side] <= info_last;
-                        info_window_entry[side] <= info_window;
-                    end
+                for (int k = 0; k < 4; k++) begin
+                    land_count[side][k] <= 5'd0;
+                end
+            end
+            burst_ready <= '0;
+        end else begin
+            for (int side = 0; side < 2; side++) begin
+                logic        known;
+                logic [6:0]  target;
+                logic [1:0]  entry;
+
+                entry = (side[0] == drain_buffer) ? info_read : info_read + 2'd1;
+                known = (side[0] == drain_buffer) ? (info_entries != 3'd0) : (info_entries >= 3'd2);
+                target = info_entry[entry][11:5];
+                for (int k = 0; k < 4; k++) begin
+                    logic       lands;
+                    logic       reads;
+                    logic [4:0] landed;
+                    logic [6:0] left;
+                    logic [4:0] need;
+
+                    lands = land & (head_buffer == side[0]) & (head_slot[5:4] == 2'(k));
+                    reads = drain_read & (drain_buffer == side[0]) & (drain_slot[5:4] == 2'(k));
+                    landed = land_count[side][k] + 5'(lands);
+                    left = target - 7'(16 * k);
+                    need = (left >= 7'd16) ? 5'd16 : left[4:0];
+                    land_count[side][k] <= landed - 5'(reads);
+                    burst_ready[side][k] <= known & (target > 7'(16 * k)) & (landed == need);
                 end
             end
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Landed blocks, in running number order
-    // ------------------------------------------------------------------------
-    logic [11:0] done_entry [4];
-    logic [1:0]  done_read;
-    logic [1:0]  done_write;
+    // A burst that the drain waited for starts a cycle later when the
+    // landing's next beat is for slot parity 0. The drain's first read
+    // would take that memory, the beats still due would then land a cycle
+    // behind the drain, and the burst after it would wait one cycle, again
+    // with the landing in the same phase. The drain is at most one cycle
+    // late this way, and once out of phase it reads while the landing
+    // writes the other memory.
+    logic burst_waited;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            done_read <= 2'd0;
-            done_write <= 2'd0;
-            done_count_entries <= 3'd0;
+            burst_waited <= 1'b1;
         end else begin
-            done_read <= done_read + {1'b0, done_pop};
-            done_write <= done_write + {1'b0, complete};
-            done_count_entries <= done_count_entries + {2'd0, complete} - {2'd0, done_pop};
+            burst_waited <= ~burst_ready[drain_buffer][drain_burst];
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (complete) begin
-            done_entry[done_write] <= {info_target_entry[complete_side], info_window_entry[complete_side], info_last_entry[complete_side]};
-        end
-    end
+    assign done_valid = burst_ready[drain_buffer][drain_burst] & ~(burst_waited & head_valid & ~head_slot[0]);
 
-    assign done_valid = done_count_entries != 3'd0;
-    assign {done_count, done_window, done_last} = done_entry[done_read];
-
-    assign vertex_idle = ~input_valid & ~head_valid & ~spare_valid & (info_known == 2'b00)
-                       & (land_count[0] == 7'd0) & (land_count[1] == 7'd0)
-                       & (done_count_entries == 3'd0);
+    assign vertex_idle = ~input_valid & ~head_valid & ~spare_valid & (info_entries == 3'd0)
+                       & (land_count[0][0] == 5'd0) & (land_count[0][1] == 5'd0)
+                       & (land_count[0][2] == 5'd0) & (land_count[0][3] == 5'd0)
+                       & (land_count[1][0] == 5'd0) & (land_count[1][1] == 5'd0)
+                       & (land_count[1][2] == 5'd0) & (land_count[1][3] == 5'd0);
 
     // ------------------------------------------------------------------------
     // Checks
@@ -342,15 +368,33 @@ module vcp_vertex_blocks (
         end
     end
 
+    // Every slot of a burst holds its beat when the burst starts
+    logic       burst_landed;
+    logic [6:0] burst_left;
+
+    always_comb begin
+        burst_left = done_count - {1'b0, drain_slot[5:4], 4'd0};
+        burst_landed = 1'b1;
+        for (int i = 0; i < 16; i++) begin
+            if ((7'(i) < burst_left) && !slot_full[drain_buffer][{drain_slot[5:4], 4'(i)}]) begin
+                burst_landed = 1'b0;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst_n === 1'b1) begin
             no_land_on_full_slot: assert (!(land && slot_full[head_buffer][head_slot]));
             one_access_a_macro: assert ((macro_write & macro_read) == 2'b00);
             drain_reads_full_slot: assert (!(drain_read && !slot_full[drain_buffer][drain_slot]));
             landing_fits: assert (!(accept && input_held));
-            info_slot_free: assert (!(info_valid && info_known[info_number]));
-            landing_within_target: assert (!(info_known[0] && (land_count[0] > info_target_entry[0])));
-            done_pop_has_entry: assert (!(done_pop && !done_valid));
+            info_no_overflow: assert (!(info_valid && (info_entries == 3'd4) && !done_pop));
+            done_pop_has_entry: assert (!(done_pop && (info_entries == 3'd0)));
+            burst_count_in_range: assert ((land_count[0][0] <= 5'd16) && (land_count[1][0] <= 5'd16)
+                                          && (land_count[0][1] <= 5'd16) && (land_count[1][1] <= 5'd16)
+                                          && (land_count[0][2] <= 5'd16) && (land_count[1][2] <= 5'd16)
+                                          && (land_count[0][3] <= 5'd16) && (land_count[1][3] <= 5'd16));
+            burst_starts_landed: assert (!(drain_read && (drain_slot[3:0] == 4'd0) && !burst_landed));
         end
     end
 

@@ -120,13 +120,11 @@ module vcp_writer (
 
     logic [15:0]  drain_number;
     logic [6:0]   drain_position;
-    logic         drain_open;
     logic         table_write;
-    logic         table_window;
+    logic [1:0]   table_window;
     logic         table_base_parity;
     logic [1:0]   table_beats_m1;
     logic         info_valid;
-    logic         info_number;
     logic [6:0]   info_target;
     logic         info_last;
     logic [3:0]   info_window;
@@ -139,6 +137,7 @@ module vcp_writer (
     logic         drain_read;
     logic         drain_buffer;
     logic [5:0]   drain_slot;
+    logic [1:0]   drain_burst;
     logic [1:0]   drain_may_read;
     logic [255:0] drain_data;
 
@@ -224,13 +223,11 @@ module vcp_writer (
         .done_bank         (done_bank),
         .drain_number      (drain_number),
         .drain_position    (drain_position),
-        .drain_open        (drain_open),
         .table_write       (table_write),
         .table_window      (table_window),
         .table_base_parity (table_base_parity),
         .table_beats_m1    (table_beats_m1),
         .info_valid        (info_valid),
-        .info_number       (info_number),
         .info_target       (info_target),
         .info_last         (info_last),
         .info_window       (info_window),
@@ -258,7 +255,6 @@ module vcp_writer (
         .table_base_parity (table_base_parity),
         .table_beats_m1    (table_beats_m1),
         .info_valid        (info_valid),
-        .info_number       (info_number),
         .info_target       (info_target),
         .info_last         (info_last),
         .info_window       (info_window),
@@ -270,6 +266,7 @@ module vcp_writer (
         .drain_read        (drain_read),
         .drain_buffer      (drain_buffer),
         .drain_slot        (drain_slot),
+        .drain_burst       (drain_burst),
         .drain_may_read    (drain_may_read),
         .drain_data        (drain_data),
         .vertex_idle       (vertex_idle)
@@ -295,10 +292,10 @@ module vcp_writer (
         .done_pop         (done_pop),
         .drain_number     (drain_number),
         .drain_position   (drain_position),
-        .drain_open       (drain_open),
         .drain_read       (drain_read),
         .drain_buffer     (drain_buffer),
         .drain_slot       (drain_slot),
+        .drain_burst      (drain_burst),
         .drain_may_read   (drain_may_read),
         .drain_data       (drain_data),
         .pblk_valid       (pblk_valid),
