@@ -63,18 +63,33 @@ proc output_of {inst} {
     error "repair: [$inst getName] has no output"
 }
 
-set enable_pin [[$block findInst u_writer.u_vertex_blocks.u_icg_input.u_gate] findITerm ENA]
-set last [[driver_of [$enable_pin getNet]] getInst]
-if {![string match INV* [[$last getMaster] getName]]} {
-    error "repair: the input clock gate's enable is not driven by an inverter"
-}
+# Synthesis maps the enable either to an AND gate or to a NAND with an
+# inverter, and buffers may lie on either side of the inverter.
+set gate [$block findInst u_writer.u_vertex_blocks.u_icg_input.u_gate]
+set enable_pin [$gate findITerm ENA]
+set load_pin $enable_pin
 set chain {}
-set source [driver_of [[single_input $last] getNet]]
+set source [driver_of [$enable_pin getNet]]
 while {[is_buffer [$source getInst]]} {
     lappend chain [$source getInst]
     set source [driver_of [[single_input [$source getInst]] getNet]]
 }
-set joint [$source getInst]
+set last [$source getInst]
+if {[string match INV* [[$last getMaster] getName]]} {
+    set load_pin [single_input $last]
+    set chain {}
+    set source [driver_of [$load_pin getNet]]
+    while {[is_buffer [$source getInst]]} {
+        lappend chain [$source getInst]
+        set source [driver_of [[single_input [$source getInst]] getNet]]
+    }
+    set joint [$source getInst]
+} elseif {[string match AND* [[$last getMaster] getName]]} {
+    set joint $last
+    set last $gate
+} else {
+    error "repair: the input clock gate's enable is driven by [[$last getMaster] getName], neither an AND gate nor an inverter"
+}
 lassign [$joint getLocation] joint_x joint_y
 lassign [$last getLocation] last_x last_y
 set span [expr {(abs($joint_x - $last_x) + abs($joint_y - $last_y)) / double($dbu)}]
@@ -94,9 +109,8 @@ if {$span > 50.0} {
         [$copy findITerm [[$iterm getMTerm] getName]] connect $net
     }
     [$copy findITerm [[[output_of $joint] getMTerm] getName]] connect $accepted
-    set input [single_input $last]
-    $input disconnect
-    $input connect $accepted
+    $load_pin disconnect
+    $load_pin connect $accepted
     $copy setLocation $last_x $last_y
     $copy setPlacementStatus PLACED
     set removed 0
