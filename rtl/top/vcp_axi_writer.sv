@@ -235,7 +235,6 @@ module vcp_axi_writer (
     logic        needed_waiting;
     logic        slots_kept;
 
-    assign started_blocks = vertex_number + {15'd0, vertex_started};
     assign next_number = (pblk_valid & pblk_ready) ? pblk_number : primitive_number;
     assign needed_distance = started_blocks - next_number;
     assign missing_blocks = 16'd1 - needed_distance;
@@ -287,6 +286,18 @@ module vcp_axi_writer (
 
     assign primitive_block_start = primitive_go & ~primitive_started;
     assign vertex_block_start = vertex_go & ~vertex_started;
+
+    // Vertex blocks started so far, vertex_number plus vertex_started, kept
+    // in a register of its own beside this logic, away from the drain
+    // number that runs to the fetch.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            started_blocks <= 16'd0;
+        end else if (vertex_block_start) begin
+            started_blocks <= started_blocks + 16'd1;
+        end
+    end
+
     assign block_start = primitive_block_start | vertex_block_start;
 
     assign stream_beat = stream_active & w_room;
@@ -604,6 +615,7 @@ module vcp_axi_writer (
             primitive_beats_in_block: assert (!(primitive_go && (primitive_beat == 5'd31) && !beat_head_last));
             w_waits_for_aw: assert (!(pb_wvalid && (aw_ahead == 6'd0)));
             held_drain_no_burst: assert (!(drain_held && vertex_go));
+            started_blocks_count: assert (started_blocks == vertex_number + {15'd0, vertex_started});
         end
     end
 

@@ -47,8 +47,31 @@ module vcp_vertex_blocks (
     // consecutive windows, so the table is indexed by the window number's
     // two low bits. A beat needs only the buffer of its window's first
     // block (base running number mod 2).
+    // The fetch's write is registered here first, since it comes from the
+    // far end of the band. A window's first beat returns at least the
+    // minimum latency after its request, well after the entry is written.
     logic [3:0] table_parity_entry;
     logic [1:0] table_beats_entry [4];
+    logic       table_write_q;
+    logic [1:0] table_window_q;
+    logic       table_parity_q;
+    logic [1:0] table_beats_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            table_write_q <= 1'b0;
+        end else begin
+            table_write_q <= table_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (table_write) begin
+            table_window_q <= table_window;
+            table_parity_q <= table_base_parity;
+            table_beats_q <= table_beats_m1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -56,9 +79,9 @@ module vcp_vertex_blocks (
             for (int w = 0; w < 4; w++) begin
                 table_beats_entry[w] <= 2'd0;
             end
-        end else if (table_write) begin
-            table_parity_entry[table_window] <= table_base_parity;
-            table_beats_entry[table_window] <= table_beats_m1;
+        end else if (table_write_q) begin
+            table_parity_entry[table_window_q] <= table_parity_q;
+            table_beats_entry[table_window_q] <= table_beats_q;
         end
     end
 
