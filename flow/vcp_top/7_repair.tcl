@@ -111,6 +111,43 @@ if {$span > 50.0} {
     [$copy findITerm [[[output_of $joint] getMTerm] getName]] connect $accepted
     $load_pin disconnect
     $load_pin connect $accepted
+    if {$last eq $gate} {
+        # The AND gate also feeds the input register and the port activity
+        # in the west. Every load nearer the copy than the original moves
+        # to the copy, and buffers left without a load go.
+        set near 0
+        set nets [list [[output_of $joint] getNet]]
+        set buffers {}
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                if {[is_buffer $cell]} {
+                    lappend buffers $cell
+                    lappend nets [[output_of $cell] getNet]
+                    continue
+                }
+                lassign [$cell getLocation] x y
+                set to_copy [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                set to_joint [expr {abs($x - $joint_x) + abs($y - $joint_y)}]
+                if {$to_copy < $to_joint} {
+                    $iterm disconnect
+                    $iterm connect $accepted
+                    incr near
+                }
+            }
+        }
+        foreach cell [lreverse $buffers] {
+            set output [[output_of $cell] getNet]
+            if {[llength [$output getITerms]] > 1} continue
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+        }
+        puts [format "repair: %d more loads of %s moved to the copy" $near [$joint getName]]
+        set chain {}
+    }
     $copy setLocation $last_x $last_y
     $copy setPlacementStatus PLACED
     set removed 0
