@@ -558,8 +558,9 @@ every beat of it has landed and the block is known to be full or its
 window's last, so that the block's descriptor can tell whether it is the
 window's last. A block is known to be full (64 beats) once its window has
 allocated an index with a beat beyond it, and known to be the window's last
-once the window has closed and the varying fetch has requested every index
-of it. A last block of n beats writes beats 0 to n - 1. The bursts of a
+once the window has closed and the varying fetch has queued the request of
+every index of it. Up to five of the window's requests can then still wait
+for vfetch_ready. A last block of n beats writes beats 0 to n - 1. The bursts of a
 block are written in order, and the blocks in running number order. A
 vertex block that no index reaches is not written. Vertex blocks carry a
 16-bit running number that starts at 0 after rst_core_n and grows by one
