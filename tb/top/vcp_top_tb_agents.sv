@@ -188,6 +188,7 @@ package vcp_top_tb_agents_pkg;
     // running number of its vertex block (-1 while the model cannot tell)
     class wait_beat;
         int          running;
+        int          slot;
         int unsigned held_by[$];
     endclass
 
@@ -320,12 +321,13 @@ package vcp_top_tb_agents_pkg;
         endfunction
 
         // The oldest beat that may still wait to land stays while a beat
-        // of an earlier block holds its slot, or while an earlier vertex
-        // block may be in its drain. Beats land in order, at most one a
-        // cycle and at the earliest in the cycle after they were taken.
+        // of an earlier block holds its slot, or while a burst of an
+        // earlier block or an earlier burst of its own block may be in its
+        // drain. Beats land in order, at most one a cycle and at the
+        // earliest in the cycle after they were taken.
         function bit may_wait(wait_beat w);
             foreach (w.held_by[i]) if (top.block_busy(w.held_by[i], 12)) return 1;
-            return top.drain_before(w.running, w.running < 0 ? 12 : 0);
+            return top.drain_before(w.running, w.slot, w.running < 0 ? 12 : 0);
         endfunction
 
         // attr_ready is low only in a cycle that begins with three beats
@@ -462,6 +464,7 @@ package vcp_top_tb_agents_pkg;
                     took_beat  = vb;
                     waiting         = new();
                     waiting.running = vb == null ? -1 : vb.running;
+                    waiting.slot    = vb == null ? 0 : vb.slot;
                     waiting.held_by = clash_by;
                     landing.push_back(waiting);
                 end
@@ -497,6 +500,7 @@ package vcp_top_tb_agents_pkg;
 
     class burst_t;
         slot_t  sl;
+        longint start;
         int     first;
         int     len;
         int     got;
@@ -589,6 +593,7 @@ package vcp_top_tb_agents_pkg;
         int           window_records[int];
         int           window_prim_beats[int];
         int           window_vertex_beats[int];
+        win_t         window_of[int];
 
         // histories for the ring checks
         int           head_val[$];
@@ -739,6 +744,7 @@ package vcp_top_tb_agents_pkg;
             window_records.delete();
             window_prim_beats.delete();
             window_vertex_beats.delete();
+            window_of.delete();
         endfunction
 
         // The records of a primitive block by the cycle their beat was
@@ -752,6 +758,7 @@ package vcp_top_tb_agents_pkg;
             window_records[window_seq]      = (window_records.exists(window_seq) ? window_records[window_seq] : 0) + count;
             window_prim_beats[window_seq]   = (window_prim_beats.exists(window_seq) ? window_prim_beats[window_seq] : 0) + (count + 3) / 4;
             window_vertex_beats[window_seq] = k.win.ids.size() * k.win.b;
+            window_of[window_seq]           = k.win;
             for (int j = 0; j < (count + 3) / 4; j++) begin
                 if (!window_first.exists(window_seq) || sl.wcycle[j] < window_first[window_seq])
                     window_first[window_seq] = sl.wcycle[j];
@@ -821,6 +828,7 @@ package vcp_top_tb_agents_pkg;
             if (first + len > 64) fail($sformatf("burst at %h runs past its slot", addr));
             b       = new();
             b.sl    = slots[s];
+            b.start = aw_since;
             b.first = first;
             b.len   = first + len > 64 ? 64 - first : len;
             slots[s].bursts.push_back(b);
@@ -1054,26 +1062,46 @@ package vcp_top_tb_agents_pkg;
                                what, v.number, v_done, p_ready));
         endfunction
 
-        // The last full vertex block of a window waits for the close, any
-        // other full block for the fetch of the first index of its window
-        // with a beat beyond it.
-        function void check_full_start(blk_t k, string what);
-            int     idx, beyond;
-            longint fetch;
-            if (k.count != 64) return;
-            idx = k.seq - k.win.vblocks[0].seq;
+        // A full vertex block that is not its window's last starts after
+        // the model allocated an index with a beat beyond it, which the
+        // model does no later than the design. A last block starts after
+        // the fetch of the index five before its window's last, and a full
+        // one also after the close. Each burst starts after every beat of it was taken.
+        // The close of a partial block is not judged, because a window that
+        // a new ID[31:16] closes in the model may have closed earlier in the
+        // design by an idle flush, with the same records.
+        function void check_vertex_start(blk_t k, slot_t sl, string what);
+            int     last_index, key;
+            longint fetch, taken, first_write;
             if (k.last == 3) begin
-                fail_kind("full", $sformatf("%s: full block written before a fetch beyond it or the window's close", what));
-            end else if (k.last == 0) begin
-                beyond = 64 * (idx + 1) / k.win.b;
-                fetch  = k.win.fetched_at(beyond);
-                if (fetch < 0 || k.start_cycle < fetch)
-                    fail_kind("full", $sformatf("%s: full block started at cycle %0d, before the fetch of index %0d, the first with a beat beyond it (%0d)",
-                                                what, k.start_cycle, beyond, fetch));
-            end else if (k.win.close_told) begin
+                fail_kind("full", $sformatf("%s: block written before an allocation beyond it or the window's close", what));
                 return;
-            end else if (k.win.close_cycle < 0 || k.start_cycle <= k.win.close_cycle) begin
-                fail_kind("full", $sformatf("%s: last full block started at cycle %0d, before its window closed", what, k.start_cycle));
+            end
+            if (k.last == 0) begin
+                if (k.known_at >= 0 && k.start_cycle <= k.known_at)
+                    fail_kind("full", $sformatf("%s: full block started at cycle %0d, not after the allocation of the first index with a beat beyond it (%0d)",
+                                                what, k.start_cycle, k.known_at));
+            end else begin
+                // up to five requests of the window may still wait on vfetch_
+                last_index = k.win.ids.size() - 1;
+                if (last_index >= 5) begin
+                    fetch = k.win.fetched_at(last_index - 5);
+                    if (fetch < 0 || k.start_cycle <= fetch)
+                        fail_kind("full", $sformatf("%s: last block started at cycle %0d, not after the fetch of index %0d, five before the window's last (%0d)",
+                                                    what, k.start_cycle, last_index - 5, fetch));
+                end
+                if (k.count == 64 && !k.win.close_told && (k.win.close_cycle < 0 || k.start_cycle <= k.win.close_cycle))
+                    fail_kind("full", $sformatf("%s: last block started at cycle %0d, before its window closed", what, k.start_cycle));
+            end
+
+            // bursts against the take of their beats
+            foreach (sl.bursts[i]) begin
+                key         = top.burst_key(k.running, sl.bursts[i].first / 16);
+                taken       = top.burst_taken_at.exists(key) ? top.burst_taken_at[key] : -1;
+                first_write = sl.wcycle[sl.bursts[i].first];
+                if (taken < 0 || sl.bursts[i].start <= taken || first_write <= taken)
+                    fail_kind("burst", $sformatf("%s: burst at offset %0d offered at cycle %0d and first written at %0d, not after the take of its last beat (%0d)",
+                                                 what, 32 * sl.bursts[i].first, sl.bursts[i].start, first_write, taken));
             end
         endfunction
 
@@ -1173,7 +1201,7 @@ package vcp_top_tb_agents_pkg;
             end
 
             if (kind) begin
-                if (sl != null) check_full_start(k, what);
+                if (sl != null) check_vertex_start(k, sl, what);
                 vdone.push_back(k);
                 if (vdone.size() > 64) void'(vdone.pop_front());
             end else begin

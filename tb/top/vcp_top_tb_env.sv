@@ -34,6 +34,10 @@ package vcp_top_tb_env_pkg;
         // lowest rate over its limit that a workload stream may read
         localparam real RATE_FLOOR = 0.98;
 
+        // cycles from the write of a beat to a fetch into its slot two
+        // vertex blocks on, from which the fetch cannot have waited for it
+        localparam int DRAIN_MARGIN = 8;
+
         // Held-address case of the closes run: the length of the hold, and
         // the cycles allowed beyond the 1024 of a stall close for the link
         // to count as standing and for the close to come
@@ -193,10 +197,10 @@ package vcp_top_tb_env_pkg;
             return l;
         endfunction
 
-        // Each triangle after the first waits gap idle link cycles, and bit i
-        // of flush makes the model close the window after triangle i.
+        // Each triangle after the first waits gap idle link cycles, and the
+        // model closes the window after triangle flush_after.
         function void push_beats(int lane, tri_t tris[$], int from, int upto, bit end_batch,
-                                 int gap = 0, bit [31:0] flush = 0);
+                                 int gap = 0, int flush_after = -1);
             beat_t b;
             for (int i = from; i < upto; i++) begin
                 b = tris[i].v0;
@@ -210,7 +214,7 @@ package vcp_top_tb_env_pkg;
                 b = tris[i].v2;
                 b.first = 1'b0;
                 b.last  = end_batch && i == tris.size() - 1;
-                link[lane].add(b, 0, flush[i]);
+                link[lane].add(b, 0, i == flush_after);
             end
         endfunction
 
@@ -926,7 +930,7 @@ package vcp_top_tb_env_pkg;
         // flush, sent while IDLE_LIMIT is limit and the merge has no other work
         task send_flushed(tri_t tris[$], int limit);
             if (lite.idle_copy != limit) lite.write(IDLE_LIMIT, limit);
-            push_beats(sw_lane(), tris, 0, tris.size(), 1, 0, 32'h1 << (tris.size() - 1));
+            push_beats(sw_lane(), tris, 0, tris.size(), 1, 0, tris.size() - 1);
             wait_links();
             wait_cycles(limit + 40);
         endtask
@@ -1255,6 +1259,48 @@ package vcp_top_tb_env_pkg;
             return total;
         endfunction
 
+        // Fetches of the windows of seqs, up to cycle upto, that may have
+        // waited for the drain. The design lets a request reach into a
+        // vertex block where the block two before it has been read, and a
+        // beat is read at least one cycle before it is written. A request
+        // made DRAIN_MARGIN cycles or more after that write, which leaves
+        // the two registers on the way to the request and the request queue
+        // ahead of the port, did not wait for it. slack returns the least
+        // distance seen.
+        function int drain_waits(ref int seqs[$], input longint upto, output longint slack, output string example);
+            win_t   w;
+            int     waits, e, prior, slot, key;
+            longint written;
+            waits   = 0;
+            slack   = 1 << 30;
+            example = "";
+            foreach (seqs[i]) begin
+                if (!mem.window_of.exists(seqs[i])) begin
+                    waits++;
+                    if (example == "") example = $sformatf("remap window %0d has no record of its fetches", seqs[i]);
+                    continue;
+                end
+                w = mem.window_of[seqs[i]];
+                foreach (w.fetch_at[d]) begin
+                    if (w.fetch_at[d] > upto) continue;
+                    e     = d * w.b + w.b - 1;
+                    prior = w.r0 + e / 64 - 2;
+                    if (prior < 0 || !top.vb_made.exists(prior)) continue;
+                    slot    = e % 64 < top.vb_made[prior] ? e % 64 : top.vb_made[prior] - 1;
+                    key     = 64 * prior + slot;
+                    written = top.slot_written_at.exists(key) ? top.slot_written_at[key] : w.fetch_at[d];
+                    if (w.fetch_at[d] - written < slack) slack = w.fetch_at[d] - written;
+                    if (w.fetch_at[d] - written < DRAIN_MARGIN) begin
+                        waits++;
+                        if (example == "")
+                            example = $sformatf("index %0d of window %0d fetched at cycle %0d, slot %0d of vertex block %0d written at %0d",
+                                                d, w.num, w.fetch_at[d], slot, prior, written);
+                    end
+                end
+            end
+            return waits;
+        endfunction
+
         // One stream at full speed: a warm-up, then a window fed in every
         // cycle until windows + 1 remap windows have started in it. The
         // rate is taken from the first cycle in which a record of the first
@@ -1265,20 +1311,35 @@ package vcp_top_tb_env_pkg;
         // cycle for the vertex and primitive beats of the remap windows in
         // the span, and the limit the lower of it and cap. per_beat gives
         // the cycles that the primitive beats leave free, per attribute beat.
+        // With by_fetch the span runs instead from the fetch of index 0 of
+        // the first window to that of the last, and the triangles are the
+        // records of the windows between, so that the write channel's order
+        // of bursts moves neither end. The rate over the written span is then
+        // printed as rate_NAME_by_writes.
         task rate_stream(string name, stream_t kind, int beats, logic [31:0] base, longint warm, int windows,
-                         real cap, real nominal, bit by_beats, output real rate, output real per_beat);
-            longint      from, upto, fed, first, last, span;
+                         real cap, real nominal, bit by_beats, bit by_fetch, output real rate, output real per_beat);
+            longint      from, upto, fed, first, last, span, written_span;
             longint      starts[$];
-            int          triangles, taken, dry, held, count, prim_beats;
+            int          seqs[$];
+            int          earlier[$];
+            int          triangles, taken, dry, held, count, prim_beats, written_count, waits;
             int          window_records, window_beats, vertex_beats;
-            real         bound, limit;
-            string       unit;
+            real         bound, limit, written_rate;
+            string       unit, example;
+            longint      slack;
+            bit          trail;
             per_beat = 99.0;
             lite.write(ATTR_CONFIG, beats - 1);
             stream_kind = kind;
             stream_base = base;
             stream_next = 0;
             from        = cycle + warm;
+
+            // With a non-zero IDLE_LIMIT the design may close a window by an
+            // idle flush whenever the merge is held, which the model cannot
+            // time, so the model trails.
+            trail = lite.idle_copy != 0;
+            if (trail) start_trailing(3000, "idle flush or stall close");
             mem.clear_log(from);
             partner.log_from = from;
             partner.taken_at.delete();
@@ -1307,18 +1368,26 @@ package vcp_top_tb_env_pkg;
             fed  = upto - from;
 
             // Batches not started yet are taken back, and balance() ends
-            // the merge round, so that only the top's own backlog drains.
-            for (int l = 0; l < 8; l++) void'(link[l].take_back());
+            // the merge round, so that only the top's own backlog drains. A
+            // trailing model does not know the lane that the merge waits on,
+            // so there every batch dealt is merged, which ends the round too.
+            if (!trail) for (int l = 0; l < 8; l++) void'(link[l].take_back());
             wait_links();
-            balance();
+            if (!trail) balance();
             flush_window();
+            if (trail) end_trailing();
             wait_drain();
 
             // span of whole remap windows, the first windows + 1 of them
             foreach (mem.window_first[w])
-                if (mem.window_first[w] >= from && mem.window_first[w] < upto) starts.push_back(mem.window_first[w]);
-            starts.sort();
-            while (starts.size() > windows + 1) void'(starts.pop_back());
+                if (mem.window_first[w] >= from && mem.window_first[w] < upto) seqs.push_back(w);
+            seqs.sort();
+            while (seqs.size() > windows + 1) void'(seqs.pop_back());
+            foreach (seqs[i]) starts.push_back(mem.window_first[seqs[i]]);
+            for (int i = 1; i < starts.size(); i++)
+                if (starts[i] <= starts[i-1] || seqs[i] != seqs[i-1] + 1)
+                    fail($sformatf("%s: remap window %0d wrote its first record at cycle %0d, not after window %0d at %0d",
+                                   name, seqs[i], starts[i], seqs[i-1], starts[i-1]));
             dry  = 0;
             held = 0;
             for (int l = 0; l < 8; l++) begin
@@ -1340,9 +1409,10 @@ package vcp_top_tb_env_pkg;
                     count = 0;
                     foreach (mem.records_at[j])
                         if (mem.records_at[j] >= starts[i-1] && mem.records_at[j] < starts[i]) count += mem.records[j];
-                    info($sformatf("%s: remap window from cycle %0d, %0d cycles, %0d triangles, %0d beats taken",
+                    info($sformatf("%s: remap window from cycle %0d, %0d cycles, %0d triangles, %0d beats taken, index 0 fetched at %0d",
                                    name, starts[i-1], starts[i] - starts[i-1], count,
-                                   count_in(partner.taken_at, starts[i-1], starts[i])));
+                                   count_in(partner.taken_at, starts[i-1], starts[i]),
+                                   mem.window_of.exists(seqs[i-1]) ? mem.window_of[seqs[i-1]].fetched_at(0) : -1));
                 end
 
             // rate over the span
@@ -1365,12 +1435,11 @@ package vcp_top_tb_env_pkg;
             window_records = 0;
             window_beats   = 0;
             vertex_beats   = 0;
-            foreach (mem.window_first[w])
-                if (mem.window_first[w] >= first && mem.window_first[w] < last) begin
-                    window_records += mem.window_records[w];
-                    window_beats   += mem.window_prim_beats[w] + mem.window_vertex_beats[w];
-                    vertex_beats   += mem.window_vertex_beats[w];
-                end
+            for (int i = 0; i < windows; i++) begin
+                window_records += mem.window_records[seqs[i]];
+                window_beats   += mem.window_prim_beats[seqs[i]] + mem.window_vertex_beats[seqs[i]];
+                vertex_beats   += mem.window_vertex_beats[seqs[i]];
+            end
             bound = real'(by_beats ? vertex_beats : window_records) / real'(window_beats);
             limit = bound > cap ? cap : bound;
             info($sformatf("%s: fed in cycles %0d to %0d, %0d remap windows in cycles %0d to %0d: %0d triangles, %0d primitive beats written, %0d attribute beats taken and %0d refused, write bound %0.4f, pb_wvalid high in %0.1f%% of cycles, %0d vertex beats written, links held back in %0.1f%% of link cycles",
@@ -1378,6 +1447,52 @@ package vcp_top_tb_env_pkg;
                            100.0 * real'(count_in(mem.wvalid_at, first, last)) / real'(span),
                            count_in(mem.vertex_at, first, last),
                            100.0 * real'(held) / (8.0 * real'(fed) * ctrl.core_ns / 0.8)));
+
+            // Where the write channel sets the limit, datasheet 6.9 has it
+            // carry a beat in every cycle of the span
+            if (bound <= cap && count_in(mem.wvalid_at, first, last) < span) begin
+                longint idle_at;
+                int     idle;
+                idle_at = -1;
+                idle    = 0;
+                for (longint c = first; c < last; c++)
+                    if (count_in(mem.wvalid_at, c, c + 1) == 0) begin
+                        if (idle_at < 0) idle_at = c;
+                        idle++;
+                    end
+                fail($sformatf("%s: pb_wvalid low in %0d of the %0d cycles of the span, the first at cycle %0d, with the write channel setting the limit",
+                               name, idle, span, idle_at));
+            end
+
+            // The fetch span holds the same windows. Its ends move with the
+            // write channel only where a fetch waited for the drain, which
+            // voids it.
+            if (by_fetch) begin
+                written_count = count;
+                written_span  = span;
+                written_rate  = rate;
+                earlier       = seqs;
+                earlier.push_front(seqs[0] - 1);
+                first = mem.window_of.exists(seqs[0]) ? mem.window_of[seqs[0]].fetched_at(0) : -1;
+                last  = mem.window_of.exists(seqs[windows]) ? mem.window_of[seqs[windows]].fetched_at(0) : -1;
+                if (first < 0 || last <= first) begin
+                    fail($sformatf("%s: index 0 of remap windows %0d and %0d fetched at cycles %0d and %0d, no rate",
+                                   name, seqs[0], seqs[windows], first, last));
+                    mem.clear_log(-1);
+                    partner.log_from = -1;
+                    rate = 0.0;
+                    return;
+                end
+                waits = drain_waits(earlier, last, slack, example);
+                if (waits > 0)
+                    fail($sformatf("%s: %0d fetches up to the end of the span may have waited for the drain, so the span is void, first %s",
+                                   name, waits, example));
+                span  = last - first;
+                count = window_records;
+                rate  = real'(count) / real'(span);
+                info($sformatf("%s: index 0 of remap windows %0d and %0d fetched at cycles %0d and %0d, %0d triangles between, every fetch up to it at least %0d cycles after the drain made room",
+                               name, seqs[0], seqs[windows], first, last, count, slack));
+            end
 
             // A rate just below its limit is reported, not failed, because
             // the sign-off judges the figure against the datasheet's limit.
@@ -1388,6 +1503,11 @@ package vcp_top_tb_env_pkg;
             // cycle of the span given, as the line above judges it: the
             // limit moves with the window sizes of the run.
             $display("FIGURE rate_%s_of_limit %0.4f", name, real'(count) / (limit * real'(span - 1)));
+            if (by_fetch) begin
+                $display("FIGURE rate_%s_by_writes %0.4f", name, written_rate);
+                $display("FIGURE rate_%s_by_writes_of_limit %0.4f", name,
+                         real'(written_count) / (limit * real'(written_span - 1)));
+            end
 
             // A stream that the write channel leaves room for, the mesh,
             // has no cycle to lose and must meet its limit. A stream far
@@ -1410,24 +1530,33 @@ package vcp_top_tb_env_pkg;
             partner.log_from = -1;
         endtask
 
+        // The five streams at IDLE_LIMIT 0 and again at its reset value,
+        // where an idle flush may close a window whenever the merge is held.
+        // The locked figures take the worse of the two.
         task test_workload();
-            string  only;
-            real    rate, per_beat;
-            longint warm;
-            int     windows;
-            string  names[5];
-            longint warm_of[5];
+            string       only, suffix;
+            real         rate, per_beat, per_triangle, worst_triangle, worst_beat;
+            longint      warm;
+            int          windows, idle_arg, set;
+            string       names[5];
+            longint      warm_of[2][5];
+            logic [15:0] idle_of[$];
+            logic [31:0] upper;
 
-            // warm-ups that reach the steady state of each stream
+            // Warm-ups that reach the steady state of each stream. Under an
+            // idle flush, beats_b4 settles one remap window later.
             names   = '{"mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"};
-            warm_of = '{1500, 4000, 3000, 7700, 1500};
+            warm_of = '{'{1500, 4000, 3000, 7700, 3600}, '{1500, 4000, 3000, 7700, 5600}};
             if (!$value$plusargs("stream=%s", only)) only = "all";
-            if ($value$plusargs("warmup=%d", warm)) foreach (warm_of[k]) warm_of[k] = warm;
+            if ($value$plusargs("warmup=%d", warm)) foreach (warm_of[i, k]) warm_of[i][k] = warm;
             if (!$value$plusargs("windows=%d", windows)) windows = 2;
             if (windows < 1) fail($sformatf("+windows=%0d, at least one remap window is needed", windows));
+            if ($value$plusargs("idle=%h", idle_arg)) idle_of.push_back(16'(idle_arg));
+            else idle_of = '{16'h0000, 16'h0100};
             watchdog = 4000;
-            for (int k = 0; k < 5; k++)
-                if (only == "all" || only == names[k]) watchdog += warm_of[k] + 3000 * (windows + 1) + 8000;
+            foreach (idle_of[i])
+                for (int k = 0; k < 5; k++)
+                    if (only == "all" || only == names[k]) watchdog += warm_of[1][k] + 3000 * (windows + 1) + 8000;
             if (!(only inside {"all", "mesh", "strip_b1", "strip_b2", "list_b1", "beats_b4"}))
                 fail($sformatf("unknown stream %s", only));
             cull_mix = 0;
@@ -1439,21 +1568,39 @@ package vcp_top_tb_env_pkg;
             partner.lat_min  = 16;
             partner.lat_max  = 16;
             partner.in_order = 1;
+            worst_triangle = 0.0;
+            worst_beat     = 0.0;
 
-            if (only == "all" || only == "mesh") begin
-                rate_stream("mesh", R_MESH, 1, 32'h0300_0000, warm_of[0], windows, 1.0, 1.0, 0, rate, per_beat);
-                $display("FIGURE core_cycles_per_triangle %0.3f", rate > 0.0 ? 1.0 / rate : 99.0);
+            // Each setting sends the same streams under a new ID[31:16], so
+            // that the table behaves alike.
+            foreach (idle_of[i]) begin
+                lite.write(IDLE_LIMIT, idle_of[i]);
+                suffix = idle_of[i] == 16'h0000 ? "" : idle_of[i] == 16'h0100 ? "_idle_reset" : $sformatf("_idle_%0h", idle_of[i]);
+                upper  = 32'h0080_0000 * i;
+                set    = idle_of[i] == 16'h0000 ? 0 : 1;
+                if (only == "all" || only == "mesh") begin
+                    rate_stream({"mesh", suffix}, R_MESH, 1, 32'h0300_0000 + upper, warm_of[set][0], windows, 1.0, 1.0, 0, 1,
+                                rate, per_beat);
+                    per_triangle = rate > 0.0 ? 1.0 / rate : 99.0;
+                    if (per_triangle > worst_triangle) worst_triangle = per_triangle;
+                end
+                if (only == "all" || only == "strip_b1")
+                    rate_stream({"strip_b1", suffix}, R_STRIP, 1, 32'h0310_0000 + upper, warm_of[set][1], windows, 1.0, 4.0 / 5.0, 0, 0,
+                                rate, per_beat);
+                if (only == "all" || only == "strip_b2")
+                    rate_stream({"strip_b2", suffix}, R_STRIP, 2, 32'h0320_0000 + upper, warm_of[set][2], windows, 1.0, 4.0 / 9.0, 0, 0,
+                                rate, per_beat);
+                if (only == "all" || only == "list_b1")
+                    rate_stream({"list_b1", suffix}, R_LIST, 1, 32'h0330_0000 + upper, warm_of[set][3], windows, 1.0 / 3.0, 1.0 / 3.25, 0, 0,
+                                rate, per_beat);
+                if (only == "all" || only == "beats_b4") begin
+                    rate_stream({"beats_b4", suffix}, R_LIST, 4, 32'h0340_0000 + upper, warm_of[set][4], windows, 1.0, 48.0 / 49.0, 1, 0,
+                                rate, per_beat);
+                    if (per_beat > worst_beat) worst_beat = per_beat;
+                end
             end
-            if (only == "all" || only == "strip_b1")
-                rate_stream("strip_b1", R_STRIP, 1, 32'h0310_0000, warm_of[1], windows, 1.0, 4.0 / 5.0, 0, rate, per_beat);
-            if (only == "all" || only == "strip_b2")
-                rate_stream("strip_b2", R_STRIP, 2, 32'h0320_0000, warm_of[2], windows, 1.0, 4.0 / 9.0, 0, rate, per_beat);
-            if (only == "all" || only == "list_b1")
-                rate_stream("list_b1", R_LIST, 1, 32'h0330_0000, warm_of[3], windows, 1.0 / 3.0, 1.0 / 3.25, 0, rate, per_beat);
-            if (only == "all" || only == "beats_b4") begin
-                rate_stream("beats_b4", R_LIST, 4, 32'h0340_0000, warm_of[4], windows, 1.0, 48.0 / 49.0, 1, rate, per_beat);
-                $display("FIGURE core_cycles_per_attribute_beat %0.3f", per_beat);
-            end
+            if (only == "all" || only == "mesh") $display("FIGURE core_cycles_per_triangle %0.3f", worst_triangle);
+            if (only == "all" || only == "beats_b4") $display("FIGURE core_cycles_per_attribute_beat %0.3f", worst_beat);
             finish_run();
         endtask
 
@@ -2729,7 +2876,7 @@ package vcp_top_tb_env_pkg;
             while (cycle % 64 != 0) @(posedge ctrl.clk);
             f0        = partner.fetches;
             tail_auto = 0;
-            push_beats(0, three, 0, 3, 1, 0, 32'h4);
+            push_beats(0, three, 0, 3, 1, 0, 2);
             do @(posedge ctrl.clk); while (link[0].vif.valid !== 1'b1);
             repeat (k) @(posedge ctrl.clk);
             #0.07 ctrl.rst_cfg_n = 1'b0;

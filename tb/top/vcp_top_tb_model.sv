@@ -437,6 +437,8 @@ package vcp_top_tb_model_pkg;
         int           last;
         int           seq;
         int           need_k;
+        int           running;
+        longint       known_at = -1;
         int           dut_last = -1;
         bit           released;
         longint       start_cycle;
@@ -483,13 +485,19 @@ package vcp_top_tb_model_pkg;
         vbeat_t      vbeat_of[logic [255:0]];
         vbeat_t      slot_wait[64][$];
         int          vb_made[int];
-        int          vb_taken[int];
         int          vb_written[int];
         bit          vb_live[int];
         longint      vb_last_write[int];
+        bit          vb_known[int];
+        int          burst_made[int];
+        int          burst_taken[int];
+        int          burst_written[int];
+        longint      burst_taken_at[int];
+        longint      burst_last_write[int];
         longint      slot_freed_at[64];
         int unsigned slot_freed_run[64];
         int          aborted;
+        longint      slot_written_at[int];
         int          triangles;
         int          windows_opened;
         bit          waiting_enable;
@@ -532,10 +540,16 @@ package vcp_top_tb_model_pkg;
             vbeat_of.delete();
             foreach (slot_wait[s]) slot_wait[s].delete();
             vb_made.delete();
-            vb_taken.delete();
             vb_written.delete();
             vb_live.delete();
             vb_last_write.delete();
+            vb_known.delete();
+            burst_made.delete();
+            burst_taken.delete();
+            burst_written.delete();
+            burst_taken_at.delete();
+            burst_last_write.delete();
+            slot_written_at.delete();
             foreach (slot_freed_at[s]) slot_freed_at[s] = -100;
             fetch_log.delete();
             early_land.delete();
@@ -547,6 +561,7 @@ package vcp_top_tb_model_pkg;
         // a beat in its slot, which sends it to the holding register.
         function bit beat_landed(logic [255:0] data, output vbeat_t vb, ref int unsigned held_by[$]);
             bit clash = 0;
+            int key;
             held_by.delete();
             if (!vbeat_of.exists(data)) begin
                 if (trailing && !early_land.exists(data)) early_land[data] = cycle;
@@ -555,7 +570,9 @@ package vcp_top_tb_model_pkg;
             end
             vb = vbeat_of[data];
             vb.landed = cycle;
-            vb_taken[vb.running] = vb_taken.exists(vb.running) ? vb_taken[vb.running] + 1 : 1;
+            key = burst_key(vb.running, vb.slot / 16);
+            burst_taken[key] = burst_taken.exists(key) ? burst_taken[key] + 1 : 1;
+            if (!burst_taken_at.exists(key) || burst_taken_at[key] < cycle) burst_taken_at[key] = cycle;
             for (int i = 0; i < slot_wait[vb.slot].size(); i++)
                 if (slot_wait[vb.slot][i].running < vb.running) begin
                     clash = 1;
@@ -573,6 +590,7 @@ package vcp_top_tb_model_pkg;
         // a beat seen on pb_wdata
         function void beat_written(logic [255:0] data);
             vbeat_t vb;
+            int     key;
             if (!vbeat_of.exists(data)) begin
                 if (trailing && !early_write.exists(data)) early_write[data] = cycle;
                 return;
@@ -587,6 +605,10 @@ package vcp_top_tb_model_pkg;
                 end
             vb_written[vb.running] = vb_written.exists(vb.running) ? vb_written[vb.running] + 1 : 1;
             vb_last_write[vb.running] = cycle;
+            key = burst_key(vb.running, vb.slot / 16);
+            burst_written[key]    = burst_written.exists(key) ? burst_written[key] + 1 : 1;
+            burst_last_write[key] = cycle;
+            slot_written_at[64 * vb.running + vb.slot] = cycle;
             slot_freed_at[vb.slot]  = cycle;
             slot_freed_run[vb.slot] = vb.running;
         endfunction
@@ -606,24 +628,48 @@ package vcp_top_tb_model_pkg;
             return vb_last_write.exists(r) && vb_last_write[r] >= cycle - span;
         endfunction
 
-        // Block r may be in its drain: every beat allocated to it has been
-        // taken, and it still has beats to write or wrote its last one at
-        // most span cycles ago.
-        function bit drain_open(int unsigned r, longint span);
-            int taken;
-            taken = vb_taken.exists(r) ? vb_taken[r] : 0;
-            return vb_made.exists(r) && taken >= vb_made[r] && block_busy(r, span);
+        function int burst_key(int unsigned r, int j);
+            return 4 * int'(r) + j;
         endfunction
 
-        // Some vertex block before block r, or any block when r is
-        // negative, may be in its drain. The number of block buffers is not
+        // The block is known full or last, so the design may write it out.
+        // A trailing model learns this after the design, so it allows any.
+        function bit block_known(int unsigned r);
+            return trailing || vb_known.exists(r);
+        endfunction
+
+        // burst j of block r still holds beats, or wrote its last one at
+        // most span cycles ago
+        function bit burst_busy(int unsigned r, int j, longint span);
+            int key, done;
+            key  = burst_key(r, j);
+            done = burst_written.exists(key) ? burst_written[key] : 0;
+            if (burst_made.exists(key) && done < burst_made[key]) return 1;
+            return burst_last_write.exists(key) && burst_last_write[key] >= cycle - span;
+        endfunction
+
+        // Burst j of block r may be in its drain: the block is known full or
+        // last, every beat allocated to the burst has been taken, and the
+        // burst is still busy.
+        function bit drain_open(int unsigned r, int j, longint span);
+            int key, taken;
+            key   = burst_key(r, j);
+            taken = burst_taken.exists(key) ? burst_taken[key] : 0;
+            return burst_made.exists(key) && taken >= burst_made[key] && block_known(r) && burst_busy(r, j, span);
+        endfunction
+
+        // A burst ahead of slot of block r may be in its drain: a burst of an
+        // earlier block, or an earlier burst of block r itself. With r
+        // negative any burst counts. The number of block buffers is not
         // stated, so any earlier block may share the buffer of block r.
-        function bit drain_before(int r, longint span);
+        function bit drain_before(int r, int slot, longint span);
             int unsigned done[$];
             bit          found = 0;
             foreach (vb_live[k]) begin
                 if (!block_busy(k, span + 16)) done.push_back(k);
-                else if ((r < 0 || k < r) && drain_open(k, span)) found = 1;
+                else if (r < 0 || k <= r)
+                    for (int j = 0; j < 4; j++)
+                        if ((r < 0 || k < r || j < slot / 16) && drain_open(k, j, span)) found = 1;
             end
             foreach (done[i]) vb_live.delete(done[i]);
             return found;
@@ -664,10 +710,19 @@ package vcp_top_tb_model_pkg;
         // resolve a last flag that waited for the window's next event
         function void resolve(blk_t k, int value);
             k.last = value;
+            if (k.vertex) know(k);
             if (k.dut_last >= 0 && k.dut_last != value)
                 fail($sformatf("%s block %0d of window %0d: descriptor last=%0d, block turned out %0s",
                                k.vertex ? "vertex" : "primitive", k.number, k.window, k.dut_last,
                                value ? "last" : "not last"));
+        endfunction
+
+        // A vertex block is known full or last from here. The cycle is kept
+        // only where the model is ahead of the design, so that it bounds the
+        // block's start.
+        function void know(blk_t k);
+            vb_known[k.running] = 1;
+            k.known_at = trailing ? -1 : cycle;
         endfunction
 
         function void make_vblock(int count, int last);
@@ -676,11 +731,13 @@ package vcp_top_tb_model_pkg;
             k        = new();
             k.vertex = 1;
             k.window = win.num;
-            k.number = running & 16'hFFFF;
-            k.count  = count;
-            k.last   = last;
-            k.win    = win;
-            k.seq    = vseq++;
+            k.number  = running & 16'hFFFF;
+            k.running = running;
+            k.count   = count;
+            k.last    = last;
+            k.win     = win;
+            k.seq     = vseq++;
+            if (last != 3) know(k);
             running++;
             idx = win.vblocks.size();
             for (int s = 0; s < count; s++) begin
@@ -789,6 +846,7 @@ package vcp_top_tb_model_pkg;
         function void new_index(int d, logic [31:0] id);
             vbeat_t      vb;
             logic [12:0] tag;
+            int          key;
             tag = {win.num[3:0], d[8:0]};
             win.ids.push_back(id);
             fq.push_back('{id: id, tag: tag, b: win.b, win: win});
@@ -801,6 +859,8 @@ package vcp_top_tb_model_pkg;
                 vbeat_of[attr_word(id, tag, b)] = vb;
                 vb_made[vb.running] = vb_made.exists(vb.running) ? vb_made[vb.running] + 1 : 1;
                 vb_live[vb.running] = 1;
+                key = burst_key(vb.running, vb.slot / 16);
+                burst_made[key] = burst_made.exists(key) ? burst_made[key] + 1 : 1;
                 if (trailing) catch_beat(attr_word(id, tag, b));
             end
             while ((win.vblocks.size() + 1) * 64 <= n * win.b) make_vblock(64, 3);
