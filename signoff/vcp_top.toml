@@ -394,9 +394,10 @@ reason = "a returned beat's slot and buffer follow from the dense index bits 6:0
 # Sustained rates of the streams of the interface datasheet, section 6.9,
 # as the top bench's workload run prints them. The mesh and the attribute
 # beats are also judged as cycles a triangle and a beat by the locked
-# goals; these hold each stream to the write bound of the remap windows
-# that the run measured (the stream as sent), whose value moves with the
-# window sizes, so each figure is the rate over that bound.
+# goals, each the worse of the two IDLE_LIMIT settings; these hold each
+# stream to the write bound of the remap windows that the run measured (the
+# stream as sent), whose value moves with the window sizes, so each figure
+# is the rate over that bound.
 [[goal]]
 figure = "bench_rate_strip_b1_of_limit"
 min    = 1.0
@@ -411,4 +412,22 @@ min    = 1.0
 
 [[goal]]
 figure = "bench_rate_beats_b4_of_limit"
+min    = 1.0
+
+# The same streams with IDLE_LIMIT at its reset value, 0x100, where an idle
+# flush may close a window while the merge is held
+[[goal]]
+figure = "bench_rate_strip_b1_idle_reset_of_limit"
+min    = 1.0
+
+[[goal]]
+figure = "bench_rate_strip_b2_idle_reset_of_limit"
+min    = 1.0
+
+[[goal]]
+figure = "bench_rate_list_b1_idle_reset_of_limit"
+min    = 1.0
+
+[[goal]]
+figure = "bench_rate_beats_b4_idle_reset_of_limit"
 min    = 1.0
