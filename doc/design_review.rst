@@ -600,10 +600,13 @@ layout of commit 32499c0.
      - medium
      - None in the flow yet; the text says so. Balancing again on the
        global routes (trial 9b) narrowed the window on the estimate but
-       not once extracted, and broke setup by 32.9 ps; a step on the
-       extracted route is the next candidate.
-     - Flat timing of pass 19 (window 54.5 ps without derates, 24.2 ps
-       at placement); run record pass 8, trial 9b. Open.
+       not once extracted, and broke setup by 32.9 ps. On the burst-by-burst
+       RTL both were tried: a step on the extracted route cut the window
+       from 50.8 to 43.8 ps but broke hold (-18.5 ps at FF), and the
+       global-route balancing of pass 22 left 110.2 ps across the levels.
+     - Flat timing of pass 21 (window 71.5 ps without derates, 24.2 ps
+       at placement, 111.7 ps of skew with derates, a miss); run record
+       pass 8, trial 9b; run record passes 20 to 22. Open.
    * - F5
      - The 3 ps tolerance lets the insertion delay rise, which the text
        denied.
@@ -620,24 +623,24 @@ layout of commit 32499c0.
        SRAMs, 108.1 ps on release 1.2. Each branch's lead on the latest
        register is bounded to 0 to 100 ps without derates, with the
        reason, and the flat check holds every SRAM clock pin to it at SS
-       and FF (20.8 to 66.5 ps at SS on pass 19); a late branch to one
+       and FF (51.7 to 77.3 ps at SS on pass 21); a late branch to one
        SRAM is refused.
-     - Flat timing in OpenSTA on pass 19 and its refusal run;
+     - Flat timing in OpenSTA on pass 21 and its refusal run;
        specification, section 3.4.
    * - F7
      - No lead is given for each SRAM, and 65 hold buffers now sit at SRAM
        inputs.
      - medium
-     - The leads are given (20.8 to 66.5 ps at SS and 27.9 to 56.3 ps at
-       FF without derates on pass 19) and held to the bounds of F6.
-     - Flat timing in OpenSTA on pass 19; targets check of pass 19 (macro
-       cause 0.07%); sign-off hold.
+     - The leads are given (51.7 to 77.3 ps at SS and 41.0 to 61.7 ps at
+       FF without derates on pass 21) and held to the bounds of F6.
+     - Flat timing in OpenSTA on pass 21; targets check of pass 21 (macro
+       cause 0.02%); sign-off hold.
    * - F8
      - The clk_cfg budget does not say where it starts counting.
      - low
      - It counts from the top pin: 185 ps to the root mux output and
        215 ps after it.
-     - Specification, section 3.4; targets check of pass 19 (335.6 ps).
+     - Specification, section 3.4; targets check of pass 21 (337.8 ps).
    * - F9
      - The trunk budget of 150 ps has no figure.
      - low
@@ -657,12 +660,13 @@ layout of commit 32499c0.
      - The set is defined: all scan_clk registers of both levels, and the
        registers of each root's tree (scan_clk_core, scan_clk_cfg,
        scan_clk_link0 to 7). The flat check measures them in shift mode and
-       holds each to 80 ps with derates. At SS they miss: 208.3 ps over all
-       registers, 103.6 to 140.4 ps a tree on pass 19, since 750 to 880 ps
-       of insertion delay behind the padded scan trunk gives 75 to 88 ps
-       from the derates alone. A shorter scan_clk distribution is not
+       holds each to 80 ps with derates. At SS they miss: 229.3 ps over all
+       registers, 104.3 to 153.6 ps a tree on pass 21 (pass 19: 208.3 ps),
+       since 790 to 900 ps of insertion delay behind the padded scan trunk
+       gives 75 to 88 ps from the derates alone, and the clk_core tree's
+       window adds to scan_clk_core. A shorter scan_clk distribution is not
        built.
-     - Flat timing in OpenSTA on pass 19 (the figures); the text, section
+     - Flat timing in OpenSTA on pass 21 (the figures); the text, section
        3.4. Open: a listed miss.
    * - F12
      - No figures at FF.
@@ -770,6 +774,18 @@ The runs above leave these points open.
   triangles at four samples that the two tests decide apart, which fails
   on a hand-mutated copy. Lane 7's both-reset OR and the divider's release
   flag still survive, as above.
+* The whole sign-off of pass 21 lists two survivors besides lane 7's
+  both-reset OR and the divider's release flag. Survivor 18 holds bit 6 of
+  the fetch's block_number at 0 while the fetch waits for a window. Bits
+  15:4 of block_number reach no port, only the assertion
+  drain_within_reach, so no port can tell the mutant apart; the assertion
+  fails on a hand-mutated copy in run ``+test=workload``, which the mutant
+  check does not count. Survivor 103 (control draw) drops the reset of the
+  landing's window table. Each entry is written with its window's first
+  request, at least the minimum return latency before any beat that reads
+  it, so the reset value is never read under the interface datasheet's
+  rules, and the mutant is taken as equivalent at the ports. No better test
+  exists for either.
 * The sign-off tool's own gate-level check of pass 5 failed 11 of 22 runs,
   every run from the random start of seed 1: lite_phase was 0 at two
   clk_core edges in a row at cycle 3. The random start held the

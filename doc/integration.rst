@@ -79,10 +79,9 @@ scan_clk     100 MHz         east edge, only in shift (scan_mode 1)
 ===========  ==============  ================================================================
 
 Insertion delay is up to 600 ps for clk_core and clk_scN from the block's
-pin, which the chip's clock tree must allow for. The figures of pass 19 from
+pin, which the chip's clock tree must allow for. The figures of pass 21 from
 each pin to the registers are given in this table, at SS with the 5%
-derates and at FF, on the flow's extraction of the final layout (Run
-record: clock roots, scan entries and the input gate, passes 16 to 19,
+derates and at FF, on the flow's extraction of the final layout (Run record: vertex blocks written burst by burst, passes 20 to 22,
 targets and flat checks). clk_core and clk_cfg are counted to the top's
 registers, clk_scN across both levels, over link slice N and lane N. Every
 clock cell is SLVT, in the lanes too.
@@ -90,15 +89,17 @@ clock cell is SLVT, in the lanes too.
 ===========  ======================  ======================  ======================
 Clock        insertion, SS / FF      skew, SS / FF           limit
 ===========  ======================  ======================  ======================
-clk_core     449.5 / 294.5 ps        87.3 / 57.7 ps          600 ps, 100 ps
-clk_cfg      335.6 / 213.9 ps        46.2 / 28.3 ps          420 ps, 80 ps
-clk_sc0..7   260.0 to 267.8 ps /     49.3 to 56.9 ps /       600 ps, 80 ps
-             161.2 to 165.8 ps       28.9 to 33.3 ps
+clk_core     460.0 / 296.2 ps        102.6 / 65.6 ps         600 ps, 100 ps
+clk_cfg      337.8 / 214.7 ps        46.0 / 28.6 ps          420 ps, 80 ps
+clk_sc0..7   256.0 to 266.4 ps /     45.7 to 55.1 ps /       600 ps, 80 ps
+             161.1 to 166.0 ps       28.9 to 36.6 ps
 ===========  ======================  ======================  ======================
 
-Across both levels the clk_core skew is 94.6 ps at SS and 62.5 ps at FF,
-with derates, and the latest register is reached 449.4 ps after the pin
-(flat timing of pass 19). The AXI4-Lite port runs on
+Across both levels the clk_core skew is 111.7 ps at SS and 72.7 ps at FF,
+with derates, and the latest register is reached 459.9 ps after the pin
+(flat timing of pass 21). The skew at SS misses the 100 ps limit, among
+the top's registers (102.6 ps) and across both levels; pass 19 read 87.3
+and 94.6 ps (specification, section 3.4). The AXI4-Lite port runs on
 clk_cfg. A partner on clk_core uses ``lite_phase`` to time it (interface
 datasheet, section 5).
 
@@ -273,34 +274,39 @@ muxes pass one or the other.
 The AXI4 write channel bounds the sustained rates to triangles / 4 +
 attribute beats <= 1 a cycle, and the interface datasheet, section 6.9,
 states the rate of each kind of stream at that bound. The block reaches
-those rates: 1.0000 triangles a cycle on an indexed mesh and 0.9794
-attribute beats a cycle on a sequential list at B = 4, the bound of the
-windows measured (top bench workload in the whole sign-off of pass 19).
+those rates with IDLE_LIMIT at 0 and at its reset value 0x100 alike: 1.0000
+triangles a cycle on an indexed mesh and 0.9794 attribute beats a cycle on
+a sequential list at B = 4, the bound of the windows measured, with both
+strips and the list at B = 1 at their bounds (top bench run
+``+test=workload`` on commit ae3495e, specification, section 8). The rates
+assume that the attribute partner returns each beat within 36 clk_core
+cycles of its request. At 40 cycles and IDLE_LIMIT 0x100 the list at B = 4
+loses 2 write cycles at each window that an idle flush closes.
 
 10 Status
 =========
 
 Both levels are signed off on the RTL and flow of main: the lane rebuilt
-from the committed files, and the top's pass 19 (Run record: clock roots,
-scan entries and the input gate, passes 16 to 19). The table below gives
-the state of each level.
+from the committed files, and the top's pass 21 (Run record: vertex blocks written burst by burst, passes 20 to 22). The table below
+gives the state of each level.
 
 =====================  ============================================  ============================================
 Item                   vcp_lane                                      vcp_top
 =====================  ============================================  ============================================
 sign-off               SIGNOFF PASS, 27 checks passed                SIGNOFF PASS, 29 checks passed
 layout                 routed clean, GDS and views written; setup    routed clean, GDS and views written; setup
-                       +25.2 ps, hold +5.8 ps                        +12.9 ps, hold +2.7 ps at worst
+                       +25.2 ps, hold +5.8 ps                        +2.2 ps, hold +3.9 ps at worst
 testbench              the runs pass on the RTL, the synthesized     12 runs pass on the RTL and the final
                        and the final netlist, from all ones and      netlist (gate-level check of the sign-off);
                        three random starts                           sustained rates at the bounds of the
-                                                                     interface datasheet, section 6.9
+                                                                     interface datasheet, section 6.9, with
+                                                                     IDLE_LIMIT 0 and 0x100
 flat timing            not run                                       in OpenSTA, setup and hold pass in both
                                                                      modes at SS and FF; clk_core skew across
-                                                                     the levels 94.6 ps, clk_scN from the top
-                                                                     pin to the lanes' registers within their
-                                                                     limits; scan_clk 208.3 ps over all
-                                                                     registers, a listed miss
+                                                                     the levels 111.7 ps, a listed miss;
+                                                                     clk_scN from the top pin to the lanes'
+                                                                     registers within their limits; scan_clk
+                                                                     229.3 ps over all registers, a listed miss
 scan shift simulation  passes, 4,770 flip-flops in the chain         passes through all eight chains of the
                                                                      final netlists
 reset simulation       four-state check passes                       four-state check passes, 20 outputs known
@@ -308,8 +314,9 @@ reset simulation       four-state check passes                       four-state 
 static IR drop         0.49% in its sign-off                         VDD 1.64%, VSS 1.67% against 2%, with the
                                                                      lanes' current (section 7); rests on the
                                                                      SRAMs counted at 3 mW each, an estimate
-targets                met except the utilization after routing,     met at SS and FF; hold buffers 4.90%, SLVT
-                       66.98% against 62%                            9.56%
+targets                met except the utilization after routing,     met at FF; at SS all but the clk_core skew
+                       66.98% against 62%                            among the top's registers, 102.6 ps; hold
+                                                                     buffers 4.38%, SLVT 8.95%
 =====================  ============================================  ============================================
 
 Timing figures on paths to and from the SRAMs rest on their typical-only

@@ -649,6 +649,12 @@ The remap stage alone takes one triangle in every cycle for the indexed
 mesh, the strip and the sequential list, whose allocations merge into one
 table word, and one in three cycles for the unrelated list.
 
+These rates hold at every IDLE_LIMIT, also where an idle flush closes a
+window while the merge is held, as long as the attribute partner returns
+each beat within 36 clk_core cycles of its request. With longer return
+latencies a window that an idle flush closes after a last vertex block of
+a few beats can cost the write channel cycles at the next window's start.
+
 7 Registers
 ===========
 

@@ -141,11 +141,10 @@ scan_clk is measured in the lane by the targets check (55.4 ps with
 derates) and at the top by the flat check in shift mode, over all its
 registers and within the tree of each root that the shift constraints name
 (scan_clk_core, scan_clk_cfg, scan_clk_link0 to 7). At the top it misses
-the 80 ps limit (Run record: clock roots, scan entries and the input gate,
-passes 16 to 19): at SS with derates 208.3 ps over all 53,386 registers
-(126.7 ps without derates, latest arrival 878.9 ps), and 103.6 to 140.4 ps
-within each root's tree (27.0 to 61.9 ps without); at FF 115.6 ps and 51.8
-to 79.1 ps. scan_clk enters each root through its mux, padded to the
+the 80 ps limit (Run record: vertex blocks written burst by burst, passes 20 to 22): on pass 21 at SS with derates 229.3 ps over all
+53,423 registers (146.4 ps without derates, latest arrival 902.8 ps), and
+104.3 to 153.6 ps within each root's tree (27.0 to 74.3 ps without); at FF
+135.8 ps and 52.4 to 87.1 ps. Pass 19 read 208.3 ps at SS. scan_clk enters each root through its mux, padded to the
 functional arrival there plus one common offset (section 11), so every
 tree lies behind about 400 ps of scan trunk and its registers see 750 to
 880 ps of insertion delay. The clk_cfg mux takes scan_clk 65 ps later than
@@ -155,11 +154,11 @@ widened the window over all registers to 208.5 ps without derates (pass 16). Wit
 the derates on the whole tree (0.10 L + 0.95 W, below), the insertion delay
 alone gives 75 to 88 ps, so no window meets 80 ps at these delays. In
 shift mode scan_clk_core runs through the clk_core tree, whose window
-across both levels takes 94.6 ps with derates in the functional mode, so
+across both levels takes 111.7 ps with derates in the functional mode, so
 meeting 80 ps needs both a scan entry without the offset and a clk_core
 tree whose window is about 35 ps at 450 ps of insertion delay. Neither is
-built; this is a listed miss, held at no more than the 235.6 ps of release
-1.2. The chains cross from tree to tree
+built; this is a listed miss. Pass 21 stays below the 235.6 ps of release
+1.2 but above the 208.3 ps of pass 19. The chains cross from tree to tree
 through lockup latches (section 11), and shift-mode setup and hold pass at
 every corner in sign-off and in the flat check.
 
@@ -173,10 +172,9 @@ inputs hold margin, and it leads by no more than the 100 ps that the skew
 limit allows between registers, so that a path into the SRAM loses no more
 of the cycle than a register pair at the limit would. The flat check
 measures each pin's lead (the least from its late arrival, the most from
-its early one) and holds it to these bounds. On the layout of pass 19
-the nine pins lead by 20.8 to 66.5 ps at SS and 27.9 to 56.3 ps at FF
-(Run record: clock roots, scan entries and the input gate, passes 16 to
-19).
+its early one) and holds it to these bounds. On the layout of pass 21
+the nine pins lead by 51.7 to 77.3 ps at SS and 41.0 to 61.7 ps at FF
+(Run record: vertex blocks written burst by burst, passes 20 to 22).
 
 Structure, in the order the clock passes:
 
@@ -190,13 +188,13 @@ Structure, in the order the clock passes:
   the mux, with clock gates, on the top's M4 to M7 clock layers (M4 and M5
   in the lane). It makes no copies of the mux, and the root cells are held
   in place while it runs, so the divider's clock pin stays on the mux's
-  short output net (20.6 ps of slew at SS on pass 19). The clk_cfg mux
+  short output net. The clk_cfg mux
   takes the divider's output through an SLVT inverter of its own.
 * Every clock cell is SLVT: the tree's buffers (BUFx4 to BUFx12), the root
   muxes, the divider's flip-flop and the clock gates, at both levels. An
   ASAP7 cell and its SLVT twin share one footprint. At SS each level of the
-  tree is then about a third faster. The SLVT share is 9.56% of the top's
-  cells on pass 19, with the threshold ECO's swaps (section 11), and 2.52%
+  tree is then about a third faster. The SLVT share is 8.95% of the top's
+  cells on pass 21, with the threshold ECO's swaps (section 11), and 2.52%
   of the lane's (limit 35%), as the targets check counts them.
 * The lane's own tree, built the same way, takes clk_core from its pin to
   its registers in 136.5 to 158.3 ps at SS without derates (lane's final
@@ -209,8 +207,8 @@ Structure, in the order the clock passes:
   a delay buffer at its root, from the root down, in rounds with fresh
   timing. A buffer that takes its branch more than 3 ps past that latest
   register is taken out again, so the insertion delay rises by 3 ps at
-  most (402.1 to 405.1 ps on pass 19, with the spread at placement going
-  from 51.6 to 24.2 ps). Nothing balances the trees again after routing.
+  most (401.4 to 402.4 ps on pass 21, with the spread at placement going
+  from 45.7 to 24.2 ps). Nothing balances the trees again after routing.
 
 With derates of 0.95 and 1.05 on the whole tree, the skew is 0.10 L + 0.95
 W, where L is the latest arrival and W the window of arrivals, both without
@@ -220,35 +218,38 @@ The budget takes L at 450 ps and W at 55 ps, which gives 97.3 ps. The
 window is made of the lane's own spread (21.8 ps), the balancing step
 (20 ps) and what routing adds to the estimate (13 ps).
 
-The budget of each part, with the figure of pass 19 at SS, the layout of
-the present RTL (Run record: clock roots, scan entries and the input gate,
-passes 16 to 19):
+The budget of each part, with the figure of pass 21 at SS, the layout of
+the present RTL (Run record: vertex blocks written burst by burst, passes 20 to 22), is listed in this table. The trunk was last
+measured on pass 19.
 
 =============================  ==========  ======================================  =========================
-Part                           Budget      Reason                                  Pass 19
+Part                           Budget      Reason                                  Pass 21
 =============================  ==========  ======================================  =========================
 clk_core pin to root mux       150 ps      250 um of trunk, SLVT buffers on the    150.3 ps with derates,
-                                           clock layers                            143.1 ps without
-top and lane registers, L      450 ps      trunk, mux and four to six tree levels  428.0 ps without derates,
-                               without     with a clock gate; the skew limit       449.4 ps with them
+                                           clock layers                            143.1 ps without (pass 19)
+top and lane registers, L      450 ps      trunk, mux and four to six tree levels  438.0 ps without derates,
+                               without     with a clock gate; the skew limit       459.9 ps with them
                                derates     caps it (above)
-window W without derates       55 ps       lane spread, balancing step, routing    54.5 ps (flat, extracted;
+window W without derates       55 ps       lane spread, balancing step, routing    71.5 ps (flat, extracted;
                                                                                    24.2 ps at placement)
-clk_core skew, both levels     100 ps      0.10 L + 0.95 W = 97.3 ps               94.6 ps with derates
-                                                                                   (flat)
-clk_cfg registers              400 ps      counted from the top pin: trunk and     335.6 ps with derates
+clk_core skew, both levels     100 ps      0.10 L + 0.95 W = 97.3 ps               111.7 ps with derates
+                                                                                   (flat), a miss
+clk_cfg registers              400 ps      counted from the top pin: trunk and     337.8 ps with derates
                                            root mux 185 ps, SLVT divider and its
                                            inverter, clk_cfg mux, short tree in
                                            the config box 215 ps
-clk_scN registers              600 ps and  port buffer in the edge strip, short    260.0 to 267.8 ps and
-                               80 ps skew  tree to the link slice, SLVT            49.3 to 56.9 ps with
+clk_scN registers              600 ps and  port buffer in the edge strip, short    256.0 to 266.4 ps and
+                               80 ps skew  tree to the link slice, SLVT            45.7 to 55.1 ps with
                                                                                    derates (flat)
 =============================  ==========  ======================================  =========================
 
-The trunk takes 0.3 ps more than its part with derates, which the other
-parts absorb. The skew across the levels has 5.4 ps in hand. Routing widened the window from 24.2 ps at
-placement to 54.5 ps. At FF the figures are 294.0 ps of insertion and 62.5
-ps of skew across the levels.
+Routing widened the window from 24.2 ps at placement to 71.5 ps, 16.5 ps
+more than its part: the pending-write queue's branch came out 36 ps later
+than estimated and the lanes' clk_core pins up to 40 ps earlier. The skew
+across the levels misses its limit by 11.7 ps (pass 19: 5.4 ps in hand),
+and the top's own registers read 102.6 ps. Balancing again after routing
+was tried and is not part of the flow (Run record: vertex blocks written burst by burst, passes 20 to 22, section 2). At FF the figures
+are 296.2 ps of insertion and 72.7 ps of skew across the levels.
 
 Before pass 8 the tree used RVT cells and no balancing: on pass 6 the
 flow's extraction read clk_core 656.9 ps of insertion delay and 167.9 ps
@@ -592,19 +593,55 @@ triangles takes that burst without holding the merge's credit back (top
 bench run ``+test=workload``, mesh 1.0000 triangles a cycle).
 
 On a sequential list the attribute beats wait at the input in every
-cycle, so the landing keeps its lead on the drain only if it loses fewer
-cycles than the primitive beats leave it (43 a window of 170 triangles).
-A landing beat waits for its macro only in a cycle in which the drain may
-read it. The macro follows the slot alone and repeats at no change of
-block, and a run of primitive beats leaves both macros to the landing
-(section 6.4). In the measured windows every block is then complete
-before the drain reaches it, also the first block of a window after the
-last, partial block of the one before, and the write channel carries a
-beat in every cycle. The
-sequential list reads 0.3074 triangles a cycle at B = 1 and 0.9794
-attribute beats a cycle at B = 4, each at the write bound of its windows,
-and every other stream meets its bound (top bench run ``+test=workload``
-on commit ddba61b).
+cycle, so a landing cycle lost is lost for good. A landing beat waits for
+its macro only in a cycle in which the drain may read it, the macro follows
+the slot alone, and a run of primitive beats leaves both macros to the
+landing (section 6.4). The drain needs only the burst it starts to have
+landed, so the landing's lead on the drain must cover one burst, not one
+block.
+
+At B = 4 the merge runs so far ahead of the write channel that it is held
+for more than 256 cycles at a time. With IDLE_LIMIT at its reset value,
+0x100, every other window then closes by an idle flush after about 107
+triangles, with a last vertex block of a few beats. The next window's first
+block shares its buffer with the block that is being written out, so its
+beats are fetched only into slots already read. Its first burst lands while
+that block drains, and it is complete before the drain reaches it as long
+as the attribute partner returns each beat within about 36 clk_core cycles
+of its request. After a wait for its landing the drain leaves the landing's
+phase once, at the cost of at most one cycle (section 6.4), and does not
+lose one at every later burst.
+
+The rates were measured by the top bench's workload run with all eight
+lanes fed in every cycle and the return latency at its minimum of 16
+cycles. Each stream was measured once with IDLE_LIMIT 0 and once with
+IDLE_LIMIT 0x100, over two remap windows after its warm-up, as listed in
+this table (run ``+test=workload`` on commit ae3495e).
+
+=====================  ==========  ==============  ==============
+Stream                 Limit       IDLE_LIMIT 0    IDLE_LIMIT
+                                                   0x100
+=====================  ==========  ==============  ==============
+indexed mesh, B = 1    1           1.0000          1.0000
+strip, B = 1           0.7969      0.7969          0.7969
+strip, B = 2           0.4427      0.4427          0.4427
+sequential list, B = 1 0.3074      0.3074          0.3074
+attribute beats, B = 4 0.9794      0.9794          0.9794
+=====================  ==========  ==============  ==============
+
+The limit is the write bound of the windows measured, and one triangle a
+cycle for the mesh, whose write bound is 1.2273. Rates are triangles a
+cycle, and attribute beats a cycle for the list at B = 4. Every stream
+meets its limit, and pb_wvalid is high in every cycle of the span of each
+stream that the write channel limits. With the list at B = 4 the write
+channel also stays busy in every cycle of the span with IDLE_LIMIT from
+0x10 to 0xFFFF, at B = 3, and with return latencies of 16 to 36 cycles. At
+40 cycles and IDLE_LIMIT 0x100 it idles 2 cycles at each window that an
+idle flush closes (pb_wvalid high in 99.9% of the cycles), and at 64 cycles
+in 99.2% (copies of the workload run with these settings, warm-ups of
+6,000 cycles and four windows, on the RTL of commit 7046aed, whose workload
+run ae3495e repeats cycle for cycle).
+
 A lane delivers at most 0.39 triangles a clk_core cycle (one per 3 x 0.8
 ns), so the merge, which takes one lane at a time, reaches one triangle a
 cycle only while the current lane has records queued.
@@ -1173,9 +1210,8 @@ P3    IDLE_LIMIT = 1 and 2, a single triangle and then no records. The triangle
 Every target of the design is listed below with its limit and the figure
 measured so far. The lane figures come from the lane's run records, its
 sign-off record and the targets check on its final layout, and the top
-figures from Run record: clock roots, scan entries and the input gate,
-passes 16 to 19, on the routed top of pass 19 with the flow's extraction. A target that no run
-has measured says so.
+figures from Run record: vertex blocks written burst by burst, passes 20 to 22, on the routed top of pass 21 with the flow's
+extraction. A target that no run has measured says so.
 
 =====================================  ====================================  ==============================================
 Target                                 Limit                                 Measured
@@ -1192,7 +1228,7 @@ die area, lane                         at most 5,710 um2, the frozen         95.
 die area, top                          at most 85,323 um2, the frozen        452.736 x 188.460 um = 85,322.6 um2
                                        outline
 cells, lane                            at most 38,000 (twice about 19,000)   18,650 synthesized
-cells, top                             at most 86,000 (twice about 43,000)   48,638 synthesized (pass 19; 43,788 on the
+cells, top                             at most 86,000 (twice about 43,000)   50,617 synthesized (pass 21; 43,788 on the
                                                                              RTL of release 1.2)
 top band                               macros and top logic in the center    as required but the attribute input register
                                        band                                  (west end column); the vertex block cuts carry
@@ -1200,28 +1236,30 @@ top band                               macros and top logic in the center    as 
 top channels                           at most 10 um                         9.720 um
 top routing layers                     M1 to M7                              M2 to M7, route clean, sign-off routing and
                                                                              LVS pass
-SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 9.56%
+SLVT cells                             at most 35% of cells, each level      lane 2.52%, top 8.95%
 hold buffers, lane                     under 8% of cell area                 1.96%
-hold buffers, top                      under 10% of cell area                4.90%
+hold buffers, top                      under 10% of cell area                4.38%
 insertion delay, clk_core and clk_sc   at most 600 ps from the top pin       lane alone 166.0 ps (clk_core) and 218.9 ps
-                                                                             (clk_sc); clk_core from the top pin 449.4 ps
-                                                                             across the levels; clk_scN 260.0 to 267.8
+                                                                             (clk_sc); clk_core from the top pin 459.9 ps
+                                                                             across the levels; clk_scN 256.0 to 266.4
                                                                              ps across the levels (flat check)
-insertion delay, clk_cfg               at most 420 ps from the top pin       335.6 ps
+insertion delay, clk_cfg               at most 420 ps from the top pin       337.8 ps
 skew, clk_core                         100 ps across all levels              lane alone 36.1 ps; the top's own registers
-                                                                             87.3 ps, and 94.6 ps across the levels
-                                                                             (flat check); 62.5 ps at FF
+                                                                             102.6 ps, and 111.7 ps across the levels
+                                                                             (flat check), a miss (section 3.4); 72.7
+                                                                             ps at FF
 skew, other clocks                     80 ps                                 lane clk_sc 47.5 ps, scan_clk 55.4 ps; top
-                                                                             clk_scN 49.3 to 56.9 ps across the levels,
-                                                                             clk_cfg 46.2 ps; top scan_clk 208.3 ps over
-                                                                             all registers, 103.6 to 140.4 ps a root's
+                                                                             clk_scN 45.7 to 55.1 ps across the levels,
+                                                                             clk_cfg 46.0 ps; top scan_clk 229.3 ps over
+                                                                             all registers, 104.3 to 153.6 ps a root's
                                                                              tree: a miss (flat check, section 3.4)
 top rates                              one triangle and one attribute beat   mesh 1.0000 triangles a cycle, attribute
                                        a clk_core cycle, at the bounds of    beats at B = 4 0.9794 a cycle, the list at
-                                       the interface datasheet, section 6.9  B = 1 and both strips at their bounds (top
-                                                                             bench in the pass 19 sign-off, section 8)
+                                       the interface datasheet, section 6.9  B = 1 and both strips at their bounds, with
+                                                                             IDLE_LIMIT 0 and 0x100 (top bench in the
+                                                                             pass 21 sign-off, section 8)
 static IR drop                         at most 3% per rail (lane 1%, top     lane within 1% in its sign-off; top 1.64% on
-                                       2%), each SRAM at 3 mW                VDD and 1.67% on VSS (pass 19 sign-off)
+                                       2%), each SRAM at 3 mW                VDD and 1.67% on VSS (pass 21 sign-off)
 =====================================  ====================================  ==============================================
 
 The clock figures are at SS with the derates on the flow's extraction of
@@ -1229,9 +1267,9 @@ the final layouts (targets check and flat timing), the lane's with its
 SLVT clock cells. The targets check counts
 logic cells alone over the core (filler, decap and tap cells were counted
 before, which read 100%). The lane's routed utilization misses and is
-listed in signoff/pending, not waived; the static IR drop of pass 19 is
-read by its sign-off (Run record: clock roots, scan entries and the input
-gate, passes 16 to 19).
+listed in signoff/pending, not waived, as are the top's clk_core and
+scan_clk skews; the static IR drop of pass 21 is read by its sign-off (Run
+record: vertex blocks written burst by burst, passes 20 to 22).
 
 15 Estimates
 ============

@@ -105,3 +105,7 @@ top_pass18,vcp_top,final,12.2,0,35.0,,0,12091,RTL ddba61b commit 39aed3a; input 
 rates_ddba61b,vcp_top,bench,,,,,,,top bench workload in Verilator on ddba61b: mesh 1.0000 strip_b1 0.7969 strip_b2 0.4427 list_b1 0.3074 beats_b4 0.9794; of limit 1.0006 1.0008 1.0004 1.0009 1.0002; core_cycles_per_triangle 1.000 core_cycles_per_attribute_beat 1.000
 top_pass19,vcp_top,signoff,12.9,0,2.7,,0,12091,RTL ddba61b commit 9a3f913; pass 18 with the copied gate's net named apart; signoff run --record -j 6 whole: SIGNOFF PASS 29 passed; IR 1.64% VDD 1.67% VSS; power 137.34 mW; lane whole run SIGNOFF PASS 27 beside it
 top_pass19_repeat,vcp_top,signoff,12.9,0,2.7,,0,12091,commit 5a5663c (bench with the protocol run's AXI4-Lite requests ahead; RTL constraints and flow of 9a3f913); both levels rebuilt from an empty build folder; final layout timer +12.2/+35.0 ps; signoff run --record -j 6 whole: SIGNOFF PASS 29 passed; every recorded figure equal to top_pass19; lane whole run SIGNOFF PASS 27 with the same GDS
+rates_ae3495e,vcp_top,bench,,,,,,,top bench workload in Verilator on ae3495e with IDLE_LIMIT 0 and 0x100: mesh 1.0000 strip_b1 0.7969 strip_b2 0.4427 list_b1 0.3074 beats_b4 0.9794 at both; of limit at 0x100 1.0006 1.0008 1.0004 1.0009 1.0003; on 57fc906 beats_b4 at 0x100 0.9912 with 31 idle write cycles
+top_pass20,vcp_top,final,-105.3,,,,0,,RTL 7046aed commit a302b6f; first layout of the burst-by-burst vertex blocks; threshold ECO -105.2 ps; not kept
+top_pass21,vcp_top,signoff,2.2,0,3.9,,0,12122,RTL ae3495e commit 4a3444a; signoff run --record -j 6 whole: SIGNOFF PASS 29 passed; IR 1.64% VDD 1.67% VSS; power 136.67 mW; final layout timer +4.2 ps; clk_core skew 102.6 ps top and 111.7 ps flat and scan_clk 229.3 ps: misses; lane whole run SIGNOFF PASS 27 beside it
+top_pass22,vcp_top,final,10.4,0,3.1,,0,12251,pass 21 with clk_core balanced again on the global route (220 buffers; not committed); clk_core skew 109.4 ps top and 110.2 ps flat; scan_clk 208.8 ps; not kept

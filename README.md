@@ -10,37 +10,35 @@ primitive and vertex blocks over AXI4 into a ring, releasing a descriptor to
 the tiler once a block's varyings have landed. The design is full scan and
 clock gated.
 
-![Top level after routing, pass 19](runs/vcp_top_layout.png)
+![Top level after routing, pass 21](runs/vcp_top_layout.png)
 
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/) that gives it. Lane
 figures come from the lane rebuilt in an empty build folder, whose whole
 sign-off passes with the slacks of release 1.2. Top figures come from pass
-19 ([runs/vcp_top_pass16.rst](runs/vcp_top_pass16.rst)), the layout of the
-RTL on main, and its whole sign-off
-([runs/signoff_vcp_top_pass19.txt](runs/signoff_vcp_top_pass19.txt)),
-repeated with equal figures on both levels rebuilt from an empty build
-folder with the present bench
-([runs/signoff_vcp_top_pass19_repeat.txt](runs/signoff_vcp_top_pass19_repeat.txt)). SRAM
-figures rest on the kit's typical-only views and are estimates.
+21 ([runs/vcp_top_pass20.rst](runs/vcp_top_pass20.rst)), the layout of the
+RTL on main, whose vertex blocks are written burst by burst, its whole
+sign-off ([runs/signoff_vcp_top_pass21.txt](runs/signoff_vcp_top_pass21.txt))
+and the own checks on it. SRAM figures rest on the kit's typical-only views
+and are estimates.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (signoff_vcp_lane) | PASS, whole run, 29 checks, the lane's run beside it (signoff_vcp_top_pass19, again with the present bench in signoff_vcp_top_pass19_repeat) |
-| clk_core setup at SS | 0 ps slack | +25.2 ps (release_1.2) | +12.9 ps in sign-off, +12.3 ps flat across both levels (vcp_top_pass16, flat check) |
-| Hold at SS, TT, FF | 0 ps slack | +5.8 ps (release_1.2) | met in both modes at every corner, +2.7 ps at worst (sign-off) |
+| Sign-off | SIGNOFF PASS | PASS, whole run, 27 checks (signoff_vcp_lane) | PASS, whole run, 29 checks, the lane's run beside it (signoff_vcp_top_pass21) |
+| clk_core setup at SS | 0 ps slack | +25.2 ps (release_1.2) | +2.2 ps in sign-off, +10.6 ps flat across both levels (vcp_top_pass20, flat check) |
+| Hold at SS, TT, FF | 0 ps slack | +5.8 ps (release_1.2) | met in both modes at every corner, +3.9 ps at worst (sign-off) |
 | Lane aspect, utilization | about 1.6:1, 62% | 1.61:1; 64.75% placed, 66.98% routed, a miss after three attempts (targets check, release_1.2) | |
 | Top aspect, channels | about 2.5:1, at most 10 um | | 452.7 x 188.5 um (2.402:1), the frozen outline; 9.72 um (vcp_top_pass4) |
-| SLVT share | at most 35% of cells | 2.52%, the clock cells (targets check, release_1.2) | 9.56% (targets check) |
-| Hold buffers | 8% lane, 10% top of cell area | 1.96% (targets check, release_1.2) | 4.90% (targets check) |
-| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 218.9 ps, clk_core 166.0 ps at SS with derates (release_1.2) | clk_core 449.4 ps across both levels, clk_scN 260.0 to 267.8 ps, clk_cfg 335.6 ps, at SS with derates (targets and flat checks) |
-| Skew | 100 ps clk_core, 80 ps others | clk_sc 47.5, clk_core 36.1, scan_clk 55.4 ps at SS with derates (release_1.2) | clk_core 87.3 ps among the top's registers and 94.6 ps across both levels (62.5 ps at FF), the SRAM clock pins 20.8 to 66.5 ps ahead of the latest register; clk_scN 49.3 to 56.9 ps; clk_cfg 46.2 ps; scan_clk 208.3 ps over all registers, a listed miss (targets and flat checks) |
-| Static IR drop | 1% lane, 2% top | 0.49% (release_1.2) | 1.64% VDD, 1.67% VSS, with the lanes' current (sign-off); power 137.3 mW with the lanes |
+| SLVT share | at most 35% of cells | 2.52%, the clock cells (targets check, release_1.2) | 8.95% (targets check) |
+| Hold buffers | 8% lane, 10% top of cell area | 1.96% (targets check, release_1.2) | 4.38% (targets check) |
+| Insertion delay | 600 ps clk_core and clk_sc, 420 ps clk_cfg | clk_sc 218.9 ps, clk_core 166.0 ps at SS with derates (release_1.2) | clk_core 459.9 ps across both levels, clk_scN 256.0 to 266.4 ps, clk_cfg 337.8 ps, at SS with derates (targets and flat checks) |
+| Skew | 100 ps clk_core, 80 ps others | clk_sc 47.5, clk_core 36.1, scan_clk 55.4 ps at SS with derates (release_1.2) | clk_core 102.6 ps among the top's registers and 111.7 ps across both levels, a listed miss (72.7 ps at FF), the SRAM clock pins 51.7 to 77.3 ps ahead of the latest register; clk_scN 45.7 to 55.1 ps; clk_cfg 46.0 ps; scan_clk 229.3 ps over all registers, a listed miss (targets and flat checks) |
+| Static IR drop | 1% lane, 2% top | 0.49% (release_1.2) | 1.64% VDD, 1.67% VSS, with the lanes' current (sign-off); power 136.7 mW with the lanes |
 | Routing, LVS | no violation | clean (release_1.2) | clean (sign-off) |
-| Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized | 48,638 synthesized |
+| Cells | about 19,000 a lane, 43,000 top logic (limits 38,000 and 86,000) | 18,650 synthesized | 50,617 synthesized |
 | Lane rate | 3 clk_sc cycles a triangle | 3.00 (lane bench workload) | |
-| Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 cycles a triangle on a sustained indexed mesh and 1.000 write-channel cycles an attribute beat on a sustained list at B = 4; both strips and the list at B = 1 at their write bounds (top bench workload in the sign-off) |
+| Top rates | 1 core cycle a triangle and an attribute beat | | 1.000 cycles a triangle on a sustained indexed mesh and 1.000 write-channel cycles an attribute beat on a sustained list at B = 4; both strips and the list at B = 1 at their write bounds; each with IDLE_LIMIT 0 and at its reset value 0x100, with attribute beats returned within 36 cycles (top bench workload in the sign-off, doc/spec.rst section 8) |
 | DRC | no marker beyond a stock block's | 0 markers (release_1.2) | no marker in the 175 of 874 windows that the deck ran on (sign-off) |
 
 Every open item is listed in [signoff/pending](signoff/pending) with its
@@ -66,7 +64,7 @@ the flat timing check), KLayout and Verilator.
 | `make feed-top`, `make feed-top-refuses` | the grid stage's supply feed points against those of the top's sign-off configuration, and a list with one point moved, which must fail |
 | `make macros-top`, `make macros-top-refuses` | every SRAM of the top R0 or MY with its pin column midway between M5 tracks, and a top with one SRAM turned and one moved onto a track, which must fail |
 | `make band-cuts`, `make band-cuts-refuses` | nets against free horizontal tracks at cut lines across the top's band, from the placed top or the layout that `BAND_CUTS_LAYOUT` names, with the router's congestion by layer, and the same run on layouts without the band, which must fail |
-| `make signoff` | both levels from a clean checkout to GDS and views, sign-off and the own checks; `SIGNOFF_FLAGS="--record -j 6"` passes options to both sign-off runs (the top's whole sign-off took 58 min at -j 6 on 15 cores, and `checks-top` about 25 min, pass 19) |
+| `make signoff` | both levels from a clean checkout to GDS and views, sign-off and the own checks; `SIGNOFF_FLAGS="--record -j 6"` passes options to both sign-off runs (the top's whole sign-off took 81 min at -j 6 on 15 cores, and `checks-top` 20 min, pass 21) |
 
 The build folder `build/` is made afresh from the committed files.
 
